@@ -1,0 +1,654 @@
+Interface
+=========
+
+Pegomancy-SMMU translates the 39-bit virtual addresses of four AXI4 masters into
+40-bit physical addresses. This manual gives everything that can be seen at the
+ports of the top level ``smmu`` and of the translation-unit partition
+``smmu_tu``: signals, link messages, in-memory tables, fault records, registers,
+ordering, resets and latencies. The block's structure is in the design plan.
+
+Ports
+-----
+
+AXI4 ports
+~~~~~~~~~~
+
+Every AXI4 port carries the whole AW, W, B, AR and R channels without AxREGION.
+Data is 64 bits wide with eight strobes. Each channel follows the AXI4 valid and
+ready rules: a valid, once asserted, stays asserted with a stable payload until
+its ready is sampled high.
+
+.. list-table:: AXI4 ports of ``smmu``
+   :header-rows: 1
+
+   * - Prefix
+     - Role
+     - Address
+     - ID
+     - User
+     - Edge
+   * - ``sK_axi_`` (K = 0 to 3)
+     - slave, from master cluster K
+     - 39 bits, virtual
+     - 8 bits
+     - ``awuser``, ``aruser``: 9-bit stream ID
+     - west
+   * - ``mK_axi_``
+     - master, to the interconnect
+     - 40 bits, physical
+     - 8 bits, copied from the request
+     - none
+     - east
+   * - ``w_axi_``
+     - master, table walks, stream-table fetches and fault records
+     - 40 bits, physical
+     - 4 bits
+     - none
+     - south
+
+The partition has the same signals under ``s_axi_`` and ``m_axi_``. Unit K of
+the top is partition ``u_tuK``, and its ports are wired straight through to
+``sK_axi_`` and ``mK_axi_``.
+
+Other ports of ``smmu``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 115 MHz
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asserted asynchronously
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB4 control, on ``pclk``
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_pstrb``
+     - in
+     - 32, 4
+     - write data and byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ignored
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - APB4 response
+   * - ``irq``
+     - out
+     - 1
+     - fault-queue interrupt, level, on ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - bypasses the reset synchronizers
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 21
+     - bits 4K+3 to 4K serve partition K, bits 19 to 16 the top's ``clk``
+       chains, bit 20 its ``pclk`` chain
+
+Ports of ``smmu_tu``
+~~~~~~~~~~~~~~~~~~~~
+
+Besides ``s_axi_`` and ``m_axi_``, the partition has ``clk``, ``rst_n``,
+``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]`` and the miss and
+fill link below. Its ``rst_n`` comes from the top's core reset synchronizer, so
+it is released synchronously to ``clk``. Every output of the partition is driven
+by a flop.
+
+Miss and fill link
+------------------
+
+Each unit has a link to the top. The unit sends misses and fault reports on
+``miss_``; the top sends fills, faults, retries and invalidations on ``fill_``.
+Both are valid and ready channels with the AXI rules above. The top keeps
+``miss_ready`` low while it is in reset, while the clear sequencer runs and
+while an invalidation is in progress. The unit keeps ``fill_ready`` low only
+while it is in reset, so the top never waits on a fill. Both channels deliver
+in order.
+
+.. list-table:: ``miss_`` (unit to top)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``miss_valid``, ``miss_ready``
+     - 1
+     - handshake
+   * - ``miss_fault``
+     - 1
+     - 0: translation miss; 1: permission fault report
+   * - ``miss_stream``
+     - 9
+     - stream ID (AxUSER)
+   * - ``miss_addr``
+     - 39
+     - virtual address of the request that raised the message; bits 38:12 are
+       the page
+   * - ``miss_write``
+     - 1
+     - the request is a write
+   * - ``miss_prot``
+     - 3
+     - AxPROT of the request
+   * - ``miss_id``
+     - 8
+     - AXI ID of the request
+   * - ``miss_idle``
+     - 1
+     - not part of the handshake: the unit holds no transaction, in its
+       buffers, its pipeline or outstanding downstream
+
+.. list-table:: ``fill_`` (top to unit)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fill_valid``, ``fill_ready``
+     - 1
+     - handshake
+   * - ``fill_kind``
+     - 2
+     - 0: translation; 1: fault; 2: invalidation; 3: retry
+   * - ``fill_stream``
+     - 9
+     - stream ID of the page (kinds 0, 1 and 3)
+   * - ``fill_asid``
+     - 16
+     - ASID of the page (kind 0), or of the invalidation (kind 2, types 1
+       and 2)
+   * - ``fill_vpn``
+     - 27
+     - virtual page number, address bits 38:12 (kinds 0, 1, 3, and kind 2
+       type 2)
+   * - ``fill_ppn``
+     - 28
+     - physical page number, address bits 39:12 (kind 0)
+   * - ``fill_perm``
+     - 4
+     - page permissions, bit 0 read, 1 write, 2 execute, 3 unprivileged
+       (kind 0)
+   * - ``fill_inv_type``
+     - 2
+     - kind 2: 0 all, 1 by ASID, 2 by ASID and page
+   * - ``fill_enable``
+     - 1
+     - not part of the handshake: ``CTRL.ENABLE``. While it is low the unit
+       accepts no new AR or AW; transactions already accepted complete.
+   * - ``fill_ack``
+     - 1
+     - unit to top, not part of the handshake: a one-cycle pulse when the
+       unit has finished an invalidation (see `Invalidation`_)
+
+Link messages
+~~~~~~~~~~~~~
+
+A unit sends one translation miss for each page (stream ID and virtual page)
+that has pending requests and no miss outstanding. A miss is outstanding from
+its handshake until a translation, fault or retry for its page arrives, or an
+invalidation arrives.
+
+A translation (kind 0) writes the page into the micro-TLB, overwriting an entry
+with the same stream ID and page if there is one, and marks every pending
+request of the page translated, or faulted where the permissions deny it. A
+fault (kind 1) marks every pending request of the page faulted. A retry (kind 3)
+tells the unit that the top could not take the miss: the unit sends the miss
+again. A translation, fault or retry for a page with no pending request still
+takes effect in the micro-TLB (kind 0) and is otherwise ignored.
+
+A fault report (``miss_fault`` = 1) is sent for each request that fails its
+permission check. It does not wait for any fill, and the top writes one fault
+record for it.
+
+Translation
+-----------
+
+Each request is translated by its stream ID (AxUSER[8:0]) and its virtual page
+(address bits 38:12). The physical address is the page's physical page number
+followed by address bits 11:0. AXI4 bursts never cross a 4 KB boundary, so one
+translation serves a whole burst. Every other AR and AW field is copied
+unchanged, ID included.
+
+A request is allowed when all of these hold:
+
+* a read has the read permission, unless ARPROT[2] (instruction) is set, when
+  it needs execute instead;
+* a write has the write permission;
+* an unprivileged request (AxPROT[0] = 0) has the unprivileged permission.
+
+A request that is not allowed, or whose page faults, gets SLVERR: a read gets
+ARLEN + 1 beats with RRESP = SLVERR, zero data and RLAST on the last; a write
+has its W beats accepted and dropped, then gets one B with BRESP = SLVERR.
+Nothing is issued downstream for it.
+
+Stream table
+~~~~~~~~~~~~
+
+The stream table lies at ``STRTAB_BASE`` (4 KB aligned) and holds 512 entries
+of 8 bytes, one for each stream ID, at ``STRTAB_BASE + 8 * stream``. Words are
+little-endian.
+
+.. list-table:: Stream-table entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - V: the stream is configured
+   * - 15:1
+     - reserved, ignored
+   * - 31:16
+     - ASID
+   * - 59:32
+     - physical page number of the level-1 table
+   * - 63:60
+     - reserved, ignored
+
+A stream whose entry has V = 0 faults (code 1) on every request.
+
+Page tables
+~~~~~~~~~~~
+
+Translation uses three levels of 512 descriptors of 8 bytes. Level 1 is indexed
+by address bits 38:30, level 2 by bits 29:21 and level 3 by bits 20:12. A
+descriptor's address is its table's physical page number, then the index, then
+three zero bits.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - V: valid
+   * - 1
+     - R: read (level 3 only)
+   * - 2
+     - W: write (level 3 only)
+   * - 3
+     - X: execute (level 3 only)
+   * - 4
+     - U: unprivileged access allowed (level 3 only)
+   * - 9:5
+     - reserved, ignored
+   * - 37:10
+     - physical page number: of the next table at levels 1 and 2, of the page
+       at level 3
+   * - 63:38
+     - reserved, ignored
+
+A descriptor with V = 0 at level L gives a translation fault with code L + 1.
+A walk or stream-table read that returns RRESP other than OKAY gives a bus
+fault (code 6). Pages are 4 KB only; R, W, X and U are ignored at levels 1
+and 2.
+
+Two streams may share an ASID only when their entries give the same level-1
+table. The shared TLB and the walk caches are tagged by ASID, so a page walked
+for one stream serves every stream of its ASID.
+
+Walk master
+~~~~~~~~~~~
+
+``w_axi_`` issues single-beat 64-bit reads (ARLEN 0, ARSIZE 3, ARBURST INCR)
+for descriptors and stream-table entries, one at a time for each of the four
+walk slots, with ARID equal to the slot number (0 to 3). It writes each fault
+record as one burst of two beats (AWLEN 1, AWSIZE 3, AWBURST INCR, AWID 0,
+WSTRB all ones), one record at a time. AxCACHE is 0011, AxPROT is 001, AxLOCK
+and AxQOS are 0. Read responses may return in any order between slots.
+
+Fault queue
+-----------
+
+Faults are posted as 16-byte records to a ring in memory of 2^``FQ_SIZE``
+records at ``FQ_BASE``. The writer puts record ``FQ_PROD`` at
+``FQ_BASE + 16 * FQ_PROD``, and advances ``FQ_PROD`` (modulo the ring size) when
+the write's B response arrives. Software reads records from ``FQ_CONS`` and
+advances ``FQ_CONS``. The ring is full when ``FQ_PROD`` + 1 equals ``FQ_CONS``
+modulo the ring size. A record that finds the ring full is dropped and sets
+``FQ_STATUS.OVERFLOW``; translation goes on, and the request still gets its
+SLVERR. A B response other than OKAY sets ``FQ_STATUS.WRITE_ERROR``, and
+``FQ_PROD`` still advances.
+
+.. list-table:: Fault record
+   :header-rows: 1
+
+   * - Bytes
+     - Bits
+     - Field
+   * - 0 to 7
+     - 38:0
+     - virtual address of the request
+   * - 0 to 7
+     - 63:39
+     - zero
+   * - 8 to 15
+     - 8:0
+     - stream ID
+   * - 8 to 15
+     - 11:9
+     - zero
+   * - 8 to 15
+     - 13:12
+     - unit number
+   * - 8 to 15
+     - 14
+     - 1 for a write
+   * - 8 to 15
+     - 15
+     - zero
+   * - 8 to 15
+     - 23:16
+     - AXI ID
+   * - 8 to 15
+     - 26:24
+     - AxPROT
+   * - 8 to 15
+     - 27
+     - zero
+   * - 8 to 15
+     - 31:28
+     - fault code
+   * - 8 to 15
+     - 63:32
+     - zero
+
+.. list-table:: Fault codes
+   :header-rows: 1
+
+   * - Code
+     - Fault
+   * - 1
+     - stream not configured (stream-table entry V = 0)
+   * - 2, 3, 4
+     - translation fault at level 1, 2, 3
+   * - 5
+     - permission fault, reported by the unit
+   * - 6
+     - bus error on a walk or stream-table read
+
+One record is written for each permission fault report and for each walk or
+stream-table fetch that faults. A fault of a walk that several units joined is
+recorded once, with the details of the miss that started the walk; every
+joined unit gets the fault.
+
+``irq`` is high while ``CTRL.IRQ_EN`` is set and either ``FQ_PROD`` differs from
+``FQ_CONS`` or ``FQ_STATUS.OVERFLOW`` is set.
+
+Registers
+---------
+
+The registers sit in the ``clk`` domain and are reached from APB through a
+handshake between the clocks. Accesses are 32 bits wide; a write changes only
+the bytes whose ``apb_pstrb`` bit is set. An access to an address not listed
+reads zero, has no effect and completes with ``apb_pslverr`` set. Reserved bits
+read zero and ignore writes. All registers are reset by the core reset.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ENABLE: units accept new transactions; [1] IRQ_EN
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] IDLE: every unit idle, no walk, fetch, record write, clear or
+       invalidation in progress; [1] CLEAR_BUSY: the clear sequencer runs
+   * - 0x010
+     - ``STRTAB_BASE_LO``
+     - RW
+     - 0
+     - [31:12] stream-table address bits 31:12
+   * - 0x014
+     - ``STRTAB_BASE_HI``
+     - RW
+     - 0
+     - [7:0] stream-table address bits 39:32
+   * - 0x020
+     - ``FQ_BASE_LO``
+     - RW
+     - 0
+     - [31:12] ring address bits 31:12
+   * - 0x024
+     - ``FQ_BASE_HI``
+     - RW
+     - 0
+     - [7:0] ring address bits 39:32
+   * - 0x028
+     - ``FQ_SIZE``
+     - RW
+     - 0
+     - [3:0] log2 of the ring's records; 0 acts as 1, values above 8 act as 8
+   * - 0x02C
+     - ``FQ_PROD``
+     - RO
+     - 0
+     - [7:0] producer index
+   * - 0x030
+     - ``FQ_CONS``
+     - RW
+     - 0
+     - [7:0] consumer index
+   * - 0x034
+     - ``FQ_STATUS``
+     - RW1C
+     - 0
+     - [0] OVERFLOW; [1] WRITE_ERROR
+   * - 0x040
+     - ``INV_CMD``
+     - WO, reads 0
+     - none
+     - [1:0] TYPE: 0 all, 1 by ASID, 2 by ASID and page; a write starts an
+       invalidation
+   * - 0x044
+     - ``INV_ASID``
+     - RW
+     - 0
+     - [15:0] ASID for types 1 and 2
+   * - 0x048
+     - ``INV_VPN``
+     - RW
+     - 0
+     - [26:0] virtual page (address bits 38:12) for type 2
+   * - 0x04C
+     - ``INV_STATUS``
+     - RO
+     - 0
+     - [0] DONE: set when an invalidation completes, cleared when the next
+       one starts; [1] BUSY
+
+A write to ``INV_CMD`` while ``INV_STATUS.BUSY`` is set is ignored and
+completes with ``apb_pslverr``. ``FQ_SIZE``, ``FQ_BASE`` and ``STRTAB_BASE``
+must be written while ``CTRL.ENABLE`` is 0 and the block is idle.
+
+APB transfers
+~~~~~~~~~~~~~
+
+A transfer is carried into the ``clk`` domain and answered from there; in
+functional mode ``apb_pready`` rises within 8 ``pclk`` cycles of the access
+phase's first cycle. While the core is in reset, a transfer completes in its
+first access cycle with ``apb_pslverr`` set, reads zero and has no effect.
+While ``presetn`` is low, ``apb_pready`` is low. A transfer that ``presetn``
+cuts takes effect wholly or not at all.
+
+Invalidation
+------------
+
+A write to ``INV_CMD`` sets ``INV_STATUS.BUSY`` and clears ``INV_STATUS.DONE``.
+The top then:
+
+#. stops accepting misses, drops every miss that it holds and every lookup in
+   its pipeline without a fill, and marks every walk and stream-table fetch in
+   flight stale;
+#. clears the shared TLB, both walk caches and the stream-table cache (every
+   type clears them whole, 512 cycles);
+#. sends the invalidation on ``fill_`` to all four units in one cycle;
+#. waits for ``fill_ack`` from each unit;
+#. sets ``INV_STATUS.DONE``, clears ``INV_STATUS.BUSY`` and accepts misses
+   again.
+
+A stale walk or fetch completes its reads on ``w_axi_``, and its data is written
+to no cache and sent to no unit. A unit that receives an invalidation:
+
+#. clears its micro-TLB entries that match (all; by ASID; by ASID and page);
+#. returns every pending request that has not been issued downstream, whether
+   translated or waiting, to the untranslated state, and forgets its
+   outstanding misses, so that it sends one new miss for each page (a miss
+   already presented on ``miss_`` and not yet accepted counts as that new
+   miss);
+#. issues nothing more downstream until every transaction that it had issued
+   (those in its ``m_axi_`` output registers included) has received its last R
+   beat or its B;
+#. then pulses ``fill_ack`` and resumes.
+
+After ``INV_STATUS.DONE`` is set, no request is issued with a translation that
+was read before the invalidation started, and none is outstanding downstream.
+
+Clear sequencer
+~~~~~~~~~~~~~~~
+
+After each release of the core reset, and in every invalidation, the clear
+sequencer writes every word of the eleven macros invalid, one set of all
+macros in each cycle, in 512 cycles. ``STATUS.CLEAR_BUSY`` is set meanwhile, and
+no miss is accepted. The macros' contents are undefined at power-up and
+survive a reset.
+
+Ordering
+--------
+
+AXI4 orders transactions of one ID in one direction. The unit keeps that order
+and adds none between IDs, except that writes reach ``m_axi_`` in the order of
+their AW handshakes, because W beats carry no ID.
+
+Every accepted request either issues downstream at once (it hits, is allowed,
+and no older request of its ID and direction waits, nor for a write any older
+write) or enters the pending buffer. A pending request issues only when it is
+the oldest unissued request of its ID and direction, and a write only when it
+is the oldest unissued write. W beats pass to ``m_axi_`` only for writes that
+have been issued, in their order; the unit holds the master's W beats by
+backpressure (``s_axi_wready`` low) until then.
+
+A faulted or refused request takes its turn like any other. When its turn comes,
+its error response is produced only after every transaction already issued in
+its direction has been answered, and no later transaction of that direction
+issues until the error response has been accepted. So a local SLVERR never
+overtakes an earlier response of its ID.
+
+The cases where requests meet on one address or resource:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two hits of one ID and direction
+     - issue and respond in order
+   * - hits and misses of one ID and direction
+     - the hit waits behind the miss; order kept
+   * - hits and misses of different IDs
+     - a hit passes a miss; the order between IDs is free
+   * - a read and a write to one page or address
+     - no order between them (AXI4 gives none); each keeps its own
+       direction's order
+   * - two writes of any IDs
+     - issue in AW order
+   * - a fill meeting a lookup of its page in the same cycle
+     - the lookup counts the fill as a hit and sends no miss
+   * - two requests of one page that miss
+     - one miss for the page; both wait for its fill
+   * - two units missing on one page of one ASID
+     - one walk; the second miss joins it and both units get the fill
+   * - one unit missing on a page with two stream IDs of one ASID
+     - one walk; the second miss gets a retry until the walk ends, then
+       hits in the shared TLB
+   * - a walk's fill meeting lookups in flight
+     - lookups that read the set before the write see the fill by
+       forwarding; no page gets two entries
+   * - all four walk slots busy
+     - a miss that needs a new walk gets a retry
+   * - an invalidation meeting walks, fetches and fills
+     - see `Invalidation`_; stale data reaches no cache and no unit
+   * - streams whose IDs share bits 7:0
+     - they share a stream-table cache word; each miss of the other stream
+       refetches the entry; the fetched entry completes its own lookup
+   * - a fault record while the ring is full
+     - dropped, ``OVERFLOW`` set, the request still gets SLVERR
+   * - an APB access while the core is in reset
+     - ``apb_pslverr``, no effect
+   * - ``CTRL.ENABLE`` cleared with transactions in flight
+     - they complete; no new AR or AW is accepted
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves running
+     - Minimum length
+   * - ``rst_n`` alone
+     - registers, units, walker, fault writer, the core end of the APB
+       handshake; then the clear sequencer runs
+     - the APB end: transfers complete with ``apb_pslverr``
+     - 5 ``pclk`` periods (100 ns) in functional mode
+   * - ``presetn`` alone
+     - the APB end of the handshake; the core end is cleared synchronously
+     - translation, registers, walks
+     - 5 ``pclk`` periods (100 ns)
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers on their own clocks. While a domain is in reset none of its ports
+accepts a transfer: the AXI slave ports hold ``awready``, ``wready`` and
+``arready`` low, the masters hold their valids low, and APB holds
+``apb_pready`` low. ``rst_n`` must be asserted together with the resets of the
+AXI neighbours, or after ``CTRL.ENABLE`` has been cleared and ``STATUS.IDLE``
+read as 1, because responses still outstanding downstream would otherwise be
+matched to new requests.
+
+Latency
+-------
+
+Without contention a micro-TLB hit reaches ``m_axi_`` three cycles after its AR
+or AW handshake on ``s_axi_`` (the limit is four), and a request that hits in
+the shared TLB reaches it eleven cycles after its handshake, eight more than a
+micro-TLB hit (the limit is ten). A unit sustains one translation per cycle on
+micro-TLB hits.
