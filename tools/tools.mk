@@ -1,0 +1,61 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+THREADS ?= 6
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+
+# synthesis
+SYNTH_EXE := gatesyn
+SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
+SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+SYNTH_REF_CMD = $(SYNTH_EXE) ref
+SYNTH_COUNT_CMD = $(SYNTH_EXE) counts
+
+# the router runs the flow's stock scripts
+PNR_EXE := /usr/local/bin/laypnr
+export OPENROAD_EXE := $(PNR_EXE)
+PNR_CMD = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+
+# pictures come from the open tool, which reads the router's DEF but not its database
+VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# simulator
+SIM_EXE := poppy
+SIM_CMD = $(SIM_EXE) sim
+
+# equivalence
+EQUIV_EXE := eqcheck
+EQUIV_JOB := $(TOOLS_DIR)/equiv.yaml.in
+EQUIV_WALL_S ?= 1800
+
+# $(call equivalence,WORK,TOP,NETLIST,SOURCES,LIBS,CLOCKS,BLACKBOXES,STAGES)
+# The checker refuses linked paths and inputs in its working folder, so it runs
+# in the resolved folder with its inputs one level below. The scan outputs leave
+# both sides, because only the netlist has chains.
+define equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_REF_CMD) --top $(2) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(7),--blackbox $(box)) \
+	  --remove-port scan_out --findings $(1)/in/ref.found -o $(1)/in/ref.v $(4)
+	touch $(1)/in/ref.v.boxes
+	tclsh $(TOOLS_DIR)/../flow/common/drop_ports.tcl $(3) $(1)/in/net.v $(2) scan_out
+	cp -r $(8) $(1)/in/stages
+	sed -e "s|@TOP@|$(2)|g" -e "s|@LIBS@|$(call yaml_list,$(5))|" -e "s|@CLOCKS@|$(call yaml_list,$(6))|" \
+	  -e "s|@CONTROL@|$(if $(word 2,$(6)),off,on)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" -e "s|@THREADS@|$(THREADS)|" \
+	  $(EQUIV_JOB) > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml
+endef
+
+# $(call cell_counts,CELL_REPORT,OUTPUT): cells of the level's own logic, with and
+# without buffers, from the synthesis cell report; macros and blocks apart
+define cell_counts
+	awk '$$1 ~ /^[0-9]+$$/ && $$2 ~ /^[0-9.]+$$/ && NF == 3 && $$3 != "cells" { \
+	    if ($$3 ~ /^RM_/) macros += $$1; else if ($$3 !~ /^sg13g2_/) blocks += $$1; \
+	    else { logic += $$1; area += $$2; if ($$3 ~ /^sg13g2_buf_/) buffers += $$1 } } \
+	  END { if (logic == 0) exit 1; \
+	    printf "cells %d\nbuffers %d\ncells_without_buffers %d\ncell_area_um2 %.1f\nmacros %d\nblocks %d\n", \
+	      logic, buffers, logic - buffers, area, macros, blocks }' $(1) > $(2)
+	cat $(2)
+endef
