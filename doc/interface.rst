@@ -1,11 +1,13 @@
-Interface
-=========
+Interface specification
+=======================
 
 Pegomancy-SMMU translates the 39-bit virtual addresses of four AXI4 masters into
-40-bit physical addresses. This manual gives everything that can be seen at the
-ports of the top level ``smmu`` and of the translation-unit partition
-``smmu_tu``: signals, link messages, in-memory tables, fault records, registers,
-ordering, resets and latencies. The block's structure is in the design plan.
+40-bit physical addresses. The top level ``smmu`` contains four copies of the
+translation-unit partition ``smmu_tu``, one for each master, and the shared
+TLB, table walker, fault queue and registers that serve them. Everything
+specified here can be seen at the ports of one level or the other, so that a
+testbench of either level can be checked against it. The structure behind it is
+described in the design specification.
 
 Ports
 -----
@@ -15,8 +17,8 @@ AXI4 ports
 
 Every AXI4 port carries the whole AW, W, B, AR and R channels without AxREGION.
 Data is 64 bits wide with eight strobes. Each channel follows the AXI4 valid and
-ready rules: a valid, once asserted, stays asserted with a stable payload until
-its ready is sampled high.
+ready rules, so a valid, once asserted, stays asserted with a stable payload
+until its ready is sampled high.
 
 .. list-table:: AXI4 ports of ``smmu``
    :header-rows: 1
@@ -83,7 +85,7 @@ Other ports of ``smmu``
    * - ``apb_paddr``
      - in
      - 12
-     - byte address; bits 1:0 are ignored
+     - byte address, of which bits 1:0 are ignored
    * - ``apb_pwdata``, ``apb_pstrb``
      - in
      - 32, 4
@@ -103,7 +105,7 @@ Other ports of ``smmu``
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable; opens every clock gate
+     - scan shift enable, which opens every clock gate
    * - ``test_mode``
      - in
      - 1
@@ -127,8 +129,9 @@ Miss and fill link
 ------------------
 
 Each unit has a link to the top. The unit sends misses and fault reports on
-``miss_``; the top sends fills, faults, retries and invalidations on ``fill_``.
-Both are valid and ready channels with the AXI rules above. The top keeps
+``miss_``, and the top sends fills, faults, retries and invalidations on
+``fill_``.
+Both are valid and ready channels with the AXI4 rules above. The top keeps
 ``miss_ready`` low while it is in reset, while the clear sequencer runs and
 while an invalidation is in progress. The unit keeps ``fill_ready`` low only
 while it is in reset, so the top never waits on a fill. Both channels deliver
@@ -145,14 +148,14 @@ in order.
      - handshake
    * - ``miss_fault``
      - 1
-     - 0: translation miss; 1: permission fault report
+     - 0 for a translation miss, 1 for a permission fault report
    * - ``miss_stream``
      - 9
      - stream ID (AxUSER)
    * - ``miss_addr``
      - 39
-     - virtual address of the request that raised the message; bits 38:12 are
-       the page
+     - virtual address of the request that raised the message, whose bits
+       38:12 are the page
    * - ``miss_write``
      - 1
      - the request is a write
@@ -164,8 +167,8 @@ in order.
      - AXI ID of the request
    * - ``miss_idle``
      - 1
-     - not part of the handshake: the unit holds no transaction, in its
-       buffers, its pipeline or outstanding downstream
+     - outside the handshake, high while the unit holds no transaction in
+       its buffers or its pipeline and has none outstanding downstream
 
 .. list-table:: ``fill_`` (top to unit)
    :header-rows: 1
@@ -178,10 +181,10 @@ in order.
      - handshake
    * - ``fill_kind``
      - 2
-     - 0: translation; 1: fault; 2: invalidation; 3: retry
+     - 0 translation, 1 fault, 2 invalidation, 3 retry
    * - ``fill_stream``
      - 9
-     - stream ID of the page (kinds 0, 1 and 3)
+     - stream ID of the miss that the message answers (kinds 0, 1 and 3)
    * - ``fill_asid``
      - 16
      - ASID of the page (kind 0), or of the invalidation (kind 2, types 1
@@ -199,15 +202,16 @@ in order.
        (kind 0)
    * - ``fill_inv_type``
      - 2
-     - kind 2: 0 all, 1 by ASID, 2 by ASID and page
+     - type of an invalidation (kind 2), 0 all, 1 by ASID, 2 by ASID and page
    * - ``fill_enable``
      - 1
-     - not part of the handshake: ``CTRL.ENABLE``. While it is low the unit
-       accepts no new AR or AW; transactions already accepted complete.
+     - outside the handshake, a copy of ``CTRL.ENABLE``. While it is low the
+       unit accepts no new AR or AW, and transactions already accepted
+       complete.
    * - ``fill_ack``
      - 1
-     - unit to top, not part of the handshake: a one-cycle pulse when the
-       unit has finished an invalidation (see `Invalidation`_)
+     - unit to top, outside the handshake, a one-cycle pulse when the unit
+       has finished an invalidation (see `Invalidation`_)
 
 Link messages
 ~~~~~~~~~~~~~
@@ -221,13 +225,17 @@ A translation (kind 0) writes the page into the micro-TLB, overwriting an entry
 with the same stream ID and page if there is one, and marks every pending
 request of the page translated, or faulted where the permissions deny it. A
 fault (kind 1) marks every pending request of the page faulted. A retry (kind 3)
-tells the unit that the top could not take the miss: the unit sends the miss
-again. A translation, fault or retry for a page with no pending request still
-takes effect in the micro-TLB (kind 0) and is otherwise ignored.
+tells the unit that the top could not take the miss, and the unit sends the
+miss again. A translation, fault or retry for a page with no pending request
+still takes effect in the micro-TLB (kind 0) and is otherwise ignored.
+
+When several units wait on one walk, the fill to each unit carries the stream
+ID of that unit's miss.
 
 A fault report (``miss_fault`` = 1) is sent for each request that fails its
-permission check. It does not wait for any fill, and the top writes one fault
-record for it.
+permission check, whether in the lookup or when the translation of its page
+arrives. It waits for no further fill, and the top writes one fault record for
+it.
 
 Translation
 -----------
@@ -240,15 +248,15 @@ unchanged, ID included.
 
 A request is allowed when all of these hold:
 
-* a read has the read permission, unless ARPROT[2] (instruction) is set, when
-  it needs execute instead;
-* a write has the write permission;
-* an unprivileged request (AxPROT[0] = 0) has the unprivileged permission.
+* a read has the read permission, or the execute permission instead when
+  ARPROT[2] (instruction) is set
+* a write has the write permission
+* an unprivileged request (AxPROT[0] = 0) has the unprivileged permission
 
-A request that is not allowed, or whose page faults, gets SLVERR: a read gets
-ARLEN + 1 beats with RRESP = SLVERR, zero data and RLAST on the last; a write
-has its W beats accepted and dropped, then gets one B with BRESP = SLVERR.
-Nothing is issued downstream for it.
+A request that is not allowed, or whose page faults, gets SLVERR, and nothing
+is issued downstream for it. A read gets ARLEN + 1 beats with RRESP = SLVERR,
+zero data and RLAST on the last. A write has its W beats accepted and dropped,
+and then gets one B with BRESP = SLVERR.
 
 Stream table
 ~~~~~~~~~~~~
@@ -274,6 +282,11 @@ little-endian.
      - reserved, ignored
 
 A stream whose entry has V = 0 faults (code 1) on every request.
+
+The stream-table cache, the walk caches and both TLBs keep what they have read
+until an invalidation. After it changes a stream-table entry, a descriptor or
+``STRTAB_BASE``, software must run an invalidation before it relies on the
+change.
 
 Page tables
 ~~~~~~~~~~~
@@ -308,7 +321,7 @@ three zero bits.
 
 A descriptor with V = 0 at level L gives a translation fault with code L + 1.
 A walk or stream-table read that returns RRESP other than OKAY gives a bus
-fault (code 6). Pages are 4 KB only; R, W, X and U are ignored at levels 1
+fault (code 6). Pages are 4 KB only, and R, W, X and U are ignored at levels 1
 and 2.
 
 Two streams may share an ASID only when their entries give the same level-1
@@ -328,13 +341,13 @@ and AxQOS are 0. Read responses may return in any order between slots.
 Fault queue
 -----------
 
-Faults are posted as 16-byte records to a ring in memory of 2^``FQ_SIZE``
-records at ``FQ_BASE``. The writer puts record ``FQ_PROD`` at
+Faults are posted as 16-byte records to a ring in memory at ``FQ_BASE``, which
+holds 2\ :sup:`N` records for ``FQ_SIZE`` = N. The writer puts record ``FQ_PROD`` at
 ``FQ_BASE + 16 * FQ_PROD``, and advances ``FQ_PROD`` (modulo the ring size) when
 the write's B response arrives. Software reads records from ``FQ_CONS`` and
 advances ``FQ_CONS``. The ring is full when ``FQ_PROD`` + 1 equals ``FQ_CONS``
 modulo the ring size. A record that finds the ring full is dropped and sets
-``FQ_STATUS.OVERFLOW``; translation goes on, and the request still gets its
+``FQ_STATUS.OVERFLOW``. Translation goes on, and the request still gets its
 SLVERR. A B response other than OKAY sets ``FQ_STATUS.WRITE_ERROR``, and
 ``FQ_PROD`` still advances.
 
@@ -397,7 +410,7 @@ SLVERR. A B response other than OKAY sets ``FQ_STATUS.WRITE_ERROR``, and
 
 One record is written for each permission fault report and for each walk or
 stream-table fetch that faults. A fault of a walk that several units joined is
-recorded once, with the details of the miss that started the walk; every
+recorded once, with the details of the miss that started the walk, and every
 joined unit gets the fault.
 
 ``irq`` is high while ``CTRL.IRQ_EN`` is set and either ``FQ_PROD`` differs from
@@ -406,11 +419,12 @@ joined unit gets the fault.
 Registers
 ---------
 
-The registers sit in the ``clk`` domain and are reached from APB through a
-handshake between the clocks. Accesses are 32 bits wide; a write changes only
-the bytes whose ``apb_pstrb`` bit is set. An access to an address not listed
-reads zero, has no effect and completes with ``apb_pslverr`` set. Reserved bits
-read zero and ignore writes. All registers are reset by the core reset.
+The registers are in the ``clk`` domain and are reached from APB through a
+handshake between the clocks. Accesses are 32 bits wide, and a write changes
+only the bytes whose ``apb_pstrb`` bit is set. An access to an address not
+listed reads zero, has no effect and completes with ``apb_pslverr`` set.
+Reserved bits read zero and ignore writes. All registers are reset by the core
+reset.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -419,80 +433,145 @@ read zero and ignore writes. All registers are reset by the core reset.
      - Name
      - Access
      - Reset
-     - Fields
    * - 0x000
      - ``CTRL``
      - RW
      - 0
-     - [0] ENABLE: units accept new transactions; [1] IRQ_EN
    * - 0x004
      - ``STATUS``
      - RO
      - 0
-     - [0] IDLE: every unit idle, no walk, fetch, record write, clear or
-       invalidation in progress; [1] CLEAR_BUSY: the clear sequencer runs
    * - 0x010
      - ``STRTAB_BASE_LO``
      - RW
      - 0
-     - [31:12] stream-table address bits 31:12
    * - 0x014
      - ``STRTAB_BASE_HI``
      - RW
      - 0
-     - [7:0] stream-table address bits 39:32
    * - 0x020
      - ``FQ_BASE_LO``
      - RW
      - 0
-     - [31:12] ring address bits 31:12
    * - 0x024
      - ``FQ_BASE_HI``
      - RW
      - 0
-     - [7:0] ring address bits 39:32
    * - 0x028
      - ``FQ_SIZE``
      - RW
      - 0
-     - [3:0] log2 of the ring's records; 0 acts as 1, values above 8 act as 8
    * - 0x02C
      - ``FQ_PROD``
      - RO
      - 0
-     - [7:0] producer index
    * - 0x030
      - ``FQ_CONS``
      - RW
      - 0
-     - [7:0] consumer index
    * - 0x034
      - ``FQ_STATUS``
      - RW1C
      - 0
-     - [0] OVERFLOW; [1] WRITE_ERROR
    * - 0x040
      - ``INV_CMD``
      - WO, reads 0
      - none
-     - [1:0] TYPE: 0 all, 1 by ASID, 2 by ASID and page; a write starts an
-       invalidation
    * - 0x044
      - ``INV_ASID``
      - RW
      - 0
-     - [15:0] ASID for types 1 and 2
    * - 0x048
      - ``INV_VPN``
      - RW
      - 0
-     - [26:0] virtual page (address bits 38:12) for type 2
    * - 0x04C
      - ``INV_STATUS``
      - RO
      - 0
-     - [0] DONE: set when an invalidation completes, cleared when the next
-       one starts; [1] BUSY
+
+.. list-table:: Register fields
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Meaning
+   * - ``CTRL``
+     - 0
+     - ENABLE
+     - units accept new transactions
+   * - ``CTRL``
+     - 1
+     - IRQ_EN
+     - enables ``irq``
+   * - ``STATUS``
+     - 0
+     - IDLE
+     - all units are idle, and no walk, fetch, record write, clear or
+       invalidation is in progress
+   * - ``STATUS``
+     - 1
+     - CLEAR_BUSY
+     - the clear sequencer runs
+   * - ``STRTAB_BASE_LO``
+     - 31:12
+     -
+     - stream-table address bits 31:12
+   * - ``STRTAB_BASE_HI``
+     - 7:0
+     -
+     - stream-table address bits 39:32
+   * - ``FQ_BASE_LO``
+     - 31:12
+     -
+     - ring address bits 31:12
+   * - ``FQ_BASE_HI``
+     - 7:0
+     -
+     - ring address bits 39:32
+   * - ``FQ_SIZE``
+     - 3:0
+     -
+     - log2 of the number of records in the ring, where 0 acts as 1 and
+       values above 8 act as 8
+   * - ``FQ_PROD``
+     - 7:0
+     -
+     - producer index
+   * - ``FQ_CONS``
+     - 7:0
+     -
+     - consumer index
+   * - ``FQ_STATUS``
+     - 0
+     - OVERFLOW
+     - a record was dropped because the ring was full
+   * - ``FQ_STATUS``
+     - 1
+     - WRITE_ERROR
+     - a record write got a B response other than OKAY
+   * - ``INV_CMD``
+     - 1:0
+     - TYPE
+     - 0 all, 1 by ASID, 2 by ASID and page. A write starts an
+       invalidation.
+   * - ``INV_ASID``
+     - 15:0
+     -
+     - ASID for types 1 and 2
+   * - ``INV_VPN``
+     - 26:0
+     -
+     - virtual page (address bits 38:12) for type 2
+   * - ``INV_STATUS``
+     - 0
+     - DONE
+     - set when an invalidation completes, cleared when the next one starts
+   * - ``INV_STATUS``
+     - 1
+     - BUSY
+     - an invalidation is in progress
 
 A write to ``INV_CMD`` while ``INV_STATUS.BUSY`` is set is ignored and
 completes with ``apb_pslverr``. ``FQ_SIZE``, ``FQ_BASE`` and ``STRTAB_BASE``
@@ -501,42 +580,52 @@ must be written while ``CTRL.ENABLE`` is 0 and the block is idle.
 APB transfers
 ~~~~~~~~~~~~~
 
-A transfer is carried into the ``clk`` domain and answered from there; in
+A transfer is carried into the ``clk`` domain and answered from there. In
 functional mode ``apb_pready`` rises within 8 ``pclk`` cycles of the access
 phase's first cycle. While the core is in reset, a transfer completes in its
 first access cycle with ``apb_pslverr`` set, reads zero and has no effect.
 While ``presetn`` is low, ``apb_pready`` is low. A transfer that ``presetn``
 cuts takes effect wholly or not at all.
 
+The ``pclk`` end learns of the core reset through synchronizers, up to three
+``pclk`` cycles after ``rst_n`` falls and up to three ``clk`` cycles and three
+``pclk`` cycles after it rises. A transfer whose access phase overlaps that
+delay can complete either way, normally or with ``apb_pslverr`` and no
+effect. A transfer whose access phase begins before the
+``pclk`` end has left reset after ``presetn`` rises is answered once it has,
+and its bound of 8 cycles counts from then.
+
 Invalidation
 ------------
 
 A write to ``INV_CMD`` sets ``INV_STATUS.BUSY`` and clears ``INV_STATUS.DONE``.
-The top then:
+The top then takes these steps.
 
-#. stops accepting misses, drops every miss that it holds and every lookup in
-   its pipeline without a fill, and marks every walk and stream-table fetch in
-   flight stale;
-#. clears the shared TLB, both walk caches and the stream-table cache (every
-   type clears them whole, 512 cycles);
-#. sends the invalidation on ``fill_`` to all four units in one cycle;
-#. waits for ``fill_ack`` from each unit;
-#. sets ``INV_STATUS.DONE``, clears ``INV_STATUS.BUSY`` and accepts misses
+#. It stops accepting misses, drops every miss that it holds and every lookup
+   in its pipeline without a fill, and marks every walk and stream-table fetch
+   in flight stale.
+#. It clears the shared TLB, both walk caches and the stream-table cache. Each
+   type clears them whole, in 512 cycles.
+#. It sends the invalidation on ``fill_`` to all four units in one cycle.
+#. It waits for ``fill_ack`` from each unit.
+#. It sets ``INV_STATUS.DONE``, clears ``INV_STATUS.BUSY`` and accepts misses
    again.
 
 A stale walk or fetch completes its reads on ``w_axi_``, and its data is written
-to no cache and sent to no unit. A unit that receives an invalidation:
+to no cache and sent to no unit.
 
-#. clears its micro-TLB entries that match (all; by ASID; by ASID and page);
-#. returns every pending request that has not been issued downstream, whether
-   translated or waiting, to the untranslated state, and forgets its
-   outstanding misses, so that it sends one new miss for each page (a miss
-   already presented on ``miss_`` and not yet accepted counts as that new
-   miss);
-#. issues nothing more downstream until every transaction that it had issued
-   (those in its ``m_axi_`` output registers included) has received its last R
-   beat or its B;
-#. then pulses ``fill_ack`` and resumes.
+A unit that receives an invalidation takes these steps.
+
+#. It clears the micro-TLB entries that match the type (all entries, those of
+   the ASID, or those of the ASID and page).
+#. It returns every pending request that has not been issued downstream,
+   whether translated or waiting, to the untranslated state, and forgets its
+   outstanding misses, so that it sends one new miss for each page. A miss
+   already presented on ``miss_`` and not yet accepted counts as that new miss.
+#. It issues nothing more downstream until every transaction that it had
+   issued (those in its ``m_axi_`` output registers included) has received its
+   last R beat or its B.
+#. It then pulses ``fill_ack`` and resumes.
 
 After ``INV_STATUS.DONE`` is set, no request is issued with a translation that
 was read before the invalidation started, and none is outstanding downstream.
@@ -562,8 +651,10 @@ and no older request of its ID and direction waits, nor for a write any older
 write) or enters the pending buffer. A pending request issues only when it is
 the oldest unissued request of its ID and direction, and a write only when it
 is the oldest unissued write. W beats pass to ``m_axi_`` only for writes that
-have been issued, in their order; the unit holds the master's W beats by
-backpressure (``s_axi_wready`` low) until then.
+have been issued, in their order, and the unit holds the master's W beats by
+backpressure (``s_axi_wready`` low) until then. The pending buffer has 16
+entries. While all of them are in use, a request that needs one waits, and the
+unit accepts no further AR or AW.
 
 A faulted or refused request takes its turn like any other. When its turn comes,
 its error response is produced only after every transaction already issued in
@@ -581,39 +672,40 @@ The cases where requests meet on one address or resource:
    * - two hits of one ID and direction
      - issue and respond in order
    * - hits and misses of one ID and direction
-     - the hit waits behind the miss; order kept
+     - the hit waits behind the miss, and the order is kept
    * - hits and misses of different IDs
-     - a hit passes a miss; the order between IDs is free
+     - a hit passes a miss, and the order between IDs is free
    * - a read and a write to one page or address
-     - no order between them (AXI4 gives none); each keeps its own
+     - no order between them (AXI4 gives none), and each keeps its own
        direction's order
    * - two writes of any IDs
      - issue in AW order
    * - a fill meeting a lookup of its page in the same cycle
      - the lookup counts the fill as a hit and sends no miss
    * - two requests of one page that miss
-     - one miss for the page; both wait for its fill
+     - one miss for the page, and both wait for its fill
    * - two units missing on one page of one ASID
-     - one walk; the second miss joins it and both units get the fill
+     - one walk, which the second miss joins, and both units get the fill
    * - one unit missing on a page with two stream IDs of one ASID
-     - one walk; the second miss gets a retry until the walk ends, then
-       hits in the shared TLB
+     - one walk, and the second miss gets a retry until the walk ends and
+       then hits in the shared TLB
    * - a walk's fill meeting lookups in flight
      - lookups that read the set before the write see the fill by
-       forwarding; no page gets two entries
+       forwarding, and no page gets two entries
    * - all four walk slots busy
      - a miss that needs a new walk gets a retry
    * - an invalidation meeting walks, fetches and fills
-     - see `Invalidation`_; stale data reaches no cache and no unit
+     - stale data reaches no cache and no unit (see `Invalidation`_)
    * - streams whose IDs share bits 7:0
-     - they share a stream-table cache word; each miss of the other stream
-       refetches the entry; the fetched entry completes its own lookup
+     - they share a stream-table cache word, so each miss of the other
+       stream refetches the entry, and the fetched entry completes its own
+       lookup
    * - a fault record while the ring is full
      - dropped, ``OVERFLOW`` set, the request still gets SLVERR
    * - an APB access while the core is in reset
      - ``apb_pslverr``, no effect
    * - ``CTRL.ENABLE`` cleared with transactions in flight
-     - they complete; no new AR or AW is accepted
+     - they complete, and no new AR or AW is accepted
 
 Resets
 ------
@@ -626,23 +718,29 @@ Resets
      - Leaves running
      - Minimum length
    * - ``rst_n`` alone
-     - registers, units, walker, fault writer, the core end of the APB
-       handshake; then the clear sequencer runs
-     - the APB end: transfers complete with ``apb_pslverr``
+     - registers, units, walker, fault writer and the core end of the APB
+       handshake, after which the clear sequencer runs
+     - the APB end, whose transfers complete with ``apb_pslverr``
      - 5 ``pclk`` periods (100 ns) in functional mode
    * - ``presetn`` alone
-     - the APB end of the handshake; the core end is cleared synchronously
+     - the APB end of the handshake at once, and the core end of it
+       synchronously
      - translation, registers, walks
      - 5 ``pclk`` periods (100 ns)
 
 Both resets are asserted asynchronously and released through two-stage
 synchronizers on their own clocks. While a domain is in reset none of its ports
-accepts a transfer: the AXI slave ports hold ``awready``, ``wready`` and
-``arready`` low, the masters hold their valids low, and APB holds
-``apb_pready`` low. ``rst_n`` must be asserted together with the resets of the
-AXI neighbours, or after ``CTRL.ENABLE`` has been cleared and ``STATUS.IDLE``
-read as 1, because responses still outstanding downstream would otherwise be
-matched to new requests.
+accepts a transfer or offers one. The AXI slave ports hold ``awready``,
+``wready`` and ``arready`` low and their ``bvalid`` and ``rvalid`` low, the AXI
+masters hold their valids and their ``bready`` and ``rready`` low, and APB
+holds ``apb_pready`` low. After ``rst_n`` rises the AXI ports stay closed until
+the core reset synchronizer has released, and the slave ports then accept no AR
+or AW until ``CTRL.ENABLE`` is set.
+
+``rst_n`` must be asserted together with the resets of the AXI neighbours, or
+after ``CTRL.ENABLE`` has been cleared and ``STATUS.IDLE`` read as 1, because
+responses still outstanding downstream would otherwise be matched to new
+requests.
 
 Latency
 -------

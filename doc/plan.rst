@@ -1,0 +1,959 @@
+Design specification
+====================
+
+Pegomancy-SMMU is the system MMU of the SoC. It translates the 39-bit virtual
+addresses of four AXI4 master clusters (TSN Ethernet DMA, display, GPU and
+PCIe) into 40-bit physical addresses, using three-level page tables with 4 KB
+pages. Each cluster has its own translation unit with a micro-TLB, and the four
+units share a TLB, a table walker and a fault queue. The block is built in IHP
+SG13G2 for a core clock of 115 MHz. The top level ``smmu`` contains four placed
+copies of the hardened partition ``smmu_tu`` (instances ``u_tu0`` to
+``u_tu3``) and 11 SRAM macros, about 78,000 cells in all once placed.
+
+The ports, link messages, in-memory tables, registers, ordering and latencies
+are fixed in the interface specification. This specification describes the
+structure that produces them, its floorplan, clocking and timing budgets, and
+the kit update that follows sign-off.
+
+Data flow
+---------
+
+A request from cluster K enters unit K on ``sK_axi_``. The unit looks up its
+stream ID (AxUSER) and virtual page in the micro-TLB, checks the page's
+permissions against the access and, on a hit, sends the request with its
+physical address on ``mK_axi_``. Read data and write responses return the same
+way unchanged.
+
+On a micro-TLB miss the unit keeps the request in its pending buffer and sends
+one miss for the page on its ``miss_`` link. At the top, the miss arbiter takes
+one miss per cycle from the four links and reads the stream-table cache, which
+gives the stream's ASID and level-1 table, together with the shared TLB. A
+shared-TLB hit goes back to the unit as a fill on ``fill_``. A shared-TLB miss
+starts a walk, which reads the three descriptor levels through the walk caches
+and the walk master ``w_axi_``. The walk result is written into the shared TLB
+and sent as a fill to the units that wait for the page. The unit writes the
+fill into its micro-TLB and releases the pending requests of the page.
+
+Faults found by a walk or by a unit's permission check are written as 16-byte
+records to a ring in memory through ``w_axi_``, and ``irq`` tells software that
+records are waiting. Software configures the block and starts invalidations
+through the APB register file, which runs on ``pclk``.
+
+.. list-table:: Planned sizes
+   :header-rows: 1
+
+   * - Item
+     - Planned
+   * - cells in one partition
+     - 16,000
+   * - cells in the top's own logic
+     - 14,000
+   * - unique cells
+     - 30,000
+   * - micro-TLB entries (``UTLB_ENTRIES``)
+     - 16, accepted range 12 to 22
+   * - pending-buffer entries per unit
+     - 16
+   * - shared-TLB entries
+     - 2,048 (4 ways of 512 sets)
+   * - walks in flight
+     - 4
+
+Translation unit
+----------------
+
+Requests cross the partition from west to east. They come in on ``s_axi_`` at
+the west edge and leave on ``m_axi_`` at the east edge, and the miss and fill
+link uses the south edge. All partition outputs are driven by flops, outgoing
+ready signals included. An input reaches a flop through at most the load
+enable of its channel's register, which leaves most of the cycle to the
+top's wiring. An incoming ready drives that load enable directly, because a
+registered ready would present a transfer twice or halve the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - slave interface
+     - skid registers on the five ``s_axi_`` channels
+   * - request select
+     - one AR or AW per cycle into the lookup, round-robin, with write data
+       kept in AW order
+   * - micro-TLB
+     - fully associative, ``UTLB_ENTRIES`` entries with a 52-bit tag
+   * - permission check
+     - read, write, execute and privilege against AxPROT in the lookup cycle
+   * - pending buffer
+     - 16 entries for requests that missed or wait behind an older request
+   * - miss and fill port
+     - one outstanding miss per page, and fault reports, on ``miss_``, with
+       fills and invalidations on ``fill_``
+   * - master interface
+     - skid registers on the five ``m_axi_`` channels
+   * - response path
+     - R and B back to the master, merged with local error responses
+
+Slave interface
+~~~~~~~~~~~~~~~
+
+Each of the five ``s_axi_`` channels passes through a two-entry skid register
+(``skid_buffer``). Ready and valid signals toward the master come from flops,
+and each channel still carries one transfer per cycle. While ``fill_enable``
+is low the AW and AR channels accept nothing.
+
+Request select
+~~~~~~~~~~~~~~
+
+Request select passes one AR or AW per cycle into the lookup and alternates
+between them when both wait. It loads the key register with the stream ID
+(AxUSER[8:0]) and the virtual page (address bits 38:12). W beats are not looked
+up. They stay in the slave interface, in AW order, until their write issues.
+
+Micro-TLB
+~~~~~~~~~
+
+Each micro-TLB entry holds a 52-bit tag of stream ID (9 bits), ASID (16) and
+virtual page (27), with the physical page (28 bits), the four permissions and a
+valid bit. Each entry compares all 52 tag bits against one key under a mask. A
+lookup masks the ASID. An invalidation masks the stream ID and page for type 1,
+the stream ID alone for type 2, and all bits for type 0. Lookups and
+invalidations therefore share the comparators.
+
+A fill overwrites the entry that holds its stream ID and page, or else the
+entry that the replacement pointer names. The pointer is a pseudo-LRU or
+round-robin pointer, as the RTL decides. The key in the lookup stage is also
+compared against the fill written in the same cycle, so a request that meets
+the fill of its page counts as a hit and sends no miss.
+
+The compare across all entries, the one-hot select and the permission check
+share one cycle, next to the 64-bit data channels. The tag flops, the key
+register and the select logic are therefore placed as one group.
+
+Permission check
+~~~~~~~~~~~~~~~~
+
+The selected entry's permissions are checked against the access type and AxPROT
+in the lookup cycle, by the rules in the interface specification (section
+Translation). A pending request is checked in the same way when the translation
+of its page arrives. A request that fails is marked faulted, and the unit sends
+a fault report for it on ``miss_``, so that permission faults reach the fault
+queue as walk faults do.
+
+Pending buffer
+~~~~~~~~~~~~~~
+
+A request takes a pending entry when it misses, or when it hits but an older
+unissued request of its ID and direction waits (for a write, any older
+unissued write). A hit stores its translation in the entry at once. An entry is
+waiting, translated or faulted. A translation fill marks the waiting entries of
+its page translated, or faulted where the permissions deny the access, and a
+fault fill marks them faulted.
+
+An entry issues only when it is the oldest unissued entry of its ID and
+direction. Writes issue in arrival order whatever their IDs, because AXI4 write
+data carries no ID and must reach the interconnect in AW order. Hits can
+therefore pass a miss only on other IDs. A write that waits keeps its W beats in
+the master by backpressure, and the unit has no write-data buffer beyond its
+skid registers. When all 16 entries are in use, a request that needs one stalls
+the lookup and the slave interface stops accepting AR and AW.
+
+Miss and fill port
+~~~~~~~~~~~~~~~~~~
+
+The port sends one miss for each page (stream ID and virtual page) that has
+pending requests and no miss outstanding, and a fault report for each request
+that fails its permission check. Both use ``miss_``. Fills, faults, retries and
+invalidations arrive on ``fill_``, which is ready whenever the unit is out of
+reset, so the top does not wait on a unit. A retry makes the port send the miss
+again. ``miss_idle`` tells the top that the unit is empty, and ``fill_ack``
+reports a finished invalidation. The message rules are in the interface
+specification (section Miss and fill link).
+
+Master interface
+~~~~~~~~~~~~~~~~
+
+The five ``m_axi_`` channels pass through skid registers, so the valids and
+payloads toward the interconnect come from flops, and ``m_axi_awready``,
+``m_axi_wready`` and ``m_axi_arready`` drive the load enables directly. A
+counter for each direction holds the number of transactions issued and not yet
+answered (last R beat, or B).
+
+Response path
+~~~~~~~~~~~~~
+
+R and B pass from ``m_axi_`` back to ``s_axi_`` unchanged, and the response
+path merges the local error responses of faulted and refused requests into
+them. A local error waits until the outstanding counter of its direction is
+zero, and no later transaction of that direction issues until the master has
+accepted the error response. A local SLVERR therefore cannot overtake the
+response of an older transaction with the same ID.
+
+Invalidation in the unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An invalidation arrives on ``fill_``. The unit clears the matching micro-TLB
+entries through the masked compare, returns its unissued pending entries to
+waiting, forgets its outstanding misses and sends them again. It then waits until both
+outstanding counters are zero and pulses ``fill_ack``. The acknowledge has its
+own wire, because ``miss_`` stays closed while an invalidation runs.
+
+Micro-TLB hit pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+A micro-TLB hit reaches ``m_axi_`` three cycles after its handshake on
+``s_axi_``, one cycle inside the requirement of 4. Each stage takes one
+request per cycle, so the unit sustains one translation per cycle on hits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - slave interface
+     - AR or AW handshake on ``s_axi_``
+   * - 1
+     - request select
+     - key register loaded with stream ID and page
+   * - 2
+     - micro-TLB and permission check
+     - compare against all entries and the fill of this cycle, one-hot
+       select, permission and order check
+   * - 3
+     - master interface
+     - translated request in the ``m_axi_`` output register, valid asserted
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - miss arbiter
+     - round-robin over the four ``miss_`` links, with the walker's writes
+       taking the slot of their cycle
+   * - stream-table cache
+     - 256 words, direct-mapped on stream ID bits 7:0, giving the table base
+       and ASID
+   * - shared TLB
+     - 4 ways of 512 sets, tags in four 512 x 64 macros, page and permissions
+       in four 512 x 32 macros
+   * - walker
+     - single-stage, three levels, 4 KB pages, four walks in flight
+   * - walk caches
+     - level-1 and level-2 descriptors, one 256 x 64 macro each
+   * - walk AXI master
+     - ``w_axi_``, reads for walks and stream-table fetches, writes for fault
+       records
+   * - fault-queue writer
+     - 16-byte records to a ring in memory, with ``irq``
+   * - register file
+     - APB slave on ``pclk`` with a handshake into ``clk``
+   * - clear sequencer
+     - writes all macro words invalid after reset and in each invalidation
+
+Miss arbiter
+~~~~~~~~~~~~
+
+Each link's miss is registered at the top's edge. The arbiter grants one of the
+four input registers per cycle in round-robin order and starts its lookup. A
+walk result that must be written into the shared TLB takes the slot of its
+cycle, and no unit looks up in that cycle. Fault reports are passed to the
+fault-queue writer. The arbiter holds all four ``miss_ready`` low while the clear
+sequencer runs and while an invalidation is in progress.
+
+Stream-table cache
+~~~~~~~~~~~~~~~~~~
+
+The stream-table cache is direct-mapped on stream ID bits 7:0 and is tagged
+with bit 8. It is read in the same cycle as the shared-TLB macros, because
+both indexes come straight from the miss. A stream-table miss fetches the
+entry through a walk slot, writes it into the cache and runs the lookup again
+before any walk starts. Two streams whose IDs share bits 7:0 share one word, so
+each refetches the entry after the other has used it.
+
+Shared TLB
+~~~~~~~~~~
+
+The set index is the low nine bits of the virtual page. The tag holds the ASID
+and page bits 26:9, so a page walked for one stream serves all streams of its
+ASID. All eight shared-TLB macros are read in the arbitration cycle, the read
+data is registered beside the macros in the next cycle, and the ASID from the
+stream-table cache joins the way compare in the cycle after.
+
+No page may have two entries in the shared TLB. The way compare also matches against the walker's
+writes in the cycles that its macro read could not see, and a new miss
+joins a walk of the same page that is in flight or has just retired. The way
+select is built so that two hits would still give one way's data, and an
+assertion flags two hits. A walk result writes one tag macro and one data macro
+of the way that the replacement policy picks, which the RTL fixes.
+
+Walker
+~~~~~~
+
+The walker has four walk slots. A walk reads the level-1, level-2 and level-3
+descriptors of its page, taking the first two from the walk caches when they
+hold them, and finishes with a shared-TLB write and a fill to each unit that
+waits. A second miss to the page of a walk in flight, with the same ASID, joins
+the walk. The walk records each joined unit with the stream ID of that unit's
+miss, and each unit's fill carries that stream ID.
+
+A miss that needs a new walk while all four slots are busy gets a retry. A
+unit whose second miss names the page of a walk that it has already joined
+under another stream ID of the same ASID also gets a retry, and hits in the
+shared TLB once the walk ends. A stream-table entry or descriptor with V = 0,
+or a read that returns an error, ends the walk with a fault. The fault is written as one record, with
+the details of the miss that started the walk, and each joined unit gets a
+fault fill.
+
+A walk or stream-table fetch that is in flight when an invalidation starts is
+marked stale. It completes its reads on ``w_axi_``, and its data is written to
+no cache and sent to no unit. It is not run again, because its joined units
+could then receive a translation made for another stream. Each unit sends its
+misses again after the invalidation, with the stream IDs of its requests.
+
+Walk caches
+~~~~~~~~~~~
+
+The two walk caches hold level-1 and level-2 descriptors, tagged by ASID and
+the address bits that select them (38:30 for level 1, 38:21 for level 2). A
+walk writes each level-1 or level-2 descriptor with V = 1 that it reads into
+its cache.
+An invalidation clears both caches whole.
+
+Walk AXI master
+~~~~~~~~~~~~~~~
+
+The walk master carries the walk slots' descriptor reads and stream-table
+fetches, and the fault-queue writer's records. Each slot has one read
+outstanding at a time with its slot number as ARID, so responses can return in
+any order between slots. Records are written one at a time. The AXI fields are
+given in the interface specification (section Walk master).
+
+Fault-queue writer
+~~~~~~~~~~~~~~~~~~
+
+The fault-queue writer takes the walks' faults and the units' fault reports,
+builds a 16-byte record for each and writes it as a two-beat burst at the
+producer index. ``FQ_PROD`` advances when the B response arrives. A record that
+finds the ring full is dropped and sets ``FQ_STATUS.OVERFLOW``. ``irq`` is
+driven from a flop on ``clk``.
+
+Register file
+~~~~~~~~~~~~~
+
+The registers are in the ``clk`` domain. The APB end on ``pclk`` stores the
+address, write data and strobes of a transfer in held registers and raises a
+request, which reaches the ``clk`` end through a two-stage synchronizer. The
+``clk`` end carries out the access and returns the read data and response with
+an acknowledge, which reaches the APB end through a two-stage synchronizer on
+``pclk``. The held registers are read only once the synchronized request or
+acknowledge qualifies them. While the core is in reset, the APB end answers
+each transfer itself with ``apb_pslverr``.
+
+Clear sequencer
+~~~~~~~~~~~~~~~
+
+After each release of the core reset, and in each invalidation, the clear
+sequencer writes one set address of all 11 macros in each cycle with an
+all-zero word, whose valid bit is 0. It takes 512 cycles, and the 256-word
+macros are clear after the first 256. The miss arbiter accepts no miss
+meanwhile. The macros' contents are undefined at power-up and survive a reset,
+so no lookup reads a macro word before this pass has cleared it.
+
+Invalidation
+~~~~~~~~~~~~
+
+A write to ``INV_CMD`` starts the steps given in the interface specification
+(section Invalidation). The top closes the miss links, drops the misses and
+lookups it holds, marks walks and fetches in flight stale and runs the clear
+sequencer. It then sends the invalidation to all four units and waits for
+their acknowledges before it sets ``INV_STATUS.DONE``. The micro-TLBs are
+cleared last, because lookups during the 512-cycle clear could otherwise refill
+a micro-TLB that was already cleared. Pending requests that had not issued
+return to waiting in their units and miss again, and the acknowledge waits for
+all issued requests to be answered, so no transaction with an old translation
+is outstanding when ``INV_STATUS.DONE`` is set.
+
+Shared-TLB hit pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The shared-TLB hit is counted at the unit's ports, as the testbench measures
+it. A request that misses in the micro-TLB and hits in the shared TLB reaches
+``m_axi_`` eleven cycles after its handshake on ``s_axi_``. Less the three
+cycles of a micro-TLB hit, that is 8 against the requirement of 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Work
+   * - 2
+     - unit
+     - micro-TLB miss, pending entry taken
+   * - 3
+     - unit
+     - miss register at the partition edge drives ``miss_``
+   * - 4
+     - top
+     - link input register
+   * - 5
+     - top
+     - arbitration, address to the eight shared-TLB macros and the
+       stream-table cache
+   * - 6
+     - top
+     - macro read data registered beside the macros
+   * - 7
+     - top
+     - ASID joins the way compare, compare against recent writes, way select
+   * - 8
+     - top
+     - fill register drives ``fill_``
+   * - 9
+     - unit
+     - fill input register
+   * - 10
+     - unit
+     - micro-TLB write, fill forwarded into the lookup, pending entry
+       translated
+   * - 11
+     - unit
+     - request in the ``m_axi_`` output register
+
+Memories
+--------
+
+All macros are at the top, behind one wrapper for each size (``sram_512x64``,
+``sram_512x32``, ``sram_256x64``). Words are written and read whole, so the
+wrappers tie the bit masks high, the BIST inputs inactive and ``A_DLY`` to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+   * - ``u_stlb_tag0`` to ``u_stlb_tag3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - 784.48 x 191.34
+   * - ``u_stlb_data0`` to ``u_stlb_data3``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 4
+     - 416.64 x 191.34
+   * - ``u_walk_cache_l1``, ``u_walk_cache_l2``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2
+     - 784.48 x 118.78
+   * - ``u_stream_cache``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - 784.48 x 118.78
+
+The macros cover 1.20 mm2. At the slow corner their clock-to-output time is
+6.4 ns for 512 words and 5.2 ns for 256 words, of the 8.695 ns period. Their
+input hold time is 0.85 ns on the address and 1.05 ns on the data input at the
+slow corner (0.34 ns and 0.41 ns at the fast corner), on about 800 timed pins
+of which 576 are data inputs. Read data is therefore registered in flops placed
+along each macro's pin edge, with no logic between. The pins lie on the south
+edge of a macro in orientation R0.
+
+Shared-TLB words
+~~~~~~~~~~~~~~~~
+
+A shared-TLB entry is one word in the tag macro and one word in the data macro
+of its way, at the set address. Bits not listed are written as zero and
+ignored on reading.
+
+.. list-table:: Tag word (512 x 64)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 16:1
+     - ASID
+   * - 34:17
+     - virtual page bits 26:9
+
+.. list-table:: Data word (512 x 32)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:0
+     - physical page (address bits 39:12)
+   * - 28
+     - read permission
+   * - 29
+     - write permission
+   * - 30
+     - execute permission
+   * - 31
+     - unprivileged permission
+
+Stream-table cache and walk-cache words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of these macros holds one entry per word. The fields that a word must
+hold are listed below. Their bit positions, and the split of each walk cache's
+key between index and tag, are fixed in the RTL and are added to these tables
+as a Bits column.
+
+.. list-table:: Stream-table cache word (256 x 64, index stream ID bits 7:0)
+   :header-rows: 1
+
+   * - Field
+     - Width
+   * - valid
+     - 1
+   * - stream ID bit 8
+     - 1
+   * - ASID
+     - 16
+   * - physical page of the level-1 table
+     - 28
+
+.. list-table:: Walk-cache word (256 x 64, one macro for each level)
+   :header-rows: 1
+
+   * - Field
+     - Width
+   * - valid
+     - 1
+   * - ASID
+     - 16
+   * - address bits 38:30 (level 1) or 38:21 (level 2)
+     - 9 or 18, less the bits used as index
+   * - physical page of the next table
+     - 28
+
+Clocks, modes and resets
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Drives
+   * - ``clk``
+     - 115 MHz (8.695 ns)
+     - 25 MHz (40 ns)
+     - the top's logic, the macros and the four partitions
+   * - ``pclk``
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - 25 MHz (40 ns)
+     - the APB end of the register-file handshake
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - translation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift through all chains
+
+The two clocks are timed as unrelated in both modes. Signals cross between them
+only in the register-file handshake and in the reset clears described below.
+``irq`` and all registers are on ``clk``. With ``test_mode`` at 1 the reset
+synchronizers are bypassed and the resets act on the flops directly, because the
+synchronizer flops are loaded by scan and would otherwise reset the chains.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low, asserted asynchronously and released through a two-stage
+synchronizer (``reset_sync``) on the domain's clock. The partition's ``rst_n`` is
+the output of the top's core synchronizer, so it is asserted at once and
+released synchronously to ``clk``. Held address and data registers have no
+reset, and the valid flags that qualify them do.
+
+Each end of the register-file handshake is cleared asynchronously only by the
+reset of its domain. The other domain's reset reaches it through a two-stage
+synchronizer on the local clock as a synchronous clear, so that a reset of one
+domain does not clear a flop of the running domain at an arbitrary point
+of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Core domain (``clk``)
+     - APB domain (``pclk``)
+   * - ``rst_n`` alone
+     - All flops with a reset are cleared at once, in the units, walker,
+       fault-queue writer, register file and the core end of the handshake.
+       After the release the clear sequencer runs.
+     - The APB end is cleared synchronously. Transfers then complete with
+       ``apb_pslverr`` and have no effect.
+   * - ``presetn`` alone
+     - The core end of the handshake is cleared synchronously. Translation,
+       walks and the registers carry on.
+     - The APB end is cleared at once, and ``apb_pready`` is low.
+   * - both
+     - cleared at once
+     - cleared at once
+
+No port accepts a transfer while the logic behind it is in reset, and none
+accepts one before that logic's synchronizer has released it. The signals that
+each port holds in reset are listed in the interface specification (section
+Resets).
+
+The minimum length of a reset is set by the synchronous clear that it causes in
+the other domain. Counted in periods of that domain's clock, the clear needs
+the steps below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Periods
+   * - an edge of the first synchronizer stage samples the asserted reset
+       cleanly (the first edge can fall on the assertion and resolve either
+       way)
+     - 2
+   * - the second stage presents the synchronous clear
+     - 1
+   * - the clear holds while the two synchronizer stages that carry the
+       handshake from the reset end flush the values that they held before
+       the reset
+     - 2
+   * - total
+     - 5
+
+For ``rst_n`` the clear is on ``pclk``, so the minimum is 5 x 20 ns = 100 ns.
+The core domain itself needs no more than this, because its flops and the
+partitions' flops are cleared asynchronously, pipelines included, and the
+100 ns cover more than 11 ``clk`` cycles. For ``presetn`` the clear is on
+``clk`` and needs 5 x 8.695 ns = 43.5 ns. The interface specification sets the
+same 100 ns for it, which covers this. The lengths apply in functional mode. In
+shift mode the synchronizers are bypassed.
+
+Floorplan
+---------
+
+The die is a rectangle about 1.5 times as wide as tall. The four partitions
+stand in one column along the west edge, ``u_tu0`` at the south and ``u_tu3``
+at the north, all in orientation R0. Plain channels of 60 um separate them,
+and a fourth channel of 60 um under ``u_tu0`` takes that partition's
+south-edge pins. Each partition's ``s_axi_`` pins face the west edge across a
+strip that holds the port buffers, and its ``m_axi_`` pins face the macro
+field.
+
+The east part of the die is the macro field. Its north holds four rows, each
+pairing the tag macro and the data macro of one way. Rows are mirrored in pairs
+(R0 above MX), so that the pin edges of a pair face one shared logic band of
+60 um. The shared-TLB logic and the read-data flops sit in these bands, and
+the other sides of each macro keep a halo of 10 um. The two walk-cache macros
+form a third pair below them, and the stream-table cache lies last in R0 with
+its band to the south. The walker and the fault-queue writer sit south of the
+field beside the ``w_axi_`` pins, and the register file and the APB handshake
+near the ``apb_`` pins.
+
+Each unit's translated AXI bus runs east at the height of its partition. It
+crosses the macros on Metal5, above their obstructions, which end at Metal4,
+and the logic bands on Metal3. Repeaters stand in the bands, and the port
+buffers at the east edge.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Level and edge
+     - Signals
+     - Pins
+     - Mean pitch (um)
+   * - partition, west
+     - ``s_axi_``
+     - 330
+     - 1.3
+   * - partition, east
+     - ``m_axi_``
+     - 314
+     - 1.4
+   * - partition, south
+     - ``miss_``, ``fill_``, clock, reset, scan
+     - 168
+     - 10
+   * - top, west
+     - ``sK_axi_``, each within the height of its partition and channel
+     - 4 x 330
+     - 1.5
+   * - top, east
+     - ``mK_axi_``, at the height of each partition
+     - 4 x 314
+     - 1.6
+   * - top, south
+     - ``w_axi_`` (298), ``apb_`` (88), scan (44), clocks and resets (4),
+       ``irq``
+     - 435
+     - 7
+
+Sizes
+~~~~~
+
+The sizes below are a first estimate. They will be replaced by the placed cell
+areas of the first synthesis, through the same formulae. A_cp is the placed
+cell area of one partition and A_ct that of the top's logic, with scan and
+repair. The macros cover A_m = 1.20 mm2. The core margin is m = 17.5 um, the
+channel c = 60 um, the logic band b = 60 um and the halo h = 10 um. The
+partition's core margin is neglected here and is added to its outline when
+the sizes are replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Formula
+     - First estimate
+   * - partition area A_p
+     - A_cp / 0.58
+     - 0.423 / 0.58 = 0.73 mm2
+   * - die height H
+     - chosen so that the die is about 1.5 times as wide as tall
+     - 2.00 mm
+   * - partition height h_p
+     - (H - 2m - 4c) / 4
+     - (2,000 - 35 - 240) / 4 = 431 um
+   * - partition width w_p
+     - A_p / h_p
+     - 1.69 mm
+   * - macro field width W_f
+     - 784.48 + 416.64 + 4h, rounded up
+     - 1,241 um, so 1.25 mm
+   * - macro field height H_f
+     - 4 x 191.34 + 3 x 118.78 + 4b + 7h
+     - 1,122 + 240 + 70 = 1,432 um
+   * - top area outside the partitions A_t
+     - (A_ct + A_m) / 0.52
+     - (0.39 + 1.20) / 0.52 = 3.06 mm2
+   * - core width W_c
+     - (A_t + 4 A_p) / (H - 2m)
+     - (3.06 + 2.92) / 1.965 = 3.04 mm
+   * - die width W
+     - W_c + 2m
+     - 3.08 mm
+   * - port-buffer strip and gap between column and field
+     - W_c - w_p - W_f
+     - 100 um
+   * - south logic area height
+     - H - 2m - H_f
+     - 533 um
+
+H_f counts one halo at the north edge and two between neighbouring groups of
+rows. The die is then 1.54 times as wide as tall.
+
+Utilization is measured by a script of the project at each level as the area
+of the level's standard cells (taps included, fill and decap excluded) and
+macros, over its core area less the footprints of its partitions. Halos and
+channels stay in the denominator. The outline is sized to reach 58% in the
+partition and 52% at the top.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+The partitions route signals on Metal1 to Metal4 and carry their grid on
+Metal5, with their supply pins on Metal5. The top routes signals up to Metal5
+and carries its grid on Metal5, TopMetal1 and TopMetal2. TopMetal1 straps join
+each partition's Metal5 pins, and Metal5 straps cross the macros' Metal4 supply
+pins.
+
+The static IR drop allowed is 3% on each rail. A partition's drop adds to the
+top's, because its grid is fed from the top, so the budget is split into 1% in
+the partition and 2% at the top.
+
+Timing budgets
+--------------
+
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast corners, with 5% OCV at both. The setup uncertainty is 0.26 ns and the
+hold uncertainty 50 ps in all modes.
+
+Port budgets count from the mean clock arrival at the registers, with an
+``sg13g2_buf_4`` driving each input and 15 fF on each output. At the top
+they are the requirements' figures. The same value applies to inputs and
+outputs, with a minimum delay of 0.
+
+.. list-table:: Top-level budgets
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Delay outside (ns)
+   * - ``sK_axi_``
+     - ``clk``
+     - 3.5
+   * - ``mK_axi_``
+     - ``clk``
+     - 4.3
+   * - ``w_axi_``
+     - ``clk``
+     - 3.9
+   * - ``apb_``
+     - ``pclk``
+     - 8.0
+
+The partition's budgets add the top's share of each path to the delay outside.
+``s_axi_`` gains 0.5 ns for the strip, because the partition abuts the west
+edge. ``m_axi_`` gains 1.7 ns for the crossing of the macro field with
+repeaters. The miss and fill link is split at half the period. The partition
+takes the top's driver and load, and its figures are derived again from the
+top's routed wires before sign-off.
+
+.. list-table:: Partition budgets (first split)
+   :header-rows: 1
+
+   * - Interface
+     - Delay outside (ns)
+     - Left inside (ns)
+   * - ``s_axi_``
+     - 3.5 + 0.5 = 4.0
+     - 8.695 - 0.26 - 4.0 = 4.435
+   * - ``m_axi_``
+     - 4.3 + 1.7 = 6.0
+     - 8.695 - 0.26 - 6.0 = 2.435
+   * - ``miss_``, ``fill_``
+     - 4.35
+     - 8.695 - 0.26 - 4.35 = 4.085
+
+The 2.435 ns inside on ``m_axi_`` hold only a flop and the path between it and
+the pin, because outputs come from flops and inputs meet at most a load enable
+before their flop.
+
+Clock tree
+----------
+
+One tree on ``clk`` feeds the top's flops, the macros and the four partitions'
+``clk`` pins. It takes each partition's insertion delay from the partition's
+timing view, so that the partitions' flops and the top's flops are clocked
+together and flat timing across the hierarchy closes. ``pclk`` drives only the
+APB end of the handshake and its scan chain.
+
+The macros are clocked about 0.9 ns early at the slow corner, by a skew target
+in the clock-tree script. The advance is sized on the data-input hold of
+1.05 ns, the largest hold of the macros. It meets that hold by skew instead of
+hold cells at both corners and gives the read path the same margin, while the
+worst control-pin setup still leaves about 6.7 ns for the address path. Few
+delay cells are then needed, which also keeps down the work of the kit update.
+
+Each register bank is behind a clock gate with a test enable
+(``sg13g2_slgcp_1``, instantiated in the ``clock_gate`` wrapper). The platform
+lists this cell as dont-use, so the flow allows it by name for the wrapper's
+instances.
+
+Scan
+----
+
+All registers are scan flops, and ``scan_en`` opens the clock gates in shift
+mode through their test enable. No chain mixes clocks, and no chain ends on a
+synchronizer's first stage, because that stage would then also drive a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - four in each partition
+     - ``clk``
+     - partition ``scan_in[3:0]``, ``scan_out[3:0]``, top bits 4K+3 to 4K for
+       partition K
+   * - four at the top
+     - ``clk``
+     - top ``scan_in[19:16]``, ``scan_out[19:16]``
+   * - one at the top
+     - ``pclk``
+     - top ``scan_in[20]``, ``scan_out[20]``
+
+Kit update
+----------
+
+After both levels sign off, the kit is updated. A script derives the update
+from the installed kit at build time, as a list of banned cells and as
+extraction and wire models in which the unit capacitance of Metal2 to Metal5 is
+10% higher. The banned cells are the delay cells, the four-input AND-OR-invert
+gates and the drive-1 buffers and inverters. In the installed library these are
+``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``,
+``sg13g2_a22oi_1``, ``sg13g2_buf_1`` and ``sg13g2_inv_1``. The clock gate
+``sg13g2_slgcp_1`` has drive 1 but is not a buffer, and stays.
+
+The update is applied as an ECO to each level's signed-off routed database. The
+RTL and scripts of the signed-off design stay as they are, so that the build
+still reproduces that database, and the ECO is a scripted stage on it. It
+replaces the banned instances, repairs what the new capacitance breaks, and
+signs off as a variant of each level's configuration that compares the result
+with the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Limit at each level
+   * - banned instances left
+     - none
+   * - targets under the new capacitance
+     - the targets of this specification hold
+   * - outline, pins and macros
+     - unchanged
+   * - instances added, removed or resized beyond the replacements
+     - at most 5%
+
+An instance that stands in for a banned one at its place counts as its
+replacement. That covers a chain of buffers for a delay cell, a two-cell or
+tied form for a four-input AND-OR-invert gate, and a drive-2 cell for a drive-1
+one. Any other change counts toward the 5%. A trial run of the ECO script on
+the first routed database of each level reports both counts before closure.
+
+Verification
+------------
+
+The top-level testbench prints the figures below, which the sign-off goals
+read. The partition's testbench prints the first two for its one unit. A
+testbench that cannot measure a figure prints no line for it, so the goal fails
+instead of passing on a default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+     - Bound
+   * - ``FIGURE hit_translations_per_cycle X``
+     - the lowest of the units' translations per cycle in the steady window
+       of the sustained micro-TLB-hit workload
+     - at least 1.0
+   * - ``FIGURE utlb_hit_cycles N``
+     - the longest uncontended micro-TLB hit, from the AR or AW handshake on
+       ``sK_axi_`` to the request on ``mK_axi_``
+     - at most 4
+   * - ``FIGURE stlb_hit_cycles N``
+     - the longest uncontended shared-TLB hit at the same ports, less the
+       micro-TLB hit latency of the same run
+     - at most 10
+
+The miss and fill protocol and the unit's pipeline are model-checked by
+``make model`` outside CI, at the smallest sizes at which requests collide. The
+link model has two units, two streams, two pages, two ASIDs and two AXI IDs,
+and treats each message as atomic, the shared-TLB lookup included. It leaves
+out writes, permissions and fault reports, the walk caches, the fault queue and
+the clear after reset. The pipeline model checks the lookup's forwarding cycle
+by cycle. Each case found in review is listed, with the test that covers it,
+in the design review.
