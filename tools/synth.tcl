@@ -1,7 +1,3 @@
-# Settings come from the environment, as the root Makefile exports them:
-# SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_OUT, SYNTH_LIBS, SYNTH_LEFS,
-# SYNTH_DONT_USE, SYNTH_RESETS, SYNTH_BLACKBOXES, SYNTH_PARAMETERS and
-# SYNTH_THREADS.
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     if {$default eq ""} { error "synthesis needs $name" }
