@@ -4,6 +4,7 @@ module skid_buffer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             in_enable,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -54,10 +55,12 @@ module skid_buffer #(
       if (!out_valid || out_ready) begin
         out_valid   <= spare_valid || in_valid && in_ready;
         spare_valid <= 1'b0;
-        in_ready    <= 1'b1;
+        in_ready    <= in_enable;
       end else if (in_valid && in_ready) begin
         spare_valid <= 1'b1;
         in_ready    <= 1'b0;
+      end else begin
+        in_ready    <= in_ready && in_enable;
       end
     end
   end
