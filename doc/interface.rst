@@ -205,9 +205,9 @@ in order.
      - type of an invalidation (kind 2), 0 all, 1 by ASID, 2 by ASID and page
    * - ``fill_enable``
      - 1
-     - outside the handshake, a copy of ``CTRL.ENABLE``. While it is low the
-       unit accepts no new AR or AW, and transactions already accepted
-       complete.
+     - outside the handshake, a copy of ``CTRL.ENABLE``. From the third
+       cycle after it falls the unit accepts no new AR or AW, and
+       transactions already accepted complete.
    * - ``fill_ack``
      - 1
      - unit to top, outside the handshake, a one-cycle pulse when the unit

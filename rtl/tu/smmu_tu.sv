@@ -397,21 +397,12 @@ module smmu_tu #(
   // miss link, one message at a time
   logic        push;
   logic        push_fault;
-  logic        push_q;
-  logic        miss_in_ready;
   logic        link_busy;
   logic        link_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      push_q <= 1'b0;
-    end else begin
-      push_q <= push;
-    end
-  end
-
-  assign link_busy = miss_valid || push_q;
-  assign link_free = !link_busy && miss_in_ready;
+  // miss_ready only clears the valid, so a new message waits for the cycle after a handshake
+  assign link_busy = miss_valid;
+  assign link_free = !link_busy;
 
   // request select and key register
   logic                        key_new;
@@ -635,20 +626,33 @@ module smmu_tu #(
     .push_fault          (push_fault)
   );
 
-  skid_buffer #(
-    .WIDTH (61)
-  ) u_miss (
+  logic miss_clk;
+
+  clock_gate u_miss_gate (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .enable    (push),
     .scan_en   (scan_en),
-    .in_enable (1'b1),
-    .in_valid  (push),
-    .in_ready  (miss_in_ready),
-    .in_data   ({push_fault, key_stream, key_addr, key_write, key_prot, key_id}),
-    .out_valid (miss_valid),
-    .out_ready (miss_ready),
-    .out_data  ({miss_fault, miss_stream, miss_addr, miss_write, miss_prot, miss_id})
+    .gated_clk (miss_clk)
   );
+
+  always_ff @(posedge miss_clk) begin
+    miss_fault  <= push_fault;
+    miss_stream <= key_stream;
+    miss_addr   <= key_addr;
+    miss_write  <= key_write;
+    miss_prot   <= key_prot;
+    miss_id     <= key_id;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+    end else if (push) begin
+      miss_valid <= 1'b1;
+    end else if (miss_ready) begin
+      miss_valid <= 1'b0;
+    end
+  end
 
   // pending buffer
   logic [1:0]  normal_ok;
@@ -864,7 +868,7 @@ module smmu_tu #(
   // idle status
   logic idle;
 
-  assign idle = !s_ar_valid && !s_aw_valid && !s_w_valid && !s_axi_rvalid && !s_axi_bvalid && !miss_valid && !push_q
+  assign idle = !s_ar_valid && !s_aw_valid && !s_w_valid && !s_axi_rvalid && !s_axi_bvalid && !miss_valid
              && !key_new && !key_replay_miss && !key_replay_report && pending_empty && nothing_outstanding
              && write_data_empty && !read_error_busy && !write_error_busy;
 
