@@ -1,0 +1,93 @@
+TU_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(TU_FLOW_DIR)/../..)
+
+include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/flow/common/kit.mk
+
+TU_WORK ?= $(PROJECT_ROOT)/build/smmu_tu
+TU_NETLIST ?= $(PROJECT_ROOT)/build/synth/smmu_tu/smmu_tu.v
+TU_SDC ?= $(PROJECT_ROOT)/constraints/smmu_tu_func.sdc
+TU_RESULTS = $(TU_WORK)/results/ihp-sg13g2/smmu_tu/base
+TU_REPORTS = $(TU_WORK)/reports/ihp-sg13g2/smmu_tu/base
+TU_LOGS = $(TU_WORK)/logs/ihp-sg13g2/smmu_tu/base
+TU_RUNS ?= $(PROJECT_ROOT)/runs/smmu_tu
+
+# The flow's make would run synthesis again on every call, so each stage is
+# started by its own target below, which restarts from the first stage whose
+# database or scripts changed.
+TU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(TU_FLOW_DIR)/config.mk) WORK_HOME=$(TU_WORK) \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+	TU_NETLIST=$(TU_NETLIST) SDC_FILE=$(TU_SDC) DONT_USE_CELLS="$(KIT_DONT_USE)"
+TU_COMMON = $(PROJECT_ROOT)/flow/common
+
+.PHONY: smmu_tu-floorplan smmu_tu-global-place smmu_tu-place smmu_tu-report smmu_tu-picture \
+	smmu_tu-check smmu_tu-equiv smmu_tu-early smmu_tu-clean
+
+$(TU_RESULTS)/1_2_yosys.v: $(TU_NETLIST) $(TU_SDC)
+	mkdir -p $(TU_RESULTS)
+	cp $(TU_NETLIST) $@
+	cp $(TU_SDC) $(TU_RESULTS)/1_2_yosys.sdc
+
+$(TU_RESULTS)/1_synth.odb: $(TU_RESULTS)/1_2_yosys.v
+	$(TU_ORFS) do-1_synth
+
+$(TU_RESULTS)/2_floorplan.odb: $(TU_RESULTS)/1_synth.odb $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/outline.tcl \
+		$(TU_FLOW_DIR)/pdn.tcl $(TU_FLOW_DIR)/fastroute.tcl $(TU_COMMON)/tracks.tcl $(TU_COMMON)/scan_swap.tcl
+	$(TU_ORFS) do-floorplan
+
+$(TU_RESULTS)/3_1_place_gp_skip_io.odb: $(TU_RESULTS)/2_floorplan.odb $(TU_COMMON)/scan_stitch.tcl
+	$(TU_ORFS) do-3_1_place_gp_skip_io
+
+$(TU_RESULTS)/3_2_place_iop.odb: $(TU_RESULTS)/3_1_place_gp_skip_io.odb $(TU_FLOW_DIR)/pins.tcl
+	$(TU_ORFS) do-3_2_place_iop
+
+$(TU_RESULTS)/3_3_place_gp.odb: $(TU_RESULTS)/3_2_place_iop.odb
+	$(TU_ORFS) do-3_3_place_gp
+
+$(TU_RESULTS)/3_4_place_resized.odb: $(TU_RESULTS)/3_3_place_gp.odb
+	$(TU_ORFS) do-3_4_place_resized
+
+$(TU_RESULTS)/3_place.odb: $(TU_RESULTS)/3_4_place_resized.odb
+	$(TU_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# setup repair on the placed netlist, then legal placement again
+$(TU_RESULTS)/3_6_place_repair_timing.odb: $(TU_RESULTS)/3_place.odb
+	$(TU_ORFS) do-3_6_place_repair_timing
+
+smmu_tu-floorplan: $(TU_RESULTS)/2_floorplan.odb
+smmu_tu-global-place: $(TU_RESULTS)/3_3_place_gp.odb
+smmu_tu-place: $(TU_RESULTS)/3_6_place_repair_timing.odb
+
+# DEF and netlist of a stage, for the picture, the sign-off command and the equivalence check
+$(TU_WORK)/def/%.def $(TU_WORK)/def/%.v: $(TU_RESULTS)/%.odb $(TU_FLOW_DIR)/write_def.tcl
+	mkdir -p $(TU_WORK)/def
+	TU_DB=$< TU_DEF=$(TU_WORK)/def/$*.def TU_VERILOG=$(TU_WORK)/def/$*.v \
+	  $(PNR_CMD) $(TU_FLOW_DIR)/write_def.tcl
+
+# worst paths at the slow corner and the placed figures, into the build folder
+smmu_tu-report: $(TU_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(TU_RUNS)
+	TU_DB=$< TU_REPORT=$(TU_WORK)/place_timing.txt LIB_FILES="$(CELL_SLOW_LIB)" SDC_FILE=$(TU_SDC) \
+	  $(PNR_CMD) $(TU_FLOW_DIR)/report.tcl
+
+smmu_tu-picture: $(TU_WORK)/def/3_6_place_repair_timing.def
+	mkdir -p $(TU_RUNS)
+	TU_DEF=$< TU_PICTURE=$(TU_RUNS)/placed.png TU_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  $(VIEW_CMD) -threads $(THREADS) $(TU_FLOW_DIR)/picture.tcl
+
+# the checks that CI holds the globally placed partition to
+TU_MODE_SDCS ?= $(PROJECT_ROOT)/constraints/smmu_tu_func.sdc $(PROJECT_ROOT)/constraints/smmu_tu_shift.sdc
+
+smmu_tu-check: $(TU_RESULTS)/3_3_place_gp.odb
+	for sdc in $(TU_MODE_SDCS); do \
+	  TU_DB=$< LIB_FILES="$(CELL_SLOW_LIB)" SDC_FILE=$$sdc $(PNR_CMD) $(TU_FLOW_DIR)/check.tcl || exit 1; \
+	done
+
+TU_EQUIV_STAGE ?= 3_3_place_gp
+
+smmu_tu-equiv: $(TU_WORK)/def/$(TU_EQUIV_STAGE).v
+	$(call equivalence,$(TU_WORK)/equiv,smmu_tu,$<,$(TU_SOURCES),$(CELL_SLOW_LIB),clk,,$(dir $(TU_NETLIST))stages)
+
+smmu_tu-clean:
+	rm -rf $(TU_WORK)/results $(TU_WORK)/logs $(TU_WORK)/reports $(TU_WORK)/objects $(TU_WORK)/def
