@@ -1,0 +1,58 @@
+include = "signoff/smmu_tu.limits.toml"
+design = "designs/smmu_tu.json"
+
+[files]
+synth = "build/synth/smmu_tu/smmu_tu.v"
+def = "build/smmu_tu/def/3_6_place_repair_timing.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smmu_tu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smmu_tu_shift.sdc"]
+
+# port budgets of the partition, the first split of the top's budgets
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "miss_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"

@@ -1,0 +1,1152 @@
+module smmu_tu_tb;
+  import smmu_tu_tb_pkg::*;
+
+  logic        clk;
+  logic        rst_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic [3:0]  scan_in;
+  logic [3:0]  scan_out;
+
+  logic [7:0]  s_axi_awid;
+  logic [38:0] s_axi_awaddr;
+  logic [7:0]  s_axi_awlen;
+  logic [2:0]  s_axi_awsize;
+  logic [1:0]  s_axi_awburst;
+  logic        s_axi_awlock;
+  logic [3:0]  s_axi_awcache;
+  logic [2:0]  s_axi_awprot;
+  logic [3:0]  s_axi_awqos;
+  logic [8:0]  s_axi_awuser;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [63:0] s_axi_wdata;
+  logic [7:0]  s_axi_wstrb;
+  logic        s_axi_wlast;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [7:0]  s_axi_bid;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [7:0]  s_axi_arid;
+  logic [38:0] s_axi_araddr;
+  logic [7:0]  s_axi_arlen;
+  logic [2:0]  s_axi_arsize;
+  logic [1:0]  s_axi_arburst;
+  logic        s_axi_arlock;
+  logic [3:0]  s_axi_arcache;
+  logic [2:0]  s_axi_arprot;
+  logic [3:0]  s_axi_arqos;
+  logic [8:0]  s_axi_aruser;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [7:0]  s_axi_rid;
+  logic [63:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rlast;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+
+  logic [7:0]  m_axi_awid;
+  logic [39:0] m_axi_awaddr;
+  logic [7:0]  m_axi_awlen;
+  logic [2:0]  m_axi_awsize;
+  logic [1:0]  m_axi_awburst;
+  logic        m_axi_awlock;
+  logic [3:0]  m_axi_awcache;
+  logic [2:0]  m_axi_awprot;
+  logic [3:0]  m_axi_awqos;
+  logic        m_axi_awvalid;
+  logic        m_axi_awready;
+  logic [63:0] m_axi_wdata;
+  logic [7:0]  m_axi_wstrb;
+  logic        m_axi_wlast;
+  logic        m_axi_wvalid;
+  logic        m_axi_wready;
+  logic [7:0]  m_axi_bid;
+  logic [1:0]  m_axi_bresp;
+  logic        m_axi_bvalid;
+  logic        m_axi_bready;
+  logic [7:0]  m_axi_arid;
+  logic [39:0] m_axi_araddr;
+  logic [7:0]  m_axi_arlen;
+  logic [2:0]  m_axi_arsize;
+  logic [1:0]  m_axi_arburst;
+  logic        m_axi_arlock;
+  logic [3:0]  m_axi_arcache;
+  logic [2:0]  m_axi_arprot;
+  logic [3:0]  m_axi_arqos;
+  logic        m_axi_arvalid;
+  logic        m_axi_arready;
+  logic [7:0]  m_axi_rid;
+  logic [63:0] m_axi_rdata;
+  logic [1:0]  m_axi_rresp;
+  logic        m_axi_rlast;
+  logic        m_axi_rvalid;
+  logic        m_axi_rready;
+
+  logic        miss_valid;
+  logic        miss_ready;
+  logic        miss_fault;
+  logic [8:0]  miss_stream;
+  logic [38:0] miss_addr;
+  logic        miss_write;
+  logic [2:0]  miss_prot;
+  logic [7:0]  miss_id;
+  logic        miss_idle;
+
+  logic        fill_valid;
+  logic        fill_ready;
+  logic [1:0]  fill_kind;
+  logic [8:0]  fill_stream;
+  logic [15:0] fill_asid;
+  logic [26:0] fill_vpn;
+  logic [27:0] fill_ppn;
+  logic [3:0]  fill_perm;
+  logic [1:0]  fill_inv_type;
+  logic        fill_enable;
+  logic        fill_ack;
+
+  // model settings
+  bit          memory_random_ready;
+  int          memory_latency_min;
+  int          memory_latency_max;
+  bit          memory_slow_enable;
+  bit [7:0]    memory_slow_id;
+  int          memory_slow_latency;
+  int          memory_error_percent;
+  int          scoreboard_timeout;
+  bit          scoreboard_measure;
+  bit          scoreboard_final;
+  int          scoreboard_errors;
+  int          scoreboard_alive;
+  int          scoreboard_misses;
+  int          measured_count;
+  int          measured_max_latency;
+  int          s_checker_errors;
+  int          m_checker_errors;
+
+  smmu_tu dut (.*);
+
+  axi_memory_model memory (.*);
+
+  smmu_tu_scoreboard scoreboard (.*);
+
+  axi_protocol_checker #(.ADDR_WIDTH(39), .NAME("s_axi")) s_checker (
+    .clk, .rst_n,
+    .awid(s_axi_awid), .awaddr(s_axi_awaddr), .awlen(s_axi_awlen), .awsize(s_axi_awsize),
+    .awburst(s_axi_awburst), .awlock(s_axi_awlock), .awcache(s_axi_awcache), .awprot(s_axi_awprot),
+    .awqos(s_axi_awqos), .awuser(s_axi_awuser), .awvalid(s_axi_awvalid), .awready(s_axi_awready),
+    .wdata(s_axi_wdata), .wstrb(s_axi_wstrb), .wlast(s_axi_wlast), .wvalid(s_axi_wvalid), .wready(s_axi_wready),
+    .bid(s_axi_bid), .bresp(s_axi_bresp), .bvalid(s_axi_bvalid), .bready(s_axi_bready),
+    .arid(s_axi_arid), .araddr(s_axi_araddr), .arlen(s_axi_arlen), .arsize(s_axi_arsize),
+    .arburst(s_axi_arburst), .arlock(s_axi_arlock), .arcache(s_axi_arcache), .arprot(s_axi_arprot),
+    .arqos(s_axi_arqos), .aruser(s_axi_aruser), .arvalid(s_axi_arvalid), .arready(s_axi_arready),
+    .rid(s_axi_rid), .rdata(s_axi_rdata), .rresp(s_axi_rresp), .rlast(s_axi_rlast), .rvalid(s_axi_rvalid),
+    .rready(s_axi_rready),
+    .errors(s_checker_errors)
+  );
+
+  axi_protocol_checker #(.ADDR_WIDTH(40), .NAME("m_axi")) m_checker (
+    .clk, .rst_n,
+    .awid(m_axi_awid), .awaddr(m_axi_awaddr), .awlen(m_axi_awlen), .awsize(m_axi_awsize),
+    .awburst(m_axi_awburst), .awlock(m_axi_awlock), .awcache(m_axi_awcache), .awprot(m_axi_awprot),
+    .awqos(m_axi_awqos), .awuser(9'd0), .awvalid(m_axi_awvalid), .awready(m_axi_awready),
+    .wdata(m_axi_wdata), .wstrb(m_axi_wstrb), .wlast(m_axi_wlast), .wvalid(m_axi_wvalid), .wready(m_axi_wready),
+    .bid(m_axi_bid), .bresp(m_axi_bresp), .bvalid(m_axi_bvalid), .bready(m_axi_bready),
+    .arid(m_axi_arid), .araddr(m_axi_araddr), .arlen(m_axi_arlen), .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst), .arlock(m_axi_arlock), .arcache(m_axi_arcache), .arprot(m_axi_arprot),
+    .arqos(m_axi_arqos), .aruser(9'd0), .arvalid(m_axi_arvalid), .arready(m_axi_arready),
+    .rid(m_axi_rid), .rdata(m_axi_rdata), .rresp(m_axi_rresp), .rlast(m_axi_rlast), .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .errors(m_checker_errors)
+  );
+
+  // clock from +period_ns
+  real period_ns;
+
+  initial begin
+    period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  longint cycle;
+  int     bench_errors;
+  bit [31:0] rng;
+
+  function automatic bit [31:0] random();
+    rng = xorshift(rng);
+    return rng;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (random() % 100) < percent;
+  endfunction
+
+  function automatic int range(int low, int high);
+    return low + int'(random() % (high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= 20)
+      $display("%0t BENCH ERROR test: %s", $time, message);
+  endfunction
+
+  // reset release on a falling edge
+  bit rst_n_next;
+  bit rst_release;
+
+  always @(posedge clk)
+    rst_release <= rst_n_next;
+
+  always @(negedge clk)
+    if (rst_release && !rst_n)
+      rst_n <= 1;
+
+  // master on s_axi_
+  request_t    ar_plan[$];
+  request_t    aw_plan[$];
+  write_beat_t aw_beats[$];
+  write_beat_t w_plan[$];
+  int          master_gap_percent;
+  bit          master_random_ready;
+
+  request_t    ar_next, aw_next;
+  bit          ar_valid_next, aw_valid_next, w_valid_next, r_ready_next, b_ready_next;
+  write_beat_t w_next;
+
+  function automatic void step_master();
+    if (!rst_n) begin
+      ar_valid_next = 0;
+      aw_valid_next = 0;
+      w_valid_next = 0;
+      w_plan.delete();
+    end else begin
+      if (s_axi_arvalid && s_axi_arready)
+        ar_valid_next = 0;
+      if (s_axi_awvalid && s_axi_awready)
+        aw_valid_next = 0;
+      if (s_axi_wvalid && s_axi_wready)
+        w_valid_next = 0;
+    end
+
+    if (rst_n_next) begin
+      if (!ar_valid_next && ar_plan.size() != 0 && !chance(master_gap_percent)) begin
+        ar_next = ar_plan.pop_front();
+        ar_valid_next = 1;
+      end
+      if (!aw_valid_next && aw_plan.size() != 0 && !chance(master_gap_percent)) begin
+        aw_next = aw_plan.pop_front();
+        aw_valid_next = 1;
+        for (int beat = 0; beat <= aw_next.len; beat++)
+          w_plan.push_back(aw_beats.pop_front());
+      end
+      if (!w_valid_next && w_plan.size() != 0 && !chance(master_gap_percent)) begin
+        w_next = w_plan.pop_front();
+        w_valid_next = 1;
+      end
+      r_ready_next = master_random_ready ? chance(70) : 1'b1;
+      b_ready_next = master_random_ready ? chance(70) : 1'b1;
+    end else begin
+      r_ready_next = 0;
+      b_ready_next = 0;
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    s_axi_arvalid <= ar_valid_next;
+    s_axi_arid <= ar_next.id;
+    s_axi_araddr <= ar_next.addr;
+    s_axi_arlen <= ar_next.len;
+    s_axi_arsize <= ar_next.size;
+    s_axi_arburst <= ar_next.burst;
+    s_axi_arlock <= ar_next.lock;
+    s_axi_arcache <= ar_next.cache;
+    s_axi_arprot <= ar_next.prot;
+    s_axi_arqos <= ar_next.qos;
+    s_axi_aruser <= ar_next.stream;
+    s_axi_awvalid <= aw_valid_next;
+    s_axi_awid <= aw_next.id;
+    s_axi_awaddr <= aw_next.addr;
+    s_axi_awlen <= aw_next.len;
+    s_axi_awsize <= aw_next.size;
+    s_axi_awburst <= aw_next.burst;
+    s_axi_awlock <= aw_next.lock;
+    s_axi_awcache <= aw_next.cache;
+    s_axi_awprot <= aw_next.prot;
+    s_axi_awqos <= aw_next.qos;
+    s_axi_awuser <= aw_next.stream;
+    s_axi_wvalid <= w_valid_next;
+    s_axi_wdata <= w_next.data;
+    s_axi_wstrb <= w_next.strb;
+    s_axi_wlast <= w_next.last;
+    s_axi_rready <= r_ready_next;
+    s_axi_bready <= b_ready_next;
+  end
+
+  // top side of the link: page map, fills, invalidations
+  typedef struct packed {
+    bit [27:0] ppn;
+    bit [3:0]  perm;
+  } map_entry_t;
+
+  typedef struct {
+    fill_t  fill;
+    longint due;
+  } scheduled_t;
+
+  map_entry_t  page_map[bit [42:0]];
+  bit [15:0]   stream_asid[int];
+  int          page_delay[int];
+  scheduled_t  scheduled[$];
+  int          fill_delay_min;
+  int          fill_delay_max;
+  int          retry_percent;
+  bit          link_random_ready;
+  bit          link_hold;
+  bit          link_miss_block;
+  int          clear_cycles;
+  longint      clear_until;
+  bit          inv_pending;
+  fill_t       inv_fill;
+  int          ack_count;
+  int          ppn_counter;
+
+  bit          fill_valid_next, miss_ready_next, link_in_reset;
+  fill_t       fill_next;
+
+  function automatic bit [27:0] fresh_ppn();
+    ppn_counter++;
+    return {random() % 12'hfff + 12'h1, ppn_counter[15:0]};
+  endfunction
+
+  function automatic void map_page(bit [15:0] asid, bit [26:0] vpn, bit [3:0] perm);
+    map_entry_t entry;
+    entry.ppn = fresh_ppn();
+    entry.perm = perm;
+    page_map[map_key(asid, vpn)] = entry;
+  endfunction
+
+  function automatic fill_t answer(bit [8:0] stream, bit [26:0] vpn);
+    fill_t fill;
+    fill = '0;
+    fill.stream = stream;
+    fill.vpn = vpn;
+    if (chance(retry_percent))
+      fill.kind = KIND_RETRY;
+    else if (stream_asid.exists(int'(stream)) && page_map.exists(map_key(stream_asid[int'(stream)], vpn))) begin
+      fill.kind = KIND_TRANSLATION;
+      fill.asid = stream_asid[int'(stream)];
+      fill.ppn = page_map[map_key(fill.asid, vpn)].ppn;
+      fill.perm = page_map[map_key(fill.asid, vpn)].perm;
+    end else
+      fill.kind = KIND_FAULT;
+    return fill;
+  endfunction
+
+  function automatic void schedule(fill_t fill, int delay);
+    scheduled_t entry;
+    entry.fill = fill;
+    entry.due = cycle + delay;
+    scheduled.push_back(entry);
+  endfunction
+
+  function automatic void step_link();
+    if (!rst_n) begin
+      scheduled.delete();
+      fill_valid_next = 0;
+      miss_ready_next = 0;
+      inv_pending = 0;
+      link_in_reset = 1;
+    end else begin
+      if (link_in_reset)
+        clear_until = cycle + clear_cycles;
+      link_in_reset = 0;
+
+      if (miss_valid && miss_ready && !miss_fault)
+        schedule(answer(miss_stream, vpn_of(miss_addr)),
+                 page_delay.exists(int'(vpn_of(miss_addr))) ? page_delay[int'(vpn_of(miss_addr))]
+                                                             : range(fill_delay_min, fill_delay_max));
+      if (fill_ack)
+        ack_count++;
+
+      // the top drops every miss that it holds once an invalidation starts
+      if (link_hold)
+        scheduled.delete();
+
+      if (fill_valid && fill_ready)
+        fill_valid_next = 0;
+      if (!fill_valid_next) begin
+        if (inv_pending) begin
+          fill_next = inv_fill;
+          fill_valid_next = 1;
+          inv_pending = 0;
+        end else if (!link_hold) begin
+          int earliest;
+          earliest = -1;
+          foreach (scheduled[index])
+            if (scheduled[index].due <= cycle && (earliest < 0 || scheduled[index].due < scheduled[earliest].due))
+              earliest = index;
+          if (earliest >= 0) begin
+            fill_next = scheduled[earliest].fill;
+            fill_valid_next = 1;
+            scheduled.delete(earliest);
+          end
+        end
+      end
+      miss_ready_next = !link_hold && !link_miss_block && cycle >= clear_until &&
+                        (link_random_ready ? chance(60) : 1'b1);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    fill_valid <= fill_valid_next;
+    fill_kind <= fill_next.kind;
+    fill_stream <= fill_next.stream;
+    fill_asid <= fill_next.asid;
+    fill_vpn <= fill_next.vpn;
+    fill_ppn <= fill_next.ppn;
+    fill_perm <= fill_next.perm;
+    fill_inv_type <= fill_next.inv_type;
+    miss_ready <= miss_ready_next;
+  end
+
+  // cycle counts
+  longint m_translations;
+  longint s_accepted;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n && m_axi_arvalid && m_axi_arready)
+      m_translations++;
+    if (rst_n && m_axi_awvalid && m_axi_awready)
+      m_translations++;
+    if (rst_n && s_axi_arvalid && s_axi_arready)
+      s_accepted++;
+    if (rst_n && s_axi_awvalid && s_axi_awready)
+      s_accepted++;
+    step_master();
+    step_link();
+  end
+
+  // outputs come from flops and hold between clock edges
+  logic [382:0] outputs_early;
+  logic [382:0] outputs_late;
+  bit           rst_early;
+
+  assign outputs_late = {s_axi_awready, s_axi_wready, s_axi_bid, s_axi_bresp, s_axi_bvalid, s_axi_arready,
+                         s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast, s_axi_rvalid,
+                         m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock,
+                         m_axi_awcache, m_axi_awprot, m_axi_awqos, m_axi_awvalid, m_axi_wdata, m_axi_wstrb,
+                         m_axi_wlast, m_axi_wvalid, m_axi_bready, m_axi_arid, m_axi_araddr, m_axi_arlen,
+                         m_axi_arsize, m_axi_arburst, m_axi_arlock, m_axi_arcache, m_axi_arprot, m_axi_arqos,
+                         m_axi_arvalid, m_axi_rready, miss_valid, miss_fault, miss_stream, miss_addr, miss_write,
+                         miss_prot, miss_id, miss_idle, fill_ready, fill_ack, scan_out};
+
+  always @(posedge clk) begin
+    #(period_ns * 0.25);
+    outputs_early = outputs_late;
+    rst_early = rst_n;
+    #(period_ns * 0.5);
+    if (rst_n && rst_early && outputs_late !== outputs_early)
+      fail($sformatf("outputs changed between clock edges (changed bits %0h)", outputs_late ^ outputs_early));
+  end
+
+  // test steps
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic request_t make_request(bit write, bit [7:0] id, bit [8:0] stream, bit [26:0] vpn,
+                                            bit [11:0] offset, bit [7:0] len, bit [2:0] prot);
+    request_t req;
+    int bytes;
+    req.write = write;
+    req.id = id;
+    req.len = len;
+    req.size = 3;
+    req.burst = 2'd1;
+    req.lock = 0;
+    req.cache = random() % 16;
+    req.prot = prot;
+    req.qos = random() % 16;
+    req.stream = stream;
+    // keep the burst inside its 4 KB page
+    bytes = (int'(len) + 1) * 8;
+    offset = offset & 12'hff8;
+    if (int'(offset) + bytes > 4096)
+      offset = 12'(4096 - bytes);
+    req.addr = {vpn, offset};
+    return req;
+  endfunction
+
+  task automatic push_request(request_t req);
+    if (req.write) begin
+      aw_plan.push_back(req);
+      for (int beat = 0; beat <= req.len; beat++) begin
+        write_beat_t data;
+        data.data = {random(), random()};
+        data.strb = random() % 256;
+        data.last = beat == req.len;
+        aw_beats.push_back(data);
+      end
+    end else
+      ar_plan.push_back(req);
+  endtask
+
+  task automatic read(bit [7:0] id, bit [8:0] stream, bit [26:0] vpn, bit [11:0] offset, bit [7:0] len,
+                      bit [2:0] prot = 3'b001);
+    push_request(make_request(0, id, stream, vpn, offset, len, prot));
+  endtask
+
+  task automatic write(bit [7:0] id, bit [8:0] stream, bit [26:0] vpn, bit [11:0] offset, bit [7:0] len,
+                       bit [2:0] prot = 3'b001);
+    push_request(make_request(1, id, stream, vpn, offset, len, prot));
+  endtask
+
+  task automatic preload(bit [8:0] stream, bit [26:0] vpn);
+    fill_t fill;
+    int saved;
+    saved = retry_percent;
+    retry_percent = 0;
+    fill = answer(stream, vpn);
+    retry_percent = saved;
+    schedule(fill, 0);
+  endtask
+
+  function automatic bit master_idle();
+    return ar_plan.size() == 0 && aw_plan.size() == 0 && w_plan.size() == 0 &&
+           !s_axi_arvalid && !s_axi_awvalid && !s_axi_wvalid;
+  endfunction
+
+  task automatic drain(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(master_idle() && scoreboard_alive == 0 && scheduled.size() == 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("traffic did not drain within %0d cycles", limit));
+    wait_cycles(4);
+  endtask
+
+  // the page map changes together with the invalidation
+  task automatic begin_invalidation(bit [1:0] inv_type, bit [15:0] asid, bit [26:0] vpn);
+    link_hold = 1;
+    foreach (page_map[key])
+      if (inv_type == INVALIDATE_ALL || (key[42:27] == asid && (inv_type == INVALIDATE_ASID || key[26:0] == vpn)))
+        page_map[key].ppn = fresh_ppn();
+    wait_cycles(clear_cycles > 40 ? 40 : clear_cycles + 2);
+    inv_fill = '0;
+    inv_fill.kind = KIND_INVALIDATE;
+    inv_fill.asid = asid;
+    inv_fill.vpn = vpn;
+    inv_fill.inv_type = inv_type;
+    inv_pending = 1;
+  endtask
+
+  task automatic invalidate(bit [1:0] inv_type, bit [15:0] asid, bit [26:0] vpn);
+    int acks;
+    int waited;
+    acks = ack_count;
+    begin_invalidation(inv_type, asid, vpn);
+    waited = 0;
+    while (ack_count == acks && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (ack_count == acks)
+      fail($sformatf("no fill_ack within %0d cycles of invalidation type %0d", waited, inv_type));
+    link_hold = 0;
+  endtask
+
+  task automatic assert_reset(real length_ns);
+    real start;
+    real fraction;
+    @(posedge clk);
+    fraction = 0.1 + 0.8 * real'(random() % 1000) / 1000.0;
+    if (fraction > 0.45 && fraction < 0.55)
+      fraction = 0.3;
+    #(period_ns * fraction);
+    start = $realtime;
+    rst_n_next = 0;
+    rst_release = 0;
+    rst_n = 0;
+    ar_plan.delete();
+    aw_plan.delete();
+    aw_beats.delete();
+    inv_pending = 0;
+    link_hold = 0;
+    while ($realtime - start < length_ns - period_ns)
+      @(negedge clk);
+  endtask
+
+  task automatic release_reset();
+    rst_n_next = 1;
+    @(posedge rst_n);
+    @(negedge clk);
+  endtask
+
+  // random traffic over a page set
+  bit [8:0]  random_streams[$];
+  bit [26:0] random_pages[$];
+  int        random_burst_max;
+
+  function automatic request_t random_request(bit write);
+    request_t req;
+    bit [7:0] len;
+    len = chance(80) ? 8'(range(0, random_burst_max)) : 8'(range(0, 15));
+    req = make_request(write, 8'(range(0, 7)), random_streams[range(0, random_streams.size() - 1)],
+                       random_pages[range(0, random_pages.size() - 1)], 12'(random()), len, 3'(random()));
+    req.lock = chance(5);
+    req.burst = chance(90) ? 2'd1 : 2'd0;
+    req.size = chance(70) ? 3'd3 : 3'(range(0, 2));
+    return req;
+  endfunction
+
+  task automatic random_traffic(int cycles, int intensity);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (ar_plan.size() < 3 && chance(intensity))
+        push_request(random_request(0));
+      if (aw_plan.size() < 3 && chance(intensity))
+        push_request(random_request(1));
+    end
+  endtask
+
+  // figures
+  task automatic measure_hit_latency();
+    int misses;
+    wait_cycles(4);
+    misses = scoreboard_misses;
+    scoreboard_measure = 1;
+    for (int id = 0; id < 4; id++)
+      for (int direction = 0; direction < 2; direction++) begin
+        push_request(make_request(direction[0], 8'(id), 9'h011, 27'h00100 + 27'(id), 12'(id * 64), 0, 3'b001));
+        drain();
+      end
+    scoreboard_measure = 0;
+    if (measured_count == 8 && scoreboard_misses == misses)
+      $display("FIGURE utlb_hit_cycles %0d", measured_max_latency);
+    else
+      fail($sformatf("hit latency not measured: %0d of 8 requests, %0d misses", measured_count, scoreboard_misses - misses));
+  endtask
+
+  task automatic measure_throughput();
+    longint first, window;
+    master_gap_percent = 0;
+    for (int index = 0; index < 700; index++) begin
+      push_request(make_request(0, 8'(index % 4), 9'h011, 27'h00100 + 27'(range(0, 3)), 12'(random()), 0, 3'b001));
+      push_request(make_request(1, 8'((index + 1) % 4), 9'h011, 27'h00100 + 27'(range(0, 3)), 12'(random()), 0, 3'b001));
+    end
+    wait_cycles(150);
+    first = m_translations;
+    window = 1000;
+    wait_cycles(int'(window));
+    if (ar_plan.size() == 0 || aw_plan.size() == 0)
+      fail("throughput window ran out of requests");
+    else
+      $display("FIGURE hit_translations_per_cycle %0.3f", real'(m_translations - first) / real'(window));
+    drain(6000);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    stream_asid[9'h011] = 16'h0042;
+    for (int page = 0; page < 4; page++) begin
+      map_page(16'h0042, 27'h00100 + 27'(page), 4'hf);
+      preload(9'h011, 27'h00100 + 27'(page));
+    end
+    wait_cycles(10);
+    for (int page = 0; page < 4; page++)
+      read(8'(page), 9'h011, 27'h00100 + 27'(page), 0, 0);
+    drain();
+    measure_hit_latency();
+    measure_throughput();
+  endtask
+
+  task automatic run_order();
+    int accepted_before;
+    bit [8:0] stream;
+    stream = 9'h022;
+    stream_asid[stream] = 16'h0100;
+    for (int page = 0; page < 16; page++)
+      map_page(16'h0100, 27'h00200 + 27'(page), 4'hf);
+    preload(stream, 27'h00201);
+    wait_cycles(10);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        memory_random_ready = 1;
+        master_random_ready = 1;
+        master_gap_percent = 20;
+        memory_latency_max = 12;
+      end
+
+      // same ID, second page present
+      page_delay[32'h200 + pass * 8] = 40;
+      read(1, stream, 27'h00200 + 27'(pass * 8), 0, 1);
+      read(1, stream, 27'h00201, 8, 0);
+      drain();
+      page_delay[32'h202 + pass * 8] = 40;
+      write(1, stream, 27'h00202 + 27'(pass * 8), 0, 1);
+      write(1, stream, 27'h00201, 16, 0);
+      drain();
+
+      // fills in reverse order of their misses
+      page_delay[32'h203 + pass * 8] = 60;
+      page_delay[32'h204 + pass * 8] = 15;
+      read(2, stream, 27'h00203 + 27'(pass * 8), 0, 0);
+      read(2, stream, 27'h00204 + 27'(pass * 8), 0, 2);
+      read(2, stream, 27'h00201, 32, 0);
+      write(3, stream, 27'h00203 + 27'(pass * 8), 64, 0);
+      write(3, stream, 27'h00204 + 27'(pass * 8), 64, 1);
+      drain();
+
+      // writes of other IDs keep AW order behind a miss
+      page_delay[32'h205 + pass * 8] = 40;
+      write(4, stream, 27'h00205 + 27'(pass * 8), 0, 0);
+      write(5, stream, 27'h00201, 128, 1);
+      read(5, stream, 27'h00201, 128, 0);
+      write(6, stream, 27'h00201, 256, 0);
+      drain();
+    end
+
+    // a full pending buffer stops the AR channel and loses nothing
+    for (int page = 0; page < 24; page++) begin
+      map_page(16'h0100, 27'h00280 + 27'(page), 4'hf);
+      page_delay[32'h280 + page] = 80;
+      read(8'(page), stream, 27'h00280 + 27'(page), 0, 0);
+    end
+    accepted_before = s_accepted;
+    wait_cycles(60);
+    if (s_accepted - accepted_before > 16 + 4)
+      fail($sformatf("%0d reads accepted with 16 pending entries", s_accepted - accepted_before));
+    drain();
+
+    // hits of other IDs and directions pass a miss at once
+    memory_random_ready = 0;
+    master_random_ready = 0;
+    master_gap_percent = 0;
+    memory_latency_max = 4;
+    preload(stream, 27'h00201);
+    wait_cycles(6);
+    page_delay[32'h20e] = 80;
+    page_delay[32'h20f] = 80;
+    read(7, stream, 27'h0020e, 0, 3);
+    write(10, stream, 27'h0020f, 0, 0);
+    wait_cycles(10);
+    scoreboard_measure = 1;
+    read(8, stream, 27'h00201, 0, 0);
+    read(9, stream, 27'h00201, 8, 0);
+    read(10, stream, 27'h00201, 16, 0);
+    wait_cycles(6);
+    scoreboard_measure = 0;
+    wait_cycles(20);
+    if (measured_count != 3 || measured_max_latency > 4)
+      fail($sformatf("hits behind a miss of another ID: %0d of 3 issued within 20 cycles, longest %0d cycles",
+                     measured_count, measured_max_latency));
+    drain();
+  endtask
+
+  task automatic run_fill_race();
+    bit [8:0] stream;
+    stream = 9'h033;
+    stream_asid[stream] = 16'h0200;
+    for (int page = 0; page < 64; page++)
+      map_page(16'h0200, 27'h00300 + 27'(page), 4'hf);
+    master_gap_percent = 0;
+
+    // a translation of a present page overwrites its entry
+    preload(stream, 27'h0033f);
+    wait_cycles(6);
+    read(1, stream, 27'h0033f, 0, 0);
+    drain();
+    map_page(16'h0200, 27'h0033f, 4'hf);
+    preload(stream, 27'h0033f);
+    wait_cycles(6);
+    for (int index = 0; index < 4; index++)
+      read(8'(index), stream, 27'h0033f, 12'(index * 8), 0);
+    drain();
+
+    for (int offset = 0; offset < 4; offset++) begin
+      // one page, a request every cycle
+      page_delay[32'h300 + offset] = 4 + offset;
+      for (int index = 0; index < 16; index++)
+        read(8'(index % 3), stream, 27'h00300 + 27'(offset), 12'(index * 8), 0);
+      drain();
+
+      // four pages in turn
+      for (int page = 0; page < 4; page++)
+        page_delay[32'h310 + offset * 4 + page] = 3 + offset;
+      for (int index = 0; index < 16; index++)
+        read(8'(index % 4), stream, 27'h00310 + 27'(offset * 4 + index % 4), 12'(index * 8), 0);
+      drain();
+
+      // reads and writes of one page
+      page_delay[32'h330 + offset] = 5 + offset;
+      for (int index = 0; index < 10; index++) begin
+        read(8'(4 + index % 2), stream, 27'h00330 + 27'(offset), 12'(index * 16), 0);
+        write(8'(6 + index % 2), stream, 27'h00330 + 27'(offset), 12'(index * 16), 0);
+      end
+      drain();
+
+      // a fault fill, then a translation that denies writes
+      page_delay[32'h340 + offset] = 4 + offset;
+      for (int index = 0; index < 12; index++)
+        read(8'(index % 3), stream, 27'h00340 + 27'(offset), 12'(index * 8), 0);
+      drain();
+      map_page(16'h0200, 27'h00350 + 27'(offset), PERM_READ | PERM_USER);
+      page_delay[32'h350 + offset] = 4 + offset;
+      for (int index = 0; index < 8; index++) begin
+        write(8'(index % 2), stream, 27'h00350 + 27'(offset), 12'(index * 8), 0);
+        read(8'(2 + index % 2), stream, 27'h00350 + 27'(offset), 12'(index * 8), 0);
+      end
+      drain();
+    end
+  endtask
+
+  task automatic run_faults();
+    bit [8:0] stream;
+    stream = 9'h044;
+    stream_asid[stream] = 16'h0300;
+    map_page(16'h0300, 27'h00400, PERM_READ | PERM_USER);
+    map_page(16'h0300, 27'h00401, PERM_WRITE | PERM_USER);
+    map_page(16'h0300, 27'h00402, PERM_EXECUTE);
+    map_page(16'h0300, 27'h00403, PERM_READ | PERM_WRITE);
+    map_page(16'h0300, 27'h00405, 4'hf);
+
+    // data read of a write-only page, absent then present
+    read(1, stream, 27'h00401, 0, 0, 3'b000);
+    drain();
+    read(1, stream, 27'h00401, 64, 3, 3'b000);
+    drain();
+
+    // write of a read-only page, absent then present
+    write(2, stream, 27'h00400, 0, 0, 3'b000);
+    drain();
+    write(2, stream, 27'h00400, 64, 3, 3'b000);
+    drain();
+
+    // instruction fetch needs execute, unprivileged needs the user bit
+    read(3, stream, 27'h00400, 0, 0, 3'b100);
+    read(3, stream, 27'h00402, 0, 1, 3'b101);
+    read(3, stream, 27'h00402, 0, 0, 3'b000);
+    read(4, stream, 27'h00403, 0, 0, 3'b000);
+    read(4, stream, 27'h00403, 8, 2, 3'b001);
+    write(4, stream, 27'h00403, 8, 1, 3'b011);
+    write(4, stream, 27'h00403, 8, 0, 3'b010);
+    drain();
+
+    // fault fills
+    read(5, stream, 27'h00404, 0, 2);
+    write(5, stream, 27'h00404, 0, 1);
+    read(6, stream, 27'h00404, 256, 0);
+    read(6, 9'h1ff, 27'h00405, 0, 0);
+    drain();
+
+    // a local SLVERR waits for an older response of its ID
+    memory_slow_enable = 1;
+    memory_slow_id = 9;
+    memory_slow_latency = 120;
+    read(9, stream, 27'h00405, 0, 3);
+    wait_cycles(10);
+    read(9, stream, 27'h00401, 0, 0, 3'b000);
+    drain();
+    memory_slow_id = 10;
+    write(10, stream, 27'h00405, 0, 1);
+    wait_cycles(10);
+    write(10, stream, 27'h00400, 0, 0, 3'b000);
+    drain();
+    memory_slow_enable = 0;
+
+    // refused requests between allowed ones of one ID, with backpressure
+    master_random_ready = 1;
+    memory_random_ready = 1;
+    for (int index = 0; index < 6; index++) begin
+      read(11, stream, 27'h00405, 12'(index * 32), 1);
+      read(11, stream, 27'h00401, 12'(index * 32), 1, 3'b000);
+      write(12, stream, 27'h00405, 12'(index * 32), 1);
+      write(12, stream, 27'h00400, 12'(index * 32), 2, 3'b000);
+    end
+    drain();
+  endtask
+
+  task automatic run_invalidate();
+    bit [26:0] pages[$];
+    stream_asid[9'h051] = 16'h0401;
+    stream_asid[9'h052] = 16'h0402;
+    stream_asid[9'h053] = 16'h0401;
+    for (int page = 0; page < 8; page++) begin
+      map_page(16'h0401, 27'h00500 + 27'(page), 4'hf);
+      map_page(16'h0402, 27'h00500 + 27'(page), 4'hf);
+    end
+
+    for (int inv_type = 0; inv_type < 3; inv_type++) begin
+      preload(9'h051, 27'h00500);
+      preload(9'h051, 27'h00501);
+      preload(9'h052, 27'h00500);
+      preload(9'h053, 27'h00501);
+      wait_cycles(10);
+
+      memory_slow_enable = 1;
+      memory_slow_id = 12;
+      memory_slow_latency = 80;
+      page_delay[32'h506] = 400;
+      page_delay[32'h507] = 400;
+      // issued and outstanding downstream
+      read(12, 9'h051, 27'h00500, 0, 3);
+      write(12, 9'h051, 27'h00500, 64, 1);
+      // translated, waiting behind its ID or behind an older write
+      read(12, 9'h051, 27'h00501, 0, 0);
+      write(14, 9'h051, 27'h00506, 0, 0);
+      write(13, 9'h052, 27'h00500, 0, 0);
+      // untranslated
+      read(15, 9'h051, 27'h00507, 0, 0);
+      read(16, 9'h053, 27'h00501, 0, 1);
+      wait_cycles(15);
+      invalidate(2'(inv_type), 16'h0401, 27'h00501);
+      page_delay.delete();
+      memory_slow_enable = 0;
+
+      // every page again after the invalidation
+      for (int page = 0; page < 3; page++) begin
+        read(17, 9'h051, 27'h00500 + 27'(page), 0, 0);
+        read(17, 9'h052, 27'h00500 + 27'(page), 0, 0);
+        write(18, 9'h053, 27'h00500 + 27'(page), 0, 0);
+      end
+      drain();
+
+      // hits in the pipeline when the invalidation arrives
+      preload(9'h051, 27'h00501);
+      preload(9'h052, 27'h00501);
+      wait_cycles(10);
+      master_gap_percent = 0;
+      for (int index = 0; index < 40; index++) begin
+        read(8'(index % 4), index % 2 ? 9'h052 : 9'h051, 27'h00501, 12'(index * 8), 0);
+        if (index % 3 == 0)
+          write(8'(4 + index % 2), 9'h051, 27'h00501, 12'(index * 8), 0);
+      end
+      wait_cycles(2);
+      invalidate(2'(inv_type), 16'h0401, 27'h00501);
+      drain();
+    end
+
+    // a miss held on miss_ across an invalidation counts as the new miss
+    link_miss_block = 1;
+    read(19, 9'h052, 27'h00505, 0, 0);
+    read(20, 9'h052, 27'h00505, 8, 0);
+    wait_cycles(12);
+    invalidate(INVALIDATE_ASID, 16'h0402, 0);
+    link_miss_block = 0;
+    drain();
+
+    // with nothing pending
+    invalidate(INVALIDATE_ALL, 0, 0);
+    drain();
+  endtask
+
+  task automatic setup_random_map();
+    stream_asid[9'h061] = 16'h0501;
+    stream_asid[9'h062] = 16'h0502;
+    stream_asid[9'h063] = 16'h0501;
+    random_streams = '{9'h061, 9'h062, 9'h063, 9'h064};
+    random_pages.delete();
+    for (int page = 0; page < 12; page++) begin
+      bit [3:0] perm;
+      random_pages.push_back(27'h00600 + 27'(page));
+      perm = page < 8 ? 4'hf : 4'(random());
+      if (page != 10)
+        map_page(16'h0501, 27'h00600 + 27'(page), perm);
+      if (page != 11)
+        map_page(16'h0502, 27'h00600 + 27'(page), perm);
+    end
+    random_burst_max = 3;
+  endtask
+
+  task automatic run_reset();
+    setup_random_map();
+    memory_random_ready = 1;
+    master_random_ready = 1;
+    master_gap_percent = 30;
+    fill_delay_max = 20;
+    random_traffic(300, 60);
+
+    // mid-traffic reset at the minimum length, then an access in the first cycle
+    assert_reset(100.0);
+    clear_cycles = 512;
+    push_request(make_request(0, 3, 9'h061, 27'h00600, 0, 1, 3'b001));
+    push_request(make_request(1, 4, 9'h062, 27'h00601, 0, 0, 3'b001));
+    release_reset();
+    drain(1500);
+    clear_cycles = 8;
+
+    // reset during an invalidation with requests outstanding downstream
+    random_traffic(150, 60);
+    memory_slow_enable = 1;
+    memory_slow_id = 2;
+    memory_slow_latency = 60;
+    begin_invalidation(INVALIDATE_ALL, 0, 0);
+    wait_cycles(6);
+    assert_reset(100.0);
+    memory_slow_enable = 0;
+    read(5, 9'h061, 27'h00602, 0, 0);
+    release_reset();
+    random_traffic(200, 60);
+
+    // a long reset with ready held high, then no AR or AW while fill_enable is low
+    memory_random_ready = 0;
+    master_random_ready = 0;
+    random_traffic(100, 80);
+    assert_reset(20 * period_ns);
+    fill_enable = 0;
+    read(6, 9'h062, 27'h00603, 0, 0);
+    write(7, 9'h062, 27'h00603, 0, 0);
+    release_reset();
+    wait_cycles(30);
+    if (scoreboard_alive != 0)
+      fail("request accepted while fill_enable was low after reset");
+    fill_enable = 1;
+    random_traffic(200, 50);
+    drain();
+  endtask
+
+  task automatic run_random(int seed);
+    setup_random_map();
+    memory_random_ready = seed != 2;
+    master_random_ready = seed != 2;
+    link_random_ready = seed == 3;
+    master_gap_percent = seed == 2 ? 0 : 30;
+    memory_latency_max = 20;
+    memory_error_percent = 5;
+    fill_delay_min = 2;
+    fill_delay_max = 40;
+    retry_percent = 10;
+    random_burst_max = seed == 2 ? 1 : 4;
+    for (int segment = 0; segment < 3; segment++) begin
+      random_traffic(500, 70);
+      invalidate(2'(range(0, 2)), random() % 2 ? 16'h0501 : 16'h0502, 27'h00600 + 27'(range(0, 11)));
+      random_traffic(200, 70);
+      fill_enable = 0;
+      random_traffic(40, 70);
+      fill_enable = 1;
+    end
+    drain();
+  endtask
+
+  initial begin
+    string test;
+    int seed;
+    int total;
+
+    seed = 1;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    rng = xorshift(32'h2545_f491 ^ seed);
+
+    bench_errors = 0;
+    cycle = 0;
+    m_translations = 0;
+    s_accepted = 0;
+    ack_count = 0;
+    ppn_counter = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    fill_enable = 1;
+    rst_n = 0;
+    rst_n_next = 0;
+    rst_release = 0;
+    ar_valid_next = 0;
+    aw_valid_next = 0;
+    w_valid_next = 0;
+    r_ready_next = 0;
+    b_ready_next = 0;
+    ar_next = '0;
+    aw_next = '0;
+    w_next = '0;
+    fill_valid_next = 0;
+    miss_ready_next = 0;
+    fill_next = '0;
+    link_in_reset = 1;
+    link_hold = 0;
+    link_miss_block = 0;
+    link_random_ready = 0;
+    inv_pending = 0;
+    clear_until = 0;
+    clear_cycles = 8;
+    fill_delay_min = 3;
+    fill_delay_max = 12;
+    retry_percent = 0;
+    master_gap_percent = 0;
+    master_random_ready = 0;
+    memory_random_ready = 0;
+    memory_latency_min = 1;
+    memory_latency_max = 4;
+    memory_slow_enable = 0;
+    memory_slow_id = 0;
+    memory_slow_latency = 0;
+    memory_error_percent = 0;
+    scoreboard_timeout = 1500;
+    scoreboard_measure = 0;
+    scoreboard_final = 0;
+    random_burst_max = 3;
+
+    wait_cycles(12);
+    release_reset();
+    wait_cycles(2);
+
+    case (test)
+      "workload": begin
+        memory_latency_min = 2;
+        memory_latency_max = 2;
+        run_workload();
+      end
+      "order":
+        run_order();
+      "fill_race":
+        run_fill_race();
+      "faults":
+        run_faults();
+      "invalidate":
+        run_invalidate();
+      "reset": begin
+        scoreboard_timeout = 2500;
+        run_reset();
+      end
+      "random":
+        run_random(seed);
+      default:
+        fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_cycles(20);
+    @(negedge clk);
+    scoreboard_final = 1;
+    @(negedge clk);
+    scoreboard_final = 0;
+    wait_cycles(2);
+    total = bench_errors + scoreboard_errors + s_checker_errors + m_checker_errors;
+    $display("FIGURE cycles %0d", cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", total);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    wait (cycle >= 15000);
+    $display("BENCH ERROR test: watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
