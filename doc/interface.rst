@@ -235,7 +235,8 @@ ID of that unit's miss.
 A fault report (``miss_fault`` = 1) is sent for each request that fails its
 permission check, whether in the lookup or when the translation of its page
 arrives. It waits for no further fill, and the top writes one fault record for
-it.
+it. A request faulted by a fault fill (kind 1) sends no report, because the top
+has already recorded the fault.
 
 Translation
 -----------
@@ -622,9 +623,12 @@ A unit that receives an invalidation takes these steps.
    whether translated or waiting, to the untranslated state, and forgets its
    outstanding misses, so that it sends one new miss for each page. A miss
    already presented on ``miss_`` and not yet accepted counts as that new miss.
-#. It issues nothing more downstream until every transaction that it had
-   issued (those in its ``m_axi_`` output registers included) has received its
-   last R beat or its B.
+   A request that has already been given its fault keeps it and sends no second
+   report.
+#. From the cycle after the invalidation's handshake it issues nothing more
+   downstream until every transaction that it had issued has received its last
+   R beat or its B. A request loaded into an ``m_axi_`` output register at the
+   clock edge of the handshake counts as issued.
 #. It then pulses ``fill_ack`` and resumes.
 
 After ``INV_STATUS.DONE`` is set, no request is issued with a translation that
@@ -651,15 +655,18 @@ and no older request of its ID and direction waits, nor for a write any older
 write) or enters the pending buffer. A pending request issues only when it is
 the oldest unissued request of its ID and direction, and a write only when it
 is the oldest unissued write. W beats pass to ``m_axi_`` only for writes that
-have been issued, in their order, and the unit holds the master's W beats by
-backpressure (``s_axi_wready`` low) until then. The pending buffer has 16
+have been issued, in their order. The unit's W input register takes at most two
+beats ahead of their write's issue and holds the rest by backpressure
+(``s_axi_wready`` low). On ``m_axi_`` the beats of an issued write may appear
+before its AW handshake, as AXI4 allows. The pending buffer has 16
 entries. While all of them are in use, a request that needs one waits, and the
 unit accepts no further AR or AW.
 
 A faulted or refused request takes its turn like any other. When its turn comes,
 its error response is produced only after every transaction already issued in
-its direction has been answered, and no later transaction of that direction
-issues until the error response has been accepted. So a local SLVERR never
+its direction has been answered on ``m_axi_`` (its last R beat or its B), and no
+later transaction of that direction, of any ID, issues until the master has
+accepted the error response's last R beat or its B. So a local SLVERR never
 overtakes an earlier response of its ID.
 
 The cases where requests meet on one address or resource:
