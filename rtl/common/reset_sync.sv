@@ -18,7 +18,13 @@ module reset_sync (
     end
   end
 
-  // scan-loaded synchronizer flops must not reset the chains
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // scan-loaded synchronizer flops must not reset the chains; a mux cell keeps
+  // synthesis from building the bypass out of gates that could glitch the clear
+  sg13g2_mux2_2 u_bypass (
+    .A0 (second),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -857,6 +857,7 @@ module smmu_tu #(
     .write_slot          (m_aw_ready),
     .write_data_full     (write_data_full),
     .write_data_empty    (write_data_empty),
+    .fill_invalidation   (fill_q_valid && fill_q_kind == 2'd2),
     .invalidate          (key_invalidate),
     .fill_ack            (fill_ack),
     .normal_ok           (normal_ok),

@@ -17,6 +17,7 @@ module tu_issue_control (
   input  logic       write_data_full,
   input  logic       write_data_empty,
 
+  input  logic       fill_invalidation,
   input  logic       invalidate,
   output logic       fill_ack,
 
@@ -30,6 +31,7 @@ module tu_issue_control (
   logic [4:0] writes;
   logic [1:0] error_wait;
   logic       draining;
+  logic       stopped;
   logic       reads_zero;
   logic       writes_zero;
 
@@ -76,8 +78,12 @@ module tu_issue_control (
     end
   end
 
-  assign normal_ok[0] = !error_wait[0] && !read_error_busy && !draining && reads != 5'd31 && read_slot;
-  assign normal_ok[1] = !error_wait[1] && !write_error_busy && !draining && writes != 5'd31 && write_slot && !write_data_full;
+  // issue stops while the invalidation waits in the fill and key registers, because the
+  // micro-TLB and the pending entries still hold the translations it removes
+  assign stopped = fill_invalidation || invalidate || draining;
+
+  assign normal_ok[0] = !error_wait[0] && !read_error_busy && !stopped && reads != 5'd31 && read_slot;
+  assign normal_ok[1] = !error_wait[1] && !write_error_busy && !stopped && writes != 5'd31 && write_slot && !write_data_full;
   assign error_ok[0]  = error_wait[0] && reads_zero && !read_error_busy && !draining;
   assign error_ok[1]  = error_wait[1] && writes_zero && !write_error_busy && !draining && write_data_empty;
 

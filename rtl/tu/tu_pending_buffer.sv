@@ -290,11 +290,12 @@ module tu_pending_buffer #(
         miss_out[e]   <= alloc_out;
         on_link[e]    <= alloc_link;
       end else if (invalidate) begin
-        // a miss still waiting on the link counts as the new miss of its page
+        // a faulted entry keeps its fault and any report still to send, and a miss
+        // still waiting on the link counts as the new miss of its page
         translated[e] <= 1'b0;
-        faulted[e]    <= 1'b0;
-        report[e]     <= 1'b0;
-        miss_out[e]   <= on_link[e] && link_busy;
+        if (!faulted[e]) begin
+          miss_out[e] <= on_link[e] && link_busy;
+        end
         on_link[e]    <= on_link[e] && link_busy;
       end else begin
         if (fill_translation && fill_match[e]) begin
