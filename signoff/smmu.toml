@@ -27,8 +27,56 @@ sdc = ["constraints/smmu_shift.sdc"]
 # interrupt and scan ports, which the specification's budgets leave out
 [[timing.port]]
 name = "irq"
-modes = ["func"]
 output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# shift mode keeps the functional budgets at its 40 ns period; scan data gets half the period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "s*_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "m*_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "w_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
