@@ -29,9 +29,10 @@ TARGETS = {
 # which is about 2.3 points at the top. Three points are allowed.
 UTILIZATION_TOLERANCE = 0.03
 MAX_CHANNEL = 60.0
-# about 1.5 times as wide as tall, read as within a tenth of it
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.15
+# about 1.5 times as wide as tall, read as 1.45 to 1.6
+ASPECT = (1.45, 1.6)
+# the partition's miss and fill pins keep to this eastern share of its south edge
+LINK_SHARE = 0.4
 SRAM_PATTERN = re.compile(r"^RM_IHPSG13_")
 PARTITION_MASTER = "smmu_tu"
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
@@ -264,8 +265,8 @@ def check_top_blocks(design, masters, site, settings, sram, partitions, boxes, c
     components = design["components"]
     die = design["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    check("die aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE, "%.2f x %.2f mm, %.2f (plan %.1f +- %.2f)"
-          % ((die[2] - die[0]) / 1000, (die[3] - die[1]) / 1000, aspect, ASPECT, ASPECT_TOLERANCE))
+    check("die aspect", ASPECT[0] <= aspect <= ASPECT[1], "%.2f x %.2f mm, %.2f (plan %.2f to %.2f)"
+          % ((die[2] - die[0]) / 1000, (die[3] - die[1]) / 1000, aspect, ASPECT[0], ASPECT[1]))
     check("eleven SRAMs", len(sram) == 11, "%d" % len(sram))
     check("four partitions", len(partitions) == 4, "%d" % len(partitions))
     if len(sram) != 11 or len(partitions) != 4:
@@ -356,6 +357,13 @@ def check_pins(level, design, masters, layers, settings):
                 break
     check("pin sides", not wrong and signal, "%d of %d on the wrong edge%s"
           % (len(wrong), len(signal), (": " + wrong[0]) if wrong else ""))
+
+    if level == "smmu_tu":
+        link = {n: p for n, p in signal.items() if re.match(r"^(miss|fill)_", n) and p["at"]}
+        west = die[2] - LINK_SHARE * (die[2] - die[0])
+        astray = sorted(n for n, p in link.items() if p["at"][0] < west)
+        check("link pins on the east of the south edge", link and not astray,
+              "%d of %d west of x = %.1f um%s" % (len(astray), len(link), west, (": " + astray[0]) if astray else ""))
 
     if level == "smmu":
         # each unit's ports at the height of its own partition

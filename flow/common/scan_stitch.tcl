@@ -181,8 +181,9 @@ while {[llength $pending]} {
         odb::dbNet_destroy $out
         continue
     }
-    lassign [$inst getLocation] x y
-    lappend sinks [list $x $y $iterm]
+    # a partition's pin can lie far from its origin
+    set box [$iterm getBBox]
+    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
 
 proc split_groups {sinks groups} {

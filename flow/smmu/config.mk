@@ -15,7 +15,7 @@ export SYNTH_NETLIST_FILES = $(SMMU_NETLIST)
 export VERILOG_FILES = $(SMMU_NETLIST)
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/smmu_func.sdc
 
-# partition views
+# partition views, written by the partition's views target
 SMMU_TU_VIEWS ?= $(PROJECT_ROOT)/build/smmu_tu/views
 export SMMU_TU_LEF = $(SMMU_TU_VIEWS)/smmu_tu.lef
 SMMU_TU_SLOW_LIB = $(SMMU_TU_VIEWS)/smmu_tu_slow.lib
@@ -34,14 +34,16 @@ export DONT_USE_CELLS = $(KIT_DONT_USE)
 # cells grow by the growth that placement showed, from the scan netlist to the
 # placed one.
 export SMMU_UTILIZATION = 0.52
+export SMMU_ASPECT = 1.5
 export SMMU_CELL_GROWTH = 1.27
 export SMMU_CORE_MARGIN = 17.5
 export SMMU_CHANNEL = 60
 export SMMU_WEST_STRIP = 30
 export SMMU_EAST_STRIP = 30
 # Vertical routes cross the macro stack only in the corridor west of it, in the
-# gap between each tag and data macro and in the east strip, so those are wider
-# than the halos alone.
+# gap between the two data macros of a row and in the east strip, so those are
+# wider than the halos alone. The corridor is the least that it may be, since
+# the outline gives the field's spare width to it.
 export SMMU_CORRIDOR = 80
 export SMMU_MACRO_HALO = 10
 export SMMU_MACRO_BAND = 60
@@ -56,9 +58,10 @@ export TAPCELL_TCL = $(SMMU_FLOW)/tapcell.tcl
 export PDN_TCL = $(SMMU_FLOW)/pdn.tcl
 
 # scan: four chains on clk from scan_in[16], one on pclk at scan_in[20]
+export SCAN_CHAINS = clk:16:4 pclk:20:1
+export SCAN_BUFFER = sg13g2_buf_4
 export POST_FLOORPLAN_TCL = $(SMMU_COMMON)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMMU_FLOW)/scan_stitch.tcl
-export SMMU_SCAN_CHAINS = clk 16 4 pclk 20 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMMU_COMMON)/scan_stitch.tcl
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(SMMU_FLOW)/pins.tcl

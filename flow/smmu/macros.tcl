@@ -35,41 +35,33 @@ if {$partitions != 4} {
     error "macros: found $partitions smmu_tu instances, expected 4"
 }
 
-proc macro_of {block pattern} {
+proc macro_of {block wrapper} {
     set found {}
     foreach inst [$block getInsts] {
-        if {[string match "RM_IHPSG13_*" [[$inst getMaster] getName]] && [regexp $pattern [$inst getName]]} {
+        if {[string match "RM_IHPSG13_*" [[$inst getMaster] getName]] \
+                && [regexp "^[string map {. \\.} $wrapper](\\.|\$)" [$inst getName]]} {
             lappend found $inst
         }
     }
     if {[llength $found] != 1} {
-        error "macros: [llength $found] macros match $pattern"
+        error "macros: [llength $found] macros in $wrapper"
     }
     return [lindex $found 0]
 }
 
-# SRAM rows from the north, west to east within a row
-# Rows are mirrored in pairs, so that the pin edges of a pair face one band for
-# the read registers and the way compare.
-set rows {
-    {R0 {u_stlb_data3[^0-9] u_stlb_tag3[^0-9]}}
-    {MX {u_stlb_data2[^0-9] u_stlb_tag2[^0-9]}}
-    {R0 {u_stlb_data1[^0-9] u_stlb_tag1[^0-9]}}
-    {MX {u_stlb_data0[^0-9] u_stlb_tag0[^0-9]}}
-    {R0 {u_walk_cache_l2[^0-9]}}
-    {MX {u_walk_cache_l1[^0-9]}}
-    {R0 {u_stream_cache[^0-9]}}
-}
+# SRAM rows from the north, east-aligned, so that the corridor west of the
+# field takes whatever width the outline leaves
+source [file join [file dirname [info script]] macro_rows.tcl]
 
 set halo $::env(SMMU_MACRO_HALO)
 set east [expr {[$core xMax] / double($dbu) - $::env(SMMU_EAST_STRIP) - $halo}]
 set top [expr {[$core yMax] / double($dbu) - $halo}]
 set placed 0
-foreach row $rows {
-    lassign $row orient patterns
+foreach row $macro_rows {
+    lassign $row orient wrappers
     set insts {}
-    foreach pattern $patterns {
-        lappend insts [macro_of $block $pattern]
+    foreach wrapper $wrappers {
+        lappend insts [macro_of $block $wrapper]
     }
     set height 0
     foreach inst $insts {

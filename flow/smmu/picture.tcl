@@ -3,7 +3,7 @@ foreach lef $::env(SMMU_LEFS) {
     read_lef $lef
 }
 read_def $::env(SMMU_DEF)
-save_image -resolution 3.0 \
+save_image -width 1200 \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     $::env(SMMU_PNG)

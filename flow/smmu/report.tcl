@@ -1,6 +1,6 @@
 # worst paths at the slow corner and the routing estimate of the placed design
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(SMMU_STAGE).odb 3_place.sdc
 estimate_parasitics -placement
 
 set out $::env(SMMU_REPORT_DIR)

@@ -10,7 +10,7 @@ SMMU_SDC ?= $(PROJECT_ROOT)/constraints/smmu_func.sdc
 SMMU_TU_VIEWS ?= $(PROJECT_ROOT)/build/smmu_tu/views
 SMMU_RESULTS = $(SMMU_WORK)/results/$(PLATFORM)/smmu/base
 SMMU_RUNS ?= $(PROJECT_ROOT)/runs/smmu
-SMMU_CHECK_STAGE ?= 3_place
+SMMU_CHECK_STAGE ?= 3_6_place_repair_setup
 SMMU_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SMMU_TU_VIEWS)/smmu_tu.lef
 
 # The flow's make keeps each stage's database and goes on from the first stage
@@ -26,7 +26,7 @@ SMMU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 
 .PHONY: smmu-floorplan smmu-place smmu-outline smmu-report smmu-def smmu-pictures smmu-check smmu-clean
 
-$(SMMU_WORK)/import.stamp: $(SMMU_NETLIST) $(SMMU_SDC) $(SMMU_TU_VIEWS)/smmu_tu.lef
+$(SMMU_WORK)/import.stamp: $(SMMU_NETLIST) $(SMMU_SDC) $(SMMU_TU_VIEWS)/views.stamp
 	mkdir -p $(SMMU_RESULTS)
 	cp $(SMMU_NETLIST) $(SMMU_RESULTS)/1_2_yosys.v
 	cp $(SMMU_SDC) $(SMMU_RESULTS)/1_2_yosys.sdc
@@ -35,11 +35,12 @@ $(SMMU_WORK)/import.stamp: $(SMMU_NETLIST) $(SMMU_SDC) $(SMMU_TU_VIEWS)/smmu_tu.
 
 # hooks that the flow does not count among a stage's inputs
 $(SMMU_WORK)/floorplan.stamp: $(SMMU_WORK)/import.stamp $(SMMU_FLOW)/config.mk $(SMMU_FLOW)/outline.tcl \
-		$(SMMU_FLOW)/tracks.tcl $(SMMU_FLOW)/fastroute.tcl $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+		$(SMMU_FLOW)/tracks.tcl $(SMMU_FLOW)/fastroute.tcl $(SMMU_FLOW)/macros.tcl $(SMMU_FLOW)/macro_rows.tcl \
+		$(PROJECT_ROOT)/flow/common/scan_swap.tcl
 	rm -f $(SMMU_RESULTS)/2_1_floorplan.odb
 	touch $@
 
-$(SMMU_WORK)/place.stamp: $(SMMU_WORK)/floorplan.stamp $(SMMU_FLOW)/scan_stitch.tcl $(SMMU_FLOW)/pins.tcl
+$(SMMU_WORK)/place.stamp: $(SMMU_WORK)/floorplan.stamp $(PROJECT_ROOT)/flow/common/scan_stitch.tcl $(SMMU_FLOW)/pins.tcl
 	rm -f $(SMMU_RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
@@ -48,6 +49,8 @@ smmu-floorplan: $(SMMU_WORK)/floorplan.stamp
 
 smmu-place: smmu-floorplan $(SMMU_WORK)/place.stamp
 	$(SMMU_ORFS) place
+	$(SMMU_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/repair.tcl) SMMU_REPAIR_STAGE=$(SMMU_CHECK_STAGE) \
+	  RUN_LOG_NAME_STEM=3_6_place_repair_setup
 
 # the outline's derivation, again, from the netlist as imported
 smmu-outline: smmu-floorplan
@@ -56,21 +59,20 @@ smmu-outline: smmu-floorplan
 
 # slow-corner paths and the routing estimate of the placed design
 smmu-report: smmu-place
-	$(SMMU_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/report.tcl) \
+	$(SMMU_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/report.tcl) SMMU_STAGE=$(SMMU_CHECK_STAGE) \
 	  SMMU_REPORT_DIR=$(SMMU_WORK)/reports/place RUN_LOG_NAME_STEM=report
 
 smmu-def: smmu-place
-	for stage in 2_floorplan 3_3_place_gp 3_place; do \
+	for stage in 2_floorplan 3_3_place_gp $(SMMU_CHECK_STAGE); do \
 	  $(SMMU_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/write_def.tcl) \
 	    SMMU_STAGE=$$stage SMMU_DEF_DIR=$(SMMU_WORK)/def RUN_LOG_NAME_STEM=write_def || exit 1; \
 	done
 
 smmu-pictures: smmu-def
 	mkdir -p $(SMMU_RUNS)
-	for stage in 2_floorplan 3_place; do \
-	  SMMU_LEFS="$(SMMU_LEFS)" SMMU_DEF=$(SMMU_WORK)/def/$$stage.def SMMU_PNG=$(SMMU_RUNS)/$$stage.png \
-	    $(VIEW_CMD) $(abspath $(SMMU_FLOW)/picture.tcl) || exit 1; \
-	done
+	SMMU_LEFS="$(SMMU_LEFS)" SMMU_DEF=$(SMMU_WORK)/def/$(SMMU_CHECK_STAGE).def SMMU_PNG=$(SMMU_WORK)/placed.png \
+	  $(VIEW_CMD) $(abspath $(SMMU_FLOW)/picture.tcl)
+	convert $(SMMU_WORK)/placed.png -colors 64 PNG8:$(SMMU_RUNS)/placed.png
 
 smmu-check: smmu-def
 	python3 $(PROJECT_ROOT)/flow/check/floorplan_check.py --level smmu \

@@ -25,10 +25,12 @@ export DONT_USE_CELLS = $(KIT_DONT_USE)
 
 # floorplan
 # The outline is derived when the floorplan starts, from the netlist's cell
-# area with scan flops and the growth that placement showed.
+# area with scan flops and the growth that placement showed. The row count is
+# the height that the top's outline asks for, so that the die meets its aspect
+# and utilization together.
 export TU_UTILIZATION = 0.58
 export TU_PLACEMENT_GROWTH = 1.075
-export TU_CORE_ROWS = 110
+export TU_CORE_ROWS = 116
 export TU_MARGIN_ROWS = 2
 export TU_MARGIN_SITES = 16
 export PRE_FLOORPLAN_TCL = $(TU_FLOW)/outline.tcl
@@ -44,6 +46,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(TU_FLOW)/pins.tcl
+export TU_LINK_SPAN = 600
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 

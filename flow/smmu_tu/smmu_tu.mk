@@ -22,7 +22,8 @@ TU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 TU_COMMON = $(PROJECT_ROOT)/flow/common
 
 .PHONY: smmu_tu-floorplan smmu_tu-global-place smmu_tu-place smmu_tu-report smmu_tu-picture \
-	smmu_tu-check smmu_tu-equiv smmu_tu-early smmu_tu-clean
+	smmu_tu-check smmu_tu-equiv smmu_tu-early smmu_tu-clean \
+	smmu_tu-views smmu_tu-floorplan-check
 
 $(TU_RESULTS)/1_2_yosys.v: $(TU_NETLIST) $(TU_SDC)
 	mkdir -p $(TU_RESULTS)
@@ -68,13 +69,43 @@ $(TU_WORK)/def/%.def $(TU_WORK)/def/%.v: $(TU_RESULTS)/%.odb $(TU_FLOW_DIR)/writ
 # worst paths at the slow corner and the placed figures, into the build folder
 smmu_tu-report: $(TU_RESULTS)/3_6_place_repair_timing.odb
 	mkdir -p $(TU_RUNS)
-	TU_DB=$< TU_REPORT=$(TU_WORK)/place_timing.txt LIB_FILES="$(CELL_SLOW_LIB)" SDC_FILE=$(TU_SDC) \
+	TU_DB=$< TU_REPORT=$(TU_WORK)/place_timing.txt LIB_FILES="$(CELL_SLOW_LIB)" TU_FAST_LIB=$(CELL_FAST_LIB) \
+	  SDC_FILE=$(TU_SDC) MIN_ROUTING_LAYER=Metal1 MAX_ROUTING_LAYER=Metal4 \
 	  $(PNR_CMD) $(TU_FLOW_DIR)/report.tcl
 
 smmu_tu-picture: $(TU_WORK)/def/3_6_place_repair_timing.def
 	mkdir -p $(TU_RUNS)
-	TU_DEF=$< TU_PICTURE=$(TU_RUNS)/placed.png TU_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	TU_DEF=$< TU_PICTURE=$(TU_WORK)/placed.png TU_LEFS="$(TECH_LEF) $(CELL_LEF)" \
 	  $(VIEW_CMD) -threads $(THREADS) $(TU_FLOW_DIR)/picture.tcl
+	convert $(TU_WORK)/placed.png -colors 64 PNG8:$(TU_RUNS)/placed.png
+
+# Abstract and timing views for the top, from the placed partition until it is
+# routed. Each corner is written in a session of its own, since with several
+# loaded every view takes the slow corner's clock-to-output.
+TU_VIEWS ?= $(TU_WORK)/views
+TU_VIEW_STAGE ?= 3_6_place_repair_timing
+TU_VIEW_CORNERS ?= slow:$(CELL_SLOW_LIB) fast:$(CELL_FAST_LIB) typ:$(CELL_TYP_LIB)
+TU_VIEW_FILES = $(TU_VIEWS)/smmu_tu.lef $(foreach corner,$(TU_VIEW_CORNERS),$(TU_VIEWS)/smmu_tu_$(firstword $(subst :, ,$(corner))).lib)
+
+$(TU_VIEWS)/views.stamp: $(TU_RESULTS)/$(TU_VIEW_STAGE).odb $(TU_SDC) $(TU_FLOW_DIR)/views.tcl
+	mkdir -p $(TU_VIEWS)
+	lef=$(TU_VIEWS)/smmu_tu.lef; \
+	for corner in $(TU_VIEW_CORNERS); do \
+	  name=$${corner%%:*}; \
+	  env TIMING_VIEW=1 TU_DB=$< SDC_FILE=$(TU_SDC) TU_VIEW_CORNER=$$name TU_VIEW_LIB=$${corner#*:} \
+	    TU_VIEW_OUT=$(TU_VIEWS)/smmu_tu_$$name.lib $${lef:+TU_VIEW_LEF=$$lef} \
+	    $(PNR_CMD) $(TU_FLOW_DIR)/views.tcl > $(TU_VIEWS)/$$name.log 2>&1 || { tail -20 $(TU_VIEWS)/$$name.log; exit 1; }; \
+	  grep '^views:' $(TU_VIEWS)/$$name.log; \
+	  lef=; \
+	done
+	touch $@
+
+smmu_tu-views: $(TU_VIEWS)/views.stamp
+
+# the placed partition against the floorplan and scan targets
+smmu_tu-floorplan-check: $(TU_WORK)/def/$(TU_VIEW_STAGE).def
+	python3 $(PROJECT_ROOT)/flow/check/floorplan_check.py --level smmu_tu \
+	  --def $< --config $(abspath $(TU_FLOW_DIR)/config.mk) --lef $(TECH_LEF) $(CELL_LEF)
 
 # the checks that CI holds the globally placed partition to
 TU_MODE_SDCS ?= $(PROJECT_ROOT)/constraints/smmu_tu_func.sdc $(PROJECT_ROOT)/constraints/smmu_tu_shift.sdc

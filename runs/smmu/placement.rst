@@ -142,7 +142,17 @@ Runs
      - 0
      - 3%
      - 49.3%
+   * - 14
+     - current RTL, 10,173 cells
+     - partition's own views, placed, 1,842 x 454 um
+     - corridor 80 minimum, data gap 30
+     - 0.45
+     - +1.06
+     - 0
+     - 1.2%
+     - 51.8%
 
+Runs 1 to 13 report slack after detailed placement, run 14 after setup repair.
 Each run took under a minute on six threads, of which global placement took
 five seconds.
 
@@ -186,15 +196,93 @@ at ``u_stream_cache`` A_DIN), 32.1 ns in total. The next paths are the translate
 field to the east ports (+0.72 ns) and the scan inputs of the partitions
 (+0.79 ns).
 
+Outline of run 14
+-----------------
+
+Runs 1 to 13 came out 3.39 x 1.99 mm, 1.70 times as wide as tall, at 49.3%.
+With one tag and one data macro to a row, the 1,201 um field set the die's
+width, so a taller partition only traded the aspect for the utilization. The
+tag macros now take a row each in the north of the field, the data macros two
+to a row below them (ways 0 and 1 under the tag of way 0, then ways 2 and 3),
+then the walk caches and the stream-table cache. Rows are still mirrored in
+pairs, and the macros stand against the east strip, so the corridor west of
+the field takes the spare width. The field needs 883 x 1,894 um.
+
+The outline script now solves for the die that meets both targets, from the
+netlist's areas and the partition's abstract, and prints the partition height
+that this die asks for::
+
+    outline: as placed                   348374 um2 (x 1.27)
+    outline: macros                     1198831 um2
+    outline: area outside partitions    2975393 um2 at 52.0%
+    outline: partition                   835640 um2 (1842.24 x 453.60)
+    outline: macro field needs       883.28 x 1894.38 um
+    outline: die for both targets    3124.11 x 2082.74 um
+    outline: partition it wants      1838.45 x 454.54 um, +0.2 rows against the partition as built
+    outline: field left in that die  1111.10 um
+    outline: core height by column   2041.20 um
+    outline: core width by area      3095.22 um
+    outline: field width left        1113.28 um (needs 883.28)
+    outline: south of the field      146.82 um
+    outline: die                     3130.08 x 2079.00 um, aspect 1.506
+    outline: utilization expected    52.0%
+
+The partition was given 116 core rows from this, and the die follows from the
+column and the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 14
+   * - die (mm)
+     - 3.39 x 1.99
+     - 3.13 x 2.08
+   * - aspect
+     - 1.70
+     - 1.51
+   * - utilization
+     - 49.3%
+     - 51.8%
+   * - partition (um)
+     - 1,960 x 431
+     - 1,842 x 454
+   * - WNS, TNS (ns)
+     - +0.26, 0
+     - +1.06, 0
+   * - hold, ideal clocks (ns)
+     - -0.65, -32.1 total
+     - -0.62, -30.5 total
+   * - congestion over 115%
+     - 3%
+     - 1.2%
+
+Run 14 reads the partition's own abstract and timing views, written from its
+placed database, so its slacks at the partition's ports are estimates. The
+top's setup repair is its own step, because the stock step also repairs hold,
+and with ideal clocks it put 187 delay cells on the macro inputs and into a
+scan chain, which the floorplan check then found broken. Setup repair alone
+still inserted five hold cells (seven delay cells in all). The worst path is a
+tag macro's read into its register::
+
+    u_stlb_tag2.u_macro/A_DOUT[18] (RM_IHPSG13_1P_512x64_c2_bm_bist)   6.803
+    u_lookup.tag_q[88]$_DFF_P_/D                                        7.021
+    slack (MET)                                                         1.059
+
+The top now stitches its chains with the partition's script, which also builds
+the scan-enable tree (479 buffers in three levels). The floorplan check passes
+all 32 items, at an aspect of 1.51 against 1.45 to 1.6 and 51.8% against
+52% with three points either way. On the placement of run 13 it fails the
+aspect.
+
 Open
 ----
 
-The partition came out at 1,960 x 431 um, against the 1,690 x 431 um of the
-plan's first estimate, so the die is 3.39 x 1.99 mm and 1.70 times as wide as
-tall. The floorplan check fails the aspect ratio for that reason. A partition of
-about 1,785 x 473 um would bring the aspect to 1.5, but the top's utilization
-would then fall to about 46%, because the macro field and the corridor set the
-top's width. The partition's channels carry its link wires to their east
-mouth, where the congestion estimate peaks at three times the free tracks
-beside ``u_tu1``. Clock tree, hold repair, routing and the partitions' own current in
-the power grid are not covered by these runs.
+The global route still asks up to 2.8 times the free tracks at the east
+mouths of the channels beside ``u_tu1`` and ``u_tu2`` (x about 1,880 um),
+although only 1.2% of the die is over 115%. Moving the link pins east put the
+link's wires into the corridor there, and most of the top's logic sits in the
+corridor rather than in the macro bands. Hold into the macros waits for the
+early macro clock. Clock tree, routing and the partitions' own current in the
+power grid are not covered by these runs.

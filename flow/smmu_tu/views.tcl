@@ -1,0 +1,16 @@
+read_liberty $::env(TU_VIEW_LIB)
+read_db $::env(TU_DB)
+
+# The constraints leave out set_driving_cell under TIMING_VIEW, because the
+# model would count the port's driver into every arc.
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name smmu_tu_$::env(TU_VIEW_CORNER) -cell_name smmu_tu $::env(TU_VIEW_OUT)
+puts "views: $::env(TU_VIEW_CORNER) worst setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+
+if {[info exists ::env(TU_VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(TU_VIEW_LEF)
+}
