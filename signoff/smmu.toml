@@ -13,8 +13,11 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# the partition's abstract and timing views, written from its placed database
 [[macro]]
 name = "smmu_tu"
+lef = "build/smmu_tu/views/smmu_tu.lef"
+lib = { slow = "build/smmu_tu/views/smmu_tu_slow.lib", typical = "build/smmu_tu/views/smmu_tu_typ.lib", fast = "build/smmu_tu/views/smmu_tu_fast.lib" }
 
 [[mode]]
 name = "func"
