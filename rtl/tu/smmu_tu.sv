@@ -1,5 +1,5 @@
 module smmu_tu #(
-  parameter int UTLB_ENTRIES = 16
+  parameter int UTLB_ENTRIES = 17
 ) (
   input  logic        clk,
   input  logic        rst_n,
