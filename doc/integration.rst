@@ -124,8 +124,10 @@ Each type clears the shared caches whole, and the type selects only which
 micro-TLB entries are cleared. A changed level-3 descriptor needs type 2 for
 its ASID and page. A changed level-1 or level-2 descriptor, or a changed
 stream-table entry, needs type 1 for the ASID that used it, because it can
-change many pages. A new ``STRTAB_BASE`` needs type 0. Once ``DONE`` is set,
-no transaction that uses the old mapping is outstanding.
+change many pages. For a stream-table entry that ASID is the stream's old one,
+and type 0 serves as well. A new ``STRTAB_BASE`` needs type 0. Software changes
+no mapping while ``INV_STATUS.BUSY`` is set. Once ``DONE`` is set, no
+transaction that uses the old mapping is outstanding.
 
 Faults
 ------

@@ -287,7 +287,11 @@ A stream whose entry has V = 0 faults (code 1) on every request.
 The stream-table cache, the walk caches and both TLBs keep what they have read
 until an invalidation. After it changes a stream-table entry, a descriptor or
 ``STRTAB_BASE``, software must run an invalidation before it relies on the
-change.
+change. For a changed stream-table entry the invalidation must be of type 1
+with the stream's old ASID, or of type 0, because the stream's entries in the
+TLBs carry the old ASID. Software must not change a stream-table entry, a
+descriptor or ``STRTAB_BASE`` while ``INV_STATUS.BUSY`` is set. A change made
+then needs an invalidation of its own after ``INV_STATUS.DONE``.
 
 Page tables
 ~~~~~~~~~~~
@@ -412,7 +416,9 @@ SLVERR. A B response other than OKAY sets ``FQ_STATUS.WRITE_ERROR``, and
 One record is written for each permission fault report and for each walk or
 stream-table fetch that faults. A fault of a walk that several units joined is
 recorded once, with the details of the miss that started the walk, and every
-joined unit gets the fault.
+joined unit gets the fault. A fault is not kept in the shared TLB, so a later
+miss to the same page walks again and, if it faults again, writes another
+record.
 
 ``irq`` is high while ``CTRL.IRQ_EN`` is set and either ``FQ_PROD`` differs from
 ``FQ_CONS`` or ``FQ_STATUS.OVERFLOW`` is set.
@@ -624,7 +630,9 @@ A unit that receives an invalidation takes these steps.
    outstanding misses, so that it sends one new miss for each page. A miss
    already presented on ``miss_`` and not yet accepted counts as that new miss.
    A request that has already been given its fault keeps it and sends no second
-   report.
+   report. A request in the lookup stage in the cycle after the handshake counts
+   as such a pending request, untranslated, even when its page is not covered
+   by the invalidation.
 #. From the cycle after the invalidation's handshake it issues nothing more
    downstream until every transaction that it had issued has received its last
    R beat or its B. A request loaded into an ``m_axi_`` output register at the
@@ -703,6 +711,10 @@ The cases where requests meet on one address or resource:
      - a miss that needs a new walk gets a retry
    * - an invalidation meeting walks, fetches and fills
      - stale data reaches no cache and no unit (see `Invalidation`_)
+   * - a lookup in the unit in the cycle after an invalidation's handshake
+     - the request is not issued and misses again (see `Invalidation`_)
+   * - a miss to a page whose walk faulted earlier
+     - a new walk, and a new record if it faults again
    * - streams whose IDs share bits 7:0
      - they share a stream-table cache word, so each miss of the other
        stream refetches the entry, and the fetched entry completes its own

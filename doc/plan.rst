@@ -8,7 +8,9 @@ pages. Each cluster has its own translation unit with a micro-TLB, and the four
 units share a TLB, a table walker and a fault queue. The block is built in IHP
 SG13G2 for a core clock of 115 MHz. The top level ``smmu`` contains four placed
 copies of the hardened partition ``smmu_tu`` (instances ``u_tu0`` to
-``u_tu3``) and 11 SRAM macros, about 78,000 cells in all once placed.
+``u_tu3``) and 11 SRAM macros. Synthesized, the four partitions and the top's
+own logic hold about 74,000 cells, and about 101,400 once placed with scan and
+repair.
 
 The ports, link messages, in-memory tables, registers, ordering and latencies
 are fixed in the interface specification. This specification describes the
@@ -39,25 +41,52 @@ records to a ring in memory through ``w_axi_``, and ``irq`` tells software that
 records are waiting. Software configures the block and starts invalidations
 through the APB register file, which runs on ``pclk``.
 
-.. list-table:: Planned sizes
+.. list-table:: Sizes
    :header-rows: 1
 
    * - Item
      - Planned
+     - Synthesized
+     - Placed
    * - cells in one partition
      - 16,000
+     - 15,949
+     - 20,585
    * - cells in the top's own logic
      - 14,000
+     - 10,173
+     - 19,075
    * - unique cells
      - 30,000
+     - 26,122
+     - 39,660
+   * - cells of four partitions and the top
+     - 78,000 as placed
+     - 73,969
+     - about 101,400
    * - micro-TLB entries (``UTLB_ENTRIES``)
      - 16, accepted range 12 to 22
+     - 17
+     - 17
    * - pending-buffer entries per unit
+     - 16
+     - 16
      - 16
    * - shared-TLB entries
      - 2,048 (4 ways of 512 sets)
+     - 2,048
+     - 2,048
    * - walks in flight
      - 4
+     - 4
+     - 4
+
+The built figures are from the synthesis and placement of commit f161cc5, as
+recorded in the run record Synthesis and cell counts. Placed counts include the
+scan flops, the scan-enable trees, tie cells and setup repair, and the clock
+trees and hold repair will add to them. ``UTLB_ENTRIES`` was swept over its
+accepted range on one RTL. Each entry costs about 200 cells, and 17 entries
+bring the partition nearest 16,000 cells, so 17 is the parameter's default.
 
 Translation unit
 ----------------
@@ -81,7 +110,7 @@ registered ready would present a transfer twice or halve the rate.
      - one AR or AW per cycle into the lookup, round-robin, with write data
        kept in AW order
    * - micro-TLB
-     - fully associative, ``UTLB_ENTRIES`` entries with a 52-bit tag
+     - fully associative, ``UTLB_ENTRIES`` entries (17) with a 52-bit tag
    * - permission check
      - read, write, execute and privilege against AxPROT in the lookup cycle
    * - pending buffer
@@ -113,9 +142,10 @@ up. They stay in the slave interface, in AW order, until their write issues.
 Micro-TLB
 ~~~~~~~~~
 
-Each micro-TLB entry holds a 52-bit tag of stream ID (9 bits), ASID (16) and
-virtual page (27), with the physical page (28 bits), the four permissions and a
-valid bit. Each entry compares all 52 tag bits against one key under a mask. A
+The micro-TLB has ``UTLB_ENTRIES`` entries, 17 by default. Each entry holds a
+52-bit tag of stream ID (9 bits), ASID (16) and virtual page (27), with the
+physical page (28 bits), the four permissions and a valid bit. Each entry
+compares all 52 tag bits against one key under a mask. A
 lookup masks the ASID. An invalidation masks the stream ID and page for type 1,
 the stream ID alone for type 2, and all bits for type 0. Lookups and
 invalidations therefore share the comparators.
@@ -163,12 +193,14 @@ Miss and fill port
 
 The port sends one miss for each page (stream ID and virtual page) that has
 pending requests and no miss outstanding, and a fault report for each request
-that fails its permission check. Both use ``miss_``. Fills, faults, retries and
-invalidations arrive on ``fill_``, which is ready whenever the unit is out of
-reset, so the top does not wait on a unit. A retry makes the port send the miss
-again. ``miss_idle`` tells the top that the unit is empty, and ``fill_ack``
-reports a finished invalidation. The message rules are in the interface
-specification (section Miss and fill link).
+that fails its permission check. Both use ``miss_``. Misses are taken from the
+waiting entries of the pending buffer rather than from the lookup stage, so
+entries that an invalidation returns to waiting miss again by the same path.
+Fills, faults, retries and invalidations arrive on ``fill_``, which is ready
+whenever the unit is out of reset, so the top does not wait on a unit. A retry
+makes the port send the miss again. ``miss_idle`` tells the top that the unit
+is empty, and ``fill_ack`` reports a finished invalidation. The message rules
+are in the interface specification (section Miss and fill link).
 
 Master interface
 ~~~~~~~~~~~~~~~~
@@ -192,11 +224,19 @@ response of an older transaction with the same ID.
 Invalidation in the unit
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An invalidation arrives on ``fill_``. The unit clears the matching micro-TLB
-entries through the masked compare, returns its unissued pending entries to
-waiting, forgets its outstanding misses and sends them again. It then waits until both
-outstanding counters are zero and pulses ``fill_ack``. The acknowledge has its
-own wire, because ``miss_`` stays closed while an invalidation runs.
+An invalidation arrives on ``fill_`` and passes from the fill input register
+through the key register like a lookup. In the key-register stage the unit
+clears the matching micro-TLB entries through the masked compare, returns its
+unissued pending entries to waiting, forgets its outstanding misses and sends
+them again. It then waits until both outstanding counters are zero and pulses
+``fill_ack``. The acknowledge has its own wire, because ``miss_`` stays closed
+while an invalidation runs.
+
+Issue stops from the cycle when the invalidation is in the fill input
+register, because the micro-TLB and the pending entries keep their old
+translations until the invalidation has passed the key register. A request in
+the lookup stage in that cycle takes a pending entry and returns to waiting
+with the others, so it is not issued even when it hits.
 
 Micro-TLB hit pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -306,9 +346,10 @@ A miss that needs a new walk while all four slots are busy gets a retry. A
 unit whose second miss names the page of a walk that it has already joined
 under another stream ID of the same ASID also gets a retry, and hits in the
 shared TLB once the walk ends. A stream-table entry or descriptor with V = 0,
-or a read that returns an error, ends the walk with a fault. The fault is written as one record, with
-the details of the miss that started the walk, and each joined unit gets a
-fault fill.
+or a read that returns an error, ends the walk with a fault. The fault is
+written as one record, with the details of the miss that started the walk, and
+each joined unit gets a fault fill. A fault is not written into the shared TLB,
+so a later miss to the page walks again.
 
 A walk or stream-table fetch that is in flight when an invalidation starts is
 marked stale. It completes its reads on ``w_axi_``, and its data is written to
@@ -320,10 +361,11 @@ Walk caches
 ~~~~~~~~~~~
 
 The two walk caches hold level-1 and level-2 descriptors, tagged by ASID and
-the address bits that select them (38:30 for level 1, 38:21 for level 2). A
-walk writes each level-1 or level-2 descriptor with V = 1 that it reads into
-its cache.
-An invalidation clears both caches whole.
+the address bits that select them (38:30 for level 1, 38:21 for level 2). Each
+is direct-mapped. The index is the low eight of those address bits XOR the
+ASID's bits 7:0, so that the same region of different address spaces falls in
+different words. A walk writes each level-1 or level-2 descriptor with V = 1
+that it reads into its cache. An invalidation clears both caches whole.
 
 Walk AXI master
 ~~~~~~~~~~~~~~~
@@ -469,20 +511,20 @@ Shared-TLB words
 ~~~~~~~~~~~~~~~~
 
 A shared-TLB entry is one word in the tag macro and one word in the data macro
-of its way, at the set address. Bits not listed are written as zero and
-ignored on reading.
+of its way, at the set address, which is virtual page bits 8:0 (address bits
+20:12). Bits not listed are written as zero and ignored on reading.
 
 .. list-table:: Tag word (512 x 64)
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 0
-     - valid
-   * - 16:1
+   * - 17:0
+     - virtual page bits 26:9 (address bits 38:21)
+   * - 33:18
      - ASID
-   * - 34:17
-     - virtual page bits 26:9
+   * - 34
+     - valid
 
 .. list-table:: Data word (512 x 32)
    :header-rows: 1
@@ -503,38 +545,54 @@ ignored on reading.
 Stream-table cache and walk-cache words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of these macros holds one entry per word. The fields that a word must
-hold are listed below. Their bit positions, and the split of each walk cache's
-key between index and tag, are fixed in the RTL and are added to these tables
-as a Bits column.
+Each of these 256 x 64 macros holds one entry per word and is direct-mapped.
+Bits not listed are written as zero and ignored on reading.
 
-.. list-table:: Stream-table cache word (256 x 64, index stream ID bits 7:0)
+.. list-table:: Stream-table cache word (index stream ID bits 7:0)
    :header-rows: 1
 
-   * - Field
-     - Width
-   * - valid
-     - 1
-   * - stream ID bit 8
-     - 1
-   * - ASID
-     - 16
-   * - physical page of the level-1 table
-     - 28
+   * - Bits
+     - Field
+   * - 27:0
+     - physical page of the level-1 table
+   * - 43:28
+     - ASID
+   * - 44
+     - stream ID bit 8
+   * - 45
+     - valid
 
-.. list-table:: Walk-cache word (256 x 64, one macro for each level)
+.. list-table:: Level-1 walk-cache word (index address bits 37:30 XOR ASID bits 7:0)
    :header-rows: 1
 
-   * - Field
-     - Width
-   * - valid
-     - 1
-   * - ASID
-     - 16
-   * - address bits 38:30 (level 1) or 38:21 (level 2)
-     - 9 or 18, less the bits used as index
-   * - physical page of the next table
-     - 28
+   * - Bits
+     - Field
+   * - 27:0
+     - physical page of the level-2 table
+   * - 43:28
+     - ASID
+   * - 44
+     - address bit 38
+   * - 45
+     - valid
+
+.. list-table:: Level-2 walk-cache word (index address bits 28:21 XOR ASID bits 7:0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:0
+     - physical page of the level-3 table
+   * - 43:28
+     - ASID
+   * - 53:44
+     - address bits 38:29
+   * - 54
+     - valid
+
+A walk-cache hit needs the valid bit, the ASID and the stored address bits to
+match. The index bits need no tag, because they follow from the index and the
+ASID.
 
 Clocks, modes and resets
 ------------------------
@@ -653,26 +711,75 @@ Floorplan
 
 The die is a rectangle about 1.5 times as wide as tall. The four partitions
 stand in one column along the west edge, ``u_tu0`` at the south and ``u_tu3``
-at the north, all in orientation R0. Plain channels of 60 um separate them,
-and a fourth channel of 60 um under ``u_tu0`` takes that partition's
-south-edge pins. Each partition's ``s_axi_`` pins face the west edge across a
-strip that holds the port buffers, and its ``m_axi_`` pins face the macro
-field.
+at the north, all in orientation R0. Plain channels of 56.70 um (15 rows, the
+most whole rows within 60 um) separate them, and a fourth channel of the same
+width under ``u_tu0`` takes that partition's south-edge pins. Each partition's
+``s_axi_`` pins face the west edge across a strip of 30 um that holds the port
+buffers, and its ``m_axi_`` pins face the macro field across a corridor.
 
-The east part of the die is the macro field. Its north holds four rows, each
-pairing the tag macro and the data macro of one way. Rows are mirrored in pairs
-(R0 above MX), so that the pin edges of a pair face one shared logic band of
-60 um. The shared-TLB logic and the read-data flops sit in these bands, and
-the other sides of each macro keep a halo of 10 um. The two walk-cache macros
-form a third pair below them, and the stream-table cache lies last in R0 with
-its band to the south. The walker and the fault-queue writer sit south of the
-field beside the ``w_axi_`` pins, and the register file and the APB handshake
-near the ``apb_`` pins.
+The east part of the die is the macro field, which stands against a strip of
+30 um at the east edge. Each shared-TLB tag macro takes a row of its own in the
+north of the field. The four data macros follow two to a row, then the two
+walk caches and the stream-table cache.
+
+.. list-table:: Macro rows, from the north
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Macros, from west to east
+   * - 1
+     - R0
+     - ``u_stlb_tag3``
+   * - 2
+     - MX
+     - ``u_stlb_tag2``
+   * - 3
+     - R0
+     - ``u_stlb_tag1``
+   * - 4
+     - MX
+     - ``u_stlb_tag0``
+   * - 5
+     - R0
+     - ``u_stlb_data1``, ``u_stlb_data0``
+   * - 6
+     - MX
+     - ``u_stlb_data3``, ``u_stlb_data2``
+   * - 7
+     - R0
+     - ``u_walk_cache_l2``
+   * - 8
+     - MX
+     - ``u_walk_cache_l1``
+   * - 9
+     - R0
+     - ``u_stream_cache``
+
+Rows are mirrored in pairs (R0 above MX), so that the pin edges of a pair face
+one shared logic band of 60 um. The shared-TLB logic and the read-data flops
+sit in these bands. The other sides of each macro keep a halo of 10 um, and the
+two data macros of a row stand 30 um apart. The stream-table cache is last, with
+its band to the south. The macros stand against the east strip, so the corridor
+west of the field takes whatever width the outline leaves, at least 80 um.
+Vertical wires cross the macro stack only in the corridor, in the gap between
+the data macros and in the east strip. The rest of the top's logic (walker,
+fault-queue writer, register file and APB handshake) is not fenced, and is
+placed in the corridor and south of the field.
 
 Each unit's translated AXI bus runs east at the height of its partition. It
 crosses the macros on Metal5, above their obstructions, which end at Metal4,
 and the logic bands on Metal3. Repeaters stand in the bands, and the port
 buffers at the east edge.
+
+The first floorplan paired the tag macro and the data macro of one way in each
+row, 1,201 um wide before halos. The partition then came out at 0.845 mm2 with
+scan (1,960.32 x 430.92 um), against the 0.73 mm2 first estimated, and the
+field set the die's width. The top placed at 3.39 x 1.99 mm, 1.70 times as wide
+as tall, at 49.3% (top placement run 13, commit b7973b4). A taller partition
+only traded the aspect for the utilization. With the data macros two to a row
+the field is 0.88 mm wide, the cell area sets the die's width, and one die
+meets both targets.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -684,15 +791,16 @@ buffers at the east edge.
    * - partition, west
      - ``s_axi_``
      - 330
-     - 1.3
+     - 1.4
    * - partition, east
      - ``m_axi_``
      - 314
      - 1.4
    * - partition, south
-     - ``miss_``, ``fill_``, clock, reset, scan
+     - ``miss_`` and ``fill_`` (156) in the east 600 um of the edge, clock,
+       reset, test and scan (12) in the 200 um west of them
      - 168
-     - 10
+     - 3.8 for the link
    * - top, west
      - ``sK_axi_``, each within the height of its partition and channel
      - 4 x 330
@@ -707,65 +815,124 @@ buffers at the east edge.
      - 435
      - 7
 
-Sizes
-~~~~~
-
-The sizes below are a first estimate. They will be replaced by the placed cell
-areas of the first synthesis, through the same formulae. A_cp is the placed
-cell area of one partition and A_ct that of the top's logic, with scan and
-repair. The macros cover A_m = 1.20 mm2. The core margin is m = 17.5 um, the
-channel c = 60 um, the logic band b = 60 um and the halo h = 10 um. The
-partition's core margin is neglected here and is added to its outline when
-the sizes are replaced.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Size
-     - Formula
-     - First estimate
-   * - partition area A_p
-     - A_cp / 0.58
-     - 0.423 / 0.58 = 0.73 mm2
-   * - die height H
-     - chosen so that the die is about 1.5 times as wide as tall
-     - 2.00 mm
-   * - partition height h_p
-     - (H - 2m - 4c) / 4
-     - (2,000 - 35 - 240) / 4 = 431 um
-   * - partition width w_p
-     - A_p / h_p
-     - 1.69 mm
-   * - macro field width W_f
-     - 784.48 + 416.64 + 4h, rounded up
-     - 1,241 um, so 1.25 mm
-   * - macro field height H_f
-     - 4 x 191.34 + 3 x 118.78 + 4b + 7h
-     - 1,122 + 240 + 70 = 1,432 um
-   * - top area outside the partitions A_t
-     - (A_ct + A_m) / 0.52
-     - (0.39 + 1.20) / 0.52 = 3.06 mm2
-   * - core width W_c
-     - (A_t + 4 A_p) / (H - 2m)
-     - (3.06 + 2.92) / 1.965 = 3.04 mm
-   * - die width W
-     - W_c + 2m
-     - 3.08 mm
-   * - port-buffer strip and gap between column and field
-     - W_c - w_p - W_f
-     - 100 um
-   * - south logic area height
-     - H - 2m - H_f
-     - 533 um
-
-H_f counts one halo at the north edge and two between neighbouring groups of
-rows. The die is then 1.54 times as wide as tall.
+The link pins sit at the east end of the south edge, so that the top's link
+wires leave each channel at its east end, beside the corridor.
 
 Utilization is measured by a script of the project at each level as the area
 of the level's standard cells (taps included, fill and decap excluded) and
 macros, over its core area less the footprints of its partitions. Halos and
 channels stay in the denominator. The outline is sized to reach 58% in the
 partition and 52% at the top.
+
+Sizes
+~~~~~
+
+The outline scripts derive both outlines from the synthesized netlists when
+the floorplan starts. The figures below are those of the placement of commit
+f161cc5 (run 15 of the top in the table of runs), with 17 micro-TLB entries.
+
+The partition's core holds its synthesized cells, each flop at the size of its
+scan twin, grown by the factor 1.075 that placement showed, at 58%. Its height
+is fixed at 116 rows, and its width follows.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - Size
+     - Formula
+     - Value
+   * - placed cell area A_cp
+     - (synthesized cells + scan flops) x 1.075
+     - (363,302.8 + 75,856.4) x 1.075 = 472,096.1 um2
+   * - core area
+     - A_cp / 0.58
+     - 813,958.8 um2
+   * - core height
+     - 116 rows x 3.78
+     - 438.48 um
+   * - core width
+     - core area / core height, rounded up to whole sites of 0.48 um
+     - 3,868 sites, 1,856.64 um
+   * - partition w_p x h_p
+     - core with a margin of 16 sites and 2 rows on each side
+     - 1,872.00 x 453.60 um (A_p = 0.849 mm2)
+
+The top's own cells are grown by the factor 1.27 that placement showed from
+the scan netlist to the placed one. The macros cover A_m. The core margin m is
+17.5 um rounded to whole sites (m_x = 17.28 um) and rows (m_y = 18.90 um). The
+strips are s = 30 um at the west and at the east, the corridor k = 80 um at
+least, the logic band b = 60 um, the halo h = 10 um and the gap between the
+data macros g = 30 um.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Size
+     - Formula
+     - Value
+   * - placed cell area A_ct
+     - (synthesized cells + scan flops) x 1.27
+     - (226,758 + 47,552) x 1.27 = 348,374 um2
+   * - top area outside the partitions A_t
+     - (A_ct + A_m) / 0.52
+     - (348,374 + 1,198,831) / 0.52 = 2,975,393 um2
+   * - channel c
+     - whole rows of 3.78 um within 60 um
+     - 15 rows, 56.70 um
+   * - macro field width W_f
+     - 2 x 416.64 + g + 2h
+     - 883.28 um
+   * - macro field height H_f
+     - 6 x 191.34 + 3 x 118.78 + 5b + 9h
+     - 1,894.38 um
+   * - core height H_c
+     - 4 (h_p + c)
+     - 2,041.20 um (540 rows)
+   * - core width W_c
+     - the larger of (A_t + 4 A_p) / H_c and s + w_p + k + W_f + s, rounded
+       up to whole sites
+     - larger of 3,121.67 and 2,895.28, so 3,121.92 um
+   * - die W x H
+     - (W_c + 2 m_x) x (H_c + 2 m_y)
+     - 3,156.48 x 2,079.00 um, aspect 1.518
+   * - corridor
+     - W_c - 2s - w_p - W_f
+     - 306.64 um
+   * - south of the field
+     - H_c - H_f
+     - 146.82 um
+   * - utilization expected
+     - (A_ct + A_m) / (W_c H_c - 4 A_p)
+     - 52.0%
+
+H_f counts one halo at the north edge, a band below each R0 row and two halos
+below each MX row. The width by area exceeds the width by the field, so the
+cell area sets the die. The placed design of the same commit reaches 58.3% in
+the partition and 51.8% at the top, at 3.16 x 2.08 mm, 1.52 times as wide as
+tall.
+
+The partition's row count comes from the top. The script also solves for the
+die that meets both targets at once, with an aspect a = 1.5, and prints the
+partition height that this die wants:
+
+.. list-table:: Partition height that both targets want
+   :header-rows: 1
+
+   * - Size
+     - Formula
+     - Value
+   * - core height H_c'
+     - the root of a H_c'^2 + (2a m_y - 2 m_x) H_c' = A_t + 4 A_p
+     - 2,053.69 um, die 3,137.24 x 2,091.49 um
+   * - partition height h_p'
+     - H_c' / 4 - c
+     - 456.72 um, 0.8 rows more than 116 rows
+
+116 rows were chosen at commit 624e2d5, where the netlist with 16 micro-TLB
+entries asked for 0.2 rows more, and gave a partition of 1,842.24 x 453.60 um
+and a die of 3.13 x 2.08 mm at 51.8%. The 17 entries of commit f161cc5 ask for
+0.8 rows more, and the die of 116 rows still meets the aspect and the
+utilization, so the row count is kept.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -949,11 +1116,83 @@ instead of passing on a default.
        micro-TLB hit latency of the same run
      - at most 10
 
-The miss and fill protocol and the unit's pipeline are model-checked by
-``make model`` outside CI, at the smallest sizes at which requests collide. The
-link model has two units, two streams, two pages, two ASIDs and two AXI IDs,
-and treats each message as atomic, the shared-TLB lookup included. It leaves
-out writes, permissions and fault reports, the walk caches, the fault queue and
-the clear after reset. The pipeline model checks the lookup's forwarding cycle
-by cycle. Each case found in review is listed, with the test that covers it,
-in the design review.
+Model checks
+~~~~~~~~~~~~
+
+The miss, fill and invalidation protocol and the unit's pipeline are checked
+by two Murphi models at the smallest sizes at which requests collide.
+``make model`` runs both outside CI, on four threads, and fails a model on an
+error, a deadlock or a run longer than 300 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time (s)
+   * - ``link.m``
+     - two units, two streams, two pages, two ASIDs, two AXI IDs, two walk
+       slots, two shared-TLB entries, one micro-TLB entry, two pending
+       entries and one downstream transaction for each unit, one mapping
+       change
+     - 4,717,480
+     - 183
+   * - ``pipeline.m``
+     - one unit, two AXI IDs, two pages, reads and writes, three pending
+       entries, two micro-TLB entries, one transaction outstanding in each
+       direction, invalidations of one page
+     - 6,398,336
+     - 231
+
+Both found no error in the run of commit ff61fa6.
+
+The link model covers the messages between two units and the top. Each
+message is atomic, the shared-TLB lookup included, so the forwarding in the
+lookup pipeline is left to the pipeline model. The one mapping change either
+clears a level-3 descriptor and invalidates by page, or moves stream 1 to
+another ASID and invalidates by its old ASID, and it is followed at once by the
+write to ``INV_CMD``. A message that the receiving state does not expect is an
+error, such as a fill without an outstanding miss, a fill during an
+invalidation or an acknowledge that the top does not wait for. The model
+checks one shared-TLB entry and one walk for each ASID and page, and one miss
+for each unit and page. Every fill and every issued request must carry a
+translation that memory held since the last completed invalidation started,
+and when an invalidation completes no older translation may remain pending,
+outstanding downstream or in a micro-TLB. It also checks for deadlock and that
+every request completes. It leaves out writes, permissions and fault reports,
+the walk caches (the three levels are one read), the fault queue, the clear
+after reset, and traffic between a mapping change and the write to
+``INV_CMD``.
+
+The pipeline model runs one unit cycle by cycle, with its key register,
+micro-TLB, pending buffer, miss register, issue registers and outstanding
+counts, and the fill forwarded into the lookup. In each cycle it picks the
+ready and response inputs of ``m_axi_``, one message on ``fill_`` and one
+request. The top holds the unit's misses, answers them with a translation or a
+retry, and starts invalidations that each name one page. The model checks
+per-ID order of reads and arrival order of writes at issue, that nothing is
+issued with a translation read before the invalidation or while the unit
+drains, micro-TLB hits one-hot or none, that every waiting page has its miss,
+and one miss for each page. Instead of liveness it checks that a cycle in which
+every handshake is granted moves the unit's work on. It leaves out bursts, W
+beats, the skid registers, permissions, fault reports, stream IDs and ASIDs,
+and a request reaches the key register in the cycle of its handshake.
+
+The models forced these decisions, which the design and the interface
+specification now state:
+
+* A request in the lookup stage in the cycle when an invalidation is received
+  counts as pending and untranslated, and is not issued, because its lookup
+  read the micro-TLB before the clear.
+* Misses are generated from the pending buffer, so that every waiting entry
+  has its miss, also after an invalidation.
+* A fault result of a walk is sent to the waiting units and is not stored in
+  the shared TLB.
+* Software changes no mapping while an invalidation is busy.
+* A stream-table change needs an invalidation that covers the stream's old
+  ASID, or an invalidate-all, because the stream's entries in the TLBs carry
+  the old ASID.
+
+Each case that the models found is listed in the design review with the
+directed test that covers it, as are the cases found in review.
