@@ -29,6 +29,7 @@ module axi_memory_model
   input  logic        m_axi_rready,
 
   input  bit          memory_random_ready,
+  input  bit          memory_ar_hold,
   input  int          memory_latency_min,
   input  int          memory_latency_max,
   input  bit          memory_slow_enable,
@@ -206,7 +207,7 @@ module axi_memory_model
       // request readies
       awready_next = memory_random_ready ? chance(60) : 1'b1;
       wready_next = memory_random_ready ? chance(60) : 1'b1;
-      arready_next = memory_random_ready ? chance(60) : 1'b1;
+      arready_next = memory_ar_hold ? 1'b0 : memory_random_ready ? chance(60) : 1'b1;
     end
   end
 

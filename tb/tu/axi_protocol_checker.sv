@@ -127,6 +127,12 @@ module axi_protocol_checker #(
         check_hold("R", r_valid_q, r_ready_q, rvalid, r_payload != r_payload_q);
       end
 
+      // a transfer may not be wider than the 64-bit data bus
+      if (awvalid && awsize > 3)
+        fail($sformatf("AWSIZE %0d wider than the data bus", awsize));
+      if (arvalid && arsize > 3)
+        fail($sformatf("ARSIZE %0d wider than the data bus", arsize));
+
       // responses are judged against requests of earlier cycles
       if (bvalid && bready) begin
         if (write_number_by_id[bid].size() == 0)

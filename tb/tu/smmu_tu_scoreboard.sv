@@ -165,6 +165,7 @@ module smmu_tu_scoreboard
 
   // link state as the unit must see it
   fill_t        tlb[bit [35:0]];
+  fill_t        tlb_before[bit [35:0]];
   bit           miss_outstanding[bit [35:0]];
   longint       recent_fault[bit [35:0]];
   bit           deferred_valid;
@@ -172,11 +173,18 @@ module smmu_tu_scoreboard
   bit           inv_active;
   longint       inv_cycle;
 
+  // output registers of each request channel (0 AR, 1 AW) across an invalidation
+  bit           inv_stalled[2];
+  bit           inv_stall_live[2];
+  longint       inv_release[2];
+  int           inv_late[2];
+
   // previous samples
   bit           reset_seen;
   bit           rst_q;
   bit           m_ar_valid_q, m_ar_ready_q, m_aw_valid_q, m_aw_ready_q;
   bit           fill_ack_q;
+  bit           measure_q;
   int           enable_low_run;
 
   initial begin
@@ -231,10 +239,17 @@ module smmu_tu_scoreboard
     early_reported = 0;
     leading_reported = 0;
     tlb.delete();
+    tlb_before.delete();
     miss_outstanding.delete();
     recent_fault.delete();
     deferred_valid = 0;
     inv_active = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      inv_stalled[channel] = 0;
+      inv_stall_live[channel] = 0;
+      inv_release[channel] = -1;
+      inv_late[channel] = 0;
+    end
     m_ar_valid_q = 0;
     m_ar_ready_q = 0;
     m_aw_valid_q = 0;
@@ -284,22 +299,27 @@ module smmu_tu_scoreboard
   // request presented on m_axi_
   function automatic void issue(bit write, int serial, bit [7:0] id, bit [39:0] addr, bit [7:0] len,
                                 bit [2:0] size, bit [1:0] burst, bit lock, bit [3:0] cache,
-                                bit [2:0] prot, bit [3:0] qos);
+                                bit [2:0] prot, bit [3:0] qos, bit held);
     request_t req;
     bit [35:0] key;
+    bit known;
+    fill_t translation;
     req = records[serial].req;
     key = page_key(req.stream, vpn_of(req.addr));
+    known = held ? tlb_before.exists(key) : tlb.exists(key);
+    if (known)
+      translation = held ? tlb_before[key] : tlb[key];
     if (id != req.id || len != req.len || size != req.size || burst != req.burst || lock != req.lock ||
         cache != req.cache || prot != req.prot || qos != req.qos || addr[11:0] != req.addr[11:0])
       fail($sformatf("%s issued with changed fields: ID %0d len %0d size %0d burst %0d lock %0d cache %0d prot %0d qos %0d address %0h",
                      describe(serial), id, len, size, burst, lock, cache, prot, qos, addr));
-    if (!tlb.exists(key))
+    if (!known)
       fail($sformatf("%s issued to %0h with no valid translation of its page", describe(serial), addr));
     else begin
-      if (addr[39:12] != tlb[key].ppn)
-        fail($sformatf("%s issued to %0h, translation gives page %0h", describe(serial), addr, tlb[key].ppn));
-      if (!permitted(req.write, req.prot, tlb[key].perm))
-        fail($sformatf("%s issued although permissions %b deny it", describe(serial), tlb[key].perm));
+      if (addr[39:12] != translation.ppn)
+        fail($sformatf("%s issued to %0h, translation gives page %0h", describe(serial), addr, translation.ppn));
+      if (!permitted(req.write, req.prot, translation.perm))
+        fail($sformatf("%s issued although permissions %b deny it", describe(serial), translation.perm));
     end
     if (!write && local_read_serial >= 0 && serial > local_read_serial)
       fail($sformatf("%s issued while the SLVERR of older read #%0d is in progress", describe(serial), local_read_serial));
@@ -416,6 +436,7 @@ module smmu_tu_scoreboard
           if (fill.inv_type == INVALIDATE_ALL ||
               (tlb[entry].asid == fill.asid && (fill.inv_type == INVALIDATE_ASID || tlb[entry].vpn == fill.vpn)))
             victims.push_back(entry);
+        tlb_before = tlb;
         foreach (victims[index])
           tlb.delete(victims[index]);
         miss_outstanding.delete();
@@ -470,11 +491,36 @@ module smmu_tu_scoreboard
         fail($sformatf("no fault report for refused %s", describe(number)));
   endfunction
 
+  // a request that the unit's output register took at or before the invalidation's handshake counts as
+  // issued. the one behind a stalled request is unseen until that request's handshake, so a late request
+  // is allowed only in the cycle after the first handshake of a channel stalled since the invalidation.
+  function automatic bit held_back(int channel);
+    bit late;
+    late = inv_active && !fill_ack && cycle >= inv_cycle + 2;
+    if (!late)
+      return 0;
+    if (inv_stalled[channel] && inv_release[channel] == cycle - 1 && inv_late[channel] < 2) begin
+      inv_late[channel]++;
+      return 1;
+    end
+    fail($sformatf("%s issued %0d cycles after an invalidation, before fill_ack, %s", channel ? "AW" : "AR",
+                   cycle - inv_cycle, inv_stalled[channel] ? "not straight after the stalled request" :
+                                                             "on a channel that was not stalled at its handshake"));
+    return 0;
+  endfunction
+
   always @(posedge clk) begin
     bit m_ar_new, m_aw_new;
-    bit presented;
+    bit ar_held, aw_held;
     request_t req;
     cycle++;
+
+    // each measurement window starts its own count
+    if (scoreboard_measure && !measure_q) begin
+      measured_count = 0;
+      measured_max_latency = 0;
+    end
+    measure_q = scoreboard_measure;
 
     if (!rst_n || !rst_q) begin
       if (reset_seen) begin
@@ -495,7 +541,6 @@ module smmu_tu_scoreboard
     end
 
     if (rst_n && rst_q && reset_seen) begin
-      presented = 0;
       enable_low_run = fill_enable ? 0 : enable_low_run + 1;
 
       if (!fill_ready)
@@ -512,8 +557,9 @@ module smmu_tu_scoreboard
       // requests on m_axi_ against the translations of two cycles back
       m_ar_new = m_axi_arvalid && (!m_ar_valid_q || m_ar_ready_q);
       m_aw_new = m_axi_awvalid && (!m_aw_valid_q || m_aw_ready_q);
+      ar_held = m_ar_new && held_back(0);
+      aw_held = m_aw_new && held_back(1);
       if (m_ar_new) begin
-        presented = 1;
         if (read_pending[m_axi_arid].size() == 0)
           fail($sformatf("AR on m_axi_ with ID %0d, no read of that ID waiting", m_axi_arid));
         else begin
@@ -522,12 +568,11 @@ module smmu_tu_scoreboard
           if (records[serial].local_error)
             fail($sformatf("AR on m_axi_ with ID %0d ahead of the SLVERR of %s", m_axi_arid, describe(serial)));
           issue(0, serial, m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arlock,
-                m_axi_arcache, m_axi_arprot, m_axi_arqos);
+                m_axi_arcache, m_axi_arprot, m_axi_arqos, ar_held);
           m_read_issued[m_axi_arid].push_back(serial);
         end
       end
       if (m_aw_new) begin
-        presented = 1;
         if (write_pending.size() == 0)
           fail($sformatf("AW on m_axi_ with ID %0d, no write waiting", m_axi_awid));
         else begin
@@ -536,7 +581,7 @@ module smmu_tu_scoreboard
           if (records[serial].local_error)
             fail($sformatf("AW on m_axi_ ahead of the SLVERR of %s", describe(serial)));
           issue(1, serial, m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awlock,
-                m_axi_awcache, m_axi_awprot, m_axi_awqos);
+                m_axi_awcache, m_axi_awprot, m_axi_awqos, aw_held);
           m_write_issued[records[serial].req.id].push_back(serial);
           m_w_order.push_back(serial);
           while (m_w_early.size() != 0 && m_w_order.size() != 0)
@@ -548,8 +593,13 @@ module smmu_tu_scoreboard
       check_leading_beats();
 
       // the fill of the previous cycle
-      if (deferred_valid)
+      if (deferred_valid) begin
         apply_fill(deferred_fill);
+        if (deferred_fill.kind == KIND_INVALIDATE) begin
+          inv_late[0] = m_ar_new;
+          inv_late[1] = m_aw_new;
+        end
+      end
       deferred_valid = 0;
 
       // new requests
@@ -600,6 +650,12 @@ module smmu_tu_scoreboard
 
       // link
       if (fill_valid && fill_ready) begin
+        if (fill_kind == KIND_INVALIDATE) begin
+          inv_stalled[0] = m_axi_arvalid && !m_axi_arready;
+          inv_stalled[1] = m_axi_awvalid && !m_axi_awready;
+          inv_stall_live = inv_stalled;
+          inv_release = '{-1, -1};
+        end
         deferred_valid = 1;
         deferred_fill = fill_t'{kind: fill_kind, stream: fill_stream, asid: fill_asid, vpn: fill_vpn,
                           ppn: fill_ppn, perm: fill_perm, inv_type: fill_inv_type};
@@ -740,8 +796,6 @@ module smmu_tu_scoreboard
           fail($sformatf("fill_ack while %0d issued transactions have not responded", m_outstanding));
         inv_active = 0;
       end
-      if (presented && inv_active && cycle >= inv_cycle + 2)
-        fail($sformatf("request issued %0d cycles after an invalidation, before fill_ack", cycle - inv_cycle));
 
       // per-transaction time-out
       foreach (records[serial])
@@ -752,6 +806,16 @@ module smmu_tu_scoreboard
 
       if (scoreboard_final)
         final_check();
+
+      // first handshake of a channel stalled at the invalidation
+      if (inv_stall_live[0] && m_axi_arready) begin
+        inv_release[0] = cycle;
+        inv_stall_live[0] = 0;
+      end
+      if (inv_stall_live[1] && m_axi_awready) begin
+        inv_release[1] = cycle;
+        inv_stall_live[1] = 0;
+      end
 
       m_ar_valid_q = m_axi_arvalid;
       m_ar_ready_q = m_axi_arready;

@@ -110,6 +110,7 @@ module smmu_tu_tb;
 
   // model settings
   bit          memory_random_ready;
+  bit          memory_ar_hold;
   int          memory_latency_min;
   int          memory_latency_max;
   bit          memory_slow_enable;
@@ -418,9 +419,24 @@ module smmu_tu_tb;
   // cycle counts
   longint m_translations;
   longint s_accepted;
+  longint s_ar_cycle;
+  longint fill_cycle;
+  longint ack_cycle;
+  longint inv_handshake_cycle;
+  longint m_rlast_cycle[int];
 
   always @(posedge clk) begin
     cycle++;
+    if (rst_n && s_axi_arvalid && s_axi_arready)
+      s_ar_cycle = cycle;
+    if (rst_n && fill_valid && fill_ready)
+      fill_cycle = cycle;
+    if (rst_n && fill_valid && fill_ready && fill_kind == KIND_INVALIDATE)
+      inv_handshake_cycle = cycle;
+    if (rst_n && fill_ack)
+      ack_cycle = cycle;
+    if (rst_n && m_axi_rvalid && m_axi_rready && m_axi_rlast)
+      m_rlast_cycle[int'(m_axi_rid)] = cycle;
     if (rst_n && m_axi_arvalid && m_axi_arready)
       m_translations++;
     if (rst_n && m_axi_awvalid && m_axi_awready)
@@ -542,19 +558,11 @@ module smmu_tu_tb;
       if (inv_type == INVALIDATE_ALL || (key[42:27] == asid && (inv_type == INVALIDATE_ASID || key[26:0] == vpn)))
         page_map[key].ppn = fresh_ppn();
     wait_cycles(clear_cycles > 40 ? 40 : clear_cycles + 2);
-    inv_fill = '0;
-    inv_fill.kind = KIND_INVALIDATE;
-    inv_fill.asid = asid;
-    inv_fill.vpn = vpn;
-    inv_fill.inv_type = inv_type;
-    inv_pending = 1;
+    send_invalidation(inv_type, asid, vpn);
   endtask
 
-  task automatic invalidate(bit [1:0] inv_type, bit [15:0] asid, bit [26:0] vpn);
-    int acks;
+  task automatic await_ack(int acks, bit [1:0] inv_type);
     int waited;
-    acks = ack_count;
-    begin_invalidation(inv_type, asid, vpn);
     waited = 0;
     while (ack_count == acks && waited < 2000) begin
       @(negedge clk);
@@ -564,6 +572,30 @@ module smmu_tu_tb;
       fail($sformatf("no fill_ack within %0d cycles of invalidation type %0d", waited, inv_type));
     link_hold = 0;
   endtask
+
+  task automatic invalidate(bit [1:0] inv_type, bit [15:0] asid, bit [26:0] vpn);
+    int acks;
+    acks = ack_count;
+    begin_invalidation(inv_type, asid, vpn);
+    await_ack(acks, inv_type);
+  endtask
+
+  // sends the invalidation at once, for tests that place it against a request
+  function automatic void send_invalidation(bit [1:0] inv_type, bit [15:0] asid, bit [26:0] vpn);
+    inv_fill = '0;
+    inv_fill.kind = KIND_INVALIDATE;
+    inv_fill.asid = asid;
+    inv_fill.vpn = vpn;
+    inv_fill.inv_type = inv_type;
+    inv_pending = 1;
+  endfunction
+
+  // makes the answer to a page's miss due now
+  function automatic void release_fill(bit [8:0] stream, bit [26:0] vpn);
+    foreach (scheduled[index])
+      if (scheduled[index].fill.stream == stream && scheduled[index].fill.vpn == vpn)
+        scheduled[index].due = cycle;
+  endfunction
 
   task automatic assert_reset(real length_ns);
     real start;
@@ -752,6 +784,29 @@ module smmu_tu_tb;
       fail($sformatf("hits behind a miss of another ID: %0d of 3 issued within 20 cycles, longest %0d cycles",
                      measured_count, measured_max_latency));
     drain();
+
+    // hits pass at once while the last entries of a full buffer wait for their fills
+    page_delay[32'h20a] = 60;
+    page_delay[32'h20b] = 300;
+    page_delay[32'h20c] = 300;
+    for (int index = 0; index < 16; index++)
+      read(8'(index), stream, index == 13 ? 27'h0020b : index == 15 ? 27'h0020c : 27'h0020a, 12'(index * 8), 0);
+    wait_cycles(100);
+    preload(stream, 27'h00201);
+    wait_cycles(6);
+    scoreboard_measure = 1;
+    for (int index = 0; index < 3; index++)
+      read(8'(20 + index), stream, 27'h00201, 12'(index * 8), 0);
+    wait_cycles(8);
+    for (int index = 0; index < 3; index++)
+      write(8'(20 + index), stream, 27'h00201, 12'(index * 8), 0);
+    wait_cycles(8);
+    scoreboard_measure = 0;
+    wait_cycles(20);
+    if (measured_count != 6 || measured_max_latency > 4)
+      fail($sformatf("hits beside two waiting entries: %0d of 6 issued within 20 cycles, longest %0d cycles",
+                     measured_count, measured_max_latency));
+    drain();
   endtask
 
   task automatic run_fill_race();
@@ -775,26 +830,34 @@ module smmu_tu_tb;
     drain();
 
     for (int offset = 0; offset < 4; offset++) begin
+      int misses;
+
       // one page, a request every cycle
+      misses = scoreboard_misses;
       page_delay[32'h300 + offset] = 4 + offset;
       for (int index = 0; index < 16; index++)
         read(8'(index % 3), stream, 27'h00300 + 27'(offset), 12'(index * 8), 0);
       drain();
+      check_misses("one page", misses, 1);
 
       // four pages in turn
+      misses = scoreboard_misses;
       for (int page = 0; page < 4; page++)
         page_delay[32'h310 + offset * 4 + page] = 3 + offset;
       for (int index = 0; index < 16; index++)
         read(8'(index % 4), stream, 27'h00310 + 27'(offset * 4 + index % 4), 12'(index * 8), 0);
       drain();
+      check_misses("four pages", misses, 4);
 
       // reads and writes of one page
+      misses = scoreboard_misses;
       page_delay[32'h330 + offset] = 5 + offset;
       for (int index = 0; index < 10; index++) begin
         read(8'(4 + index % 2), stream, 27'h00330 + 27'(offset), 12'(index * 16), 0);
         write(8'(6 + index % 2), stream, 27'h00330 + 27'(offset), 12'(index * 16), 0);
       end
       drain();
+      check_misses("reads and writes", misses, 1);
 
       // a fault fill, then a translation that denies writes
       page_delay[32'h340 + offset] = 4 + offset;
@@ -802,13 +865,54 @@ module smmu_tu_tb;
         read(8'(index % 3), stream, 27'h00340 + 27'(offset), 12'(index * 8), 0);
       drain();
       map_page(16'h0200, 27'h00350 + 27'(offset), PERM_READ | PERM_USER);
+      misses = scoreboard_misses;
       page_delay[32'h350 + offset] = 4 + offset;
       for (int index = 0; index < 8; index++) begin
         write(8'(index % 2), stream, 27'h00350 + 27'(offset), 12'(index * 8), 0);
         read(8'(2 + index % 2), stream, 27'h00350 + 27'(offset), 12'(index * 8), 0);
       end
       drain();
+      check_misses("denied writes", misses, 1);
     end
+
+    // a read handshaken from three cycles before to two cycles after the fill of its page. from the
+    // cycle before the fill on, its lookup meets the fill or the micro-TLB, so it counts as a hit.
+    for (int offset = -3; offset <= 2; offset++) begin
+      bit [26:0] page;
+      int misses;
+      longint request_cycle;
+      page = 27'h00360 + 27'(offset + 3);
+      map_page(16'h0200, page, 4'hf);
+      page_delay[int'(page)] = 2000;
+      misses = scoreboard_misses;
+      read(1, stream, page, 0, 0);
+      wait_cycles(12);
+      scoreboard_measure = 1;
+      if (offset < 0) begin
+        read(2, stream, page, 64, 0);
+        wait_cycles(-offset);
+        release_fill(stream, page);
+      end else begin
+        release_fill(stream, page);
+        wait_cycles(offset);
+        read(2, stream, page, 64, 0);
+      end
+      wait_cycles(4);
+      request_cycle = s_ar_cycle;
+      scoreboard_measure = 0;
+      drain();
+      check_misses("read meeting the fill", misses, 1);
+      if (request_cycle - fill_cycle != offset)
+        fail($sformatf("read at offset %0d handshaken %0d cycles from the fill", offset, request_cycle - fill_cycle));
+      if (offset >= -1 && (measured_count != 1 || measured_max_latency > 4))
+        fail($sformatf("read %0d cycles from the fill of its page: %0d issued, longest %0d cycles", offset,
+                       measured_count, measured_max_latency));
+    end
+  endtask
+
+  task automatic check_misses(string name, int start, int expected);
+    if (scoreboard_misses - start != expected)
+      fail($sformatf("%s: %0d misses, expected %0d", name, scoreboard_misses - start, expected));
   endtask
 
   task automatic run_faults();
@@ -820,6 +924,32 @@ module smmu_tu_tb;
     map_page(16'h0300, 27'h00402, PERM_EXECUTE);
     map_page(16'h0300, 27'h00403, PERM_READ | PERM_WRITE);
     map_page(16'h0300, 27'h00405, 4'hf);
+
+    // write hits in the cycles around a fault fill of a read's page keep the uncontended latency
+    preload(stream, 27'h00405);
+    wait_cycles(6);
+    for (int offset = -3; offset <= 2; offset++) begin
+      page_delay[32'h406 + offset + 3] = 2000;
+      read(1, stream, 27'h00406 + 27'(offset + 3), 0, 0);
+      wait_cycles(12);
+      scoreboard_measure = 1;
+      if (offset < 0) begin
+        write(7, stream, 27'h00405, 0, 0);
+        wait_cycles(-offset);
+        release_fill(stream, 27'h00406 + 27'(offset + 3));
+      end else begin
+        release_fill(stream, 27'h00406 + 27'(offset + 3));
+        wait_cycles(offset);
+        write(7, stream, 27'h00405, 0, 0);
+      end
+      wait_cycles(2);
+      scoreboard_measure = 0;
+      drain();
+      if (measured_count != 1 || measured_max_latency > 3)
+        fail($sformatf("write hit %0d cycles from a fault fill: %0d issued, longest %0d cycles", offset,
+                       measured_count, measured_max_latency));
+    end
+    page_delay.delete();
 
     // data read of a write-only page, absent then present
     read(1, stream, 27'h00401, 0, 0, 3'b000);
@@ -946,6 +1076,118 @@ module smmu_tu_tb;
     link_miss_block = 0;
     drain();
 
+    // a miss held on miss_ behind thirteen waiting reads, across an invalidation
+    map_page(16'h0402, 27'h00520, 4'hf);
+    map_page(16'h0402, 27'h00521, 4'hf);
+    page_delay[32'h520] = 400;
+    page_delay[32'h521] = 40;
+    for (int index = 0; index < 13; index++)
+      read(8'(index), 9'h052, 27'h00520, 12'(index * 8), 0);
+    wait_cycles(25);
+    link_miss_block = 1;
+    read(13, 9'h052, 27'h00521, 0, 0);
+    wait_cycles(12);
+    invalidate(INVALIDATE_ASID, 16'h0402, 0);
+    page_delay[32'h520] = 20;
+    link_miss_block = 0;
+    drain();
+    page_delay.delete();
+
+    // translated reads held back by m_axi_arready while their page is remapped, then made to fault
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [26:0] page;
+      int acks;
+      page = 27'h00508 + 27'(pass);
+      map_page(16'h0401, page, 4'hf);
+      preload(9'h051, page);
+      wait_cycles(10);
+      memory_ar_hold = 1;
+      for (int index = 0; index < 4; index++)
+        read(8'(21 + index % 2), 9'h051, page, 12'(index * 8), 0);
+      wait_cycles(12);
+      if (pass == 1)
+        page_map.delete(map_key(16'h0401, page));
+      acks = ack_count;
+      begin_invalidation(INVALIDATE_PAGE, 16'h0401, page);
+      wait_cycles(8);
+      memory_ar_hold = 0;
+      await_ack(acks, INVALIDATE_PAGE);
+      drain();
+    end
+
+    // an issued burst whose R beats are held well past the invalidation
+    memory_slow_enable = 1;
+    memory_slow_id = 24;
+    memory_slow_latency = 300;
+    m_rlast_cycle.delete(24);
+    read(24, 9'h052, 27'h00500, 0, 7);
+    wait_cycles(40);
+    invalidate(INVALIDATE_ALL, 0, 0);
+    if (!m_rlast_cycle.exists(24) || m_rlast_cycle[24] >= ack_cycle || m_rlast_cycle[24] < inv_handshake_cycle + 200)
+      fail($sformatf("fill_ack at cycle %0d against the held read's last R beat at %0d and the invalidation at %0d",
+                     ack_cycle, m_rlast_cycle.exists(24) ? m_rlast_cycle[24] : 0, inv_handshake_cycle));
+    memory_slow_enable = 0;
+    drain();
+
+    // a read handshaken from three cycles before to two cycles after the invalidation of its page
+    map_page(16'h0401, 27'h00518, 4'hf);
+    for (int offset = -3; offset <= 2; offset++) begin
+      bit [26:0] page;
+      int acks;
+      longint request_cycle;
+      page = 27'h00510 + 27'(offset + 3);
+      map_page(16'h0401, page, 4'hf);
+      preload(9'h051, page);
+      memory_slow_enable = 1;
+      memory_slow_id = 25;
+      memory_slow_latency = 40;
+      read(25, 9'h051, 27'h00518, 0, 0);
+      wait_cycles(30);
+      acks = ack_count;
+      link_hold = 1;
+      page_map[map_key(16'h0401, page)].ppn = fresh_ppn();
+      wait_cycles(4);
+      if (offset < 0) begin
+        read(26, 9'h051, page, 0, 0);
+        wait_cycles(-offset);
+        send_invalidation(INVALIDATE_PAGE, 16'h0401, page);
+      end else begin
+        send_invalidation(INVALIDATE_PAGE, 16'h0401, page);
+        wait_cycles(offset);
+        read(26, 9'h051, page, 0, 0);
+      end
+      wait_cycles(6);
+      request_cycle = s_ar_cycle;
+      await_ack(acks, INVALIDATE_PAGE);
+      memory_slow_enable = 0;
+      drain();
+      if (request_cycle - inv_handshake_cycle != offset)
+        fail($sformatf("read at offset %0d handshaken %0d cycles from the invalidation", offset,
+                       request_cycle - inv_handshake_cycle));
+    end
+
+    // a translated read waits behind its ID while its page loses the read permission, and an invalidation
+    // of another page then makes it translate again
+    map_page(16'h0402, 27'h00530, 4'hf);
+    map_page(16'h0402, 27'h00531, 4'hf);
+    map_page(16'h0402, 27'h00532, 4'hf);
+    preload(9'h052, 27'h00530);
+    preload(9'h052, 27'h00532);
+    wait_cycles(6);
+    page_delay[32'h531] = 300;
+    read(30, 9'h052, 27'h00531, 0, 0);
+    read(30, 9'h052, 27'h00530, 0, 0);
+    for (int index = 0; index < 6; index++)
+      read(8'(31 + index), 9'h052, 27'h00531, 12'(index * 8), 0);
+    wait_cycles(10);
+    page_map[map_key(16'h0402, 27'h00530)].perm = PERM_WRITE | PERM_USER;
+    preload(9'h052, 27'h00530);
+    wait_cycles(10);
+    invalidate(INVALIDATE_PAGE, 16'h0402, 27'h00532);
+    page_delay[32'h531] = 10;
+    drain();
+    page_delay.delete();
+
     // with nothing pending
     invalidate(INVALIDATE_ALL, 0, 0);
     drain();
@@ -1056,6 +1298,10 @@ module smmu_tu_tb;
     s_accepted = 0;
     ack_count = 0;
     ppn_counter = 0;
+    s_ar_cycle = 0;
+    fill_cycle = 0;
+    ack_cycle = 0;
+    inv_handshake_cycle = 0;
     scan_en = 0;
     test_mode = 0;
     scan_in = 0;
@@ -1087,6 +1333,7 @@ module smmu_tu_tb;
     master_gap_percent = 0;
     master_random_ready = 0;
     memory_random_ready = 0;
+    memory_ar_hold = 0;
     memory_latency_min = 1;
     memory_latency_max = 4;
     memory_slow_enable = 0;
