@@ -54,9 +54,25 @@ module smmu_apb_bridge (
     .q     (acknowledge_seen)
   );
 
-  assign start  = apb_psel && !apb_pready && !waiting && core_running && !acknowledge_seen;
+  // After this end's own reset the core's state is known only once the
+  // synchronizer above has refilled, so a transfer waits for that instead of
+  // taking the cleared synchronizer for a core in reset.
+  logic [1:0] settle;
+  logic       settled;
+
+  always_ff @(posedge pclk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      settle <= 2'b00;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign settled = settle[1];
+
+  assign start  = apb_psel && !apb_pready && !waiting && settled && core_running && !acknowledge_seen;
   assign finish = waiting && core_running && acknowledge_seen;
-  assign abort  = !waiting && apb_psel && !apb_pready && !core_running || waiting && !core_running;
+  assign abort  = settled && (!waiting && apb_psel && !apb_pready && !core_running || waiting && !core_running);
 
   always_ff @(posedge pclk or negedge p_rst_n) begin
     if (!p_rst_n) begin
