@@ -54,13 +54,42 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "smmu_tb",
+    "files": [
+      "tb/ref/smmu_ref_pkg.sv",
+      "tb/top/smmu_tb_pkg.sv",
+      "tb/top/axi_protocol_check.sv",
+      "tb/top/axi_master_model.sv",
+      "tb/top/axi_memory_model.sv",
+      "tb/top/walk_memory_model.sv",
+      "tb/top/smmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=order",
+      "+test=collide",
+      "+test=faults",
+      "+test=invalidate",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": null,
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "smmu_tu"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,2185 @@
+module smmu_tb;
+  import smmu_ref_pkg::*;
+  import smmu_tb_pkg::*;
+
+  localparam string NAMES_S [UNITS] = '{"s0_axi", "s1_axi", "s2_axi", "s3_axi"};
+  localparam string NAMES_M [UNITS] = '{"m0_axi", "m1_axi", "m2_axi", "m3_axi"};
+
+  localparam bit [39:0] STRTAB_BASE = 40'h12_3400_0000;
+  localparam bit [39:0] FQ_BASE     = 40'h12_3500_0000;
+  localparam bit [27:0] TABLE_PPN   = 28'h123_4100;
+  localparam bit [3:0]  PERM_ALL    = PERM_R | PERM_W | PERM_X | PERM_U;
+  localparam real       PCLK_PERIOD_NS = 20.0;
+  localparam real       RESET_MIN_NS   = 100.0;
+  localparam int        APB_WAIT_LIMIT = 8;
+  localparam int        APB_RELEASE_CYCLES = 3;
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real  clk_period_ns = 8.695;
+  real  pclk_phase_ns = 0.0;
+  string test_name;
+  int unsigned seed = 1;
+
+  // master-side ports
+  logic [7:0]   s_awid [UNITS];
+  logic [38:0]  s_awaddr [UNITS];
+  logic [7:0]   s_awlen [UNITS];
+  logic [2:0]   s_awsize [UNITS];
+  logic [1:0]   s_awburst [UNITS];
+  logic         s_awlock [UNITS];
+  logic [3:0]   s_awcache [UNITS];
+  logic [2:0]   s_awprot [UNITS];
+  logic [3:0]   s_awqos [UNITS];
+  logic [8:0]   s_awuser [UNITS];
+  logic         s_awvalid [UNITS];
+  logic         s_awready [UNITS];
+  logic [63:0]  s_wdata [UNITS];
+  logic [7:0]   s_wstrb [UNITS];
+  logic         s_wlast [UNITS];
+  logic         s_wvalid [UNITS];
+  logic         s_wready [UNITS];
+  logic [7:0]   s_bid [UNITS];
+  logic [1:0]   s_bresp [UNITS];
+  logic         s_bvalid [UNITS];
+  logic         s_bready [UNITS];
+  logic [7:0]   s_arid [UNITS];
+  logic [38:0]  s_araddr [UNITS];
+  logic [7:0]   s_arlen [UNITS];
+  logic [2:0]   s_arsize [UNITS];
+  logic [1:0]   s_arburst [UNITS];
+  logic         s_arlock [UNITS];
+  logic [3:0]   s_arcache [UNITS];
+  logic [2:0]   s_arprot [UNITS];
+  logic [3:0]   s_arqos [UNITS];
+  logic [8:0]   s_aruser [UNITS];
+  logic         s_arvalid [UNITS];
+  logic         s_arready [UNITS];
+  logic [7:0]   s_rid [UNITS];
+  logic [63:0]  s_rdata [UNITS];
+  logic [1:0]   s_rresp [UNITS];
+  logic         s_rlast [UNITS];
+  logic         s_rvalid [UNITS];
+  logic         s_rready [UNITS];
+
+  // interconnect-side ports
+  logic [7:0]   m_awid [UNITS];
+  logic [39:0]  m_awaddr [UNITS];
+  logic [7:0]   m_awlen [UNITS];
+  logic [2:0]   m_awsize [UNITS];
+  logic [1:0]   m_awburst [UNITS];
+  logic         m_awlock [UNITS];
+  logic [3:0]   m_awcache [UNITS];
+  logic [2:0]   m_awprot [UNITS];
+  logic [3:0]   m_awqos [UNITS];
+  logic         m_awvalid [UNITS];
+  logic         m_awready [UNITS];
+  logic [63:0]  m_wdata [UNITS];
+  logic [7:0]   m_wstrb [UNITS];
+  logic         m_wlast [UNITS];
+  logic         m_wvalid [UNITS];
+  logic         m_wready [UNITS];
+  logic [7:0]   m_bid [UNITS];
+  logic [1:0]   m_bresp [UNITS];
+  logic         m_bvalid [UNITS];
+  logic         m_bready [UNITS];
+  logic [7:0]   m_arid [UNITS];
+  logic [39:0]  m_araddr [UNITS];
+  logic [7:0]   m_arlen [UNITS];
+  logic [2:0]   m_arsize [UNITS];
+  logic [1:0]   m_arburst [UNITS];
+  logic         m_arlock [UNITS];
+  logic [3:0]   m_arcache [UNITS];
+  logic [2:0]   m_arprot [UNITS];
+  logic [3:0]   m_arqos [UNITS];
+  logic         m_arvalid [UNITS];
+  logic         m_arready [UNITS];
+  logic [7:0]   m_rid [UNITS];
+  logic [63:0]  m_rdata [UNITS];
+  logic [1:0]   m_rresp [UNITS];
+  logic         m_rlast [UNITS];
+  logic         m_rvalid [UNITS];
+  logic         m_rready [UNITS];
+
+  // walk port
+  logic [3:0]   w_awid;
+  logic [39:0]  w_awaddr;
+  logic [7:0]   w_awlen;
+  logic [2:0]   w_awsize;
+  logic [1:0]   w_awburst;
+  logic         w_awlock;
+  logic [3:0]   w_awcache;
+  logic [2:0]   w_awprot;
+  logic [3:0]   w_awqos;
+  logic         w_awvalid;
+  logic         w_awready;
+  logic [63:0]  w_wdata;
+  logic [7:0]   w_wstrb;
+  logic         w_wlast;
+  logic         w_wvalid;
+  logic         w_wready;
+  logic [3:0]   w_bid;
+  logic [1:0]   w_bresp;
+  logic         w_bvalid;
+  logic         w_bready;
+  logic [3:0]   w_arid;
+  logic [39:0]  w_araddr;
+  logic [7:0]   w_arlen;
+  logic [2:0]   w_arsize;
+  logic [1:0]   w_arburst;
+  logic         w_arlock;
+  logic [3:0]   w_arcache;
+  logic [2:0]   w_arprot;
+  logic [3:0]   w_arqos;
+  logic         w_arvalid;
+  logic         w_arready;
+  logic [3:0]   w_rid;
+  logic [63:0]  w_rdata;
+  logic [1:0]   w_rresp;
+  logic         w_rlast;
+  logic         w_rvalid;
+  logic         w_rready;
+
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0]  apb_pstrb = '0;
+  logic [2:0]  apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic [20:0] scan_out;
+
+  smmu dut (
+    .clk         (clk),
+    .pclk        (pclk),
+    .rst_n       (rst_n),
+    .presetn     (presetn),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (21'b0),
+    .scan_out    (scan_out),
+    .s0_axi_awid    (s_awid[0]),
+    .s0_axi_awaddr  (s_awaddr[0]),
+    .s0_axi_awlen   (s_awlen[0]),
+    .s0_axi_awsize  (s_awsize[0]),
+    .s0_axi_awburst (s_awburst[0]),
+    .s0_axi_awlock  (s_awlock[0]),
+    .s0_axi_awcache (s_awcache[0]),
+    .s0_axi_awprot  (s_awprot[0]),
+    .s0_axi_awqos   (s_awqos[0]),
+    .s0_axi_awuser  (s_awuser[0]),
+    .s0_axi_awvalid (s_awvalid[0]),
+    .s0_axi_awready (s_awready[0]),
+    .s0_axi_wdata   (s_wdata[0]),
+    .s0_axi_wstrb   (s_wstrb[0]),
+    .s0_axi_wlast   (s_wlast[0]),
+    .s0_axi_wvalid  (s_wvalid[0]),
+    .s0_axi_wready  (s_wready[0]),
+    .s0_axi_bid     (s_bid[0]),
+    .s0_axi_bresp   (s_bresp[0]),
+    .s0_axi_bvalid  (s_bvalid[0]),
+    .s0_axi_bready  (s_bready[0]),
+    .s0_axi_arid    (s_arid[0]),
+    .s0_axi_araddr  (s_araddr[0]),
+    .s0_axi_arlen   (s_arlen[0]),
+    .s0_axi_arsize  (s_arsize[0]),
+    .s0_axi_arburst (s_arburst[0]),
+    .s0_axi_arlock  (s_arlock[0]),
+    .s0_axi_arcache (s_arcache[0]),
+    .s0_axi_arprot  (s_arprot[0]),
+    .s0_axi_arqos   (s_arqos[0]),
+    .s0_axi_aruser  (s_aruser[0]),
+    .s0_axi_arvalid (s_arvalid[0]),
+    .s0_axi_arready (s_arready[0]),
+    .s0_axi_rid     (s_rid[0]),
+    .s0_axi_rdata   (s_rdata[0]),
+    .s0_axi_rresp   (s_rresp[0]),
+    .s0_axi_rlast   (s_rlast[0]),
+    .s0_axi_rvalid  (s_rvalid[0]),
+    .s0_axi_rready  (s_rready[0]),
+    .s1_axi_awid    (s_awid[1]),
+    .s1_axi_awaddr  (s_awaddr[1]),
+    .s1_axi_awlen   (s_awlen[1]),
+    .s1_axi_awsize  (s_awsize[1]),
+    .s1_axi_awburst (s_awburst[1]),
+    .s1_axi_awlock  (s_awlock[1]),
+    .s1_axi_awcache (s_awcache[1]),
+    .s1_axi_awprot  (s_awprot[1]),
+    .s1_axi_awqos   (s_awqos[1]),
+    .s1_axi_awuser  (s_awuser[1]),
+    .s1_axi_awvalid (s_awvalid[1]),
+    .s1_axi_awready (s_awready[1]),
+    .s1_axi_wdata   (s_wdata[1]),
+    .s1_axi_wstrb   (s_wstrb[1]),
+    .s1_axi_wlast   (s_wlast[1]),
+    .s1_axi_wvalid  (s_wvalid[1]),
+    .s1_axi_wready  (s_wready[1]),
+    .s1_axi_bid     (s_bid[1]),
+    .s1_axi_bresp   (s_bresp[1]),
+    .s1_axi_bvalid  (s_bvalid[1]),
+    .s1_axi_bready  (s_bready[1]),
+    .s1_axi_arid    (s_arid[1]),
+    .s1_axi_araddr  (s_araddr[1]),
+    .s1_axi_arlen   (s_arlen[1]),
+    .s1_axi_arsize  (s_arsize[1]),
+    .s1_axi_arburst (s_arburst[1]),
+    .s1_axi_arlock  (s_arlock[1]),
+    .s1_axi_arcache (s_arcache[1]),
+    .s1_axi_arprot  (s_arprot[1]),
+    .s1_axi_arqos   (s_arqos[1]),
+    .s1_axi_aruser  (s_aruser[1]),
+    .s1_axi_arvalid (s_arvalid[1]),
+    .s1_axi_arready (s_arready[1]),
+    .s1_axi_rid     (s_rid[1]),
+    .s1_axi_rdata   (s_rdata[1]),
+    .s1_axi_rresp   (s_rresp[1]),
+    .s1_axi_rlast   (s_rlast[1]),
+    .s1_axi_rvalid  (s_rvalid[1]),
+    .s1_axi_rready  (s_rready[1]),
+    .s2_axi_awid    (s_awid[2]),
+    .s2_axi_awaddr  (s_awaddr[2]),
+    .s2_axi_awlen   (s_awlen[2]),
+    .s2_axi_awsize  (s_awsize[2]),
+    .s2_axi_awburst (s_awburst[2]),
+    .s2_axi_awlock  (s_awlock[2]),
+    .s2_axi_awcache (s_awcache[2]),
+    .s2_axi_awprot  (s_awprot[2]),
+    .s2_axi_awqos   (s_awqos[2]),
+    .s2_axi_awuser  (s_awuser[2]),
+    .s2_axi_awvalid (s_awvalid[2]),
+    .s2_axi_awready (s_awready[2]),
+    .s2_axi_wdata   (s_wdata[2]),
+    .s2_axi_wstrb   (s_wstrb[2]),
+    .s2_axi_wlast   (s_wlast[2]),
+    .s2_axi_wvalid  (s_wvalid[2]),
+    .s2_axi_wready  (s_wready[2]),
+    .s2_axi_bid     (s_bid[2]),
+    .s2_axi_bresp   (s_bresp[2]),
+    .s2_axi_bvalid  (s_bvalid[2]),
+    .s2_axi_bready  (s_bready[2]),
+    .s2_axi_arid    (s_arid[2]),
+    .s2_axi_araddr  (s_araddr[2]),
+    .s2_axi_arlen   (s_arlen[2]),
+    .s2_axi_arsize  (s_arsize[2]),
+    .s2_axi_arburst (s_arburst[2]),
+    .s2_axi_arlock  (s_arlock[2]),
+    .s2_axi_arcache (s_arcache[2]),
+    .s2_axi_arprot  (s_arprot[2]),
+    .s2_axi_arqos   (s_arqos[2]),
+    .s2_axi_aruser  (s_aruser[2]),
+    .s2_axi_arvalid (s_arvalid[2]),
+    .s2_axi_arready (s_arready[2]),
+    .s2_axi_rid     (s_rid[2]),
+    .s2_axi_rdata   (s_rdata[2]),
+    .s2_axi_rresp   (s_rresp[2]),
+    .s2_axi_rlast   (s_rlast[2]),
+    .s2_axi_rvalid  (s_rvalid[2]),
+    .s2_axi_rready  (s_rready[2]),
+    .s3_axi_awid    (s_awid[3]),
+    .s3_axi_awaddr  (s_awaddr[3]),
+    .s3_axi_awlen   (s_awlen[3]),
+    .s3_axi_awsize  (s_awsize[3]),
+    .s3_axi_awburst (s_awburst[3]),
+    .s3_axi_awlock  (s_awlock[3]),
+    .s3_axi_awcache (s_awcache[3]),
+    .s3_axi_awprot  (s_awprot[3]),
+    .s3_axi_awqos   (s_awqos[3]),
+    .s3_axi_awuser  (s_awuser[3]),
+    .s3_axi_awvalid (s_awvalid[3]),
+    .s3_axi_awready (s_awready[3]),
+    .s3_axi_wdata   (s_wdata[3]),
+    .s3_axi_wstrb   (s_wstrb[3]),
+    .s3_axi_wlast   (s_wlast[3]),
+    .s3_axi_wvalid  (s_wvalid[3]),
+    .s3_axi_wready  (s_wready[3]),
+    .s3_axi_bid     (s_bid[3]),
+    .s3_axi_bresp   (s_bresp[3]),
+    .s3_axi_bvalid  (s_bvalid[3]),
+    .s3_axi_bready  (s_bready[3]),
+    .s3_axi_arid    (s_arid[3]),
+    .s3_axi_araddr  (s_araddr[3]),
+    .s3_axi_arlen   (s_arlen[3]),
+    .s3_axi_arsize  (s_arsize[3]),
+    .s3_axi_arburst (s_arburst[3]),
+    .s3_axi_arlock  (s_arlock[3]),
+    .s3_axi_arcache (s_arcache[3]),
+    .s3_axi_arprot  (s_arprot[3]),
+    .s3_axi_arqos   (s_arqos[3]),
+    .s3_axi_aruser  (s_aruser[3]),
+    .s3_axi_arvalid (s_arvalid[3]),
+    .s3_axi_arready (s_arready[3]),
+    .s3_axi_rid     (s_rid[3]),
+    .s3_axi_rdata   (s_rdata[3]),
+    .s3_axi_rresp   (s_rresp[3]),
+    .s3_axi_rlast   (s_rlast[3]),
+    .s3_axi_rvalid  (s_rvalid[3]),
+    .s3_axi_rready  (s_rready[3]),
+    .m0_axi_awid    (m_awid[0]),
+    .m0_axi_awaddr  (m_awaddr[0]),
+    .m0_axi_awlen   (m_awlen[0]),
+    .m0_axi_awsize  (m_awsize[0]),
+    .m0_axi_awburst (m_awburst[0]),
+    .m0_axi_awlock  (m_awlock[0]),
+    .m0_axi_awcache (m_awcache[0]),
+    .m0_axi_awprot  (m_awprot[0]),
+    .m0_axi_awqos   (m_awqos[0]),
+    .m0_axi_awvalid (m_awvalid[0]),
+    .m0_axi_awready (m_awready[0]),
+    .m0_axi_wdata   (m_wdata[0]),
+    .m0_axi_wstrb   (m_wstrb[0]),
+    .m0_axi_wlast   (m_wlast[0]),
+    .m0_axi_wvalid  (m_wvalid[0]),
+    .m0_axi_wready  (m_wready[0]),
+    .m0_axi_bid     (m_bid[0]),
+    .m0_axi_bresp   (m_bresp[0]),
+    .m0_axi_bvalid  (m_bvalid[0]),
+    .m0_axi_bready  (m_bready[0]),
+    .m0_axi_arid    (m_arid[0]),
+    .m0_axi_araddr  (m_araddr[0]),
+    .m0_axi_arlen   (m_arlen[0]),
+    .m0_axi_arsize  (m_arsize[0]),
+    .m0_axi_arburst (m_arburst[0]),
+    .m0_axi_arlock  (m_arlock[0]),
+    .m0_axi_arcache (m_arcache[0]),
+    .m0_axi_arprot  (m_arprot[0]),
+    .m0_axi_arqos   (m_arqos[0]),
+    .m0_axi_arvalid (m_arvalid[0]),
+    .m0_axi_arready (m_arready[0]),
+    .m0_axi_rid     (m_rid[0]),
+    .m0_axi_rdata   (m_rdata[0]),
+    .m0_axi_rresp   (m_rresp[0]),
+    .m0_axi_rlast   (m_rlast[0]),
+    .m0_axi_rvalid  (m_rvalid[0]),
+    .m0_axi_rready  (m_rready[0]),
+    .m1_axi_awid    (m_awid[1]),
+    .m1_axi_awaddr  (m_awaddr[1]),
+    .m1_axi_awlen   (m_awlen[1]),
+    .m1_axi_awsize  (m_awsize[1]),
+    .m1_axi_awburst (m_awburst[1]),
+    .m1_axi_awlock  (m_awlock[1]),
+    .m1_axi_awcache (m_awcache[1]),
+    .m1_axi_awprot  (m_awprot[1]),
+    .m1_axi_awqos   (m_awqos[1]),
+    .m1_axi_awvalid (m_awvalid[1]),
+    .m1_axi_awready (m_awready[1]),
+    .m1_axi_wdata   (m_wdata[1]),
+    .m1_axi_wstrb   (m_wstrb[1]),
+    .m1_axi_wlast   (m_wlast[1]),
+    .m1_axi_wvalid  (m_wvalid[1]),
+    .m1_axi_wready  (m_wready[1]),
+    .m1_axi_bid     (m_bid[1]),
+    .m1_axi_bresp   (m_bresp[1]),
+    .m1_axi_bvalid  (m_bvalid[1]),
+    .m1_axi_bready  (m_bready[1]),
+    .m1_axi_arid    (m_arid[1]),
+    .m1_axi_araddr  (m_araddr[1]),
+    .m1_axi_arlen   (m_arlen[1]),
+    .m1_axi_arsize  (m_arsize[1]),
+    .m1_axi_arburst (m_arburst[1]),
+    .m1_axi_arlock  (m_arlock[1]),
+    .m1_axi_arcache (m_arcache[1]),
+    .m1_axi_arprot  (m_arprot[1]),
+    .m1_axi_arqos   (m_arqos[1]),
+    .m1_axi_arvalid (m_arvalid[1]),
+    .m1_axi_arready (m_arready[1]),
+    .m1_axi_rid     (m_rid[1]),
+    .m1_axi_rdata   (m_rdata[1]),
+    .m1_axi_rresp   (m_rresp[1]),
+    .m1_axi_rlast   (m_rlast[1]),
+    .m1_axi_rvalid  (m_rvalid[1]),
+    .m1_axi_rready  (m_rready[1]),
+    .m2_axi_awid    (m_awid[2]),
+    .m2_axi_awaddr  (m_awaddr[2]),
+    .m2_axi_awlen   (m_awlen[2]),
+    .m2_axi_awsize  (m_awsize[2]),
+    .m2_axi_awburst (m_awburst[2]),
+    .m2_axi_awlock  (m_awlock[2]),
+    .m2_axi_awcache (m_awcache[2]),
+    .m2_axi_awprot  (m_awprot[2]),
+    .m2_axi_awqos   (m_awqos[2]),
+    .m2_axi_awvalid (m_awvalid[2]),
+    .m2_axi_awready (m_awready[2]),
+    .m2_axi_wdata   (m_wdata[2]),
+    .m2_axi_wstrb   (m_wstrb[2]),
+    .m2_axi_wlast   (m_wlast[2]),
+    .m2_axi_wvalid  (m_wvalid[2]),
+    .m2_axi_wready  (m_wready[2]),
+    .m2_axi_bid     (m_bid[2]),
+    .m2_axi_bresp   (m_bresp[2]),
+    .m2_axi_bvalid  (m_bvalid[2]),
+    .m2_axi_bready  (m_bready[2]),
+    .m2_axi_arid    (m_arid[2]),
+    .m2_axi_araddr  (m_araddr[2]),
+    .m2_axi_arlen   (m_arlen[2]),
+    .m2_axi_arsize  (m_arsize[2]),
+    .m2_axi_arburst (m_arburst[2]),
+    .m2_axi_arlock  (m_arlock[2]),
+    .m2_axi_arcache (m_arcache[2]),
+    .m2_axi_arprot  (m_arprot[2]),
+    .m2_axi_arqos   (m_arqos[2]),
+    .m2_axi_arvalid (m_arvalid[2]),
+    .m2_axi_arready (m_arready[2]),
+    .m2_axi_rid     (m_rid[2]),
+    .m2_axi_rdata   (m_rdata[2]),
+    .m2_axi_rresp   (m_rresp[2]),
+    .m2_axi_rlast   (m_rlast[2]),
+    .m2_axi_rvalid  (m_rvalid[2]),
+    .m2_axi_rready  (m_rready[2]),
+    .m3_axi_awid    (m_awid[3]),
+    .m3_axi_awaddr  (m_awaddr[3]),
+    .m3_axi_awlen   (m_awlen[3]),
+    .m3_axi_awsize  (m_awsize[3]),
+    .m3_axi_awburst (m_awburst[3]),
+    .m3_axi_awlock  (m_awlock[3]),
+    .m3_axi_awcache (m_awcache[3]),
+    .m3_axi_awprot  (m_awprot[3]),
+    .m3_axi_awqos   (m_awqos[3]),
+    .m3_axi_awvalid (m_awvalid[3]),
+    .m3_axi_awready (m_awready[3]),
+    .m3_axi_wdata   (m_wdata[3]),
+    .m3_axi_wstrb   (m_wstrb[3]),
+    .m3_axi_wlast   (m_wlast[3]),
+    .m3_axi_wvalid  (m_wvalid[3]),
+    .m3_axi_wready  (m_wready[3]),
+    .m3_axi_bid     (m_bid[3]),
+    .m3_axi_bresp   (m_bresp[3]),
+    .m3_axi_bvalid  (m_bvalid[3]),
+    .m3_axi_bready  (m_bready[3]),
+    .m3_axi_arid    (m_arid[3]),
+    .m3_axi_araddr  (m_araddr[3]),
+    .m3_axi_arlen   (m_arlen[3]),
+    .m3_axi_arsize  (m_arsize[3]),
+    .m3_axi_arburst (m_arburst[3]),
+    .m3_axi_arlock  (m_arlock[3]),
+    .m3_axi_arcache (m_arcache[3]),
+    .m3_axi_arprot  (m_arprot[3]),
+    .m3_axi_arqos   (m_arqos[3]),
+    .m3_axi_arvalid (m_arvalid[3]),
+    .m3_axi_arready (m_arready[3]),
+    .m3_axi_rid     (m_rid[3]),
+    .m3_axi_rdata   (m_rdata[3]),
+    .m3_axi_rresp   (m_rresp[3]),
+    .m3_axi_rlast   (m_rlast[3]),
+    .m3_axi_rvalid  (m_rvalid[3]),
+    .m3_axi_rready  (m_rready[3]),
+    .w_axi_awid     (w_awid),
+    .w_axi_awaddr   (w_awaddr),
+    .w_axi_awlen    (w_awlen),
+    .w_axi_awsize   (w_awsize),
+    .w_axi_awburst  (w_awburst),
+    .w_axi_awlock   (w_awlock),
+    .w_axi_awcache  (w_awcache),
+    .w_axi_awprot   (w_awprot),
+    .w_axi_awqos    (w_awqos),
+    .w_axi_awvalid  (w_awvalid),
+    .w_axi_awready  (w_awready),
+    .w_axi_wdata    (w_wdata),
+    .w_axi_wstrb    (w_wstrb),
+    .w_axi_wlast    (w_wlast),
+    .w_axi_wvalid   (w_wvalid),
+    .w_axi_wready   (w_wready),
+    .w_axi_bid      (w_bid),
+    .w_axi_bresp    (w_bresp),
+    .w_axi_bvalid   (w_bvalid),
+    .w_axi_bready   (w_bready),
+    .w_axi_arid     (w_arid),
+    .w_axi_araddr   (w_araddr),
+    .w_axi_arlen    (w_arlen),
+    .w_axi_arsize   (w_arsize),
+    .w_axi_arburst  (w_arburst),
+    .w_axi_arlock   (w_arlock),
+    .w_axi_arcache  (w_arcache),
+    .w_axi_arprot   (w_arprot),
+    .w_axi_arqos    (w_arqos),
+    .w_axi_arvalid  (w_arvalid),
+    .w_axi_arready  (w_arready),
+    .w_axi_rid      (w_rid),
+    .w_axi_rdata    (w_rdata),
+    .w_axi_rresp    (w_rresp),
+    .w_axi_rlast    (w_rlast),
+    .w_axi_rvalid   (w_rvalid),
+    .w_axi_rready   (w_rready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq         (irq)
+  );
+
+  for (genvar k = 0; k < UNITS; k++) begin : g_unit
+    axi_master_model #(.UNIT(k)) u_master (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .awid    (s_awid[k]),
+      .awaddr  (s_awaddr[k]),
+      .awlen   (s_awlen[k]),
+      .awsize  (s_awsize[k]),
+      .awburst (s_awburst[k]),
+      .awlock  (s_awlock[k]),
+      .awcache (s_awcache[k]),
+      .awprot  (s_awprot[k]),
+      .awqos   (s_awqos[k]),
+      .awuser  (s_awuser[k]),
+      .awvalid (s_awvalid[k]),
+      .awready (s_awready[k]),
+      .wdata   (s_wdata[k]),
+      .wstrb   (s_wstrb[k]),
+      .wlast   (s_wlast[k]),
+      .wvalid  (s_wvalid[k]),
+      .wready  (s_wready[k]),
+      .bid     (s_bid[k]),
+      .bresp   (s_bresp[k]),
+      .bvalid  (s_bvalid[k]),
+      .bready  (s_bready[k]),
+      .arid    (s_arid[k]),
+      .araddr  (s_araddr[k]),
+      .arlen   (s_arlen[k]),
+      .arsize  (s_arsize[k]),
+      .arburst (s_arburst[k]),
+      .arlock  (s_arlock[k]),
+      .arcache (s_arcache[k]),
+      .arprot  (s_arprot[k]),
+      .arqos   (s_arqos[k]),
+      .aruser  (s_aruser[k]),
+      .arvalid (s_arvalid[k]),
+      .arready (s_arready[k]),
+      .rid     (s_rid[k]),
+      .rdata   (s_rdata[k]),
+      .rresp   (s_rresp[k]),
+      .rlast   (s_rlast[k]),
+      .rvalid  (s_rvalid[k]),
+      .rready  (s_rready[k])
+    );
+
+    axi_memory_model #(.UNIT(k)) u_memory (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .awid    (m_awid[k]),
+      .awaddr  (m_awaddr[k]),
+      .awlen   (m_awlen[k]),
+      .awsize  (m_awsize[k]),
+      .awburst (m_awburst[k]),
+      .awlock  (m_awlock[k]),
+      .awcache (m_awcache[k]),
+      .awprot  (m_awprot[k]),
+      .awqos   (m_awqos[k]),
+      .awvalid (m_awvalid[k]),
+      .awready (m_awready[k]),
+      .wdata   (m_wdata[k]),
+      .wstrb   (m_wstrb[k]),
+      .wlast   (m_wlast[k]),
+      .wvalid  (m_wvalid[k]),
+      .wready  (m_wready[k]),
+      .bid     (m_bid[k]),
+      .bresp   (m_bresp[k]),
+      .bvalid  (m_bvalid[k]),
+      .bready  (m_bready[k]),
+      .arid    (m_arid[k]),
+      .araddr  (m_araddr[k]),
+      .arlen   (m_arlen[k]),
+      .arsize  (m_arsize[k]),
+      .arburst (m_arburst[k]),
+      .arlock  (m_arlock[k]),
+      .arcache (m_arcache[k]),
+      .arprot  (m_arprot[k]),
+      .arqos   (m_arqos[k]),
+      .arvalid (m_arvalid[k]),
+      .arready (m_arready[k]),
+      .rid     (m_rid[k]),
+      .rdata   (m_rdata[k]),
+      .rresp   (m_rresp[k]),
+      .rlast   (m_rlast[k]),
+      .rvalid  (m_rvalid[k]),
+      .rready  (m_rready[k])
+    );
+
+    axi_protocol_check #(.NAME(NAMES_S[k]), .ID_WIDTH(8), .ADDR_WIDTH(39), .USER_WIDTH(9)) u_check_s (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .awid    (s_awid[k]),
+      .awaddr  (s_awaddr[k]),
+      .awlen   (s_awlen[k]),
+      .awsize  (s_awsize[k]),
+      .awburst (s_awburst[k]),
+      .awlock  (s_awlock[k]),
+      .awcache (s_awcache[k]),
+      .awprot  (s_awprot[k]),
+      .awqos   (s_awqos[k]),
+      .awuser  (s_awuser[k]),
+      .awvalid (s_awvalid[k]),
+      .awready (s_awready[k]),
+      .wdata   (s_wdata[k]),
+      .wstrb   (s_wstrb[k]),
+      .wlast   (s_wlast[k]),
+      .wvalid  (s_wvalid[k]),
+      .wready  (s_wready[k]),
+      .bid     (s_bid[k]),
+      .bresp   (s_bresp[k]),
+      .bvalid  (s_bvalid[k]),
+      .bready  (s_bready[k]),
+      .arid    (s_arid[k]),
+      .araddr  (s_araddr[k]),
+      .arlen   (s_arlen[k]),
+      .arsize  (s_arsize[k]),
+      .arburst (s_arburst[k]),
+      .arlock  (s_arlock[k]),
+      .arcache (s_arcache[k]),
+      .arprot  (s_arprot[k]),
+      .arqos   (s_arqos[k]),
+      .aruser  (s_aruser[k]),
+      .arvalid (s_arvalid[k]),
+      .arready (s_arready[k]),
+      .rid     (s_rid[k]),
+      .rdata   (s_rdata[k]),
+      .rresp   (s_rresp[k]),
+      .rlast   (s_rlast[k]),
+      .rvalid  (s_rvalid[k]),
+      .rready  (s_rready[k])
+    );
+
+    axi_protocol_check #(.NAME(NAMES_M[k]), .ID_WIDTH(8), .ADDR_WIDTH(40), .USER_WIDTH(1)) u_check_m (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .awid    (m_awid[k]),
+      .awaddr  (m_awaddr[k]),
+      .awlen   (m_awlen[k]),
+      .awsize  (m_awsize[k]),
+      .awburst (m_awburst[k]),
+      .awlock  (m_awlock[k]),
+      .awcache (m_awcache[k]),
+      .awprot  (m_awprot[k]),
+      .awqos   (m_awqos[k]),
+      .awuser  (1'b0),
+      .awvalid (m_awvalid[k]),
+      .awready (m_awready[k]),
+      .wdata   (m_wdata[k]),
+      .wstrb   (m_wstrb[k]),
+      .wlast   (m_wlast[k]),
+      .wvalid  (m_wvalid[k]),
+      .wready  (m_wready[k]),
+      .bid     (m_bid[k]),
+      .bresp   (m_bresp[k]),
+      .bvalid  (m_bvalid[k]),
+      .bready  (m_bready[k]),
+      .arid    (m_arid[k]),
+      .araddr  (m_araddr[k]),
+      .arlen   (m_arlen[k]),
+      .arsize  (m_arsize[k]),
+      .arburst (m_arburst[k]),
+      .arlock  (m_arlock[k]),
+      .arcache (m_arcache[k]),
+      .arprot  (m_arprot[k]),
+      .arqos   (m_arqos[k]),
+      .aruser  (1'b0),
+      .arvalid (m_arvalid[k]),
+      .arready (m_arready[k]),
+      .rid     (m_rid[k]),
+      .rdata   (m_rdata[k]),
+      .rresp   (m_rresp[k]),
+      .rlast   (m_rlast[k]),
+      .rvalid  (m_rvalid[k]),
+      .rready  (m_rready[k])
+    );
+  end
+
+  walk_memory_model u_walk (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (w_awid),
+    .awaddr  (w_awaddr),
+    .awlen   (w_awlen),
+    .awsize  (w_awsize),
+    .awburst (w_awburst),
+    .awlock  (w_awlock),
+    .awcache (w_awcache),
+    .awprot  (w_awprot),
+    .awqos   (w_awqos),
+    .awvalid (w_awvalid),
+    .awready (w_awready),
+    .wdata   (w_wdata),
+    .wstrb   (w_wstrb),
+    .wlast   (w_wlast),
+    .wvalid  (w_wvalid),
+    .wready  (w_wready),
+    .bid     (w_bid),
+    .bresp   (w_bresp),
+    .bvalid  (w_bvalid),
+    .bready  (w_bready),
+    .arid    (w_arid),
+    .araddr  (w_araddr),
+    .arlen   (w_arlen),
+    .arsize  (w_arsize),
+    .arburst (w_arburst),
+    .arlock  (w_arlock),
+    .arcache (w_arcache),
+    .arprot  (w_arprot),
+    .arqos   (w_arqos),
+    .arvalid (w_arvalid),
+    .arready (w_arready),
+    .rid     (w_rid),
+    .rdata   (w_rdata),
+    .rresp   (w_rresp),
+    .rlast   (w_rlast),
+    .rvalid  (w_rvalid),
+    .rready  (w_rready)
+  );
+
+  axi_protocol_check #(.NAME("w_axi"), .ID_WIDTH(4), .ADDR_WIDTH(40), .USER_WIDTH(1)) u_check_w (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (w_awid),
+    .awaddr  (w_awaddr),
+    .awlen   (w_awlen),
+    .awsize  (w_awsize),
+    .awburst (w_awburst),
+    .awlock  (w_awlock),
+    .awcache (w_awcache),
+    .awprot  (w_awprot),
+    .awqos   (w_awqos),
+    .awuser  (1'b0),
+    .awvalid (w_awvalid),
+    .awready (w_awready),
+    .wdata   (w_wdata),
+    .wstrb   (w_wstrb),
+    .wlast   (w_wlast),
+    .wvalid  (w_wvalid),
+    .wready  (w_wready),
+    .bid     (w_bid),
+    .bresp   (w_bresp),
+    .bvalid  (w_bvalid),
+    .bready  (w_bready),
+    .arid    (w_arid),
+    .araddr  (w_araddr),
+    .arlen   (w_arlen),
+    .arsize  (w_arsize),
+    .arburst (w_arburst),
+    .arlock  (w_arlock),
+    .arcache (w_arcache),
+    .arprot  (w_arprot),
+    .arqos   (w_arqos),
+    .aruser  (1'b0),
+    .arvalid (w_arvalid),
+    .arready (w_arready),
+    .rid     (w_rid),
+    .rdata   (w_rdata),
+    .rresp   (w_rresp),
+    .rlast   (w_rlast),
+    .rvalid  (w_rvalid),
+    .rready  (w_rready)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 8.695;
+    forever begin
+      #(clk_period_ns / 2.0 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #1ps;
+    #(pclk_phase_ns * 1ns);
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0 * 1ns);
+      pclk = ~pclk;
+    end
+  end
+
+  always @(negedge clk)
+    cycle++;
+
+  // the APB master is reset with presetn
+  always @(negedge presetn) begin
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  end
+
+  // ports in reset, and acceptance while disabled
+  bit accept_allowed = 1'b0;
+  int reset_edges = 0;
+  int apb_reset_edges = 0;
+  int apb_release_edges = 0;
+
+  // outputs are judged only once the asynchronous reset has acted
+  always @(posedge clk)
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+
+  always @(posedge pclk)
+    apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
+
+  always @(posedge pclk)
+    apb_release_edges <= presetn ? apb_release_edges + 1 : 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && (reset_edges > 0 || cycle > 8)) begin
+      for (int k = 0; k < UNITS; k++) begin
+        if (s_awready[k] || s_wready[k] || s_arready[k] || s_bvalid[k] || s_rvalid[k])
+          fail($sformatf("s%0d_axi_ ready or response valid high while rst_n is low", k));
+        if (m_awvalid[k] || m_wvalid[k] || m_arvalid[k] || m_bready[k] || m_rready[k])
+          fail($sformatf("m%0d_axi_ valid or response ready high while rst_n is low", k));
+      end
+      if (w_awvalid || w_wvalid || w_arvalid || w_bready || w_rready)
+        fail("w_axi_ valid or response ready high while rst_n is low");
+      if (irq)
+        fail("irq high while rst_n is low");
+    end else
+      for (int k = 0; k < UNITS; k++)
+        if (!accept_allowed && ((s_arvalid[k] && s_arready[k]) || (s_awvalid[k] && s_awready[k])))
+          fail($sformatf("s%0d_axi_ accepted a request while CTRL.ENABLE is 0", k));
+  end
+
+  always @(posedge pclk)
+    if (!presetn && (apb_reset_edges > 0 || cycle > 8) && apb_pready)
+      fail("apb_pready high while presetn is low");
+
+  always @(posedge clk)
+    if (rst_n && cycle % 64 == 0)
+      check_timeouts();
+
+  // APB master
+  task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe,
+                              output bit [31:0] rdata, output bit error, output bit cut, output int waits);
+    int limit;
+    rdata = 0;
+    error = 0;
+    cut = 0;
+    waits = 0;
+    @(posedge pclk);
+    while (!presetn)
+      @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= data;
+    apb_pstrb <= write ? strobe : 4'h0;
+    apb_pprot <= 3'(random32());
+    @(posedge pclk);
+    if (!presetn) begin
+      cut = 1;
+      return;
+    end
+    apb_penable <= 1'b1;
+
+    // an access that starts while the APB end leaves reset counts its bound from then
+    limit = APB_WAIT_LIMIT;
+    if (apb_release_edges < APB_RELEASE_CYCLES)
+      limit += APB_RELEASE_CYCLES - apb_release_edges;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        cut = 1;
+        return;
+      end
+      waits++;
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      if (waits == limit + 1)
+        fail($sformatf("apb_pready not within %0d pclk cycles of the access phase (%s %03h)",
+                       limit, write ? "write" : "read", addr));
+      if (waits > 64) begin
+        cut = 1;
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe = 4'hf,
+                           input bit expect_error = 1'b0);
+    bit [31:0] rdata;
+    bit error;
+    bit cut;
+    int waits;
+    if (addr == REG_CTRL && strobe[0] && data[0])
+      accept_allowed = 1'b1;
+    if (addr == REG_FQ_CONS && strobe[0])
+      fq_cons = int'(data[7:0]);
+    apb_transfer(1'b1, addr, data, strobe, rdata, error, cut, waits);
+    if (cut)
+      fail($sformatf("APB write %03h did not complete", addr));
+    else if (error != expect_error)
+      fail($sformatf("APB write %03h = %08h: pslverr %0d, expected %0d", addr, data, error, expect_error));
+    if (addr == REG_CTRL && strobe[0] && !data[0]) begin
+      repeat (2) @(posedge clk);
+      accept_allowed = 1'b0;
+    end
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    bit cut;
+    int waits;
+    apb_transfer(1'b0, addr, 32'h0, 4'h0, data, error, cut, waits);
+    if (cut)
+      fail($sformatf("APB read %03h did not complete", addr));
+    else if (error != expect_error)
+      fail($sformatf("APB read %03h: pslverr %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] expected, input bit [31:0] mask = 32'hffff_ffff);
+    bit [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", addr, value, expected, mask));
+  endtask
+
+  // tables
+  bit [8:0]  unit_stream   [UNITS] = '{9'h010, 9'h011, 9'h012, 9'h013};
+  bit [15:0] unit_asid     [UNITS] = '{16'h0100, 16'h0101, 16'h0102, 16'h0103};
+  bit [8:0]  shared_stream [UNITS] = '{9'h020, 9'h021, 9'h022, 9'h023};
+  bit [8:0]  alias_stream  [2]     = '{9'h040, 9'h140};
+  bit [15:0] alias_asid    [2]     = '{16'h0300, 16'h0301};
+  localparam bit [15:0] SHARED_ASID = 16'h0200;
+  localparam bit [8:0]  UNCONFIGURED_STREAM = 9'h1ff;
+  bit [27:0] unit_table [UNITS];
+  bit [27:0] alias_table [2];
+  bit [27:0] shared_table;
+
+  function automatic bit [26:0] vpn_of(int region, int index);
+    return {9'(region), 18'(index)};
+  endfunction
+
+  function automatic bit [27:0] ppn_for(bit [15:0] asid, bit [26:0] vpn, int version);
+    return {4'h2, asid[3:0], 4'(version), vpn[15:0] ^ {vpn[24:18], 9'b0}};
+  endfunction
+
+  function automatic bit [38:0] page_addr(bit [26:0] vpn, int offset = 0);
+    return {vpn, 12'(offset)};
+  endfunction
+
+  function automatic void map(bit [27:0] table_ppn, bit [15:0] asid, bit [26:0] vpn,
+                              bit [3:0] perm = PERM_ALL, int version = 0);
+    model.map_page(table_ppn, vpn, ppn_for(asid, vpn, version), perm, cycle);
+  endfunction
+
+  function automatic void build_world();
+    for (int k = 0; k < UNITS; k++) begin
+      unit_table[k] = model.new_table();
+      model.set_stream(unit_stream[k], 1'b1, unit_asid[k], unit_table[k], cycle);
+    end
+    shared_table = model.new_table();
+    for (int k = 0; k < UNITS; k++)
+      model.set_stream(shared_stream[k], 1'b1, SHARED_ASID, shared_table, cycle);
+    for (int i = 0; i < 2; i++) begin
+      alias_table[i] = model.new_table();
+      model.set_stream(alias_stream[i], 1'b1, alias_asid[i], alias_table[i], cycle);
+    end
+  endfunction
+
+  // requests
+  function automatic int random_offset(bit [7:0] len, bit [2:0] size);
+    int bytes = 1 << size;
+    int slots = 4096 / bytes - (int'(len) + 1);
+    return random_range(0, slots) * bytes;
+  endfunction
+
+  function automatic axi_txn request(int unit, bit write, bit [8:0] stream, bit [38:0] addr, bit [7:0] id,
+                                     bit [7:0] len = 0, bit [2:0] prot = 3'b001, longint start = 0);
+    axi_txn txn = make_txn(unit, write, stream, addr, id, len, prot);
+    if (start > cycle)
+      txn.start_cycle = start;
+    send(txn);
+    return txn;
+  endfunction
+
+  function automatic axi_txn random_request(int unit, bit write, bit [8:0] stream, bit [26:0] vpn, bit [7:0] id,
+                                            longint start = 0, int max_len = 3);
+    bit [7:0] len = chance(60) ? 8'd0 : 8'(random_range(1, max_len));
+    bit [2:0] size = chance(80) ? 3'd3 : 3'(random_range(0, 3));
+    return request(unit, write, stream, page_addr(vpn, random_offset(len, size)), id, len, 3'b001, start);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_done(axi_txn txn, int limit = 3000);
+    int waited = 0;
+    while (!txn.done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!txn.done)
+      fail($sformatf("%s not done after %0d cycles", txn_text(txn), limit));
+  endtask
+
+  function automatic bit models_idle();
+    for (int k = 0; k < UNITS; k++)
+      if (slave_reads_pending[k] != 0 || slave_writes_pending[k] != 0)
+        return 1'b0;
+    return open_count() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit = 4000);
+    int waited = 0;
+    while (!models_idle() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!models_idle())
+      fail($sformatf("traffic not finished after %0d cycles (%0d transactions open)", limit, open_count()));
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(posedge clk);
+  endtask
+
+  // resets
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    accept_allowed = 1'b0;
+    drop_traffic();
+    records.delete();
+    fq_prod = 0;
+    fq_cons = 0;
+    model.note_reset(cycle);
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    core_reset_assert();
+    #(length_ns * 1ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns);
+    presetn = 1'b0;
+    #(length_ns * 1ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    bit [31:0] status;
+    bit error;
+    bit cut;
+    int waits;
+    int tries = 0;
+    do begin
+      apb_transfer(1'b0, REG_STATUS, 32'h0, 4'h0, status, error, cut, waits);
+      tries++;
+    end while ((error || cut || status[1]) && tries < 200);
+    if (error || cut || status[1])
+      fail($sformatf("clear sequencer still busy (STATUS %08h pslverr %0d)", status, error));
+  endtask
+
+  task automatic configure(int fq_size_field = 4, bit irq_enable = 1'b1);
+    wait_core_ready();
+    fq_base = FQ_BASE;
+    fq_entries = fq_entries_of(fq_size_field);
+    fq_prod = 0;
+    fq_cons = 0;
+    reg_write(REG_STRTAB_BASE_LO, STRTAB_BASE[31:0]);
+    reg_write(REG_STRTAB_BASE_HI, 32'(STRTAB_BASE[39:32]));
+    reg_write(REG_FQ_BASE_LO, FQ_BASE[31:0]);
+    reg_write(REG_FQ_BASE_HI, 32'(FQ_BASE[39:32]));
+    reg_write(REG_FQ_SIZE, 32'(fq_size_field));
+    reg_write(REG_FQ_CONS, 32'h0);
+    reg_write(REG_CTRL, {30'b0, irq_enable, 1'b1});
+  endtask
+
+  task automatic start_block(int fq_size_field = 4, bit setup_registers = 1'b1);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #((RESET_MIN_NS + 20.0) * 1ns);
+    #(random_range(0, 20000) * 1ps);
+    presetn = 1'b1;
+    #(random_range(0, 20000) * 1ps);
+    rst_n = 1'b1;
+    model.note_reset(cycle);
+    if (setup_registers)
+      configure(fq_size_field);
+  endtask
+
+  // invalidation
+  longint    inv_start_cycle = 0;
+  int        inv_kind = 0;
+  bit [15:0] inv_asid = '0;
+  bit [26:0] inv_vpn = '0;
+
+  task automatic invalidation_start(int kind, bit [15:0] asid = 0, bit [26:0] vpn = 0);
+    inv_kind = kind;
+    inv_asid = asid;
+    inv_vpn = vpn;
+    reg_write(REG_INV_ASID, 32'(asid));
+    reg_write(REG_INV_VPN, 32'(vpn));
+    inv_start_cycle = cycle;
+    reg_write(REG_INV_CMD, 32'(kind));
+  endtask
+
+  task automatic invalidation_wait(int limit = 4000);
+    bit [31:0] status;
+    longint deadline = cycle + limit;
+    do
+      reg_read(REG_INV_STATUS, status);
+    while ((!status[0] || status[1]) && cycle < deadline);
+    if (!status[0] || status[1]) begin
+      fail($sformatf("invalidation type %0d not done after %0d cycles (INV_STATUS %08h)", inv_kind, limit, status));
+      return;
+    end
+    model.note_invalidation(inv_start_cycle, cycle, inv_kind, inv_asid, inv_vpn);
+
+    // nothing translated before the start may still be outstanding downstream
+    for (int k = 0; k < UNITS; k++) begin
+      foreach (reads_open[k][i])
+        if (reads_open[k][i].issued && !reads_open[k][i].downstream_done && reads_open[k][i].issue_cycle < inv_start_cycle)
+          fail($sformatf("%s issued before the invalidation is still outstanding downstream at DONE", txn_text(reads_open[k][i])));
+      foreach (writes_open[k][i])
+        if (writes_open[k][i].issued && !writes_open[k][i].downstream_done && writes_open[k][i].issue_cycle < inv_start_cycle)
+          fail($sformatf("%s issued before the invalidation is still outstanding downstream at DONE", txn_text(writes_open[k][i])));
+    end
+  endtask
+
+  task automatic invalidate(int kind, bit [15:0] asid = 0, bit [26:0] vpn = 0);
+    invalidation_start(kind, asid, vpn);
+    invalidation_wait();
+  endtask
+
+  // fault queue
+  // FQ_PROD is sampled somewhere inside the transfer, so it may lag the records seen by its end
+  task automatic consume_ring();
+    bit [31:0] prod;
+    int written = ring_writes;
+    int lag;
+    reg_read(REG_FQ_PROD, prod);
+    lag = (fq_prod - int'(prod[7:0]) + fq_entries) % fq_entries;
+    if (lag > ring_writes - written)
+      fail($sformatf("FQ_PROD reads %0d, %0d records were written", prod[7:0], fq_prod));
+    reg_write(REG_FQ_CONS, prod);
+  endtask
+
+  task automatic check_irq(bit expected);
+    wait_cycles(24);
+    if (irq !== expected)
+      fail($sformatf("irq is %0d, expected %0d", irq, expected));
+  endtask
+
+  task automatic expect_record(axi_txn txn, int code);
+    fault_record_t expected;
+    int waited = 0;
+    wait_done(txn);
+    while (records.size() == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    expected.addr = txn.addr;
+    expected.stream = txn.stream;
+    expected.unit = 2'(txn.unit);
+    expected.write = txn.write;
+    expected.id = txn.id;
+    expected.prot = txn.prot;
+    expected.code = 4'(code);
+    if (!txn.local_error)
+      fail($sformatf("%s was not answered with a local SLVERR (fault code %0d expected)", txn_text(txn), code));
+    if (records.size() != 1)
+      fail($sformatf("%0d fault records for %s, expected one", records.size(), txn_text(txn)));
+    else if (record_word1(records[0]) != record_word1(expected) || record_word0(records[0]) != record_word0(expected))
+      fail($sformatf("fault record %s, expected %s", record_text(records[0]), record_text(expected)));
+    reconcile_faults(1'b1);
+  endtask
+
+  // end of a run
+  task automatic finish_checks(int limit = 4000);
+    bit [31:0] value;
+    bit [31:0] ctrl;
+    int waited = 0;
+    wait_quiet(limit);
+    wait_cycles(20);
+    for (int k = 0; k < UNITS; k++)
+      if (slave_w_beats_queued[k] != 0)
+        fail($sformatf("m%0d_axi_ carried %0d W beats with no write address", k, slave_w_beats_queued[k]));
+    do begin
+      reg_read(REG_STATUS, value);
+      waited++;
+    end while (!value[0] && waited < 50);
+    if (!value[0])
+      fail($sformatf("STATUS.IDLE not set at the end of traffic (STATUS %08h)", value));
+    reg_read(REG_FQ_PROD, value);
+    if (int'(value[7:0]) != fq_prod)
+      fail($sformatf("FQ_PROD reads %0d, %0d records were written", value[7:0], fq_prod));
+    reg_read(REG_FQ_STATUS, value);
+    reconcile_faults(!value[0]);
+    reg_read(REG_CTRL, ctrl);
+    check_irq(ctrl[1] && (fq_prod != (fq_cons % fq_entries) || value[0]));
+  endtask
+
+  // sustained micro-TLB hits on all four units
+  task automatic test_workload();
+    localparam int PAGES = 8;
+    localparam int LOAD = 700;
+    localparam int WINDOW = 1000;
+    bit [26:0] pages [UNITS][PAGES];
+    int unsigned first_count [UNITS];
+    longint from_cycle;
+    real from_ns;
+    real lowest;
+
+    start_block();
+    for (int k = 0; k < UNITS; k++)
+      for (int p = 0; p < PAGES; p++) begin
+        pages[k][p] = vpn_of(1 + k, 5 + 37 * p);
+        map(unit_table[k], unit_asid[k], pages[k][p]);
+      end
+
+    // warm-up fills every micro-TLB
+    for (int k = 0; k < UNITS; k++)
+      for (int p = 0; p < PAGES; p++)
+        void'(request(k, 1'b0, unit_stream[k], page_addr(pages[k][p]), 8'(p)));
+    wait_quiet();
+
+    slave_latency_min = 1;
+    slave_latency_max = 4;
+    for (int n = 0; n < LOAD; n++)
+      for (int k = 0; k < UNITS; k++) begin
+        void'(random_request(k, 1'b0, unit_stream[k], pages[k][random_range(0, PAGES - 1)], 8'(random_range(0, 3)), 0, 1));
+        void'(random_request(k, 1'b1, unit_stream[k], pages[k][random_range(0, PAGES - 1)], 8'(random_range(4, 7)), 0, 1));
+      end
+
+    from_cycle = cycle + 100;
+    wait_until(from_cycle);
+    from_ns = $realtime / 1ns;
+    for (int k = 0; k < UNITS; k++)
+      first_count[k] = issue_count[k];
+    wait_until(from_cycle + WINDOW);
+    lowest = 2.0;
+    for (int k = 0; k < UNITS; k++) begin
+      real rate = real'(issue_count[k] - first_count[k]) / real'(WINDOW);
+      note($sformatf("unit %0d: %0.3f translations per cycle", k, rate));
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE hit_translations_per_cycle %0.3f", lowest);
+    $display("FIGURE workload_from_ns %0d", longint'(from_ns));
+    $display("FIGURE workload_to_ns %0d", longint'($realtime / 1ns));
+    finish_checks();
+  endtask
+
+  // register behaviour
+  task automatic check_registers();
+    bit [11:0] rw_addr [8] = '{REG_STRTAB_BASE_LO, REG_STRTAB_BASE_HI, REG_FQ_BASE_LO, REG_FQ_BASE_HI,
+                               REG_FQ_SIZE, REG_FQ_CONS, REG_INV_ASID, REG_INV_VPN};
+    bit [31:0] rw_mask [8] = '{32'hffff_f000, 32'h0000_00ff, 32'hffff_f000, 32'h0000_00ff,
+                               32'h0000_000f, 32'h0000_00ff, 32'h0000_ffff, 32'h07ff_ffff};
+    bit [11:0] all_addr [13] = '{REG_CTRL, REG_STATUS, REG_STRTAB_BASE_LO, REG_STRTAB_BASE_HI, REG_FQ_BASE_LO,
+                                 REG_FQ_BASE_HI, REG_FQ_SIZE, REG_FQ_PROD, REG_FQ_CONS, REG_FQ_STATUS,
+                                 REG_INV_CMD, REG_INV_ASID, REG_INV_VPN};
+    bit [11:0] unlisted [6] = '{12'h008, 12'h00c, 12'h038, 12'h050, 12'h100, 12'hffc};
+    bit [31:0] value;
+
+    // reset values
+    foreach (all_addr[i])
+      if (all_addr[i] != REG_STATUS)
+        reg_expect(all_addr[i], 32'h0);
+    reg_expect(REG_INV_STATUS, 32'h0);
+
+    // writable bits and byte strobes
+    foreach (rw_addr[i]) begin
+      reg_write(rw_addr[i], 32'hffff_ffff);
+      reg_expect(rw_addr[i], rw_mask[i]);
+      reg_write(rw_addr[i], 32'h0);
+      reg_write(rw_addr[i], 32'h5a5a_5a5a, 4'b0101);
+      reg_expect(rw_addr[i], 32'h005a_005a & rw_mask[i]);
+      reg_write(rw_addr[i], 32'ha5a5_a5a5, 4'b1010);
+      reg_expect(rw_addr[i], 32'ha55a_a55a & rw_mask[i]);
+      reg_write(rw_addr[i], 32'h0);
+    end
+
+    // address bits 1:0 are ignored
+    reg_write(REG_INV_ASID | 12'h3, 32'h0000_1234);
+    reg_expect(REG_INV_ASID | 12'h2, 32'h0000_1234);
+    reg_write(REG_INV_ASID, 32'h0);
+
+    // read-only registers keep their value
+    reg_write(REG_FQ_PROD, 32'hffff_ffff);
+    reg_expect(REG_FQ_PROD, 32'h0);
+    reg_write(REG_INV_STATUS, 32'hffff_ffff);
+    reg_expect(REG_INV_STATUS, 32'h0);
+    reg_expect(REG_INV_CMD, 32'h0);
+
+    // unlisted addresses
+    foreach (unlisted[i]) begin
+      bit error;
+      bit cut;
+      int waits;
+      apb_transfer(1'b1, unlisted[i], 32'hffff_ffff, 4'hf, value, error, cut, waits);
+      if (!error)
+        fail($sformatf("APB write to unlisted %03h without pslverr", unlisted[i]));
+      apb_transfer(1'b0, unlisted[i], 32'h0, 4'h0, value, error, cut, waits);
+      if (!error || value != 0)
+        fail($sformatf("APB read of unlisted %03h: %08h pslverr %0d, expected zero with pslverr", unlisted[i], value, error));
+    end
+    foreach (all_addr[i])
+      if (all_addr[i] != REG_STATUS)
+        reg_expect(all_addr[i], 32'h0);
+
+    // a second command while one runs is refused
+    reg_write(REG_INV_CMD, 32'h0);
+    reg_read(REG_INV_STATUS, value);
+    if (value[1:0] != 2'b10)
+      fail($sformatf("INV_STATUS %08h just after INV_CMD, expected BUSY without DONE", value));
+    reg_write(REG_INV_CMD, 32'h1, 4'hf, 1'b1);
+    inv_start_cycle = cycle;
+    inv_kind = 0;
+    invalidation_wait();
+    reg_write(REG_INV_CMD, 32'h0);
+    reg_read(REG_INV_STATUS, value);
+    if (value[0])
+      fail($sformatf("INV_STATUS.DONE still set after a new INV_CMD (%08h)", value));
+    invalidation_wait();
+  endtask
+
+  // single uncontended requests and their latencies
+  task automatic test_directed();
+    bit [26:0] page [UNITS];
+    bit [26:0] warm [UNITS];
+    bit [26:0] shared_page;
+    axi_txn txn;
+    longint utlb_cycles = 0;
+    longint stlb_cycles = 0;
+
+    start_block(4, 1'b0);
+    wait_core_ready();
+    check_registers();
+    configure();
+
+    for (int k = 0; k < UNITS; k++) begin
+      page[k] = vpn_of(2 + k, 100 + k);
+      map(unit_table[k], unit_asid[k], page[k]);
+      warm[k] = vpn_of(9, 10 + k);
+      map(shared_table, SHARED_ASID, warm[k]);
+    end
+    shared_page = vpn_of(9, 300);
+    map(shared_table, SHARED_ASID, shared_page);
+
+    // walk, then micro-TLB hits of reads, writes and bursts
+    for (int k = 0; k < UNITS; k++) begin
+      txn = request(k, 1'b0, unit_stream[k], page_addr(page[k], 8), 8'h11);
+      wait_done(txn);
+      wait_quiet();
+      for (int n = 0; n < 6; n++) begin
+        bit [7:0] len = (n >= 4) ? 8'd3 : 8'd0;
+        txn = request(k, n[0], unit_stream[k], page_addr(page[k], random_offset(len, 3)), 8'(n), len);
+        wait_done(txn);
+        wait_quiet();
+        if (!txn.issued)
+          fail($sformatf("%s was not issued", txn_text(txn)));
+        else if (txn.issue_cycle - txn.accept_cycle > utlb_cycles)
+          utlb_cycles = txn.issue_cycle - txn.accept_cycle;
+      end
+    end
+
+    // shared-TLB hits on a page that unit 0 walked
+    for (int k = 0; k < UNITS; k++) begin
+      txn = request(k, 1'b0, shared_stream[k], page_addr(warm[k]), 8'h20);
+      wait_done(txn);
+    end
+    wait_quiet();
+    txn = request(0, 1'b0, shared_stream[0], page_addr(shared_page, 16), 8'h21);
+    wait_done(txn);
+    wait_quiet();
+    for (int k = 1; k < UNITS; k++) begin
+      txn = request(k, k == 2, shared_stream[k], page_addr(shared_page, 64 * k), 8'h22);
+      wait_done(txn);
+      wait_quiet();
+      if (!txn.issued)
+        fail($sformatf("%s was not issued", txn_text(txn)));
+      else if (txn.issue_cycle - txn.accept_cycle > stlb_cycles)
+        stlb_cycles = txn.issue_cycle - txn.accept_cycle;
+    end
+
+    note($sformatf("micro-TLB hit %0d cycles, shared-TLB hit %0d cycles port to port", utlb_cycles, stlb_cycles));
+    if (utlb_cycles > 0)
+      $display("FIGURE utlb_hit_cycles %0d", utlb_cycles);
+    if (utlb_cycles > 0 && stlb_cycles > 0)
+      $display("FIGURE stlb_hit_cycles %0d", stlb_cycles - utlb_cycles);
+    finish_checks();
+  endtask
+
+  // per-ID order across pages, reversed fills, writes in AW order
+  task automatic check_prompt(axi_txn txn, string what);
+    wait_cycles(12);
+    if (!txn.issued || txn.issue_cycle - txn.accept_cycle > 4)
+      fail($sformatf("%s: %s did not issue at once", what, txn_text(txn)));
+  endtask
+
+  task automatic test_order();
+    bit [26:0] hot;
+    bit [26:0] cold [6];
+    bit [39:0] hold [6];
+    axi_txn first;
+    axi_txn second;
+    axi_txn passing;
+    int unit;
+
+    start_block();
+    for (int k = 0; k < UNITS; k++) begin
+      hot = vpn_of(3, 7 + k);
+      map(unit_table[k], unit_asid[k], hot);
+    end
+    for (int round = 0; round < 2; round++) begin
+      unit = 2 * round;
+      hot = vpn_of(3, 7 + unit);
+      for (int i = 0; i < 6; i++) begin
+        cold[i] = vpn_of(4 + round, 20 + 3 * i);
+        map(unit_table[unit], unit_asid[unit], cold[i]);
+        hold[i] = model.descriptor_addr(unit_table[unit], cold[i], 3);
+      end
+      first = request(unit, 1'b0, unit_stream[unit], page_addr(hot), 8'h01);
+      wait_done(first);
+
+      // a hit behind a miss of its ID waits, a hit of another ID passes
+      walk_hold[hold[0]] = 1'b1;
+      first = request(unit, 1'b0, unit_stream[unit], page_addr(cold[0], 8), 8'h01);
+      wait_cycles(3);
+      second = request(unit, 1'b0, unit_stream[unit], page_addr(hot, 16), 8'h01);
+      passing = request(unit, 1'b0, unit_stream[unit], page_addr(hot, 24), 8'h02, 8'd3);
+      check_prompt(passing, "read hit of another ID behind a miss");
+      wait_cycles(40);
+      if (second.issued)
+        fail($sformatf("%s issued before the older miss of its ID", txn_text(second)));
+      walk_hold.delete(hold[0]);
+      wait_done(second);
+
+      // fills in reverse order
+      walk_hold[hold[1]] = 1'b1;
+      first = request(unit, 1'b0, unit_stream[unit], page_addr(cold[1]), 8'h03, 8'd1);
+      wait_cycles(2);
+      second = request(unit, 1'b0, unit_stream[unit], page_addr(cold[2]), 8'h03);
+      wait_cycles(60);
+      if (second.issued)
+        fail($sformatf("%s issued before the older miss of its ID", txn_text(second)));
+      walk_hold.delete(hold[1]);
+      wait_done(second);
+
+      // writes keep AW order across IDs, and a read of the same ID may pass
+      walk_hold[hold[3]] = 1'b1;
+      first = request(unit, 1'b1, unit_stream[unit], page_addr(cold[3]), 8'h04, 8'd2);
+      wait_cycles(3);
+      second = request(unit, 1'b1, unit_stream[unit], page_addr(hot, 32), 8'h05);
+      passing = request(unit, 1'b0, unit_stream[unit], page_addr(hot, 40), 8'h04);
+      check_prompt(passing, "read of the ID of a waiting write");
+      wait_cycles(40);
+      if (second.issued)
+        fail($sformatf("%s issued before an older write", txn_text(second)));
+      walk_hold.delete(hold[3]);
+      wait_done(second);
+      wait_quiet();
+    end
+
+    // same-ID mixes over cold and hot pages with reordering downstream
+    slave_latency_min = 1;
+    slave_latency_max = 24;
+    for (int k = 0; k < UNITS; k++)
+      slave_ready_pct[k] = 70;
+    for (int k = 0; k < UNITS; k++) begin
+      bit [26:0] pages [6];
+      for (int i = 0; i < 6; i++) begin
+        pages[i] = (i < 2) ? vpn_of(3, 7 + k) : vpn_of(6 + k, 40 + 5 * i);
+        if (i >= 2)
+          map(unit_table[k], unit_asid[k], pages[i]);
+      end
+      for (int n = 0; n < 48; n++)
+        void'(random_request(k, chance(40), unit_stream[k], pages[random_range(0, 5)], 8'(random_range(0, 2)), cycle + n * 3, 7));
+    end
+    finish_checks();
+  endtask
+
+  // misses meeting fills, joins, aliasing stream IDs
+  task automatic test_collide();
+    bit [26:0] page;
+    bit [39:0] hold;
+    axi_txn txns [$];
+    longint release_cycle;
+
+    start_block();
+    for (int k = 0; k < UNITS; k++) begin
+      page = vpn_of(10, k);
+      map(shared_table, SHARED_ASID, page);
+      txns.push_back(request(k, 1'b0, shared_stream[k], page_addr(page), 8'h30));
+    end
+    foreach (txns[i])
+      wait_done(txns[i]);
+    wait_quiet();
+
+    // a second unit's miss, and a run of hits in the first unit, moved across the fill
+    for (int offset = -10; offset <= 10; offset++) begin
+      page = vpn_of(11, 64 + offset);
+      map(shared_table, SHARED_ASID, page);
+      hold = model.descriptor_addr(shared_table, page, 3);
+      walk_hold[hold] = 1'b1;
+      txns.delete();
+      txns.push_back(request(0, 1'b0, shared_stream[0], page_addr(page), 8'h31));
+      while (!walk_hold_seen.exists(hold) && !txns[0].done)
+        @(posedge clk);
+      release_cycle = cycle + 12;
+      txns.push_back(request(1, offset[0], shared_stream[1], page_addr(page, 8), 8'h32, 0, 3'b001, release_cycle + offset));
+      for (int n = -2; n <= 2; n++)
+        txns.push_back(request(0, 1'b0, shared_stream[0], page_addr(page, 32 + 8 * n), 8'(8'h40 + n + 2), 0, 3'b001, release_cycle + offset + n));
+      wait_until(release_cycle);
+      walk_hold.delete(hold);
+      foreach (txns[i])
+        wait_done(txns[i]);
+      if (!walk_reads.exists(hold) || walk_reads[hold] != 1)
+        fail($sformatf("page %07h walked %0d times, expected once (offset %0d)", page, walk_reads.exists(hold) ? walk_reads[hold] : 0, offset));
+    end
+
+    // all four units miss one page in the same cycle
+    for (int round = 0; round < 4; round++) begin
+      page = vpn_of(12, 5 + round);
+      map(shared_table, SHARED_ASID, page);
+      hold = model.descriptor_addr(shared_table, page, 3);
+      txns.delete();
+      for (int k = 0; k < UNITS; k++)
+        txns.push_back(request(k, chance(50), shared_stream[k], page_addr(page, 8 * k), 8'h50, 0, 3'b001, cycle + 4 + (round == 3 ? k : 0)));
+      foreach (txns[i])
+        wait_done(txns[i]);
+      if (!walk_reads.exists(hold) || walk_reads[hold] != 1)
+        fail($sformatf("page %07h walked %0d times by four units, expected once", page, walk_reads.exists(hold) ? walk_reads[hold] : 0));
+    end
+
+    // one unit, two stream IDs of one ASID
+    page = vpn_of(12, 40);
+    map(shared_table, SHARED_ASID, page);
+    hold = model.descriptor_addr(shared_table, page, 3);
+    txns.delete();
+    txns.push_back(request(2, 1'b0, shared_stream[2], page_addr(page), 8'h60));
+    txns.push_back(request(2, 1'b0, shared_stream[3], page_addr(page, 8), 8'h61));
+    foreach (txns[i])
+      wait_done(txns[i]);
+    if (!walk_reads.exists(hold) || walk_reads[hold] != 1)
+      fail($sformatf("page %07h walked %0d times for two streams of one ASID, expected once", page, walk_reads.exists(hold) ? walk_reads[hold] : 0));
+
+    // streams that share a stream-table cache word
+    for (int i = 0; i < 4; i++) begin
+      page = vpn_of(13, 3 + i);
+      map(alias_table[0], alias_asid[0], page, PERM_ALL, 1);
+      map(alias_table[1], alias_asid[1], page, PERM_ALL, 2);
+    end
+    txns.delete();
+    for (int n = 0; n < 24; n++) begin
+      int which = n % 2;
+      int unit = (n / 2) % 2;
+      txns.push_back(request(unit, chance(30), alias_stream[which], page_addr(vpn_of(13, 3 + (n / 4) % 4), 8 * n), 8'(n % 3),
+                             0, 3'b001, cycle + n));
+    end
+    foreach (txns[i])
+      wait_done(txns[i]);
+    for (int i = 0; i < 4; i++)
+      for (int which = 0; which < 2; which++) begin
+        hold = model.descriptor_addr(alias_table[which], vpn_of(13, 3 + i), 3);
+        if (!walk_reads.exists(hold) || walk_reads[hold] != 1)
+          fail($sformatf("aliasing stream %03h page %07h walked %0d times, expected once", alias_stream[which], vpn_of(13, 3 + i),
+                         walk_reads.exists(hold) ? walk_reads[hold] : 0));
+      end
+    finish_checks();
+  endtask
+
+  // permission and walk faults, records, irq, ring full
+  task automatic test_faults();
+    bit [26:0] read_only;
+    bit [26:0] write_only;
+    bit [26:0] privileged;
+    bit [26:0] execute;
+    bit [26:0] plain;
+    bit [26:0] level1_fault;
+    bit [26:0] level2_fault;
+    bit [26:0] level3_fault;
+    bit [26:0] bus_fault;
+    bit [8:0]  error_stream;
+    bit [31:0] value;
+    axi_txn txn;
+    axi_txn burst [$];
+
+    start_block(2);
+    read_only = vpn_of(20, 1);
+    write_only = vpn_of(20, 2);
+    privileged = vpn_of(20, 3);
+    execute = vpn_of(20, 4);
+    plain = vpn_of(20, 5);
+    map(unit_table[0], unit_asid[0], read_only, PERM_R | PERM_U);
+    map(unit_table[0], unit_asid[0], write_only, PERM_W | PERM_U);
+    map(unit_table[0], unit_asid[0], privileged, PERM_R | PERM_W | PERM_X);
+    map(unit_table[0], unit_asid[0], execute, PERM_X | PERM_U);
+    map(unit_table[0], unit_asid[0], plain, PERM_R | PERM_W | PERM_U);
+    level1_fault = vpn_of(21, 0);
+    level2_fault = vpn_of(20, 1 << 9);
+    level3_fault = vpn_of(20, 6);
+    bus_fault = vpn_of(22, 9);
+    map(unit_table[1], unit_asid[1], bus_fault);
+    model.set_bus_error(model.descriptor_addr(unit_table[1], bus_fault, 2), 1'b1, cycle);
+    error_stream = 9'h0fe;
+    model.set_stream(error_stream, 1'b1, 16'h0777, unit_table[1], cycle);
+    model.set_bus_error(model.stream_entry_addr(error_stream), 1'b1, cycle);
+
+    // permission faults, page absent from and present in the micro-TLB
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 8), 8'h01);
+    expect_record(txn, FAULT_PERMISSION);
+    check_irq(1'b1);
+    consume_ring();
+    check_irq(1'b0);
+    txn = request(0, 1'b0, unit_stream[0], page_addr(read_only, 16), 8'h02);
+    wait_done(txn);
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 24), 8'h03);
+    expect_record(txn, FAULT_PERMISSION);
+    consume_ring();
+    txn = request(0, 1'b0, unit_stream[0], page_addr(write_only, 32), 8'h04);
+    expect_record(txn, FAULT_PERMISSION);
+    consume_ring();
+    txn = request(0, 1'b0, unit_stream[0], page_addr(privileged, 64), 8'h05, 8'd3, 3'b000);
+    expect_record(txn, FAULT_PERMISSION);
+    consume_ring();
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 128), 8'h06, 8'd3);
+    expect_record(txn, FAULT_PERMISSION);
+    consume_ring();
+    txn = request(0, 1'b0, unit_stream[0], page_addr(plain, 8), 8'h07, 8'd0, 3'b101);
+    expect_record(txn, FAULT_PERMISSION);
+    consume_ring();
+    txn = request(0, 1'b0, unit_stream[0], page_addr(execute, 8), 8'h08, 8'd1, 3'b101);
+    wait_done(txn);
+    if (!txn.issued)
+      fail("instruction fetch from an execute-only page was refused");
+    txn = request(0, 1'b0, unit_stream[0], page_addr(privileged, 8), 8'h09, 8'd0, 3'b001);
+    wait_done(txn);
+    if (!txn.issued)
+      fail("privileged read of a privileged page was refused");
+
+    // translation faults at each level, unconfigured stream, bus errors
+    txn = request(0, 1'b0, unit_stream[0], page_addr(level1_fault, 8), 8'h10);
+    expect_record(txn, FAULT_LEVEL1);
+    consume_ring();
+    txn = request(0, 1'b1, unit_stream[0], page_addr(level2_fault, 8), 8'h11, 8'd1);
+    expect_record(txn, FAULT_LEVEL2);
+    consume_ring();
+    txn = request(0, 1'b0, unit_stream[0], page_addr(level3_fault, 8), 8'h12, 8'd2);
+    expect_record(txn, FAULT_LEVEL3);
+    consume_ring();
+    txn = request(1, 1'b0, UNCONFIGURED_STREAM, page_addr(plain, 8), 8'h13);
+    expect_record(txn, FAULT_STREAM);
+    consume_ring();
+    txn = request(1, 1'b1, unit_stream[1], page_addr(bus_fault, 8), 8'h14);
+    expect_record(txn, FAULT_BUS);
+    consume_ring();
+    txn = request(2, 1'b0, error_stream, page_addr(bus_fault, 8), 8'h15);
+    expect_record(txn, FAULT_BUS);
+    consume_ring();
+
+    // irq follows IRQ_EN
+    reg_write(REG_CTRL, 32'h1);
+    txn = request(3, 1'b0, UNCONFIGURED_STREAM, page_addr(plain, 8), 8'h16);
+    expect_record(txn, FAULT_STREAM);
+    check_irq(1'b0);
+    reg_write(REG_CTRL, 32'h3);
+    check_irq(1'b1);
+    consume_ring();
+    check_irq(1'b0);
+
+    // a record write answered with an error
+    ring_error_next = 1'b1;
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 8), 8'h17);
+    expect_record(txn, FAULT_PERMISSION);
+    wait_cycles(10);
+    reg_expect(REG_FQ_STATUS, 32'h2);
+    reg_write(REG_FQ_STATUS, 32'h2);
+    reg_expect(REG_FQ_STATUS, 32'h0);
+    consume_ring();
+
+    // a ring of four records holds three
+    for (int n = 0; n < 5; n++)
+      burst.push_back(request(0, n[0], unit_stream[0], page_addr(n[0] ? read_only : write_only, 8 * n), 8'(8'h20 + n), 0, 3'b001, cycle + 2 * n));
+    foreach (burst[i])
+      wait_done(burst[i]);
+    wait_cycles(100);
+    foreach (burst[i])
+      if (!burst[i].local_error)
+        fail($sformatf("%s not answered with SLVERR while the ring is full", txn_text(burst[i])));
+    if (records.size() != 3)
+      fail($sformatf("%0d records written into a ring with room for 3", records.size()));
+    reg_expect(REG_FQ_STATUS, 32'h1);
+    check_irq(1'b1);
+    reconcile_faults(1'b0);
+    reg_write(REG_FQ_STATUS, 32'h1);
+    reg_expect(REG_FQ_STATUS, 32'h0);
+    check_irq(1'b1);
+    consume_ring();
+    check_irq(1'b0);
+    finish_checks();
+  endtask
+
+  // invalidations in every stage, stream-table changes, remapping
+  task automatic test_invalidate();
+    bit [26:0] page [4];
+    bit [39:0] hold [4];
+    bit [27:0] fresh [4];
+    axi_txn txns [$];
+    axi_txn txn;
+    bit [26:0] target;
+    int version = 1;
+
+    start_block();
+    for (int kind = 0; kind < 3; kind++)
+      model.set_stream(9'h028 + 9'(kind), 1'b1, SHARED_ASID, shared_table, cycle);
+
+    // walks held in the stream-table fetch and at each level while an invalidation starts
+    for (int kind = 0; kind < 3; kind++) begin
+      bit [8:0] stream [4];
+      stream[0] = 9'h028 + 9'(kind);
+      for (int stage = 1; stage < 4; stage++)
+        stream[stage] = shared_stream[stage];
+      txns.delete();
+      for (int stage = 3; stage >= 0; stage--) begin
+        page[stage] = vpn_of(30 + 4 * kind + stage, 11 + stage);
+        map(shared_table, SHARED_ASID, page[stage], PERM_ALL, version);
+        hold[stage] = (stage == 0) ? model.stream_entry_addr(stream[0])
+                                   : model.descriptor_addr(shared_table, page[stage], stage);
+        walk_hold[hold[stage]] = 1'b1;
+        txns.push_back(request(stage, 1'b0, stream[stage], page_addr(page[stage], 8), 8'h01));
+        txns.push_back(request(stage, 1'b1, stream[stage], page_addr(page[stage], 16), 8'h02, 8'd1));
+        for (int waited = 0; waited < 300 && !walk_hold_seen.exists(hold[stage]); waited++)
+          @(posedge clk);
+        if (!walk_hold_seen.exists(hold[stage]))
+          note($sformatf("stage %0d read never reached w_axi_ before the invalidation", stage));
+        walk_hold_seen.delete(hold[stage]);
+      end
+      version++;
+      target = page[kind];
+      for (int stage = 0; stage < 4; stage++) begin
+        map(shared_table, SHARED_ASID, page[stage], PERM_ALL, version);
+        fresh[stage] = ppn_for(SHARED_ASID, page[stage], version);
+      end
+      foreach (txns[i])
+        if (kind < 2 || txns[i].addr[38:12] == target) begin
+          txns[i].expect_ppn_valid = 1'b1;
+          txns[i].expect_ppn = ppn_for(SHARED_ASID, txns[i].addr[38:12], version);
+        end
+      invalidation_start(kind, SHARED_ASID, target);
+      wait_cycles(random_range(0, 24));
+      for (int stage = 0; stage < 4; stage++)
+        walk_hold.delete(hold[stage]);
+      invalidation_wait();
+      foreach (txns[i])
+        wait_done(txns[i]);
+      wait_quiet();
+    end
+
+    // a stream-table change followed by invalidate-all
+    begin
+      bit [27:0] second_table = model.new_table();
+      bit [8:0] stream = 9'h030;
+      page[0] = vpn_of(50, 3);
+      model.set_stream(stream, 1'b1, 16'h0400, unit_table[0], cycle);
+      map(unit_table[0], 16'h0400, page[0], PERM_ALL, 1);
+      txn = request(0, 1'b0, stream, page_addr(page[0]), 8'h03);
+      wait_done(txn);
+      map(second_table, 16'h0401, page[0], PERM_ALL, 2);
+      model.set_stream(stream, 1'b1, 16'h0401, second_table, cycle);
+      txn = request(0, 1'b0, stream, page_addr(page[0], 8), 8'h03);
+      wait_done(txn);
+      invalidate(0);
+      txns.delete();
+      for (int k = 0; k < UNITS; k++) begin
+        txn = request(k, k[0], stream, page_addr(page[0], 16 * k), 8'h04);
+        txn.expect_ppn_valid = 1'b1;
+        txn.expect_ppn = ppn_for(16'h0401, page[0], 2);
+        txns.push_back(txn);
+      end
+      foreach (txns[i])
+        wait_done(txns[i]);
+    end
+
+    // remapping while requests are pending and outstanding
+    slave_latency_min = 4;
+    slave_latency_max = 40;
+    for (int k = 0; k < UNITS; k++) begin
+      slave_ready_pct[k] = 70;
+      master_ready_pct[k] = 80;
+    end
+    for (int k = 0; k < UNITS; k++) begin
+      bit [26:0] pages [4];
+      for (int i = 0; i < 4; i++) begin
+        pages[i] = vpn_of(60 + k, 4 + i);
+        map(unit_table[k], unit_asid[k], pages[i], PERM_ALL, 1);
+      end
+      for (int n = 0; n < 80; n++)
+        void'(random_request(k, chance(40), unit_stream[k], pages[n % 4], 8'(random_range(0, 3)), cycle + 5 * n));
+    end
+    wait_cycles(120);
+    map(unit_table[0], unit_asid[0], vpn_of(60, 4), PERM_ALL, 2);
+    invalidate(2, unit_asid[0], vpn_of(60, 4));
+    wait_cycles(30);
+    map(unit_table[1], unit_asid[1], vpn_of(61, 5), PERM_ALL, 2);
+    map(unit_table[1], unit_asid[1], vpn_of(61, 6), PERM_R | PERM_U, 2);
+    invalidate(1, unit_asid[1]);
+    wait_quiet();
+
+    // an unmapped page mapped later
+    slave_latency_max = 8;
+    page[1] = vpn_of(70, 1);
+    page[2] = vpn_of(70, 2);
+    map(unit_table[2], unit_asid[2], page[1]);
+    txn = request(2, 1'b0, unit_stream[2], page_addr(page[2], 8), 8'h05);
+    txn.expect_fault = 1'b1;
+    expect_record(txn, FAULT_LEVEL3);
+    consume_ring();
+    map(unit_table[2], unit_asid[2], page[2], PERM_ALL, 3);
+    invalidate(2, unit_asid[2], page[2]);
+    txn = request(2, 1'b1, unit_stream[2], page_addr(page[2], 16), 8'h05);
+    txn.expect_ppn_valid = 1'b1;
+    txn.expect_ppn = ppn_for(unit_asid[2], page[2], 3);
+    wait_done(txn);
+    finish_checks();
+  endtask
+
+  // traffic on every unit from its own stream over hot and cold pages
+  function automatic void queue_traffic(int count, int spread, int region);
+    for (int k = 0; k < UNITS; k++)
+      for (int n = 0; n < count; n++) begin
+        bit [26:0] vpn = chance(50) ? vpn_of(region, k) : vpn_of(region + 1 + k, random_range(0, 63));
+        map(unit_table[k], unit_asid[k], vpn);
+        void'(random_request(k, chance(40), unit_stream[k], vpn, 8'(random_range(0, 3)), cycle + random_range(0, spread)));
+      end
+  endfunction
+
+  // the core reset alone, with the AXI neighbours reset with it
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit error;
+    bit cut;
+    int waits;
+    axi_txn txn;
+
+    start_block();
+    slave_latency_max = 30;
+    queue_traffic(60, 400, 80);
+    wait_cycles(random_range(150, 300));
+
+    // long reset with APB accesses inside it
+    #(random_range(0, 8695) * 1ps);
+    core_reset_assert();
+    #(RESET_MIN_NS * 1ns);
+    apb_transfer(1'b1, REG_CTRL, 32'h3, 4'hf, value, error, cut, waits);
+    if (cut || !error || waits != 1)
+      fail($sformatf("APB write during core reset: pslverr %0d after %0d cycles, expected pslverr in the first access cycle", error, waits));
+    apb_transfer(1'b0, REG_INV_ASID, 32'h0, 4'h0, value, error, cut, waits);
+    if (cut || !error || waits != 1 || value != 0)
+      fail($sformatf("APB read during core reset: %08h pslverr %0d after %0d cycles, expected zero with pslverr in the first access cycle", value, error, waits));
+    apb_transfer(1'b1, REG_INV_CMD, 32'h0, 4'hf, value, error, cut, waits);
+    if (cut || !error)
+      fail("APB write of INV_CMD during core reset completed without pslverr");
+
+    // an AXI request and an APB access in the first cycle after release
+    @(posedge clk);
+    #(random_range(100, 8000) * 1ps);
+    txn = request(0, 1'b0, unit_stream[0], page_addr(vpn_of(80, 0), 8), 8'h01);
+    rst_n = 1'b1;
+    model.note_reset(cycle);
+    apb_transfer(1'b0, REG_CTRL, 32'h0, 4'h0, value, error, cut, waits);
+    if (cut || (!error && value != 0))
+      fail($sformatf("first APB read after core reset: CTRL %08h pslverr %0d, expected 0", value, error));
+    wait_core_ready();
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_INV_STATUS, 32'h0);
+    wait_cycles(20);
+    if (txn.accepted)
+      fail("a request was accepted after core reset before CTRL.ENABLE was set");
+    configure();
+    wait_done(txn);
+    queue_traffic(40, 300, 80);
+    wait_cycles(random_range(100, 250));
+
+    // minimum length, mid-traffic
+    #(random_range(0, 8695) * 1ps);
+    core_reset_pulse(RESET_MIN_NS);
+    txn = request(1, 1'b1, unit_stream[1], page_addr(vpn_of(80, 1), 8), 8'h02);
+    configure();
+    wait_done(txn);
+    queue_traffic(30, 200, 80);
+    finish_checks();
+  endtask
+
+  // the APB reset alone, in every cycle of a transfer
+  task automatic test_reset_apb();
+    axi_txn txn;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit error;
+    bit cut;
+    int waits;
+    int issued_before;
+
+    start_block();
+    slave_latency_max = 20;
+    queue_traffic(120, 2200, 90);
+    wait_cycles(200);
+
+    // translation goes on while presetn is low
+    txn = request(0, 1'b0, unit_stream[0], page_addr(vpn_of(90, 0), 8), 8'h0f);
+    wait_done(txn);
+    issued_before = issue_count[0] + issue_count[1] + issue_count[2] + issue_count[3];
+    #(random_range(0, 20000) * 1ps);
+    presetn = 1'b0;
+    #(RESET_MIN_NS * 1ns);
+    txn = request(0, 1'b0, unit_stream[0], page_addr(vpn_of(90, 0), 16), 8'h0f);
+    wait_cycles(40);
+    if (!txn.done)
+      fail("a micro-TLB hit did not complete while presetn was low");
+    if (issue_count[0] + issue_count[1] + issue_count[2] + issue_count[3] == issued_before)
+      fail("no translation while presetn was low");
+    presetn = 1'b1;
+    apb_transfer(1'b0, REG_CTRL, 32'h0, 4'h0, value, error, cut, waits);
+    if (cut || error || value[1:0] != 2'b11)
+      fail($sformatf("first APB read after presetn: CTRL %08h pslverr %0d, expected 3", value, error));
+    txn = request(1, 1'b1, unit_stream[1], page_addr(vpn_of(90, 1), 8), 8'h0e);
+    wait_done(txn);
+
+    // presetn at each clk offset of a write
+    old_value = 32'h0;
+    reg_write(REG_INV_ASID, old_value);
+    for (int step = 0; step < 24; step++) begin
+      new_value = {16'h0, ~old_value[15:0] ^ 16'(step << 4)};
+      fork
+        apb_transfer(1'b1, REG_INV_ASID, new_value, 4'hf, value, error, cut, waits);
+        begin
+          @(posedge pclk);
+          #(step * clk_period_ns * 1ns + random_range(0, 2000) * 1ps);
+          apb_reset_pulse(RESET_MIN_NS);
+        end
+      join
+      reg_read(REG_INV_ASID, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("write cut by presetn at offset %0d left %08h, expected %08h or %08h", step, value, old_value, new_value));
+      old_value = value;
+    end
+    reg_expect(REG_CTRL, 32'h3);
+    finish_checks();
+  endtask
+
+  // both resets at their minimum length, alone and together
+  task automatic test_reset_both();
+    bit [31:0] value;
+    bit error;
+    bit cut;
+    int waits;
+    axi_txn txn;
+
+    start_block();
+    slave_latency_max = 20;
+    queue_traffic(40, 300, 100);
+    invalidation_start(random_range(0, 2), unit_asid[random_range(0, 3)], vpn_of(100, 0));
+    wait_cycles(random_range(0, 200));
+
+    // together from a busy state
+    #(random_range(0, 20000) * 1ps);
+    presetn = 1'b0;
+    core_reset_pulse(RESET_MIN_NS);
+    presetn = 1'b1;
+    apb_transfer(1'b0, REG_CTRL, 32'h0, 4'h0, value, error, cut, waits);
+    if (cut || value != 0)
+      fail($sformatf("first APB read after both resets: CTRL %08h, expected 0", value));
+    configure();
+    queue_traffic(30, 200, 100);
+    wait_cycles(random_range(50, 150));
+
+    // presetn alone from a busy state
+    apb_reset_pulse(RESET_MIN_NS);
+    reg_expect(REG_CTRL, 32'h3);
+    wait_quiet();
+
+    // each reset, and both, at every clk offset of an APB transfer
+    for (int which = 0; which < 2; which++)
+      for (int step = 0; step < 23; step++) begin
+        fork
+          apb_transfer(step[0], REG_FQ_CONS, 32'h0, 4'hf, value, error, cut, waits);
+          begin
+            @(posedge pclk);
+            #(step * clk_period_ns * 1ns + random_range(0, 2000) * 1ps);
+            if (which == 1)
+              presetn = 1'b0;
+            core_reset_pulse(RESET_MIN_NS);
+            #(random_range(0, 10) * 1ns);
+            presetn = 1'b1;
+          end
+        join
+        if (which == 0 && cut)
+          fail($sformatf("APB transfer cut by rst_n alone at offset %0d", step));
+        apb_transfer(1'b0, REG_FQ_CONS, 32'h0, 4'h0, value, error, cut, waits);
+        if (cut || value != 0)
+          fail($sformatf("APB read in the first cycle after the reset at offset %0d: %08h cut %0d", step, value, cut));
+      end
+
+    configure();
+    txn = request(3, 1'b0, unit_stream[3], page_addr(vpn_of(100, 3), 8), 8'h07);
+    queue_traffic(30, 200, 100);
+    wait_done(txn);
+    finish_checks();
+  endtask
+
+  // mixed traffic with random readies, faults and invalidations
+  task automatic test_random();
+    localparam int HOT = 6;
+    localparam int COLD = 24;
+    bit [26:0] hot [UNITS][HOT];
+    bit [26:0] cold [UNITS][COLD];
+    bit [26:0] read_only [UNITS];
+    bit [26:0] unmapped [UNITS];
+    bit [26:0] failing [UNITS];
+    bit [26:0] shared [8];
+    int version [bit [26:0]];
+
+    // a request may wait out several back-to-back invalidations of 540 cycles each
+    timeout_cycles = 5000;
+    start_block(8);
+    for (int k = 0; k < UNITS; k++) begin
+      master_valid_pct[k] = random_range(60, 100);
+      master_ready_pct[k] = random_range(40, 100);
+      slave_ready_pct[k] = random_range(40, 100);
+      slave_valid_pct[k] = random_range(60, 100);
+    end
+    slave_latency_max = random_range(4, 24);
+    walk_ready_pct = random_range(50, 100);
+    walk_latency_max = random_range(2, 10);
+
+    for (int k = 0; k < UNITS; k++) begin
+      for (int i = 0; i < HOT; i++) begin
+        hot[k][i] = vpn_of(110 + k, i);
+        map(unit_table[k], unit_asid[k], hot[k][i]);
+      end
+      for (int i = 0; i < COLD; i++) begin
+        cold[k][i] = vpn_of(120 + k, 100 + 7 * i);
+        map(unit_table[k], unit_asid[k], cold[k][i]);
+        version[cold[k][i]] = 0;
+      end
+      read_only[k] = vpn_of(110 + k, 50);
+      map(unit_table[k], unit_asid[k], read_only[k], PERM_R | PERM_U);
+      unmapped[k] = vpn_of(110 + k, 51);
+      failing[k] = vpn_of(110 + k, 52);
+      model.map_page(unit_table[k], failing[k], {4'he, 24'(k)}, PERM_ALL, cycle);
+    end
+    for (int i = 0; i < 8; i++) begin
+      shared[i] = vpn_of(130, 3 * i);
+      map(shared_table, SHARED_ASID, shared[i]);
+    end
+
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int k = 0; k < UNITS; k++)
+        for (int n = 0; n < 50; n++) begin
+          int pick = random_range(0, 99);
+          bit [8:0] stream = unit_stream[k];
+          bit [26:0] vpn;
+          axi_txn txn;
+          if (pick < 60)
+            vpn = hot[k][random_range(0, HOT - 1)];
+          else if (pick < 75)
+            vpn = cold[k][random_range(0, COLD - 1)];
+          else if (pick < 85) begin
+            vpn = shared[random_range(0, 7)];
+            stream = shared_stream[k];
+          end else if (pick < 92)
+            vpn = read_only[k];
+          else if (pick < 96)
+            vpn = unmapped[k];
+          else
+            vpn = failing[k];
+          txn = random_request(k, chance(40), stream, vpn, 8'(random_range(0, 5)), cycle + random_range(0, 400), 7);
+          if (chance(6))
+            txn.prot = 3'(random32());
+        end
+
+      wait_cycles(random_range(100, 250));
+      case (random_range(0, 3))
+        0: begin
+          int k = random_range(0, UNITS - 1);
+          bit [26:0] vpn = cold[k][random_range(0, COLD - 1)];
+          version[vpn]++;
+          map(unit_table[k], unit_asid[k], vpn, PERM_ALL, version[vpn]);
+          invalidate(2, unit_asid[k], vpn);
+        end
+        1: begin
+          int k = random_range(0, UNITS - 1);
+          bit [26:0] vpn = cold[k][random_range(0, COLD - 1)];
+          version[vpn]++;
+          map(unit_table[k], unit_asid[k], vpn, PERM_ALL, version[vpn]);
+          invalidate(1, unit_asid[k]);
+        end
+        2: invalidate(0);
+        default: begin
+          reg_write(REG_CTRL, 32'h2);
+          wait_cycles(random_range(20, 120));
+          reg_write(REG_CTRL, 32'h3);
+        end
+      endcase
+      if (chance(50))
+        consume_ring();
+      wait_cycles(random_range(0, 200));
+    end
+    finish_checks(6000);
+  endtask
+
+  // watchdog
+  initial begin
+    #(400us);
+    fail("watchdog: the run did not end");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    begin
+      int unsigned mix;
+      mix = seed;
+      for (int i = 0; i < test_name.len(); i++)
+        mix = mix * 31 + int'(test_name[i]);
+      seed_random(mix);
+    end
+    pclk_phase_ns = real'(random_range(0, 19999)) / 1000.0;
+    model = new(STRTAB_BASE, TABLE_PPN);
+    build_world();
+    $display("test %s seed %0d clk %0.3f ns pclk phase %0.3f ns", test_name, seed, clk_period_ns, pclk_phase_ns);
+
+    case (test_name)
+      "workload":   test_workload();
+      "directed":   test_directed();
+      "order":      test_order();
+      "collide":    test_collide();
+      "faults":     test_faults();
+      "invalidate": test_invalidate();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "reset_both": test_reset_both();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(4);
+    $display("cycles %0d, transactions %0d %0d %0d %0d, walk reads %0d, fault records %0d",
+             cycle, done_count[0], done_count[1], done_count[2], done_count[3], walk_reads_total, ring_writes);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
