@@ -766,6 +766,6 @@ Latency
 
 Without contention a micro-TLB hit reaches ``m_axi_`` three cycles after its AR
 or AW handshake on ``s_axi_`` (the limit is four), and a request that hits in
-the shared TLB reaches it eleven cycles after its handshake, eight more than a
-micro-TLB hit (the limit is ten). A unit sustains one translation per cycle on
+the shared TLB reaches it ten cycles after its handshake, seven more than a
+micro-TLB hit (the limit is ten more). A unit sustains one translation per cycle on
 micro-TLB hits.

@@ -426,8 +426,9 @@ Shared-TLB hit pipeline
 
 The shared-TLB hit is counted at the unit's ports, as the testbench measures
 it. A request that misses in the micro-TLB and hits in the shared TLB reaches
-``m_axi_`` eleven cycles after its handshake on ``s_axi_``. Less the three
-cycles of a micro-TLB hit, that is 8 against the requirement of 10.
+``m_axi_`` ten cycles after its handshake on ``s_axi_``. Less the three cycles
+of a micro-TLB hit, that is 7 against the requirement of 10 (top testbench run
+``test=directed`` at commit addfa78).
 
 .. list-table::
    :header-rows: 1
@@ -459,14 +460,16 @@ cycles of a micro-TLB hit, that is 8 against the requirement of 10.
      - fill register drives ``fill_``
    * - 9
      - unit
-     - fill input register
+     - fill input register; the pending entries of the page are marked
+       translated and the fill is forwarded into issue
    * - 10
      - unit
-     - micro-TLB write, fill forwarded into the lookup, pending entry
-       translated
-   * - 11
-     - unit
-     - request in the ``m_axi_`` output register
+     - request in the ``m_axi_`` output register; the micro-TLB entry is
+       written at the end of this cycle
+
+The plan counted a separate micro-TLB write cycle between the fill input
+register and issue. The unit instead forwards the fill register straight into
+issue, which saves that cycle.
 
 Memories
 --------
