@@ -59,3 +59,7 @@ define cell_counts
 	      logic, buffers, logic - buffers, area, macros, blocks }' $(1) > $(2)
 	cat $(2)
 endef
+
+# The router's tree builder spends skew on data paths unless a limit is given,
+# so the bound goes in as its own option beside the stock tree settings.
+PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
