@@ -1,8 +1,9 @@
-TU_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+export TU_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT ?= $(abspath $(TU_FLOW)/../..)
 COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 
 include $(COMMON_FLOW)/kit.mk
+include $(PROJECT_ROOT)/tools/tools.mk
 
 export DESIGN_NAME = smmu_tu
 export DESIGN_NICKNAME = smmu_tu
@@ -57,3 +58,41 @@ export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.66
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal4
+
+# clock tree
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at
+# most eight sinks. The root is buffered at 600 um at most, which is the
+# longest run the builder takes unasked on this outline. Closer root buffers
+# only deepened the tree (160 um gave 18 levels and 2,947 buffers, against 8
+# and 1,000). The 92 clock gates stay branch points with their own subtrees,
+# and the skew bound keeps the tree from spending skew on data paths.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 600
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MAX_SKEW = 0.15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_16 $(PNR_CTS_ARGS)
+
+# Port budgets count from the mean clock arrival, so timing is repaired only
+# once the tree is built and the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TU_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export TU_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# global route
+# Without Metal5 for signals, Metal3 carries nearly all horizontal wiring, so
+# it keeps almost all of its tracks. Metal3 at 0.5 overflowed by 25,000 tracks.
+export PRE_GLOBAL_ROUTE_TCL = $(TU_FLOW)/pre_global_route.tcl
+export TU_ADJUST_METAL1 = 0.2
+export TU_ADJUST_METAL2 = 0.5
+export TU_ADJUST_METAL3 = 0.05
+export TU_ADJUST_METAL4 = 0.15
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TU_FLOW)/post_global_route.tcl
+export TU_ANTENNA_MARGIN = 30
+
+# detailed route and fill
+# Decap cells break rule M1.b of the kit's deck, so rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

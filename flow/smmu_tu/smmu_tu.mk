@@ -23,7 +23,8 @@ TU_COMMON = $(PROJECT_ROOT)/flow/common
 
 .PHONY: smmu_tu-floorplan smmu_tu-global-place smmu_tu-place smmu_tu-report smmu_tu-picture \
 	smmu_tu-check smmu_tu-equiv smmu_tu-early smmu_tu-clean \
-	smmu_tu-views smmu_tu-floorplan-check
+	smmu_tu-views smmu_tu-floorplan-check smmu_tu-cts smmu_tu-global-route smmu_tu-route \
+	smmu_tu-final smmu_tu-route-report smmu_tu-routed-picture
 
 $(TU_RESULTS)/1_2_yosys.v: $(TU_NETLIST) $(TU_SDC)
 	mkdir -p $(TU_RESULTS)
@@ -60,6 +61,60 @@ smmu_tu-floorplan: $(TU_RESULTS)/2_floorplan.odb
 smmu_tu-global-place: $(TU_RESULTS)/3_3_place_gp.odb
 smmu_tu-place: $(TU_RESULTS)/3_6_place_repair_timing.odb
 
+# Clock tree, routing and fill run as a flow variant of their own. Its tree
+# step reads 3_place.odb, so the repaired placement is copied in under that
+# name and the placed databases stay as they are.
+TU_ROUTE_VARIANT = route
+TU_ROUTED = $(TU_WORK)/results/ihp-sg13g2/smmu_tu/$(TU_ROUTE_VARIANT)
+TU_ROUTE_ORFS = $(TU_ORFS) FLOW_VARIANT=$(TU_ROUTE_VARIANT)
+TU_FINAL = $(TU_WORK)/final
+
+$(TU_ROUTED)/3_place.odb: $(TU_RESULTS)/3_6_place_repair_timing.odb
+	mkdir -p $(TU_ROUTED)
+	cp $(TU_RESULTS)/3_place.sdc $(TU_ROUTED)/3_place.sdc
+	cp $< $@
+
+$(TU_ROUTED)/4_cts.odb: $(TU_ROUTED)/3_place.odb $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/post_cts.tcl \
+		$(TU_FLOW_DIR)/port_buffers.tcl $(TU_SDC)
+	$(TU_ROUTE_ORFS) do-4_1_cts do-4_cts
+
+$(TU_ROUTED)/5_1_grt.odb: $(TU_ROUTED)/4_cts.odb $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/pre_global_route.tcl \
+		$(TU_FLOW_DIR)/post_global_route.tcl $(TU_FLOW_DIR)/port_buffers.tcl
+	$(TU_ROUTE_ORFS) do-5_1_grt
+
+$(TU_ROUTED)/5_route.odb: $(TU_ROUTED)/5_1_grt.odb
+	$(TU_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TU_ROUTED)/6_final.odb: $(TU_ROUTED)/5_route.odb
+	$(TU_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TU_ROUTED)/6_final.gds: $(TU_ROUTED)/6_final.odb
+	$(TU_ROUTE_ORFS) do-gds
+
+# the routed partition under the names that the sign-off configuration reads
+TU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(TU_FINAL)/smmu_tu.$(kind))
+
+$(TU_FINAL_FILES) &: $(TU_ROUTED)/6_final.gds
+	mkdir -p $(TU_FINAL)
+	for kind in odb def v sdc gds; do cp $(TU_ROUTED)/6_final.$$kind $(TU_FINAL)/smmu_tu.$$kind; done
+
+smmu_tu-cts: $(TU_ROUTED)/4_cts.odb
+smmu_tu-global-route: $(TU_ROUTED)/5_1_grt.odb
+smmu_tu-route: $(TU_ROUTED)/5_route.odb
+smmu_tu-final: $(TU_FINAL_FILES)
+
+# timing of the routed partition at both corners on extracted wires
+smmu_tu-route-report: $(TU_FINAL)/smmu_tu.odb
+	TU_DB=$< TU_REPORT=$(TU_WORK)/route_timing.txt LIB_FILES="$(CELL_SLOW_LIB)" TU_FAST_LIB=$(CELL_FAST_LIB) \
+	  SDC_FILE=$(TU_SDC) TU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PNR_CMD) $(TU_FLOW_DIR)/routed_report.tcl
+
+smmu_tu-routed-picture: $(TU_FINAL)/smmu_tu.def
+	mkdir -p $(TU_RUNS)
+	TU_DEF=$< TU_PICTURE=$(TU_WORK)/routed.png TU_LEFS="$(TECH_LEF) $(CELL_LEF)" \
+	  $(VIEW_CMD) -threads $(THREADS) $(TU_FLOW_DIR)/picture.tcl
+	convert $(TU_WORK)/routed.png -colors 64 PNG8:$(TU_RUNS)/routed.png
+
 # DEF and netlist of a stage, for the picture, the sign-off command and the equivalence check
 $(TU_WORK)/def/%.def $(TU_WORK)/def/%.v: $(TU_RESULTS)/%.odb $(TU_FLOW_DIR)/write_def.tcl
 	mkdir -p $(TU_WORK)/def
@@ -79,20 +134,21 @@ smmu_tu-picture: $(TU_WORK)/def/3_6_place_repair_timing.def
 	  $(VIEW_CMD) -threads $(THREADS) $(TU_FLOW_DIR)/picture.tcl
 	convert $(TU_WORK)/placed.png -colors 64 PNG8:$(TU_RUNS)/placed.png
 
-# Abstract and timing views for the top, from the placed partition until it is
-# routed. Each corner is written in a session of its own, since with several
-# loaded every view takes the slow corner's clock-to-output.
+# Abstract and timing views for the top, from the routed partition. Each
+# corner is written in a session of its own, since with several loaded every
+# view takes the slow corner's clock-to-output.
 TU_VIEWS ?= $(TU_WORK)/views
-TU_VIEW_STAGE ?= 3_6_place_repair_timing
+TU_VIEW_DB ?= $(TU_FINAL)/smmu_tu.odb
 TU_VIEW_CORNERS ?= slow:$(CELL_SLOW_LIB) fast:$(CELL_FAST_LIB) typ:$(CELL_TYP_LIB)
 TU_VIEW_FILES = $(TU_VIEWS)/smmu_tu.lef $(foreach corner,$(TU_VIEW_CORNERS),$(TU_VIEWS)/smmu_tu_$(firstword $(subst :, ,$(corner))).lib)
 
-$(TU_VIEWS)/views.stamp: $(TU_RESULTS)/$(TU_VIEW_STAGE).odb $(TU_SDC) $(TU_FLOW_DIR)/views.tcl
+$(TU_VIEWS)/views.stamp: $(TU_VIEW_DB) $(TU_SDC) $(TU_FLOW_DIR)/views.tcl
 	mkdir -p $(TU_VIEWS)
 	lef=$(TU_VIEWS)/smmu_tu.lef; \
 	for corner in $(TU_VIEW_CORNERS); do \
 	  name=$${corner%%:*}; \
 	  env TIMING_VIEW=1 TU_DB=$< SDC_FILE=$(TU_SDC) TU_VIEW_CORNER=$$name TU_VIEW_LIB=$${corner#*:} \
+	    TU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	    TU_VIEW_OUT=$(TU_VIEWS)/smmu_tu_$$name.lib $${lef:+TU_VIEW_LEF=$$lef} \
 	    $(PNR_CMD) $(TU_FLOW_DIR)/views.tcl > $(TU_VIEWS)/$$name.log 2>&1 || { tail -20 $(TU_VIEWS)/$$name.log; exit 1; }; \
 	  grep '^views:' $(TU_VIEWS)/$$name.log; \
@@ -103,7 +159,9 @@ $(TU_VIEWS)/views.stamp: $(TU_RESULTS)/$(TU_VIEW_STAGE).odb $(TU_SDC) $(TU_FLOW_
 smmu_tu-views: $(TU_VIEWS)/views.stamp
 
 # the placed partition against the floorplan and scan targets
-smmu_tu-floorplan-check: $(TU_WORK)/def/$(TU_VIEW_STAGE).def
+TU_PLACED_STAGE ?= 3_6_place_repair_timing
+
+smmu_tu-floorplan-check: $(TU_WORK)/def/$(TU_PLACED_STAGE).def
 	python3 $(PROJECT_ROOT)/flow/check/floorplan_check.py --level smmu_tu \
 	  --def $< --config $(abspath $(TU_FLOW_DIR)/config.mk) --lef $(TECH_LEF) $(CELL_LEF)
 
@@ -121,4 +179,4 @@ smmu_tu-equiv: $(TU_WORK)/def/$(TU_EQUIV_STAGE).v
 	$(call equivalence,$(TU_WORK)/equiv,smmu_tu,$<,$(TU_SOURCES),$(CELL_SLOW_LIB),clk,,$(dir $(TU_NETLIST))stages)
 
 smmu_tu-clean:
-	rm -rf $(TU_WORK)/results $(TU_WORK)/logs $(TU_WORK)/reports $(TU_WORK)/objects $(TU_WORK)/def
+	rm -rf $(TU_WORK)/results $(TU_WORK)/logs $(TU_WORK)/reports $(TU_WORK)/objects $(TU_WORK)/def $(TU_FINAL)
