@@ -3,7 +3,8 @@ design = "designs/smmu_tu.json"
 
 [files]
 synth = "build/synth/smmu_tu/smmu_tu.v"
-def = "build/smmu_tu/def/3_6_place_repair_timing.def"
+def = "build/smmu_tu/final/smmu_tu.def"
+gds = "build/smmu_tu/final/smmu_tu.gds"
 
 [[mode]]
 name = "func"
