@@ -760,8 +760,10 @@ walk caches and the stream-table cache.
      - ``u_stream_cache``
 
 Rows are mirrored in pairs (R0 above MX), so that the pin edges of a pair face
-one shared logic band of 60 um. The shared-TLB logic and the read-data flops
-sit in these bands. The other sides of each macro keep a halo of 10 um, and the
+one shared logic band of 60 um. The bands are meant for the shared-TLB logic
+and the read-data flops, which the placer draws there by their wires; they are
+not fenced, because fencing the read-data flops at the pin edges cost 1.1 ns
+of slack in the top's placement record (run 4). The other sides of each macro keep a halo of 10 um, and the
 two data macros of a row stand 30 um apart. The stream-table cache is last, with
 its band to the south. The macros stand against the east strip, so the corridor
 west of the field takes whatever width the outline leaves, at least 80 um.

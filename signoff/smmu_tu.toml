@@ -111,3 +111,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes already synchronized from the top, so it has no synchronizer for test_mode to bypass; the port keeps the scan interface alike at both levels"
