@@ -8,26 +8,40 @@ sign-off record (``runs/signoff.csv``).
 
 ::
 
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed
     PASS  size         2 of 2 items passed
-    PASS  structure    6 of 6 items passed
+    N/A   macros       the layout holds no macro
     PASS  placement    3 of 3 items passed
+    PASS  structure    7 of 7 items passed
     PASS  antenna      1 of 1 items passed
-    PASS  grid         7 of 7 items passed
     PASS  equiv        5 of 5 items passed
     PASS  routing      6 of 6 items passed
-    PASS  slack        42 of 42 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      12 of 12 items passed
     PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  constrained  19 of 19 items passed
     PASS  clocks       10 of 10 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          20 of 20 items passed
     PASS  crossings    2 of 2 items passed
     PASS  rtl          5 of 5 items passed
     PASS  bench        14 of 14 items passed
     PASS  lvs          8 of 8 items passed
     PASS  power        3 of 3 items passed
-    PASS  gatesim      22 of 22 items passed
+    PASS  coverage     3 of 3 items passed
     PASS  ir           2 of 2 items passed
+    PASS  gatesim      22 of 22 items passed
     PASS  mutants      2 of 2 items passed
     PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS smmu_tu: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
 
 .. list-table:: Main figures
