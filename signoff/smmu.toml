@@ -17,6 +17,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "smmu_tu"
 lef = "build/smmu_tu/views/smmu_tu.lef"
+gds = "build/smmu_tu/final/smmu_tu.gds"
 lib = { slow = "build/smmu_tu/views/smmu_tu_slow.lib", typical = "build/smmu_tu/views/smmu_tu_typ.lib", fast = "build/smmu_tu/views/smmu_tu_fast.lib" }
 
 [[mode]]
