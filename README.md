@@ -20,31 +20,34 @@ the routed sign-off runs exist.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| micro-TLB hit latency | at most 4 cycles | 3 (partition) | partition bench `workload`, bf47b94 |
-| translations per cycle on hits | at least 1.0 | 1.000 (partition) | partition bench `workload`, bf47b94 |
-| shared-TLB hit latency | at most 10 cycles | not measured yet | top bench |
+| micro-TLB hit latency | at most 4 cycles | 3 | top testbench `directed`, partition testbench `workload`, addfa78 |
+| translations per cycle on hits | at least 1.0 | 1.000, lowest of the four units | top testbench `workload`, addfa78 |
+| shared-TLB hit latency | at most 10 cycles more than a micro-TLB hit | 7 more (10 port to port) | top testbench `directed`, addfa78 |
 | setup slack, slow corner, 8.695 ns | 0 or better at sign-off | +0.54 ns partition, +0.56 ns top, placed | [runs](runs/README.rst), f161cc5 |
 | hold slack, slow and fast | 0 or better | +0.09 ns partition; -0.62 ns top on macro data inputs, placed before the clock tree | [runs](runs/README.rst), f161cc5 |
 | utilization | 58% partition, 52% top | 58.3%, 51.8% | floorplan check, f161cc5 |
 | outline | about 1.5 times as wide as tall | 3.16 x 2.08 mm, 1.52 | floorplan check, f161cc5 |
 | channels between partitions | at most 60 um | 56.7 um | floorplan check, f161cc5 |
 | cells | about 16,000 partition, 14,000 top, 78,000 in all | 15,949, 10,173, 73,969 synthesized | [synthesis](runs/synthesis.rst), f161cc5 |
-| static IR drop | 1% partition, 2% top | not run | |
-| hold buffers | under 8% of cell area at each level | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| static IR drop | 1% partition, 2% top | 0.07% partition; top not run | [partition sign-off](runs/smmu_tu/signoff.rst), 3e4c6c4 |
+| hold buffers | under 8% of cell area at each level | 1.2% partition; top not run | [partition routing](runs/smmu_tu/route.rst), 3e4c6c4 |
+| sign-off | SIGNOFF PASS at both levels | `smmu_tu`: SIGNOFF PASS (+0.18 ns setup, +0.05 ns hold, routed); `smmu`: not run | [partition sign-off](runs/smmu_tu/signoff.rst), 3e4c6c4 |
 
 ## Status
 
 Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [design review](doc/design_review.rst)),
-the RTL of both levels at full size, the partition testbench with its mutants,
-the model checks (`make model`), the constraints of both modes, and both levels
-synthesized and placed on their floorplans with positive placed setup slack.
+the RTL of both levels at full size, the testbenches of both levels with their
+mutants and coverage, the model checks (`make model`), the constraints of both
+modes, and both levels synthesized and placed on their floorplans with positive
+placed setup slack.
 
-Open: clock trees, routing, GDS and the sign-off runs; the top's hold on the
+The partition is routed to GDS and passes a whole sign-off run.
+
+Open: the top's clock tree, routing, GDS and sign-off run; its hold on the
 macro data inputs, which the clock tree is to meet by clocking the macros
 early; the congestion at the east mouths of the channels between partitions.
-No whole sign-off run has been made yet, so the design is not signed off.
+The top has not been signed off, so the design is not signed off.
 
 ## Building
 
