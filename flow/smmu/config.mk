@@ -2,7 +2,9 @@ SMMU_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT ?= $(abspath $(SMMU_FLOW)/../..)
 
 export SMMU_COMMON = $(PROJECT_ROOT)/flow/common
+export SMMU_FLOW
 include $(SMMU_COMMON)/kit.mk
+include $(PROJECT_ROOT)/tools/tools.mk
 
 export DESIGN_NAME = smmu
 export DESIGN_NICKNAME = smmu
@@ -14,6 +16,7 @@ SMMU_NETLIST ?= $(PROJECT_ROOT)/build/synth/smmu/smmu.v
 export SYNTH_NETLIST_FILES = $(SMMU_NETLIST)
 export VERILOG_FILES = $(SMMU_NETLIST)
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/smmu_func.sdc
+export SMMU_SDC = $(SDC_FILE)
 
 # partition views, written by the partition's views target
 SMMU_TU_VIEWS ?= $(PROJECT_ROOT)/build/smmu_tu/views
@@ -45,6 +48,9 @@ export SMMU_EAST_STRIP = 30
 # wider than the halos alone. The corridor is the least that it may be, since
 # the outline gives the field's spare width to it.
 export SMMU_CORRIDOR = 80
+# Wires of a channel turn into the corridor at its east mouth, so the placer
+# keeps out of each channel and this far beyond its mouth.
+export SMMU_CHANNEL_MOUTH = 40
 export SMMU_MACRO_HALO = 10
 export SMMU_MACRO_BAND = 60
 export SMMU_MACRO_GAP = 30
@@ -70,3 +76,48 @@ export PRE_IO_PLACEMENT_TCL = $(SMMU_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.45
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# clock tree
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at
+# most eight sinks. The memories hang on a tree of their own, which is clocked
+# ahead of the registers by the advance that their data-input hold asks for.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_MAX_SKEW = 0.15
+export SMMU_CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} \
+	-root_buf sg13g2_buf_16 $(PNR_CTS_ARGS)
+export SMMU_MEMORY_ROOT_BUFFER = sg13g2_buf_16
+export SMMU_MACRO_ADVANCE = 0.9
+export SMMU_MACRO_TRIM_BUFFER = sg13g2_buf_4
+export SMMU_MACRO_TRIM_STEP = 0.13
+
+# Port budgets count from the mean clock arrival, so timing is repaired only
+# once the tree is built and the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+export SMMU_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+
+# global route
+# Every wire of a channel leaves by its east mouth, the translated buses cross
+# the macro field on Metal3 and Metal5, and vertical wires pass the corners of
+# the macros on Metal4, so these layers keep nearly all of their tracks.
+# Metal2 gives up a quarter of its own to the pins.
+export PRE_GLOBAL_ROUTE_TCL = $(SMMU_FLOW)/pre_global_route.tcl
+export SMMU_ADJUST_METAL2 = 0.25
+export SMMU_ADJUST_METAL3 = 0.05
+export SMMU_ADJUST_METAL4 = 0.0
+export SMMU_ADJUST_METAL5 = 0.05
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SMMU_FLOW)/post_global_route.tcl
+export SMMU_ANTENNA_MARGIN = 30
+export SMMU_SLEW_MARGIN = 20
+export SMMU_CAP_MARGIN = 40
+export SMMU_MEMORY_OUTPUT_REACH = 150
+export SMMU_MEMORY_OUTPUT_BUFFER = sg13g2_buf_4
+
+# detailed route, fill and GDS
+export PRE_DETAIL_ROUTE_TCL = $(SMMU_FLOW)/pre_detail_route.tcl
+# Decap cells break rule M1.b of the kit's deck, so rows get plain fill only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SMMU_TU_GDS ?= $(PROJECT_ROOT)/build/smmu_tu/final/smmu_tu.gds
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(SMMU_TU_GDS)

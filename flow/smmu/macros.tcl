@@ -29,10 +29,27 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     puts "macros: [$inst getName] at [format {%.2f %.2f} $x $y] R0"
+    dict set partition_units $unit $inst
     incr partitions
 }
 if {$partitions != 4} {
     error "macros: found $partitions smmu_tu instances, expected 4"
+}
+
+# The partitions' abstracts close every routing layer up to Metal5, so each
+# channel's wires can leave only by its east mouth, where they turn into the
+# corridor. Cells placed in a channel or at its mouth take the tracks that
+# those wires need, so soft blockages keep the placer out of both.
+# Legalization may still put a buffer or a diode there.
+set mouth [expr {round($::env(SMMU_CHANNEL_MOUTH) * $dbu)}]
+set bottom [$core yMin]
+foreach unit [lsort -integer [dict keys $partition_units]] {
+    set inst [dict get $partition_units $unit]
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$core xMin] $bottom [expr {[$box xMax] + $mouth}] [$box yMin]]
+    $blockage setSoft
+    puts "macros: channel below [$inst getName] kept free of cells up to x [format %.2f [expr {([$box xMax] + $mouth) / double($dbu)}]]"
+    set bottom [$box yMax]
 }
 
 proc macro_of {block wrapper} {

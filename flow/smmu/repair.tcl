@@ -7,6 +7,10 @@ load_design 3_place.odb 3_place.sdc
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 estimate_parasitics -placement
+
+# Rebuffering would otherwise take delay cells as buffers, which the kit update
+# bans, and which the scan chain check does not trace through.
+set_dont_use $::env(SMMU_DELAY_CELLS)
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
 check_placement

@@ -24,7 +24,8 @@ SMMU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 	SMMU_NETLIST=$(SMMU_NETLIST) SDC_FILE=$(SMMU_SDC) SMMU_TU_VIEWS=$(SMMU_TU_VIEWS) \
 	-o $(SMMU_RESULTS)/1_2_yosys.v -o $(SMMU_RESULTS)/1_2_yosys.sdc $(SMMU_SETTINGS)
 
-.PHONY: smmu-floorplan smmu-place smmu-outline smmu-report smmu-def smmu-pictures smmu-check smmu-clean
+.PHONY: smmu-floorplan smmu-place smmu-outline smmu-report smmu-def smmu-pictures smmu-check smmu-clean \
+	smmu-cts smmu-global-route smmu-route smmu-final smmu-route-report smmu-routed-picture
 
 $(SMMU_WORK)/import.stamp: $(SMMU_NETLIST) $(SMMU_SDC) $(SMMU_TU_VIEWS)/views.stamp
 	mkdir -p $(SMMU_RESULTS)
@@ -47,10 +48,13 @@ $(SMMU_WORK)/place.stamp: $(SMMU_WORK)/floorplan.stamp $(PROJECT_ROOT)/flow/comm
 smmu-floorplan: $(SMMU_WORK)/floorplan.stamp
 	$(SMMU_ORFS) floorplan
 
-smmu-place: smmu-floorplan $(SMMU_WORK)/place.stamp
+$(SMMU_RESULTS)/$(SMMU_CHECK_STAGE).odb: $(SMMU_WORK)/place.stamp $(SMMU_FLOW)/repair.tcl
+	$(SMMU_ORFS) floorplan
 	$(SMMU_ORFS) place
 	$(SMMU_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/repair.tcl) SMMU_REPAIR_STAGE=$(SMMU_CHECK_STAGE) \
 	  RUN_LOG_NAME_STEM=3_6_place_repair_setup
+
+smmu-place: $(SMMU_RESULTS)/$(SMMU_CHECK_STAGE).odb
 
 # the outline's derivation, again, from the netlist as imported
 smmu-outline: smmu-floorplan
@@ -79,6 +83,65 @@ smmu-check: smmu-def
 	  --def $(SMMU_WORK)/def/$(SMMU_CHECK_STAGE).def --config $(abspath $(SMMU_FLOW)/config.mk) \
 	  --lef $(SMMU_LEFS)
 
+# Clock tree, routing and fill run as a flow variant of their own, which
+# starts from the placement after setup repair. The tree is the project's own
+# script rather than the flow's stage.
+SMMU_ROUTE_VARIANT = route
+SMMU_ROUTED = $(SMMU_WORK)/results/$(PLATFORM)/smmu/$(SMMU_ROUTE_VARIANT)
+SMMU_ROUTE_ORFS = $(SMMU_ORFS) FLOW_VARIANT=$(SMMU_ROUTE_VARIANT)
+SMMU_FINAL = $(SMMU_WORK)/final
+SMMU_TU_GDS ?= $(PROJECT_ROOT)/build/smmu_tu/final/smmu_tu.gds
+
+$(SMMU_ROUTED)/3_place.odb: $(SMMU_RESULTS)/$(SMMU_CHECK_STAGE).odb
+	mkdir -p $(SMMU_ROUTED)
+	cp $(SMMU_RESULTS)/3_place.sdc $(SMMU_ROUTED)/3_place.sdc
+	cp $< $@
+
+$(SMMU_ROUTED)/4_cts.odb: $(SMMU_ROUTED)/3_place.odb $(SMMU_FLOW)/config.mk $(SMMU_FLOW)/cts.tcl \
+		$(SMMU_FLOW)/port_buffers.tcl $(SMMU_SDC)
+	$(SMMU_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts
+	$(SMMU_ROUTE_ORFS) do-4_cts
+
+$(SMMU_ROUTED)/5_1_grt.odb: $(SMMU_ROUTED)/4_cts.odb $(SMMU_FLOW)/pre_global_route.tcl \
+		$(SMMU_FLOW)/post_global_route.tcl $(SMMU_FLOW)/route_layers.tcl
+	$(SMMU_ROUTE_ORFS) do-5_1_grt
+
+$(SMMU_ROUTED)/5_route.odb: $(SMMU_ROUTED)/5_1_grt.odb $(SMMU_FLOW)/pre_detail_route.tcl
+	$(SMMU_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SMMU_ROUTED)/6_final.odb: $(SMMU_ROUTED)/5_route.odb
+	$(SMMU_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SMMU_ROUTED)/6_final.gds: $(SMMU_ROUTED)/6_final.odb $(SMMU_TU_GDS)
+	$(SMMU_ROUTE_ORFS) SMMU_TU_GDS=$(SMMU_TU_GDS) do-gds
+
+# the routed top under the names that the sign-off configuration reads
+SMMU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(SMMU_FINAL)/smmu.$(kind))
+
+$(SMMU_FINAL_FILES) &: $(SMMU_ROUTED)/6_final.gds
+	mkdir -p $(SMMU_FINAL)
+	for kind in odb def v sdc gds; do cp $(SMMU_ROUTED)/6_final.$$kind $(SMMU_FINAL)/smmu.$$kind; done
+
+smmu-cts: $(SMMU_ROUTED)/4_cts.odb
+smmu-global-route: $(SMMU_ROUTED)/5_1_grt.odb
+smmu-route: $(SMMU_ROUTED)/5_route.odb
+smmu-final: $(SMMU_FINAL_FILES)
+
+# timing of the routed top at both corners on extracted wires
+smmu-route-report: $(SMMU_FINAL)/smmu.odb
+	SMMU_DB=$< SMMU_REPORT=$(SMMU_WORK)/route_timing.txt SMMU_SDC=$(SMMU_SDC) \
+	  SMMU_SLOW_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(SMMU_TU_VIEWS)/smmu_tu_slow.lib" \
+	  SMMU_FAST_LIBS="$(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(SMMU_TU_VIEWS)/smmu_tu_fast.lib" \
+	  SMMU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PNR_CMD) $(abspath $(SMMU_FLOW)/routed_report.tcl)
+	sed -n '/^Startpoint/q;p' $(SMMU_WORK)/route_timing.txt
+
+smmu-routed-picture: $(SMMU_FINAL)/smmu.def
+	mkdir -p $(SMMU_RUNS)
+	SMMU_LEFS="$(SMMU_LEFS)" SMMU_DEF=$< SMMU_PNG=$(SMMU_WORK)/routed.png \
+	  $(VIEW_CMD) -threads $(THREADS) $(abspath $(SMMU_FLOW)/picture.tcl)
+	convert $(SMMU_WORK)/routed.png -colors 64 PNG8:$(SMMU_RUNS)/routed.png
+
 smmu-clean:
 	rm -rf $(SMMU_WORK)/results $(SMMU_WORK)/logs $(SMMU_WORK)/reports $(SMMU_WORK)/objects \
-	  $(SMMU_WORK)/def $(SMMU_WORK)/*.stamp
+	  $(SMMU_WORK)/def $(SMMU_WORK)/*.stamp $(SMMU_FINAL)

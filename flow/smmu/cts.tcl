@@ -1,0 +1,247 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc mean_arrival {pins property} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin $property]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc arrival_range {pins property} {
+    set values {}
+    foreach pin $pins {
+        lappend values [get_property $pin $property]
+    }
+    set values [lsort -real $values]
+    return [format "%.3f to %.3f" [lindex $values 0] [lindex $values end]]
+}
+
+# The memories are taken off clk while the register tree is built, because the
+# builder would balance them against the registers. They get a tree of their
+# own below, clocked ahead of the registers.
+set memories {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend memories $inst
+        [$inst findITerm A_CLK] disconnect
+    }
+}
+puts "cts: [llength $memories] memory clock pins taken off clk"
+
+# register tree
+# The partitions' timing views give the latency of their own trees
+# (max_clock_tree_path), and the builder clocks their pins that much ahead of
+# the top's registers, so registers on both sides of a boundary see one edge.
+clock_tree_synthesis {*}$::env(SMMU_CTS_ARGS)
+
+# memory tree from its own buffer beside the clock port
+set clock_port [$block findBTerm clk]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x [expr {[$port_box xMin] / double($dbu)}]
+set root_y [expr {[$port_box yMax] / double($dbu) + $::env(SMMU_CORE_MARGIN)}]
+set memory_root [odb::dbInst_create $block [$db findMaster $::env(SMMU_MEMORY_ROOT_BUFFER)] memory_clock_root]
+$memory_root setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+$memory_root setPlacementStatus PLACED
+[$memory_root findITerm A] connect [$clock_port getNet]
+set memory_net [odb::dbNet_create $block memory_clock]
+$memory_net setSigType CLOCK
+[$memory_root findITerm X] connect $memory_net
+foreach inst $memories {
+    [$inst findITerm A_CLK] connect $memory_net
+}
+clock_tree_synthesis -clk_nets memory_clock {*}$::env(SMMU_CTS_ARGS)
+
+# The builder may leave a small clock without a tree, and every clock pin
+# must be driven by a clock buffer, so such a clock gets one at its port.
+foreach clock_name {clk pclk} {
+    set net [[$block findBTerm $clock_name] getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            incr direct
+        }
+    }
+    if {$direct} {
+        insert_buffer -net [$net getName] -buffer_cell $::env(SMMU_MEMORY_ROOT_BUFFER) \
+            -buffer_name ${clock_name}_root -net_name ${clock_name}_root
+        puts "cts: $clock_name drove $direct sinks without a tree and gets a root buffer"
+    }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# sinks by kind
+set registers {}
+set partition_pins {}
+set memory_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master]} {
+        set pin [get_pins [$inst getName]/CLK]
+        if {[get_property [lindex [get_property $pin clocks] 0] name] eq "clk"} {
+            lappend registers $pin
+        }
+    } elseif {$master eq "smmu_tu"} {
+        lappend partition_pins [get_pins [$inst getName]/clk]
+    } elseif {[string match RM_IHPSG13_* $master]} {
+        lappend memory_pins [get_pins [$inst getName]/A_CLK]
+    }
+}
+
+# memory advance
+# The memories take their clock early by at least SMMU_MACRO_ADVANCE at the
+# slow corner, which meets the hold of their data inputs. Buffers go in ahead
+# of the memory tree's root while the advance is over that by more than the
+# delay of one buffer.
+set advance_target $::env(SMMU_MACRO_ADVANCE)
+set trims 0
+while {1} {
+    set advance [expr {[mean_arrival $registers arrival_max_rise] - [mean_arrival $memory_pins arrival_max_rise]}]
+    puts [format "cts: memories %.3f ns ahead of the registers at the slow corner" $advance]
+    if {$advance - $advance_target < $::env(SMMU_MACRO_TRIM_STEP) || $trims >= 20} {
+        break
+    }
+    insert_buffer -buffer_cell $::env(SMMU_MACRO_TRIM_BUFFER) -load_pins [list memory_clock_root/A] \
+        -location [list $root_x $root_y] -buffer_name memory_clock_delay -net_name memory_clock_delay
+    estimate_parasitics -placement
+    incr trims
+}
+if {$advance < $advance_target} {
+    puts [format "cts: the memory tree is too slow for an advance of %.2f ns" $advance_target]
+}
+set memory_chain [list memory_clock_root]
+foreach inst [$block getInsts] {
+    if {[string match memory_clock_delay* [$inst getName]]} {
+        lappend memory_chain [$inst getName]
+    }
+}
+set_dont_touch [get_cells $memory_chain]
+puts "cts: $trims delay buffers ahead of the memory tree"
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(SMMU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# tree figures
+# Arrivals are late ones at the slow corner and early ones at the fast corner.
+foreach {label pins} [list registers $registers memories $memory_pins partition_pins $partition_pins] {
+    puts [format "cts: %-15s slow %.3f ns (%s), fast %.3f ns (%s)" $label \
+        [mean_arrival $pins arrival_max_rise] [arrival_range $pins arrival_max_rise] \
+        [mean_arrival $pins arrival_min_rise] [arrival_range $pins arrival_min_rise]]
+}
+foreach pin $partition_pins {
+    puts [format "cts: %-15s slow %.3f ns, fast %.3f ns" [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+foreach corner {slow fast} {
+    report_clock_skew -corner $corner -digits 3
+}
+
+# hold at the memory inputs, before any repair
+proc memory_hold {memories corner} {
+    set worst 1e9
+    set failing 0
+    foreach inst $memories {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+            if {![llength $paths]} continue
+            set slack [get_property [lindex $paths 0] slack]
+            set worst [expr {min($worst, $slack)}]
+            if {$slack < 0} {
+                incr failing
+            }
+        }
+    }
+    return [list $worst $failing]
+}
+foreach corner {slow fast} {
+    lassign [memory_hold $memories $corner] worst failing
+    puts [format "cts: memory inputs at %s, worst hold %.3f ns, %d failing" $corner $worst $failing]
+}
+
+# Setup repair pads hold too, so hold cells are counted from here. It may pad
+# with delay cells, because barring them there cost 430 more buffers to save
+# about 20 delay cells.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing_helper -setup
+
+# Hold is mended with buffers first, because the kit update bans the delay
+# cells. Only endpoints that buffers cannot reach get delay cells.
+set_dont_use $::env(SMMU_DELAY_CELLS)
+repair_timing_helper -hold
+unset_dont_use $::env(SMMU_DELAY_CELLS)
+if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+    repair_timing_helper -hold
+}
+
+# hold cells against the cell area, and those on the memory inputs
+set memory_nets [dict create]
+foreach inst $memories {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set memory_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set hold_count 0
+set hold_area 0.0
+set delay_count 0
+set memory_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $before [$inst getName]]} continue
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+    if {[string match sg13g2_dlygate* [$master getName]]} {
+        incr delay_count
+    }
+    set output [$inst findITerm X]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [dict exists $memory_nets [[$output getNet] getName]]} {
+        incr memory_count
+    }
+}
+puts [format "cts: hold cells %d (%d delay cells, %d on memory inputs), %.1f um2, %.2f%% of %.1f um2 of cells" \
+    $hold_count $delay_count $memory_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+
+source [file join $::env(SMMU_FLOW) port_buffers.tcl]
+
+# legal placement
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts [format "cts: %s setup %.3f ns, tns %.3f ns, hold %.3f ns" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner]]
+}
+foreach corner {slow fast} {
+    lassign [memory_hold $memories $corner] worst failing
+    puts [format "cts: memory inputs at %s after repair, worst hold %.3f ns, %d failing" $corner $worst $failing]
+}
+report_design_area
+
+write_db $::env(RESULTS_DIR)/4_1_cts.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc

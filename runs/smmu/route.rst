@@ -1,0 +1,276 @@
+Top clock tree and routing
+==========================
+
+The placed top (``3_6_place_repair_setup``) was taken through its own clock
+tree script, global route, antenna protection, detailed route, fill and the
+GDS merge with the partition's GDS and the SRAM GDS, as the ``route`` flow
+variant (``make smmu-final``). The routed top is written to
+``build/smmu/final/smmu.{odb,def,v,sdc,gds}``. The partition is read through
+the abstract and timing views of its routed database, so every slack at its
+pins is an estimate that rests on those views.
+
+.. image:: routed.png
+
+Clock tree
+----------
+
+``flow/smmu/cts.tcl`` takes the 11 memory clock pins off ``clk`` and builds
+the register tree first. The builder reads each partition's clock-tree path
+from its timing view (1.15 to 1.40 ns at the slow corner) and clocks the
+partition pins that much ahead of the top's registers. The memories then get
+a tree of their own under a ``sg13g2_buf_16`` beside the clock port, and
+buffers go in ahead of that root while the advance exceeds 0.9 ns by more
+than one buffer's delay (0.13 ns). The builder gave ``pclk`` a tree of its
+own (91 registers, 21 buffers), so no root buffer had to be added there.
+
+Arrivals on the routed, extracted top, late at the slow corner and early at
+the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow (ns)
+     - Fast (ns)
+   * - top registers on ``clk``, mean
+     - 2.453
+     - 0.968
+   * - memory clock pins, mean
+     - 1.298
+     - 0.549
+   * - partition ``clk`` pins
+     - 1.030 to 1.098
+     - 0.418 to 0.433
+   * - partition registers, mean (flat run)
+     - 2.404 (2.255 to 2.519)
+     - 0.950 (0.901 to 0.992)
+   * - memory advance
+     - 1.155
+     - 0.419
+
+The advance was 1.02 ns at the slow corner on placement estimates, when the
+trim stopped, and grew on the routed wires. The memories' data inputs then
+need little padding. Before hold repair their worst hold slack was +0.034 ns
+at the slow corner and -0.020 ns at the fast corner (one pin), and after all
+repairs it is +0.342 ns and +0.159 ns. 42 hold buffers sit on memory input
+nets, where ideal clocks asked for 0.70 ns of padding.
+
+A flat run of the routed top with the four routed partitions (both netlists,
+each partition's extracted parasitics by instance path) closes across the
+boundary. The partitions' registers are clocked 49 ps ahead of the top's on
+average at the slow corner and 18 ps at the fast corner. From registers on
+either side, the worst setup slack is +0.432 ns
+at the slow corner and the worst hold slack +0.066 ns at the fast corner. The
+only flat miss is a port path, ``scan_in[18]`` to
+``u_fault_writer.w_axi_awaddr[10]`` SCD, at -0.012 ns, because the reference
+register of the port budget moves once the partitions' registers join the
+mean.
+
+Congestion at the channel mouths
+--------------------------------
+
+The partitions' abstracts close every routing layer up to Metal5, so each
+channel's wires can leave only by its east mouth. The placer had put about
+2,400 of the top's cells into the channels between x = 800 and 1,920 um,
+mostly the miss input registers and the fill hold registers with their logic,
+next to the partitions' link pins. The global route of the first tree then
+overflowed along the channels between ``u_tu0`` and ``u_tu1`` and between
+``u_tu1`` and ``u_tu2``, worst at the mouths::
+
+    violation type: Horizontal congestion
+        srcs: net:g_miss\[1\].u_miss_input.out_data\[14\] ... net:u_lookup.g_fill\[1\].held_asid\[4\] ...
+        comment: capacity:21 usage:36 congestion:15
+        bbox = (1872.0000, 554.4000) - (1879.2000, 561.6000)
+
+Soft placement blockages over each channel keep the placer out of it. The
+next route moved the crowding to the south of the macro field and to the
+corridor at the mouths, where the channels' wires turn, so the blockages now
+reach 40 um beyond each mouth (``SMMU_CHANNEL_MOUTH``). The horizontal layers
+then keep nearly all of their tracks. Partial gcells at the corner of
+``u_tu2`` and of ``u_stream_cache`` still read one to three tracks over
+after the incremental routes of the repairs, so the detailed route starts
+from a complete global route in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Adjustment, Metal2 to Metal5
+     - Overflow (tracks)
+     - Worst gcell edge
+   * - channels open
+     - 0.3 on each
+     - 16,403
+     - 36 of 21 tracks, channel mouth
+   * - channels blocked
+     - 0.3 on each
+     - 5,539
+     - 1.47 times, south of the field
+   * - channels and mouths blocked
+     - 0.3, 0.1, 0.1, 0.05
+     - 1
+     - one edge
+   * - final, complete route before detailed routing
+     - 0.25, 0.05, 0, 0.05
+     - 0
+     -
+
+The overflow counts tracks over the adjusted capacity on the database after
+the tree, before the repairs of the global-route stage.
+
+Antennas and electrical limits
+------------------------------
+
+A ``sg13g2_antennanp`` was placed beside each of the 1,712 partition inputs
+and beside each of the 1,702 gates that a partition output drives, and
+antenna repair at global route added the rest. The detailed router ended with
+no antenna violation by the technology LEF's rules.
+
+The first complete run failed the sign-off electrical check::
+
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst u_lookup.g_fill[0].u_fill_gate.u_cell/SCE 2.806 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_walk_cache_l1.u_macro/A_DOUT[22] 65.59 fF (at most 64), u_tu0/m_axi_araddr[20] 301.6 fF (at most 300)
+
+Both modes hold ``scan_en`` constant, so repair had left a 1.5 mm branch of
+its tree on a ``sg13g2_buf_1``. The repair after global route now lifts that
+case. Repair had also buffered some memory outputs at the far end of a
+265 um wire, so memory outputs whose loads lie more than 150 um away get a
+``sg13g2_buf_4`` at the pin (158 nets). A later run still failed on
+``u_tu0/m_axi_wdata[53]`` at 637 fF against 600 fF, a translated-bus net that
+runs 1.22 mm unbuffered to its east port, so that repair keeps a 40%
+capacitance margin.
+
+Hold
+----
+
+Hold is repaired after the tree and again on global routes, with a margin of
+0.05 ns and delay cells barred. The setup repair after the tree pads hold
+with 21 delay cells of its own; barring them there cost 430 buffers more
+(7.0% of the cell area against 6.4%). Most hold buffers are ``sg13g2_buf_1``
+chains on port paths, whose budgets start at 0 ns, and on scan data inputs
+between registers of different clock-gate branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells
+     - Count
+     - Area (um2)
+   * - buffers
+     - 3,489
+     - 26,349
+   * - delay cells
+     - 21
+     - 305
+   * - total, share of 414,893 um2 of cells
+     - 3,510
+     - 26,654 (6.4%, limit 8%)
+
+Results
+-------
+
+Setup is at the slow corner, hold at the fast corner. Cell area leaves out
+fill and counts the top's own cells only. Utilization is the floorplan
+check's figure: cells and macros over the core less the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+   * - placed, ideal clocks
+     - +0.854
+     - 0
+     - -0.704
+     -
+     -
+     - 340,173 (51.7%)
+   * - clock tree and repair
+     - +0.624
+     - 0
+     - +0.050
+     -
+     -
+     - 361,871
+   * - global route and repair
+     - +0.847
+     - 0
+     - +0.052
+     - 0
+     -
+     - 408,162
+   * - routed, extracted
+     - +0.577
+     - 0
+     - +0.038
+     -
+     - 0
+     - 414,893 (54.2%)
+   * - sign-off
+     - +0.267
+     - 0
+     - +0.008
+     -
+     -
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First complete run
+     - Final run
+   * - sign-off setup, hold (ns)
+     - +0.652, +0.045
+     - +0.267, +0.008
+   * - sign-off electrical
+     - 15 of 19
+     - 19 of 19
+   * - global-route overflow before detailed routing
+     - 9 tracks on 8 edges
+     - 0
+   * - router DRC
+     - 0
+     - 0
+   * - hold cells, share of cell area
+     - 2,538, 4.7%
+     - 3,510, 6.4%
+   * - utilization
+     - 53.8%
+     - 54.2%
+
+Sign-off on the routed DEF and GDS, with ``--only
+slack,electrical,clocks``::
+
+    PASS  slack        45 of 45 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: period_ns=8.695 setup_slack_ns=0.26679 hold_slack_ns=0.008133
+    SIGNOFF PARTIAL smmu (not signed off): 3 passed
+
+Its worst setup path runs from the walker's slot state to
+``u_arbiter.data_wdata[7]``, whose last ``sg13g2_nand2_1`` drives 109 fF with
+a 1.01 ns slew. Its worst hold path is the port path from ``scan_in[18]``.
+The flow's own extraction reads both about 0.3 ns and 0.03 ns better. The
+clock figures are 2.56 ns of mean latency at the slow corner, 0.31 ns of
+skew, 0.18 ns of port skew and 87 ps of worst clock-pin slew.
+
+Open items
+----------
+
+The sign-off groups placement, routing, antenna, grid, power, IR drop, DRC,
+LVS and levels were not run on this layout, nor the stricter antenna deck
+that sees the partitions' own wires in the merged GDS. The flat run above is
+a one-off session, not a script of the project. Shift mode
+was repaired only through the functional constraints, and sign-off passed it.
+Utilization rose from 51.7% after placement to 54.2%, within the 3 points
+allowed, mostly by hold buffers and the 20,788 um2 of antenna diodes. The
+hold repair at global route added between 2,135 and 3,870 buffers from run to
+run, with small changes of layer adjustment or of where the diodes start
+before legalization, and the 8% limit had less than one point of room in the
+worst of those runs.
