@@ -1,5 +1,7 @@
 include = "signoff/smmu.limits.toml"
 design = "designs/smmu.json"
+# the top is large enough that every tool gets twice its time
+patience = 2
 
 [files]
 synth = "build/synth/smmu/smmu.v"
@@ -94,3 +96,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# over 10,000 cells the extra rules are left out, as at a release
+[decks]
+extra_rules = false

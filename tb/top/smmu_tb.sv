@@ -13,6 +13,7 @@ module smmu_tb;
   localparam real       RESET_MIN_NS   = 100.0;
   localparam int        APB_WAIT_LIMIT = 8;
   localparam int        APB_RELEASE_CYCLES = 3;
+  localparam int        UTLB_ENTRIES = 17;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -1044,6 +1045,32 @@ module smmu_tb;
       @(posedge clk);
   endtask
 
+  task automatic wait_walk_read(bit [39:0] addr, int limit = 300);
+    for (int waited = 0; waited < limit && !walk_hold_seen.exists(addr); waited++)
+      @(posedge clk);
+    if (!walk_hold_seen.exists(addr))
+      fail($sformatf("walk read of %010h not seen on w_axi_ within %0d cycles", addr, limit));
+    walk_hold_seen.delete(addr);
+  endtask
+
+  function automatic int walked(bit [39:0] addr);
+    return walk_reads.exists(addr) ? walk_reads[addr] : 0;
+  endfunction
+
+  function automatic void expect_page(axi_txn txn, bit [27:0] ppn);
+    txn.expect_ppn_valid = 1'b1;
+    txn.expect_ppn = ppn;
+  endfunction
+
+  function automatic void uncontended();
+    for (int k = 0; k < UNITS; k++) begin
+      slave_ready_pct[k] = 100;
+      master_ready_pct[k] = 100;
+    end
+    slave_latency_min = 1;
+    slave_latency_max = 6;
+  endfunction
+
   // resets
   task automatic core_reset_assert();
     rst_n = 1'b0;
@@ -1589,7 +1616,130 @@ module smmu_tb;
           fail($sformatf("aliasing stream %03h page %07h walked %0d times, expected once", alias_stream[which], vpn_of(13, 3 + i),
                          walk_reads.exists(hold) ? walk_reads[hold] : 0));
       end
+    wait_quiet();
+    collide_stream_bit();
+    collide_asid_top_bit();
+    collide_streams_one_unit();
     finish_checks();
+  endtask
+
+  // Each unit fills every micro-TLB entry with pages of its own stream, then
+  // looks the same pages up, oldest first, for a stream of another ASID.
+  task automatic collide_streams_one_unit();
+    bit [26:0] pages [UTLB_ENTRIES];
+    axi_txn txn;
+
+    for (int k = 0; k < UNITS; k++) begin
+      int next = (k + 1) % UNITS;
+      for (int i = 0; i < UTLB_ENTRIES; i++) begin
+        pages[i] = vpn_of(16, 32 * k + i);
+        map(unit_table[k], unit_asid[k], pages[i], PERM_ALL, 1);
+        map(unit_table[next], unit_asid[next], pages[i], PERM_ALL, 2);
+      end
+      for (int pass = 0; pass < 2; pass++)
+        for (int i = 0; i < UTLB_ENTRIES; i++) begin
+          int owner = pass ? next : k;
+          txn = request(k, i[0], unit_stream[owner], page_addr(pages[i], 8 * pass), 8'h75);
+          expect_page(txn, ppn_for(unit_asid[owner], pages[i], pass + 1));
+          wait_done(txn);
+        end
+    end
+    wait_quiet();
+  endtask
+
+  // Unit 2 walks a page for its own stream while lookups of the stream that
+  // differs in bit 0 (another ASID and table) run past the fill, one per cycle.
+  task automatic collide_stream_bit();
+    bit [8:0] own = unit_stream[2];
+    bit [8:0] other = unit_stream[2] ^ 9'h001;
+    bit [27:0] other_table = unit_table[3];
+    bit [15:0] other_asid = unit_asid[3];
+    bit [26:0] page;
+    bit [39:0] hold;
+    axi_txn txn;
+    axi_txn txns [$];
+    longint release_cycle;
+
+    for (int round = 0; round < 3; round++) begin
+      page = vpn_of(14, 20 + round);
+      map(unit_table[2], unit_asid[2], page);
+      map(other_table, other_asid, page, PERM_ALL, 1);
+      if (round < 2) begin
+        txn = request(2, 1'b0, other, page_addr(page), 8'h70);
+        expect_page(txn, ppn_for(other_asid, page, 1));
+        wait_done(txn);
+      end
+
+      hold = model.descriptor_addr(unit_table[2], page, 3);
+      walk_hold[hold] = 1'b1;
+      txns.delete();
+      txn = request(2, 1'b0, own, page_addr(page, 8), 8'h71);
+      expect_page(txn, ppn_for(unit_asid[2], page, 0));
+      txns.push_back(txn);
+      wait_walk_read(hold);
+      release_cycle = cycle + 12;
+      for (int n = 0; n < 40; n++) begin
+        bit mine = (round == 1) && n[0];
+        txn = request(2, (round == 2) && n[0], mine ? own : other, page_addr(page, 16 + 8 * n), 8'(8'h80 + n),
+                      0, 3'b001, release_cycle - 8 + n);
+        expect_page(txn, mine ? ppn_for(unit_asid[2], page, 0) : ppn_for(other_asid, page, 1));
+        txns.push_back(txn);
+      end
+      wait_until(release_cycle);
+      walk_hold.delete(hold);
+      foreach (txns[i])
+        wait_done(txns[i]);
+      wait_quiet();
+      if (walked(hold) != 1)
+        fail($sformatf("stream %03h page %07h walked %0d times, expected once", own, page, walked(hold)));
+    end
+  endtask
+
+  // ASIDs that differ only in bit 15, with the first stream's pages in every
+  // way of one shared-TLB set
+  task automatic collide_asid_top_bit();
+    bit [8:0]  high_stream = 9'h050;
+    bit [8:0]  low_stream = 9'h051;
+    bit [15:0] high_asid = 16'h8104;
+    bit [15:0] low_asid = 16'h0104;
+    bit [27:0] high_table = model.new_table();
+    bit [27:0] low_table = model.new_table();
+    bit [26:0] page [4];
+    bit [39:0] leaf [4];
+    axi_txn txn;
+
+    model.set_stream(high_stream, 1'b1, high_asid, high_table, cycle);
+    model.set_stream(low_stream, 1'b1, low_asid, low_table, cycle);
+    for (int way = 0; way < 4; way++) begin
+      page[way] = vpn_of(15 + way, 77);
+      map(high_table, high_asid, page[way], PERM_ALL, 1);
+      map(low_table, low_asid, page[way], PERM_ALL, 2);
+      leaf[way] = model.descriptor_addr(high_table, page[way], 3);
+    end
+
+    // one walk each, then shared-TLB hits from another unit
+    for (int way = 0; way < 4; way++) begin
+      txn = request(0, 1'b0, high_stream, page_addr(page[way], 8), 8'h72);
+      expect_page(txn, ppn_for(high_asid, page[way], 1));
+      wait_done(txn);
+    end
+    wait_quiet();
+    for (int way = 0; way < 4; way++) begin
+      txn = request(2, way[0], high_stream, page_addr(page[way], 16), 8'h73);
+      expect_page(txn, ppn_for(high_asid, page[way], 1));
+      wait_done(txn);
+      if (walked(leaf[way]) != 1)
+        fail($sformatf("ASID %04h page %07h walked %0d times, expected a shared-TLB hit after the first walk",
+                       high_asid, page[way], walked(leaf[way])));
+    end
+
+    // the other ASID must miss in every way
+    for (int way = 0; way < 4; way++) begin
+      txn = request(1, 1'b0, low_stream, page_addr(page[way], 24), 8'h74);
+      expect_page(txn, ppn_for(low_asid, page[way], 2));
+      wait_done(txn);
+    end
+    wait_quiet();
   endtask
 
   // permission and walk faults, records, irq, ring full
@@ -1604,6 +1754,7 @@ module smmu_tb;
     bit [26:0] level3_fault;
     bit [26:0] bus_fault;
     bit [8:0]  error_stream;
+    bit [26:0] fetch [UTLB_ENTRIES];
     bit [31:0] value;
     axi_txn txn;
     axi_txn burst [$];
@@ -1660,6 +1811,36 @@ module smmu_tb;
     wait_done(txn);
     if (!txn.issued)
       fail("privileged read of a privileged page was refused");
+
+    // instruction fetches from execute-only pages held in every micro-TLB entry of unit 1
+    for (int i = 0; i < UTLB_ENTRIES; i++) begin
+      fetch[i] = vpn_of(23, 10 + i);
+      map(unit_table[1], unit_asid[1], fetch[i], PERM_X | PERM_U);
+    end
+    for (int round = 0; round < 2; round++)
+      for (int i = 0; i < UTLB_ENTRIES; i++) begin
+        txn = request(1, 1'b0, unit_stream[1], page_addr(fetch[i], 8 * round), 8'h18, 8'(round), 3'b101);
+        expect_page(txn, ppn_for(unit_asid[1], fetch[i], 0));
+        wait_done(txn);
+      end
+    for (int i = UTLB_ENTRIES - 1; i >= 0; i--) begin
+      txn = request(1, 1'b0, unit_stream[1], page_addr(fetch[i], 32), 8'h19, 8'd0, 3'b111);
+      expect_page(txn, ppn_for(unit_asid[1], fetch[i], 0));
+      wait_done(txn);
+    end
+    txn = request(1, 1'b0, unit_stream[1], page_addr(fetch[7], 40), 8'h1a);
+    expect_record(txn, FAULT_PERMISSION);
+    consume_ring();
+
+    // a refused hit while the top takes no misses is answered only with its record
+    txn = request(0, 1'b0, unit_stream[0], page_addr(read_only, 48), 8'h1b);
+    wait_done(txn);
+    invalidation_start(2, unit_asid[3], vpn_of(20, 99));
+    wait_cycles(4);
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 56), 8'h1c);
+    invalidation_wait();
+    expect_record(txn, FAULT_PERMISSION);
+    consume_ring();
 
     // translation faults at each level, unconfigured stream, bus errors
     txn = request(0, 1'b0, unit_stream[0], page_addr(level1_fault, 8), 8'h10);
@@ -1844,7 +2025,303 @@ module smmu_tb;
     txn.expect_ppn_valid = 1'b1;
     txn.expect_ppn = ppn_for(unit_asid[2], page[2], 3);
     wait_done(txn);
+    wait_quiet();
+
+    uncontended();
+    begin
+      bit [27:0] table7 = model.new_table();
+      bit [27:0] table9 = model.new_table();
+      for (int pass = 0; pass < 2; pass++)
+        invalidate_stream_fetch(pass, table7, table9);
+      for (int pass = 0; pass < 2; pass++)
+        invalidate_joined_walk(pass, table7, table9);
+    end
+    invalidate_keeps_others();
+    invalidate_every_entry();
+    invalidate_refill();
+    invalidate_held_reports();
     finish_checks();
+  endtask
+
+  // A stream-table fetch of stream S (ASID 7) is held on w_axi_ while S moves
+  // to ASID 9 and an invalidate-all runs. The read is released during the
+  // clear, then in a second pass after DONE.
+  task automatic invalidate_stream_fetch(int pass, bit [27:0] table7, bit [27:0] table9);
+    bit [8:0]  stream = 9'h0a0 + 9'(pass);
+    bit [26:0] page = vpn_of(74, 2 * pass);
+    bit [26:0] second = vpn_of(74, 2 * pass + 1);
+    bit [26:0] old_only = vpn_of(76, pass);
+    bit [39:0] entry = model.stream_entry_addr(stream);
+    axi_txn    txn;
+    axi_txn    txns [$];
+
+    map(table7, 16'd7, page, PERM_ALL, 1);
+    map(table7, 16'd7, second, PERM_ALL, 1);
+    map(table7, 16'd7, old_only, PERM_ALL, 1);
+    map(table9, 16'd9, page, PERM_ALL, 2);
+    map(table9, 16'd9, second, PERM_ALL, 2);
+    model.set_stream(stream, 1'b1, 16'd7, table7, cycle);
+
+    walk_hold[entry] = 1'b1;
+    txns.push_back(request(0, 1'b0, stream, page_addr(page, 8), 8'h21));
+    wait_walk_read(entry);
+    txns.push_back(request(1, 1'b1, stream, page_addr(page, 16), 8'h22));
+    txns.push_back(request(2, 1'b0, stream, page_addr(second, 24), 8'h23));
+    wait_cycles(8);
+    model.set_stream(stream, 1'b1, 16'd9, table9, cycle);
+    foreach (txns[i])
+      expect_page(txns[i], ppn_for(16'd9, txns[i].addr[38:12], 2));
+
+    invalidation_start(0);
+    if (pass == 0) begin
+      wait_cycles(random_range(20, 300));
+      walk_hold.delete(entry);
+      invalidation_wait();
+    end else begin
+      invalidation_wait();
+      wait_cycles(random_range(0, 40));
+      walk_hold.delete(entry);
+    end
+    foreach (txns[i])
+      wait_done(txns[i]);
+    wait_quiet();
+
+    // after DONE only ASID 9's tables apply, on every unit
+    txns.delete();
+    for (int k = 0; k < UNITS; k++) begin
+      txn = request(k, k[0], stream, page_addr(k < 2 ? page : second, 32 + 8 * k), 8'h24);
+      expect_page(txn, ppn_for(16'd9, txn.addr[38:12], 2));
+      txns.push_back(txn);
+    end
+    txn = request(3, 1'b0, stream, page_addr(old_only, 8), 8'h25);
+    txn.expect_fault = 1'b1;
+    txns.push_back(txn);
+    foreach (txns[i])
+      wait_done(txns[i]);
+    wait_quiet();
+    consume_ring();
+  endtask
+
+  // Streams A (unit 0) and B (unit 1) share ASID 7. Unit 1 joins the walk of
+  // unit 0, which is held at level 2 (first pass) or 3 (second pass) while B
+  // moves to ASID 9 and ASID 7's page moves. The invalidation is by ASID 7,
+  // then all.
+  task automatic invalidate_joined_walk(int pass, bit [27:0] table7, bit [27:0] table9);
+    bit [8:0]  stream_a = 9'h0b0 + 9'(2 * pass);
+    bit [8:0]  stream_b = 9'h0b1 + 9'(2 * pass);
+    bit [26:0] page = vpn_of(75 + pass, 3);
+    int        level = 2 + pass;
+    bit [39:0] hold;
+    bit [27:0] page7;
+    bit [27:0] page9;
+    axi_txn    first;
+    axi_txn    joined;
+    axi_txn    txn;
+    axi_txn    txns [$];
+
+    map(table7, 16'd7, page, PERM_ALL, 1);
+    map(table9, 16'd9, page, PERM_ALL, 2);
+    model.set_stream(stream_a, 1'b1, 16'd7, table7, cycle);
+    model.set_stream(stream_b, 1'b1, 16'd7, table7, cycle);
+    hold = model.descriptor_addr(table7, page, level);
+
+    walk_hold[hold] = 1'b1;
+    first = request(0, 1'b0, stream_a, page_addr(page, 8), 8'h31);
+    wait_walk_read(hold);
+    joined = request(1, 1'b0, stream_b, page_addr(page, 16), 8'h32);
+    wait_cycles(60);
+    if (walked(hold) != 1)
+      fail($sformatf("level-%0d descriptor of page %07h read %0d times with unit 1 joined, expected one walk",
+                     level, page, walked(hold)));
+    if (first.issued || joined.issued)
+      fail("a request of the held walk issued before its walk completed");
+
+    model.set_stream(stream_b, 1'b1, 16'd9, table9, cycle);
+    map(table7, 16'd7, page, PERM_ALL, 3);
+    page7 = ppn_for(16'd7, page, 3);
+    page9 = ppn_for(16'd9, page, 2);
+    expect_page(first, page7);
+    expect_page(joined, page9);
+
+    invalidation_start(pass == 0 ? 1 : 0, 16'd7);
+    wait_cycles(random_range(10, 200));
+    walk_hold.delete(hold);
+    invalidation_wait();
+    wait_done(first);
+    wait_done(joined);
+    wait_quiet();
+
+    // each stream on each unit after DONE
+    for (int k = 0; k < 2; k++) begin
+      txn = request(k, 1'b0, stream_a, page_addr(page, 24 + 8 * k), 8'h33);
+      expect_page(txn, page7);
+      txns.push_back(txn);
+      txn = request(k, 1'b1, stream_b, page_addr(page, 40 + 8 * k), 8'h34);
+      expect_page(txn, page9);
+      txns.push_back(txn);
+    end
+    foreach (txns[i])
+      wait_done(txns[i]);
+    wait_quiet();
+  endtask
+
+  task automatic expect_utlb_hit(int unit, bit [8:0] stream, bit [26:0] vpn, bit [27:0] table_ppn, bit [27:0] ppn, string what);
+    bit [39:0] leaf = model.descriptor_addr(table_ppn, vpn, 3);
+    int reads_before = walked(leaf);
+    axi_txn txn = request(unit, 1'b0, stream, page_addr(vpn, 48), 8'h0c);
+    expect_page(txn, ppn);
+    wait_done(txn);
+    wait_quiet();
+    if (!txn.issued || txn.issue_cycle - txn.accept_cycle > 4 || walked(leaf) != reads_before)
+      fail($sformatf("%s: %s took %0d cycles and %0d walk reads, expected a micro-TLB hit",
+                     what, txn_text(txn), txn.issue_cycle - txn.accept_cycle, walked(leaf) - reads_before));
+  endtask
+
+  task automatic fill_page(int unit, bit [8:0] stream, bit [26:0] vpn, bit [27:0] ppn);
+    axi_txn txn = request(unit, 1'b1, stream, page_addr(vpn, 64), 8'h0b);
+    expect_page(txn, ppn);
+    wait_done(txn);
+  endtask
+
+  // Refused hits fill the pending buffer of unit 0 while the top takes no
+  // misses. Each must send its report before its SLVERR.
+  task automatic invalidate_held_reports();
+    bit [26:0] page = vpn_of(77, 1);
+    axi_txn txn;
+    axi_txn txns [$];
+
+    map(unit_table[0], unit_asid[0], page, PERM_W | PERM_U);
+    txn = request(0, 1'b1, unit_stream[0], page_addr(page), 8'h40);
+    wait_done(txn);
+    wait_quiet();
+    consume_ring();
+    reconcile_faults(1'b1);
+    invalidation_start(2, unit_asid[3], vpn_of(77, 9));
+    wait_cycles(4);
+    for (int n = 0; n < 15; n++)
+      txns.push_back(request(0, 1'b0, unit_stream[0], page_addr(page, 8 * n), 8'(8'h41 + n)));
+    invalidation_wait();
+    foreach (txns[i])
+      wait_done(txns[i]);
+    wait_quiet();
+    for (int waited = 0; waited < 1000 && records.size() < txns.size(); waited++)
+      @(posedge clk);
+    wait_cycles(50);
+    foreach (txns[i])
+      if (!txns[i].local_error)
+        fail($sformatf("%s was not answered with SLVERR", txn_text(txns[i])));
+    if (records.size() != txns.size())
+      fail($sformatf("%0d fault records for %0d refused reads", records.size(), txns.size()));
+    reconcile_faults(1'b1);
+    consume_ring();
+  endtask
+
+  // entries of unit 2 outside an invalidation's ASID or page still hit,
+  // with each type following one of another type
+  task automatic invalidate_keeps_others();
+    bit [26:0] own = vpn_of(71, 1);
+    bit [26:0] other = vpn_of(71, 2);
+    bit [26:0] neighbour = vpn_of(71, 3);
+    bit [27:0] own_ppn;
+
+    map(unit_table[2], unit_asid[2], own, PERM_ALL, 1);
+    map(unit_table[2], unit_asid[2], neighbour, PERM_ALL, 1);
+    map(shared_table, SHARED_ASID, other, PERM_ALL, 1);
+    own_ppn = ppn_for(unit_asid[2], own, 1);
+
+    invalidate(0);
+    fill_page(2, unit_stream[2], own, own_ppn);
+    fill_page(2, shared_stream[2], other, ppn_for(SHARED_ASID, other, 1));
+    invalidate(1, SHARED_ASID);
+    expect_utlb_hit(2, unit_stream[2], own, unit_table[2], own_ppn, "after an invalidation by another ASID");
+
+    fill_page(2, shared_stream[2], other, ppn_for(SHARED_ASID, other, 1));
+    fill_page(2, unit_stream[2], neighbour, ppn_for(unit_asid[2], neighbour, 1));
+    invalidate(2, unit_asid[2], neighbour);
+    expect_utlb_hit(2, unit_stream[2], own, unit_table[2], own_ppn, "after an invalidation of another page");
+    expect_utlb_hit(2, shared_stream[2], other, shared_table, ppn_for(SHARED_ASID, other, 1), "after an invalidation of another ASID's page");
+
+    // an invalidate-all after one by page must clear every entry
+    fill_page(2, unit_stream[2], neighbour, ppn_for(unit_asid[2], neighbour, 1));
+    map(unit_table[2], unit_asid[2], own, PERM_ALL, 2);
+    invalidate(0);
+    fill_page(2, unit_stream[2], own, ppn_for(unit_asid[2], own, 2));
+
+    // and one by ASID after an invalidate-all clears that ASID
+    fill_page(2, shared_stream[2], other, ppn_for(SHARED_ASID, other, 1));
+    map(shared_table, SHARED_ASID, other, PERM_ALL, 2);
+    invalidate(1, SHARED_ASID);
+    fill_page(2, shared_stream[2], other, ppn_for(SHARED_ASID, other, 2));
+    expect_utlb_hit(2, unit_stream[2], own, unit_table[2], ppn_for(unit_asid[2], own, 2), "after an invalidation by another ASID");
+  endtask
+
+  // an invalidation by ASID reaches every micro-TLB entry of unit 3
+  task automatic invalidate_every_entry();
+    bit [26:0] pages [UTLB_ENTRIES];
+    axi_txn txn;
+
+    for (int i = 0; i < UTLB_ENTRIES; i++) begin
+      pages[i] = vpn_of(72, 5 * i);
+      map(unit_table[3], unit_asid[3], pages[i], PERM_ALL, 1);
+    end
+    for (int i = 0; i < UTLB_ENTRIES; i++) begin
+      txn = request(3, 1'b0, unit_stream[3], page_addr(pages[i]), 8'h0a);
+      expect_page(txn, ppn_for(unit_asid[3], pages[i], 1));
+      wait_done(txn);
+    end
+    for (int i = 0; i < UTLB_ENTRIES; i++)
+      map(unit_table[3], unit_asid[3], pages[i], PERM_ALL, 2);
+    invalidate(1, unit_asid[3]);
+    for (int i = 0; i < UTLB_ENTRIES; i++) begin
+      txn = request(3, i[0], unit_stream[3], page_addr(pages[i], 8), 8'h0a);
+      expect_page(txn, ppn_for(unit_asid[3], pages[i], 2));
+      wait_done(txn);
+    end
+    wait_quiet();
+  endtask
+
+  // A hit waits in unit 3 behind a held miss of its ID when an invalidation of
+  // another ASID's page returns it to untranslated. Its page has a new mapping
+  // by then that the invalidation does not cover, so either mapping may be
+  // used afterwards, but never a mix of the two.
+  task automatic invalidate_refill();
+    bit [26:0] page = vpn_of(73, 1);
+    bit [26:0] cold = vpn_of(73, 2);
+    bit [39:0] hold = 0;
+    axi_txn    first;
+    axi_txn    second;
+    axi_txn    txn;
+
+    for (int round = 0; round < 2; round++) begin
+      page = vpn_of(73, 4 * round + 1);
+      cold = vpn_of(73, 4 * round + 2);
+      map(unit_table[3], unit_asid[3], page, PERM_ALL, 1);
+      map(unit_table[3], unit_asid[3], cold, PERM_ALL, 1);
+      txn = request(3, 1'b0, unit_stream[3], page_addr(page), 8'h0d);
+      expect_page(txn, ppn_for(unit_asid[3], page, 1));
+      wait_done(txn);
+
+      hold = model.descriptor_addr(unit_table[3], cold, 3);
+      walk_hold[hold] = 1'b1;
+      first = request(3, round[0], unit_stream[3], page_addr(cold), 8'h0d);
+      wait_walk_read(hold);
+      second = request(3, round[0], unit_stream[3], page_addr(page, 8), 8'h0d);
+      wait_cycles(10);
+      if (second.issued)
+        fail($sformatf("%s issued before the older miss of its ID", txn_text(second)));
+      map(unit_table[3], unit_asid[3], page, PERM_ALL, 2);
+      invalidation_start(2, unit_asid[0], vpn_of(73, 9));
+      wait_cycles(20);
+      walk_hold.delete(hold);
+      invalidation_wait();
+      wait_done(first);
+      wait_done(second);
+      for (int n = 0; n < 4; n++) begin
+        txn = request(3, n[0], unit_stream[3], page_addr(page, 16 * n + 16), 8'(8'h0e + n));
+        wait_done(txn);
+      end
+      wait_quiet();
+    end
   endtask
 
   // traffic on every unit from its own stream over hot and cold pages
