@@ -92,6 +92,38 @@ was not reached.
      - -
      - 342,942
 
-The top's hold misses are on the macros' data inputs, which the clock tree
-meets by clocking the macros early. No run has reached the clock tree,
-routing or DRC yet.
+   * - `partition routing <smmu_tu/route.rst>`_
+     - 4d1d3c7
+     - ``smmu_tu``
+     - GDS, sign-off timing checks
+     - +0.18
+     - 0
+     - +0.05
+     - 3 tracks
+     - 0
+     - 508,460
+   * - `partition sign-off <smmu_tu/signoff.rst>`_
+     - 3e4c6c4
+     - ``smmu_tu``
+     - whole sign-off, SIGNOFF PASS
+     - +0.18
+     - 0
+     - +0.05
+     - -
+     - 0
+     - 508,460
+   * - `top routing <smmu/route.rst>`_
+     - 7b9715e
+     - ``smmu``
+     - GDS, sign-off timing checks
+     - +0.27
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 414,893
+
+Until the clock trees were built, the top's hold misses were on the macros'
+data inputs. The top's tree clocks the macros about 1.16 ns early at the slow
+corner, which met them by skew. Slack in the routed rows is the sign-off
+command's, from its own extraction.
