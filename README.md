@@ -10,27 +10,25 @@ cache and a fault queue, configured over APB. The block is built in IHP SG13G2
 for 115 MHz as the top level `smmu` with four placed copies of the hardened
 partition `smmu_tu` and eleven SRAM macros.
 
-![Placed top level](runs/smmu/placed.png)
+![Routed top level](runs/smmu/routed.png)
 
 ## Targets and results
 
-Figures are from the run and commit named; "placed" figures are at the slow
-corner with ideal clocks and placement parasitics, so they are estimates until
-the routed sign-off runs exist.
+Figures are from the run and commit named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | micro-TLB hit latency | at most 4 cycles | 3 | top testbench `directed`, partition testbench `workload`, addfa78 |
 | translations per cycle on hits | at least 1.0 | 1.000, lowest of the four units | top testbench `workload`, addfa78 |
 | shared-TLB hit latency | at most 10 cycles more than a micro-TLB hit | 7 more (10 port to port) | top testbench `directed`, addfa78 |
-| setup slack, slow corner, 8.695 ns | 0 or better at sign-off | +0.54 ns partition, +0.56 ns top, placed | [runs](runs/README.rst), f161cc5 |
-| hold slack, slow and fast | 0 or better | +0.09 ns partition; -0.62 ns top on macro data inputs, placed before the clock tree | [runs](runs/README.rst), f161cc5 |
+| setup slack, slow corner, 8.695 ns | 0 or better | +0.18 ns partition, +0.27 ns top, routed, in the sign-off command | [partition sign-off](runs/smmu_tu/signoff.rst) 3e4c6c4, [top routing](runs/smmu/route.rst) 7b9715e |
+| hold slack, slow and fast | 0 or better | +0.05 ns partition, +0.008 ns top, routed, in the sign-off command | [partition sign-off](runs/smmu_tu/signoff.rst) 3e4c6c4, [top routing](runs/smmu/route.rst) 7b9715e |
 | utilization | 58% partition, 52% top | 58.3%, 51.8% | floorplan check, f161cc5 |
 | outline | about 1.5 times as wide as tall | 3.16 x 2.08 mm, 1.52 | floorplan check, f161cc5 |
 | channels between partitions | at most 60 um | 56.7 um | floorplan check, f161cc5 |
 | cells | about 16,000 partition, 14,000 top, 78,000 in all | 15,949, 10,173, 73,969 synthesized | [synthesis](runs/synthesis.rst), f161cc5 |
 | static IR drop | 1% partition, 2% top | 0.07% partition; top not run | [partition sign-off](runs/smmu_tu/signoff.rst), 3e4c6c4 |
-| hold buffers | under 8% of cell area at each level | 1.2% partition; top not run | [partition routing](runs/smmu_tu/route.rst), 3e4c6c4 |
+| hold buffers | under 8% of cell area at each level | 1.2% partition, 6.4% top | [partition routing](runs/smmu_tu/route.rst) 4d1d3c7, [top routing](runs/smmu/route.rst) 7b9715e |
 | sign-off | SIGNOFF PASS at both levels | `smmu_tu`: SIGNOFF PASS (+0.18 ns setup, +0.05 ns hold, routed); `smmu`: not run | [partition sign-off](runs/smmu_tu/signoff.rst), 3e4c6c4 |
 
 ## Status
@@ -42,12 +40,15 @@ mutants and coverage, the model checks (`make model`), the constraints of both
 modes, and both levels synthesized and placed on their floorplans with positive
 placed setup slack.
 
-The partition is routed to GDS and passes a whole sign-off run.
+Both levels are routed to GDS. The partition passes a whole sign-off run, and
+the routed top passes the sign-off command's timing, electrical and clock
+checks; its clock tree clocks the macros about 1.16 ns early, which meets their
+data-input hold by skew.
 
-Open: the top's clock tree, routing, GDS and sign-off run; its hold on the
-macro data inputs, which the clock tree is to meet by clocking the macros
-early; the congestion at the east mouths of the channels between partitions.
-The top has not been signed off, so the design is not signed off.
+Open: the top's whole sign-off run, the project's own sign-off scripts (scan
+shift, four-state simulation, flat timing, target checks), the trial of the
+kit-update ECO, and RTL freeze. The top has not been signed off, so the design
+is not signed off.
 
 ## Building
 
