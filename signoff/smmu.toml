@@ -5,6 +5,8 @@ patience = 2
 
 [files]
 synth = "build/synth/smmu/smmu.v"
+def = "build/smmu/final/smmu.def"
+gds = "build/smmu/final/smmu.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
