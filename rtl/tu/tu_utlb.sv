@@ -122,7 +122,7 @@ module tu_utlb #(
   assign hit_allowed = |(match & entry_allowed);
 
 `ifndef SYNTHESIS
-  one_hit : assert property (@(posedge clk) (lookup || fill) |-> $onehot0(match))
+  one_hit : assert property (@(posedge clk) disable iff (!rst_n) (lookup || fill) |-> $onehot0(match))
     else $error("utlb: more than one entry matches the key");
 `endif
 
