@@ -1,0 +1,70 @@
+Top sign-off
+============
+
+The first whole sign-off run of the top was made on the routed top and the
+routed partition at commit d16eca7, with twelve threads. Its verdict is SIGNOFF
+PASS, and its figures are recorded in the project's sign-off record
+(``runs/signoff.csv``). The partition's own run on the same RTL and GDS also
+gave SIGNOFF PASS, which the check ``levels`` requires.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  power        4 of 4 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS smmu: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow corner
+     - +0.267 ns
+   * - hold slack, fast corner
+     - +0.008 ns
+   * - static IR drop
+     - 0.17% against 2%
+   * - power on the workload run
+     - 70.2 mW
+   * - clock skew at port registers
+     - 0.36 ns
+   * - utilization as the command counts it (cells, taps, macros and partitions over the core)
+     - 78.6%
+
+The top is timed by the partition's Liberty views as the command does for a
+hardened block, not flat. The hold margin of +0.008 ns is on the ``scan_in[18]``
+input port path, and a flat check across the hierarchy, which the project
+still has to script, is the next run to make. The DRC run left out the extra
+rules, as a release of this size does.

@@ -27,9 +27,9 @@ Figures are from the run and commit named.
 | outline | about 1.5 times as wide as tall | 3.16 x 2.08 mm, 1.52 | floorplan check, f161cc5 |
 | channels between partitions | at most 60 um | 56.7 um | floorplan check, f161cc5 |
 | cells | about 16,000 partition, 14,000 top, 78,000 in all | 15,949, 10,173, 73,969 synthesized | [synthesis](runs/synthesis.rst), f161cc5 |
-| static IR drop | 1% partition, 2% top | 0.07% partition; top not run | [partition sign-off](runs/smmu_tu/signoff.rst), 3e4c6c4 |
+| static IR drop | 1% partition, 2% top | 0.07% partition, 0.17% top | [partition sign-off](runs/smmu_tu/signoff.rst), [top sign-off](runs/smmu/signoff.rst) |
 | hold buffers | under 8% of cell area at each level | 1.2% partition, 6.4% top | [partition routing](runs/smmu_tu/route.rst) 4d1d3c7, [top routing](runs/smmu/route.rst) 7b9715e |
-| sign-off | SIGNOFF PASS at both levels | `smmu_tu`: SIGNOFF PASS (+0.18 ns setup, +0.05 ns hold, routed); `smmu`: not run | [partition sign-off](runs/smmu_tu/signoff.rst), 3e4c6c4 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, on the original kit | [partition sign-off](runs/smmu_tu/signoff.rst), [top sign-off](runs/smmu/signoff.rst) |
 
 ## Status
 
@@ -40,15 +40,15 @@ mutants and coverage, the model checks (`make model`), the constraints of both
 modes, and both levels synthesized and placed on their floorplans with positive
 placed setup slack.
 
-Both levels are routed to GDS. The partition passes a whole sign-off run, and
-the routed top passes the sign-off command's timing, electrical and clock
-checks; its clock tree clocks the macros about 1.16 ns early, which meets their
-data-input hold by skew.
+Both levels are routed to GDS and pass a whole sign-off run on the original
+kit. The top's clock tree clocks the macros about 1.16 ns early, which meets
+their data-input hold by skew.
 
-Open: the top's whole sign-off run, the project's own sign-off scripts (scan
-shift, four-state simulation, flat timing, target checks), the trial of the
-kit-update ECO, and RTL freeze. The top has not been signed off, so the design
-is not signed off.
+Open: the project's own sign-off scripts (scan shift through every chain,
+four-state simulation, flat timing across the hierarchy, the targets the
+command does not measure), `make signoff`, the trial of the kit-update ECO,
+RTL freeze, and the ECO and sign-off on the updated kit. Until those scripts
+run, the design is not signed off.
 
 ## Building
 
