@@ -26,6 +26,18 @@ VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 SIM_EXE := poppy
 SIM_CMD = $(SIM_EXE) sim
 
+# gate-level simulation
+# Runs are four-state from X, without timing, on one simulation thread and
+# three build threads. A file given as a library supplies only the modules
+# that no source defines, so a source can stand in for a kit cell model.
+GATE_SIM_SEED ?= 1
+GATE_SIM_OPTIONS = -nospecify --threads 1 --build-threads 3 --seed $(GATE_SIM_SEED)
+# $(call gate_sim_files,SOURCES,INCLUDE_DIRS,DEFINES,LIBRARIES): lines of a file list
+gate_sim_files = $(foreach dir,$(2),+incdir+$(dir)) $(foreach name,$(3),+define+$(name)) $(1) \
+	$(foreach library,$(4),-v $(library))
+# $(call gate_sim,FILE_LIST,TOP,BENCH_ARGUMENTS)
+gate_sim = $(SIM_CMD) -f $(1) --top $(2) $(GATE_SIM_OPTIONS) $(3)
+
 # equivalence
 EQUIV_EXE := eqcheck
 EQUIV_JOB := $(TOOLS_DIR)/equiv.yaml.in
