@@ -71,3 +71,36 @@ ci-smmu_tu: smmu_tu-global-place
 	$(MAKE) --no-print-directory smmu_tu-equiv && exit $$checks
 
 ci: ci-smmu_tu
+
+# the project's own checks on the routed levels
+-include $(ROOT)/flow/check/gate_sim.mk
+-include $(ROOT)/flow/check/checks.mk
+
+# kit update
+-include $(ROOT)/eco/eco.mk
+
+# Sign-off of both levels from the sources: layouts to GDS, the sign-off
+# command on the partition and then on the top, and the project's own checks.
+# Every step runs even when an earlier one failed, and the target fails if any
+# did.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_CHECKS ?= smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck \
+	smmu-flat-timing smmu_tu-targets smmu-targets
+
+.PHONY: layouts signoff
+layouts: smmu_tu-final smmu_tu-views smmu-final
+
+signoff:
+	mkdir -p $(SIGNOFF_DIR)
+	failed=; \
+	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
+	for level in smmu_tu smmu; do \
+	  signoff run -j $(THREADS) --out $(SIGNOFF_DIR)/$$level signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$$level.log || failed="$$failed signoff:$$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
