@@ -833,8 +833,9 @@ Sizes
 ~~~~~
 
 The outline scripts derive both outlines from the synthesized netlists when
-the floorplan starts. The figures below are those of the placement of commit
-f161cc5 (run 15 of the top in the table of runs), with 17 micro-TLB entries.
+the floorplan starts. The figures below are those of the frozen RTL (commit
+5d2cc96), with 17 micro-TLB entries, as the floorplan of the sign-off build
+printed them. They fix the outline from RTL freeze on.
 
 The partition's core holds its synthesized cells, each flop at the size of its
 scan twin, grown by the factor 1.075 that placement showed, at 58%. Its height
@@ -877,10 +878,10 @@ data macros g = 30 um.
      - Value
    * - placed cell area A_ct
      - (synthesized cells + scan flops) x 1.27
-     - (226,758 + 47,552) x 1.27 = 348,374 um2
+     - (226,504 + 47,581) x 1.27 = 348,088 um2
    * - top area outside the partitions A_t
      - (A_ct + A_m) / 0.52
-     - (348,374 + 1,198,831) / 0.52 = 2,975,393 um2
+     - (348,088 + 1,198,831) / 0.52 = 2,974,844 um2
    * - channel c
      - whole rows of 3.78 um within 60 um
      - 15 rows, 56.70 um
@@ -896,13 +897,13 @@ data macros g = 30 um.
    * - core width W_c
      - the larger of (A_t + 4 A_p) / H_c and s + w_p + k + W_f + s, rounded
        up to whole sites
-     - larger of 3,121.67 and 2,895.28, so 3,121.92 um
+     - larger of 3,121.40 and 2,895.28, so 3,121.44 um
    * - die W x H
      - (W_c + 2 m_x) x (H_c + 2 m_y)
-     - 3,156.48 x 2,079.00 um, aspect 1.518
+     - 3,156.00 x 2,079.00 um, aspect 1.518
    * - corridor
      - W_c - 2s - w_p - W_f
-     - 306.64 um
+     - 306.16 um
    * - south of the field
      - H_c - H_f
      - 146.82 um
@@ -928,16 +929,39 @@ partition height that this die wants:
      - Value
    * - core height H_c'
      - the root of a H_c'^2 + (2a m_y - 2 m_x) H_c' = A_t + 4 A_p
-     - 2,053.69 um, die 3,137.24 x 2,091.49 um
+     - 2,053.60 um, die 3,137.11 x 2,091.40 um
    * - partition height h_p'
      - H_c' / 4 - c
-     - 456.72 um, 0.8 rows more than 116 rows
+     - 456.70 um, 0.8 rows more than 116 rows
 
 116 rows were chosen at commit 624e2d5, where the netlist with 16 micro-TLB
 entries asked for 0.2 rows more, and gave a partition of 1,842.24 x 453.60 um
 and a die of 3.13 x 2.08 mm at 51.8%. The 17 entries of commit f161cc5 ask for
 0.8 rows more, and the die of 116 rows still meets the aspect and the
 utilization, so the row count is kept.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core origin (um)
+     - Utilization target
+   * - ``smmu_tu``
+     - 1,872.00 x 453.60
+     - 1,856.64 x 438.48
+     - (7.68, 7.56)
+     - 58%
+   * - ``smmu``
+     - 3,156.00 x 2,079.00
+     - 3,121.44 x 2,041.20
+     - (17.28, 18.90)
+     - 52%
+
+From RTL freeze on, the outline, the pins and the macro placement stay fixed,
+and an RTL change needs a reason from a report, a review finding or a failing
+test.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~

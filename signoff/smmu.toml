@@ -153,3 +153,14 @@ reason = "the transfer's command is held on pclk while the request is up and is 
 scheme = "qualified"
 from = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
 reason = "the response is held on clk from the acknowledge on and is taken on pclk only after the synchronized acknowledge rises"
+
+# outline fixed at RTL freeze: die 3,156.00 x 2,079.00 um, core 3,121.44 x 2,041.20 um
+[[goal]]
+figure = "die_area_um2"
+min = 6561323.5
+max = 6561324.5
+
+[[goal]]
+figure = "core_area_um2"
+min = 6371483
+max = 6371484
