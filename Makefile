@@ -88,7 +88,7 @@ SIGNOFF_CHECKS ?= smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck 
 	smmu-flat-timing smmu_tu-targets smmu-targets
 
 .PHONY: layouts signoff
-layouts: smmu_tu-final smmu_tu-views smmu-final
+layouts: smmu_tu-final smmu_tu-floorplan-check smmu_tu-views smmu-final smmu-check
 
 signoff:
 	mkdir -p $(SIGNOFF_DIR)

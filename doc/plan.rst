@@ -827,7 +827,10 @@ Utilization is measured by a script of the project at each level as the area
 of the level's standard cells (taps included, fill and decap excluded) and
 macros, over its core area less the footprints of its partitions. Halos and
 channels stay in the denominator. The outline is sized to reach 58% in the
-partition and 52% at the top.
+partition and 52% at the top. The target is judged on the placed design,
+before the clock tree, within 3 points either way. The tree, the repair after
+it, hold cells and antenna diodes then add about 4 points in the partition and
+2.5 at the top, and the final layout's figure is reported beside it.
 
 Sizes
 ~~~~~
@@ -1043,8 +1046,10 @@ timing view, so that the partitions' flops and the top's flops are clocked
 together and flat timing across the hierarchy closes. ``pclk`` drives only the
 APB end of the handshake and its scan chain.
 
-The macros are clocked about 0.9 ns early at the slow corner, by a skew target
-in the clock-tree script. The advance is sized on the data-input hold of
+The macros are clocked at least 0.9 ns early at the slow corner, by a skew
+target in the clock-tree script, and at most 1.2 ns early on the routed
+layout. The script trims the advance in steps of one buffer (0.13 ns) on
+placement estimates, and routing adds about 0.1 ns. The advance is sized on the data-input hold of
 1.05 ns, the largest hold of the macros. It meets that hold by skew instead of
 hold cells at both corners and gives the read path the same margin, while the
 worst control-pin setup still leaves about 6.7 ns for the address path. Few

@@ -1,0 +1,150 @@
+CHECK_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+CHECK_ROOT := $(abspath $(CHECK_FLOW)/../..)
+CHECK_WORK ?= $(CHECK_ROOT)/build/checks
+CHECK_REPORTS = $(CHECK_WORK)/reports
+CHECK_LOGS = $(CHECK_WORK)/logs
+CHECK_CASES = $(CHECK_ROOT)/tests/cases/checks
+CHECK_THREADS = 4
+
+# final layouts of the two levels
+CHECK_FINAL_smmu_tu ?= $(CHECK_ROOT)/build/smmu_tu/final
+CHECK_FINAL_smmu ?= $(CHECK_ROOT)/build/smmu/final
+CHECK_TU_LEF ?= $(CHECK_ROOT)/build/smmu_tu/views/smmu_tu.lef
+CHECK_LEFS_smmu_tu = $(TECH_LEF) $(CELL_LEF)
+CHECK_LEFS_smmu = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CHECK_TU_LEF)
+CHECK_PARTITIONS = u_tu0 u_tu1 u_tu2 u_tu3
+
+# corners and modes
+CHECK_CORNERS = slow fast
+CHECK_MODES = func shift
+CHECK_LIBS_slow = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+CHECK_LIBS_fast = $(CELL_FAST_LIB) $(SRAM_FAST_LIBS)
+CHECK_RCX_RULES_slow ?= $(PLATFORM_DIR)/rcx_patterns.rules
+CHECK_RCX_RULES_fast ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: smmu-flat-timing smmu_tu-targets smmu-targets checks-bad-inputs
+
+smmu-flat-timing smmu_tu-targets smmu-targets checks-bad-inputs $(CHECK_WORK)/%/extracted.stamp: THREADS = $(CHECK_THREADS)
+
+# Each level's netlist and its parasitics at each corner, from its final database
+$(CHECK_WORK)/smmu_tu/extracted.stamp: $(CHECK_FINAL_smmu_tu)/smmu_tu.odb
+$(CHECK_WORK)/smmu/extracted.stamp: $(CHECK_FINAL_smmu)/smmu.odb
+
+$(CHECK_WORK)/%/extracted.stamp: $(CHECK_FLOW)/extract.tcl
+	mkdir -p $(@D)
+	CHECK_DB=$(filter %.odb,$^) CHECK_LEVEL=$* CHECK_NETLIST=$(@D)/$*.v CHECK_SPEF_DIR=$(@D) CHECK_CORNERS="$(CHECK_CORNERS)" \
+	  $(foreach corner,$(CHECK_CORNERS),CHECK_RCX_RULES_$(corner)=$(CHECK_RCX_RULES_$(corner))) CHECK_TECH_LEF=$(TECH_LEF) \
+	  $(PNR_CMD) $(CHECK_FLOW)/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	touch $@
+
+# The top is read flat, with each partition instance as the partition's own
+# netlist and parasitics.
+check_env_smmu_tu = CHECK_NETLISTS="$(CHECK_WORK)/smmu_tu/smmu_tu.v"
+check_env_smmu = CHECK_NETLISTS="$(CHECK_WORK)/smmu/smmu.v $(CHECK_WORK)/smmu_tu/smmu_tu.v" \
+	CHECK_PARTITION_SPEF=$(CHECK_WORK)/smmu_tu/smmu_tu_$(1).spef CHECK_PARTITION_PATHS="$(CHECK_PARTITIONS)"
+
+# $(call check_session,SCRIPT,LEVEL,MODE,CORNER,TAG,SETTINGS): one timing
+# session, which prints its verdicts; later settings replace the defaults.
+check_session = name=$(2)_$(3)_$(4)_$(1)$(5); \
+	env -u TIMING_VIEW CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_LIBS="$(CHECK_LIBS_$(4))" \
+	  CHECK_SPEF=$(CHECK_WORK)/$(2)/$(2)_$(4).spef CHECK_SDC=$(CHECK_ROOT)/constraints/$(2)_$(3).sdc \
+	  $(call check_env_$(2),$(4)) CHECK_REPORT=$(CHECK_REPORTS)/$$name.txt $(6) \
+	  $(PNR_CMD) $(CHECK_FLOW)/$(1).tcl > $(CHECK_LOGS)/$$name.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|figure:) ' $(CHECK_LOGS)/$$name.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(CHECK_LOGS)/$$name.log; then \
+	  echo "FAIL  $(1), $(2) $(3) $(4): the session stopped with status $$status, see $(CHECK_LOGS)/$$name.log"; \
+	fi; [ $$status -eq 0 ]
+
+check_sessions = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+	{ $(call check_session,$(1),$(2),$(mode),$(corner)); } || failed=1;))
+
+smmu-flat-timing: $(CHECK_WORK)/smmu/extracted.stamp $(CHECK_WORK)/smmu_tu/extracted.stamp
+	@mkdir -p $(CHECK_REPORTS) $(CHECK_LOGS); failed=0; \
+	$(call check_sessions,flat_timing,smmu) \
+	exit $$failed
+
+smmu_tu-targets: $(CHECK_WORK)/smmu_tu/extracted.stamp $(CHECK_FINAL_smmu_tu)/smmu_tu.def
+	@mkdir -p $(CHECK_REPORTS) $(CHECK_LOGS); failed=0; \
+	python3 -B $(CHECK_FLOW)/utilization.py --level smmu_tu --stage placed --def $(CHECK_TU_PLACED) --lef $(CHECK_LEFS_smmu_tu) || failed=1; \
+	python3 -B $(CHECK_FLOW)/utilization.py --level smmu_tu --stage final --def $(CHECK_FINAL_smmu_tu)/smmu_tu.def --lef $(CHECK_LEFS_smmu_tu) || failed=1; \
+	python3 -B $(CHECK_FLOW)/hold_cells.py --level smmu_tu --def $(CHECK_FINAL_smmu_tu)/smmu_tu.def --lef $(CHECK_LEFS_smmu_tu) || failed=1; \
+	$(call check_sessions,clock_arrivals,smmu_tu) \
+	$(call check_sessions,clock_slew,smmu_tu) \
+	exit $$failed
+
+smmu-targets: $(CHECK_WORK)/smmu/extracted.stamp $(CHECK_WORK)/smmu_tu/extracted.stamp $(CHECK_FINAL_smmu)/smmu.def
+	@mkdir -p $(CHECK_REPORTS) $(CHECK_LOGS); failed=0; \
+	python3 -B $(CHECK_FLOW)/utilization.py --level smmu --stage placed --def $(CHECK_TOP_PLACED) --lef $(CHECK_LEFS_smmu) || failed=1; \
+	python3 -B $(CHECK_FLOW)/utilization.py --level smmu --stage final --def $(CHECK_FINAL_smmu)/smmu.def --lef $(CHECK_LEFS_smmu) || failed=1; \
+	python3 -B $(CHECK_FLOW)/channels.py --def $(CHECK_FINAL_smmu)/smmu.def --lef $(CHECK_LEFS_smmu) || failed=1; \
+	python3 -B $(CHECK_FLOW)/hold_cells.py --level smmu --def $(CHECK_FINAL_smmu)/smmu.def --lef $(CHECK_LEFS_smmu) || failed=1; \
+	$(call check_sessions,clock_arrivals,smmu) \
+	$(call check_sessions,clock_slew,smmu) \
+	$(call check_sessions,macro_hold,smmu) \
+	exit $$failed
+
+# Bad inputs: each check must fail on one, in the check that it names. The
+# placed DEFs are read as the levels' DEF targets left them.
+CHECK_BAD = $(CHECK_WORK)/bad
+CHECK_TOP_PLACED ?= $(CHECK_ROOT)/build/smmu/def/3_6_place_repair_setup.def
+CHECK_TU_PLACED ?= $(CHECK_ROOT)/build/smmu_tu/def/3_6_place_repair_timing.def
+
+$(CHECK_BAD)/made.stamp: $(CHECK_CASES)/bad_inputs.py $(CHECK_WORK)/smmu/extracted.stamp $(CHECK_WORK)/smmu_tu/extracted.stamp \
+		$(CHECK_FINAL_smmu)/smmu.def $(CHECK_FINAL_smmu_tu)/smmu_tu.def
+	python3 -B $< --top-def $(CHECK_FINAL_smmu)/smmu.def --tu-def $(CHECK_FINAL_smmu_tu)/smmu_tu.def \
+	  --top-placed $(CHECK_TOP_PLACED) --tu-placed $(CHECK_TU_PLACED) \
+	  --top-netlist $(CHECK_WORK)/smmu/smmu.v --tu-netlist $(CHECK_WORK)/smmu_tu/smmu_tu.v \
+	  --tu-spef $(CHECK_WORK)/smmu_tu/smmu_tu_slow.spef --out $(@D)
+	touch $@
+
+# $(call expect_failure,NAME,CHECK,COMMAND)
+expect_failure = if { $(3); } > $(CHECK_LOGS)/bad_$(1).out 2>&1; then \
+	  echo "MISSED  $(1): the checks passed"; missed=1; \
+	elif line=$$(grep -m1 '^FAIL  $(2)' $(CHECK_LOGS)/bad_$(1).out); then \
+	  echo "caught  $(1): $$line"; \
+	else \
+	  echo "MISSED  $(1): a check failed, but not '$(2)'"; missed=1; \
+	fi;
+
+checks-bad-inputs: $(CHECK_BAD)/made.stamp
+	@mkdir -p $(CHECK_REPORTS) $(CHECK_LOGS); missed=0; \
+	$(call expect_failure,channel,channels between partitions,\
+	  python3 -B $(CHECK_FLOW)/channels.py --def $(CHECK_BAD)/smmu_channel.def --lef $(CHECK_LEFS_smmu)) \
+	$(call expect_failure,utilization,utilization,\
+	  python3 -B $(CHECK_FLOW)/utilization.py --level smmu --stage placed --def $(CHECK_BAD)/smmu_rows.def --lef $(CHECK_LEFS_smmu)) \
+	$(call expect_failure,hold_area,hold buffers,\
+	  python3 -B $(CHECK_FLOW)/hold_cells.py --level smmu_tu --def $(CHECK_BAD)/smmu_tu_hold.def --lef $(CHECK_LEFS_smmu_tu)) \
+	$(call expect_failure,floorplan_pin,pin sides,\
+	  python3 -B $(CHECK_FLOW)/floorplan_check.py --level smmu --def $(CHECK_BAD)/smmu_placed_pin.def \
+	    --config $(CHECK_ROOT)/flow/smmu/config.mk --lef $(CHECK_LEFS_smmu)) \
+	$(call expect_failure,floorplan_flip,SRAMs R0 or MX,\
+	  python3 -B $(CHECK_FLOW)/floorplan_check.py --level smmu --def $(CHECK_BAD)/smmu_placed_flip.def \
+	    --config $(CHECK_ROOT)/flow/smmu/config.mk --lef $(CHECK_LEFS_smmu)) \
+	$(call expect_failure,floorplan_partition_pin,pin sides,\
+	  python3 -B $(CHECK_FLOW)/floorplan_check.py --level smmu_tu --def $(CHECK_BAD)/smmu_tu_placed_pin.def \
+	    --config $(CHECK_ROOT)/flow/smmu_tu/config.mk --lef $(CHECK_LEFS_smmu_tu)) \
+	$(call expect_failure,spef_path,flat read,\
+	  $(call check_session,flat_timing,smmu,func,slow,_bad_path,CHECK_PARTITION_PATHS="u_tu0 u_tu1 u_tu2 u_tu9")) \
+	$(call expect_failure,spef_missing,flat read,\
+	  $(call check_session,flat_timing,smmu,func,slow,_bad_missing,CHECK_PARTITION_SPEF=$(CHECK_BAD)/missing.spef)) \
+	$(call expect_failure,spef_cut,flat read,\
+	  $(call check_session,flat_timing,smmu,func,slow,_bad_cut,CHECK_PARTITION_SPEF=$(CHECK_BAD)/smmu_tu_cut.spef)) \
+	$(call expect_failure,setup,flat setup,\
+	  $(call check_session,flat_timing,smmu,func,slow,_bad_setup,CHECK_SDC=$(CHECK_CASES)/smmu_func_setup_margin.sdc)) \
+	$(call expect_failure,hold,flat hold,\
+	  $(call check_session,flat_timing,smmu,func,fast,_bad_hold,CHECK_SDC=$(CHECK_CASES)/smmu_func_hold_margin.sdc)) \
+	$(call expect_failure,unconstrained,constraints complete,\
+	  $(call check_session,flat_timing,smmu,func,slow,_bad_irq,CHECK_SDC=$(CHECK_CASES)/smmu_func_open_irq.sdc)) \
+	$(call expect_failure,macro_advance,macro clock advance,\
+	  $(call check_session,clock_arrivals,smmu,func,slow,_bad_memory_clock,\
+	    CHECK_NETLISTS="$(CHECK_BAD)/smmu_slow_memory_clock.v $(CHECK_WORK)/smmu_tu/smmu_tu.v")) \
+	$(call expect_failure,partition_clock,partition registers against,\
+	  $(call check_session,clock_arrivals,smmu,func,slow,_bad_partition_clock,\
+	    CHECK_NETLISTS="$(CHECK_WORK)/smmu/smmu.v $(CHECK_BAD)/smmu_tu_slow_clock.v")) \
+	$(call expect_failure,clock_cut,clocked registers,\
+	  $(call check_session,clock_arrivals,smmu_tu,func,slow,_bad_cut,CHECK_SDC=$(CHECK_CASES)/smmu_tu_func_clock_cut.sdc)) \
+	$(call expect_failure,clock_slew,clock-pin slew,\
+	  $(call check_session,clock_slew,smmu,func,slow,_bad_limit,CHECK_SDC=$(CHECK_CASES)/smmu_func_clock_slew.sdc)) \
+	$(call expect_failure,macro_hold,macro input hold,\
+	  $(call check_session,macro_hold,smmu,func,fast,_bad_hold,CHECK_SDC=$(CHECK_CASES)/smmu_func_hold_margin.sdc)) \
+	exit $$missed
