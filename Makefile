@@ -79,13 +79,16 @@ ci: ci-smmu_tu
 # kit update
 -include $(ROOT)/eco/eco.mk
 
+# views for chip integration
+-include $(ROOT)/flow/handoff.mk
+
 # Sign-off of both levels from the sources: layouts to GDS, the sign-off
 # command on the partition and then on the top, and the project's own checks.
 # Every step runs even when an earlier one failed, and the target fails if any
 # did.
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_CHECKS ?= smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck \
-	smmu-flat-timing smmu_tu-targets smmu-targets
+	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs
 
 .PHONY: layouts signoff
 layouts: smmu_tu-final smmu_tu-floorplan-check smmu_tu-views smmu-final smmu-check
