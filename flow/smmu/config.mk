@@ -90,11 +90,14 @@ export SMMU_MEMORY_ROOT_BUFFER = sg13g2_buf_16
 export SMMU_MACRO_ADVANCE = 0.9
 export SMMU_MACRO_TRIM_BUFFER = sg13g2_buf_4
 export SMMU_MACRO_TRIM_STEP = 0.13
+export SMMU_PARTITION_TRIM_BUFFER = sg13g2_buf_4
+export SMMU_PARTITION_TRIM_STEP = 0.13
+export SMMU_TU_LATENCY = $(SMMU_TU_VIEWS)/smmu_tu_slow.latency
 
 # Port budgets count from the mean clock arrival, so timing is repaired only
 # once the tree is built and the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 export SMMU_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # global route
@@ -110,7 +113,7 @@ export SMMU_ADJUST_METAL5 = 0.05
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SMMU_FLOW)/post_global_route.tcl
 export SMMU_ANTENNA_MARGIN = 30
-export SMMU_SLEW_MARGIN = 20
+export SMMU_SLEW_MARGIN = 30
 export SMMU_CAP_MARGIN = 40
 export SMMU_MEMORY_OUTPUT_REACH = 150
 export SMMU_MEMORY_OUTPUT_BUFFER = sg13g2_buf_4

@@ -126,6 +126,34 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $memory_chain]
 puts "cts: $trims delay buffers ahead of the memory tree"
 
+# partition alignment
+# The builder clocks each partition's pin ahead of the top's registers by the
+# latency in the partition's view, but has left the two sets of registers up
+# to 0.25 ns apart. Buffers go in just south of a partition's clock pin while
+# its registers are early by more than half a buffer's delay.
+set latency_file [open $::env(SMMU_TU_LATENCY)]
+set partition_latency [string trim [read $latency_file]]
+close $latency_file
+foreach pin $partition_pins {
+    set pin_name [get_full_name $pin]
+    set partition [lindex [split $pin_name /] 0]
+    set pin_box [[[$block findInst $partition] findITerm clk] getBBox]
+    set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 4.0}]]
+    set trims 0
+    while {1} {
+        set early [expr {[mean_arrival $registers arrival_max_rise] - [get_property $pin arrival_max_rise] - $partition_latency}]
+        if {$early < $::env(SMMU_PARTITION_TRIM_STEP) / 2 || $trims >= 6} {
+            break
+        }
+        insert_buffer -buffer_cell $::env(SMMU_PARTITION_TRIM_BUFFER) -load_pins [list $pin_name] \
+            -location $location -buffer_name ${partition}_clock_delay -net_name ${partition}_clock_delay
+        estimate_parasitics -placement
+        incr trims
+    }
+    puts [format "cts: %s registers %.3f ns before the top's at the slow corner, %d delay buffers" $partition $early $trims]
+}
+set_dont_touch [get_cells -quiet *_clock_delay*]
+
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again before any repair.
 set ::clock_tree_built 1

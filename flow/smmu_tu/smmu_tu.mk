@@ -136,19 +136,27 @@ smmu_tu-picture: $(TU_WORK)/def/3_6_place_repair_timing.def
 
 # Abstract and timing views for the top, from the routed partition. Each
 # corner is written in a session of its own, since with several loaded every
-# view takes the slow corner's clock-to-output.
+# view takes the slow corner's clock-to-output. The wires come from the same
+# extraction as the checks and the hand-off parasitics, with the kit's cut
+# resistances.
 TU_VIEWS ?= $(TU_WORK)/views
 TU_VIEW_DB ?= $(TU_FINAL)/smmu_tu.odb
 TU_VIEW_CORNERS ?= slow:$(CELL_SLOW_LIB) fast:$(CELL_FAST_LIB) typ:$(CELL_TYP_LIB)
-TU_VIEW_FILES = $(TU_VIEWS)/smmu_tu.lef $(foreach corner,$(TU_VIEW_CORNERS),$(TU_VIEWS)/smmu_tu_$(firstword $(subst :, ,$(corner))).lib)
+TU_VIEW_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+TU_VIEW_NAMES = $(foreach corner,$(TU_VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
+TU_VIEW_FILES = $(TU_VIEWS)/smmu_tu.lef $(foreach name,$(TU_VIEW_NAMES),$(TU_VIEWS)/smmu_tu_$(name).lib)
 
-$(TU_VIEWS)/views.stamp: $(TU_VIEW_DB) $(TU_SDC) $(TU_FLOW_DIR)/views.tcl
+$(TU_VIEWS)/views.stamp: $(TU_VIEW_DB) $(TU_SDC) $(TU_FLOW_DIR)/views.tcl $(PROJECT_ROOT)/flow/check/extract.tcl
 	mkdir -p $(TU_VIEWS)
+	CHECK_DB=$(TU_VIEW_DB) CHECK_LEVEL=smmu_tu CHECK_NETLIST=$(TU_VIEWS)/smmu_tu.v CHECK_SPEF_DIR=$(TU_VIEWS) \
+	  CHECK_CORNERS="$(TU_VIEW_NAMES)" $(foreach name,$(TU_VIEW_NAMES),CHECK_RCX_RULES_$(name)=$(TU_VIEW_RCX_RULES)) \
+	  CHECK_TECH_LEF=$(TECH_LEF) $(PNR_CMD) $(PROJECT_ROOT)/flow/check/extract.tcl > $(TU_VIEWS)/extract.log 2>&1 \
+	  || { tail -20 $(TU_VIEWS)/extract.log; exit 1; }
 	lef=$(TU_VIEWS)/smmu_tu.lef; \
 	for corner in $(TU_VIEW_CORNERS); do \
 	  name=$${corner%%:*}; \
-	  env TIMING_VIEW=1 TU_DB=$< SDC_FILE=$(TU_SDC) TU_VIEW_CORNER=$$name TU_VIEW_LIB=$${corner#*:} \
-	    TU_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  env TIMING_VIEW=1 TU_DB=$(TU_VIEW_DB) SDC_FILE=$(TU_SDC) TU_VIEW_CORNER=$$name TU_VIEW_LIB=$${corner#*:} \
+	    TU_VIEW_SPEF=$(TU_VIEWS)/smmu_tu_$$name.spef \
 	    TU_VIEW_OUT=$(TU_VIEWS)/smmu_tu_$$name.lib $${lef:+TU_VIEW_LEF=$$lef} \
 	    $(PNR_CMD) $(TU_FLOW_DIR)/views.tcl > $(TU_VIEWS)/$$name.log 2>&1 || { tail -20 $(TU_VIEWS)/$$name.log; exit 1; }; \
 	  grep '^views:' $(TU_VIEWS)/$$name.log; \
