@@ -87,6 +87,8 @@ ci: ci-smmu_tu
 # Every step runs even when an earlier one failed, and the target fails if any
 # did.
 SIGNOFF_DIR := $(BUILD)/signoff
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS ?= smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck \
 	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs
 
@@ -98,7 +100,7 @@ signoff:
 	failed=; \
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
 	for level in smmu_tu smmu; do \
-	  signoff run -j $(THREADS) --out $(SIGNOFF_DIR)/$$level signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$$level.log || failed="$$failed signoff:$$level"; \
 	done; \

@@ -220,5 +220,60 @@ rail inside it, and the drop in the SoC's grid comes on top of that.
 Views
 -----
 
-The block is handed over as GDS, LEF, Liberty timing models at the slow and
-fast corners, the netlist, SPEF and SDC, all taken after the kit-update ECO.
+The block is handed over as one folder for each level, ``smmu`` for the block
+itself and ``smmu_tu`` for the translation-unit partition that it contains
+four times. ``make handoff`` builds both from the routed layouts into
+``build/handoff``. The release set is built from the layouts after the
+kit-update ECO, with that update's extraction rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout. The block's file also holds the partition, the SRAM macros and
+       the standard cells, so it is complete for DRC and LVS.
+   * - ``LEVEL.lef``
+     - abstract with the signal pins, their antenna figures and the supply
+       pins (on TopMetal2 for the block, on Metal5 for the partition). Every
+       layer that the level uses is blocked over its whole outline.
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
+     - timing model of the functional mode at 1.08 V and 125 C, at 1.32 V and
+       -40 C, and at 1.20 V and 25 C
+   * - ``LEVEL.v``
+     - netlist, with the antenna diodes and without the fill cells, so that it
+       matches the layout for LVS. The block's netlist instantiates
+       ``smmu_tu`` and the SRAM macros.
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typ.spef``
+     - parasitics of the level's own wires
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and scan shift modes
+   * - ``MANIFEST``
+     - the commit that the set was built from, then the SHA-256 of each file
+
+Each timing model is written at one corner, with only that corner's libraries
+loaded, because with several corners loaded a fast model would take the slow
+clock-to-output. The model is written from the functional constraints without
+the input drivers, which it would otherwise count into every arc, and with the
+built clock tree, so that its arcs carry the insertion delay. The block's model
+times each partition by the partition's model of the same corner. The SRAMs'
+fast view is characterized at -55 C, the kit's nearest corner. The models carry
+no exception between ``clk`` and ``pclk``, since those paths lie inside the
+block.
+
+The parasitics are extracted with the kit's rules and the via resistances of
+its technology LEF. The kit has one set of extraction rules, so the three files
+of a level are the same until a corner is given rules of its own. For timing
+across the hierarchy, the partition's parasitics are read once for each
+instance ``u_tu0`` to ``u_tu3``.
+
+The constraints are written from the routed level. Each port budget is placed
+against the clock pin of the register whose arrival is nearest the mean at all
+three corners, and that pin is named in the file, so the file reads in any
+timing tool together with the netlist. The files keep the ``sg13g2_buf_4``
+drivers and the 15 fF loads of `Port timing`_, and they name no library, so
+that they read at every corner.
+
+The files are checked against the manifest with
+``tail -n +2 MANIFEST | sha256sum --check``.
