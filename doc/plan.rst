@@ -54,16 +54,16 @@ through the APB register file, which runs on ``pclk``.
      - 20,585
    * - cells in the top's own logic
      - 14,000
-     - 10,173
-     - 19,075
+     - 10,153
+     - 18,890
    * - unique cells
      - 30,000
-     - 26,122
-     - 39,660
+     - 26,102
+     - 39,475
    * - cells of four partitions and the top
      - 78,000 as placed
-     - 73,969
-     - about 101,400
+     - 73,949
+     - 101,230
    * - micro-TLB entries (``UTLB_ENTRIES``)
      - 16, accepted range 12 to 22
      - 17
@@ -81,10 +81,14 @@ through the APB register file, which runs on ``pclk``.
      - 4
      - 4
 
-The built figures are from the synthesis and placement of commit f161cc5, as
-recorded in the run record Synthesis and cell counts. Placed counts include the
-scan flops, the scan-enable trees, tie cells and setup repair, and the clock
-trees and hold repair will add to them. ``UTLB_ENTRIES`` was swept over its
+The built figures are from the synthesis and placement of the frozen RTL, in
+the build of commit f033ff6. Placed counts include the scan flops, the
+scan-enable trees, tie cells and setup repair. The clock trees, hold repair,
+port buffers and antenna diodes bring the routed levels to 22,812 cells in the
+partition and 26,327 in the top's own logic, 117,575 in all. The placed
+design is about 30% over the planned 78,000 cells, mostly by buffers that the
+estimate left out. The placed partition holds 2,558 repair buffers, 800 port
+buffers and 633 buffers of the scan-enable tree. ``UTLB_ENTRIES`` was swept over its
 accepted range on one RTL. Each entry costs about 200 cells, and 17 entries
 bring the partition nearest 16,000 cells, so 17 is the parameter's default.
 
@@ -916,9 +920,9 @@ data macros g = 30 um.
 
 H_f counts one halo at the north edge, a band below each R0 row and two halos
 below each MX row. The width by area exceeds the width by the field, so the
-cell area sets the die. The placed design of the same commit reaches 58.3% in
-the partition and 51.8% at the top, at 3.16 x 2.08 mm, 1.52 times as wide as
-tall.
+cell area sets the die. The placed design of the frozen RTL reaches 58.3% in
+the partition and 51.7% at the top (target checks of commit f033ff6), at
+3.16 x 2.08 mm, 1.52 times as wide as tall.
 
 The partition's row count comes from the top. The script also solves for the
 die that meets both targets at once, with an aspect a = 1.5, and prints the

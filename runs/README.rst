@@ -122,6 +122,66 @@ was not reached.
      - 0
      - 0
      - 414,893
+   * - `top sign-off <smmu/signoff.rst>`_
+     - d16eca7
+     - ``smmu``
+     - whole sign-off, SIGNOFF PASS
+     - +0.27
+     - 0
+     - +0.008
+     - -
+     - 0
+     - 414,893
+   * - `gate-level scan shift and reset checks <gate_simulation.rst>`_
+     - 29a68ff
+     - both
+     - routed netlists, all checks pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `trial kit-update ECO <eco_trial.rst>`_, partition
+     - 9509ada
+     - ``smmu_tu``
+     - ECO routed to GDS, own extraction
+     - +0.202
+     - 0
+     - +0.057
+     - -
+     - 0
+     - +4.9%
+   * - trial kit-update ECO, top
+     - 9509ada
+     - ``smmu``
+     - ECO routed to GDS, own extraction
+     - +0.827
+     - 0
+     - +0.050
+     - -
+     - 0
+     - +7.5%
+   * - `flat timing and target checks <checks.rst>`_
+     - 9ab25d0
+     - both
+     - routed, flat timing of the top
+     - +0.407
+     - 0
+     - +0.002
+     - -
+     - -
+     - -
+   * - `top routing, partitions aligned <smmu/route.rst>`_
+     - f033ff6
+     - ``smmu``
+     - GDS, sign-off timing checks
+     - +0.25
+     - 0
+     - +0.028
+     - 4 tracks
+     - 0
+     - 402,634
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow

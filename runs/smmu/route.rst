@@ -274,3 +274,75 @@ hold repair at global route added between 2,135 and 3,870 buffers from run to
 run, with small changes of layer adjustment or of where the diodes start
 before legalization, and the 8% limit had less than one point of room in the
 worst of those runs.
+
+Partition alignment and margins
+-------------------------------
+
+The partition's views were first written on the flow's lowered cut
+resistances. Written again on the kit's values (commit f033ff6), their clock
+latency rose by 0.05 ns, and the rebuilt top came out with its tree in another
+shape. The tree builder took the views' latency into account only roughly,
+and the partitions' registers were clocked 0.21 to 0.26 ns ahead of the
+top's at the slow corner::
+
+    FAIL  partition registers against the top's, func slow u_tu0 -0.255, u_tu1 -0.250, u_tu2 -0.227, u_tu3 -0.209 ns (within 0.174 ns)
+    PASS  hold buffers, smmu                           7.97% of 418667 um2 (under 8%; 4468 hold* buffers ...)
+
+Every path from a partition into the top then needed hold buffers. The tree
+script now reads the partition's mean register latency, which the view step
+writes beside each view, and puts ``sg13g2_buf_4`` buffers just south of each
+partition's clock pin until its registers are within half a buffer of the
+top's. Two buffers went ahead of ``u_tu0`` and ``u_tu1`` and one ahead of the
+others, and the hold buffers fell to 3.1%. Flat timing and sign-off then read
+a hold miss on the ``scan_in`` port paths at the fast corner, 20 endpoints in
+all::
+
+    fail hold/func/fast_1p32V_m40C: -0.032292 ns (at least 0), scan_in[18] to u_fault_writer.w_axi_awaddr[10]$_DFF_P_/SCD; 20 of 8826 endpoints miss
+
+The tree step had repaired them to its margin of 0.05 ns on placement
+estimates, and routing moved the capturing registers' clocks by up to
+0.08 ns. The top's hold margin was raised to 0.1 ns. The next run broke the
+slew limit on one macro data input (0.5965 ns against 0.5952 ns), driven
+through an antenna diode that came after the repair at global route, so that
+repair's slew margin was raised from 20 to 30%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit 33a2096)
+     - Views on the kit's cut resistances
+     - Aligned, margins raised (commit f033ff6)
+   * - sign-off setup, slow
+     - +0.267 ns
+     - not run
+     - +0.246 ns
+   * - sign-off hold, fast
+     - +0.008 ns
+     - not run
+     - +0.028 ns
+   * - flat hold, fast
+     - +0.002 ns
+     - not run
+     - +0.028 ns
+   * - partitions' registers against the top's, slow
+     - -0.090 to -0.007 ns
+     - -0.255 to -0.209 ns
+     - -0.029 to +0.060 ns
+   * - macro clock advance, slow
+     - 1.122 ns
+     - 0.997 ns
+     - 0.969 ns
+   * - hold buffers
+     - 3,489 and 21 delay cells, 6.42%
+     - 4,468, 7.97%
+     - 2,153, 4.02%
+   * - utilization, final
+     - 54.2%
+     - 54.4%
+     - 53.8%
+
+Each rebuild of the top from its placement took about 70 s on eight threads.
+The sign-off figures of the last column are from ``--only
+slack,electrical,clocks``, and the whole runs of both levels on this layout
+are recorded in the sign-off records.
