@@ -182,6 +182,26 @@ was not reached.
      - 4 tracks
      - 0
      - 402,634
+   * - `make signoff from a clean checkout <make_signoff.rst>`_, partition
+     - a0c051a
+     - ``smmu_tu``
+     - whole sign-off, SIGNOFF PASS
+     - +0.18
+     - 0
+     - +0.046
+     - 3 tracks
+     - 0
+     - 508,460
+   * - make signoff from a clean checkout, top
+     - a0c051a
+     - ``smmu``
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +0.25
+     - 0
+     - +0.028
+     - 4 tracks
+     - 0
+     - 402,634
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow

@@ -4,19 +4,19 @@ smmu,bench_stlb_hit_cycles,7
 smmu,bench_utlb_hit_cycles,3
 smmu,bench_workload_from_ns,8283
 smmu,bench_workload_to_ns,16979
-smmu,cell_area_um2,414893
+smmu,cell_area_um2,402634
 smmu,core_area_um2,6.37148e+06
 smmu,die_area_um2,6.56132e+06
 smmu,excepted_endpoints,1366
 smmu,exceptions,16
-smmu,hold_slack_ns,0.008133
+smmu,hold_slack_ns,0.028176
 smmu,max_delays_ns,48.695
 smmu,period_ns,8.695
-smmu,power_mw,70.22
-smmu,setup_slack_ns,0.26679
+smmu,power_mw,70.0062
+smmu,setup_slack_ns,0.245861
 smmu,synth_cells,10153
 smmu,timed_endpoints,21122
-smmu,wire_length_um,4.48972e+06
+smmu,wire_length_um,4.48689e+06
 smmu_tu,bench_cycles,1560
 smmu_tu,bench_hit_translations_per_cycle,1
 smmu_tu,bench_utlb_hit_cycles,3

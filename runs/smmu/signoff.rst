@@ -68,3 +68,12 @@ hardened block, not flat. The hold margin of +0.008 ns is on the ``scan_in[18]``
 input port path, and a flat check across the hierarchy, which the project
 still has to script, is the next run to make. The DRC run left out the extra
 rules, as a release of this size does.
+
+Later runs
+----------
+
+After the partitions' registers were aligned with the top's and the hold and
+slew margins raised (commit f033ff6), the top was rebuilt and passed a whole
+run again in ``make signoff`` from a clean checkout at commit a0c051a: setup
++0.246 ns, hold +0.028 ns, IR drop 0.17%, power 70.0 mW (record Sign-off build
+from a clean checkout). That run renewed the sign-off record.

@@ -82,3 +82,10 @@ block; the top's own share is judged in its run. Two mutants survive: an
 AxSIZE bit that no legal request on a 64-bit bus sets, and a micro-TLB
 replacement pointer that leaves every result at the ports unchanged. The DRC
 run left out the density rules.
+
+Later runs
+----------
+
+The partition's layout was rebuilt from the frozen RTL in a clean checkout by
+``make signoff`` at commit a0c051a, with the same figures, and passed a whole
+run again (record Sign-off build from a clean checkout).

@@ -14,41 +14,53 @@ partition `smmu_tu` and eleven SRAM macros.
 
 ## Targets and results
 
-Figures are from the run and commit named.
+Both levels are signed off on the original kit: `make signoff` from a clean
+checkout of commit a0c051a gave SIGNOFF PASS at the partition and at the top,
+and the project's own checks passed ([record](runs/make_signoff.rst)). Figures
+are from that run unless another run is named.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| micro-TLB hit latency | at most 4 cycles | 3 | top testbench `directed`, partition testbench `workload`, addfa78 |
-| translations per cycle on hits | at least 1.0 | 1.000, lowest of the four units | top testbench `workload`, addfa78 |
-| shared-TLB hit latency | at most 10 cycles more than a micro-TLB hit | 7 more (10 port to port) | top testbench `directed`, addfa78 |
-| setup slack, slow corner, 8.695 ns | 0 or better | +0.18 ns partition, +0.27 ns top, routed, in the sign-off command | [partition sign-off](runs/smmu_tu/signoff.rst) 3e4c6c4, [top routing](runs/smmu/route.rst) 7b9715e |
-| hold slack, slow and fast | 0 or better | +0.05 ns partition, +0.008 ns top, routed, in the sign-off command | [partition sign-off](runs/smmu_tu/signoff.rst) 3e4c6c4, [top routing](runs/smmu/route.rst) 7b9715e |
-| utilization | 58% partition, 52% top | 58.3%, 51.8% | floorplan check, f161cc5 |
-| outline | about 1.5 times as wide as tall | 3.16 x 2.08 mm, 1.52 | floorplan check, f161cc5 |
-| channels between partitions | at most 60 um | 56.7 um | floorplan check, f161cc5 |
-| cells | about 16,000 partition, 14,000 top, 78,000 in all | 15,949, 10,173, 73,969 synthesized | [synthesis](runs/synthesis.rst), f161cc5 |
-| static IR drop | 1% partition, 2% top | 0.07% partition, 0.17% top | [partition sign-off](runs/smmu_tu/signoff.rst), [top sign-off](runs/smmu/signoff.rst) |
-| hold buffers | under 8% of cell area at each level | 1.2% partition, 6.4% top | [partition routing](runs/smmu_tu/route.rst) 4d1d3c7, [top routing](runs/smmu/route.rst) 7b9715e |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, on the original kit | [partition sign-off](runs/smmu_tu/signoff.rst), [top sign-off](runs/smmu/signoff.rst) |
+| micro-TLB hit latency | at most 4 cycles | 3 | top testbench `directed`, partition testbench `workload` |
+| translations per cycle on hits | at least 1.0 per unit | 1.000, lowest of the four units | top testbench `workload` |
+| shared-TLB hit latency | at most 10 cycles | 7 beyond the micro-TLB hit (10 port to port) | top testbench `directed` |
+| setup, slow corner, 8.695 ns, 0.26 ns uncertainty | 0 or better | +0.183 ns partition, +0.246 ns top | sign-off `slack` |
+| hold, slow and fast corners, 50 ps uncertainty | 0 or better | +0.046 ns partition, +0.028 ns top | sign-off `slack` |
+| port budgets (AXI 3.5, 4.3 and 3.9 ns, APB 8 ns) | as specified | as specified, no easier | sign-off `sdc` |
+| flat timing across the hierarchy | 0 or better | setup +0.345 ns, hold +0.028 ns | [flat timing](runs/checks.rst) |
+| utilization | 58% partition, 52% top, as placed | 58.3%, 51.7% (62.5% and 53.8% routed) | [target checks](runs/checks.rst) |
+| outline | about 1.5 times as wide as tall | 3,156.00 x 2,079.00 um, 1.52 | floorplan check, sign-off `goals` |
+| channels between partitions | at most 60 um | 56.70 um | [target checks](runs/checks.rst) |
+| static IR drop | 3% per rail, 1% partition and 2% top | 0.07% partition, 0.17% top | sign-off `ir` |
+| hold buffers | under 8% of cell area at each level | 1.22% partition, 4.02% top | [target checks](runs/checks.rst) |
+| macro clock advance, slow corner | 0.9 to 1.2 ns | 0.969 ns | [target checks](runs/checks.rst) |
+| partitions' registers against the top's | within 0.174 ns | -0.029 to +0.060 ns | [target checks](runs/checks.rst) |
+| clock-pin slew | Liberty's limit (the SDC sets none) | 0.159 ns worst, slow corner | [target checks](runs/checks.rst) |
+| scan shift through every chain | every bit out after the chain's length | 21 chains at the top, 4 per partition, pass | [gate simulation](runs/gate_simulation.rst) |
+| four-state reset check | no control output unknown after reset | pass at both levels | [gate simulation](runs/gate_simulation.rst) |
+| coverage | 90% of lines and branches | 99.7% / 99.4% partition, 99.5% / 99.1% top | sign-off `coverage` |
+| cells | about 16,000 partition, 14,000 top, 78,000 as placed | 15,949 and 10,153 synthesized, 101,230 placed | [synthesis](runs/synthesis.rst), [plan](doc/plan.rst) |
+| kit update, banned and changed instances | none banned, at most 5% changed | trial: 0 banned, 0.36% partition, 2.31% top | [trial ECO](runs/eco_trial.rst) |
 
 ## Status
 
-Closed: the specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
-[integration notes](doc/integration.rst), [design review](doc/design_review.rst)),
-the RTL of both levels at full size, the testbenches of both levels with their
-mutants and coverage, the model checks (`make model`), the constraints of both
-modes, and both levels synthesized and placed on their floorplans with positive
-placed setup slack.
+The RTL is frozen as of commit 5d2cc96. The outline is fixed with it and
+stated in the [plan](doc/plan.rst): the partition's die is 1,872.00 x 453.60 um
+(core 1,856.64 x 438.48 um), and the top's die is 3,156.00 x 2,079.00 um (core
+3,121.44 x 2,041.20 um). From here on, an RTL change needs a reason from a
+report, a review finding or a failing test.
 
-Both levels are routed to GDS and pass a whole sign-off run on the original
-kit. The top's clock tree clocks the macros about 1.16 ns early, which meets
-their data-input hold by skew.
+The specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
+[integration notes](doc/integration.rst), [design review](doc/design_review.rst))
+covers both levels. The model checks run with `make model`. The trial of the
+kit-update ECO has run on the first routed database of each level. The ECO on
+the signed-off layouts, with its own sign-off, is still open.
 
-Open: the project's own sign-off scripts (scan shift through every chain,
-four-state simulation, flat timing across the hierarchy, the targets the
-command does not measure), `make signoff`, the trial of the kit-update ECO,
-RTL freeze, and the ECO and sign-off on the updated kit. Until those scripts
-run, the design is not signed off.
+Open weaknesses: the placed design holds about 30% more cells than the planned
+78,000, mostly buffers. Some mutants survive at both levels (listed in the
+sign-off reports), within the bars. The top's hold slack is +0.028 ns at the
+fast corner, on the `scan_in` port paths. Make redoes a stage when its inputs'
+dates change, not only their content.
 
 ## Building
 
@@ -63,6 +75,10 @@ from `$PDK_ROOT`.
 | `make synth` | synthesizes both levels into `build/synth/` |
 | `make smmu_tu-place smmu_tu-views` | places the partition and writes its abstract and timing views |
 | `make smmu-place smmu-check` | places the top and holds it to the floorplan targets |
+| `make layouts` | both levels to GDS, with the floorplan checks and the partition's views |
+| `make signoff` | rebuilds both levels, runs the sign-off command on each, then the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make smmu_tu-eco-trial smmu-eco-trial` | the kit-update ECO on the routed levels, with banned and changed counts |
 | `make model` | runs the model checks of the link protocol and the unit's pipeline |
 | `bash .ci/run` | the landing checks |
 | `signoff run signoff/smmu_tu.toml` | sign-off of the partition, then `signoff/smmu.toml` for the top |
