@@ -1047,7 +1047,11 @@ Clock tree
 One tree on ``clk`` feeds the top's flops, the macros and the four partitions'
 ``clk`` pins. It takes each partition's insertion delay from the partition's
 timing view, so that the partitions' flops and the top's flops are clocked
-together and flat timing across the hierarchy closes. ``pclk`` drives only the
+together and flat timing across the hierarchy closes. The tree builder meets
+that latency only to within about 0.25 ns, so the clock-tree script then puts
+buffers ahead of each partition's clock pin until the partition's registers
+are within half a buffer (0.065 ns) of the top's at the slow corner. The view
+step writes the partition's mean register latency for this. ``pclk`` drives only the
 APB end of the handshake and its scan chain.
 
 The macros are clocked at least 0.9 ns early at the slow corner, by a skew
