@@ -79,6 +79,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
+      "+test=held_miss",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

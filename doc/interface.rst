@@ -229,6 +229,11 @@ tells the unit that the top could not take the miss, and the unit sends the
 miss again. A translation, fault or retry for a page with no pending request
 still takes effect in the micro-TLB (kind 0) and is otherwise ignored.
 
+A translation of a page that the micro-TLB does not hold replaces the entry
+that took a new page longest ago. The micro-TLB therefore holds the pages of
+its last 17 such translations (``UTLB_ENTRIES``), less those that a reset or
+an invalidation has removed since.
+
 When several units wait on one walk, the fill to each unit carries the stream
 ID of that unit's miss.
 
@@ -660,7 +665,9 @@ their AW handshakes, because W beats carry no ID.
 
 Every accepted request either issues downstream at once (it hits, is allowed,
 and no older request of its ID and direction waits, nor for a write any older
-write) or enters the pending buffer. A pending request issues only when it is
+write) or enters the pending buffer. A pending request of the same direction
+that is ready to issue in that cycle takes the slot first, which delays the new
+request. A pending request issues only when it is
 the oldest unissued request of its ID and direction, and a write only when it
 is the oldest unissued write. W beats pass to ``m_axi_`` only for writes that
 have been issued, in their order. The unit's W input register takes at most two

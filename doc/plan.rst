@@ -155,8 +155,9 @@ the stream ID alone for type 2, and all bits for type 0. Lookups and
 invalidations therefore share the comparators.
 
 A fill overwrites the entry that holds its stream ID and page, or else the
-entry that the replacement pointer names. The pointer is a pseudo-LRU or
-round-robin pointer, as the RTL decides. The key in the lookup stage is also
+entry that the replacement pointer names. The pointer moves round the entries
+in turn, so the entry replaced is the one that took a new page longest ago.
+The key in the lookup stage is also
 compared against the fill written in the same cycle, so a request that meets
 the fill of its page counts as a hit and sends no miss.
 

@@ -2270,6 +2270,9 @@ module smmu_tb;
       wait_done(txn);
     end
     for (int i = 0; i < UTLB_ENTRIES; i++)
+      expect_utlb_hit(3, unit_stream[3], pages[i], unit_table[3], ppn_for(unit_asid[3], pages[i], 1),
+                      "one of the last 17 pages filled");
+    for (int i = 0; i < UTLB_ENTRIES; i++)
       map(unit_table[3], unit_asid[3], pages[i], PERM_ALL, 2);
     invalidate(1, unit_asid[3]);
     for (int i = 0; i < UTLB_ENTRIES; i++) begin
@@ -2388,7 +2391,80 @@ module smmu_tb;
     configure();
     wait_done(txn);
     queue_traffic(30, 200, 80);
+    wait_quiet();
+
+    reset_across_fill();
     finish_checks();
+  endtask
+
+  // The core reset in each cycle around the fill of a walk that all four units
+  // wait for. The leaf descriptor changes once the walk has read it, so a
+  // translation left over from before the reset would show. The first pass
+  // measures the cycles from the leaf's read data to the requests on mK_axi_.
+  task automatic reset_across_fill();
+    int gap [UNITS];
+    int earliest;
+    int latest;
+    int first;
+
+    uncontended();
+    walk_latency_min = 2;
+    walk_latency_max = 2;
+    reset_at_fill(vpn_of(81, 0), 0, 1'b1, gap);
+    earliest = gap[0];
+    latest = gap[0];
+    foreach (gap[k]) begin
+      if (gap[k] < earliest)
+        earliest = gap[k];
+      if (gap[k] > latest)
+        latest = gap[k];
+    end
+    // the leaf changes one or two cycles after its read data, and the resets come later
+    first = earliest > 6 ? earliest - 4 : 2;
+    for (int offset = first; offset <= latest + 1; offset++)
+      reset_at_fill(vpn_of(81, offset), offset, 1'b0, gap);
+    walk_latency_min = 1;
+    walk_latency_max = 8;
+  endtask
+
+  task automatic reset_at_fill(bit [26:0] page, int offset, bit measure, output int gap [UNITS]);
+    bit [39:0] leaf;
+    axi_txn txns [UNITS];
+
+    #(random_range(500, 8000) * 1ps);
+    core_reset_pulse(RESET_MIN_NS);
+    configure();
+    map(shared_table, SHARED_ASID, page, PERM_ALL, 1);
+    leaf = model.descriptor_addr(shared_table, page, 3);
+    walk_answered.delete(leaf);
+    foreach (txns[k])
+      txns[k] = request(k, 1'b0, shared_stream[k], page_addr(page, 8 * k), 8'h31);
+    for (int waited = 0; waited < 400 && !walk_answered.exists(leaf); waited++)
+      @(posedge clk);
+    if (!walk_answered.exists(leaf)) begin
+      fail($sformatf("leaf descriptor of page %07h not read within 400 cycles", page));
+      return;
+    end
+    map(shared_table, SHARED_ASID, page, PERM_ALL, 2);
+
+    if (measure) begin
+      foreach (txns[k]) begin
+        wait_done(txns[k]);
+        gap[k] = int'(txns[k].issue_cycle - walk_answered[leaf]);
+      end
+      return;
+    end
+
+    wait_until(walk_answered[leaf] + offset);
+    #(random_range(500, 8000) * 1ps);
+    core_reset_pulse(RESET_MIN_NS);
+    configure();
+    foreach (txns[k]) begin
+      txns[k] = request(k, k[0], shared_stream[k], page_addr(page, 16 * k + 64), 8'h32);
+      expect_page(txns[k], ppn_for(SHARED_ASID, page, 2));
+    end
+    foreach (txns[k])
+      wait_done(txns[k]);
   endtask
 
   // the APB reset alone, in every cycle of a transfer
@@ -2506,6 +2582,68 @@ module smmu_tb;
     txn = request(3, 1'b0, unit_stream[3], page_addr(vpn_of(100, 3), 8), 8'h07);
     queue_traffic(30, 200, 100);
     wait_done(txn);
+    finish_checks();
+  endtask
+
+  // A miss that a unit presents while an invalidation runs counts as the new
+  // miss of its page, so a request of an unconfigured stream held that way
+  // gets exactly one fault record. Hits held by mK_axi_arready stand before it,
+  // two in the output registers and the rest in the pending buffer, so that it
+  // comes from each pending entry in turn. Three units take part at a time,
+  // which leaves a walk slot free for a second fetch.
+  task automatic test_held_miss();
+    bit [26:0] warm [UNITS];
+    int ahead [UNITS] = '{0, 0, 0, 0};
+    axi_txn txn;
+
+    start_block();
+    uncontended();
+    for (int k = 0; k < UNITS; k++) begin
+      warm[k] = vpn_of(140, k);
+      map(unit_table[k], unit_asid[k], warm[k]);
+      txn = request(k, 1'b0, unit_stream[k], page_addr(warm[k]), 8'h00);
+      wait_done(txn);
+    end
+
+    for (int pass = 0; ahead[0] < 16 || ahead[1] < 16 || ahead[2] < 16 || ahead[3] < 16; pass++) begin
+      axi_txn held [$];
+      bit taking [UNITS];
+      for (int k = 0; k < UNITS; k++) begin
+        taking[k] = k != pass % UNITS && ahead[k] < 16;
+        if (taking[k])
+          slave_ready_pct[k] = 0;
+      end
+      invalidation_start(2, unit_asid[0], vpn_of(141, pass));
+      for (int k = 0; k < UNITS; k++)
+        if (taking[k]) begin
+          for (int n = 0; n < ahead[k] + 2; n++)
+            void'(request(k, 1'b0, unit_stream[k], page_addr(warm[k], 8 * n), 8'(n)));
+          txn = request(k, 1'b0, UNCONFIGURED_STREAM, page_addr(vpn_of(142, k), 8 * ahead[k]), 8'h80);
+          txn.expect_fault = 1'b1;
+          held.push_back(txn);
+        end
+      foreach (held[i])
+        for (int waited = 0; waited < 100 && !held[i].accepted; waited++)
+          @(posedge clk);
+      wait_cycles(8);
+      for (int k = 0; k < UNITS; k++)
+        slave_ready_pct[k] = 100;
+      invalidation_wait();
+      foreach (held[i])
+        wait_done(held[i]);
+      wait_quiet();
+      for (int waited = 0; waited < 600 && records.size() < held.size(); waited++)
+        @(posedge clk);
+      wait_cycles(60);
+      if (records.size() != held.size())
+        fail($sformatf("%0d fault records for %0d requests held on their links in pass %0d, expected one each",
+                       records.size(), held.size(), pass));
+      reconcile_faults(1'b1);
+      consume_ring();
+      for (int k = 0; k < UNITS; k++)
+        if (taking[k])
+          ahead[k]++;
+    end
     finish_checks();
   endtask
 
@@ -2645,6 +2783,7 @@ module smmu_tb;
       "reset_core": test_reset_core();
       "reset_apb":  test_reset_apb();
       "reset_both": test_reset_both();
+      "held_miss":  test_held_miss();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

@@ -399,6 +399,7 @@ package smmu_tb_pkg;
   // walk memory settings and observations
   bit        walk_hold      [bit [39:0]];
   longint    walk_hold_seen [bit [39:0]];
+  longint    walk_answered  [bit [39:0]];
   int        walk_extra     [bit [39:0]];
   int        walk_reads     [bit [39:0]];
   int        walk_reads_total = 0;

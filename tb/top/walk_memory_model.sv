@@ -52,6 +52,7 @@ module walk_memory_model (
   } read_t;
 
   read_t     reads [$];
+  bit [39:0] answer_addr;
   bit        slot_busy [16];
   bit        record_open;
   bit        record_addressed;
@@ -118,6 +119,7 @@ module walk_memory_model (
 
       if (rvalid && rready) begin
         slot_busy[rid] = 1'b0;
+        walk_answered[answer_addr] = cycle;
         rvalid <= 1'b0;
       end
       if (!(rvalid && !rready)) begin
@@ -127,6 +129,7 @@ module walk_memory_model (
             candidates.push_back(i);
         if (candidates.size() > 0) begin
           index = candidates[random32() % candidates.size()];
+          answer_addr = reads[index].addr;
           rid <= reads[index].id;
           rdata <= reads[index].error ? 64'h0 : reads[index].data;
           rresp <= reads[index].error ? RESP_SLVERR : RESP_OKAY;

@@ -598,13 +598,17 @@ module smmu_tu_tb;
   endfunction
 
   task automatic assert_reset(real length_ns);
-    real start;
     real fraction;
     @(posedge clk);
     fraction = 0.1 + 0.8 * real'(random() % 1000) / 1000.0;
     if (fraction > 0.45 && fraction < 0.55)
       fraction = 0.3;
     #(period_ns * fraction);
+    assert_reset_now(length_ns);
+  endtask
+
+  task automatic assert_reset_now(real length_ns);
+    real start;
     start = $realtime;
     rst_n_next = 0;
     rst_release = 0;
@@ -908,6 +912,39 @@ module smmu_tu_tb;
         fail($sformatf("read %0d cycles from the fill of its page: %0d issued, longest %0d cycles", offset,
                        measured_count, measured_max_latency));
     end
+
+    // the micro-TLB keeps the pages of its last 17 translations of new pages, and the next new page
+    // replaces the oldest. the second pass starts two entries further on.
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [26:0] base;
+      int misses;
+      base = 27'h00380 + 27'(pass * 32);
+      for (int page = 0; page <= UTLB_ENTRIES; page++)
+        map_page(16'h0200, base + 27'(page), 4'hf);
+      for (int page = 0; page < UTLB_ENTRIES; page++)
+        preload(stream, base + 27'(page));
+      wait_cycles(UTLB_ENTRIES + 6);
+      misses = scoreboard_misses;
+      for (int page = 0; page < UTLB_ENTRIES; page++)
+        read(8'(page % 4), stream, base + 27'(page), 12'(page * 8), 0);
+      // a queued read reaches s_axi_ only at the next falling edge, and drain takes the master as idle before it
+      wait_cycles(2);
+      drain();
+      check_misses("last 17 pages", misses, 0);
+
+      preload(stream, base + 27'(UTLB_ENTRIES));
+      wait_cycles(6);
+      misses = scoreboard_misses;
+      for (int page = UTLB_ENTRIES; page > 0; page--)
+        read(8'(page % 4), stream, base + 27'(page), 12'(page * 8), 0);
+      wait_cycles(2);
+      drain();
+      check_misses("last 17 pages after one more", misses, 0);
+      read(0, stream, base, 0, 0);
+      wait_cycles(2);
+      drain();
+      check_misses("oldest page after one more", misses, 1);
+    end
   endtask
 
   task automatic check_misses(string name, int start, int expected);
@@ -1076,21 +1113,33 @@ module smmu_tu_tb;
     link_miss_block = 0;
     drain();
 
-    // a miss held on miss_ behind thirteen waiting reads, across an invalidation
-    map_page(16'h0402, 27'h00520, 4'hf);
-    map_page(16'h0402, 27'h00521, 4'hf);
-    page_delay[32'h520] = 400;
-    page_delay[32'h521] = 40;
-    for (int index = 0; index < 13; index++)
-      read(8'(index), 9'h052, 27'h00520, 12'(index * 8), 0);
-    wait_cycles(25);
-    link_miss_block = 1;
-    read(13, 9'h052, 27'h00521, 0, 0);
-    wait_cycles(12);
-    invalidate(INVALIDATE_ASID, 16'h0402, 0);
-    page_delay[32'h520] = 20;
-    link_miss_block = 0;
-    drain();
+    // a miss held on miss_ across an invalidation behind 0 to 15 reads that wait for another page, so
+    // that it comes from each pending entry in turn. the unit takes a request only while two entries
+    // are free, so with 15 ahead the last waiting read comes right before the held one.
+    for (int ahead = 0; ahead < 16; ahead++) begin
+      bit [26:0] waiting;
+      bit [26:0] held;
+      int early;
+      waiting = 27'h00560 + 27'(ahead);
+      held = 27'h00580 + 27'(ahead);
+      map_page(16'h0402, waiting, 4'hf);
+      map_page(16'h0402, held, 4'hf);
+      page_delay[int'(waiting)] = 400;
+      page_delay[int'(held)] = 40;
+      early = ahead == 15 ? 14 : ahead;
+      for (int index = 0; index < early; index++)
+        read(8'(index), 9'h052, waiting, 12'(index * 8), 0);
+      wait_cycles(25);
+      link_miss_block = 1;
+      for (int index = early; index < ahead; index++)
+        read(8'(index), 9'h052, waiting, 12'(index * 8), 0);
+      read(8'(ahead), 9'h052, held, 0, 0);
+      wait_cycles(12);
+      invalidate(INVALIDATE_ASID, 16'h0402, 0);
+      page_delay[int'(waiting)] = 20;
+      link_miss_block = 0;
+      drain();
+    end
     page_delay.delete();
 
     // translated reads held back by m_axi_arready while their page is remapped, then made to fault
@@ -1256,6 +1305,33 @@ module smmu_tu_tb;
     fill_enable = 1;
     random_traffic(200, 50);
     drain();
+
+    // a reset from the handshake of a fill to four cycles after it leaves nothing of the fill in the
+    // micro-TLB, so the page misses again and takes its new mapping
+    memory_random_ready = 0;
+    master_random_ready = 0;
+    master_gap_percent = 0;
+    for (int offset = 0; offset < 5; offset++) begin
+      bit [26:0] page;
+      longint seen;
+      int misses;
+      page = 27'h00620 + 27'(offset);
+      map_page(16'h0501, page, 4'hf);
+      seen = fill_cycle;
+      preload(9'h061, page);
+      while (fill_cycle == seen)
+        @(negedge clk);
+      repeat (offset)
+        @(negedge clk);
+      assert_reset_now(100.0);
+      release_reset();
+      map_page(16'h0501, page, 4'hf);
+      misses = scoreboard_misses;
+      read(8'(offset), 9'h061, page, 0, 0);
+      wait_cycles(2);
+      drain();
+      check_misses("first read of a page filled as the reset came", misses, 1);
+    end
   endtask
 
   task automatic run_random(int seed);
