@@ -1,31 +1,58 @@
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-ECO_WORK ?= $(BUILD)/eco_trial
+ECO_WORK ?= $(BUILD)/eco
+
+.PHONY: eco eco-kit eco-reports eco-counts eco-checks smmu_tu-eco smmu-eco
 
 # kit update, derived from the installed kit
 ECO_KIT = $(ECO_WORK)/kit
 ECO_CAP_LAYERS = Metal2 Metal3 Metal4 Metal5
 ECO_CAP_SCALE = 1.10
-ECO_KIT_FILES = $(foreach file,banned.txt standins.tcl sg13g2_tech.lef setRC.tcl rcx_patterns.rules,$(ECO_KIT)/$(file))
+ECO_LIB_slow = $(ECO_KIT)/$(notdir $(CELL_SLOW_LIB))
+ECO_LIB_fast = $(ECO_KIT)/$(notdir $(CELL_FAST_LIB))
+ECO_LIB_typ = $(ECO_KIT)/$(notdir $(CELL_TYP_LIB))
+ECO_TECH_LEF = $(ECO_KIT)/sg13g2_tech.lef
+ECO_RC_SCRIPT = $(ECO_KIT)/setRC.tcl
+ECO_RCX_RULES = $(ECO_KIT)/rcx_patterns.rules
+ECO_KIT_FILES = $(ECO_KIT)/banned.txt $(ECO_KIT)/standins.tcl $(ECO_TECH_LEF) $(ECO_RC_SCRIPT) $(ECO_RCX_RULES) \
+	$(ECO_LIB_slow) $(ECO_LIB_fast) $(ECO_LIB_typ)
 
 $(ECO_KIT_FILES) &: $(ECO_DIR)/kit_update.py $(ROOT)/flow/common/kit.mk
+	mkdir -p $(ECO_KIT)
 	python3 $(ECO_DIR)/kit_update.py $(foreach lib,$(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(CELL_TYP_LIB),--lib $(lib)) \
 	  --dont-use $(KIT_DONT_USE) --tech-lef $(TECH_LEF) --rc-script $(PLATFORM_DIR)/setRC.tcl \
 	  --rules $(PLATFORM_DIR)/rcx_patterns.rules --layers $(ECO_CAP_LAYERS) --scale $(ECO_CAP_SCALE) \
-	  --out $(ECO_KIT)
+	  --out $(ECO_KIT) > $(ECO_KIT)/derive.log 2>&1 || { cat $(ECO_KIT)/derive.log; exit 1; }
+	cat $(ECO_KIT)/derive.log
 
-.PHONY: eco-kit smmu_tu-eco-trial smmu-eco-trial smmu_tu-eco-counts smmu-eco-counts smmu_tu-eco-shift smmu-eco-shift
-eco-kit: $(ECO_KIT_FILES)
+# The derived libraries as the timer reads them, each against the kit's own.
+ECO_KIT_CORNERS = ECO_CORNERS="slow fast typ"
+$(ECO_KIT)/checked.txt: $(ECO_KIT_FILES) $(ECO_DIR)/lib_cells.tcl $(ECO_DIR)/kit_check.py
+	$(ECO_KIT_CORNERS) ECO_LIB_slow=$(CELL_SLOW_LIB) ECO_LIB_fast=$(CELL_FAST_LIB) ECO_LIB_typ=$(CELL_TYP_LIB) \
+	  ECO_CELLS=$(ECO_KIT)/kit_cells.txt $(PNR_CMD) $(ECO_DIR)/lib_cells.tcl > $(ECO_KIT)/kit_cells.log 2>&1 \
+	  || { tail -5 $(ECO_KIT)/kit_cells.log; exit 1; }
+	$(ECO_KIT_CORNERS) ECO_LIB_slow=$(ECO_LIB_slow) ECO_LIB_fast=$(ECO_LIB_fast) ECO_LIB_typ=$(ECO_LIB_typ) \
+	  ECO_CELLS=$(ECO_KIT)/copy_cells.txt $(PNR_CMD) $(ECO_DIR)/lib_cells.tcl > $(ECO_KIT)/copy_cells.log 2>&1 \
+	  || { tail -5 $(ECO_KIT)/copy_cells.log; exit 1; }
+	python3 $(ECO_DIR)/kit_check.py --banned $(ECO_KIT)/banned.txt --kit-cells $(ECO_KIT)/kit_cells.txt \
+	  --copy-cells $(ECO_KIT)/copy_cells.txt > $@.part; status=$$?; cat $@.part; \
+	  if [ $$status -eq 0 ]; then mv $@.part $@; else rm -f $@.part; exit 1; fi
 
-# The ECO runs in a flow variant of its own, on a copy of the level's frozen
-# routed database, and its result enters the flow as the filled database, from
-# which the flow's last steps write the final views and the GDS.
+eco-kit: $(ECO_KIT)/checked.txt
+
+# Each level's ECO runs in a flow variant of its own, from a copy of the
+# level's signed-off layout. The stand-ins go in on the kit's libraries,
+# which time the banned cells. Repair and routing follow on the derived
+# libraries, and their result enters the flow as the filled database, from
+# which the flow's last steps write the final views and merge the GDS.
 ECO_VARIANT = eco
+ECO_MODES = func shift
 ECO_ROUNDS = 3
 ECO_ANTENNA_MARGIN = 30
-# The sign-off reads setup at the slow corner on its own extraction, which
-# gave 0.19 ns less slack than the ECO's extraction on the frozen partition
-# and 0.31 ns less on the frozen top, so repair keeps that much in hand. Hold
-# repair gets no margin of its own, because the levels' margins would pad
+# The sign-off times each corner in a session of its own, on its own
+# extraction, and places the port budgets on that corner's registers. On the
+# frozen partition it read 0.23 ns less setup slack than the ECO's sessions,
+# and on the frozen top 0.04 ns less, so repair keeps 0.2 and 0.32 ns in hand.
+# Hold repair gets no margin of its own, because the levels' margins would pad
 # every end that meets hold narrowly and count each buffer as a change.
 ECO_TU_SETUP_MARGIN = 0.2
 ECO_TOP_SETUP_MARGIN = 0.32
@@ -33,82 +60,209 @@ ECO_HOLD_MARGIN = 0
 ECO_CHANGE_LIMIT_PCT = 5
 ECO_STANDIN_REACH_UM = 20
 ECO_IGNORED_CELLS = sg13g2_fill_* sg13g2_decap_*
-ECO_ARGS = ECO_KIT=$(ECO_KIT) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco
 
-# the shift mode, which the ECO does not repair, timed on the updated wires
-ECO_SHIFT_ARGS = ECO_KIT=$(ECO_KIT) RUN_SCRIPT=$(abspath $(ECO_DIR)/mode_report.tcl)
+# $(call eco_scenes,LEVEL,SLOW,FAST,TYP,CORNERS): the modes, corners and
+# libraries of a timing session
+eco_scenes = ECO_KIT=$(ECO_KIT) ECO_MODES="$(ECO_MODES)" \
+	$(foreach mode,$(ECO_MODES),ECO_SDC_$(mode)=$(ROOT)/constraints/$(1)_$(mode).sdc) \
+	ECO_CORNERS="$(5)" ECO_LIBS_slow="$(2)" ECO_LIBS_fast="$(3)" ECO_LIBS_typ="$(4)"
+eco_new_wires = ECO_RC_SCRIPT=$(ECO_RC_SCRIPT) ECO_RCX_RULES=$(ECO_RCX_RULES)
+eco_kit_wires = ECO_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
-# $(call eco_counts,LEVEL,WORK): banned and changed instances against the frozen DEF
-define eco_counts
-	python3 $(ECO_DIR)/eco_counts.py --level $(1) --frozen $(2)/frozen.def --eco $(2)/eco/$(1).def \
-	  --kit $(ECO_KIT) --ignore $(foreach cell,$(ECO_IGNORED_CELLS),'$(cell)') --limit-pct $(ECO_CHANGE_LIMIT_PCT) \
-	  --reach-um $(ECO_STANDIN_REACH_UM) --out $(2)/counts.txt
+# $(call eco_report,NAME,DATABASE,OUT,SETTINGS): slack of every mode and
+# corner, and the limits, in OUT/NAME.txt
+define eco_report
+	mkdir -p $(3)
+	ECO_OUT=$(3) ECO_REPORT_NAME=$(1) ECO_REPORT_DB=$(2) $(4) \
+	  $(PNR_CMD) $(ECO_DIR)/mode_report.tcl > $(3)/$(1).log 2>&1 || { tail -20 $(3)/$(1).log; rm -f $(3)/$(1).txt; exit 1; }
+	grep -E '^(setup|hold)_slack|violations|banned|unlinked' $(3)/$(1).txt | paste -sd' ' | sed 's/^/$(notdir $(3)) $(1): /'
+	grep '^ECO TIMING' $(3)/$(1).log || true
 endef
 
+# $(call eco_counts,LEVEL,WORK,OPTIONS): banned and changed instances, and the
+# outline, pins and blocks, against the frozen DEF
+define eco_counts
+	python3 $(ECO_DIR)/eco_counts.py --level $(1) --frozen $(2)/start/$(1).def --eco $(2)/final/$(1).def \
+	  --kit $(ECO_KIT) --ignore $(foreach cell,$(ECO_IGNORED_CELLS),'$(cell)') --limit-pct $(ECO_CHANGE_LIMIT_PCT) \
+	  --reach-um $(ECO_STANDIN_REACH_UM) --out $(2)/counts.txt $(3)
+endef
+
+ECO_SOURCES = $(ECO_DIR)/session.tcl $(ECO_KIT)/checked.txt
+ECO_FINAL_LIBS = CELL_SLOW_LIB=$(ECO_LIB_slow) CELL_FAST_LIB=$(ECO_LIB_fast) CELL_TYP_LIB=$(ECO_LIB_typ) \
+	RCX_RULES=$(ECO_RCX_RULES) LAYER_PARASITICS_FILE=$(ECO_RC_SCRIPT)
+
 # partition
-ECO_TU_START ?= $(BUILD)/smmu_tu/final/smmu_tu
+ECO_TU_FROZEN ?= $(BUILD)/smmu_tu/final/smmu_tu
 ECO_TU_WORK = $(ECO_WORK)/smmu_tu
+ECO_TU_START = $(ECO_TU_WORK)/start/smmu_tu
+ECO_TU_FINAL = $(ECO_TU_WORK)/final
+ECO_TU_VIEWS = $(ECO_TU_WORK)/views
 ECO_TU_RESULTS = $(ECO_TU_WORK)/results/$(PLATFORM)/smmu_tu/$(ECO_VARIANT)
 ECO_TU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/smmu_tu/config.mk WORK_HOME=$(ECO_TU_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	SDC_FILE=$(ROOT)/constraints/smmu_tu_func.sdc
 
-$(ECO_TU_WORK)/frozen.odb: $(ECO_TU_START).odb $(ECO_TU_START).def $(ECO_TU_START).sdc
+$(ECO_TU_START).odb $(ECO_TU_START).def $(ECO_TU_START).sdc &: $(ECO_TU_FROZEN).odb $(ECO_TU_FROZEN).def $(ECO_TU_FROZEN).sdc
+	mkdir -p $(dir $(ECO_TU_START))
+	for kind in odb def sdc; do cp $(ECO_TU_FROZEN).$$kind $(ECO_TU_START).$$kind; done
+
+$(ECO_TU_RESULTS)/eco_1_standins.odb: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIR)/standins.tcl
 	mkdir -p $(ECO_TU_RESULTS)
-	cp $(ECO_TU_START).def $(ECO_TU_WORK)/frozen.def
+	$(ECO_TU_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/standins.tcl) RUN_LOG_NAME_STEM=eco_1_standins \
+	  ECO_START_DB=$< ECO_RESULT_DB=$@ ECO_OUT=$(ECO_TU_WORK)/eco ECO_ADJUST_PREFIX=TU ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+	  $(call eco_scenes,smmu_tu,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),slow fast) $(eco_new_wires)
+
+$(ECO_TU_RESULTS)/6_1_fill.odb: $(ECO_TU_RESULTS)/eco_1_standins.odb $(ECO_SOURCES) $(ECO_DIR)/eco.tcl
 	cp $(ECO_TU_START).sdc $(ECO_TU_RESULTS)/6_1_fill.sdc
-	cp $(ECO_TU_START).odb $@
+	$(ECO_TU_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
+	  ECO_START_DB=$< ECO_OUT=$(ECO_TU_WORK)/eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_ADJUST_PREFIX=TU \
+	  ECO_SETUP_MARGIN=$(ECO_TU_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+	  $(call eco_scenes,smmu_tu,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),slow fast) $(eco_new_wires)
 
-$(ECO_TU_RESULTS)/6_1_fill.odb: $(ECO_TU_WORK)/frozen.odb $(ECO_KIT_FILES) $(ECO_DIR)/eco.tcl
-	$(ECO_TU_ORFS) run $(ECO_ARGS) ECO_START_DB=$< ECO_OUT=$(ECO_TU_WORK)/eco \
-	  ECO_SDC=$(ROOT)/constraints/smmu_tu_func.sdc ECO_ADJUST_PREFIX=TU ECO_SETUP_MARGIN=$(ECO_TU_SETUP_MARGIN)
+# the flow's final report on the new wires and derived libraries, and its GDS merge
+ECO_TU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(ECO_TU_FINAL)/smmu_tu.$(kind))
 
-$(ECO_TU_RESULTS)/6_final.gds: $(ECO_TU_RESULTS)/6_1_fill.odb
-	$(ECO_TU_ORFS) do-6_report do-gds
+$(ECO_TU_FINAL_FILES) &: $(ECO_TU_RESULTS)/6_1_fill.odb
+	$(ECO_TU_ORFS) $(ECO_FINAL_LIBS) do-6_report do-gds
+	mkdir -p $(ECO_TU_FINAL)
+	for kind in odb def v gds; do cp $(ECO_TU_RESULTS)/6_final.$$kind $(ECO_TU_FINAL)/smmu_tu.$$kind; done
+	cp $(ECO_TU_RESULTS)/6_1_fill.sdc $(ECO_TU_FINAL)/smmu_tu.sdc
 
-smmu_tu-eco-counts: $(ECO_TU_RESULTS)/6_1_fill.odb
-	$(call eco_counts,smmu_tu,$(ECO_TU_WORK))
+# The partition's views for the top come from the frozen flow's own rule, on
+# the new wires and the derived libraries. The technology LEF is the derived
+# one, from which the extraction takes the cut resistances.
+ECO_TU_VIEWS_DONE = $(ECO_TU_WORK)/views.done
 
-smmu_tu-eco-shift: $(ECO_TU_RESULTS)/6_1_fill.odb
-	$(ECO_TU_ORFS) run $(ECO_SHIFT_ARGS) RUN_LOG_NAME_STEM=shift_frozen ECO_REPORT_DB=$(ECO_TU_WORK)/frozen.odb \
-	  ECO_REPORT_SDC=$(ROOT)/constraints/smmu_tu_shift.sdc ECO_REPORT=$(ECO_TU_WORK)/shift_frozen.txt
-	$(ECO_TU_ORFS) run $(ECO_SHIFT_ARGS) RUN_LOG_NAME_STEM=shift_eco ECO_REPORT_DB=$< \
-	  ECO_REPORT_SDC=$(ROOT)/constraints/smmu_tu_shift.sdc ECO_REPORT=$(ECO_TU_WORK)/shift_eco.txt
+$(ECO_TU_VIEWS_DONE): $(ECO_TU_FINAL)/smmu_tu.odb $(ECO_KIT)/checked.txt
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(ROOT)/Makefile $(ECO_TU_VIEWS)/views.stamp \
+	  TU_VIEWS=$(ECO_TU_VIEWS) TU_VIEW_DB=$(ECO_TU_FINAL)/smmu_tu.odb TU_VIEW_RCX_RULES=$(ECO_RCX_RULES) \
+	  TU_VIEW_CORNERS="slow:$(ECO_LIB_slow) fast:$(ECO_LIB_fast) typ:$(ECO_LIB_typ)" \
+	  TECH_LEF=$(ECO_TECH_LEF) THREADS=$(THREADS)
+	touch $@
 
-smmu_tu-eco-trial: smmu_tu-eco-counts smmu_tu-eco-shift $(ECO_TU_RESULTS)/6_final.gds
+smmu_tu-eco: $(ECO_TU_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
 
-# top, with the frozen partition's views and the partition's GDS after its own ECO
-ECO_TOP_START ?= $(BUILD)/smmu/final/smmu
+# top, with the partition's views and GDS after its own ECO
+ECO_TOP_FROZEN ?= $(BUILD)/smmu/final/smmu
+ECO_TOP_FROZEN_VIEWS ?= $(BUILD)/smmu_tu/views
 ECO_TOP_WORK = $(ECO_WORK)/smmu
+ECO_TOP_START = $(ECO_TOP_WORK)/start/smmu
+ECO_TOP_FINAL = $(ECO_TOP_WORK)/final
 ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/$(PLATFORM)/smmu/$(ECO_VARIANT)
 ECO_TOP_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/smmu/config.mk WORK_HOME=$(ECO_TOP_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(KIT_DONT_USE)" \
-	SDC_FILE=$(ROOT)/constraints/smmu_func.sdc SMMU_TU_VIEWS=$(BUILD)/smmu_tu/views \
-	SMMU_TU_GDS=$(ECO_TU_RESULTS)/6_final.gds
+	SDC_FILE=$(ROOT)/constraints/smmu_func.sdc SMMU_TU_VIEWS=$(ECO_TU_VIEWS) \
+	SMMU_TU_GDS=$(ECO_TU_FINAL)/smmu_tu.gds
+ECO_SRAM_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+# $(call eco_top_libs,CELL_SLOW,CELL_FAST,CELL_TYP,VIEWS,CORNERS)
+eco_top_libs = $(call eco_scenes,smmu,$(1) $(SRAM_SLOW_LIBS) $(4)/smmu_tu_slow.lib,\
+	$(2) $(SRAM_FAST_LIBS) $(4)/smmu_tu_fast.lib,$(3) $(ECO_SRAM_TYP_LIBS) $(4)/smmu_tu_typ.lib,$(5))
 
-$(ECO_TOP_WORK)/frozen.odb: $(ECO_TOP_START).odb $(ECO_TOP_START).def $(ECO_TOP_START).sdc
+$(ECO_TOP_START).odb $(ECO_TOP_START).def $(ECO_TOP_START).sdc &: $(ECO_TOP_FROZEN).odb $(ECO_TOP_FROZEN).def $(ECO_TOP_FROZEN).sdc
+	mkdir -p $(dir $(ECO_TOP_START))
+	for kind in odb def sdc; do cp $(ECO_TOP_FROZEN).$$kind $(ECO_TOP_START).$$kind; done
+
+$(ECO_TOP_RESULTS)/eco_1_standins.odb: $(ECO_TOP_START).odb $(ECO_TU_VIEWS_DONE) $(ECO_SOURCES) \
+		$(ECO_DIR)/standins.tcl
 	mkdir -p $(ECO_TOP_RESULTS)
-	cp $(ECO_TOP_START).def $(ECO_TOP_WORK)/frozen.def
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/standins.tcl) RUN_LOG_NAME_STEM=eco_1_standins \
+	  ECO_START_DB=$< ECO_RESULT_DB=$@ ECO_OUT=$(ECO_TOP_WORK)/eco ECO_ADJUST_PREFIX=SMMU ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+	  $(call eco_top_libs,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_TU_VIEWS),slow fast) $(eco_new_wires)
+
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOURCES) $(ECO_DIR)/eco.tcl
 	cp $(ECO_TOP_START).sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
-	cp $(ECO_TOP_START).odb $@
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
+	  ECO_START_DB=$< ECO_OUT=$(ECO_TOP_WORK)/eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_ADJUST_PREFIX=SMMU \
+	  ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+	  ECO_PARTITION_CELL=smmu_tu \
+	  $(call eco_top_libs,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),$(ECO_TU_VIEWS),slow fast) $(eco_new_wires)
 
-$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_WORK)/frozen.odb $(ECO_KIT_FILES) $(ECO_DIR)/eco.tcl
-	$(ECO_TOP_ORFS) run $(ECO_ARGS) ECO_START_DB=$< ECO_OUT=$(ECO_TOP_WORK)/eco \
-	  ECO_SDC=$(ROOT)/constraints/smmu_func.sdc ECO_ADJUST_PREFIX=SMMU ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN)
+ECO_TOP_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(ECO_TOP_FINAL)/smmu.$(kind))
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TU_RESULTS)/6_final.gds
-	$(ECO_TOP_ORFS) do-6_report do-gds
+$(ECO_TOP_FINAL_FILES) &: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TU_FINAL)/smmu_tu.gds
+	$(ECO_TOP_ORFS) $(ECO_FINAL_LIBS) do-6_report do-gds
+	mkdir -p $(ECO_TOP_FINAL)
+	for kind in odb def v gds; do cp $(ECO_TOP_RESULTS)/6_final.$$kind $(ECO_TOP_FINAL)/smmu.$$kind; done
+	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_FINAL)/smmu.sdc
 
-smmu-eco-counts: $(ECO_TOP_RESULTS)/6_1_fill.odb
-	$(call eco_counts,smmu,$(ECO_TOP_WORK))
+smmu-eco: $(ECO_TOP_FINAL_FILES)
 
-smmu-eco-shift: $(ECO_TOP_RESULTS)/6_1_fill.odb
-	$(ECO_TOP_ORFS) run $(ECO_SHIFT_ARGS) RUN_LOG_NAME_STEM=shift_frozen ECO_REPORT_DB=$(ECO_TOP_WORK)/frozen.odb \
-	  ECO_REPORT_SDC=$(ROOT)/constraints/smmu_shift.sdc ECO_REPORT=$(ECO_TOP_WORK)/shift_frozen.txt
-	$(ECO_TOP_ORFS) run $(ECO_SHIFT_ARGS) RUN_LOG_NAME_STEM=shift_eco ECO_REPORT_DB=$< \
-	  ECO_REPORT_SDC=$(ROOT)/constraints/smmu_shift.sdc ECO_REPORT=$(ECO_TOP_WORK)/shift_eco.txt
+# The ECO's reference netlists: the frozen RTL synthesized again on the
+# derived library, since the signed-off netlists hold banned cells, which the
+# derived library lacks. Sign-off compares the ECO's layouts with these. The
+# rule runs the root Makefile's own synthesis rules with the updated kit, and
+# is left out of that inner run.
+ECO_SYNTH = $(ECO_WORK)/synth
+ECO_SYNTH_FILES = $(ECO_SYNTH)/smmu_tu/smmu_tu.v $(ECO_SYNTH)/smmu/smmu.v
 
-smmu-eco-trial: smmu-eco-counts smmu-eco-shift $(ECO_TOP_RESULTS)/6_final.gds
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
+$(ECO_SYNTH_FILES) &: $(ECO_KIT)/checked.txt $(TOP_SOURCES) $(SYNTH_SCRIPT) \
+		$(ROOT)/constraints/smmu_tu_func.sdc $(ROOT)/constraints/smmu_func.sdc
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(ROOT)/Makefile $(ECO_SYNTH_FILES) \
+	  SYNTH_DIR=$(ECO_SYNTH) CELL_SLOW_LIB=$(ECO_LIB_slow) THREADS=$(THREADS) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE) $$(cut -d' ' -f1 $(ECO_KIT)/banned.txt | tr '\n' ' ')"
+endif
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_FILES)
+
+eco: smmu_tu-eco smmu-eco eco-synth
+
+# Slack of each mode and corner: the frozen layout on the kit's wires and on
+# the new ones, and the ECO's result on the new ones with the derived
+# libraries. The frozen top is timed with the frozen partition's views.
+ECO_REPORTS = $(ECO_WORK)/reports
+ECO_REPORT_CORNERS = slow fast typ
+
+$(ECO_REPORTS)/smmu_tu/frozen_kit.txt: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+	$(call eco_report,frozen_kit,$<,$(@D),$(call eco_scenes,smmu_tu,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_REPORT_CORNERS)) $(eco_kit_wires))
+
+$(ECO_REPORTS)/smmu_tu/frozen_new.txt: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+	$(call eco_report,frozen_new,$<,$(@D),$(call eco_scenes,smmu_tu,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_REPORT_CORNERS)) $(eco_new_wires))
+
+$(ECO_REPORTS)/smmu_tu/eco_new.txt: $(ECO_TU_FINAL)/smmu_tu.odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+	$(call eco_report,eco_new,$<,$(@D),ECO_REPORT_LIMITS=1 $(call eco_scenes,smmu_tu,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),$(ECO_REPORT_CORNERS)) $(eco_new_wires))
+
+$(ECO_REPORTS)/smmu/frozen_kit.txt: $(ECO_TOP_START).odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+	$(call eco_report,frozen_kit,$<,$(@D),$(call eco_top_libs,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_TOP_FROZEN_VIEWS),$(ECO_REPORT_CORNERS)) $(eco_kit_wires))
+
+$(ECO_REPORTS)/smmu/frozen_new.txt: $(ECO_TOP_START).odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+	$(call eco_report,frozen_new,$<,$(@D),$(call eco_top_libs,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_TOP_FROZEN_VIEWS),$(ECO_REPORT_CORNERS)) $(eco_new_wires))
+
+$(ECO_REPORTS)/smmu/eco_new.txt: $(ECO_TOP_FINAL)/smmu.odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+	$(call eco_report,eco_new,$<,$(@D),ECO_REPORT_LIMITS=1 $(call eco_top_libs,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),$(ECO_TU_VIEWS),$(ECO_REPORT_CORNERS)) $(eco_new_wires))
+
+eco-reports: $(foreach level,smmu_tu smmu,$(foreach name,frozen_kit frozen_new eco_new,$(ECO_REPORTS)/$(level)/$(name).txt))
+
+eco-counts: $(ECO_TU_FINAL)/smmu_tu.def $(ECO_TOP_FINAL)/smmu.def
+	failed=0; \
+	$(call eco_counts,smmu_tu,$(ECO_TU_WORK)) || failed=1; \
+	$(call eco_counts,smmu,$(ECO_TOP_WORK),--require-blocks) || failed=1; \
+	exit $$failed
+
+# The project's own checks of make signoff, on the ECO's layouts, libraries
+# and wires. Utilization is judged on the frozen placement, which the ECO
+# keeps, and reported on the final layouts.
+ECO_CHECKS = smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck \
+	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs
+ECO_CHECK_SETTINGS = CHECK_WORK=$(ECO_WORK)/checks GATE_SIM_WORK=$(ECO_WORK)/gate_sim \
+	CHECK_FINAL_smmu_tu=$(ECO_TU_FINAL) CHECK_FINAL_smmu=$(ECO_TOP_FINAL) CHECK_TU_LEF=$(ECO_TU_VIEWS)/smmu_tu.lef \
+	CHECK_LIBS_slow="$(ECO_LIB_slow) $(SRAM_SLOW_LIBS)" CHECK_LIBS_fast="$(ECO_LIB_fast) $(SRAM_FAST_LIBS)" \
+	CHECK_RCX_RULES_slow=$(ECO_RCX_RULES) CHECK_RCX_RULES_fast=$(ECO_RCX_RULES) CHECK_TECH_LEF=$(ECO_TECH_LEF) \
+	CHECK_TU_PLACED=$(BUILD)/smmu_tu/def/3_6_place_repair_timing.def \
+	CHECK_TOP_PLACED=$(BUILD)/smmu/def/3_6_place_repair_setup.def \
+	GATE_TU_NETLIST=$(ECO_TU_FINAL)/smmu_tu.v GATE_TOP_NETLIST=$(ECO_TOP_FINAL)/smmu.v
+
+eco-checks: $(ECO_TU_FINAL_FILES) $(ECO_TOP_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
+	mkdir -p $(ECO_WORK)/checks
+	failed=; \
+	for check in $(ECO_CHECKS); do \
+	  env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(ROOT)/Makefile $$check $(ECO_CHECK_SETTINGS) THREADS=$(THREADS) \
+	    > $(ECO_WORK)/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  grep -E '^(PASS|FAIL|MISSED|caught|figure:|SCAN SHIFT|RESET CHECK|GATE SIM|FAULT MISSED) ' $(ECO_WORK)/checks/$$check.log; \
+	  grep -E '^smmu[_a-z-]*: |^[a-z_-]+-fault-[a-z]+: ' $(ECO_WORK)/checks/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
+	echo "eco checks passed"

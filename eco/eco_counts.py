@@ -11,8 +11,9 @@ class CountError(Exception):
     pass
 
 
-def read_components(path):
-    text = Path(path).read_text()
+def read_components(path, text=None):
+    if text is None:
+        text = Path(path).read_text()
     units = re.search(r'^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;', text, flags=re.M)
     section = re.search(r'^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS', text, flags=re.M | re.S)
     if not units or not section:
@@ -30,10 +31,21 @@ def read_components(path):
         place = re.search(r'\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)', rest)
         if not place:
             raise CountError(f'{path}: {name} is not placed')
-        components[name] = (master, int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
+        components[name] = (master, int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4),
+                            place.group(1))
     if len(components) != int(section.group(1)):
         raise CountError(f'{path}: {len(components)} components read, {section.group(1)} declared')
     return components
+
+
+def read_frame(path, text):
+    # outline, rows and pins, with their spacing evened out
+    die = re.search(r'^\s*DIEAREA\s+([^;]*);', text, flags=re.M)
+    pins = re.search(r'^\s*PINS\s+\d+\s*;(.*?)^\s*END\s+PINS', text, flags=re.M | re.S)
+    if not die or not pins:
+        raise CountError(f'{path}: no DIEAREA or PINS section')
+    rows = sorted(' '.join(row.split()) for row in re.findall(r'^\s*ROW\s[^;]*;', text, flags=re.M))
+    return {'outline': ' '.join(die.group(1).split()), 'rows': rows, 'pins': ' '.join(pins.group(1).split())}
 
 
 def read_rules(kit):
@@ -77,13 +89,19 @@ def main():
     parser.add_argument('--ignore', nargs='*', default=[], help='cells left out of all counts, such as fillers')
     parser.add_argument('--limit-pct', type=float, required=True, help='largest share of other changes')
     parser.add_argument('--reach-um', type=float, required=True, help='farthest that a stand-in may lie from its place')
+    parser.add_argument('--cell-prefix', default='sg13g2_', help='name prefix of the standard cells')
+    parser.add_argument('--require-blocks', action='store_true', help='the level holds macros or partitions')
     parser.add_argument('--out', required=True)
     arguments = parser.parse_args()
 
     try:
         banned, rules = read_rules(arguments.kit)
-        frozen = read_components(arguments.frozen)
-        eco = read_components(arguments.eco)
+        frozen_text = Path(arguments.frozen).read_text()
+        eco_text = Path(arguments.eco).read_text()
+        frozen = read_components(arguments.frozen, frozen_text)
+        eco = read_components(arguments.eco, eco_text)
+        frozen_frame = read_frame(arguments.frozen, frozen_text)
+        eco_frame = read_frame(arguments.eco, eco_text)
     except (CountError, OSError) as error:
         print(f'{arguments.level}: {error}', file=sys.stderr)
         return 1
@@ -91,6 +109,12 @@ def main():
     def counted(components):
         return {name: value for name, value in components.items()
                 if not any(fnmatch.fnmatchcase(value[0], pattern) for pattern in arguments.ignore)}
+
+    # Outline, rows, pins and every block that is not a standard cell (macros
+    # and partitions) must stay as they were.
+    frame_changes = [part for part in ('outline', 'rows', 'pins') if frozen_frame[part] != eco_frame[part]]
+    blocks = sorted(name for name, value in frozen.items() if not value[0].startswith(arguments.cell_prefix))
+    moved_blocks = [name for name in blocks if eco.get(name) != frozen[name]]
 
     frozen = counted(frozen)
     eco = counted(eco)
@@ -107,7 +131,7 @@ def main():
     standin_names = set()
     displaced = 0
     farthest = 0.0
-    for name, (master, x, y, _) in frozen.items():
+    for name, (master, x, y, *_) in frozen.items():
         if master not in banned:
             continue
         expected = expected_standins(name, rules[master])
@@ -153,8 +177,17 @@ def main():
         f'changed {changes}',
         f'changed_pct {share:.2f}',
         f'changed_limit_pct {arguments.limit_pct:.2f}',
+        f'outline_rows_pins_changed {len(frame_changes)}',
+        f'blocks {len(blocks)}',
+        f'blocks_changed {len(moved_blocks)}',
     ]
     failures = []
+    if frame_changes:
+        failures.append(f'{" and ".join(frame_changes)} differ from the frozen layout')
+    if moved_blocks:
+        failures.append(f'{len(moved_blocks)} macros or partitions changed, such as {moved_blocks[0]}')
+    if not blocks and arguments.require_blocks:
+        failures.append('the frozen layout has no macro or partition')
     if sum(banned_after.values()):
         failures.append(f'{sum(banned_after.values())} banned instances remain')
     if share > arguments.limit_pct:

@@ -505,6 +505,85 @@ def update_rules(text, numbers_to_scale, factor, report):
     return '\n'.join(lines) + '\n'
 
 
+# liberty copies
+
+def cell_spans(text):
+    # start and end of every cell group at the library's level, with its name
+    spans = []
+    depth = 0
+    position = 0
+    length = len(text)
+    header = re.compile(r'cell\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{')
+    start = None
+    name = None
+    while position < length:
+        character = text[position]
+        if text.startswith('/*', position):
+            end = text.find('*/', position + 2)
+            if end < 0:
+                raise KitError('unterminated comment')
+            position = end + 2
+            continue
+        if character == '"':
+            end = position + 1
+            while end < length and text[end] != '"':
+                end += 2 if text[end] == '\\' else 1
+            if end >= length:
+                raise KitError('unterminated string')
+            position = end + 1
+            continue
+        if character == '{':
+            depth += 1
+        elif character == '}':
+            depth -= 1
+            if depth < 0:
+                raise KitError('unbalanced braces')
+            if depth == 1 and start is not None:
+                spans.append((name, start, position + 1))
+                start = None
+        elif depth == 1 and start is None and character == 'c':
+            match = header.match(text, position)
+            if match and (position == 0 or not (text[position - 1].isalnum() or text[position - 1] == '_')):
+                start = position
+                name = match.group(1)
+                position = match.end()
+                depth += 1
+                continue
+        position += 1
+    if depth != 0:
+        raise KitError('unbalanced braces')
+    return spans
+
+
+def strip_cells(path, removed):
+    # the library without the named cells, each taken out with its own line
+    text = Path(path).read_text()
+    try:
+        spans = cell_spans(text)
+    except KitError as error:
+        raise KitError(f'{path}: {error}') from None
+    found = {name for name, _, _ in spans}
+    missing = sorted(set(removed) - found)
+    if missing:
+        raise KitError(f'{path}: no cell {" ".join(missing)}')
+    pieces = []
+    last = 0
+    for name, start, end in spans:
+        if name not in removed:
+            continue
+        line_start = text.rfind('\n', 0, start) + 1
+        if text[line_start:start].strip():
+            line_start = start
+        line_end = text.find('\n', end)
+        line_end = len(text) if line_end < 0 else line_end + 1
+        if text[end:line_end].strip():
+            line_end = end
+        pieces.append(text[last:line_start])
+        last = line_end
+    pieces.append(text[last:])
+    return ''.join(pieces), len(spans)
+
+
 def tcl_list(value):
     if isinstance(value, dict):
         return '{' + ' '.join(f'{key} {tcl_list(item)}' for key, item in value.items()) + '}'
@@ -514,7 +593,7 @@ def tcl_list(value):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Derive the banned cells and the updated wire models of the kit update.')
+    parser = argparse.ArgumentParser(description='Derive the banned cells, their stand-ins, the updated wire models and the libraries without the banned cells.')
     parser.add_argument('--lib', action='append', required=True, help='Liberty file, once for each')
     parser.add_argument('--dont-use', nargs='*', default=[], help='cells that the flow already bars')
     parser.add_argument('--tech-lef', required=True)
@@ -576,6 +655,13 @@ def main():
         layer_numbers = [layers.index(layer) + 1 for layer in arguments.layers]
         rules_text = Path(arguments.rules).read_text()
         files['rcx_patterns.rules'] = update_rules(rules_text, layer_numbers, arguments.scale, report)
+
+        # every corner's library without the banned cells, under the kit's file name
+        removed = {name for members in groups.values() for name in members}
+        for path in arguments.lib:
+            text, count = strip_cells(path, removed)
+            files[Path(path).name] = text
+            report.append(f'{Path(path).name}: {count - len(removed)} of {count} cells kept')
     except (KitError, OSError, ValueError, KeyError, IndexError) as error:
         print(f'kit update: {error}', file=sys.stderr)
         return 1

@@ -21,6 +21,8 @@ CHECK_LIBS_slow = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 CHECK_LIBS_fast = $(CELL_FAST_LIB) $(SRAM_FAST_LIBS)
 CHECK_RCX_RULES_slow ?= $(PLATFORM_DIR)/rcx_patterns.rules
 CHECK_RCX_RULES_fast ?= $(PLATFORM_DIR)/rcx_patterns.rules
+# the technology LEF whose cut resistances the extraction takes
+CHECK_TECH_LEF ?= $(TECH_LEF)
 
 .PHONY: smmu-flat-timing smmu_tu-targets smmu-targets checks-bad-inputs
 
@@ -33,7 +35,7 @@ $(CHECK_WORK)/smmu/extracted.stamp: $(CHECK_FINAL_smmu)/smmu.odb
 $(CHECK_WORK)/%/extracted.stamp: $(CHECK_FLOW)/extract.tcl
 	mkdir -p $(@D)
 	CHECK_DB=$(filter %.odb,$^) CHECK_LEVEL=$* CHECK_NETLIST=$(@D)/$*.v CHECK_SPEF_DIR=$(@D) CHECK_CORNERS="$(CHECK_CORNERS)" \
-	  $(foreach corner,$(CHECK_CORNERS),CHECK_RCX_RULES_$(corner)=$(CHECK_RCX_RULES_$(corner))) CHECK_TECH_LEF=$(TECH_LEF) \
+	  $(foreach corner,$(CHECK_CORNERS),CHECK_RCX_RULES_$(corner)=$(CHECK_RCX_RULES_$(corner))) CHECK_TECH_LEF=$(CHECK_TECH_LEF) \
 	  $(PNR_CMD) $(CHECK_FLOW)/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
 	touch $@
 
