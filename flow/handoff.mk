@@ -3,9 +3,13 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_THREADS = 2
 
-# routed layouts, which an ECO's results can replace
+# routed layouts and the partition's views, which an ECO's results can
+# replace through these variables alone, so that the flow's own rules are
+# never asked for other inputs
 HANDOFF_TU_LAYOUT ?= $(TU_FINAL)/smmu_tu
 HANDOFF_TOP_LAYOUT ?= $(SMMU_FINAL)/smmu
+HANDOFF_TU_VIEWS ?= $(TU_VIEWS)
+HANDOFF_TU_VIEWS_DONE ?= $(TU_VIEWS)/views.stamp
 SMMU_VIEWS ?= $(BUILD)/smmu/views
 
 # corners and modes
@@ -20,14 +24,14 @@ HANDOFF_RCX_RULES_fast ?= $(HANDOFF_RCX_RULES)
 HANDOFF_RCX_RULES_typ ?= $(HANDOFF_RCX_RULES)
 
 # libraries by corner
-HANDOFF_CELL_LIB_slow = $(CELL_SLOW_LIB)
-HANDOFF_CELL_LIB_fast = $(CELL_FAST_LIB)
-HANDOFF_CELL_LIB_typ = $(CELL_TYP_LIB)
+HANDOFF_CELL_LIB_slow ?= $(CELL_SLOW_LIB)
+HANDOFF_CELL_LIB_fast ?= $(CELL_FAST_LIB)
+HANDOFF_CELL_LIB_typ ?= $(CELL_TYP_LIB)
 HANDOFF_SRAM_LIBS_slow = $(SRAM_SLOW_LIBS)
 HANDOFF_SRAM_LIBS_fast = $(SRAM_FAST_LIBS)
 HANDOFF_SRAM_LIBS_typ = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 handoff_libs_smmu_tu = $(HANDOFF_CELL_LIB_$(1))
-handoff_libs_smmu = $(HANDOFF_CELL_LIB_$(1)) $(HANDOFF_SRAM_LIBS_$(1)) $(SMMU_TU_VIEWS)/smmu_tu_$(1).lib
+handoff_libs_smmu = $(HANDOFF_CELL_LIB_$(1)) $(HANDOFF_SRAM_LIBS_$(1)) $(HANDOFF_TU_VIEWS)/smmu_tu_$(1).lib
 
 .PHONY: smmu-views handoff
 
@@ -66,7 +70,7 @@ smmu_view = env TIMING_VIEW=1 SMMU_VIEW_DB=$(HANDOFF_TOP_LAYOUT).odb SDC_FILE=$(
 	  $(PNR_CMD) $(ROOT)/flow/smmu/views.tcl > $(SMMU_VIEWS)/$(1).log 2>&1 || { tail -20 $(SMMU_VIEWS)/$(1).log; exit 1; }; \
 	grep '^views:' $(SMMU_VIEWS)/$(1).log || exit 1;
 
-$(SMMU_VIEWS)/views.stamp: $(SMMU_VIEWS)/extracted.stamp $(SMMU_TU_VIEWS)/views.stamp $(SMMU_SDC) $(ROOT)/flow/smmu/views.tcl
+$(SMMU_VIEWS)/views.stamp: $(SMMU_VIEWS)/extracted.stamp $(HANDOFF_TU_VIEWS_DONE) $(SMMU_SDC) $(ROOT)/flow/smmu/views.tcl
 	$(foreach corner,$(HANDOFF_CORNERS),$(call smmu_view,$(corner)))
 	touch $@
 
@@ -90,7 +94,7 @@ $(HANDOFF_WORK)/smmu/sdc.stamp: $(SMMU_VIEWS)/views.stamp $(HANDOFF_FLOW)/handof
 
 # files of each level, under the names that they are handed over with
 handoff_corner_files = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).$(3))
-HANDOFF_FILES_smmu_tu = $(HANDOFF_TU_LAYOUT).gds $(TU_VIEWS)/smmu_tu.lef $(call handoff_corner_files,$(TU_VIEWS),smmu_tu,lib) \
+HANDOFF_FILES_smmu_tu = $(HANDOFF_TU_LAYOUT).gds $(HANDOFF_TU_VIEWS)/smmu_tu.lef $(call handoff_corner_files,$(HANDOFF_TU_VIEWS),smmu_tu,lib) \
 	$(HANDOFF_WORK)/smmu_tu/smmu_tu.v $(call handoff_corner_files,$(HANDOFF_WORK)/smmu_tu,smmu_tu,spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/smmu_tu/smmu_tu_$(mode).sdc)
 HANDOFF_FILES_smmu = $(HANDOFF_TOP_LAYOUT).gds $(SMMU_VIEWS)/smmu.lef $(call handoff_corner_files,$(SMMU_VIEWS),smmu,lib) \
@@ -100,7 +104,7 @@ HANDOFF_FILES_smmu = $(HANDOFF_TOP_LAYOUT).gds $(SMMU_VIEWS)/smmu.lef $(call han
 # Each level's folder is filled again as a whole, and fails on a missing or
 # empty file. The manifest gives the checkout that the files were collected
 # from and a checksum of each.
-$(HANDOFF_DIR)/smmu_tu/MANIFEST: $(HANDOFF_TU_LAYOUT).gds $(TU_VIEWS)/views.stamp $(HANDOFF_WORK)/smmu_tu/sdc.stamp
+$(HANDOFF_DIR)/smmu_tu/MANIFEST: $(HANDOFF_TU_LAYOUT).gds $(HANDOFF_TU_VIEWS_DONE) $(HANDOFF_WORK)/smmu_tu/sdc.stamp
 $(HANDOFF_DIR)/smmu/MANIFEST: $(HANDOFF_TOP_LAYOUT).gds $(SMMU_VIEWS)/views.stamp $(HANDOFF_WORK)/smmu/sdc.stamp
 
 $(HANDOFF_DIR)/%/MANIFEST:
@@ -122,8 +126,19 @@ handoff: $(HANDOFF_DIR)/smmu_tu/MANIFEST $(HANDOFF_DIR)/smmu/MANIFEST
 	  head -1 $(HANDOFF_DIR)/$$level/MANIFEST | sed "s/^/$$level: /"; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  for level in smmu_tu:$(TU_VIEWS) smmu:$(SMMU_VIEWS); do \
+	  for level in smmu_tu:$(HANDOFF_TU_VIEWS) smmu:$(SMMU_VIEWS); do \
 	    line=$$(grep -h '^views:' $${level#*:}/$$corner.log) || exit 1; \
 	    echo "$${level%%:*} $${line#views: }"; \
 	  done; \
 	done
+
+# The release set: the layouts after the kit-update ECO, with their views,
+# parasitics and libraries on the updated kit.
+.PHONY: handoff-eco
+handoff-eco: eco
+	env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff \
+	  HANDOFF_DIR=$(BUILD)/handoff/eco SMMU_VIEWS=$(ECO_WORK)/smmu/views \
+	  HANDOFF_TU_LAYOUT=$(ECO_TU_FINAL)/smmu_tu HANDOFF_TOP_LAYOUT=$(ECO_TOP_FINAL)/smmu \
+	  HANDOFF_TU_VIEWS=$(ECO_TU_VIEWS) HANDOFF_TU_VIEWS_DONE=$(ECO_TU_VIEWS_DONE) \
+	  HANDOFF_RCX_RULES=$(ECO_RCX_RULES) HANDOFF_TECH_LEF=$(ECO_TECH_LEF) \
+	  HANDOFF_CELL_LIB_slow=$(ECO_LIB_slow) HANDOFF_CELL_LIB_fast=$(ECO_LIB_fast) HANDOFF_CELL_LIB_typ=$(ECO_LIB_typ)
