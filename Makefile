@@ -82,15 +82,17 @@ ci: ci-smmu_tu
 # views for chip integration
 -include $(ROOT)/flow/handoff.mk
 
-# Sign-off of both levels from the sources: layouts to GDS, the sign-off
-# command on the partition and then on the top, and the project's own checks.
-# Every step runs even when an earlier one failed, and the target fails if any
-# did.
+# Sign-off of both levels from the sources: layouts to GDS and the kit-update
+# ECO on them, the sign-off command on the partition and then on the top,
+# before and after the ECO, and the project's own checks on both. Every step
+# runs even when an earlier one failed, and the target fails if any did.
 SIGNOFF_DIR := $(BUILD)/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS ?= smmu_tu smmu smmu_tu-eco smmu-eco
 SIGNOFF_CHECKS ?= smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck \
-	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs
+	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs \
+	eco-counts eco-checks
 
 .PHONY: layouts signoff
 layouts: smmu_tu-final smmu_tu-floorplan-check smmu_tu-views smmu-final smmu-check
@@ -99,10 +101,11 @@ signoff:
 	mkdir -p $(SIGNOFF_DIR)
 	failed=; \
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
-	for level in smmu_tu smmu; do \
-	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level signoff/$$level.toml > $(SIGNOFF_DIR)/$$level.log 2>&1; \
-	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
-	  grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$$level.log || failed="$$failed signoff:$$level"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$config signoff/$$config.toml > $(SIGNOFF_DIR)/$$config.log 2>&1; \
+	  tail -1 $(SIGNOFF_DIR)/$$config.log; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_DIR)/$$config.log || failed="$$failed signoff:$$config"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

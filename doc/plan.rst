@@ -1129,7 +1129,19 @@ with the signed-off layout.
 An instance that stands in for a banned one at its place counts as its
 replacement. That covers a chain of buffers for a delay cell, a two-cell or
 tied form for a four-input AND-OR-invert gate, and a drive-2 cell for a drive-1
-one. Any other change counts toward the 5%. A trial run of the ECO script on
+one. A stand-in is at its place when each of its cells lies within 20 um (x
+and y distances added, about five rows) of the banned instance's origin after
+legalization. Any other change counts toward the 5%, and so does a stand-in
+that lies farther off or that repair resized afterwards.
+
+The update's Liberty files are copies of the kit's without the banned cells,
+so a banned instance that the ECO missed stops every timing step at the link.
+The signed-off netlists hold banned cells, so the frozen RTL is synthesized
+again on the derived library as the reference that sign-off compares the
+ECO's layouts with. The ECO's sign-off configurations take the derived
+libraries, technology LEF and extraction rules for every corner, and a
+[frozen] table that holds ports, pins, their order and the outline to the
+signed-off layout. A trial run of the ECO script on
 the first routed database of each level reports both counts before closure.
 
 Verification

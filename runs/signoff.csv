@@ -32,3 +32,18 @@ smmu_tu,setup_slack_ns,0.182801
 smmu_tu,synth_cells,15949
 smmu_tu,timed_endpoints,22242
 smmu_tu,wire_length_um,1.85608e+06
+smmu_tu-eco,bench_cycles,1560
+smmu_tu-eco,bench_hit_translations_per_cycle,1
+smmu_tu-eco,bench_utlb_hit_cycles,3
+smmu_tu-eco,cell_area_um2,532897
+smmu_tu-eco,core_area_um2,814100
+smmu_tu-eco,die_area_um2,849139
+smmu_tu-eco,excepted_endpoints,0
+smmu_tu-eco,exceptions,4
+smmu_tu-eco,hold_slack_ns,0.063281
+smmu_tu-eco,period_ns,8.695
+smmu_tu-eco,power_mw,12.4904
+smmu_tu-eco,setup_slack_ns,0.228518
+smmu_tu-eco,synth_cells,15325
+smmu_tu-eco,timed_endpoints,22242
+smmu_tu-eco,wire_length_um,1.90496e+06
