@@ -1,0 +1,441 @@
+Kit-update ECO on the signed-off layouts
+========================================
+
+The kit update was applied as an ECO to the layouts that signed off at commit
+89460b9, as ``make layouts`` left them in ``build/smmu_tu/final`` and
+``build/smmu/final``. Both levels reached a routed, filled database and a
+merged GDS with no banned instance left, no router, antenna or wiring fault,
+the outline, pins and blocks unchanged, and setup and hold met in both modes
+at all three corners under the new capacitance. The changes beyond the
+stand-ins are 0.24% of the partition's instances and 1.61% of the top's,
+against the 5% limit. Whole sign-off runs of both ECO levels
+(``signoff/smmu_tu-eco.toml`` and ``signoff/smmu-eco.toml``) gave SIGNOFF
+PASS.
+
+The run used six threads pinned to six cores, with the frozen layouts held
+back from remaking::
+
+    make -o build/smmu_tu/final/smmu_tu.odb ... eco eco-reports eco-counts
+    make eco-checks
+
+Flow
+----
+
+Each level's ECO starts from a copy of its signed-off database and keeps to
+the flow's variant ``eco``, in stages that each save a database:
+
+1. ``eco_1_standins.odb``: every banned instance is replaced at its place,
+   timed on the kit's own libraries, so that each four-input gate can be split
+   by the slack at its inputs. Only the stand-ins are legalized, and their
+   nets are routed again.
+2. ``6_1_fill.odb``: repair of slew, capacitance, setup and hold on the
+   derived libraries and the new wires, with one timing scene for each of the
+   modes ``func`` and ``shift`` at the slow and fast corners, so that hold is
+   repaired in the shift mode too. Unchanged cells are locked, and the
+   touched nets are routed again, with antennas repaired, until the margins
+   hold. Fill follows.
+3. The flow's final report, on the derived libraries and the new wires, and
+   its GDS merge. At the top the merge takes the partition's GDS after its own
+   ECO.
+4. The partition's views, from the frozen flow's own rule, on the new wires,
+   the derived libraries and the derived technology LEF. The top's ECO is
+   timed with these views.
+
+The derived libraries lack the banned cells, so an instance of one that the
+first stage missed stops the second stage, the final report and every timing
+report at the link.
+
+Kit update
+----------
+
+The derivation found the same six cells as the trial, with the same
+stand-ins, and the same wire models. The Liberty copies of the three corners
+keep 78 of the kit's 84 cells. The router's timer read each copy and the kit's
+library, and the check compared the cell lists::
+
+    sg13g2_stdcell_slow_1p08V_125C: 78 of 84 cells, lost sg13g2_a22oi_1 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_inv_1
+    KIT CHECK PASS: 3 libraries, each without exactly the 6 banned cells
+
+Counts
+------
+
+Instances are compared by name with the frozen DEF, fill left out and
+antenna diodes counted. A stand-in is at its place when it has the planned
+cells and each of them lies within 20 um (x and y distances added) of the
+banned instance's origin after legalization, which is about five rows. A
+stand-in that lies farther off counts as a change, and so does one that repair
+resized afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - ``smmu_tu``
+     - ``smmu``
+   * - instances in the frozen layout
+     - 22,812
+     - 26,342
+   * - banned, ``sg13g2_a22oi_1`` (replaced at place)
+     - 2,002 (1,991)
+     - 1,859 (1,857)
+   * - banned, ``sg13g2_buf_1`` (replaced at place)
+     - 3,119 (3,108)
+     - 6,606 (6,303)
+   * - banned, ``sg13g2_inv_1`` (replaced at place)
+     - 2,269 (2,268)
+     - 1,919 (1,919)
+   * - banned, delay cells
+     - 0
+     - 0
+   * - banned after the ECO
+     - 0
+     - 0
+   * - stand-ins beyond 20 um (farthest)
+     - 22 (29.4 um)
+     - 305 (52.7 um)
+   * - added (hold and repair buffers, diodes, parts of far stand-ins)
+     - 23 (10, 2, 11)
+     - 116 (104, 10, 2)
+   * - removed
+     - 0
+     - 0
+   * - resized (repair, far stand-ins)
+     - 31 (9, 22)
+     - 307 (2, 305)
+   * - changes as a share of instances
+     - 0.24%
+     - 1.61%
+   * - unchanged cells moved
+     - 0
+     - 0
+   * - outline, rows, pins, macros and partitions changed
+     - none
+     - none (15 blocks)
+
+As in the trial, the top's far stand-ins are the buffers of the full strip
+along the west edge, which grow by a site and are pushed past the locked
+cells.
+
+Timing
+------
+
+The first three columns come from the ECO's own sessions, which extract with
+the flow's cut resistances. The last is the sign-off command's slack check on
+the ECO's result, with the derived libraries and extraction rules named as
+its corners' libraries and rules.
+
+.. list-table:: ``smmu_tu``, worst slack (ns)
+   :header-rows: 1
+
+   * - Mode, check, corner
+     - frozen, kit wires
+     - frozen, new wires
+     - after ECO
+     - after ECO, sign-off
+   * - func setup, slow
+     - +0.415
+     - +0.222
+     - +0.199
+     - +0.239
+   * - func setup, typical
+     - +1.141
+     - +1.053
+     - +1.195
+     - +1.023
+   * - func setup, fast
+     - +1.577
+     - +1.521
+     - +1.598
+     - +1.346
+   * - func hold, slow
+     - +0.138
+     - +0.135
+     - +0.159
+     - +0.177
+   * - func hold, typical
+     - +0.078
+     - +0.077
+     - +0.093
+     - +0.109
+   * - func hold, fast
+     - +0.040
+     - +0.041
+     - +0.051
+     - +0.063
+   * - shift setup, slow
+     - +17.332
+     - +17.263
+     - +17.368
+     - +17.454
+   * - shift hold, slow
+     - +0.138
+     - +0.135
+     - +0.159
+     - +0.177
+   * - shift hold, typical
+     - +0.078
+     - +0.077
+     - +0.093
+     - +0.109
+   * - shift hold, fast
+     - +0.040
+     - +0.041
+     - +0.051
+     - +0.063
+
+.. list-table:: ``smmu``, worst slack (ns), with the partition's views of the same column
+   :header-rows: 1
+
+   * - Mode, check, corner
+     - frozen, kit wires
+     - frozen, new wires
+     - after ECO
+     - after ECO, sign-off
+   * - func setup, slow
+     - +0.282
+     - +0.221
+     - +0.329
+     - +0.602
+   * - func setup, typical
+     - +1.663
+     - +1.627
+     - +1.593
+     - +1.792
+   * - func setup, fast
+     - +2.369
+     - +2.339
+     - +2.247
+     - +2.362
+   * - func hold, slow
+     - +0.249
+     - +0.250
+     - +0.267
+     - +0.248
+   * - func hold, typical
+     - +0.140
+     - +0.139
+     - +0.150
+     - +0.118
+   * - func hold, fast
+     - +0.070
+     - +0.069
+     - +0.070
+     - +0.032
+   * - shift setup, slow
+     - +16.326
+     - +16.304
+     - +16.384
+     - +16.586
+   * - shift hold, slow
+     - +0.249
+     - +0.250
+     - +0.267
+     - +0.248
+   * - shift hold, typical
+     - +0.140
+     - +0.139
+     - +0.150
+     - +0.118
+   * - shift hold, fast
+     - +0.070
+     - +0.069
+     - +0.070
+     - +0.032
+
+Total negative slack is 0 in every cell of both tables, and no limit of slew,
+capacitance or fanout is broken. The frozen top is timed with the frozen
+partition's views, which were written on the kit's wires. The sign-off
+command read 0.183 and 0.046 ns of setup and hold on the frozen partition and
+0.246 and 0.028 ns on the frozen top.
+
+Under the new wires the partition's worst setup slack fell from +0.415 to
++0.222 ns, and the micro-TLB compare from ``u_request_select.key_addr`` to
+the ``m_axi_`` request registers became the worst path. The stand-ins took it
+to +0.091 ns, and repair won it back to +0.199 ns with 9 resized cells and 10
+hold buffers in two rounds. The same path, to ``u_m_aw.out_data[37]``, is the
+worst at sign-off. The top needed no setup repair, because its drive-2
+stand-ins drive the long translated buses faster than the drive-1 buffers
+did. Its worst setup path at sign-off runs from ``u_tu0`` to
+``m0_axi_wdata[53]``, and its worst hold end lies between two walker stream
+registers (+0.032 ns at the fast corner). At the top, hold repair added 98
+buffers at ends that met hold narrowly (+0.035 ns at the fast corner after
+the stand-ins), and design repair added 6 buffers and resized 2 cells for one
+capacitance miss that the swaps left.
+
+The ECO's sessions and the sign-off do not agree on setup by a fixed amount.
+They differ in the cut resistances and in the register that each places the
+port budgets on, since the sign-off times each corner in a session of its
+own. On the frozen partition the sign-off read 0.23 ns less than the ECO's
+sessions, and on the ECO's result 0.04 ns more.
+
+Layout and targets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``smmu_tu`` frozen
+     - ``smmu_tu`` after ECO
+     - ``smmu`` frozen
+     - ``smmu`` after ECO
+   * - standard-cell area, fill and decap left out (um2)
+     - 508,460
+     - 532,897
+     - 402,634
+     - 432,635
+   * - utilization, final layout
+     - 62.5%
+     - 65.5%
+     - 53.8%
+     - 54.8%
+   * - hold buffer share of cell area
+     - 1.22%
+     - 1.44%
+     - 4.02%
+     - 4.74%
+   * - router violations, antenna violations, wiring faults
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - partition view latency, slow corner (ns)
+     - 0.624
+     - 0.642
+     - -
+     - -
+
+Utilization is judged on the placed design, which the ECO keeps, so it stays
+at 58.3% and 51.7% within the plan's three points. The partition's abstract
+has the same size and pin shapes as the frozen one. Only the antenna figures
+of its pins changed.
+
+Own checks
+----------
+
+``make eco-checks`` ran every check of ``make signoff`` on the ECO's netlists,
+layouts, views, derived libraries and new wires, and all passed in under
+three minutes::
+
+    SCAN SHIFT PASS smmu_tu: 4 chains of 1305 to 1307 flops, 2870 shift cycles
+    SCAN SHIFT PASS smmu: 21 chains of 91 to 1307 flops, 3308 shift cycles on clk and pclk in turn
+    RESET CHECK PASS smmu_tu: 14 control outputs known in each of 1000 cycles after a 100 ns reset
+    RESET CHECK PASS smmu: 48 control outputs known at each clk and pclk edge for 1000 clk cycles after a 100 ns reset
+    PASS  flat setup, func slow                        WNS +0.134 ns, TNS 0.000 ns
+    PASS  flat hold, func fast                         worst +0.035 ns, TNS 0.000 ns
+    PASS  channels between partitions                  u_tu0-u_tu1 56.70, u_tu1-u_tu2 56.70, u_tu2-u_tu3 56.70 um (at most 60), widest 56.70 um
+    PASS  hold buffers, smmu                           4.74% of 432635 um2 (under 8%; 2251 hold* buffers and 0 delay cells, 20519 um2)
+    PASS  macro clock advance, func slow               0.994 ns ahead of the top's registers (plan 0.90 to 1.20 ns)
+    PASS  partition registers against the top's, func slow u_tu0 +0.060, u_tu1 +0.070, u_tu2 -0.021, u_tu3 -0.019 ns (within 0.174 ns)
+    PASS  macro input hold, func fast                  worst +0.208 ns at u_stream_cache.u_macro/A_DIN[34] over 544 timed pins
+    GATE SIM FAULTS PASS: all 11 faulty inputs rejected
+
+Flat timing passed in both modes at both corners, and the clock checks, the
+utilization of both levels and the hold share of the partition passed too.
+The 17 bad inputs of the timing and layout checks were each rejected by the
+check that they name.
+
+Run times
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``smmu_tu`` (s)
+     - ``smmu`` (s)
+   * - kit update and the check of its libraries, once
+     - 6
+     -
+   * - stand-ins, with their routing
+     - 37
+     - 22
+   * - repair, routing and fill
+     - 9
+     - 7
+   * - final report and GDS merge
+     - 9
+     - 12
+   * - partition views
+     - 6
+     -
+   * - timing reports of both levels, counts
+     - 27
+     -
+   * - own checks of both levels
+     - 159
+     -
+   * - sign-off slack and electrical checks
+     - 39
+     - 43
+
+Sign-off
+--------
+
+The first whole run of the partition's ECO failed three checks, because the
+configuration named the signed-off synthesized netlist, which holds banned
+cells that the derived libraries lack::
+
+    FAIL  size         1 of 2 items passed
+            fail mapped: 3 cell types with no Liberty and no [[macro]] entry: sg13g2_a22oi_1, sg13g2_buf_1, sg13g2_inv_1
+    ERROR equiv        0 of 1 items passed
+    ERROR gatesim      11 of 12 items passed
+
+An earlier run of the ``frozen`` check alone had stopped on the netlist, where
+a stand-in's net and its second cell shared a name. The stand-ins' nets now
+take names of their own, and the frozen RTL is synthesized again on the
+derived library (``make eco-synth``, 15,475 and 9,520 cells) as the
+reference. Both levels then passed whole runs on the sources of commit
+cee6018, on twelve threads::
+
+    SIGNOFF PASS smmu_tu-eco: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    SIGNOFF PASS smmu-eco: 31 passed; not applicable: rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``smmu_tu-eco``
+     - ``smmu-eco``
+   * - setup slack, slow corner
+     - +0.229 ns
+     - +0.602 ns
+   * - hold slack, worst corner
+     - +0.063 ns
+     - +0.032 ns
+   * - static IR drop
+     - 0.07%
+     - 0.18%
+   * - power on the workload run
+     - 12.5 mW
+     - 72.8 mW
+   * - frozen: cells added, resized, moved
+     - 2,012, 7,398, 3,320
+     - 1,963, 10,386, 4,994
+
+The ``frozen`` check held ports, pins, their order and the outline to the
+signed-off layouts. Its counts include the stand-ins, which the project's
+count script sets apart.
+
+Failed and unchecked
+--------------------
+
+Each new check was seen to fail on a bad input. The library check failed on a
+slow copy that kept ``sg13g2_inv_1`` and on a fast copy that also lost
+``sg13g2_nand2_1``, and the timer stopped on a typical copy cut short
+(``STA-0164``). The count script failed on the frozen DEF given as the result
+(``7390 banned instances remain``), on a top DEF with one pin moved by a site
+(``pins differ from the frozen layout``), on one with a shared-TLB macro moved
+by 4.8 um (``1 macros or partitions changed``), and on a partition with every
+``sg13g2_sdfrbpq_1`` resized (``22.92% of instances changed, over 5.00%``).
+The timing report failed on the frozen partition under the limits
+(``ECO TIMING FAIL frozen_limits: banned_instances 7390``) and, on the derived
+libraries, at the link (``instances of cells that the libraries lack``).
+
+These were not run or not checked:
+
+- the router's stop on a pin without access (``DRT-1231``), whose handling
+  in the ECO never ran, because the router did not stop
+- the antenna rule across the partition's edge in the merged GDS with the
+  stricter deck, since the diode step for new gates on partition outputs
+  found none

@@ -14,33 +14,37 @@ partition `smmu_tu` and eleven SRAM macros.
 
 ## Targets and results
 
-Both levels are signed off on the original kit: `make signoff` from a clean
-checkout of commit a0c051a gave SIGNOFF PASS at the partition and at the top,
-and the project's own checks passed ([record](runs/make_signoff.rst)). Figures
-are from that run unless another run is named.
+The design is signed off on the original kit and again after the kit update,
+which was applied as an ECO on the signed-off layouts. Whole sign-off runs
+gave SIGNOFF PASS for `smmu_tu` and `smmu` ([record](runs/make_signoff.rst))
+and for `smmu_tu-eco` and `smmu-eco` ([record](runs/eco.rst)), and the
+project's own checks passed on both. Figures are from those runs unless
+another run is named. The second figure of a pair is after the ECO, under the
+updated kit's capacitance and libraries.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured, original kit / after the ECO | Run |
 |---|---|---|---|
 | micro-TLB hit latency | at most 4 cycles | 3 | top testbench `directed`, partition testbench `workload` |
 | translations per cycle on hits | at least 1.0 per unit | 1.000, lowest of the four units | top testbench `workload` |
 | shared-TLB hit latency | at most 10 cycles | 7 beyond the micro-TLB hit (10 port to port) | top testbench `directed` |
-| setup, slow corner, 8.695 ns, 0.26 ns uncertainty | 0 or better | +0.183 ns partition, +0.246 ns top | sign-off `slack` |
-| hold, slow and fast corners, 50 ps uncertainty | 0 or better | +0.046 ns partition, +0.028 ns top | sign-off `slack` |
+| setup, slow corner, 8.695 ns, 0.26 ns uncertainty | 0 or better | partition +0.183 / +0.229 ns, top +0.246 / +0.602 ns | sign-off `slack` |
+| hold, slow and fast corners, 50 ps uncertainty | 0 or better | partition +0.046 / +0.063 ns, top +0.028 / +0.032 ns | sign-off `slack` |
 | port budgets (AXI 3.5, 4.3 and 3.9 ns, APB 8 ns) | as specified | as specified, no easier | sign-off `sdc` |
-| flat timing across the hierarchy | 0 or better | setup +0.345 ns, hold +0.028 ns | [flat timing](runs/checks.rst) |
-| utilization | 58% partition, 52% top, as placed | 58.3%, 51.7% (62.5% and 53.8% routed) | [target checks](runs/checks.rst) |
-| outline | about 1.5 times as wide as tall | 3,156.00 x 2,079.00 um, 1.52 | floorplan check, sign-off `goals` |
+| flat timing across the hierarchy | 0 or better | setup +0.345 / +0.134 ns, hold +0.028 / +0.035 ns | [flat timing](runs/checks.rst), [ECO](runs/eco.rst) |
+| utilization | 58% partition, 52% top, as placed | 58.3%, 51.7% (routed 62.5% / 65.5% and 53.8% / 54.8%) | [target checks](runs/checks.rst) |
+| outline | about 1.5 times as wide as tall, fixed after freeze | 3,156.00 x 2,079.00 um, 1.52, unchanged by the ECO | sign-off `goals` and `frozen` |
 | channels between partitions | at most 60 um | 56.70 um | [target checks](runs/checks.rst) |
-| static IR drop | 3% per rail, 1% partition and 2% top | 0.07% partition, 0.17% top | sign-off `ir` |
-| hold buffers | under 8% of cell area at each level | 1.22% partition, 4.02% top | [target checks](runs/checks.rst) |
-| macro clock advance, slow corner | 0.9 to 1.2 ns | 0.969 ns | [target checks](runs/checks.rst) |
-| partitions' registers against the top's | within 0.174 ns | -0.029 to +0.060 ns | [target checks](runs/checks.rst) |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.07% / 0.07%, top 0.17% / 0.18% | sign-off `ir` |
+| hold buffers | under 8% of cell area at each level | partition 1.22% / 1.44%, top 4.02% / 4.74% | [target checks](runs/checks.rst), [ECO](runs/eco.rst) |
+| macro clock advance, slow corner | 0.9 to 1.2 ns | 0.969 / 0.994 ns | [target checks](runs/checks.rst) |
+| partitions' registers against the top's | within 0.174 ns | -0.029 to +0.060 / -0.021 to +0.070 ns | [target checks](runs/checks.rst) |
 | clock-pin slew | Liberty's limit (the SDC sets none) | 0.159 ns worst, slow corner | [target checks](runs/checks.rst) |
-| scan shift through every chain | every bit out after the chain's length | 21 chains at the top, 4 per partition, pass | [gate simulation](runs/gate_simulation.rst) |
-| four-state reset check | no control output unknown after reset | pass at both levels | [gate simulation](runs/gate_simulation.rst) |
+| scan shift through every chain | every bit out after the chain's length | 21 chains at the top, 4 per partition, pass / pass | [gate simulation](runs/gate_simulation.rst) |
+| four-state reset check | no control output unknown after reset | pass / pass at both levels | [gate simulation](runs/gate_simulation.rst) |
 | coverage | 90% of lines and branches | 99.7% / 99.4% partition, 99.5% / 99.1% top | sign-off `coverage` |
 | cells | about 16,000 partition, 14,000 top, 78,000 as placed | 15,949 and 10,153 synthesized, 101,230 placed | [synthesis](runs/synthesis.rst), [plan](doc/plan.rst) |
-| kit update, banned and changed instances | none banned, at most 5% changed | trial: 0 banned, 0.36% partition, 2.31% top | [trial ECO](runs/eco_trial.rst) |
+| banned instances after the kit update | none | 0 at both levels (7,390 and 10,384 before) | [ECO](runs/eco.rst) |
+| instances changed beyond the replacements | at most 5% at each level | 0.24% partition, 1.61% top | [ECO](runs/eco.rst) |
 
 ## Status
 
@@ -48,19 +52,20 @@ The RTL is frozen as of commit 5d2cc96. The outline is fixed with it and
 stated in the [plan](doc/plan.rst): the partition's die is 1,872.00 x 453.60 um
 (core 1,856.64 x 438.48 um), and the top's die is 3,156.00 x 2,079.00 um (core
 3,121.44 x 2,041.20 um). From here on, an RTL change needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. The kit update leaves the RTL and
+the frozen flow as they are: `make eco` applies it as a scripted stage on the
+signed-off databases, and `make handoff-eco` collects the post-ECO views for
+integration.
 
 The specification ([plan](doc/plan.rst), [interface](doc/interface.rst),
 [integration notes](doc/integration.rst), [design review](doc/design_review.rst))
-covers both levels. The model checks run with `make model`. The trial of the
-kit-update ECO has run on the first routed database of each level. The ECO on
-the signed-off layouts, with its own sign-off, is still open.
+covers both levels. The model checks run with `make model`.
 
 Open weaknesses: the placed design holds about 30% more cells than the planned
-78,000, mostly buffers. Some mutants survive at both levels (listed in the
-sign-off reports), within the bars. The top's hold slack is +0.028 ns at the
-fast corner, on the `scan_in` port paths. Make redoes a stage when its inputs'
-dates change, not only their content.
+78,000, mostly buffers. Five mutants survive (top 10, 20, 101 and 104,
+partition 15); the [record](runs/mutants.rst) gives the reason for each, within the bars. The
+top's hold slack is +0.028 ns at the fast corner, on the `scan_in` port paths.
+Make redoes a stage when its inputs' dates change, not only their content.
 
 ## Building
 
@@ -76,11 +81,12 @@ from `$PDK_ROOT`.
 | `make smmu_tu-place smmu_tu-views` | places the partition and writes its abstract and timing views |
 | `make smmu-place smmu-check` | places the top and holds it to the floorplan targets |
 | `make layouts` | both levels to GDS, with the floorplan checks and the partition's views |
-| `make signoff` | rebuilds both levels, runs the sign-off command on each, then the project's own checks |
+| `make signoff` | rebuilds both levels and their ECO, runs the sign-off command on each before and after the ECO, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make smmu_tu-eco-trial smmu-eco-trial` | the kit-update ECO on the routed levels, with banned and changed counts |
+| `make eco eco-counts eco-checks` | the kit-update ECO on the signed-off levels, its banned and changed counts, and the own checks on its result |
+| `make handoff-eco` | the same views as `make handoff`, from the layouts after the ECO |
 | `make model` | runs the model checks of the link protocol and the unit's pipeline |
 | `bash .ci/run` | the landing checks |
-| `signoff run signoff/smmu_tu.toml` | sign-off of the partition, then `signoff/smmu.toml` for the top |
+| `signoff run signoff/smmu_tu.toml` | sign-off of the partition, then `signoff/smmu.toml` for the top, and `-eco` for the ECO's layouts |
 
 `build/` may be a link to a cache folder; it is never committed.
