@@ -222,9 +222,10 @@ Views
 
 The block is handed over as one folder for each level, ``smmu`` for the block
 itself and ``smmu_tu`` for the translation-unit partition that it contains
-four times. ``make handoff`` builds both from the routed layouts into
-``build/handoff``. The release set is built from the layouts after the
-kit-update ECO, with that update's extraction rules.
+four times. ``make handoff`` builds both from the signed-off layouts on the
+original kit into ``build/handoff``. The release set comes from the layouts
+after the kit-update ECO, with that update's libraries and extraction rules,
+and ``make handoff-eco`` builds it into ``build/handoff/eco``.
 
 .. list-table::
    :header-rows: 1
