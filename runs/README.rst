@@ -202,6 +202,36 @@ was not reached.
      - 4 tracks
      - 0
      - 402,634
+   * - `kit-update ECO <eco.rst>`_, partition
+     - cee6018
+     - ``smmu_tu-eco``
+     - whole sign-off, SIGNOFF PASS
+     - +0.23
+     - 0
+     - +0.063
+     - -
+     - 0
+     - 532,897
+   * - kit-update ECO, top
+     - cee6018
+     - ``smmu-eco``
+     - whole sign-off, SIGNOFF PASS
+     - +0.60
+     - 0
+     - +0.032
+     - -
+     - 0
+     - 432,635
+   * - `make signoff with the ECO <make_signoff.rst>`_
+     - 257faba
+     - all four
+     - whole sign-off of both levels before and after the ECO, SIGNOFF PASS, own checks pass
+     - +0.18 to +0.60
+     - 0
+     - +0.028 to +0.063
+     - -
+     - 0
+     - -
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow

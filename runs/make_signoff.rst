@@ -1,6 +1,31 @@
 Sign-off build from a clean checkout
 ====================================
 
+Second run, with the kit-update ECO
+-----------------------------------
+
+``make signoff`` was run again on a fresh clone of commit 257faba, which adds
+the ECO to it, with an empty ``build/`` folder and eight threads. It built
+both levels, applied the kit update to them (``make eco``), ran the sign-off
+command on the four configurations, then every own check on the original
+layouts and on the ECO's, and ended with ``make signoff passed`` after
+53 minutes::
+
+    SIGNOFF PASS smmu_tu: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS smmu: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS smmu_tu-eco: 28 passed; not applicable: lock, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS smmu-eco: 30 passed; not applicable: lock, rebuilt, faults, record
+    result PASS   (counts of smmu_tu: 0 banned left, 0.24% changed)
+    result PASS   (counts of smmu: 0 banned left, 1.61% changed)
+    make signoff passed
+
+Every figure equals that of the build in the working checkout, where the
+locked limits compare (LOCK PASS) and the ECO's runs are recorded in the
+record of the ECO. The run renewed the sign-off record with the same values.
+
+First run
+---------
+
 ``make signoff`` was run on a fresh clone of commit a0c051a, with an empty
 ``build/`` folder, eight threads and an empty home folder::
 

@@ -17,6 +17,24 @@ smmu,setup_slack_ns,0.245861
 smmu,synth_cells,10153
 smmu,timed_endpoints,21122
 smmu,wire_length_um,4.48689e+06
+smmu-eco,bench_hit_translations_per_cycle,1
+smmu-eco,bench_stlb_hit_cycles,7
+smmu-eco,bench_utlb_hit_cycles,3
+smmu-eco,bench_workload_from_ns,8283
+smmu-eco,bench_workload_to_ns,16979
+smmu-eco,cell_area_um2,432635
+smmu-eco,core_area_um2,6.37148e+06
+smmu-eco,die_area_um2,6.56132e+06
+smmu-eco,excepted_endpoints,1366
+smmu-eco,exceptions,16
+smmu-eco,hold_slack_ns,0.032484
+smmu-eco,max_delays_ns,48.695
+smmu-eco,period_ns,8.695
+smmu-eco,power_mw,72.7863
+smmu-eco,setup_slack_ns,0.602484
+smmu-eco,synth_cells,9520
+smmu-eco,timed_endpoints,21122
+smmu-eco,wire_length_um,4.52841e+06
 smmu_tu,bench_cycles,1560
 smmu_tu,bench_hit_translations_per_cycle,1
 smmu_tu,bench_utlb_hit_cycles,3
