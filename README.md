@@ -15,10 +15,10 @@ partition `smmu_tu` and eleven SRAM macros.
 ## Targets and results
 
 The design is signed off on the original kit and again after the kit update,
-which was applied as an ECO on the signed-off layouts. Whole sign-off runs
-gave SIGNOFF PASS for `smmu_tu` and `smmu` ([record](runs/make_signoff.rst))
-and for `smmu_tu-eco` and `smmu-eco` ([record](runs/eco.rst)), and the
-project's own checks passed on both. Figures are from those runs unless
+which was applied as an ECO on the signed-off layouts. `make signoff` from a
+clean checkout of commit 257faba gave SIGNOFF PASS for `smmu_tu` and `smmu`
+and for `smmu_tu-eco` and `smmu-eco`, and the project's own checks passed on
+both ([record](runs/make_signoff.rst), [ECO](runs/eco.rst)). Figures are from those runs unless
 another run is named. The second figure of a pair is after the ECO, under the
 updated kit's capacitance and libraries.
 
