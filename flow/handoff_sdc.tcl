@@ -9,7 +9,7 @@ read_db $::env(HANDOFF_DB)
 # The mode's constraints place the port budgets at a register whose clock
 # arrival is nearest the mean at every corner. That choice needs the routed
 # wires, and the file written here names the register, so it stands without
-# the helper that chose it.
+# the procedure that chose it.
 set ::clock_tree_built 1
 foreach corner $::env(HANDOFF_CORNERS) {
     read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)

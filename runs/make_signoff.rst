@@ -108,7 +108,6 @@ Verdict lines of the top::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing wa
     PASS  size         2 of 2 items passed, 2 s
     PASS  design       14 of 14 items passed, 4 s
     PASS  structure    7 of 7 items passed, 12 s
