@@ -86,10 +86,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
-# over 10,000 cells the extra rules are left out, as at a release
-[decks]
-extra_rules = false
-
 # fixed fields of the walk master, as the interface specification sets them
 [[allow]]
 what = "constant_output"
@@ -141,12 +137,7 @@ scheme = "qualified"
 from = ["u_apb_bridge.response_rdata", "u_apb_bridge.response_error"]
 reason = "the response is held on clk from the acknowledge on and is taken on pclk only after the synchronized acknowledge rises"
 
-# outline fixed at RTL freeze: die 3,156.00 x 2,079.00 um, core 3,121.44 x 2,041.20 um
-[[goal]]
-figure = "die_area_um2"
-min = 6561323.5
-max = 6561324.5
-
+# core of the outline fixed at RTL freeze (the die area is a locked limit): die 3,156.00 x 2,079.00 um, core 3,121.44 x 2,041.20 um
 [[goal]]
 figure = "core_area_um2"
 min = 6371483

@@ -83,3 +83,9 @@ max = 4
 [[goal]]
 figure = "bench_stlb_hit_cycles"
 max = 10
+
+# outline at RTL freeze, sized for 52% utilization: die 3,156.00 x 2,079.00 um
+[[goal]]
+figure = "die_area_um2"
+min = 6561323.5
+max = 6561324.5

@@ -1,13 +1,5 @@
-include = ["signoff/smmu.limits.toml", "signoff/smmu.common.toml"]
+include = ["signoff/smmu.limits.toml", "signoff/smmu.common.toml", "signoff/smmu.layout.toml"]
 
-[files]
-synth = "build/synth/smmu/smmu.v"
-def = "build/smmu/final/smmu.def"
-gds = "build/smmu/final/smmu.gds"
-
-# the partition's abstract and timing views, written from its routed database
-[[macro]]
-name = "smmu_tu"
-lef = "build/smmu_tu/views/smmu_tu.lef"
-gds = "build/smmu_tu/final/smmu_tu.gds"
-lib = { slow = "build/smmu_tu/views/smmu_tu_slow.lib", typical = "build/smmu_tu/views/smmu_tu_typ.lib", fast = "build/smmu_tu/views/smmu_tu_fast.lib" }
+# over 10,000 cells the extra rules are left out, as at a release; smmu-drc runs them
+[decks]
+extra_rules = false

@@ -111,12 +111,7 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset comes already synchronized from the top, so it has no synchronizer for test_mode to bypass; the port keeps the scan interface alike at both levels"
 
-# outline fixed at RTL freeze: die 1,872.00 x 453.60 um, core 1,856.64 x 438.48 um
-[[goal]]
-figure = "die_area_um2"
-min = 849138.5
-max = 849139.5
-
+# core of the outline fixed at RTL freeze (the die area is a locked limit): die 1,872.00 x 453.60 um, core 1,856.64 x 438.48 um
 [[goal]]
 figure = "core_area_um2"
 min = 814099

@@ -31,3 +31,9 @@ min = 1.0
 [[goal]]
 figure = "bench_utlb_hit_cycles"
 max = 4
+
+# outline at RTL freeze, sized for 58% utilization: die 1,872.00 x 453.60 um
+[[goal]]
+figure = "die_area_um2"
+min = 849138.5
+max = 849139.5
