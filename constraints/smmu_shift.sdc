@@ -10,6 +10,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# slew limits
+# Data edges stay below the library's 1.263 ns table point, and clock edges
+# within the sign-off bar of 150 ps at typical, scaled to the slow corner.
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # mode
 # shift mode holds the scan enable high
 set_case_analysis 1 [get_ports scan_en]

@@ -66,8 +66,9 @@ ECO_IGNORED_CELLS = sg13g2_fill_* sg13g2_decap_*
 eco_scenes = ECO_KIT=$(ECO_KIT) ECO_MODES="$(ECO_MODES)" \
 	$(foreach mode,$(ECO_MODES),ECO_SDC_$(mode)=$(ROOT)/constraints/$(1)_$(mode).sdc) \
 	ECO_CORNERS="$(5)" ECO_LIBS_slow="$(2)" ECO_LIBS_fast="$(3)" ECO_LIBS_typ="$(4)"
-eco_new_wires = ECO_RC_SCRIPT=$(ECO_RC_SCRIPT) ECO_RCX_RULES=$(ECO_RCX_RULES)
-eco_kit_wires = ECO_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+eco_new_wires = ECO_RC_SCRIPT=$(ECO_RC_SCRIPT) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CUT_LEF=$(ECO_TECH_LEF)
+eco_kit_wires = ECO_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ECO_CUT_LEF=$(TECH_LEF)
 
 # $(call eco_report,NAME,DATABASE,OUT,SETTINGS): slack of every mode and
 # corner, and the limits, in OUT/NAME.txt
@@ -87,7 +88,7 @@ define eco_counts
 	  --reach-um $(ECO_STANDIN_REACH_UM) --out $(2)/counts.txt $(3)
 endef
 
-ECO_SOURCES = $(ECO_DIR)/session.tcl $(ECO_KIT)/checked.txt
+ECO_SOURCES = $(ECO_DIR)/session.tcl $(ROOT)/flow/common/cut_resistance.tcl $(ECO_KIT)/checked.txt
 ECO_FINAL_LIBS = CELL_SLOW_LIB=$(ECO_LIB_slow) CELL_FAST_LIB=$(ECO_LIB_fast) CELL_TYP_LIB=$(ECO_LIB_typ) \
 	RCX_RULES=$(ECO_RCX_RULES) LAYER_PARASITICS_FILE=$(ECO_RC_SCRIPT)
 

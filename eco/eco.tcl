@@ -54,8 +54,20 @@ start_edits
 # before. Every scene counts, so hold is repaired in the shift mode too. A
 # round closes when every scene keeps the margins and no limit is broken.
 set rounds $::env(ECO_ROUNDS)
+# Both modes hold scan_en constant, so the timer gives its tree no slew, while
+# sign-off still judges it. Its case is lifted for the repair of slew and load.
+set scan_enable {func 0 shift 1}
 for {set round 1} {$round <= $rounds} {incr round} {
+    dict for {mode value} $scan_enable {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
     repair_design
+    dict for {mode value} $scan_enable {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
+    set_mode [lindex $::env(ECO_MODES) 0]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
     if {[info exists ::env(ECO_PARTITION_CELL)]} {

@@ -2,6 +2,7 @@
 # libraries, constraints and wire models that the environment names
 set block ""
 set scenes {}
+source [file join [file dirname [info script]] .. flow common cut_resistance.tcl]
 
 proc read_libraries {} {
     foreach corner $::env(ECO_CORNERS) {
@@ -54,6 +55,7 @@ proc extract {name} {
 proc load_design {database name} {
     read_libraries
     read_db $database
+    kit_cut_resistances $::env(ECO_CUT_LEF)
     set ::block [ord::get_db_block]
     set ::clock_tree_built 1
     source $::env(ECO_RC_SCRIPT)

@@ -19,6 +19,10 @@ sdc = ["constraints/smmu_func.sdc"]
 name = "shift"
 sdc = ["constraints/smmu_shift.sdc"]
 
+# the constraints' data slew limit; clock paths are held to 0.25 ns there
+[timing]
+max_slew_ns = 1.0
+
 # interrupt and scan ports, which the specification's budgets leave out
 [[timing.port]]
 name = "irq"

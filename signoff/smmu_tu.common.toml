@@ -8,6 +8,10 @@ sdc = ["constraints/smmu_tu_func.sdc"]
 name = "shift"
 sdc = ["constraints/smmu_tu_shift.sdc"]
 
+# the constraints' data slew limit; clock paths are held to 0.25 ns there
+[timing]
+max_slew_ns = 1.0
+
 # port budgets of the partition, the first split of the top's budgets
 [[timing.port]]
 name = "s_axi_*"

@@ -150,3 +150,16 @@ checks-bad-inputs: $(CHECK_BAD)/made.stamp
 	$(call expect_failure,macro_hold,macro input hold,\
 	  $(call check_session,macro_hold,smmu,func,fast,_bad_hold,CHECK_SDC=$(CHECK_CASES)/smmu_func_hold_margin.sdc)) \
 	exit $$missed
+
+# slew at the loads of every net, by bins, for the records
+.PHONY: smmu_tu-slews smmu-slews
+smmu_tu-slews smmu-slews: THREADS = $(CHECK_THREADS)
+smmu_tu-slews: $(CHECK_WORK)/smmu_tu/extracted.stamp
+	@mkdir -p $(CHECK_REPORTS) $(CHECK_LOGS); failed=0; \
+	$(call check_sessions,slew_report,smmu_tu) \
+	exit $$failed
+
+smmu-slews: $(CHECK_WORK)/smmu/extracted.stamp $(CHECK_WORK)/smmu_tu/extracted.stamp
+	@mkdir -p $(CHECK_REPORTS) $(CHECK_LOGS); failed=0; \
+	$(call check_sessions,slew_report,smmu) \
+	exit $$failed

@@ -81,13 +81,15 @@ export MAX_ROUTING_LAYER = Metal5
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at
 # most eight sinks. The memories hang on a tree of their own, which is clocked
 # ahead of the registers by the advance that their data-input hold asks for.
+# The tree aims at the middle of the plan's window of 0.9 to 1.2 ns, because
+# the advance fell by about 0.1 ns from the tree's estimate to the routed wires.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_MAX_SKEW = 0.15
 export SMMU_CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} \
 	-root_buf sg13g2_buf_16 $(PNR_CTS_ARGS)
 export SMMU_MEMORY_ROOT_BUFFER = sg13g2_buf_16
-export SMMU_MACRO_ADVANCE = 0.9
+export SMMU_MACRO_ADVANCE = 1.05
 export SMMU_MACRO_TRIM_BUFFER = sg13g2_buf_4
 export SMMU_MACRO_TRIM_STEP = 0.13
 export SMMU_PARTITION_TRIM_BUFFER = sg13g2_buf_4
@@ -119,6 +121,11 @@ export SMMU_MEMORY_OUTPUT_REACH = 150
 export SMMU_MEMORY_OUTPUT_BUFFER = sg13g2_buf_4
 
 # detailed route, fill and GDS
+# The repair on extracted wires keeps a margin, because sign-off's extraction at
+# the slow corner gave a weak driver 14% more slew than the flow's (1.031
+# against 0.905 ns on a buf_1 with 137 fF).
+export SMMU_ECO_SLEW_MARGIN = 20
+export SMMU_ECO_CAP_MARGIN = 20
 export PRE_DETAIL_ROUTE_TCL = $(SMMU_FLOW)/pre_detail_route.tcl
 # Decap cells break rule M1.b of the kit's deck, so rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -109,8 +109,20 @@ $(SMMU_ROUTED)/5_1_grt.odb: $(SMMU_ROUTED)/4_cts.odb $(SMMU_FLOW)/pre_global_rou
 $(SMMU_ROUTED)/5_route.odb: $(SMMU_ROUTED)/5_1_grt.odb $(SMMU_FLOW)/pre_detail_route.tcl
 	$(SMMU_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(SMMU_ROUTED)/6_final.odb: $(SMMU_ROUTED)/5_route.odb
-	$(SMMU_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# slew and load repaired on extracted wires, by an ECO on the routed design
+# in the kit-update's routing session
+SMMU_ROUTED_ECO = $(SMMU_WORK)/routed_eco
+$(SMMU_ROUTED)/6_1_fill.odb: $(SMMU_ROUTED)/5_route.odb $(SMMU_FLOW)/routed_eco.tcl $(PROJECT_ROOT)/eco/session.tcl \
+		$(PROJECT_ROOT)/flow/common/cut_resistance.tcl
+	cp $(SMMU_ROUTED)/5_route.sdc $(SMMU_ROUTED)/6_1_fill.sdc
+	$(SMMU_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/routed_eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_START_DB=$< ECO_OUT=$(SMMU_ROUTED_ECO) ECO_SESSION=$(PROJECT_ROOT)/eco/session.tcl \
+	  ECO_ADJUST_PREFIX=SMMU ECO_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_CUT_LEF=$(TECH_LEF) \
+	  $(call eco_scenes,smmu,$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(SMMU_TU_VIEWS)/smmu_tu_slow.lib,\
+	    $(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(SMMU_TU_VIEWS)/smmu_tu_fast.lib,,slow fast)
+
+$(SMMU_ROUTED)/6_final.odb: $(SMMU_ROUTED)/6_1_fill.odb
+	$(SMMU_ROUTE_ORFS) do-6_final.sdc do-6_report
 
 $(SMMU_ROUTED)/6_final.gds: $(SMMU_ROUTED)/6_final.odb $(SMMU_TU_GDS)
 	$(SMMU_ROUTE_ORFS) SMMU_TU_GDS=$(SMMU_TU_GDS) do-gds

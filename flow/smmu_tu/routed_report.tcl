@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     switch -glob -- [$inst getName] {
         hold* { set kind hold }
         clkbuf* - clkload* { set kind clock }
-        ANTENNA* { set kind antenna }
+        ANTENNA* - input_antenna_* { set kind antenna }
         default { set kind other }
     }
     if {[string match sg13g2_dlygate* $name]} {

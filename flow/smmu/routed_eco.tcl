@@ -1,0 +1,47 @@
+set out $::env(ECO_OUT)
+file mkdir $out
+source $::env(ECO_SESSION)
+set banned {}
+set ::env(ECO_ANTENNA_MARGIN) $::env(SMMU_ANTENNA_MARGIN)
+
+# The wires on global routes gave some nets less than half of their extracted
+# load, such as hold inverters on memory inputs and memory outputs with a
+# repair buffer beyond the macro's halo. Slew and load are therefore repaired
+# once more on the routed design, on extracted wires.
+load_design $::env(ECO_START_DB) routed
+require_linked
+write_figures routed
+
+record_start_instances
+routing_layers
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+start_edits
+
+# Both modes hold scan_en constant, so the timer gives its tree no slew, while
+# sign-off still judges it. Its case is lifted for the repair.
+set scan_enable {func 0 shift 1}
+dict for {mode value} $scan_enable {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin $::env(SMMU_ECO_SLEW_MARGIN) -cap_margin $::env(SMMU_ECO_CAP_MARGIN)
+dict for {mode value} $scan_enable {
+    set_mode $mode
+    set_case_analysis $value [get_ports scan_en]
+}
+set_mode [lindex $::env(ECO_MODES) 0]
+lassign [finish_edits repaired] markers violations
+extract repaired
+write_figures repaired
+
+# fill, supplies and results
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set wiring [check_wiring]
+puts "wiring faults: $wiring"
+if {$markers || $violations || $wiring} {
+    error "the repair left $markers router and $violations antenna violations, and $wiring wiring faults"
+}
+write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
