@@ -13,11 +13,16 @@ SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 SYNTH_REF_CMD = $(SYNTH_EXE) ref
 SYNTH_COUNT_CMD = $(SYNTH_EXE) counts
+SYNTH_VERSION = $(eval SYNTH_VERSION := $$(shell $(SYNTH_EXE) --version 2>&1))$(SYNTH_VERSION)
 
 # the router runs the flow's stock scripts
 PNR_EXE := /usr/local/bin/laypnr
 export OPENROAD_EXE := $(PNR_EXE)
 PNR_CMD = $(PNR_EXE) -no_init -threads $(THREADS) -exit
+PNR_VERSION = $(eval PNR_VERSION := $$(shell $(PNR_EXE) -version 2>&1))$(PNR_VERSION)
+# the flow's scripts print no version, so their digest stands in for one
+FLOW_VERSION = $(eval FLOW_VERSION := $$(call hash_files,$(FLOW_HOME)/Makefile \
+	$(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.sh $(FLOW_HOME)/scripts/*.mk)))$(FLOW_VERSION)
 
 # pictures come from the open tool, which reads the router's DEF but not its database
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
