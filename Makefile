@@ -7,6 +7,44 @@ include $(ROOT)/flow/common/kit.mk
 .PHONY: all synth model ci
 all: synth
 
+# A target whose recipe fails is removed, so that it never looks up to date.
+.DELETE_ON_ERROR:
+
+# content digests
+# Each stage depends on a stamp that holds one digest of what it reads from the
+# checkout and the kit, its settings and its tools' versions, with paths taken
+# from the checkout's root. Every run brings the stamps up to date and rewrites
+# one only when its digest changes, so that a new checkout over a kept build, or
+# a touched file, redoes nothing. Outputs of other stages stay prerequisites by
+# date.
+from_root = $(subst $(ROOT)/,,$(1))
+
+# $(call hash_files,FILES)
+hash_files = $(shell cd $(ROOT) && hashes=$$(sha256sum $(call from_root,$(1))) \
+	&& echo "$$hashes" | sha256sum | cut -d' ' -f1)$(if $(filter 0,$(.SHELLSTATUS)),,$(error cannot read $(1)))
+
+# $(call digest_update,STAMP,FILES,SETTINGS)
+# A file that is missing enters the digest as missing, so that make -n can
+# look past a stage that has not yet written it. The stage itself then fails.
+digest_update = $(shell mkdir -p $(dir $(1)) && cd $(ROOT) \
+	&& { $(if $(2),sha256sum $(call from_root,$(2)) 2>&1;) printf '%s\n' '$(call from_root,$(3))'; } | sha256sum | cut -d' ' -f1 > $(1).new \
+	&& { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })$(if $(filter 0,$(.SHELLSTATUS)),,$(error cannot write $(1)))
+
+# The recipe is made of functions alone, which make runs under -n as well and
+# which print nothing. The + has make read the stamp's date again afterwards,
+# where -n would otherwise take the stamp as new.
+.PHONY: digest-force
+digest-force:
+
+%.sha256: digest-force
+	+$(call digest_update,$@,$(DIGEST_FILES),$(DIGEST_SETTINGS))
+
+# make -n carried into the inner runs that start without the outer flags
+DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
+
+# constraints source the sign-off command's helper
+SDC_HELPER := /opt/signoff/sdc.tcl
+
 # sources
 COMMON_RTL := $(wildcard $(ROOT)/rtl/common/*.sv)
 TU_RTL ?= $(wildcard $(ROOT)/rtl/tu/*.sv)
@@ -15,8 +53,13 @@ TU_SOURCES := $(COMMON_RTL) $(TU_RTL)
 TOP_SOURCES := $(COMMON_RTL) $(TU_RTL) $(TOP_RTL)
 UTLB_ENTRIES ?=
 
+# each list is hashed once a run, for whichever stages read it
+TU_RTL_DIGEST = $(eval TU_RTL_DIGEST := $$(call hash_files,$$(TU_SOURCES)))$(TU_RTL_DIGEST)
+TOP_RTL_DIGEST = $(eval TOP_RTL_DIGEST := $$(call hash_files,$$(TOP_RTL)))$(TOP_RTL_DIGEST)
+
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIGESTS = $(SYNTH_DIR)/digests
 TU_NETLIST := $(SYNTH_DIR)/smmu_tu/smmu_tu.v
 TOP_NETLIST := $(SYNTH_DIR)/smmu/smmu.v
 
@@ -26,23 +69,33 @@ synth: $(TU_NETLIST) $(TOP_NETLIST)
 synth-smmu_tu: $(TU_NETLIST)
 synth-smmu: $(TOP_NETLIST)
 
-$(TU_NETLIST): $(TU_SOURCES) $(ROOT)/constraints/smmu_tu_func.sdc $(SYNTH_SCRIPT)
-	mkdir -p $(@D)
-	SYNTH_TOP=smmu_tu SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
-	SYNTH_SOURCES="$(TU_SOURCES)" SYNTH_SDC=$(ROOT)/constraints/smmu_tu_func.sdc \
+TU_SYNTH_SETTINGS = SYNTH_TOP=smmu_tu SYNTH_SDC=$(ROOT)/constraints/smmu_tu_func.sdc \
 	SYNTH_LIBS="$(CELL_SLOW_LIB)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RESETS=rst_n \
-	SYNTH_PARAMETERS="$(if $(UTLB_ENTRIES),UTLB_ENTRIES=$(UTLB_ENTRIES))" \
+	SYNTH_PARAMETERS="$(if $(UTLB_ENTRIES),UTLB_ENTRIES=$(UTLB_ENTRIES))"
+
+$(SYNTH_DIGESTS)/smmu_tu.sha256: DIGEST_FILES = $(ROOT)/constraints/smmu_tu_func.sdc $(SDC_HELPER) $(SYNTH_SCRIPT) \
+	$(CELL_SLOW_LIB) $(TECH_LEF) $(CELL_LEF)
+$(SYNTH_DIGESTS)/smmu_tu.sha256: DIGEST_SETTINGS = $(TU_RTL_DIGEST) $(TU_SYNTH_SETTINGS) $(SYNTH_VERSION)
+
+$(TU_NETLIST): $(SYNTH_DIGESTS)/smmu_tu.sha256
+	mkdir -p $(@D)
+	$(TU_SYNTH_SETTINGS) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(TU_SOURCES)" \
 	$(SYNTH_CMD) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 	$(call cell_counts,$(@D)/cells.txt,$(@D)/counts.txt)
 
 # the partition is a hardened block here, and the memories come as macros
-$(TOP_NETLIST): $(TOP_SOURCES) $(ROOT)/constraints/smmu_func.sdc $(SYNTH_SCRIPT)
-	mkdir -p $(@D)
-	SYNTH_TOP=smmu SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
-	SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(ROOT)/constraints/smmu_func.sdc \
+TOP_SYNTH_SETTINGS = SYNTH_TOP=smmu SYNTH_SDC=$(ROOT)/constraints/smmu_func.sdc \
 	SYNTH_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RESETS="rst_n presetn" SYNTH_BLACKBOXES=smmu_tu \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RESETS="rst_n presetn" SYNTH_BLACKBOXES=smmu_tu
+
+$(SYNTH_DIGESTS)/smmu.sha256: DIGEST_FILES = $(ROOT)/constraints/smmu_func.sdc $(SDC_HELPER) $(SYNTH_SCRIPT) \
+	$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+$(SYNTH_DIGESTS)/smmu.sha256: DIGEST_SETTINGS = $(TU_RTL_DIGEST) $(TOP_RTL_DIGEST) $(TOP_SYNTH_SETTINGS) $(SYNTH_VERSION)
+
+$(TOP_NETLIST): $(SYNTH_DIGESTS)/smmu.sha256
+	mkdir -p $(@D)
+	$(TOP_SYNTH_SETTINGS) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_SOURCES="$(TOP_SOURCES)" \
 	$(SYNTH_CMD) > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
 	$(call cell_counts,$(@D)/cells.txt,$(@D)/counts.txt)
 

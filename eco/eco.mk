@@ -1,5 +1,6 @@
 ECO_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 ECO_WORK ?= $(BUILD)/eco
+ECO_DIGESTS = $(ECO_WORK)/digests
 
 .PHONY: eco eco-kit eco-reports eco-counts eco-checks smmu_tu-eco smmu-eco
 
@@ -16,7 +17,11 @@ ECO_RCX_RULES = $(ECO_KIT)/rcx_patterns.rules
 ECO_KIT_FILES = $(ECO_KIT)/banned.txt $(ECO_KIT)/standins.tcl $(ECO_TECH_LEF) $(ECO_RC_SCRIPT) $(ECO_RCX_RULES) \
 	$(ECO_LIB_slow) $(ECO_LIB_fast) $(ECO_LIB_typ)
 
-$(ECO_KIT_FILES) &: $(ECO_DIR)/kit_update.py $(ROOT)/flow/common/kit.mk
+$(ECO_DIGESTS)/kit.sha256: DIGEST_FILES = $(ECO_DIR)/kit_update.py $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(CELL_TYP_LIB) \
+	$(TECH_LEF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+$(ECO_DIGESTS)/kit.sha256: DIGEST_SETTINGS = $(KIT_DONT_USE) $(ECO_CAP_LAYERS) $(ECO_CAP_SCALE)
+
+$(ECO_KIT_FILES) &: $(ECO_DIGESTS)/kit.sha256
 	mkdir -p $(ECO_KIT)
 	python3 $(ECO_DIR)/kit_update.py $(foreach lib,$(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(CELL_TYP_LIB),--lib $(lib)) \
 	  --dont-use $(KIT_DONT_USE) --tech-lef $(TECH_LEF) --rc-script $(PLATFORM_DIR)/setRC.tcl \
@@ -26,7 +31,11 @@ $(ECO_KIT_FILES) &: $(ECO_DIR)/kit_update.py $(ROOT)/flow/common/kit.mk
 
 # The derived libraries as the timer reads them, each against the kit's own.
 ECO_KIT_CORNERS = ECO_CORNERS="slow fast typ"
-$(ECO_KIT)/checked.txt: $(ECO_KIT_FILES) $(ECO_DIR)/lib_cells.tcl $(ECO_DIR)/kit_check.py
+$(ECO_DIGESTS)/kit_check.sha256: DIGEST_FILES = $(ECO_DIR)/lib_cells.tcl $(ECO_DIR)/kit_check.py \
+	$(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(CELL_TYP_LIB)
+$(ECO_DIGESTS)/kit_check.sha256: DIGEST_SETTINGS = $(PNR_VERSION)
+
+$(ECO_KIT)/checked.txt: $(ECO_KIT_FILES) $(ECO_DIGESTS)/kit_check.sha256
 	$(ECO_KIT_CORNERS) ECO_LIB_slow=$(CELL_SLOW_LIB) ECO_LIB_fast=$(CELL_FAST_LIB) ECO_LIB_typ=$(CELL_TYP_LIB) \
 	  ECO_CELLS=$(ECO_KIT)/kit_cells.txt $(PNR_CMD) $(ECO_DIR)/lib_cells.tcl > $(ECO_KIT)/kit_cells.log 2>&1 \
 	  || { tail -5 $(ECO_KIT)/kit_cells.log; exit 1; }
@@ -88,7 +97,26 @@ define eco_counts
 	  --reach-um $(ECO_STANDIN_REACH_UM) --out $(2)/counts.txt $(3)
 endef
 
-ECO_SOURCES = $(ECO_DIR)/session.tcl $(ROOT)/flow/common/cut_resistance.tcl $(ECO_KIT)/checked.txt
+# the router, the flow's scripts and the kit, for every ECO step
+ECO_ROUTER = $(ECO_DIGESTS)/router.sha256
+$(ECO_ROUTER): DIGEST_FILES = $(TECH_LEF) $(CELL_LEF) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(CELL_TYP_LIB) \
+	$(SRAM_LEFS) $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(ECO_SRAM_TYP_LIBS) \
+	$(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+$(ECO_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE)
+ECO_SOURCES = $(ECO_KIT)/checked.txt $(ECO_ROUTER)
+
+# scripts and constraints of each level's steps
+eco_step_files = $(ECO_DIR)/$(1) $(ECO_DIR)/session.tcl $(ROOT)/flow/common/cut_resistance.tcl $(SDC_HELPER) \
+	$(foreach mode,$(ECO_MODES),$(ROOT)/constraints/$(2)_$(mode).sdc)
+$(ECO_DIGESTS)/smmu_tu_standins.sha256: DIGEST_FILES = $(call eco_step_files,standins.tcl,smmu_tu)
+$(ECO_DIGESTS)/smmu_standins.sha256: DIGEST_FILES = $(call eco_step_files,standins.tcl,smmu)
+$(ECO_DIGESTS)/smmu_tu_repair.sha256: DIGEST_FILES = $(call eco_step_files,eco.tcl,smmu_tu)
+$(ECO_DIGESTS)/smmu_repair.sha256: DIGEST_FILES = $(call eco_step_files,eco.tcl,smmu)
+$(ECO_DIGESTS)/smmu_tu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_report.tcl,smmu_tu)
+$(ECO_DIGESTS)/smmu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_report.tcl,smmu)
+ECO_STEP_DIGESTS = $(foreach level,smmu_tu smmu,$(foreach step,standins repair report,$(ECO_DIGESTS)/$(level)_$(step).sha256))
+$(ECO_STEP_DIGESTS): DIGEST_SETTINGS = $(ECO_MODES) $(ECO_ROUNDS) $(ECO_ANTENNA_MARGIN) $(ECO_TU_SETUP_MARGIN) \
+	$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPORT_CORNERS)
 ECO_FINAL_LIBS = CELL_SLOW_LIB=$(ECO_LIB_slow) CELL_FAST_LIB=$(ECO_LIB_fast) CELL_TYP_LIB=$(ECO_LIB_typ) \
 	RCX_RULES=$(ECO_RCX_RULES) LAYER_PARASITICS_FILE=$(ECO_RC_SCRIPT)
 
@@ -106,15 +134,15 @@ ECO_TU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 
 $(ECO_TU_START).odb $(ECO_TU_START).def $(ECO_TU_START).sdc &: $(ECO_TU_FROZEN).odb $(ECO_TU_FROZEN).def $(ECO_TU_FROZEN).sdc
 	mkdir -p $(dir $(ECO_TU_START))
-	for kind in odb def sdc; do cp $(ECO_TU_FROZEN).$$kind $(ECO_TU_START).$$kind; done
+	for kind in odb def sdc; do cp $(ECO_TU_FROZEN).$$kind $(ECO_TU_START).$$kind || exit 1; done
 
-$(ECO_TU_RESULTS)/eco_1_standins.odb: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIR)/standins.tcl
+$(ECO_TU_RESULTS)/eco_1_standins.odb: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_tu_standins.sha256
 	mkdir -p $(ECO_TU_RESULTS)
 	$(ECO_TU_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/standins.tcl) RUN_LOG_NAME_STEM=eco_1_standins \
 	  ECO_START_DB=$< ECO_RESULT_DB=$@ ECO_OUT=$(ECO_TU_WORK)/eco ECO_ADJUST_PREFIX=TU ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 	  $(call eco_scenes,smmu_tu,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),slow fast) $(eco_new_wires)
 
-$(ECO_TU_RESULTS)/6_1_fill.odb: $(ECO_TU_RESULTS)/eco_1_standins.odb $(ECO_SOURCES) $(ECO_DIR)/eco.tcl
+$(ECO_TU_RESULTS)/6_1_fill.odb: $(ECO_TU_RESULTS)/eco_1_standins.odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_tu_repair.sha256
 	cp $(ECO_TU_START).sdc $(ECO_TU_RESULTS)/6_1_fill.sdc
 	$(ECO_TU_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
 	  ECO_START_DB=$< ECO_OUT=$(ECO_TU_WORK)/eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_ADJUST_PREFIX=TU \
@@ -124,10 +152,10 @@ $(ECO_TU_RESULTS)/6_1_fill.odb: $(ECO_TU_RESULTS)/eco_1_standins.odb $(ECO_SOURC
 # the flow's final report on the new wires and derived libraries, and its GDS merge
 ECO_TU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(ECO_TU_FINAL)/smmu_tu.$(kind))
 
-$(ECO_TU_FINAL_FILES) &: $(ECO_TU_RESULTS)/6_1_fill.odb
+$(ECO_TU_FINAL_FILES) &: $(ECO_TU_RESULTS)/6_1_fill.odb $(ECO_ROUTER)
 	$(ECO_TU_ORFS) $(ECO_FINAL_LIBS) do-6_report do-gds
 	mkdir -p $(ECO_TU_FINAL)
-	for kind in odb def v gds; do cp $(ECO_TU_RESULTS)/6_final.$$kind $(ECO_TU_FINAL)/smmu_tu.$$kind; done
+	for kind in odb def v gds; do cp $(ECO_TU_RESULTS)/6_final.$$kind $(ECO_TU_FINAL)/smmu_tu.$$kind || exit 1; done
 	cp $(ECO_TU_RESULTS)/6_1_fill.sdc $(ECO_TU_FINAL)/smmu_tu.sdc
 
 # The partition's views for the top come from the frozen flow's own rule, on
@@ -135,11 +163,14 @@ $(ECO_TU_FINAL_FILES) &: $(ECO_TU_RESULTS)/6_1_fill.odb
 # one, from which the extraction takes the cut resistances.
 ECO_TU_VIEWS_DONE = $(ECO_TU_WORK)/views.done
 
-$(ECO_TU_VIEWS_DONE): $(ECO_TU_FINAL)/smmu_tu.odb $(ECO_KIT)/checked.txt
-	env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(ROOT)/Makefile $(ECO_TU_VIEWS)/views.stamp \
+$(ECO_DIGESTS)/smmu_tu_views.sha256: DIGEST_FILES = $(ROOT)/flow/smmu_tu/views.tcl $(ROOT)/flow/check/extract.tcl $(ROOT)/flow/common/cut_resistance.tcl \
+	$(TU_SDC) $(SDC_HELPER)
+
+$(ECO_TU_VIEWS_DONE): $(ECO_TU_FINAL)/smmu_tu.odb $(ECO_KIT)/checked.txt $(ECO_DIGESTS)/smmu_tu_views.sha256 $(ECO_ROUTER)
+	env -u MAKEFLAGS $(MAKE) $(DRY_RUN) --no-print-directory -f $(ROOT)/Makefile $(ECO_TU_VIEWS)/views.stamp \
 	  TU_VIEWS=$(ECO_TU_VIEWS) TU_VIEW_DB=$(ECO_TU_FINAL)/smmu_tu.odb TU_VIEW_RCX_RULES=$(ECO_RCX_RULES) \
 	  TU_VIEW_CORNERS="slow:$(ECO_LIB_slow) fast:$(ECO_LIB_fast) typ:$(ECO_LIB_typ)" \
-	  TECH_LEF=$(ECO_TECH_LEF) THREADS=$(THREADS)
+	  TU_VIEW_TECH_LEF=$(ECO_TECH_LEF) THREADS=$(THREADS)
 	touch $@
 
 smmu_tu-eco: $(ECO_TU_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
@@ -163,16 +194,16 @@ eco_top_libs = $(call eco_scenes,smmu,$(1) $(SRAM_SLOW_LIBS) $(4)/smmu_tu_slow.l
 
 $(ECO_TOP_START).odb $(ECO_TOP_START).def $(ECO_TOP_START).sdc &: $(ECO_TOP_FROZEN).odb $(ECO_TOP_FROZEN).def $(ECO_TOP_FROZEN).sdc
 	mkdir -p $(dir $(ECO_TOP_START))
-	for kind in odb def sdc; do cp $(ECO_TOP_FROZEN).$$kind $(ECO_TOP_START).$$kind; done
+	for kind in odb def sdc; do cp $(ECO_TOP_FROZEN).$$kind $(ECO_TOP_START).$$kind || exit 1; done
 
 $(ECO_TOP_RESULTS)/eco_1_standins.odb: $(ECO_TOP_START).odb $(ECO_TU_VIEWS_DONE) $(ECO_SOURCES) \
-		$(ECO_DIR)/standins.tcl
+		$(ECO_DIGESTS)/smmu_standins.sha256
 	mkdir -p $(ECO_TOP_RESULTS)
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/standins.tcl) RUN_LOG_NAME_STEM=eco_1_standins \
 	  ECO_START_DB=$< ECO_RESULT_DB=$@ ECO_OUT=$(ECO_TOP_WORK)/eco ECO_ADJUST_PREFIX=SMMU ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 	  $(call eco_top_libs,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_TU_VIEWS),slow fast) $(eco_new_wires)
 
-$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOURCES) $(ECO_DIR)/eco.tcl
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_repair.sha256
 	cp $(ECO_TOP_START).sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
 	  ECO_START_DB=$< ECO_OUT=$(ECO_TOP_WORK)/eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_ADJUST_PREFIX=SMMU \
@@ -182,10 +213,10 @@ $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOU
 
 ECO_TOP_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(ECO_TOP_FINAL)/smmu.$(kind))
 
-$(ECO_TOP_FINAL_FILES) &: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TU_FINAL)/smmu_tu.gds
+$(ECO_TOP_FINAL_FILES) &: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TU_FINAL)/smmu_tu.gds $(ECO_ROUTER)
 	$(ECO_TOP_ORFS) $(ECO_FINAL_LIBS) do-6_report do-gds
 	mkdir -p $(ECO_TOP_FINAL)
-	for kind in odb def v gds; do cp $(ECO_TOP_RESULTS)/6_final.$$kind $(ECO_TOP_FINAL)/smmu.$$kind; done
+	for kind in odb def v gds; do cp $(ECO_TOP_RESULTS)/6_final.$$kind $(ECO_TOP_FINAL)/smmu.$$kind || exit 1; done
 	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_FINAL)/smmu.sdc
 
 smmu-eco: $(ECO_TOP_FINAL_FILES)
@@ -193,15 +224,18 @@ smmu-eco: $(ECO_TOP_FINAL_FILES)
 # The ECO's reference netlists: the frozen RTL synthesized again on the
 # derived library, since the signed-off netlists hold banned cells, which the
 # derived library lacks. Sign-off compares the ECO's layouts with these. The
-# rule runs the root Makefile's own synthesis rules with the updated kit, and
-# is left out of that inner run.
+# rules run the root Makefile's own synthesis rules with the updated kit, and
+# are left out of that inner run, whose digests decide what it redoes. Each
+# level follows the frozen level's digest, which covers the same sources.
 ECO_SYNTH = $(ECO_WORK)/synth
 ECO_SYNTH_FILES = $(ECO_SYNTH)/smmu_tu/smmu_tu.v $(ECO_SYNTH)/smmu/smmu.v
 
 ifneq ($(SYNTH_DIR),$(ECO_SYNTH))
-$(ECO_SYNTH_FILES) &: $(ECO_KIT)/checked.txt $(TOP_SOURCES) $(SYNTH_SCRIPT) \
-		$(ROOT)/constraints/smmu_tu_func.sdc $(ROOT)/constraints/smmu_func.sdc
-	env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(ROOT)/Makefile $(ECO_SYNTH_FILES) \
+$(ECO_SYNTH)/smmu_tu/smmu_tu.v: $(ECO_KIT)/checked.txt $(SYNTH_DIGESTS)/smmu_tu.sha256
+$(ECO_SYNTH)/smmu/smmu.v: $(ECO_KIT)/checked.txt $(SYNTH_DIGESTS)/smmu.sha256
+
+$(ECO_SYNTH_FILES):
+	env -u MAKEFLAGS $(MAKE) $(DRY_RUN) --no-print-directory -f $(ROOT)/Makefile $@ \
 	  SYNTH_DIR=$(ECO_SYNTH) CELL_SLOW_LIB=$(ECO_LIB_slow) THREADS=$(THREADS) \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE) $$(cut -d' ' -f1 $(ECO_KIT)/banned.txt | tr '\n' ' ')"
 endif
@@ -217,22 +251,22 @@ eco: smmu_tu-eco smmu-eco eco-synth
 ECO_REPORTS = $(ECO_WORK)/reports
 ECO_REPORT_CORNERS = slow fast typ
 
-$(ECO_REPORTS)/smmu_tu/frozen_kit.txt: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+$(ECO_REPORTS)/smmu_tu/frozen_kit.txt: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_tu_report.sha256
 	$(call eco_report,frozen_kit,$<,$(@D),$(call eco_scenes,smmu_tu,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_REPORT_CORNERS)) $(eco_kit_wires))
 
-$(ECO_REPORTS)/smmu_tu/frozen_new.txt: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+$(ECO_REPORTS)/smmu_tu/frozen_new.txt: $(ECO_TU_START).odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_tu_report.sha256
 	$(call eco_report,frozen_new,$<,$(@D),$(call eco_scenes,smmu_tu,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_REPORT_CORNERS)) $(eco_new_wires))
 
-$(ECO_REPORTS)/smmu_tu/eco_new.txt: $(ECO_TU_FINAL)/smmu_tu.odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+$(ECO_REPORTS)/smmu_tu/eco_new.txt: $(ECO_TU_FINAL)/smmu_tu.odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_tu_report.sha256
 	$(call eco_report,eco_new,$<,$(@D),ECO_REPORT_LIMITS=1 $(call eco_scenes,smmu_tu,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),$(ECO_REPORT_CORNERS)) $(eco_new_wires))
 
-$(ECO_REPORTS)/smmu/frozen_kit.txt: $(ECO_TOP_START).odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+$(ECO_REPORTS)/smmu/frozen_kit.txt: $(ECO_TOP_START).odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_report.sha256
 	$(call eco_report,frozen_kit,$<,$(@D),$(call eco_top_libs,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_TOP_FROZEN_VIEWS),$(ECO_REPORT_CORNERS)) $(eco_kit_wires))
 
-$(ECO_REPORTS)/smmu/frozen_new.txt: $(ECO_TOP_START).odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+$(ECO_REPORTS)/smmu/frozen_new.txt: $(ECO_TOP_START).odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_report.sha256
 	$(call eco_report,frozen_new,$<,$(@D),$(call eco_top_libs,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_TOP_FROZEN_VIEWS),$(ECO_REPORT_CORNERS)) $(eco_new_wires))
 
-$(ECO_REPORTS)/smmu/eco_new.txt: $(ECO_TOP_FINAL)/smmu.odb $(ECO_SOURCES) $(ECO_DIR)/mode_report.tcl
+$(ECO_REPORTS)/smmu/eco_new.txt: $(ECO_TOP_FINAL)/smmu.odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_report.sha256
 	$(call eco_report,eco_new,$<,$(@D),ECO_REPORT_LIMITS=1 $(call eco_top_libs,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),$(ECO_TU_VIEWS),$(ECO_REPORT_CORNERS)) $(eco_new_wires))
 
 eco-reports: $(foreach level,smmu_tu smmu,$(foreach name,frozen_kit frozen_new eco_new,$(ECO_REPORTS)/$(level)/$(name).txt))
@@ -260,7 +294,7 @@ eco-checks: $(ECO_TU_FINAL_FILES) $(ECO_TOP_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
 	mkdir -p $(ECO_WORK)/checks
 	failed=; \
 	for check in $(ECO_CHECKS); do \
-	  env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(ROOT)/Makefile $$check $(ECO_CHECK_SETTINGS) THREADS=$(THREADS) \
+	  env -u MAKEFLAGS $(MAKE) $(DRY_RUN) --no-print-directory -f $(ROOT)/Makefile $$check $(ECO_CHECK_SETTINGS) THREADS=$(THREADS) \
 	    > $(ECO_WORK)/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  grep -E '^(PASS|FAIL|MISSED|caught|figure:|SCAN SHIFT|RESET CHECK|GATE SIM|FAULT MISSED) ' $(ECO_WORK)/checks/$$check.log; \
 	  grep -E '^smmu[_a-z-]*: |^[a-z_-]+-fault-[a-z]+: ' $(ECO_WORK)/checks/$$check.log; \

@@ -1,6 +1,7 @@
 HANDOFF_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_DIGESTS = $(HANDOFF_WORK)/digests
 HANDOFF_THREADS = 2
 
 # routed layouts and the partition's views, which an ECO's results can
@@ -33,6 +34,19 @@ HANDOFF_SRAM_LIBS_typ = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_
 handoff_libs_smmu_tu = $(HANDOFF_CELL_LIB_$(1))
 handoff_libs_smmu = $(HANDOFF_CELL_LIB_$(1)) $(HANDOFF_SRAM_LIBS_$(1)) $(HANDOFF_TU_VIEWS)/smmu_tu_$(1).lib
 
+# scripts, constraints, libraries and wires of each step
+HANDOFF_KIT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL_LIB_$(corner)) $(HANDOFF_SRAM_LIBS_$(corner)))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(1)_$(mode).sdc) $(SDC_HELPER)
+$(HANDOFF_DIGESTS)/extract.sha256: DIGEST_FILES = $(ROOT)/flow/check/extract.tcl $(ROOT)/flow/common/cut_resistance.tcl $(HANDOFF_TECH_LEF) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RCX_RULES_$(corner)))
+$(HANDOFF_DIGESTS)/smmu_views.sha256: DIGEST_FILES = $(ROOT)/flow/smmu/views.tcl $(SMMU_SDC) $(SDC_HELPER) \
+	$(HANDOFF_KIT_LIBS)
+$(HANDOFF_DIGESTS)/smmu_tu_sdc.sha256: DIGEST_FILES = $(HANDOFF_FLOW)/handoff_sdc.tcl $(call handoff_sdcs,smmu_tu) \
+	$(HANDOFF_KIT_LIBS)
+$(HANDOFF_DIGESTS)/smmu_sdc.sha256: DIGEST_FILES = $(HANDOFF_FLOW)/handoff_sdc.tcl $(call handoff_sdcs,smmu) \
+	$(HANDOFF_KIT_LIBS)
+$(HANDOFF_DIGESTS)/%.sha256: DIGEST_SETTINGS = $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(PNR_VERSION)
+
 .PHONY: smmu-views handoff
 
 smmu-views handoff $(SMMU_VIEWS)/%.stamp $(HANDOFF_WORK)/%.stamp $(HANDOFF_DIR)/%/MANIFEST: THREADS = $(HANDOFF_THREADS)
@@ -59,7 +73,7 @@ handoff_sdc = env -u TIMING_VIEW HANDOFF_DB=$(2) HANDOFF_CORNERS="$(HANDOFF_CORN
 # The top's views, one corner in each session as for the partition. The
 # model's wires come from the same extraction as the netlist and parasitics
 # that are handed over.
-$(SMMU_VIEWS)/extracted.stamp: $(HANDOFF_TOP_LAYOUT).odb $(ROOT)/flow/check/extract.tcl
+$(SMMU_VIEWS)/extracted.stamp: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_DIGESTS)/extract.sha256
 	$(call handoff_extract,smmu,$<,$(SMMU_VIEWS))
 	touch $@
 
@@ -70,24 +84,22 @@ smmu_view = env TIMING_VIEW=1 SMMU_VIEW_DB=$(HANDOFF_TOP_LAYOUT).odb SDC_FILE=$(
 	  $(PNR_CMD) $(ROOT)/flow/smmu/views.tcl > $(SMMU_VIEWS)/$(1).log 2>&1 || { tail -20 $(SMMU_VIEWS)/$(1).log; exit 1; }; \
 	grep '^views:' $(SMMU_VIEWS)/$(1).log || exit 1;
 
-$(SMMU_VIEWS)/views.stamp: $(SMMU_VIEWS)/extracted.stamp $(HANDOFF_TU_VIEWS_DONE) $(SMMU_SDC) $(ROOT)/flow/smmu/views.tcl
+$(SMMU_VIEWS)/views.stamp: $(SMMU_VIEWS)/extracted.stamp $(HANDOFF_TU_VIEWS_DONE) $(HANDOFF_DIGESTS)/smmu_views.sha256
 	$(foreach corner,$(HANDOFF_CORNERS),$(call smmu_view,$(corner)))
 	touch $@
 
 smmu-views: $(SMMU_VIEWS)/views.stamp
 
 # the partition's netlist and parasitics, and both levels' constraints
-$(HANDOFF_WORK)/smmu_tu/extracted.stamp: $(HANDOFF_TU_LAYOUT).odb $(ROOT)/flow/check/extract.tcl
+$(HANDOFF_WORK)/smmu_tu/extracted.stamp: $(HANDOFF_TU_LAYOUT).odb $(HANDOFF_DIGESTS)/extract.sha256
 	$(call handoff_extract,smmu_tu,$<,$(@D))
 	touch $@
 
-$(HANDOFF_WORK)/smmu_tu/sdc.stamp: $(HANDOFF_WORK)/smmu_tu/extracted.stamp $(HANDOFF_FLOW)/handoff_sdc.tcl \
-		$(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/smmu_tu_$(mode).sdc)
+$(HANDOFF_WORK)/smmu_tu/sdc.stamp: $(HANDOFF_WORK)/smmu_tu/extracted.stamp $(HANDOFF_DIGESTS)/smmu_tu_sdc.sha256
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,smmu_tu,$(HANDOFF_TU_LAYOUT).odb,$(@D),$(mode)))
 	touch $@
 
-$(HANDOFF_WORK)/smmu/sdc.stamp: $(SMMU_VIEWS)/views.stamp $(HANDOFF_FLOW)/handoff_sdc.tcl \
-		$(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/smmu_$(mode).sdc)
+$(HANDOFF_WORK)/smmu/sdc.stamp: $(SMMU_VIEWS)/views.stamp $(HANDOFF_DIGESTS)/smmu_sdc.sha256
 	mkdir -p $(@D)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,smmu,$(HANDOFF_TOP_LAYOUT).odb,$(SMMU_VIEWS),$(mode)))
 	touch $@
@@ -136,7 +148,7 @@ handoff: $(HANDOFF_DIR)/smmu_tu/MANIFEST $(HANDOFF_DIR)/smmu/MANIFEST
 # parasitics and libraries on the updated kit.
 .PHONY: handoff-eco
 handoff-eco: eco
-	env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(ROOT)/Makefile handoff \
+	env -u MAKEFLAGS $(MAKE) $(DRY_RUN) --no-print-directory -f $(ROOT)/Makefile handoff \
 	  HANDOFF_DIR=$(BUILD)/handoff/eco SMMU_VIEWS=$(ECO_WORK)/smmu/views \
 	  HANDOFF_TU_LAYOUT=$(ECO_TU_FINAL)/smmu_tu HANDOFF_TOP_LAYOUT=$(ECO_TOP_FINAL)/smmu \
 	  HANDOFF_TU_VIEWS=$(ECO_TU_VIEWS) HANDOFF_TU_VIEWS_DONE=$(ECO_TU_VIEWS_DONE) \

@@ -4,6 +4,7 @@ CHECK_WORK ?= $(CHECK_ROOT)/build/checks
 CHECK_REPORTS = $(CHECK_WORK)/reports
 CHECK_LOGS = $(CHECK_WORK)/logs
 CHECK_CASES = $(CHECK_ROOT)/tests/cases/checks
+CHECK_DIGESTS = $(CHECK_WORK)/digests
 CHECK_THREADS = 4
 
 # final layouts of the two levels
@@ -32,7 +33,11 @@ smmu-flat-timing smmu_tu-targets smmu-targets checks-bad-inputs $(CHECK_WORK)/%/
 $(CHECK_WORK)/smmu_tu/extracted.stamp: $(CHECK_FINAL_smmu_tu)/smmu_tu.odb
 $(CHECK_WORK)/smmu/extracted.stamp: $(CHECK_FINAL_smmu)/smmu.odb
 
-$(CHECK_WORK)/%/extracted.stamp: $(CHECK_FLOW)/extract.tcl
+$(CHECK_DIGESTS)/extract.sha256: DIGEST_FILES = $(CHECK_FLOW)/extract.tcl $(CHECK_ROOT)/flow/common/cut_resistance.tcl $(CHECK_TECH_LEF) \
+	$(foreach corner,$(CHECK_CORNERS),$(CHECK_RCX_RULES_$(corner)))
+$(CHECK_DIGESTS)/extract.sha256: DIGEST_SETTINGS = $(CHECK_CORNERS) $(PNR_VERSION)
+
+$(CHECK_WORK)/%/extracted.stamp: $(CHECK_DIGESTS)/extract.sha256
 	mkdir -p $(@D)
 	CHECK_DB=$(filter %.odb,$^) CHECK_LEVEL=$* CHECK_NETLIST=$(@D)/$*.v CHECK_SPEF_DIR=$(@D) CHECK_CORNERS="$(CHECK_CORNERS)" \
 	  $(foreach corner,$(CHECK_CORNERS),CHECK_RCX_RULES_$(corner)=$(CHECK_RCX_RULES_$(corner))) CHECK_TECH_LEF=$(CHECK_TECH_LEF) \
@@ -91,9 +96,11 @@ CHECK_BAD = $(CHECK_WORK)/bad
 CHECK_TOP_PLACED ?= $(CHECK_ROOT)/build/smmu/def/3_6_place_repair_setup.def
 CHECK_TU_PLACED ?= $(CHECK_ROOT)/build/smmu_tu/def/3_6_place_repair_timing.def
 
-$(CHECK_BAD)/made.stamp: $(CHECK_CASES)/bad_inputs.py $(CHECK_WORK)/smmu/extracted.stamp $(CHECK_WORK)/smmu_tu/extracted.stamp \
-		$(CHECK_FINAL_smmu)/smmu.def $(CHECK_FINAL_smmu_tu)/smmu_tu.def
-	python3 -B $< --top-def $(CHECK_FINAL_smmu)/smmu.def --tu-def $(CHECK_FINAL_smmu_tu)/smmu_tu.def \
+$(CHECK_DIGESTS)/bad_inputs.sha256: DIGEST_FILES = $(CHECK_CASES)/bad_inputs.py
+
+$(CHECK_BAD)/made.stamp: $(CHECK_DIGESTS)/bad_inputs.sha256 $(CHECK_WORK)/smmu/extracted.stamp \
+		$(CHECK_WORK)/smmu_tu/extracted.stamp $(CHECK_FINAL_smmu)/smmu.def $(CHECK_FINAL_smmu_tu)/smmu_tu.def
+	python3 -B $(CHECK_CASES)/bad_inputs.py --top-def $(CHECK_FINAL_smmu)/smmu.def --tu-def $(CHECK_FINAL_smmu_tu)/smmu_tu.def \
 	  --top-placed $(CHECK_TOP_PLACED) --tu-placed $(CHECK_TU_PLACED) \
 	  --top-netlist $(CHECK_WORK)/smmu/smmu.v --tu-netlist $(CHECK_WORK)/smmu_tu/smmu_tu.v \
 	  --tu-spef $(CHECK_WORK)/smmu_tu/smmu_tu_slow.spef --out $(@D)

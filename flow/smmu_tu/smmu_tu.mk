@@ -11,6 +11,7 @@ TU_RESULTS = $(TU_WORK)/results/ihp-sg13g2/smmu_tu/base
 TU_REPORTS = $(TU_WORK)/reports/ihp-sg13g2/smmu_tu/base
 TU_LOGS = $(TU_WORK)/logs/ihp-sg13g2/smmu_tu/base
 TU_RUNS ?= $(PROJECT_ROOT)/runs/smmu_tu
+TU_DIGESTS = $(TU_WORK)/digests
 
 # The flow's make would run synthesis again on every call, so each stage is
 # started by its own target below, which restarts from the first stage whose
@@ -21,40 +22,55 @@ TU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 	TU_NETLIST=$(TU_NETLIST) SDC_FILE=$(TU_SDC) DONT_USE_CELLS="$(KIT_DONT_USE)"
 TU_COMMON = $(PROJECT_ROOT)/flow/common
 
+# the router, the flow's scripts and the kit, for every stage of the flow
+TU_ROUTER = $(TU_DIGESTS)/router.sha256
+$(TU_ROUTER): DIGEST_FILES = $(TECH_LEF) $(CELL_LEF) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) \
+	$(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+$(TU_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE)
+
 .PHONY: smmu_tu-floorplan smmu_tu-global-place smmu_tu-place smmu_tu-report smmu_tu-picture \
 	smmu_tu-check smmu_tu-equiv smmu_tu-early smmu_tu-clean \
 	smmu_tu-views smmu_tu-floorplan-check smmu_tu-cts smmu_tu-global-route smmu_tu-route \
 	smmu_tu-final smmu_tu-route-report smmu_tu-routed-picture
 
-$(TU_RESULTS)/1_2_yosys.v: $(TU_NETLIST) $(TU_SDC)
+$(TU_DIGESTS)/import.sha256: DIGEST_FILES = $(TU_SDC) $(SDC_HELPER)
+
+$(TU_RESULTS)/1_2_yosys.v: $(TU_NETLIST) $(TU_DIGESTS)/import.sha256
 	mkdir -p $(TU_RESULTS)
 	cp $(TU_NETLIST) $@
 	cp $(TU_SDC) $(TU_RESULTS)/1_2_yosys.sdc
 
-$(TU_RESULTS)/1_synth.odb: $(TU_RESULTS)/1_2_yosys.v
+$(TU_RESULTS)/1_synth.odb: $(TU_RESULTS)/1_2_yosys.v $(TU_ROUTER)
 	$(TU_ORFS) do-1_synth
 
-$(TU_RESULTS)/2_floorplan.odb: $(TU_RESULTS)/1_synth.odb $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/outline.tcl \
-		$(TU_FLOW_DIR)/pdn.tcl $(TU_FLOW_DIR)/fastroute.tcl $(TU_COMMON)/tracks.tcl $(TU_COMMON)/scan_swap.tcl
+$(TU_DIGESTS)/floorplan.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/outline.tcl \
+	$(TU_FLOW_DIR)/pdn.tcl $(TU_FLOW_DIR)/fastroute.tcl $(TU_COMMON)/tracks.tcl $(TU_COMMON)/scan_swap.tcl \
+	$(TU_COMMON)/scan_cells.tcl
+
+$(TU_RESULTS)/2_floorplan.odb: $(TU_RESULTS)/1_synth.odb $(TU_DIGESTS)/floorplan.sha256 $(TU_ROUTER)
 	$(TU_ORFS) do-floorplan
 
-$(TU_RESULTS)/3_1_place_gp_skip_io.odb: $(TU_RESULTS)/2_floorplan.odb $(TU_COMMON)/scan_stitch.tcl
+$(TU_DIGESTS)/scan_stitch.sha256: DIGEST_FILES = $(TU_COMMON)/scan_stitch.tcl $(TU_COMMON)/scan_cells.tcl
+
+$(TU_RESULTS)/3_1_place_gp_skip_io.odb: $(TU_RESULTS)/2_floorplan.odb $(TU_DIGESTS)/scan_stitch.sha256 $(TU_ROUTER)
 	$(TU_ORFS) do-3_1_place_gp_skip_io
 
-$(TU_RESULTS)/3_2_place_iop.odb: $(TU_RESULTS)/3_1_place_gp_skip_io.odb $(TU_FLOW_DIR)/pins.tcl
+$(TU_DIGESTS)/pins.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/pins.tcl
+
+$(TU_RESULTS)/3_2_place_iop.odb: $(TU_RESULTS)/3_1_place_gp_skip_io.odb $(TU_DIGESTS)/pins.sha256 $(TU_ROUTER)
 	$(TU_ORFS) do-3_2_place_iop
 
-$(TU_RESULTS)/3_3_place_gp.odb: $(TU_RESULTS)/3_2_place_iop.odb
+$(TU_RESULTS)/3_3_place_gp.odb: $(TU_RESULTS)/3_2_place_iop.odb $(TU_ROUTER)
 	$(TU_ORFS) do-3_3_place_gp
 
-$(TU_RESULTS)/3_4_place_resized.odb: $(TU_RESULTS)/3_3_place_gp.odb
+$(TU_RESULTS)/3_4_place_resized.odb: $(TU_RESULTS)/3_3_place_gp.odb $(TU_ROUTER)
 	$(TU_ORFS) do-3_4_place_resized
 
-$(TU_RESULTS)/3_place.odb: $(TU_RESULTS)/3_4_place_resized.odb
+$(TU_RESULTS)/3_place.odb: $(TU_RESULTS)/3_4_place_resized.odb $(TU_ROUTER)
 	$(TU_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
 
 # setup repair on the placed netlist, then legal placement again
-$(TU_RESULTS)/3_6_place_repair_timing.odb: $(TU_RESULTS)/3_place.odb
+$(TU_RESULTS)/3_6_place_repair_timing.odb: $(TU_RESULTS)/3_place.odb $(TU_ROUTER)
 	$(TU_ORFS) do-3_6_place_repair_timing
 
 smmu_tu-floorplan: $(TU_RESULTS)/2_floorplan.odb
@@ -74,21 +90,25 @@ $(TU_ROUTED)/3_place.odb: $(TU_RESULTS)/3_6_place_repair_timing.odb
 	cp $(TU_RESULTS)/3_place.sdc $(TU_ROUTED)/3_place.sdc
 	cp $< $@
 
-$(TU_ROUTED)/4_cts.odb: $(TU_ROUTED)/3_place.odb $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/post_cts.tcl \
-		$(TU_FLOW_DIR)/port_buffers.tcl $(TU_SDC)
+$(TU_DIGESTS)/cts.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/post_cts.tcl \
+	$(TU_FLOW_DIR)/port_buffers.tcl $(TU_SDC) $(SDC_HELPER)
+
+$(TU_ROUTED)/4_cts.odb: $(TU_ROUTED)/3_place.odb $(TU_DIGESTS)/cts.sha256 $(TU_ROUTER)
 	$(TU_ROUTE_ORFS) do-4_1_cts do-4_cts
 
-$(TU_ROUTED)/5_1_grt.odb: $(TU_ROUTED)/4_cts.odb $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/pre_global_route.tcl \
-		$(TU_FLOW_DIR)/post_global_route.tcl $(TU_FLOW_DIR)/port_buffers.tcl
+$(TU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/pre_global_route.tcl \
+	$(TU_FLOW_DIR)/post_global_route.tcl $(TU_FLOW_DIR)/port_buffers.tcl
+
+$(TU_ROUTED)/5_1_grt.odb: $(TU_ROUTED)/4_cts.odb $(TU_DIGESTS)/global_route.sha256 $(TU_ROUTER)
 	$(TU_ROUTE_ORFS) do-5_1_grt
 
-$(TU_ROUTED)/5_route.odb: $(TU_ROUTED)/5_1_grt.odb
+$(TU_ROUTED)/5_route.odb: $(TU_ROUTED)/5_1_grt.odb $(TU_ROUTER)
 	$(TU_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TU_ROUTED)/6_final.odb: $(TU_ROUTED)/5_route.odb
+$(TU_ROUTED)/6_final.odb: $(TU_ROUTED)/5_route.odb $(TU_ROUTER)
 	$(TU_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(TU_ROUTED)/6_final.gds: $(TU_ROUTED)/6_final.odb
+$(TU_ROUTED)/6_final.gds: $(TU_ROUTED)/6_final.odb $(TU_ROUTER)
 	$(TU_ROUTE_ORFS) do-gds
 
 # the routed partition under the names that the sign-off configuration reads
@@ -96,7 +116,7 @@ TU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(TU_FINAL)/smmu_tu.$(kind))
 
 $(TU_FINAL_FILES) &: $(TU_ROUTED)/6_final.gds
 	mkdir -p $(TU_FINAL)
-	for kind in odb def v sdc gds; do cp $(TU_ROUTED)/6_final.$$kind $(TU_FINAL)/smmu_tu.$$kind; done
+	for kind in odb def v sdc gds; do cp $(TU_ROUTED)/6_final.$$kind $(TU_FINAL)/smmu_tu.$$kind || exit 1; done
 
 smmu_tu-cts: $(TU_ROUTED)/4_cts.odb
 smmu_tu-global-route: $(TU_ROUTED)/5_1_grt.odb
@@ -116,7 +136,9 @@ smmu_tu-routed-picture: $(TU_FINAL)/smmu_tu.def
 	convert $(TU_WORK)/routed.png -colors 64 PNG8:$(TU_RUNS)/routed.png
 
 # DEF and netlist of a stage, for the picture, the sign-off command and the equivalence check
-$(TU_WORK)/def/%.def $(TU_WORK)/def/%.v: $(TU_RESULTS)/%.odb $(TU_FLOW_DIR)/write_def.tcl
+$(TU_DIGESTS)/write_def.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/write_def.tcl
+
+$(TU_WORK)/def/%.def $(TU_WORK)/def/%.v: $(TU_RESULTS)/%.odb $(TU_DIGESTS)/write_def.sha256 $(TU_ROUTER)
 	mkdir -p $(TU_WORK)/def
 	TU_DB=$< TU_DEF=$(TU_WORK)/def/$*.def TU_VERILOG=$(TU_WORK)/def/$*.v \
 	  $(PNR_CMD) $(TU_FLOW_DIR)/write_def.tcl
@@ -143,14 +165,22 @@ TU_VIEWS ?= $(TU_WORK)/views
 TU_VIEW_DB ?= $(TU_FINAL)/smmu_tu.odb
 TU_VIEW_CORNERS ?= slow:$(CELL_SLOW_LIB) fast:$(CELL_FAST_LIB) typ:$(CELL_TYP_LIB)
 TU_VIEW_RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+TU_VIEW_TECH_LEF ?= $(TECH_LEF)
 TU_VIEW_NAMES = $(foreach corner,$(TU_VIEW_CORNERS),$(firstword $(subst :, ,$(corner))))
 TU_VIEW_FILES = $(TU_VIEWS)/smmu_tu.lef $(foreach name,$(TU_VIEW_NAMES),$(TU_VIEWS)/smmu_tu_$(name).lib)
 
-$(TU_VIEWS)/views.stamp: $(TU_VIEW_DB) $(TU_SDC) $(TU_FLOW_DIR)/views.tcl $(PROJECT_ROOT)/flow/check/extract.tcl
+# The stamp lies with the views, since the ECO writes its own from other
+# libraries and wires.
+$(TU_VIEWS)/digests/views.sha256: DIGEST_FILES = $(TU_SDC) $(SDC_HELPER) $(TU_FLOW_DIR)/views.tcl \
+	$(PROJECT_ROOT)/flow/check/extract.tcl $(PROJECT_ROOT)/flow/common/cut_resistance.tcl $(TU_VIEW_RCX_RULES) $(TU_VIEW_TECH_LEF) \
+	$(foreach corner,$(TU_VIEW_CORNERS),$(lastword $(subst :, ,$(corner))))
+$(TU_VIEWS)/digests/views.sha256: DIGEST_SETTINGS = $(TU_VIEW_CORNERS)
+
+$(TU_VIEWS)/views.stamp: $(TU_VIEW_DB) $(TU_VIEWS)/digests/views.sha256 $(TU_ROUTER)
 	mkdir -p $(TU_VIEWS)
 	CHECK_DB=$(TU_VIEW_DB) CHECK_LEVEL=smmu_tu CHECK_NETLIST=$(TU_VIEWS)/smmu_tu.v CHECK_SPEF_DIR=$(TU_VIEWS) \
 	  CHECK_CORNERS="$(TU_VIEW_NAMES)" $(foreach name,$(TU_VIEW_NAMES),CHECK_RCX_RULES_$(name)=$(TU_VIEW_RCX_RULES)) \
-	  CHECK_TECH_LEF=$(TECH_LEF) $(PNR_CMD) $(PROJECT_ROOT)/flow/check/extract.tcl > $(TU_VIEWS)/extract.log 2>&1 \
+	  CHECK_TECH_LEF=$(TU_VIEW_TECH_LEF) $(PNR_CMD) $(PROJECT_ROOT)/flow/check/extract.tcl > $(TU_VIEWS)/extract.log 2>&1 \
 	  || { tail -20 $(TU_VIEWS)/extract.log; exit 1; }
 	lef=$(TU_VIEWS)/smmu_tu.lef; \
 	for corner in $(TU_VIEW_CORNERS); do \
