@@ -170,3 +170,21 @@ smmu-slews: $(CHECK_WORK)/smmu/extracted.stamp $(CHECK_WORK)/smmu_tu/extracted.s
 	@mkdir -p $(CHECK_REPORTS) $(CHECK_LOGS); failed=0; \
 	$(call check_sessions,slew_report,smmu) \
 	exit $$failed
+
+# cell counts by class, placed and routed
+CELLS_WORK ?= $(CHECK_WORK)/cells
+CELLS_SYNTH ?= $(CHECK_ROOT)/build/synth
+
+.PHONY: smmu_tu-cells smmu-cells
+
+smmu_tu-cells: $(CHECK_TU_PLACED) $(CHECK_FINAL_smmu_tu)/smmu_tu.def
+	@mkdir -p $(CELLS_WORK)
+	python3 -B $(CHECK_FLOW)/cell_classes.py --level smmu_tu --placed $(CHECK_TU_PLACED) \
+	  --routed $(CHECK_FINAL_smmu_tu)/smmu_tu.def --lef $(CHECK_LEFS_smmu_tu) \
+	  --synth $(CELLS_SYNTH)/smmu_tu --save $(CELLS_WORK)/smmu_tu.json
+
+smmu-cells: smmu_tu-cells $(CHECK_TOP_PLACED) $(CHECK_FINAL_smmu)/smmu.def
+	python3 -B $(CHECK_FLOW)/cell_classes.py --level smmu --placed $(CHECK_TOP_PLACED) \
+	  --routed $(CHECK_FINAL_smmu)/smmu.def --lef $(CHECK_LEFS_smmu) \
+	  --synth $(CELLS_SYNTH)/smmu --save $(CELLS_WORK)/smmu.json
+	python3 -B $(CHECK_FLOW)/cell_classes.py --list-table $(CELLS_WORK)/smmu_tu.json $(CELLS_WORK)/smmu.json
