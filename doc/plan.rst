@@ -48,27 +48,34 @@ through the APB register file, which runs on ``pclk``.
      - Planned
      - Synthesized
      - Placed
+     - Routed
    * - cells in one partition
-     - 16,000
+     - 16,000 of logic, 20,700 placed
      - 15,949
-     - 20,585
+     - 20,678
+     - 22,843
    * - cells in the top's own logic
-     - 14,000
+     - 14,000 of logic, 22,000 placed
      - 10,153
-     - 18,890
+     - 21,989
+     - 29,547
    * - unique cells
-     - 30,000
+     - 30,000 of logic, 42,700 placed
      - 26,102
-     - 39,475
+     - 42,667
+     - 52,390
    * - cells of four partitions and the top
-     - 78,000 as placed
+     - 104,700 as placed
      - 73,949
-     - 101,230
+     - 104,701
+     - 120,919
    * - micro-TLB entries (``UTLB_ENTRIES``)
      - 16, accepted range 12 to 22
      - 17
      - 17
+     - 17
    * - pending-buffer entries per unit
+     - 16
      - 16
      - 16
      - 16
@@ -76,21 +83,277 @@ through the APB register file, which runs on ``pclk``.
      - 2,048 (4 ways of 512 sets)
      - 2,048
      - 2,048
+     - 2,048
    * - walks in flight
      - 4
      - 4
      - 4
+     - 4
 
-The built figures are from the synthesis and placement of the frozen RTL, in
-the build of commit f033ff6. Placed counts include the scan flops, the
-scan-enable trees, tie cells and setup repair. The clock trees, hold repair,
-port buffers and antenna diodes bring the routed levels to 22,812 cells in the
-partition and 26,327 in the top's own logic, 117,575 in all. The placed
-design is about 30% over the planned 78,000 cells, mostly by buffers that the
-estimate left out. The placed partition holds 2,558 repair buffers, 800 port
-buffers and 633 buffers of the scan-enable tree. ``UTLB_ENTRIES`` was swept over its
-accepted range on one RTL. Each entry costs about 200 cells, and 17 entries
-bring the partition nearest 16,000 cells, so 17 is the parameter's default.
+The first estimate of 78,000 cells as placed counted the logic alone, four
+partitions of 16,000 cells and 14,000 at the top. It left out the cells that
+implementation adds to the logic. Placement adds the scan-enable trees, tie
+cells, port buffers and repair buffers, and routing adds the clock trees, hold
+cells and antenna diodes. These make the placed partition 29% larger than its
+logic and the routed one 43%. The top's own logic came out at 10,153 cells,
+below its estimate, but its ports, tied memory pins, memory buses and
+partition crossings more than double it as placed. The planned figures above
+are those of the placed design, and the routed design holds 120,919 cells.
+``UTLB_ENTRIES`` was swept over its accepted range on one RTL. Each entry
+costs about 200 cells, and 17 entries bring the partition nearest 16,000
+cells, so 17 is the parameter's default.
+
+Every instance of both levels falls in one class of the table below, by the
+name that its step of the flow gives it or by its master. The placed columns
+are the layouts after setup repair and the routed columns the final layouts,
+built from commit 9938a7d on the original kit. Repair buffers are grouped by the
+signal that their net carries, traced through buffers and inverters, and hold
+cells by the endpoints that they pad. Fill cells, macros and partitions stand
+apart from the totals. The cell-class script prints the table from both
+levels' layouts (``make smmu-cells``).
+
+.. list-table:: Cells by class
+   :header-rows: 1
+
+   * - Class
+     - ``smmu_tu`` placed
+     - ``smmu_tu`` routed
+     - ``smmu`` placed
+     - ``smmu`` routed
+   * - synthesized registers and clock gates
+     - 5,318
+     - 5,318
+     - 3,345
+     - 3,345
+   * - synthesized gates
+     - 9,654
+     - 9,109
+     - 5,895
+     - 5,805
+   * - gates rebuilt by timing repair
+     - 784
+     - 1,155
+     - 92
+     - 180
+   * - scan-enable tree
+     - 579
+     - 571
+     - 0
+     - 0
+   * - tie cells
+     - 714
+     - 714
+     - 2,632
+     - 2,632
+   * - port buffers
+     - 663
+     - 638
+     - 2,341
+     - 2,334
+   * - setup and electrical repair
+     - 2,966
+     - 3,339
+     - 7,636
+     - 8,224
+   * - scan enable (repair)
+     - 417
+     - 419
+     - 665
+     - 836
+   * - resets (repair)
+     - 43
+     - 60
+     - 55
+     - 64
+   * - test mode (repair)
+     - 0
+     - 0
+     - 0
+     - 10
+   * - master buses to the partitions (repair)
+     - 0
+     - 0
+     - 0
+     - 20
+   * - translated buses to the east ports (repair)
+     - 0
+     - 0
+     - 2,342
+     - 2,400
+   * - interconnect AXI ports (repair)
+     - 303
+     - 347
+     - 0
+     - 0
+   * - miss and fill link (repair)
+     - 45
+     - 49
+     - 1,020
+     - 1,088
+   * - memory buses (repair)
+     - 0
+     - 0
+     - 1,165
+     - 1,334
+   * - walk, APB and interrupt ports (repair)
+     - 0
+     - 0
+     - 182
+     - 179
+   * - scan chains (repair)
+     - 21
+     - 27
+     - 177
+     - 173
+   * - clock-gate enables (repair)
+     - 0
+     - 12
+     - 0
+     - 24
+   * - other logic (repair)
+     - 2,137
+     - 2,425
+     - 2,030
+     - 2,096
+   * - clock tree
+     - 0
+     - 1,043
+     - 0
+     - 830
+   * - tree buffers (clock)
+     - 0
+     - 1,043
+     - 0
+     - 821
+   * - memory tree and its delays (clock)
+     - 0
+     - 0
+     - 0
+     - 4
+   * - partition clock delays (clock)
+     - 0
+     - 0
+     - 0
+     - 5
+   * - hold cells
+     - 0
+     - 528
+     - 48
+     - 2,674
+   * - scan data between registers (hold)
+     - 0
+     - 232
+     - 0
+     - 389
+   * - scan ports and registers (hold)
+     - 0
+     - 0
+     - 0
+     - 12
+   * - memory inputs (hold)
+     - 0
+     - 0
+     - 48
+     - 380
+   * - partition inputs (hold)
+     - 0
+     - 0
+     - 0
+     - 259
+   * - output ports (hold)
+     - 0
+     - 97
+     - 0
+     - 1,174
+   * - input ports (hold)
+     - 0
+     - 96
+     - 0
+     - 227
+   * - register data (hold)
+     - 0
+     - 103
+     - 0
+     - 233
+   * - antenna diodes
+     - 0
+     - 428
+     - 0
+     - 3,523
+   * - router repair (diodes)
+     - 0
+     - 0
+     - 0
+     - 282
+   * - partition pins (diodes)
+     - 0
+     - 0
+     - 0
+     - 3,241
+   * - partition inputs (diodes)
+     - 0
+     - 428
+     - 0
+     - 0
+   * - total
+     - 20,678
+     - 22,843
+     - 21,989
+     - 29,547
+   * - cell area of the total (um2)
+     - 478,281
+     - 506,976
+     - 370,787
+     - 433,821
+   * - fill and decap, apart
+     - 0
+     - 33,530
+     - 0
+     - 96,129
+   * - SRAM macros, apart
+     - 0
+     - 0
+     - 11
+     - 11
+   * - partitions, apart
+     - 0
+     - 0
+     - 4
+     - 4
+
+The partition's logic keeps its size through placement, since timing repair
+rebuilds about 1,150 gates in place of as many. The largest additions have
+these causes:
+
+- Setup and slew repair: the lookup key registers fan out to the comparators
+  of every micro-TLB entry and to the pending entries' registers, and select
+  lines with up to 147 loads drive the AND-OR multiplexers of the entries.
+  Most of the partition's 3,339 repair cells sit on these nets.
+- The scan enable reaches 5,318 scan and clock-gate pins. The stitch builds a
+  tree at a fanout of 8 (571 buffers routed), and repair adds 419 cells on the
+  net. At the top, the timing-driven global placement removes the stitch's
+  tree, and repair rebuilds the net with 836 cells.
+- Each flop without a reset has its reset pin tied high, up to eight pins to
+  a tie cell (714 tie cells in the partition). At the top the unused pins of
+  the SRAMs (BIST inputs, bit masks and unused data bits) are tied too, each
+  by its own tie cell, which makes 2,632 tie cells where eight pins to a tie
+  cell would need about 260.
+- Every switching port has a buffer (638 in the partition, 2,334 at the top,
+  most of them on the AXI buses between the die edges and the partitions).
+- At the top the translated buses run about 1.2 mm to the east ports. Under
+  the 1.0 ns slew limit they take 2,400 repeaters, about four to a net, where
+  687 sufficed without a limit. The buses to and from the macros take 1,334
+  and the miss and fill link 1,088.
+- Hold cells pad the port paths, whose budgets start at 0 ns. At the top
+  1,174 of 2,674 sit between the partitions' master-side outputs and the west
+  ports, and 380 ahead of the memory inputs.
+- Each partition input has a diode beside its pin (428), and the top places
+  one at each partition input and at each gate that a partition output drives
+  (3,241), against 282 that the router's own antenna repair adds.
+
+Against the layouts before the slew limits (20,585 and 18,890 cells placed),
+the partition grew by 93 cells and the top by 3,099, most of them
+repeaters on the translated buses (541 to 2,342 placed).
 
 Translation unit
 ----------------
@@ -1041,6 +1304,32 @@ top's routed wires before sign-off.
 The 2.435 ns inside on ``m_axi_`` hold only a flop and the path between it and
 the pin, because outputs come from flops and inputs meet at most a load enable
 before their flop.
+
+Slew limits
+-----------
+
+The constraints of both levels and both modes limit the transition time to
+1.0 ns on data paths and to 0.25 ns on clock paths. Sign-off holds the
+layouts to the data limit, and a project check holds every pin of the clock
+trees to the clock limit at each corner and mode.
+
+The data limit comes from the library and the period. At the slow corner the
+delay and transition tables of the cells are sampled at input transitions of
+0.64, 1.26 and 2.51 ns, so that above 1.26 ns a delay rests on one wide
+interpolation step, and 2.51 ns is 29% of the 8.695 ns period. A limit of
+1.0 ns is 11.5% of the period and keeps 20% below the 1.26 ns sample, which
+covers the kit update's 10% rise of wire capacitance on Metal2 to Metal5. A
+slow edge on a long wire also stays longer in the window in which a switching
+neighbour couples onto it, and no crosstalk analysis is run, so the
+translated buses and the link, which run over 1 mm, are the nets that the
+limit is set for.
+
+The clock limit follows sign-off's bar of 150 ps on clock pins at the typical
+corner. A buffer's output transition at the slow corner is about 1.55 times
+its transition at the typical corner in the library's tables (0.419 against
+0.272 ns for ``sg13g2_buf_8`` with a sharp input and 0.52 pF), so 150 ps at typical is
+0.23 ns at slow, rounded to 0.25 ns. The limit binds the tree's buffers and
+gates as well as the clock pins.
 
 Clock tree
 ----------

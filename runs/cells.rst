@@ -1,0 +1,327 @@
+Cells by class
+==============
+
+The placed and routed layouts of both levels, from commit 60a22f6 on the
+original kit, were counted by class with ``flow/check/cell_classes.py``. The
+placed layouts are those after setup repair (``3_6_place_repair_timing`` in
+the partition, ``3_6_place_repair_setup`` at the top), the routed ones the
+final layouts. The script names each instance's class by the name that its
+step of the flow gives it or by its master, and checks the synthesized class
+against the level's synthesized netlist and ``counts.txt``: every instance
+kept from synthesis must carry a name of the netlist. Repair buffers are
+grouped by the signal that their net carries, traced through buffers and
+inverters to the first driver and the last loads, and hold cells by the
+endpoints that they pad.
+
+The levels were being rebuilt with later changes while this ran, so the
+layouts were copied first. The placed DEFs were written from the databases of
+the commit's build and match the levels' ``def`` copies byte for byte. The
+top's final DEF is the one of that build. The partition's final DEF is the copy
+that the ECO starts from, which has the same size and the same counts in every
+class as the final DEF of the commit's build.
+
+Partition
+---------
+
+::
+
+    class                                                           placed                routed
+                                                        cells          um2    cells          um2
+    synthesized registers and clock gates               5,318      334,733    5,318      334,804
+    synthesized gates                                   9,488       94,296    8,948       89,593
+    gates rebuilt by timing repair                      1,074       10,054    1,514       14,849
+    scan-enable tree                                      633        5,362      625        5,282
+    tie cells                                             714        5,182      714        5,182
+    port buffers                                          800        6,027      799        6,376
+    setup and electrical repair                         2,558       18,824    2,862       22,382
+        scan enable                                       355        2,321      363        2,411
+        resets                                             57          562       79          838
+        interconnect AXI ports                             17          210       13          196
+        miss and fill link                                  1            7        2           15
+        scan chains                                        11           87       16          123
+        clock-gate enables                                  0            0       12           98
+        other logic                                     2,117       15,636    2,377       18,701
+    clock tree                                              0            0    1,000       22,691
+        tree buffers                                        0            0    1,000       22,691
+    hold cells                                              0            0      827        6,185
+        scan data between registers                         0            0      198        1,495
+        input ports                                         0            0      614        4,581
+        register data                                       0            0       15          109
+    antenna diodes                                          0            0      205        1,116
+        router repair                                       0            0      205        1,116
+    tap and end cells                                       0            0        0            0
+    unclassified                                            0            0        0            0
+    total                                              20,585      474,478   22,812      508,460
+    fill and decap (apart)                                  0            0   33,365      305,639
+    SRAM macros (apart)                                     0            0        0            0
+    partitions (apart)                                      0            0        0            0
+
+    resized synthesized cells, by net                   cells    um2 added    cells    um2 added
+        master AXI ports                                    1            2        1            2
+        interconnect AXI ports                              2            4        9           16
+        miss and fill link                                  2           -5        2           -5
+        clock-gate enables                                  0            0       11           31
+        other logic                                       667          635      686          880
+    total                                                 672          635      709          924
+
+    placed: 14,806 of the 15,949 synthesized cells kept, 1,141 taken out or rebuilt (tie cells apart, 2), 1,074 gates rebuilt; registers 5,226 of 5,226
+    PASS  cell classes, smmu_tu                        placed: 0 unclassified of 20585 instances
+    routed: 14,266 of the 15,949 synthesized cells kept, 1,681 taken out or rebuilt (tie cells apart, 2), 1,514 gates rebuilt; registers 5,226 of 5,226
+    PASS  cell classes, smmu_tu                        routed: 0 unclassified of 22812 instances
+
+Top
+---
+
+::
+
+    class                                                           placed                routed
+                                                        cells          um2    cells          um2
+    synthesized registers and clock gates               3,345      210,389    3,345      210,773
+    synthesized gates                                   5,900       56,479    5,875       56,506
+    gates rebuilt by timing repair                         95        1,045      106        1,183
+    scan-enable tree                                        0            0        0            0
+    tie cells                                           2,618       19,000    2,618       19,000
+    port buffers                                        2,873       22,036    2,873       22,286
+    setup and electrical repair                         4,035       31,500    4,703       37,740
+        scan enable                                       684        4,763      756        5,238
+        resets                                             57          486       73          655
+        test mode                                           0            0        1           15
+        translated buses to the east ports                541        5,372      687        6,887
+        miss and fill link                                390        3,061      454        3,627
+        memory buses                                      925        7,475    1,039        8,867
+        walk, APB and interrupt ports                      59          486       59          494
+        scan chains                                        76          740       70          657
+        clock-gate enables                                  0            0        2           18
+        other logic                                     1,303        9,116    1,562       11,282
+    clock tree                                              0            0      812       18,037
+        tree buffers                                        0            0      802       17,861
+        memory tree and its delays                          0            0        4           89
+        partition clock delays                              0            0        6           87
+    hold cells                                             24          187    2,153       16,195
+        scan data between registers                         0            0      300        2,263
+        scan ports and registers                            0            0        2           15
+        memory inputs                                      24          187      185        1,501
+        partition inputs                                    0            0       41          298
+        output ports                                        0            0    1,328        9,907
+        input ports                                         0            0      261        1,949
+        register data                                       0            0       36          265
+    antenna diodes                                          0            0    3,842       20,913
+        router repair                                       0            0      418        2,275
+        partition pins                                      0            0    3,424       18,638
+    tap and end cells                                       0            0        0            0
+    unclassified                                            0            0        0            0
+    total                                              18,890      340,635   26,327      402,634
+    fill and decap (apart)                                  0            0   95,879    1,167,213
+    SRAM macros (apart)                                    11    1,198,831       11    1,198,831
+    partitions (apart)                                      4    3,396,557        4    3,396,557
+
+    resized synthesized cells, by net                   cells    um2 added    cells    um2 added
+        resets                                              1           -2        2           -4
+        miss and fill link                                 46           87       51           96
+        memory buses                                       16           33       49          103
+        walk, APB and interrupt ports                       5            9        5            9
+        clock-gate enables                                  0            0        1            4
+        other logic                                       115          256      335          780
+    total                                                 183          383      443          989
+
+    placed: 9,245 of the 10,153 synthesized cells kept, 906 taken out or rebuilt (tie cells apart, 2), 95 gates rebuilt; registers 3,278 of 3,278
+    PASS  cell classes, smmu                           placed: 0 unclassified of 18890 instances
+    routed: 9,220 of the 10,153 synthesized cells kept, 931 taken out or rebuilt (tie cells apart, 2), 106 gates rebuilt; registers 3,278 of 3,278
+    PASS  cell classes, smmu                           routed: 0 unclassified of 26327 instances
+
+Every instance falls in a class at both levels and stages. The placed totals
+are the 20,585 and 18,890 cells of the plan, and the routed ones 22,812 and
+26,327, which make 101,230 and 117,575 with four partitions. Every register
+is kept, as its scan twin, and timing repair rebuilds about 1,100 of the
+partition's gates in place of as many.
+
+Drivers in the partition
+------------------------
+
+Repair buffers on the partition's own logic sit on 539 nets. 1,831 of the
+2,117 placed sit on nets with 16 to 164 loads, once their buffers are traced
+through. The lookup key registers of
+``u_request_select`` (address, stream, ASID, page and request fields) carry
+748 of them placed and 844 routed. Their loads are the registers of the
+pending entries and the comparators (``xnor2``, ``xor2``) of the micro-TLB
+entries. Select lines driven by gates carry 1,175 placed and 1,306 routed,
+most of whose loads are AND-OR gates (``a22oi``, ``a221oi``) of the entry
+multiplexers. On the 554 nets that carry repair buffers outside the scan
+enable, a tree at the kit's fanout limit of 8 would need 1,561 buffers,
+against the 2,203 that repair placed, so timing adds about 40% to what the
+fanout alone asks for.
+
+The scan enable drives 5,226 flops and 92 clock gates. The stitch builds a
+tree of 762 ``sg13g2_buf_4`` at a fanout of 8 in four levels, which is the
+least that the limit allows. Setup repair then takes 129 of its buffers out
+and puts in 355 inverters and buffers, and the net ends 12 levels deep with
+988 cells (13 levels routed). Both modes hold ``scan_en`` constant, so these
+226 cells are more than the net needs.
+
+The 714 tie cells drive the reset pins of the 5,030 flops that have no reset,
+which the kit's scan flops still carry, 603 of them with eight loads. The
+port buffers are one on each switching port (800 placed). The clock tree has
+761 leaf buffers and 239 above them for 5,318 sinks, with the 92 clock gates
+as branch points.
+
+614 of the 827 hold cells pad paths from the master-side inputs to their
+registers, in chains of one to four buffers (``s_axi_wdata`` 243,
+``s_axi_awaddr`` 72, ``s_axi_araddr`` 69, ``fill_`` inputs 16). The budget of
+these inputs has a minimum input delay of 0 ns at the mean clock arrival.
+Another 198 pad scan data between registers.
+
+Drivers at the top
+------------------
+
+The top holds 2,618 tie cells. 2,051 of them each tie one pin of an SRAM:
+the BIST inputs (1,303 pins), the bit masks (576), the unused data bits (161)
+and the delay selects (11). Eight pins to a tie cell, the fanout that the
+flops' reset pins get, would need about 260, so about 1,790
+tie cells (13,000 um2, 3.2% of the top's routed cell area) are more than these
+pins need. 496 tie cells serve the reset pins of flops without reset, 62 the
+constant outputs and 9 constant register inputs.
+
+The port buffers are one on each switching port. 2,560 of the 2,873 sit on
+the AXI buses between the west and east edges and the partitions (960 on
+master-side inputs, 360 on master-side outputs, 880 on translated outputs,
+360 on interconnect-side inputs), and the rest on the walk master, APB, scan
+and reset ports.
+
+The scan enable has no tree of the stitch left. Global placement at the top
+runs timing-driven, which starts by removing every buffer (1,134, the 479 of
+the scan-enable tree among them), and the partition turns that mode off for
+this reason. Repair then buffers the net for fanout and slew with 684 cells
+as placed and 756 as routed, 23 and 31 levels deep, against the 479 that the
+stitch builds for its 3,349 sinks (3,278 flops, 67 clock gates and the four
+partitions).
+
+Repair on the translated buses, from the partitions' ``m_axi_`` outputs and
+back from the east ports, is 687 buffers on 593 nets, about one repeater on
+each 1.2 mm run, as the buses' length asks. The memory buses take 1,039
+buffers on 545 nets, 599 from registers to the macros' inputs and 440 on
+their outputs, 136 of them at the pins. The miss and fill link takes 454 on
+339 nets, 325 of them on nets from the top's registers to the four
+partitions.
+
+1,304 of the 2,153 hold cells sit between the partitions' master-side outputs
+(read data and write responses) and the west ports, 1 to 6 to a port. A
+re-timing of the routed DEF at the fast corner, on placement estimates with
+the commit's constraints and the partition's fast view, gives these 360 ports
+a hold slack of +0.22 to +0.48 ns. Without the hold cells' own delay (0.18 ns
+on average) that is +0.03 to +0.26 ns, and 122 ports stay under the repair's
+margin of 0.1 ns, so on this estimate most of these cells are more than the
+0 ns budget asks. The repair saw the paths on its own global-route estimate,
+which this re-timing does not reproduce. The rest pad the walk master's read
+data (202) and the APB inputs (261 from input ports in all), scan data between
+registers (300), the memory inputs (185), the partition inputs (41), register
+data (36) and the walk master's outputs (24). Setup repair at placement added
+24 hold buffers at the memory inputs, although that step repairs setup only.
+
+The 3,424 partition-pin diodes are one at each partition input and one at
+each gate that a partition output drives, against 418 that the router's
+antenna repair adds. They cover the merged GDS, which the top's own antenna
+check does not see, and whether each crossing needs its diode was not
+checked.
+
+Classes larger than their cause
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Cells
+     - Needed
+     - Cause
+   * - ``smmu``
+     - tie cells on SRAM pins
+     - 2,051
+     - about 260
+     - one tie cell to each tied pin
+   * - ``smmu``
+     - scan enable
+     - 756 routed
+     - 479
+     - timing-driven global placement removes the stitch's tree
+   * - ``smmu_tu``
+     - scan enable
+     - 988
+     - 762
+     - setup repair rebuffers a constant net
+   * - ``smmu``
+     - hold cells at the west outputs
+     - 1,304
+     - not measured
+     - on the re-timing most paths hold without them
+
+Checks of the script
+--------------------
+
+The script fails on a DEF with an instance that no class takes, on a cut DEF,
+on a DEF whose component count does not match its section, on a missing LEF
+master and on a netlist whose count differs from ``counts.txt``::
+
+    FAIL  cell classes, smmu_tu                        placed: 1 instances unclassified, such as mystery_cell
+    FAIL  cell classes, smmu_tu                        Unreadable: bad/cut.def has no NETS section
+    FAIL  cell classes, smmu_tu                        Unreadable: bad/dropped.def declares 20585 components, 20584 read
+    FAIL  cell classes, smmu                           Unreadable: no LEF for master smmu_tu
+    FAIL  cell classes, smmu_tu                        Unreadable: the netlist holds 15949 cells, counts.txt 15950
+
+Not checked: the cause of the scan-enable rebuffering in the partition, the
+hold slack of the top's port paths on the router's own parasitics, and
+whether each partition-pin diode is needed. The synthesized netlists were
+read as synthesis wrote them after the commit, since no copy of the commit's
+own was kept, and every synthesized name of both layouts was found in them.
+
+After the slew limits
+---------------------
+
+The layouts built from commit 9938a7d, with the 1.0 ns data and 0.25 ns
+clock slew limits, diodes at the partition inputs and the top's repair on
+extracted wires, were counted again by ``make smmu-cells``. Every instance
+falls in a class at both levels and stages.
+
+.. list-table:: Totals and the classes that moved
+   :header-rows: 1
+
+   * - Class
+     - ``smmu_tu`` placed, before and after
+     - ``smmu_tu`` routed
+     - ``smmu`` placed
+     - ``smmu`` routed
+   * - setup and electrical repair
+     - 2,558 to 2,966
+     - 2,862 to 3,339
+     - 4,035 to 7,636
+     - 4,703 to 8,224
+   * - of which the translated buses
+     - none
+     - none
+     - 541 to 2,342
+     - 687 to 2,400
+   * - port buffers
+     - 800 to 663
+     - 799 to 638
+     - 2,873 to 2,341
+     - 2,873 to 2,334
+   * - hold cells
+     - none
+     - 827 to 528
+     - 24 to 48
+     - 2,153 to 2,674
+   * - antenna diodes
+     - none
+     - 205 to 428
+     - none
+     - 3,842 to 3,523
+   * - total
+     - 20,585 to 20,678
+     - 22,812 to 22,843
+     - 18,890 to 21,989
+     - 26,327 to 29,547
+
+With four partitions the design holds 104,701 cells placed and 120,919
+routed. The slew limit adds repeaters on the long nets at the top, about four
+to each translated bus bit instead of one. The partition's 428 diodes are the
+new ones at its inputs, and its router no longer adds diodes of its own.
