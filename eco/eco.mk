@@ -68,6 +68,8 @@ ECO_TOP_SETUP_MARGIN = 0.32
 ECO_HOLD_MARGIN = 0
 ECO_CHANGE_LIMIT_PCT = 5
 ECO_STANDIN_REACH_UM = 20
+# a gate on a partition output has a diode within this many microns
+ECO_DIODE_REACH = 10
 ECO_IGNORED_CELLS = sg13g2_fill_* sg13g2_decap_*
 
 # $(call eco_scenes,LEVEL,SLOW,FAST,TYP,CORNERS): the modes, corners and
@@ -106,7 +108,8 @@ $(ECO_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE)
 ECO_SOURCES = $(ECO_KIT)/checked.txt $(ECO_ROUTER)
 
 # scripts and constraints of each level's steps
-eco_step_files = $(ECO_DIR)/$(1) $(ECO_DIR)/session.tcl $(ROOT)/flow/common/cut_resistance.tcl $(SDC_HELPER) \
+eco_step_files = $(ECO_DIR)/$(1) $(ECO_DIR)/session.tcl $(ROOT)/flow/common/cut_resistance.tcl \
+	$(ROOT)/flow/common/partition_diodes.tcl $(SDC_HELPER) \
 	$(foreach mode,$(ECO_MODES),$(ROOT)/constraints/$(2)_$(mode).sdc)
 $(ECO_DIGESTS)/smmu_tu_standins.sha256: DIGEST_FILES = $(call eco_step_files,standins.tcl,smmu_tu)
 $(ECO_DIGESTS)/smmu_standins.sha256: DIGEST_FILES = $(call eco_step_files,standins.tcl,smmu)
@@ -116,7 +119,7 @@ $(ECO_DIGESTS)/smmu_tu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_
 $(ECO_DIGESTS)/smmu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_report.tcl,smmu)
 ECO_STEP_DIGESTS = $(foreach level,smmu_tu smmu,$(foreach step,standins repair report,$(ECO_DIGESTS)/$(level)_$(step).sha256))
 $(ECO_STEP_DIGESTS): DIGEST_SETTINGS = $(ECO_MODES) $(ECO_ROUNDS) $(ECO_ANTENNA_MARGIN) $(ECO_TU_SETUP_MARGIN) \
-	$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPORT_CORNERS)
+	$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPORT_CORNERS) $(ECO_DIODE_REACH)
 ECO_FINAL_LIBS = CELL_SLOW_LIB=$(ECO_LIB_slow) CELL_FAST_LIB=$(ECO_LIB_fast) CELL_TYP_LIB=$(ECO_LIB_typ) \
 	RCX_RULES=$(ECO_RCX_RULES) LAYER_PARASITICS_FILE=$(ECO_RC_SCRIPT)
 
@@ -208,7 +211,7 @@ $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOU
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
 	  ECO_START_DB=$< ECO_OUT=$(ECO_TOP_WORK)/eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_ADJUST_PREFIX=SMMU \
 	  ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
-	  ECO_PARTITION_CELL=smmu_tu \
+	  ECO_PARTITION_CELL=smmu_tu ECO_DIODE_REACH=$(ECO_DIODE_REACH) \
 	  $(call eco_top_libs,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),$(ECO_TU_VIEWS),slow fast) $(eco_new_wires)
 
 ECO_TOP_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(ECO_TOP_FINAL)/smmu.$(kind))

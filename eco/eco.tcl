@@ -12,37 +12,11 @@ require_linked
 set db [ord::get_db]
 write_figures standins
 
-# A gate that a partition output drives gets a diode beside it, as in the
-# routing stage of the top, because the partition's abstract hides the wire
-# inside it from the antenna check.
+source [file join [file dirname [info script]] .. flow common partition_diodes.tcl]
 proc partition_diodes {} {
-    set master [$::db findMaster sg13g2_antennanp]
-    set added 0
-    foreach partition [$::block getInsts] {
-        if {[[$partition getMaster] getName] ne $::env(ECO_PARTITION_CELL)} continue
-        foreach iterm [$partition getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach load [$net getITerms] {
-                set inst [$load getInst]
-                set name [$inst getName]
-                if {![$load isInputSignal] || [dict exists $::start_insts $name] || [dict exists $::guarded $name]} continue
-                if {[[$inst getMaster] getName] in [list $::env(ECO_PARTITION_CELL) sg13g2_antennanp]} continue
-                dict set ::guarded $name 1
-                set diode [odb::dbInst_create $::block $master eco_partition_antenna_$::diode_count]
-                lassign [$inst getLocation] x y
-                $diode setLocation $x $y
-                $diode setPlacementStatus PLACED
-                [$diode findITerm A] connect $net
-                incr ::diode_count
-                incr added
-            }
-        }
-    }
-    puts "diodes beside new gates on partition outputs: $added"
+    set added [partition_output_diodes $::block $::env(ECO_PARTITION_CELL) eco_partition_antenna_ $::env(ECO_DIODE_REACH)]
+    puts "diodes beside gates on partition outputs: $added"
 }
-set diode_count 0
-set guarded [dict create]
 
 # routing session
 record_start_instances

@@ -126,6 +126,8 @@ export SMMU_MEMORY_OUTPUT_BUFFER = sg13g2_buf_4
 # against 0.905 ns on a buf_1 with 137 fF).
 export SMMU_ECO_SLEW_MARGIN = 20
 export SMMU_ECO_CAP_MARGIN = 20
+# a gate on a partition output has a diode within this many microns
+export SMMU_DIODE_REACH = 10
 export PRE_DETAIL_ROUTE_TCL = $(SMMU_FLOW)/pre_detail_route.tcl
 # Decap cells break rule M1.b of the kit's deck, so rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -31,6 +31,8 @@ dict for {mode value} $scan_enable {
     set_case_analysis $value [get_ports scan_en]
 }
 set_mode [lindex $::env(ECO_MODES) 0]
+source [file join $::env(SMMU_COMMON) partition_diodes.tcl]
+puts "diodes beside gates on partition outputs: [partition_output_diodes $::block smmu_tu partition_antenna_ $::env(SMMU_DIODE_REACH)]"
 lassign [finish_edits repaired] markers violations
 extract repaired
 write_figures repaired

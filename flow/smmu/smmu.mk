@@ -141,7 +141,7 @@ $(SMMU_ROUTED)/5_route.odb: $(SMMU_ROUTED)/5_1_grt.odb $(SMMU_DIGESTS)/detail_ro
 # in the kit-update's routing session
 SMMU_ROUTED_ECO = $(SMMU_WORK)/routed_eco
 $(SMMU_DIGESTS)/routed_eco.sha256: DIGEST_FILES = $(SMMU_FLOW)/routed_eco.tcl $(PROJECT_ROOT)/eco/session.tcl \
-	$(PROJECT_ROOT)/flow/common/cut_resistance.tcl $(PROJECT_ROOT)/constraints/smmu_func.sdc \
+	$(PROJECT_ROOT)/flow/common/cut_resistance.tcl $(PROJECT_ROOT)/flow/common/partition_diodes.tcl $(PROJECT_ROOT)/constraints/smmu_func.sdc \
 	$(PROJECT_ROOT)/constraints/smmu_shift.sdc
 
 $(SMMU_ROUTED)/6_1_fill.odb: $(SMMU_ROUTED)/5_route.odb $(SMMU_DIGESTS)/routed_eco.sha256 $(SMMU_ROUTER)
