@@ -677,6 +677,19 @@ before its AW handshake, as AXI4 allows. The pending buffer has 16
 entries. While all of them are in use, a request that needs one waits, and the
 unit accepts no further AR or AW.
 
+A pending request is ready in a cycle when the rules above let it issue and its
+direction can take a request in that cycle. When several are ready, one of them
+issues, chosen by a single round-robin over the 16 entries that serves reads,
+writes and error responses alike. A new request takes the lowest free entry.
+The entry that issues is the lowest ready one at or above a pointer, or the
+lowest ready one if there is none at or above it. The pointer starts at entry 0
+after reset and moves to the entry after the one that issued. It holds in a
+cycle in which no entry is ready, and in every other cycle an entry issues. Each
+issue of another entry moves the pointer past that entry and closer to a
+request that stays ready, so such a request issues before more than 15 other
+pending requests have issued, and at the latest in its 16th cycle of being
+ready. A request that issues at once takes no part in this choice.
+
 A faulted or refused request takes its turn like any other. When its turn comes,
 its error response is produced only after every transaction already issued in
 its direction has been answered on ``m_axi_`` (its last R beat or its B), and no
@@ -702,6 +715,9 @@ The cases where requests meet on one address or resource:
        direction's order
    * - two writes of any IDs
      - issue in AW order
+   * - several pending requests ready in one cycle
+     - one issues per cycle, in round-robin order of their entries, and a
+       request that stays ready waits for at most 15 others
    * - a fill meeting a lookup of its page in the same cycle
      - the lookup counts the fill as a hit and sends no miss
    * - two requests of one page that miss

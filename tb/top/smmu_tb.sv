@@ -1511,6 +1511,33 @@ module smmu_tb;
       wait_quiet();
     end
 
+    // in every unit, eight reads made ready at once by one walk, against a stream of hits of other IDs
+    // that keeps taking the lowest free pending entries
+    for (int k = 0; k < UNITS; k++) begin
+      hot = vpn_of(3, 7 + k);
+      first = request(k, 1'b0, unit_stream[k], page_addr(hot), 8'h01);
+      wait_done(first);
+      cold[k] = vpn_of(10, 60 + k);
+      map(unit_table[k], unit_asid[k], cold[k]);
+      hold[k] = model.descriptor_addr(unit_table[k], cold[k], 3);
+      walk_hold[hold[k]] = 1'b1;
+    end
+    for (int k = 0; k < UNITS; k++)
+      for (int i = 0; i < 8; i++)
+        void'(request(k, 1'b0, unit_stream[k], page_addr(cold[k], 8 * i), 8'(8'h40 + i)));
+    for (int k = 0; k < UNITS; k++)
+      wait_walk_read(hold[k]);
+    for (int k = 0; k < UNITS; k++)
+      for (int n = 0; n < 64; n++)
+        pick_watched[k].push_back(request(k, 1'b0, unit_stream[k], page_addr(vpn_of(3, 7 + k), 8 * n), 8'(8'h80 + n), 8'd0,
+                                          3'b001, cycle + 1 + n));
+    wait_cycles(16);
+    for (int k = 0; k < UNITS; k++)
+      walk_hold.delete(hold[k]);
+    wait_quiet();
+    for (int k = 0; k < UNITS; k++)
+      pick_watched[k].delete();
+
     // same-ID mixes over cold and hot pages with reordering downstream
     slave_latency_min = 1;
     slave_latency_max = 24;

@@ -115,6 +115,7 @@ package smmu_tb_pkg;
     bit          expect_ppn_valid;
     bit [27:0]   expect_ppn;
     bit          expect_fault;
+    int          pick_others;
   endclass
 
   int unsigned next_serial = 1;
@@ -194,6 +195,29 @@ package smmu_tb_pkg;
     return count;
   endfunction
 
+  // issue pick bound, one check for each unit. while a test watches read hits of distinct IDs, it sends
+  // the unit no writes and keeps mK_axi_arready high, so that a read that does not issue at once is
+  // pending and ready from the cycle whose issue reaches mK_axi_ four cycles after its handshake.
+  // every later AR is then an issue of another entry that it sees.
+  localparam int PENDING_ENTRIES = 16;
+  axi_txn pick_watched [UNITS][$];
+
+  function automatic void check_pick(int unit, axi_txn issued);
+    for (int i = pick_watched[unit].size() - 1; i >= 0; i--) begin
+      axi_txn txn = pick_watched[unit][i];
+      if (txn == issued) begin
+        pick_watched[unit].delete(i);
+      end else if (txn.accepted && cycle >= txn.accept_cycle + 4) begin
+        txn.pick_others++;
+        if (txn.pick_others == PENDING_ENTRIES) begin
+          fail($sformatf("issue pick: %s ready through %0d issues of other entries, more than %0d",
+                         txn_text(txn), txn.pick_others, PENDING_ENTRIES - 1));
+          pick_watched[unit].delete(i);
+        end
+      end
+    end
+  endfunction
+
   // request seen on mK_axi_
   function automatic void issue(int unit, bit write, bit [7:0] id, bit [39:0] addr, bit [7:0] len,
                                 bit [2:0] size, bit [1:0] burst, bit lock, bit [3:0] cache,
@@ -254,6 +278,8 @@ package smmu_tb_pkg;
     txn.issue_cycle = cycle;
     txn.paddr = addr;
     issue_count[unit]++;
+    if (!write)
+      check_pick(unit, txn);
     if (cycle - txn.accept_cycle > latency_max[unit])
       latency_max[unit] = cycle - txn.accept_cycle;
     matched = txn;

@@ -419,6 +419,7 @@ module smmu_tu_tb;
   // cycle counts
   longint m_translations;
   longint s_accepted;
+  longint s_beats;
   longint s_ar_cycle;
   longint fill_cycle;
   longint ack_cycle;
@@ -445,9 +446,46 @@ module smmu_tu_tb;
       s_accepted++;
     if (rst_n && s_axi_awvalid && s_axi_awready)
       s_accepted++;
+    if (rst_n && s_axi_wvalid && s_axi_wready)
+      s_beats++;
+    check_pick();
     step_master();
     step_link();
   end
+
+  // issue pick bound. while a test arms the check, it sends only read hits of distinct IDs and keeps
+  // m_axi_arready high, so that a read that does not issue at once is pending and ready from the cycle
+  // whose issue reaches m_axi_ four cycles after its handshake. every later AR is then an issue of
+  // another entry that it sees.
+  bit     pick_armed;
+  bit     pick_watched [256];
+  longint pick_accept [256];
+  int     pick_others [256];
+
+  function automatic void check_pick();
+    if (!rst_n) begin
+      pick_armed = 0;
+      pick_watched = '{default: 0};
+    end else begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        pick_watched[m_axi_arid] = 0;
+        foreach (pick_watched[id])
+          if (pick_watched[id] && cycle >= pick_accept[id] + 4) begin
+            pick_others[id]++;
+            if (pick_others[id] == PENDING_ENTRIES) begin
+              fail($sformatf("issue pick: read ID %02h ready through %0d issues of other entries, more than %0d",
+                             id, pick_others[id], PENDING_ENTRIES - 1));
+              pick_watched[id] = 0;
+            end
+          end
+      end
+      if (pick_armed && s_axi_arvalid && s_axi_arready) begin
+        pick_watched[s_axi_arid] = 1;
+        pick_accept[s_axi_arid] = cycle;
+        pick_others[s_axi_arid] = 0;
+      end
+    end
+  endfunction
 
   // outputs come from flops and hold between clock edges
   logic [382:0] outputs_early;
@@ -500,8 +538,14 @@ module smmu_tu_tb;
     return req;
   endfunction
 
+  // requests and write beats that the tests have queued, against those taken on s_axi_
+  longint queued_requests;
+  longint queued_beats;
+
   task automatic push_request(request_t req);
+    queued_requests++;
     if (req.write) begin
+      queued_beats += req.len + 1;
       aw_plan.push_back(req);
       for (int beat = 0; beat <= req.len; beat++) begin
         write_beat_t data;
@@ -534,9 +578,10 @@ module smmu_tu_tb;
     schedule(fill, 0);
   endtask
 
+  // counts rather than the plan queues and valid signals, because a request is in neither while it
+  // waits in the master's next-state for the falling edge
   function automatic bit master_idle();
-    return ar_plan.size() == 0 && aw_plan.size() == 0 && w_plan.size() == 0 &&
-           !s_axi_arvalid && !s_axi_awvalid && !s_axi_wvalid;
+    return s_accepted == queued_requests && s_beats == queued_beats;
   endfunction
 
   task automatic drain(int limit = 3000);
@@ -616,6 +661,8 @@ module smmu_tu_tb;
     ar_plan.delete();
     aw_plan.delete();
     aw_beats.delete();
+    queued_requests = s_accepted;
+    queued_beats = s_beats;
     inv_pending = 0;
     link_hold = 0;
     while ($realtime - start < length_ns - period_ns)
@@ -811,6 +858,24 @@ module smmu_tu_tb;
       fail($sformatf("hits beside two waiting entries: %0d of 6 issued within 20 cycles, longest %0d cycles",
                      measured_count, measured_max_latency));
     drain();
+
+    // eight reads made ready at once by one fill, against a stream of hits of other IDs that keeps
+    // taking the lowest free entries
+    map_page(16'h0100, 27'h00240, 4'hf);
+    preload(stream, 27'h00201);
+    wait_cycles(6);
+    page_delay[32'h240] = 2000;
+    for (int index = 0; index < 8; index++)
+      read(8'(8'h40 + index), stream, 27'h00240, 12'(index * 8), 0);
+    wait_cycles(20);
+    pick_armed = 1;
+    for (int index = 0; index < 64; index++)
+      read(8'(8'h80 + index), stream, 27'h00201, 12'(index * 8), 0);
+    wait_cycles(16);
+    release_fill(stream, 27'h00240);
+    drain();
+    pick_armed = 0;
+    page_delay.delete();
   endtask
 
   task automatic run_fill_race();
@@ -927,8 +992,6 @@ module smmu_tu_tb;
       misses = scoreboard_misses;
       for (int page = 0; page < UTLB_ENTRIES; page++)
         read(8'(page % 4), stream, base + 27'(page), 12'(page * 8), 0);
-      // a queued read reaches s_axi_ only at the next falling edge, and drain takes the master as idle before it
-      wait_cycles(2);
       drain();
       check_misses("last 17 pages", misses, 0);
 
@@ -937,11 +1000,9 @@ module smmu_tu_tb;
       misses = scoreboard_misses;
       for (int page = UTLB_ENTRIES; page > 0; page--)
         read(8'(page % 4), stream, base + 27'(page), 12'(page * 8), 0);
-      wait_cycles(2);
       drain();
       check_misses("last 17 pages after one more", misses, 0);
       read(0, stream, base, 0, 0);
-      wait_cycles(2);
       drain();
       check_misses("oldest page after one more", misses, 1);
     end
@@ -1328,7 +1389,6 @@ module smmu_tu_tb;
       map_page(16'h0501, page, 4'hf);
       misses = scoreboard_misses;
       read(8'(offset), 9'h061, page, 0, 0);
-      wait_cycles(2);
       drain();
       check_misses("first read of a page filled as the reset came", misses, 1);
     end
@@ -1372,6 +1432,10 @@ module smmu_tu_tb;
     cycle = 0;
     m_translations = 0;
     s_accepted = 0;
+    s_beats = 0;
+    pick_armed = 0;
+    queued_requests = 0;
+    queued_beats = 0;
     ack_count = 0;
     ppn_counter = 0;
     s_ar_cycle = 0;

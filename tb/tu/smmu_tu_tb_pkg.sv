@@ -10,6 +10,7 @@ package smmu_tu_tb_pkg;
   localparam bit [1:0] INVALIDATE_PAGE = 2'd2;
 
   localparam int UTLB_ENTRIES = 17;
+  localparam int PENDING_ENTRIES = 16;
 
   localparam bit [1:0] RESP_OKAY = 2'd0;
   localparam bit [1:0] RESP_SLVERR = 2'd2;
