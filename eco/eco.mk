@@ -284,7 +284,7 @@ eco-counts: $(ECO_TU_FINAL)/smmu_tu.def $(ECO_TOP_FINAL)/smmu.def
 # and wires. Utilization is judged on the frozen placement, which the ECO
 # keeps, and reported on the final layouts.
 ECO_CHECKS = smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck \
-	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs
+	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs smmu-antenna-strict
 ECO_CHECK_SETTINGS = CHECK_WORK=$(ECO_WORK)/checks GATE_SIM_WORK=$(ECO_WORK)/gate_sim \
 	CHECK_FINAL_smmu_tu=$(ECO_TU_FINAL) CHECK_FINAL_smmu=$(ECO_TOP_FINAL) CHECK_TU_LEF=$(ECO_TU_VIEWS)/smmu_tu.lef \
 	CHECK_LIBS_slow="$(ECO_LIB_slow) $(SRAM_SLOW_LIBS)" CHECK_LIBS_fast="$(ECO_LIB_fast) $(SRAM_FAST_LIBS)" \

@@ -154,6 +154,10 @@ checks-bad-inputs: $(CHECK_BAD)/made.stamp
 	  $(call check_session,clock_arrivals,smmu_tu,func,slow,_bad_cut,CHECK_SDC=$(CHECK_CASES)/smmu_tu_func_clock_cut.sdc)) \
 	$(call expect_failure,clock_slew,clock-pin slew,\
 	  $(call check_session,clock_slew,smmu,func,slow,_bad_limit,CHECK_SDC=$(CHECK_CASES)/smmu_func_clock_slew.sdc)) \
+	$(call expect_failure,antenna,strict antenna,\
+	  python3 -B $(CHECK_CASES)/antenna_bad_gds.py --out $(CHECK_BAD)/antenna.gds && \
+	  python3 -B $(CHECK_FLOW)/antenna_strict.py --gds $(CHECK_BAD)/antenna.gds --top antenna_bad \
+	    --work $(CHECK_BAD)/antenna --threads 1 --timeout 600) \
 	$(call expect_failure,macro_hold,macro input hold,\
 	  $(call check_session,macro_hold,smmu,func,fast,_bad_hold,CHECK_SDC=$(CHECK_CASES)/smmu_func_hold_margin.sdc)) \
 	exit $$missed
@@ -188,3 +192,11 @@ smmu-cells: smmu_tu-cells $(CHECK_TOP_PLACED) $(CHECK_FINAL_smmu)/smmu.def
 	  --routed $(CHECK_FINAL_smmu)/smmu.def --lef $(CHECK_LEFS_smmu) \
 	  --synth $(CELLS_SYNTH)/smmu --save $(CELLS_WORK)/smmu.json
 	python3 -B $(CHECK_FLOW)/cell_classes.py --list-table $(CELLS_WORK)/smmu_tu.json $(CELLS_WORK)/smmu.json
+
+# The sign-off command's antenna check reads the partitions as abstracts, so
+# the stricter form of the kit's deck runs on the top's merged GDS.
+.PHONY: smmu-antenna-strict
+smmu-antenna-strict: $(CHECK_FINAL_smmu)/smmu.gds
+	@mkdir -p $(CHECK_WORK)/antenna
+	python3 -B $(CHECK_FLOW)/antenna_strict.py --gds $< --top smmu --work $(CHECK_WORK)/antenna/smmu \
+	  --threads $(CHECK_THREADS) --timeout 5400
