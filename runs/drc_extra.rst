@@ -1,0 +1,55 @@
+The kit's extra DRC rules
+=========================
+
+Sign-off runs the kit's main and extra rule decks on every run of a design,
+but a release of over 10,000 cells leaves the extra rules out, and the top's
+configurations leave them out too, because they take over an hour on its
+6.6 mm2 die. They were run once on each level's final GDS, before and after
+the kit update, ahead of hand-off.
+
+The partition's configurations keep the extra rules, so every whole run of
+``smmu_tu`` and ``smmu_tu-eco`` runs all 862 KLayout rules. At the top the
+variant configurations ``smmu-drc`` and ``smmu-eco-drc`` read the same layout
+files as ``smmu`` and ``smmu-eco`` with the extra rules in::
+
+    signoff run -j 4 --only drc --out build/signoff/smmu-drc signoff/smmu-drc.toml
+    signoff run -j 4 --only drc --out build/signoff/smmu-eco-drc signoff/smmu-eco-drc.toml
+
+Both ran side by side on the layouts built from commit e4b8c32, which are
+those that ``make signoff`` rebuilds from later commits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - GDS
+     - Rules
+     - Markers
+     - Run (s)
+   * - ``smmu-drc``
+     - top, original kit
+     - 862
+     - 0
+     - 4,998
+   * - ``smmu-eco-drc``
+     - top, after the kit update
+     - 862
+     - 0
+     - 5,187
+   * - ``smmu_tu``, ``smmu_tu-eco``
+     - partition, both kits
+     - 862
+     - 0
+     - in each whole run (``runs/make_signoff.rst``)
+
+::
+
+    PASS  drc          3 of 3 items passed, 4998 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+No marker was found, so no rule needed a fix or a reason. The SRAMs are the
+kit's black boxes and were not checked inside, and density was not checked,
+since the design has no metal fill. A first run of ``smmu-drc`` on the layouts
+before the slew limits was stopped after 70 minutes when those layouts were
+replaced, and gave no result.
