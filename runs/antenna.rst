@@ -24,7 +24,8 @@ Results
 -------
 
 The layouts in ``build/smmu/final`` and ``build/eco/smmu/final`` were built
-again while the runs went on, so each version was checked as it stood. The
+again while the runs went on, so each version was checked as it stood. Every
+passing run reported all 31 rules of the deck with no marker. The
 rebuilt partition has a diode beside each input, and the rebuilt top repairs
 slew and load on extracted wires.
 
@@ -32,8 +33,8 @@ slew and load on extracted wires.
    :header-rows: 1
 
    * - Top GDS
-     - Diodes at the top
-     - Diodes in each partition copy
+     - Partition diodes at the top
+     - Input diodes in each partition copy
      - Markers
      - Run (min)
    * - original, first build
@@ -61,6 +62,16 @@ slew and load on extracted wires.
      - 428
      - 20 (2 nets)
      - 19.8
+   * - original, with diodes after the last repair
+     - 3,339
+     - 428
+     - 0
+     - 17.9
+   * - its kit-update ECO
+     - 3,498
+     - 428
+     - 0
+     - 19.9
 
 Every marker of the last run is an Ant.b marker at Metal3 and above, on four
 gate shapes just east of the partitions' east edge::
@@ -104,21 +115,20 @@ were placed for (``partition_antenna_989`` and ``partition_antenna_179``
 remain on the far side of the new buffers). The net is therefore not covered
 by the diodes before global routing. In the original layout the partition's
 wire on this pin has 8.0 um2 of Metal3 and the check passes. The partition's
-ECO resized its driver (``output5552``, 497 um west of its east-edge pin) and
-routed it again, with 47.0 um2 of Metal3 that reaches the driver only through
-Metal4. A buf_2 input (0.2132 um2 of gate) allows 42.6 um2 of Metal1 to
-Metal3 before a diffusion joins, so the partition's wire alone is over the
-limit.
+ECO replaced its driver (``output5552``, a banned buf_1 497 um west of its
+east-edge pin) by a buf_2 and routed it again, with 47.0 um2 of Metal3 that
+reaches the driver only through Metal4. A buf_2 input (0.2132 um2 of gate)
+allows 42.6 um2 of Metal1 to Metal3 before a diffusion joins, so the
+partition's wire alone is over the limit.
 
-The fix belongs at the cause, in either of these ways:
-
-* The partition keeps each output's last wire short, or joins its driver on
-  Metal3 or below. A driver within about 100 um of its Metal3 pin stays under
-  20 um2.
-* The top puts an ``sg13g2_antennanp`` (2.0154 um2 of diffusion) beside every
-  gate that a partition output drives after the repair on extracted wires as
-  well, not only before global routing. The ECO top has 27 partition outputs
-  whose top net has no diode, and these two are the ones that fail.
+The top's last repair and the ECO now put an ``sg13g2_antennanp`` (2.0154 um2
+of diffusion) within 10 um of every gate that a partition output drives,
+wherever that gate came from. That added 98 diodes to the original top and 159
+in the ECO, among them ``partition_antenna_3255`` and ``partition_antenna_3291``
+on these two nets, and both layouts then pass (last two rows above). A fix
+inside the partition would also serve: each output's last wire kept short, or
+its driver joined on Metal3 or below. A driver within about 100 um of its
+Metal3 pin stays under 20 um2.
 
 Diodes removed
 --------------
