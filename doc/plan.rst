@@ -1238,7 +1238,8 @@ Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 The partitions route signals on Metal1 to Metal4 and carry their grid on
-Metal5, with their supply pins on Metal5. The top routes signals up to Metal5
+Metal5, with their supply pins on Metal5. Metal1 rails and Metal5 straps both
+run east-west, so narrow Metal4 straps (0.8 um every 50.4 um) join them. The top routes signals up to Metal5
 and carries its grid on Metal5, TopMetal1 and TopMetal2. TopMetal1 straps join
 each partition's Metal5 pins, and Metal5 straps cross the macros' Metal4 supply
 pins.

@@ -122,8 +122,9 @@ foreach line $over {
 }
 close $report
 
-lassign $worst_clock_pin name slew limit
+lassign $worst_tree name slew limit
 set source [expr {$sdc_limit eq "" ? "Liberty, the constraints set none on clock paths" : "constraints $sdc_limit ns and Liberty"}]
 verdict "clock-pin slew, $label" [expr {![llength $over]}] \
-    [format "worst %.3f ns at %s (limit %.3f ns, %s), %d pins over" $slew $name $limit $source [llength $over]]
+    [format "worst %.3f ns at %s (limit %.3f ns, %s), worst register or macro clock pin %.3f ns, %d pins over" \
+        $slew $name $limit $source [lindex $worst_clock_pin 1] [llength $over]]
 finish

@@ -89,6 +89,12 @@ export CTS_MAX_SKEW = 0.15
 export SMMU_CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} \
 	-root_buf sg13g2_buf_16 $(PNR_CTS_ARGS)
 export SMMU_MEMORY_ROOT_BUFFER = sg13g2_buf_16
+# The placement estimate read 0.142 ns on the branch whose routed wire reached
+# 0.246 ns, because that wire runs round the macro field. At the same ratio
+# and the kit update's 10% more capacitance, a branch estimated at 0.12 ns
+# routes at about 0.23 ns.
+export SMMU_MEMORY_SLEW = 0.12
+export SMMU_MEMORY_SPLIT_BUFFER = sg13g2_buf_8
 export SMMU_MACRO_ADVANCE = 1.05
 export SMMU_MACRO_TRIM_BUFFER = sg13g2_buf_4
 export SMMU_MACRO_TRIM_STEP = 0.13

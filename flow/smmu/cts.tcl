@@ -78,6 +78,60 @@ foreach clock_name {clk pclk} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# memory tree branches
+# The memories lie up to 1.7 mm apart, and the builder left branches of that
+# length on one buffer: one of 1.6 mm reached 0.28 ns at the slow corner after
+# the kit update, against the clock-path limit of 0.25 ns. A load of the
+# memory tree whose slew is estimated above SMMU_MEMORY_SLEW gets a buffer
+# halfway along its branch. The target leaves room for the routed detour, the
+# sign-off extraction and the kit update's wires.
+proc pin_slew {name} {
+    set pin [get_pins $name]
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set memory_tree_nets {}
+foreach net [$block getNets] {
+    if {[string match *memory_clock [$net getName]]} {
+        lappend memory_tree_nets [$net getName]
+    }
+}
+set splits 0
+set worst_branch 0.0
+foreach net_name $memory_tree_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    foreach load $loads {
+        set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+        set slew [pin_slew $load_name]
+        set worst_branch [expr {max($worst_branch, $slew)}]
+        if {$slew <= $::env(SMMU_MEMORY_SLEW)} continue
+        lassign [pin_centre $driver] x0 y0
+        lassign [pin_centre $load] x1 y1
+        set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $::env(SMMU_MEMORY_SPLIT_BUFFER) -load_pins [list $load_name] \
+            -location $location -buffer_name memory_clock_split -net_name memory_clock_split
+        estimate_parasitics -placement
+        puts [format "cts: memory branch to %s split at (%.1f, %.1f), slew %.3f ns, then %.3f ns" \
+            $load_name {*}$location $slew [pin_slew $load_name]]
+        incr splits
+    }
+}
+puts [format "cts: memory tree's worst branch slew %.3f ns estimated at the slow corner, %d branches split" \
+    $worst_branch $splits]
+
 # sinks by kind
 set registers {}
 set partition_pins {}
