@@ -58,17 +58,17 @@ through the APB register file, which runs on ``pclk``.
      - 14,000 of logic, 22,000 placed
      - 10,153
      - 21,989
-     - 29,547
+     - 29,046
    * - unique cells
      - 30,000 of logic, 42,700 placed
      - 26,102
      - 42,667
-     - 52,390
+     - 51,889
    * - cells of four partitions and the top
      - 104,700 as placed
      - 73,949
      - 104,701
-     - 120,919
+     - 120,418
    * - micro-TLB entries (``UTLB_ENTRIES``)
      - 16, accepted range 12 to 22
      - 17
@@ -98,7 +98,7 @@ cells and antenna diodes. These make the placed partition 29% larger than its
 logic and the routed one 43%. The top's own logic came out at 10,153 cells,
 below its estimate, but its ports, tied memory pins, memory buses and
 partition crossings more than double it as placed. The planned figures above
-are those of the placed design, and the routed design holds 120,919 cells.
+are those of the placed design, and the routed design holds 120,418 cells.
 ``UTLB_ENTRIES`` was swept over its accepted range on one RTL. Each entry
 costs about 200 cells, and 17 entries bring the partition nearest 16,000
 cells, so 17 is the parameter's default.
@@ -106,7 +106,8 @@ cells, so 17 is the parameter's default.
 Every instance of both levels falls in one class of the table below, by the
 name that its step of the flow gives it or by its master. The placed columns
 are the layouts after setup repair and the routed columns the final layouts,
-built from commit 9938a7d on the original kit. Repair buffers are grouped by the
+built from commit 9938a7d on the original kit (the top's routed column from
+commit e00eb51, whose memory clock tree differs). Repair buffers are grouped by the
 signal that their net carries, traced through buffers and inverters, and hold
 cells by the endpoints that they pad. Fill cells, macros and partitions stand
 apart from the totals. The cell-class script prints the table from both
@@ -129,12 +130,12 @@ levels' layouts (``make smmu-cells``).
      - 9,654
      - 9,109
      - 5,895
-     - 5,805
+     - 5,804
    * - gates rebuilt by timing repair
      - 784
      - 1,155
      - 92
-     - 180
+     - 182
    * - scan-enable tree
      - 579
      - 571
@@ -149,12 +150,12 @@ levels' layouts (``make smmu-cells``).
      - 663
      - 638
      - 2,341
-     - 2,334
+     - 2,330
    * - setup and electrical repair
      - 2,966
      - 3,339
      - 7,636
-     - 8,224
+     - 8,249
    * - scan enable (repair)
      - 417
      - 419
@@ -164,12 +165,12 @@ levels' layouts (``make smmu-cells``).
      - 43
      - 60
      - 55
-     - 64
+     - 65
    * - test mode (repair)
      - 0
      - 0
      - 0
-     - 10
+     - 5
    * - master buses to the partitions (repair)
      - 0
      - 0
@@ -179,7 +180,7 @@ levels' layouts (``make smmu-cells``).
      - 0
      - 0
      - 2,342
-     - 2,400
+     - 2,405
    * - interconnect AXI ports (repair)
      - 303
      - 347
@@ -189,22 +190,22 @@ levels' layouts (``make smmu-cells``).
      - 45
      - 49
      - 1,020
-     - 1,088
+     - 1,108
    * - memory buses (repair)
      - 0
      - 0
      - 1,165
-     - 1,334
+     - 1,347
    * - walk, APB and interrupt ports (repair)
      - 0
      - 0
      - 182
-     - 179
+     - 178
    * - scan chains (repair)
      - 21
      - 27
      - 177
-     - 173
+     - 175
    * - clock-gate enables (repair)
      - 0
      - 12
@@ -214,12 +215,12 @@ levels' layouts (``make smmu-cells``).
      - 2,137
      - 2,425
      - 2,030
-     - 2,096
+     - 2,086
    * - clock tree
      - 0
      - 1,043
      - 0
-     - 830
+     - 831
    * - tree buffers (clock)
      - 0
      - 1,043
@@ -229,7 +230,7 @@ levels' layouts (``make smmu-cells``).
      - 0
      - 0
      - 0
-     - 4
+     - 5
    * - partition clock delays (clock)
      - 0
      - 0
@@ -239,57 +240,57 @@ levels' layouts (``make smmu-cells``).
      - 0
      - 528
      - 48
-     - 2,674
+     - 2,094
    * - scan data between registers (hold)
      - 0
      - 232
      - 0
-     - 389
+     - 367
    * - scan ports and registers (hold)
      - 0
      - 0
      - 0
-     - 12
+     - 10
    * - memory inputs (hold)
      - 0
      - 0
      - 48
-     - 380
+     - 109
    * - partition inputs (hold)
      - 0
      - 0
      - 0
-     - 259
+     - 266
    * - output ports (hold)
      - 0
      - 97
      - 0
-     - 1,174
+     - 861
    * - input ports (hold)
      - 0
      - 96
      - 0
-     - 227
+     - 297
    * - register data (hold)
      - 0
      - 103
      - 0
-     - 233
+     - 184
    * - antenna diodes
      - 0
      - 428
      - 0
-     - 3,523
+     - 3,579
    * - router repair (diodes)
      - 0
      - 0
      - 0
-     - 282
+     - 262
    * - partition pins (diodes)
      - 0
      - 0
      - 0
-     - 3,241
+     - 3,317
    * - partition inputs (diodes)
      - 0
      - 428
@@ -299,17 +300,17 @@ levels' layouts (``make smmu-cells``).
      - 20,678
      - 22,843
      - 21,989
-     - 29,547
+     - 29,046
    * - cell area of the total (um2)
      - 478,281
      - 506,976
      - 370,787
-     - 433,821
+     - 433,228
    * - fill and decap, apart
      - 0
      - 33,530
      - 0
-     - 96,129
+     - 95,827
    * - SRAM macros, apart
      - 0
      - 0
@@ -338,18 +339,18 @@ these causes:
   the SRAMs (BIST inputs, bit masks and unused data bits) are tied too, each
   by its own tie cell, which makes 2,632 tie cells where eight pins to a tie
   cell would need about 260.
-- Every switching port has a buffer (638 in the partition, 2,334 at the top,
+- Every switching port has a buffer (638 in the partition, 2,330 at the top,
   most of them on the AXI buses between the die edges and the partitions).
 - At the top the translated buses run about 1.2 mm to the east ports. Under
-  the 1.0 ns slew limit they take 2,400 repeaters, about four to a net, where
-  687 sufficed without a limit. The buses to and from the macros take 1,334
-  and the miss and fill link 1,088.
+  the 1.0 ns slew limit they take 2,405 repeaters, about four to a net, where
+  687 sufficed without a limit. The buses to and from the macros take 1,347
+  and the miss and fill link 1,108.
 - Hold cells pad the port paths, whose budgets start at 0 ns. At the top
-  1,174 of 2,674 sit between the partitions' master-side outputs and the west
-  ports, and 380 ahead of the memory inputs.
+  861 of 2,094 sit between the partitions' master-side outputs and the west
+  ports, and 109 ahead of the memory inputs.
 - Each partition input has a diode beside its pin (428), and the top places
   one at each partition input and at each gate that a partition output drives
-  (3,241), against 282 that the router's own antenna repair adds.
+  (3,317), against 262 that the router's own antenna repair adds.
 
 Against the layouts before the slew limits (20,585 and 18,890 cells placed),
 the partition grew by 93 cells and the top by 3,099, most of them

@@ -325,3 +325,40 @@ With four partitions the design holds 104,701 cells placed and 120,919
 routed. The slew limit adds repeaters on the long nets at the top, about four
 to each translated bus bit instead of one. The partition's 428 diodes are the
 new ones at its inputs, and its router no longer adds diodes of its own.
+
+After the memory-tree split
+---------------------------
+
+The top rebuilt from commit e00eb51, whose memory clock tree has one long
+branch split by a buffer, was counted again by ``make smmu-cells``. The
+placed layouts and the partition are unchanged. The top's routed layout holds
+29,046 cells (433,228 um2), 501 fewer than before, because the rebuilt tree
+moved the memories' clock and hold repair needed fewer cells:
+
+.. list-table:: Top, routed, classes that moved
+   :header-rows: 1
+
+   * - Class
+     - Before
+     - After
+   * - hold cells
+     - 2,674
+     - 2,094
+   * - of which on the memory inputs
+     - 380
+     - 109
+   * - setup and electrical repair
+     - 8,224
+     - 8,249
+   * - antenna diodes
+     - 3,523
+     - 3,579
+   * - memory tree and its delays
+     - 4
+     - 5
+   * - total
+     - 29,547
+     - 29,046
+
+With four partitions the design holds 104,701 cells placed and 120,418
+routed.
