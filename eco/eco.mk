@@ -304,3 +304,9 @@ eco-checks: $(ECO_TU_FINAL_FILES) $(ECO_TOP_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "eco checks passed"
+
+# slew and cell counts of the post-ECO layouts, for the records
+.PHONY: eco-slews
+eco-slews: $(ECO_TU_FINAL_FILES) $(ECO_TOP_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
+	env -u MAKEFLAGS $(MAKE) $(DRY_RUN) --no-print-directory -f $(ROOT)/Makefile smmu_tu-slews smmu-slews \
+	  $(ECO_CHECK_SETTINGS) THREADS=$(THREADS)

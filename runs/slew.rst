@@ -1,0 +1,169 @@
+Slew limits
+===========
+
+Both modes' constraints at both levels limit transitions to 1.0 ns on data
+paths and 0.25 ns on clock paths, and the sign-off configurations hold the
+layouts to 1.0 ns (design specification, section Slew limits). Before the
+limits, repair held data nets only to the library's 2.507 ns table edge at the
+slow corner.
+
+The distributions below are the worst slew at the loads of each driven net,
+func mode, slow corner, on the flow's own extraction of the final layouts
+(``make smmu_tu-slews smmu-slews``, and ``make eco-slews`` after the kit
+update). The top is read flat with the four partitions, so its counts include
+them. Shift mode gives the same counts.
+
+Partition
+---------
+
+.. list-table:: ``smmu_tu``, nets by worst load slew (ns)
+   :header-rows: 1
+
+   * - Layout (data nets)
+     - up to 0.25
+     - 0.5
+     - 0.75
+     - 1.0
+     - 1.25
+     - 1.5
+     - 2.0
+     - worst data
+     - worst clock
+   * - before the limits, commit 60a22f6
+     - 19,667
+     - 1,574
+     - 176
+     - 76
+     - 20
+     - 1
+     - 1
+     - 1.804
+     - 0.185
+   * - after, commit e00eb51
+     - 19,147
+     - 2,075
+     - 57
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0.792
+     - 0.217
+   * - after the kit update, commit e00eb51
+     - 21,513
+     - 1,701
+     - 99
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0.811
+     - 0.230
+
+Every one of the partition's 1,135 clock nets stays under 0.25 ns. Its worst
+clock pin is the input of a leaf buffer of a gated branch
+(``clkbuf_leaf_1__00098_``).
+
+Top
+---
+
+.. list-table:: ``smmu`` with its partitions, nets by worst load slew (ns)
+   :header-rows: 1
+
+   * - Layout (data nets)
+     - up to 0.25
+     - 0.5
+     - 0.75
+     - 1.0
+     - 1.25
+     - 1.5
+     - 2.0
+     - worst clock
+   * - before the limits, commit 60a22f6
+     - 95,116
+     - 9,265
+     - 2,176
+     - 1,318
+     - 317
+     - 42
+     - 8
+     - 0.197
+   * - after, commit 9938a7d
+     - 95,737
+     - 14,352
+     - 725
+     - 9
+     - 0
+     - 0
+     - 0
+     - 0.246
+   * - after, commit e00eb51
+     - 95,411
+     - 14,065
+     - 776
+     - 13
+     - 0
+     - 0
+     - 0
+     - 0.217
+   * - after the kit update, commit 9938a7d
+     - 108,165
+     - 11,884
+     - 1,035
+     - 14
+     - 0
+     - 0
+     - 0
+     - 0.280
+   * - after the kit update, commit e00eb51
+     - 107,771
+     - 11,780
+     - 1,068
+     - 9
+     - 0
+     - 0
+     - 0
+     - 0.230
+
+Every one of the 5,438 clock nets of the flat top stays under 0.25 ns. The
+worst data net of the flat top is 0.818 ns on the original kit and 0.811 ns
+after the update, the latter inside a partition.
+
+The limit added about 3,100 repeaters to the top as placed, most of them on
+the translated buses, whose 1.2 mm to the east ports took about four
+repeaters a bit where one had served. The cell counts by class, before and
+after, are in the record Cells by class (sections After the slew limits and
+After the memory-tree split).
+
+Memory clock tree
+-----------------
+
+With the layouts of commit 9938a7d, the top's memory clock tree failed the
+project's clock-slew check after the kit update::
+
+    FAIL  clock-pin slew, func slow   ... 1 pins over
+    over: clkbuf_leaf_8_memory_clock/A 0.280 ns over 0.250 ns
+
+The branch from ``clkbuf_3_4__f_memory_clock`` (``sg13g2_buf_16``) to that
+leaf ran 1.6 mm round the macro field, and read 0.246 ns on the original kit.
+The tree builder now splits any branch of the memory tree whose slew it
+estimates above 0.12 ns at the slow corner with a buffer halfway along it.
+The estimate had read 0.142 ns on that branch, 1.73 times less than the
+routed wire, so 0.12 ns leaves room for the same ratio and the update's 10%
+more capacitance. One branch was split. On the layouts of commit e00eb51
+the memory tree's worst pin reads 0.193 ns at the slow corner after the kit
+update, and the worst pin of every clock tree in the design is a partition
+leaf buffer's input at 0.230 ns::
+
+    PASS  clock-pin slew, func slow   worst 0.230 ns at u_tu0/clkbuf_leaf_1__00098_/A
+          (limit 0.250 ns, constraints 0.25 ns and Liberty), worst register or macro
+          clock pin 0.176 ns, 0 pins over
+
+The rebuilt tree also moved the memories' clock, and the top's routed hold
+cells fell from 2,674 to 2,094.
+
+Not checked
+-----------
+
+The typical corner was not binned, and no crosstalk analysis was run on the
+slow edges that remain near 0.8 ns.
