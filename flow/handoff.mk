@@ -13,6 +13,20 @@ HANDOFF_TU_VIEWS ?= $(TU_VIEWS)
 HANDOFF_TU_VIEWS_DONE ?= $(TU_VIEWS)/views.stamp
 SMMU_VIEWS ?= $(BUILD)/smmu/views
 
+# provenance of each level: the sign-off configuration that reads its layout,
+# the targets that built the layout and the partition's views, and the
+# flow's logs
+HANDOFF_SET ?= handoff
+HANDOFF_CONFIG_smmu_tu ?= signoff/smmu_tu.toml
+HANDOFF_CONFIG_smmu ?= signoff/smmu.toml
+HANDOFF_STEP_smmu_tu ?= smmu_tu-final
+HANDOFF_STEP_smmu ?= smmu-final
+HANDOFF_TU_VIEWS_STEP ?= smmu_tu-views
+HANDOFF_LOGS_smmu_tu ?= $(TU_WORK)/logs/$(PLATFORM)/smmu_tu/$(TU_ROUTE_VARIANT)
+HANDOFF_LOGS_smmu ?= $(SMMU_WORK)/logs/$(PLATFORM)/smmu/$(SMMU_ROUTE_VARIANT)
+# corners whose libraries and rules the configuration names itself
+HANDOFF_CONFIG_CORNERS ?=
+
 # corners and modes
 # The kit has one set of extraction rules, so the parasitics of the three
 # corners are the same until a corner is given rules of its own.
@@ -39,6 +53,7 @@ HANDOFF_KIT_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CELL_LIB_$(corn
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(1)_$(mode).sdc) $(SDC_HELPER)
 $(HANDOFF_DIGESTS)/extract.sha256: DIGEST_FILES = $(ROOT)/flow/check/extract.tcl $(ROOT)/flow/common/cut_resistance.tcl $(HANDOFF_TECH_LEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RCX_RULES_$(corner)))
+$(HANDOFF_DIGESTS)/physical.sha256: DIGEST_FILES = $(HANDOFF_FLOW)/handoff/physical_netlist.tcl
 $(HANDOFF_DIGESTS)/smmu_views.sha256: DIGEST_FILES = $(ROOT)/flow/smmu/views.tcl $(SMMU_SDC) $(SDC_HELPER) \
 	$(HANDOFF_KIT_LIBS)
 $(HANDOFF_DIGESTS)/smmu_tu_sdc.sha256: DIGEST_FILES = $(HANDOFF_FLOW)/handoff_sdc.tcl $(call handoff_sdcs,smmu_tu) \
@@ -49,7 +64,8 @@ $(HANDOFF_DIGESTS)/%.sha256: DIGEST_SETTINGS = $(HANDOFF_CORNERS) $(HANDOFF_MODE
 
 .PHONY: smmu-views handoff
 
-smmu-views handoff $(SMMU_VIEWS)/%.stamp $(HANDOFF_WORK)/%.stamp $(HANDOFF_DIR)/%/MANIFEST: THREADS = $(HANDOFF_THREADS)
+smmu-views handoff $(SMMU_VIEWS)/%.stamp $(HANDOFF_WORK)/%.stamp $(HANDOFF_WORK)/%_physical.v $(HANDOFF_DIR)/%/MANIFEST: \
+	THREADS = $(HANDOFF_THREADS)
 
 # $(call handoff_extract,LEVEL,DATABASE,FOLDER): the netlist with its antenna
 # diodes and the parasitics of each corner, extracted as for the checks
@@ -69,6 +85,17 @@ handoff_sdc = env -u TIMING_VIEW HANDOFF_DB=$(2) HANDOFF_CORNERS="$(HANDOFF_CORN
 	  HANDOFF_SDC=$(ROOT)/constraints/$(1)_$(4).sdc HANDOFF_SDC_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$(4).sdc \
 	  $(PNR_CMD) $(HANDOFF_FLOW)/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(4)_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(4)_sdc.log; exit 1; };
+
+# $(call handoff_physical,LEVEL,DATABASE): every instance with its supplies,
+# for LVS. The netlist for simulation and timing leaves out only the cells
+# without a signal pin (fill), and keeps the antenna diodes, whose pins the
+# parasitics name.
+define handoff_physical
+	mkdir -p $(HANDOFF_WORK)/$(1)
+	HANDOFF_DB=$(2) HANDOFF_NETLIST=$(HANDOFF_WORK)/$(1)/$(1)_physical.v \
+	  $(PNR_CMD) $(HANDOFF_FLOW)/handoff/physical_netlist.tcl > $(HANDOFF_WORK)/$(1)/physical.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/physical.log; exit 1; }
+endef
 
 # The top's views, one corner in each session as for the partition. The
 # model's wires come from the same extraction as the netlist and parasitics
@@ -90,13 +117,11 @@ $(SMMU_VIEWS)/views.stamp: $(SMMU_VIEWS)/extracted.stamp $(HANDOFF_TU_VIEWS_DONE
 
 smmu-views: $(SMMU_VIEWS)/views.stamp
 
-# the partition's netlist and parasitics, and both levels' constraints
-$(HANDOFF_WORK)/smmu_tu/extracted.stamp: $(HANDOFF_TU_LAYOUT).odb $(HANDOFF_DIGESTS)/extract.sha256
-	$(call handoff_extract,smmu_tu,$<,$(@D))
-	touch $@
-
-$(HANDOFF_WORK)/smmu_tu/sdc.stamp: $(HANDOFF_WORK)/smmu_tu/extracted.stamp $(HANDOFF_DIGESTS)/smmu_tu_sdc.sha256
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,smmu_tu,$(HANDOFF_TU_LAYOUT).odb,$(@D),$(mode)))
+# The partition's netlist and parasitics are those of its own views, so that
+# its timing model and the parasitics handed over come from one extraction.
+$(HANDOFF_WORK)/smmu_tu/sdc.stamp: $(HANDOFF_TU_VIEWS_DONE) $(HANDOFF_DIGESTS)/smmu_tu_sdc.sha256
+	mkdir -p $(@D)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,smmu_tu,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS),$(mode)))
 	touch $@
 
 $(HANDOFF_WORK)/smmu/sdc.stamp: $(SMMU_VIEWS)/views.stamp $(HANDOFF_DIGESTS)/smmu_sdc.sha256
@@ -104,43 +129,84 @@ $(HANDOFF_WORK)/smmu/sdc.stamp: $(SMMU_VIEWS)/views.stamp $(HANDOFF_DIGESTS)/smm
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,smmu,$(HANDOFF_TOP_LAYOUT).odb,$(SMMU_VIEWS),$(mode)))
 	touch $@
 
+$(HANDOFF_WORK)/smmu_tu/smmu_tu_physical.v: $(HANDOFF_TU_LAYOUT).odb $(HANDOFF_DIGESTS)/physical.sha256
+	$(call handoff_physical,smmu_tu,$<)
+
+$(HANDOFF_WORK)/smmu/smmu_physical.v: $(HANDOFF_TOP_LAYOUT).odb $(HANDOFF_DIGESTS)/physical.sha256
+	$(call handoff_physical,smmu,$<)
+
+# manifest notes
+HANDOFF_NOTE_model = The partitions are timed by their own timing models of the same corner, \
+	not by their netlists and wires, so every figure of this model is an estimate. Flat timing \
+	of both netlists (make smmu-flat-timing) is the reference.
+HANDOFF_NOTE_sram_fast = The SRAMs have slow, typical and fast views in the kit. Their fast view \
+	is characterized at 1.32 V and -55 C, the cells' at 1.32 V and -40 C.
+HANDOFF_NOTE_top_wires = The wires of the top alone. The partitions stand in the top as abstracts, \
+	and their own wires are in the partition's set.
+HANDOFF_NOTE_rc = The kit has one set of extraction rules, so the parasitics of the three corners are equal.
+HANDOFF_NOTES = model sram_fast top_wires rc
+handoff_rc_note = $(if $(word 2,$(sort $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RCX_RULES_$(corner))))),,+rc)
+
+# $(call handoff_file,FILE,STEP,SCRIPT,FROM,LOG,NOTES): a row of the manifest,
+# with several sources or notes joined by +
+handoff_file = $(1)|$(2)|$(3)|$(4)|$(5)|$(6)
+handoff_role = $(if $(filter typ,$(1)),typical,$(1))
+
 # files of each level, under the names that they are handed over with
-handoff_corner_files = $(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).$(3))
-HANDOFF_FILES_smmu_tu = $(HANDOFF_TU_LAYOUT).gds $(HANDOFF_TU_VIEWS)/smmu_tu.lef $(call handoff_corner_files,$(HANDOFF_TU_VIEWS),smmu_tu,lib) \
-	$(HANDOFF_WORK)/smmu_tu/smmu_tu.v $(call handoff_corner_files,$(HANDOFF_WORK)/smmu_tu,smmu_tu,spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/smmu_tu/smmu_tu_$(mode).sdc)
-HANDOFF_FILES_smmu = $(HANDOFF_TOP_LAYOUT).gds $(SMMU_VIEWS)/smmu.lef $(call handoff_corner_files,$(SMMU_VIEWS),smmu,lib) \
-	$(SMMU_VIEWS)/smmu.v $(call handoff_corner_files,$(SMMU_VIEWS),smmu,spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/smmu/smmu_$(mode).sdc)
+HANDOFF_FILES_smmu_tu = \
+	$(call handoff_file,$(HANDOFF_TU_LAYOUT).gds,$(HANDOFF_STEP_smmu_tu),$(FLOW_HOME)/util/def2stream.py,$(HANDOFF_TU_LAYOUT).def,$(HANDOFF_LOGS_smmu_tu)/6_1_merge.log,) \
+	$(call handoff_file,$(HANDOFF_TU_VIEWS)/smmu_tu.lef,$(HANDOFF_TU_VIEWS_STEP),$(ROOT)/flow/smmu_tu/views.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS)/slow.log,) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(HANDOFF_TU_VIEWS)/smmu_tu_$(corner).lib,$(HANDOFF_TU_VIEWS_STEP),$(ROOT)/flow/smmu_tu/views.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS)/$(corner).log,)) \
+	$(call handoff_file,$(HANDOFF_TU_VIEWS)/smmu_tu.v,$(HANDOFF_TU_VIEWS_STEP),$(ROOT)/flow/check/extract.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS)/extract.log,) \
+	$(call handoff_file,$(HANDOFF_WORK)/smmu_tu/smmu_tu_physical.v,$(HANDOFF_SET),$(HANDOFF_FLOW)/handoff/physical_netlist.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_WORK)/smmu_tu/physical.log,) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(HANDOFF_TU_VIEWS)/smmu_tu_$(corner).spef,$(HANDOFF_TU_VIEWS_STEP),$(ROOT)/flow/check/extract.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS)/extract.log,rc)) \
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_file,$(HANDOFF_WORK)/smmu_tu/smmu_tu_$(mode).sdc,$(HANDOFF_SET),$(HANDOFF_FLOW)/handoff_sdc.tcl,$(HANDOFF_TU_LAYOUT).odb+$(ROOT)/constraints/smmu_tu_$(mode).sdc,$(HANDOFF_WORK)/smmu_tu/$(mode)_sdc.log,))
+HANDOFF_FILES_smmu = \
+	$(call handoff_file,$(HANDOFF_TOP_LAYOUT).gds,$(HANDOFF_STEP_smmu),$(FLOW_HOME)/util/def2stream.py,$(HANDOFF_TOP_LAYOUT).def+$(HANDOFF_TU_LAYOUT).gds+$(SRAM_DIR)/gds,$(HANDOFF_LOGS_smmu)/6_1_merge.log,) \
+	$(call handoff_file,$(SMMU_VIEWS)/smmu.lef,smmu-views,$(ROOT)/flow/smmu/views.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(SMMU_VIEWS)/slow.log,) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(SMMU_VIEWS)/smmu_$(corner).lib,smmu-views,$(ROOT)/flow/smmu/views.tcl,$(HANDOFF_TOP_LAYOUT).odb+$(HANDOFF_TU_VIEWS)/smmu_tu_$(corner).lib,$(SMMU_VIEWS)/$(corner).log,model$(if $(filter fast,$(corner)),+sram_fast))) \
+	$(call handoff_file,$(SMMU_VIEWS)/smmu.v,smmu-views,$(ROOT)/flow/check/extract.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(SMMU_VIEWS)/extract.log,) \
+	$(call handoff_file,$(HANDOFF_WORK)/smmu/smmu_physical.v,$(HANDOFF_SET),$(HANDOFF_FLOW)/handoff/physical_netlist.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(HANDOFF_WORK)/smmu/physical.log,) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(SMMU_VIEWS)/smmu_$(corner).spef,smmu-views,$(ROOT)/flow/check/extract.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(SMMU_VIEWS)/extract.log,top_wires$(handoff_rc_note))) \
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_file,$(HANDOFF_WORK)/smmu/smmu_$(mode).sdc,$(HANDOFF_SET),$(HANDOFF_FLOW)/handoff_sdc.tcl,$(HANDOFF_TOP_LAYOUT).odb+$(ROOT)/constraints/smmu_$(mode).sdc,$(HANDOFF_WORK)/smmu/$(mode)_sdc.log,))
+
+# The layouts and views that the set is written from must be those that
+# sign-off reads, and their digests enter the manifest.
+HANDOFF_SOURCES_smmu_tu = $(foreach kind,odb def gds,$(HANDOFF_TU_LAYOUT).$(kind))
+HANDOFF_SOURCES_smmu = $(foreach kind,odb def gds,$(HANDOFF_TOP_LAYOUT).$(kind))
+handoff_config_corners = $(foreach corner,$(HANDOFF_CONFIG_CORNERS),corner.$(call handoff_role,$(corner)).lib|$(HANDOFF_CELL_LIB_$(corner)) \
+	corner.$(call handoff_role,$(corner)).rcx|$(HANDOFF_RCX_RULES_$(corner)))
+HANDOFF_EXPECT_smmu_tu = files.gds|$(HANDOFF_TU_LAYOUT).gds files.def|$(HANDOFF_TU_LAYOUT).def $(handoff_config_corners)
+HANDOFF_EXPECT_smmu = files.gds|$(HANDOFF_TOP_LAYOUT).gds files.def|$(HANDOFF_TOP_LAYOUT).def \
+	macro.smmu_tu.lef|$(HANDOFF_TU_VIEWS)/smmu_tu.lef macro.smmu_tu.gds|$(HANDOFF_TU_LAYOUT).gds \
+	$(foreach corner,$(HANDOFF_CORNERS),macro.smmu_tu.lib.$(call handoff_role,$(corner))|$(HANDOFF_TU_VIEWS)/smmu_tu_$(corner).lib) \
+	$(handoff_config_corners)
 
 # Each level's folder is filled again as a whole, and fails on a missing or
-# empty file. The manifest gives the checkout that the files were collected
-# from and a checksum of each.
-$(HANDOFF_DIR)/smmu_tu/MANIFEST: $(HANDOFF_TU_LAYOUT).gds $(HANDOFF_TU_VIEWS_DONE) $(HANDOFF_WORK)/smmu_tu/sdc.stamp
-$(HANDOFF_DIR)/smmu/MANIFEST: $(HANDOFF_TOP_LAYOUT).gds $(SMMU_VIEWS)/views.stamp $(HANDOFF_WORK)/smmu/sdc.stamp
+# empty file.
+$(HANDOFF_DIR)/smmu_tu/MANIFEST: $(HANDOFF_TU_LAYOUT).gds $(HANDOFF_TU_VIEWS_DONE) $(HANDOFF_WORK)/smmu_tu/sdc.stamp \
+	$(HANDOFF_WORK)/smmu_tu/smmu_tu_physical.v $(HANDOFF_FLOW)/handoff/manifest.py
+$(HANDOFF_DIR)/smmu/MANIFEST: $(HANDOFF_TOP_LAYOUT).gds $(SMMU_VIEWS)/views.stamp $(HANDOFF_WORK)/smmu/sdc.stamp \
+	$(HANDOFF_WORK)/smmu/smmu_physical.v $(HANDOFF_FLOW)/handoff/manifest.py
 
 $(HANDOFF_DIR)/%/MANIFEST:
-	missing=0; \
-	for file in $(HANDOFF_FILES_$*); do \
-	  [ -s $$file ] || { echo "handoff: $$file is missing or empty"; missing=1; }; \
-	done; \
-	exit $$missing
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(HANDOFF_FILES_$*) $(@D)/
-	commit=$$(git -C $(ROOT) describe --always --dirty) && cd $(@D) && \
-	  { echo "commit $$commit"; sha256sum $(notdir $(HANDOFF_FILES_$*)); } > MANIFEST.part
-	mv $(@D)/MANIFEST.part $@
+	python3 $(HANDOFF_FLOW)/handoff/manifest.py write --root $(ROOT) --level $* --set $(HANDOFF_SET) \
+	  --config $(HANDOFF_CONFIG_$*) --out $(@D) $(foreach file,$(HANDOFF_FILES_$*),'--file=$(file)') \
+	  $(foreach source,$(HANDOFF_SOURCES_$*),--source $(source)) $(foreach expect,$(HANDOFF_EXPECT_$*),'--expect=$(expect)') \
+	  $(foreach note,$(HANDOFF_NOTES),'--note=$(note)|$(subst ','\'',$(strip $(HANDOFF_NOTE_$(note))))')
 
 # the folders against their manifests, and the figures of each view
 handoff: $(HANDOFF_DIR)/smmu_tu/MANIFEST $(HANDOFF_DIR)/smmu/MANIFEST
+	failed=0; \
 	for level in smmu_tu smmu; do \
-	  (cd $(HANDOFF_DIR)/$$level && tail -n +2 MANIFEST | sha256sum --check --quiet --strict) || exit 1; \
-	  head -1 $(HANDOFF_DIR)/$$level/MANIFEST | sed "s/^/$$level: /"; \
-	done
+	  python3 $(HANDOFF_FLOW)/handoff/manifest.py check --root $(ROOT) $(HANDOFF_DIR)/$$level || failed=1; \
+	done; \
+	exit $$failed
 	for corner in $(HANDOFF_CORNERS); do \
-	  for level in smmu_tu:$(HANDOFF_TU_VIEWS) smmu:$(SMMU_VIEWS); do \
-	    line=$$(grep -h '^views:' $${level#*:}/$$corner.log) || exit 1; \
-	    echo "$${level%%:*} $${line#views: }"; \
+	  for level in smmu_tu:$(HANDOFF_TU_VIEWS): smmu:$(SMMU_VIEWS):' (estimate)'; do \
+	    folder=$${level#*:}; \
+	    line=$$(grep -h '^views:' $${folder%%:*}/$$corner.log) || exit 1; \
+	    echo "$${level%%:*} $${line#views: }$${level##*:}"; \
 	  done; \
 	done
 
@@ -149,8 +215,13 @@ handoff: $(HANDOFF_DIR)/smmu_tu/MANIFEST $(HANDOFF_DIR)/smmu/MANIFEST
 .PHONY: handoff-eco
 handoff-eco: eco
 	env -u MAKEFLAGS $(MAKE) $(DRY_RUN) --no-print-directory -f $(ROOT)/Makefile handoff \
-	  HANDOFF_DIR=$(BUILD)/handoff/eco SMMU_VIEWS=$(ECO_WORK)/smmu/views \
+	  HANDOFF_DIR=$(BUILD)/handoff/eco SMMU_VIEWS=$(ECO_WORK)/smmu/views HANDOFF_SET=handoff-eco \
 	  HANDOFF_TU_LAYOUT=$(ECO_TU_FINAL)/smmu_tu HANDOFF_TOP_LAYOUT=$(ECO_TOP_FINAL)/smmu \
 	  HANDOFF_TU_VIEWS=$(ECO_TU_VIEWS) HANDOFF_TU_VIEWS_DONE=$(ECO_TU_VIEWS_DONE) \
+	  HANDOFF_CONFIG_smmu_tu=signoff/smmu_tu-eco.toml HANDOFF_CONFIG_smmu=signoff/smmu-eco.toml \
+	  HANDOFF_STEP_smmu_tu=smmu_tu-eco HANDOFF_STEP_smmu=smmu-eco HANDOFF_TU_VIEWS_STEP=smmu_tu-eco \
+	  HANDOFF_LOGS_smmu_tu=$(ECO_TU_WORK)/logs/$(PLATFORM)/smmu_tu/$(ECO_VARIANT) \
+	  HANDOFF_LOGS_smmu=$(ECO_TOP_WORK)/logs/$(PLATFORM)/smmu/$(ECO_VARIANT) \
+	  HANDOFF_CONFIG_CORNERS="$(HANDOFF_CORNERS)" \
 	  HANDOFF_RCX_RULES=$(ECO_RCX_RULES) HANDOFF_TECH_LEF=$(ECO_TECH_LEF) \
 	  HANDOFF_CELL_LIB_slow=$(ECO_LIB_slow) HANDOFF_CELL_LIB_fast=$(ECO_LIB_fast) HANDOFF_CELL_LIB_typ=$(ECO_LIB_typ)
