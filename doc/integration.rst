@@ -7,7 +7,9 @@ port ``sK_axi_`` and its translated traffic leaves on ``mK_axi_``. The block
 reads its tables and writes fault records through a master of its own,
 ``w_axi_``, is programmed through an APB slave on ``pclk`` and raises ``irq``. The signals
 and their rules are given in the interface specification, and this note covers
-what the SoC must supply around them.
+what the SoC must supply around them. Each figure names the run that made it,
+and unless a table says otherwise it is that of the release set, the layouts
+after the kit update (`Kit update`_).
 
 Connections
 -----------
@@ -58,26 +60,144 @@ Clocks
    * - Clock
      - Functional mode
      - Scan shift
+     - Pin capacitance, slow corner
    * - ``clk``
-     - 115 MHz
-     - 25 MHz
+     - 115 MHz (8.695 ns)
+     - 25 MHz (40 ns)
+     - 45.4 fF
    * - ``pclk``
-     - 50 MHz, asynchronous to ``clk``
-     - 25 MHz
+     - 50 MHz (20 ns), asynchronous to ``clk``
+     - 25 MHz (40 ns)
+     - 30.5 fF
 
 Both clocks enter on the south edge, and each has a tree inside the block.
 Each register bank inside is gated by an ``sg13g2_slgcp_1`` clock gate
 whose test enable is ``scan_en``, so the SoC gates nothing for the block. The
 platform lists this cell as dont-use, so a flow that repairs or resizes the
-block's netlist must allow it by name.
+block's netlist must allow it by name. ``pclk`` needs no phase relation to
+``clk``, because every crossing between them is synchronized inside.
+
+The table below gives the insertion delay from each clock pin to the block's
+earliest and latest sinks, for a sharp rising edge at the pin, as the timing
+models of the release set state it (``make handoff-eco``). The earliest ``clk``
+sinks are the SRAM clock pins, which the tree clocks about 1 ns ahead of the
+registers (design specification, section Clock tree). An edge of 0.25 ns at the
+pin makes every figure 0.07 to 0.13 ns later, and the models carry that
+dependence.
+
+.. list-table:: Insertion delay at the pin (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``pclk`` earliest
+     - ``pclk`` latest
+   * - slow, 1.08 V, 125 C
+     - 1.501
+     - 2.705
+     - 0.668
+     - 0.687
+   * - typical, 1.20 V, 25 C
+     - 1.009
+     - 1.795
+     - 0.428
+     - 0.448
+   * - fast, 1.32 V, -40 C
+     - 0.729
+     - 1.293
+     - 0.293
+     - 0.309
+
+The port budgets count from the mean arrival of the clock at the registers
+behind the ports. The post-ECO sign-off run of the top, which drives each
+clock pin through an ``sg13g2_buf_4`` as it does every input, measured that
+mean and the spread of the port registers about it:
+
+.. list-table:: Port registers, post-ECO sign-off run of the top
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean (ns)
+     - ``clk`` spread (ns)
+     - ``pclk`` mean (ns)
+     - ``pclk`` spread (ns)
+   * - slow
+     - 2.617
+     - 0.148
+     - 0.752
+     - 0.010
+   * - typical
+     - 1.735
+     - 0.127
+     - 0.484
+     - 0.012
+   * - fast
+     - 1.221
+     - 0.113
+     - 0.329
+     - 0.010
+
+The SoC's trees must deliver the two clocks as follows.
+
+- Each clock reaches the block's pin early by the block's insertion delay to
+  the registers behind the ports, so that those and the neighbours' registers
+  are clocked together. Any offset between the two comes out of the time
+  outside the block, from setup on one side and from hold on the other.
+- The transition at each clock pin stays within 0.25 ns at the slow corner,
+  the limit that the constraints set on every clock path of the block, its
+  pins included.
+- The block was closed with a setup uncertainty of 0.26 ns and a hold
+  uncertainty of 0.05 ns on both clocks, which must cover the SoC's clock
+  jitter.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low and asserted asynchronously, and
-their release is synchronized inside the block. Each must stay low for at least
-100 ns. ``presetn`` can be asserted alone at any time, and translation
-carries on meanwhile.
+their release is synchronized inside the block by two flops on the domain's
+clock. A reset of one domain reaches the other domain through a synchronizer
+of that domain as a synchronous clear. The minimum length of each reset is set
+by that clear, five periods of the other domain's clock (design specification,
+section Resets). The lengths apply in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, it clears
+     - Alone, it leaves running
+   * - ``rst_n``
+     - 100 ns (5 ``pclk`` periods)
+     - every flop with a reset in the units, walker, fault-queue writer,
+       register file and the core end of the APB handshake, at once. The
+       clear sequencer runs after the release.
+     - the APB end, which is cleared synchronously and then completes its
+       transfers with ``apb_pslverr`` and no effect
+   * - ``presetn``
+     - 100 ns (5 x 8.695 ns = 43.5 ns needed)
+     - the APB end of the handshake at once, with ``apb_pready`` low, and the
+       core end of it synchronously
+     - translation, walks and every register. A write that the reset cuts
+       leaves its register at either the old or the new value.
+   * - both
+     - 100 ns
+     - everything, at once
+     -
+
+No port accepts a transfer while the logic behind it is in reset. After
+``rst_n`` rises, the AXI ports stay closed until the core synchronizer
+releases at the second ``clk`` edge, and the slave ports then accept no AR or
+AW until ``CTRL.ENABLE`` is set. An APB transfer that starts before the APB end
+has seen the release, two ``pclk`` edges later, still ends with
+``apb_pslverr``. After ``presetn`` rises, the APB end leaves reset at the
+second ``pclk`` edge and waits two more ``pclk`` cycles, with ``apb_pready``
+low, before it starts a transfer, which then completes normally. The top
+testbench runs ``test=reset_core``, ``test=reset_apb`` and ``test=reset_both``
+apply each reset alone and both together at 100 ns, in mid-traffic and in each
+``clk`` cycle of an APB transfer, with an access in the first cycle after each
+release. They pass (Design review).
 
 ``rst_n`` is asserted only together with the resets of the block's AXI
 neighbours, that is the clusters on ``sK_axi_`` and the interconnect ports on
@@ -92,9 +212,6 @@ be applied alone, software first disables the block and waits for idle.
 #. Assert ``rst_n`` for at least 100 ns and release it.
 #. Bring the block up again as below, because the core reset clears all
    registers.
-
-While the core is in reset, APB transfers complete with ``apb_pslverr`` and
-have no effect.
 
 Bring-up
 --------
@@ -139,6 +256,59 @@ writes ``FQ_CONS`` = ``FQ_PROD``, and clears ``FQ_STATUS`` by writing 1 to the
 bits that it read as 1. The ring holds one record fewer than its size, and a
 fault that finds it full is dropped, with ``OVERFLOW`` set.
 
+Port timing
+-----------
+
+The block's timing is closed against the budgets below, which the SoC can
+rely on. Each is the time outside the block, counted from the mean arrival of
+the port's clock at the registers behind the ports (`Clocks`_), and applies to
+inputs and outputs alike. An input may arrive up to that time after the clock
+edge and must not change before the edge. An output is valid that time before
+the next edge. The block assumes that each input is driven by a cell as strong
+as ``sg13g2_buf_4`` and that each output sees at most 15 fF, so the SoC places
+a buffer near each pin. The constraints limit transitions on data paths to
+1.0 ns, so the SoC's edge at every data input stays within that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Time outside, functional (ns)
+     - Time outside, scan shift (ns)
+   * - ``sK_axi_``
+     - ``clk``
+     - 3.5
+     - 3.5
+   * - ``mK_axi_``
+     - ``clk``
+     - 4.3
+     - 4.3
+   * - ``w_axi_``
+     - ``clk``
+     - 3.9
+     - 3.9
+   * - ``irq``
+     - ``clk``
+     - 4.35
+     - 4.35
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 4.35
+     - 20.0
+   * - ``apb_``
+     - ``pclk``
+     - 8.0
+     - 8.0
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``pclk``
+     - 10.0
+     - 20.0
+
+``rst_n`` and ``presetn`` are asynchronous and are not timed against a clock.
+Inside the block their paths to the synchronizers are bounded to one period.
+``scan_en`` and ``test_mode`` are static in each mode.
+
 Scan
 ----
 
@@ -149,73 +319,171 @@ runs both clocks at 25 MHz and holds ``rst_n`` and ``presetn`` high. With
 on the flops at once and disturb the chains. In functional use ``scan_en`` and
 ``test_mode`` are held at 0.
 
+The chain lengths below were traced on the routed netlists of both levels after
+the kit update, and the post-ECO scan shift simulation measured the same
+lengths by shifting a pattern through every chain, first the ``clk`` chains
+and then the ``pclk`` chain (records Gate-level scan shift and reset checks,
+section Scan chains, and Kit-update ECO on the signed-off layouts, section Own
+checks). A full load takes 1,307 shift cycles, 52.3 us at 25 MHz.
+
 .. list-table::
    :header-rows: 1
 
    * - ``scan_in``, ``scan_out`` bits
      - Chains
      - Clock
-   * - 3:0
-     - partition ``u_tu0``
+     - Flops in each chain
+   * - 4K to 4K+2, for K = 0 to 3
+     - partition ``u_tuK``, chains 0 to 2
      - ``clk``
-   * - 7:4
-     - partition ``u_tu1``
+     - 1,307
+   * - 4K+3
+     - partition ``u_tuK``, chain 3
      - ``clk``
-   * - 11:8
-     - partition ``u_tu2``
-     - ``clk``
-   * - 15:12
-     - partition ``u_tu3``
-     - ``clk``
-   * - 19:16
+     - 1,305
+   * - 18:16
      - top level
      - ``clk``
+     - 797
+   * - 19
+     - top level
+     - ``clk``
+     - 796
    * - 20
      - top level
      - ``pclk``
+     - 91
 
-Port timing
------------
+The chains hold 24,182 flops in all, every flop of the block.
 
-The block's timing is closed against the budgets below, which the SoC can
-rely on. Each is the time outside the block, counted from the mean arrival of
-the port's clock at the block's registers as the block's timing model gives it,
-and applies to inputs and outputs alike. An input may arrive up to that time
-after the clock edge and must not change before the edge. An output is valid
-that time before the next edge. The block assumes that each input is driven by
-a cell as strong as ``sg13g2_buf_4`` and that each output sees at most 15 fF,
-so the SoC places a buffer near each pin.
+Pins
+----
+
+All signal pins lie on the west, east and south edges, and the north edge has
+none. The figures come from the final layout of the top after the kit update,
+which keeps the pins of the frozen layout. Coordinates are pin centres, from
+the south-west corner of the die (3,156.00 x 2,079.00 um).
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Time outside (ns)
-   * - ``sK_axi_``
-     - ``clk``
-     - 3.5
-   * - ``mK_axi_``
-     - ``clk``
-     - 4.3
-   * - ``w_axi_``
-     - ``clk``
-     - 3.9
-   * - ``apb_``
-     - ``pclk``
-     - 8.0
+   * - Edge
+     - Layer
+     - Pins
+     - Groups
+   * - west
+     - Metal3
+     - 1,320
+     - ``s0_axi_`` to ``s3_axi_``, 330 each, at the height of their partition:
+       y = 77.70 to 527.10 um for ``s0_axi_``, then each group 510.30 um
+       further north, up to 1,608.60 to 2,058.00 um for ``s3_axi_``
+   * - east
+     - Metal3
+     - 1,256
+     - ``m0_axi_`` to ``m3_axi_``, 314 each, at the same heights as
+       ``sK_axi_``
+   * - south
+     - Metal2
+     - 435
+     - from x = 1,939.68 to 2,981.28 um at a pitch of 2.40 um, from west to
+       east: ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``,
+       ``test_mode``, ``clk``, ``rst_n``, ``w_axi_`` (298), ``irq``,
+       ``apb_`` (88), ``pclk``, ``presetn``, ``scan_in[20]``,
+       ``scan_out[20]``
+   * - north
+     - none
+     - 0
+     -
 
-The SoC's ``clk`` tree must deliver the clock to the block's pin early by the
-block's insertion delay, so that the block's registers and the neighbours'
-registers are clocked together. ``rst_n`` and ``presetn`` are asynchronous and
-are not timed. ``scan_en`` and ``test_mode`` are static in functional mode.
+The west and east pins are 1.0 um long and 0.2 um wide, and the south pins
+0.2 um wide and 1.0 um long. The abstract gives the antenna figures of every
+pin, which the SoC's router counts into its own wires.
 
 Power
 -----
 
-The block's grid is on Metal5, TopMetal1 and TopMetal2, and the SoC connects to
-its TopMetal2 straps. The block is closed for a static IR drop of 3% on each
-rail inside it, and the drop in the SoC's grid comes on top of that.
+The block's grid is on Metal5, TopMetal1 and TopMetal2. A ring of 5.0 um on
+TopMetal1 and TopMetal2 runs 4.5 um outside the core, and straps of 2.2 um at
+a pitch of 75.6 um for each net cross the block, north to south on TopMetal1
+and west to east on TopMetal2. VDD and VSS straps alternate 37.8 um apart.
+
+The supply pins are on TopMetal2 alone: 29 shapes for each net, the 27
+straps and the ring's south and north sides, each running the width of the
+block to 0.78 um from its west and east edges (7.78 um for the VSS ring).
+TopMetal2 is the kit's top layer, and every layer of the block is blocked
+over its outline, so the SoC's grid joins the block on TopMetal2 at those
+shapes, with horizontal straps that land on them or continue them at the west
+and east edges.
+
+The specification allows a static IR drop of 3% on each rail and shares it out
+as 1% in the partition and 2% at the top. Sign-off analyses each level with
+ideal supplies at every one of its pin shapes, so the SoC must feed every
+strap.
+
+.. list-table:: Static IR drop, worst rail
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Original kit
+     - After the kit update
+   * - ``smmu_tu``
+     - 1%
+     - 0.07%
+     - 0.07% (0.87 mV, VSS)
+   * - ``smmu``, its grid down to the partitions' pins
+     - 2%
+     - 0.17%
+     - 0.18% (2.18 mV, VSS)
+   * - block, sum of the two
+     - 3%
+     - 0.24%
+     - 0.25%
+
+The figures of the original kit are those of the record Sign-off build from a
+clean checkout (section First run), and those after the update come from the
+record Kit-update ECO on the signed-off layouts (section Sign-off), with the
+drop in millivolts from the same post-ECO sign-off runs. The block thus uses
+0.25% of its 3%, and the drop in the SoC's grid comes on top of that. The
+post-ECO sign-off run of the top gives 72.8 mW for the whole block at the
+typical corner on the sustained workload, without glitch power.
+
+Kit update
+----------
+
+After both levels had signed off, the kit was updated, and the update was
+applied as an ECO on the signed-off layouts (``make eco``). The update bans
+the delay cells, the four-input AND-OR-invert gates and the drive-1 buffers and
+inverters (``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd3_1``, ``sg13g2_a22oi_1``, ``sg13g2_buf_1`` and
+``sg13g2_inv_1``), and raises the unit capacitance of Metal2 to Metal5 by 10%.
+The ECO replaced each banned instance in place, repaired what the new
+capacitance broke and routed the touched nets again. The outline, pins, macros
+and partition placements did not change, and the abstracts keep their size and
+pin shapes. Only the antenna figures of the pins changed.
+
+.. list-table:: Kit update, from the record Kit-update ECO on the signed-off layouts
+   :header-rows: 1
+
+   * - Figure
+     - ``smmu_tu``
+     - ``smmu``
+   * - banned instances before, after
+     - 7,390, 0
+     - 10,384, 0
+   * - instances added or resized beyond the replacements
+     - 0.24%
+     - 1.61%
+   * - setup slack at sign-off, slow corner, before and after (ns)
+     - +0.183, +0.229
+     - +0.246, +0.602
+   * - hold slack at sign-off, worst corner, before and after (ns)
+     - +0.046, +0.063
+     - +0.028, +0.032
+
+The release set is timed with the updated libraries and extracted with the
+updated rules, and the SoC's timing of the block's surroundings must use the
+same. It replaces the views of the original kit (``make handoff``).
 
 Views
 -----
@@ -243,15 +511,19 @@ and ``make handoff-eco`` builds it into ``build/handoff/eco``.
      - timing model of the functional mode at 1.08 V and 125 C, at 1.32 V and
        -40 C, and at 1.20 V and 25 C
    * - ``LEVEL.v``
-     - netlist, with the antenna diodes and without the fill cells, so that it
-       matches the layout for LVS. The block's netlist instantiates
-       ``smmu_tu`` and the SRAM macros.
+     - netlist without the fill cells, for simulation and static timing. It
+       keeps the antenna diodes, whose pins the parasitics name. The block's
+       netlist instantiates ``smmu_tu`` and the SRAM macros.
+   * - ``LEVEL_physical.v``
+     - netlist with every instance and its supply pins, fill included, for LVS
+       against the layout
    * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typ.spef``
      - parasitics of the level's own wires
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of the functional and scan shift modes
    * - ``MANIFEST``
-     - the commit that the set was built from, then the SHA-256 of each file
+     - every file of the folder with its SHA-256 digest and the run that made
+       it
 
 Each timing model is written at one corner, with only that corner's libraries
 loaded, because with several corners loaded a fast model would take the slow
@@ -276,5 +548,33 @@ timing tool together with the netlist. The files keep the ``sg13g2_buf_4``
 drivers and the 15 fF loads of `Port timing`_, and they name no library, so
 that they read at every corner.
 
-The files are checked against the manifest with
-``tail -n +2 MANIFEST | sha256sum --check``.
+``make handoff`` and ``make handoff-eco`` check every file against its digest
+in the manifest before they finish.
+
+Known limits
+------------
+
+- The hold margin at the top is thin: +0.028 ns on the original kit and
+  +0.032 ns after the kit update, both at the fast corner (records Sign-off
+  build from a clean checkout, section First run, and Kit-update ECO on the
+  signed-off layouts, section Timing). Port inputs are closed with a minimum
+  delay of 0 at the mean arrival, so a ``clk`` that reaches the block later
+  than the neighbours' registers takes hold margin from the input paths.
+- Only scan shift is constrained and simulated. No test patterns are
+  delivered, capture was not simulated, and shift ran without timing
+  (record Gate-level scan shift and reset checks, section Not checked).
+- The gate-level reset check covers both resets together, from idle, at the
+  minimum length. Each reset alone, in mid-traffic and at each offset of a
+  transfer, is covered by the top testbench on the RTL only.
+- Four mutants survive sign-off's draw: top 10, 101 and 104, and partition 15.
+  Mutant 101 is equivalent, and the others change nothing that legal traffic
+  can show at the ports of the level where they survive (record Mutant
+  survivors).
+- The top holds 2,051 tie cells on SRAM pins, one to each pin, where about 260
+  would serve, and its scan-enable tree is larger than its fanout asks for
+  (record Cells by class, section Classes larger than their cause).
+- No crosstalk analysis was run. The data slew limit of 1.0 ns was set with
+  the long translated buses and the link in mind (design specification,
+  section Slew limits).
+- The three parasitic files of a level are one extraction, and the SRAMs' fast
+  model is characterized at -55 C instead of -40 C (`Views`_).
