@@ -184,6 +184,7 @@ smmu-routed-picture: $(SMMU_FINAL)/smmu.def
 	SMMU_LEFS="$(SMMU_LEFS)" SMMU_DEF=$< SMMU_PNG=$(SMMU_WORK)/routed.png \
 	  $(VIEW_CMD) -threads $(THREADS) $(abspath $(SMMU_FLOW)/picture.tcl)
 	convert $(SMMU_WORK)/routed.png -colors 64 PNG8:$(SMMU_RUNS)/routed.png
+	convert $(SMMU_WORK)/routed.png -resize 600x -colors 64 PNG8:$(SMMU_RUNS)/routed_small.png
 
 smmu-clean:
 	rm -rf $(SMMU_WORK)/results $(SMMU_WORK)/logs $(SMMU_WORK)/reports $(SMMU_WORK)/objects \
