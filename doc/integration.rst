@@ -64,11 +64,11 @@ Clocks
    * - ``clk``
      - 115 MHz (8.695 ns)
      - 25 MHz (40 ns)
-     - 45.4 fF
+     - 23.9 fF
    * - ``pclk``
      - 50 MHz (20 ns), asynchronous to ``clk``
      - 25 MHz (40 ns)
-     - 30.5 fF
+     - 27.0 fF
 
 Both clocks enter on the south edge, and each has a tree inside the block.
 Each register bank inside is gated by an ``sg13g2_slgcp_1`` clock gate
@@ -94,49 +94,49 @@ dependence.
      - ``pclk`` earliest
      - ``pclk`` latest
    * - slow, 1.08 V, 125 C
-     - 1.501
-     - 2.705
-     - 0.668
-     - 0.687
+     - 1.288
+     - 2.677
+     - 0.674
+     - 0.686
    * - typical, 1.20 V, 25 C
-     - 1.009
-     - 1.795
-     - 0.428
-     - 0.448
+     - 0.833
+     - 1.780
+     - 0.438
+     - 0.444
    * - fast, 1.32 V, -40 C
-     - 0.729
-     - 1.293
-     - 0.293
-     - 0.309
+     - 0.588
+     - 1.275
+     - 0.300
+     - 0.308
 
 The port budgets count from the mean arrival of the clock at the registers
 behind the ports. The post-ECO sign-off run of the top, which drives each
 clock pin through an ``sg13g2_buf_4`` as it does every input, measured that
-mean and the spread of the port registers about it:
+mean and how far after it the latest port register is clocked:
 
 .. list-table:: Port registers, post-ECO sign-off run of the top
    :header-rows: 1
 
    * - Corner
      - ``clk`` mean (ns)
-     - ``clk`` spread (ns)
+     - ``clk`` latest, after the mean (ns)
      - ``pclk`` mean (ns)
-     - ``pclk`` spread (ns)
+     - ``pclk`` latest, after the mean (ns)
    * - slow
-     - 2.617
-     - 0.148
-     - 0.752
-     - 0.010
+     - 2.456
+     - 0.137
+     - 0.745
+     - 0.009
    * - typical
-     - 1.735
-     - 0.127
-     - 0.484
-     - 0.012
+     - 1.606
+     - 0.096
+     - 0.480
+     - 0.003
    * - fast
-     - 1.221
-     - 0.113
-     - 0.329
-     - 0.010
+     - 1.119
+     - 0.066
+     - 0.328
+     - 0.004
 
 The SoC's trees must deliver the two clocks as follows.
 
@@ -429,24 +429,22 @@ strap.
      - After the kit update
    * - ``smmu_tu``
      - 1%
-     - 0.07%
-     - 0.07% (0.87 mV, VSS)
+     - 0.06% (0.74 mV, VDD)
+     - 0.07% (0.89 mV, VDD)
    * - ``smmu``, its grid down to the partitions' pins
      - 2%
-     - 0.17%
-     - 0.18% (2.18 mV, VSS)
+     - 0.17% (2.04 mV, VSS)
+     - 0.18% (2.14 mV, VSS)
    * - block, sum of the two
      - 3%
-     - 0.24%
+     - 0.23%
      - 0.25%
 
-The figures of the original kit are those of the record Sign-off build from a
-clean checkout (section First run), and those after the update come from the
-record Kit-update ECO on the signed-off layouts (section Sign-off), with the
-drop in millivolts from the same post-ECO sign-off runs. The block thus uses
-0.25% of its 3%, and the drop in the SoC's grid comes on top of that. The
-post-ECO sign-off run of the top gives 72.8 mW for the whole block at the
-typical corner on the sustained workload, without glitch power.
+The figures are those of the release runs of the four sign-off configurations
+(record Sign-off build from a clean checkout, section Release 1.0). The block
+thus uses 0.25% of its 3%, and the drop in the SoC's grid comes on top of
+that. The post-ECO sign-off run of the top gives 71.7 mW for the whole block
+at the typical corner on the sustained workload, without glitch power.
 
 Kit update
 ----------
@@ -462,24 +460,24 @@ capacitance broke and routed the touched nets again. The outline, pins, macros
 and partition placements did not change, and the abstracts keep their size and
 pin shapes. Only the antenna figures of the pins changed.
 
-.. list-table:: Kit update, from the record Kit-update ECO on the signed-off layouts
+.. list-table:: Kit update, from the release runs and the ECO's counts
    :header-rows: 1
 
    * - Figure
      - ``smmu_tu``
      - ``smmu``
    * - banned instances before, after
-     - 7,390, 0
-     - 10,384, 0
+     - 6,998, 0
+     - 10,317, 0
    * - instances added or resized beyond the replacements
-     - 0.24%
-     - 1.61%
+     - 0.23%
+     - 2.57%
    * - setup slack at sign-off, slow corner, before and after (ns)
-     - +0.183, +0.229
-     - +0.246, +0.602
+     - +0.353, +0.364
+     - +1.031, +1.306
    * - hold slack at sign-off, worst corner, before and after (ns)
-     - +0.046, +0.063
-     - +0.028, +0.032
+     - +0.044, +0.060
+     - +0.060, +0.049
 
 The release set is timed with the updated libraries and extracted with the
 updated rules, and the SoC's timing of the block's surroundings must use the
@@ -554,10 +552,10 @@ in the manifest before they finish.
 Known limits
 ------------
 
-- The hold margin at the top is thin: +0.028 ns on the original kit and
-  +0.032 ns after the kit update, both at the fast corner (records Sign-off
-  build from a clean checkout, section First run, and Kit-update ECO on the
-  signed-off layouts, section Timing). Port inputs are closed with a minimum
+- The hold margin at the top is thin: +0.060 ns on the original kit and
+  +0.049 ns after the kit update at sign-off, and +0.033 ns after the update
+  in flat timing, all at the fast corner (record Sign-off build from a clean
+  checkout, section Release 1.0). Port inputs are closed with a minimum
   delay of 0 at the mean arrival, so a ``clk`` that reaches the block later
   than the neighbours' registers takes hold margin from the input paths.
 - Only scan shift is constrained and simulated. No test patterns are
