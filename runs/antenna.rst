@@ -200,3 +200,14 @@ Commit e4b8c32 gives every gate on a partition output a diode within 10 um,
 in the top's repair on extracted wires (98 diodes) and in the ECO (159). On
 the layouts of that commit the check passed on both tops: original kit 0
 markers (19.1 min), after the kit update 0 markers (20.2 min).
+
+Layouts with the split memory tree
+----------------------------------
+
+On the layouts of commit e00eb51, whose top has a rebuilt memory clock tree,
+the check passed again on both tops: original kit 0 markers (18.9 min, in
+``make signoff``), after the kit update 0 markers (20.6 min, in
+``make eco-checks``)::
+
+    PASS  strict antenna: .../build/smmu/final/smmu.gds, smmu: 0 markers in 0 rules (18.9 min, ...)
+    PASS  strict antenna: .../build/eco/smmu/final/smmu.gds, smmu: 0 markers in 0 rules (20.6 min, ...)
