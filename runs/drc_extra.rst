@@ -53,3 +53,58 @@ kit's black boxes and were not checked inside, and density was not checked,
 since the design has no metal fill. A first run of ``smmu-drc`` on the layouts
 before the slew limits was stopped after 70 minutes when those layouts were
 replaced, and gave no result.
+
+Layouts with the split memory tree
+----------------------------------
+
+The top's layouts changed with commit e00eb51 (the memory clock tree), so the
+extra rules ran again on both tops, side by side and beside the whole
+sign-off runs of the four configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - GDS
+     - Rules
+     - Markers
+     - Run (s)
+   * - ``smmu-drc``
+     - top, original kit
+     - 862
+     - 0
+     - 5,368
+   * - ``smmu-eco-drc``, first run
+     - top, after the kit update
+     - 862
+     - none, the run failed
+     - 5,510
+   * - ``smmu-eco-drc``, second run
+     - top, after the kit update
+     - 862
+     - 0
+     - 1,363
+
+The first run of ``smmu-eco-drc`` ended in an error, not a verdict, because
+the kernel's out-of-memory killer stopped one of its KLayout jobs (6.1 GB)
+while the rule decks of both tops and a whole sign-off run shared the
+machine's 47 GB::
+
+    ERROR drc          2 of 3 items passed, 5510 s
+            error run: klayout exited with -9: no output; see .../drc/extra5.log
+
+It was run again with the same four threads once the other runs had ended,
+beside the clean-checkout build of the release. The second run found the
+partition's whole run after the kit update passed and kept the partition as a
+black box, so it checked the top's own shapes, which is why it took a quarter
+of the time::
+
+    PASS  drc          3 of 3 items passed, 1363 s
+            note: black boxes, not checked inside: smmu_tu (passed in build/signoff/smmu_tu-eco/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, ... (the kit's)
+            note: density was not checked
+
+The partition's layout after the kit update is unchanged since the runs of
+commit e4b8c32, and each whole run of ``smmu_tu-eco`` runs the 862 rules on
+it. The run of ``smmu-drc`` read the partitions flat inside the top. No
+marker was found on either top.
