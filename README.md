@@ -41,7 +41,7 @@ of a pair is after the ECO, under the updated kit's capacitance and libraries.
 | macro clock advance, slow corner | 0.9 to 1.2 ns | 0.987 / 1.017 ns | own check `macro clock advance` |
 | partitions' registers against the top's | within 0.174 ns | +0.015 to +0.102 / +0.034 to +0.131 ns | own check `partition registers` |
 | antennas across the partition edges | no marker of the stricter deck | 0 / 0 markers | own check `smmu-antenna-strict`, [antenna record](runs/antenna.rst) |
-| the kit's extra DRC rules | no marker | 0 markers of 862 rules on the original top (5,368 s); after the ECO, see the record | [extra rules](runs/drc_extra.rst) |
+| the kit's extra DRC rules | no marker | 0 / 0 markers of 862 rules at the top; every whole run of the partition runs them | [extra rules](runs/drc_extra.rst) |
 | scan shift through every chain | every bit out after the chain's length | 21 chains at the top, 4 per partition, pass / pass | [gate simulation](runs/gate_simulation.rst) |
 | four-state reset check | no control output unknown after reset | pass / pass at both levels | [gate simulation](runs/gate_simulation.rst) |
 | coverage | 90% of lines and branches | 99.7% / 99.4% partition, 99.5% / 99.1% top | sign-off `coverage` |
