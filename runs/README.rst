@@ -233,6 +233,37 @@ was not reached.
      - 0
      - -
 
+   * - `make signoff from a clean checkout <make_signoff.rst>`_, slew limits
+     - 92cbb28
+     - all four
+     - whole sign-off, SIGNOFF PASS; own check ``clock-pin slew`` failed after the ECO (0.280 ns)
+     - +0.353 to +1.12
+     - 0
+     - +0.032 to +0.060
+     - -
+     - 0
+     - -
+   * - `memory-tree split <slew.rst>`_, ``make signoff SIGNOFF_FLAGS=--record``
+     - e00eb51 to 563542f
+     - all four
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +0.353 to +1.306
+     - 0
+     - +0.044 to +0.060
+     - -
+     - 0
+     - 506,976 / 433,228
+   * - `release 1.0 <make_signoff.rst>`_, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - 563542f
+     - all four
+     - whole sign-off under the release bars, SIGNOFF PASS, own checks pass, both hand-off sets built (114 min)
+     - +0.353 to +1.306
+     - 0
+     - +0.044 to +0.060
+     - -
+     - 0
+     - 506,976 / 433,228
+
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow
 corner, which met them by skew. Slack in the routed rows is the sign-off

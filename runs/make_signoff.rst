@@ -1,6 +1,102 @@
 Sign-off build from a clean checkout
 ====================================
 
+Release 1.0
+-----------
+
+``make signoff`` was run on a fresh clone of commit 563542f, the release
+commit, in the project's folder beside the locked limits, with an empty
+``build/`` folder, four threads and an empty home folder::
+
+    make THREADS=4 signoff SIGNOFF_FLAGS=--release
+    make THREADS=4 handoff-eco
+    make THREADS=4 handoff
+
+It synthesized both levels, took them to GDS, applied the kit update to them,
+ran the sign-off command under the release bars on the four configurations,
+then every own check on the original layouts and on the ECO's, and ended with
+``make signoff passed`` after 114 minutes. Both hand-off sets then
+built with their manifests (``make handoff-eco`` in 31 s and ``make handoff``
+in 21 s), and each set's check against its manifest passed. The extra DRC rules of the tops ran
+in the working checkout on the same layouts (record The kit's extra DRC rules).
+
+::
+
+    SIGNOFF PASS smmu_tu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS smmu_tu-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu-eco: 32 passed; not applicable: rebuilt, faults
+    SCAN SHIFT PASS smmu_tu: 4 chains of 1305 to 1307 flops, 2870 shift cycles
+    SCAN SHIFT PASS smmu: 21 chains of 91 to 1307 flops, 3308 shift cycles on clk and pclk in turn
+    RESET CHECK PASS smmu_tu: 14 control outputs known in each of 1000 cycles after a 100 ns reset
+    RESET CHECK PASS smmu: 48 control outputs known at each clk and pclk edge for 1000 clk cycles after a 100 ns reset
+    GATE SIM FAULTS PASS: all 11 faulty inputs rejected
+    PASS  strict antenna: .../build/smmu/final/smmu.gds, smmu: 0 markers in 0 rules (18.6 min, ...)
+    PASS  strict antenna: .../build/eco/smmu/final/smmu.gds, smmu: 0 markers in 0 rules (18.9 min, ...)
+    result PASS   (counts of both levels: 0 banned left, 0.23% and 2.57% changed)
+    eco checks passed
+    make signoff passed
+
+Each line above came out of the original layouts' checks and again out of
+the ECO's, except the antenna and count lines, and every bad-input case of
+the checks was caught.
+
+Under the release bars nothing may be open, and no row is pending. ``lock``
+and ``record`` pass in each run: the locked limits compare, and every recorded
+figure equals the record that the working checkout renewed from the same
+sources. Every figure of the four reports equals that of the working
+checkout's runs, and every file of both hand-off sets has the digest of the
+working checkout's sets but the two GDS files, whose headers carry the date of
+their writing. The release bars leave the kit's extra DRC rules out at the
+top, as for any release of over 10,000 cells::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - ``smmu_tu``
+     - ``smmu``
+     - ``smmu_tu-eco``
+     - ``smmu-eco``
+   * - setup slack, slow corner (ns)
+     - +0.353
+     - +1.031
+     - +0.364
+     - +1.306
+   * - hold slack, worst corner (ns)
+     - +0.044
+     - +0.060
+     - +0.060
+     - +0.049
+   * - static IR drop, worst rail
+     - 0.06%
+     - 0.17%
+     - 0.07%
+     - 0.18%
+   * - routed cells
+     - 22,843
+     - 29,046
+     - 24,877
+     - 31,432
+   * - power, typical corner (mW)
+     - 11.7
+     - 69.1
+     - 12.2
+     - 71.7
+
+Run with the slew limits
+------------------------
+
+A clean-checkout ``make signoff`` of commit 92cbb28, the first with the slew
+limits, gave SIGNOFF PASS on all four configurations, but failed in the own
+checks after the ECO: the clock-slew check found the memory tree's pin
+``clkbuf_leaf_8_memory_clock/A`` at 0.280 ns against the 0.25 ns limit. The
+memory tree was rebuilt for it (record Slew limits, section Memory clock
+tree). That run's log was not kept.
+
+
 Second run, with the kit-update ECO
 -----------------------------------
 

@@ -12,14 +12,25 @@ partition `smmu_tu` and eleven SRAM macros.
 
 ![Routed top level](runs/smmu/routed_small.png)
 
+## Release 1.0
+
+Release 1.0 is commit 563542f: the design after the kit update, which chip
+integration takes as the views of `make handoff-eco`, described in the
+[integration notes](doc/integration.rst). `make signoff` from a clean
+checkout of that commit, with an empty build folder, gave SIGNOFF PASS under
+the release bars (`signoff run --release`) for `smmu_tu`, `smmu`,
+`smmu_tu-eco` and `smmu-eco`, with nothing open, and every project check
+passed; both hand-off sets then built with their manifests
+([record](runs/make_signoff.rst), section Release 1.0). The commits after it
+add only records.
+
 ## Targets and results
 
 The design is signed off on the original kit and again after the kit update,
-which was applied as an ECO on the signed-off layouts. The four configurations `smmu_tu`, `smmu`, `smmu_tu-eco` and `smmu-eco`
-gave SIGNOFF PASS in `make signoff SIGNOFF_FLAGS=--record` on the layouts
-built from commit e00eb51 and later, which renewed the
-[sign-off record](runs/signoff.csv), and figures are from those runs and the
-project's own checks on the same layouts unless another run is named. The second figure
+which was applied as an ECO on the signed-off layouts. Figures are from the release runs of the four
+configurations and the project's own checks in the same build unless another
+run is named; the working checkout's runs of the same sources, which renewed
+the [sign-off record](runs/signoff.csv), gave the same figures. The second figure
 of a pair is after the ECO, under the updated kit's capacitance and libraries.
 
 | Target | Limit | Measured, original kit / after the ECO | Run |
