@@ -59,6 +59,11 @@ export PLACE_DENSITY = 0.66
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal4
 
+# scan-enable tree, by level from the leaves, and for the clock gates
+export PRE_RESIZE_TCL = $(TU_FLOW)/scan_enable_tree.tcl
+export TU_SCAN_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
+export TU_SCAN_GATE_BUFFERS = sg13g2_buf_4
+
 # clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at
 # most eight sinks. The root is buffered at 600 um at most, which is the

@@ -12,6 +12,8 @@ foreach corner {slow fast} {
 }
 report_cts
 
+source [file join $::env(TU_FLOW) scan_enable_gates.tcl]
+
 # setup
 repair_timing_helper -setup
 

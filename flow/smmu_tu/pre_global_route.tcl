@@ -21,7 +21,11 @@ foreach bterm [$block getBTerms] {
     set diode [odb::dbInst_create $block $diode_master input_antenna_$diodes]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    # the scan-enable root is kept from repair, which the diode does not change
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     incr diodes
 }
 puts "antennas: $diodes diodes at inputs"

@@ -63,7 +63,9 @@ $(TU_RESULTS)/3_2_place_iop.odb: $(TU_RESULTS)/3_1_place_gp_skip_io.odb $(TU_DIG
 $(TU_RESULTS)/3_3_place_gp.odb: $(TU_RESULTS)/3_2_place_iop.odb $(TU_ROUTER)
 	$(TU_ORFS) do-3_3_place_gp
 
-$(TU_RESULTS)/3_4_place_resized.odb: $(TU_RESULTS)/3_3_place_gp.odb $(TU_ROUTER)
+$(TU_DIGESTS)/resize.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/scan_enable_tree.tcl $(TU_FLOW_DIR)/trees.tcl
+
+$(TU_RESULTS)/3_4_place_resized.odb: $(TU_RESULTS)/3_3_place_gp.odb $(TU_DIGESTS)/resize.sha256 $(TU_ROUTER)
 	$(TU_ORFS) do-3_4_place_resized
 
 $(TU_RESULTS)/3_place.odb: $(TU_RESULTS)/3_4_place_resized.odb $(TU_ROUTER)
@@ -91,6 +93,7 @@ $(TU_ROUTED)/3_place.odb: $(TU_RESULTS)/3_6_place_repair_timing.odb
 	cp $< $@
 
 $(TU_DIGESTS)/cts.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/post_cts.tcl \
+	$(TU_FLOW_DIR)/scan_enable_gates.tcl $(TU_FLOW_DIR)/trees.tcl \
 	$(TU_FLOW_DIR)/port_buffers.tcl $(TU_SDC) $(SDC_HELPER)
 
 $(TU_ROUTED)/4_cts.odb: $(TU_ROUTED)/3_place.odb $(TU_DIGESTS)/cts.sha256 $(TU_ROUTER)
