@@ -59,8 +59,10 @@ export PLACE_DENSITY = 0.66
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal4
 
-# scan-enable tree, by level from the leaves, and for the clock gates
-export PRE_RESIZE_TCL = $(TU_FLOW)/scan_enable_tree.tcl
+# buffer trees for nets over the fanout limit, by level from the leaves
+export PRE_RESIZE_TCL = $(TU_FLOW)/fanout_trees.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TU_FLOW)/fanout_release.tcl
+export TU_TREE_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
 export TU_SCAN_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export TU_SCAN_GATE_BUFFERS = sg13g2_buf_4
 

@@ -63,7 +63,8 @@ $(TU_RESULTS)/3_2_place_iop.odb: $(TU_RESULTS)/3_1_place_gp_skip_io.odb $(TU_DIG
 $(TU_RESULTS)/3_3_place_gp.odb: $(TU_RESULTS)/3_2_place_iop.odb $(TU_ROUTER)
 	$(TU_ORFS) do-3_3_place_gp
 
-$(TU_DIGESTS)/resize.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/scan_enable_tree.tcl $(TU_FLOW_DIR)/trees.tcl
+$(TU_DIGESTS)/resize.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/fanout_trees.tcl $(TU_FLOW_DIR)/trees.tcl \
+	$(TU_FLOW_DIR)/scan_enable_tree.tcl $(TU_FLOW_DIR)/fanout_release.tcl
 
 $(TU_RESULTS)/3_4_place_resized.odb: $(TU_RESULTS)/3_3_place_gp.odb $(TU_DIGESTS)/resize.sha256 $(TU_ROUTER)
 	$(TU_ORFS) do-3_4_place_resized
