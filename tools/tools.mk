@@ -80,3 +80,8 @@ endef
 # The router's tree builder spends skew on data paths unless a limit is given,
 # so the bound goes in as its own option beside the stock tree settings.
 PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
+
+# By default the router's hold repair also pads ends that already meet the hold
+# margin, by an allowance of its own. Those ends are left alone, so that hold
+# cells go only where the margin is missed.
+export PNR_HOLD_ARGS = -hold_missed_only
