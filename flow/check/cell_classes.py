@@ -55,7 +55,7 @@ NAMED = [
     ("clock", "partition clock delays", re.compile(r"^u_tu\d+_clock_delay")),
     ("clock", "clock roots", re.compile(r"^p?clk_root")),
     ("hold", None, re.compile(r"^hold\d")),
-    ("scan_enable", None, re.compile(r"^scan_en_tree_\d+_\d+$")),
+    ("scan_enable", None, re.compile(r"^scan_en_(tree_\d+_\d+|leaf_\d+)$")),
     ("port", None, re.compile(r"^(input\d|output\d|port_buffer_)")),
     ("repair", None, re.compile(r"^(rebuffer|split|wire|max_cap|max_length|load_slew|fanout|clone|gate_clone|memory_output)\d")),
     ("rebuilt", None, re.compile(r"^remap\d")),

@@ -68,6 +68,11 @@ export SCAN_CHAINS = clk:16:4 pclk:20:1
 export SCAN_BUFFER = sg13g2_buf_4
 export POST_FLOORPLAN_TCL = $(SMMU_COMMON)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMMU_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SMMU_FLOW)/post_global_place.tcl
+export SMMU_SCAN_LEAF_REACH = 150
+# tied SRAM pins share a tie cell with their neighbours along the pin edge
+export SMMU_TIE_FANOUT = 8
+export SMMU_TIE_REACH = 30
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(SMMU_FLOW)/pins.tcl
@@ -85,7 +90,9 @@ export MAX_ROUTING_LAYER = Metal5
 # the advance fell by about 0.1 ns from the tree's estimate to the routed wires.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_MAX_SKEW = 0.15
+# The top has setup to spare, so the tree spends no skew on data paths, which
+# would only cost hold cells between registers.
+export CTS_MAX_SKEW = 0
 export SMMU_CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} \
 	-root_buf sg13g2_buf_16 $(PNR_CTS_ARGS)
 export SMMU_MEMORY_ROOT_BUFFER = sg13g2_buf_16
@@ -119,6 +126,7 @@ export SMMU_ADJUST_METAL3 = 0.05
 export SMMU_ADJUST_METAL4 = 0.0
 export SMMU_ADJUST_METAL5 = 0.05
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SMMU_FLOW)/post_global_route.tcl
 export SMMU_ANTENNA_MARGIN = 30
 export SMMU_SLEW_MARGIN = 30

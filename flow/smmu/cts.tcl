@@ -211,6 +211,7 @@ set_dont_touch [get_cells -quiet *_clock_delay*]
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the constraints are read again before any repair.
 set ::clock_tree_built 1
+set ::port_reference_corner fast
 read_sdc $::env(SMMU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -266,10 +267,10 @@ repair_timing_helper -setup
 # Hold is mended with buffers first, because the kit update bans the delay
 # cells. Only endpoints that buffers cannot reach get delay cells.
 set_dont_use $::env(SMMU_DELAY_CELLS)
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(PNR_HOLD_ARGS)
 unset_dont_use $::env(SMMU_DELAY_CELLS)
 if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
-    repair_timing_helper -hold
+    repair_timing_helper -hold {*}$::env(PNR_HOLD_ARGS)
 }
 
 # hold cells against the cell area, and those on the memory inputs

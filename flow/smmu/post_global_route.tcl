@@ -39,6 +39,11 @@ puts "memory outputs: $buffered nets buffered at the pin"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SMMU_SLEW_MARGIN) -cap_margin $::env(SMMU_CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+
+# Timing is repaired here rather than by the flow's own step, so that hold
+# cells go only to ends that miss the margin.
+estimate_parasitics -global_routing
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 {*}$::env(PNR_HOLD_ARGS)
 source [file join $::env(SMMU_FLOW) port_buffers.tcl]
 
 # Diodes go in with a margin on the ratios, because each later round of repair

@@ -16,26 +16,33 @@ record_start_instances
 routing_layers
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
-start_edits
 
 # Both modes hold scan_en constant, so the timer gives its tree no slew, while
-# sign-off still judges it. Its case is lifted for the repair.
+# sign-off still judges it. Its case is lifted for the repair. A new route can
+# load a driver more than its estimate did, so the repair runs again on the
+# routed result while limits are still broken, three rounds at most.
 set scan_enable {func 0 shift 1}
-dict for {mode value} $scan_enable {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
-repair_design -slew_margin $::env(SMMU_ECO_SLEW_MARGIN) -cap_margin $::env(SMMU_ECO_CAP_MARGIN)
-dict for {mode value} $scan_enable {
-    set_mode $mode
-    set_case_analysis $value [get_ports scan_en]
-}
-set_mode [lindex $::env(ECO_MODES) 0]
 source [file join $::env(SMMU_COMMON) partition_diodes.tcl]
-puts "diodes beside gates on partition outputs: [partition_output_diodes $::block smmu_tu partition_antenna_ $::env(SMMU_DIODE_REACH)]"
-lassign [finish_edits repaired] markers violations
-extract repaired
-write_figures repaired
+for {set round 1} {$round <= 3} {incr round} {
+    start_edits
+    dict for {mode value} $scan_enable {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design -slew_margin $::env(SMMU_ECO_SLEW_MARGIN) -cap_margin $::env(SMMU_ECO_CAP_MARGIN)
+    dict for {mode value} $scan_enable {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
+    }
+    set_mode [lindex $::env(ECO_MODES) 0]
+    puts "diodes beside gates on partition outputs: [partition_output_diodes $::block smmu_tu partition_antenna_ $::env(SMMU_DIODE_REACH)]"
+    lassign [finish_edits repaired] markers violations
+    extract repaired
+    set figures [write_figures repaired]
+    set broken [expr {[dict get $figures max_slew_violations] + [dict get $figures max_capacitance_violations]}]
+    puts "repair round $round: $broken slew and load violations left"
+    if {!$broken} break
+}
 
 # fill, supplies and results
 filler_placement $::env(FILL_CELLS)

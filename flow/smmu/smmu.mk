@@ -34,7 +34,7 @@ SMMU_ROUTER = $(SMMU_DIGESTS)/router.sha256
 $(SMMU_ROUTER): DIGEST_FILES = $(TECH_LEF) $(CELL_LEF) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) \
 	$(SRAM_LEFS) $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) \
 	$(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-$(SMMU_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE) $(SMMU_SETTINGS)
+$(SMMU_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE) $(PNR_HOLD_ARGS) $(SMMU_SETTINGS)
 
 .PHONY: smmu-floorplan smmu-place smmu-outline smmu-report smmu-def smmu-pictures smmu-check smmu-clean \
 	smmu-cts smmu-global-route smmu-route smmu-final smmu-route-report smmu-routed-picture
@@ -59,7 +59,8 @@ $(SMMU_WORK)/floorplan.stamp: $(SMMU_WORK)/import.stamp $(SMMU_DIGESTS)/floorpla
 	touch $@
 
 $(SMMU_DIGESTS)/place.sha256: DIGEST_FILES = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl \
-	$(PROJECT_ROOT)/flow/common/scan_cells.tcl $(SMMU_FLOW)/pins.tcl
+	$(PROJECT_ROOT)/flow/common/scan_cells.tcl $(SMMU_FLOW)/pins.tcl \
+	$(SMMU_FLOW)/post_global_place.tcl $(SMMU_FLOW)/scan_enable.tcl $(SMMU_FLOW)/share_ties.tcl
 
 $(SMMU_WORK)/place.stamp: $(SMMU_WORK)/floorplan.stamp $(SMMU_DIGESTS)/place.sha256
 	rm -f $(SMMU_RESULTS)/3_1_place_gp_skip_io.odb

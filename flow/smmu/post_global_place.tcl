@@ -1,0 +1,4 @@
+source [file join $::env(SMMU_FLOW) scan_enable.tcl]
+source [file join $::env(SMMU_FLOW) share_ties.tcl]
+global_connect
+detailed_placement
