@@ -200,3 +200,29 @@ smmu-antenna-strict: $(CHECK_FINAL_smmu)/smmu.gds
 	@mkdir -p $(CHECK_WORK)/antenna
 	python3 -B $(CHECK_FLOW)/antenna_strict.py --gds $< --top smmu --work $(CHECK_WORK)/antenna/smmu \
 	  --threads $(CHECK_THREADS) --timeout 5400
+
+# power by group on the workload run, from each configuration's power check
+POWER_RUNS ?= $(CHECK_ROOT)/build/signoff
+POWER_TABLE ?= power/instances.tsv
+POWER_CONFIGS = smmu_tu smmu smmu_tu-eco smmu-eco
+POWER_BAD = $(CHECK_BAD)/power
+power_partition_smmu = smmu_tu
+power_partition_smmu-eco = smmu_tu-eco
+
+# $(call power_groups,CONFIG,INSTANCES,REPORT)
+power_groups = python3 -B $(CHECK_FLOW)/power_groups.py --instances $(2) --report $(3) \
+	$(if $(power_partition_$(1)),--partition-report $(POWER_RUNS)/$(power_partition_$(1))/report.json)
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(CHECK_LOGS) $(POWER_BAD); failed=0; missed=0; \
+	$(foreach config,$(POWER_CONFIGS),\
+	  { $(call power_groups,$(config),$(POWER_RUNS)/$(config)/$(POWER_TABLE),$(POWER_RUNS)/$(config)/report.json); } || failed=1;) \
+	python3 -B $(CHECK_CASES)/power_bad_tables.py --instances $(POWER_RUNS)/smmu/$(POWER_TABLE) --out $(POWER_BAD) || failed=1; \
+	$(call expect_failure,power_total,power groups,\
+	  $(call power_groups,smmu,$(POWER_BAD)/raised_sram.tsv,$(POWER_RUNS)/smmu/report.json)) \
+	$(call expect_failure,power_row,power groups,\
+	  $(call power_groups,smmu,$(POWER_BAD)/cut_row.tsv,$(POWER_RUNS)/smmu/report.json)) \
+	$(call expect_failure,power_missing,power groups,\
+	  $(call power_groups,smmu,$(POWER_RUNS)/smmu/$(POWER_TABLE),$(POWER_BAD)/missing.json)) \
+	[ $$failed -eq 0 ] && [ $$missed -eq 0 ]
