@@ -226,3 +226,23 @@ power-groups:
 	$(call expect_failure,power_missing,power groups,\
 	  $(call power_groups,smmu,$(POWER_RUNS)/smmu/$(POWER_TABLE),$(POWER_BAD)/missing.json)) \
 	[ $$failed -eq 0 ] && [ $$missed -eq 0 ]
+
+# SRAM enables on the top's workload run, counted by a module bound into the testbench
+ENABLES_WORK ?= $(CHECK_WORK)/enables
+ENABLES_RUN ?= +test=workload
+ENABLES_SOURCES = $(CHECK_ROOT)/tests/cases/enables/smmu_enable_count.sv \
+	$(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print(" ".join(design["files"] + design["bench"]["files"]))' $(CHECK_ROOT)/designs/smmu.json)
+
+.PHONY: sram-enables
+sram-enables:
+	@mkdir -p $(ENABLES_WORK)
+	@printf '%s\n' $(call gate_sim_files,$(ENABLES_SOURCES),,$(GATE_SIM_DEFINES),$(GATE_SRAM_MODELS) $(GATE_CELL_MODELS)) \
+	  > $(ENABLES_WORK)/files.f
+	@cd $(CHECK_ROOT) && $(call gate_sim,$(ENABLES_WORK)/files.f,smmu_tb,$(ENABLES_RUN) +period_ns=8.695) \
+	  > $(ENABLES_WORK)/run.log 2>&1; status=$$?; \
+	grep '^ENABLES' $(ENABLES_WORK)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(ENABLES_WORK)/run.log || grep -q '^ENABLES FAIL' $(ENABLES_WORK)/run.log \
+	    || ! grep -q '^ENABLES cycles' $(ENABLES_WORK)/run.log; then \
+	  echo "FAIL  SRAM enables: the count did not finish on a passing run, see $(ENABLES_WORK)/run.log"; exit 1; \
+	fi
