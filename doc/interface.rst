@@ -651,10 +651,38 @@ Clear sequencer
 ~~~~~~~~~~~~~~~
 
 After each release of the core reset, and in every invalidation, the clear
-sequencer writes every word of the eleven macros invalid, one set of all
-macros in each cycle, in 512 cycles. ``STATUS.CLEAR_BUSY`` is set meanwhile, and
-no miss is accepted. The macros' contents are undefined at power-up and
-survive a reset.
+sequencer writes every word of the four tag macros, the stream-table cache and
+the two walk caches invalid. It writes one set of the tag macros in each cycle,
+in 512 cycles, and the 256 words of the other three macros in the first 256 of
+those cycles. ``STATUS.CLEAR_BUSY`` is set for all 512 cycles, and no miss is
+accepted. The four data macros of the shared TLB are not cleared, because a
+data word is used only under a valid tag, and a fill writes the tag word and
+the data word of its way together. The macros' contents are undefined at
+power-up and survive a reset.
+
+Each macro is enabled only in the cycles below.
+
+.. list-table:: Macro accesses
+   :header-rows: 1
+
+   * - Macros
+     - Read
+     - Written
+   * - ``u_stlb_tag0`` to ``u_stlb_tag3``
+     - all four, in each lookup of a miss and in each lookup that runs again
+       after a stream-table fetch
+     - all four by the clear sequencer, and the chosen way by each walk's fill
+   * - ``u_stlb_data0`` to ``u_stlb_data3``
+     - all four, in the same lookups as the tags
+     - the chosen way by each walk's fill, with its tag
+   * - ``u_stream_cache``
+     - in each lookup of a miss
+     - by the clear sequencer, and by each stream-table fetch when its lookup
+       runs again
+   * - ``u_walk_cache_l1``, ``u_walk_cache_l2``
+     - both, once at the start of each walk
+     - by the clear sequencer, and each by every level-1 or level-2 descriptor
+       with V = 1 that a walk reads from memory
 
 Ordering
 --------

@@ -1158,7 +1158,7 @@ module smmu (
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .clear_active       (clear_active),
-    .clear_index        (clear_index[7:0]),
+    .clear_index        (clear_index),
     .inv_start          (inv_start),
     .strtab_base        (strtab_base),
     .free_valid         (free_valid),

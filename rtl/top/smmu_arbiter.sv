@@ -189,15 +189,17 @@ module smmu_arbiter (
     next_stream_wdata  = {1'b1, pick_record[59], slot_asid[slot_pick], slot_table[slot_pick]};
 
     if (clear_active) begin
+      // The data macros are left as they are, because a data word is used only
+      // under a valid tag, and a fill writes both. The 256 words of the
+      // stream-table cache are clear after the first half of the pass.
       next_stlb_addr     = clear_index;
       next_tag_enable    = 4'b1111;
-      next_data_enable   = 4'b1111;
       next_stlb_write    = 1'b1;
       next_tag_wdata     = 35'd0;
       next_data_wdata    = 32'd0;
       next_stream_addr   = clear_index[7:0];
-      next_stream_enable = 1'b1;
-      next_stream_write  = 1'b1;
+      next_stream_enable = !clear_index[8];
+      next_stream_write  = !clear_index[8];
       next_stream_wdata  = 46'd0;
     end else if (slot_pick_valid) begin
       next_valid     = 1'b1;

@@ -4,7 +4,7 @@ module smmu_walker (
   input  logic                 scan_en,
 
   input  logic                 clear_active,
-  input  logic [7:0]           clear_index,
+  input  logic [8:0]           clear_index,
   input  logic                 inv_start,
   input  logic [27:0]          strtab_base,
 
@@ -260,10 +260,14 @@ module smmu_walker (
 
   logic [1:0] index_slot;
 
-  assign index_slot = wc_read ? wc_pick : r_slot;
-  assign index1     = miss[index_slot][37:30] ^ asid[index_slot][7:0];
-  assign index2     = miss[index_slot][28:21] ^ asid[index_slot][7:0];
-  assign port_load  = clear_active || wc_write1 || wc_write2 || wc_read;
+  logic       clear_write;
+
+  // both caches are clear after the first 256 cycles of the pass
+  assign clear_write = clear_active && !clear_index[8];
+  assign index_slot  = wc_read ? wc_pick : r_slot;
+  assign index1      = miss[index_slot][37:30] ^ asid[index_slot][7:0];
+  assign index2      = miss[index_slot][28:21] ^ asid[index_slot][7:0];
+  assign port_load   = clear_write || wc_write1 || wc_write2 || wc_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -275,10 +279,10 @@ module smmu_walker (
       wc_read_p2 <= 1'b0;
       wc_eval    <= 1'b0;
     end else begin
-      wc1_enable <= clear_active || wc_write1 || wc_read;
-      wc1_write  <= clear_active || wc_write1;
-      wc2_enable <= clear_active || wc_write2 || wc_read;
-      wc2_write  <= clear_active || wc_write2;
+      wc1_enable <= clear_write || wc_write1 || wc_read;
+      wc1_write  <= clear_write || wc_write1;
+      wc2_enable <= clear_write || wc_write2 || wc_read;
+      wc2_write  <= clear_write || wc_write2;
       wc_read_p1 <= wc_read;
       wc_read_p2 <= wc_read_p1 && !inv_start;
       wc_eval    <= wc_read_p2 && !inv_start;
@@ -295,8 +299,8 @@ module smmu_walker (
   always_ff @(posedge port_clk) begin
     wc_slot_p1 <= wc_pick;
     if (clear_active) begin
-      wc1_addr  <= clear_index;
-      wc2_addr  <= clear_index;
+      wc1_addr  <= clear_index[7:0];
+      wc2_addr  <= clear_index[7:0];
       wc1_wdata <= 46'd0;
       wc2_wdata <= 55'd0;
     end else begin
