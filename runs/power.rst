@@ -144,3 +144,190 @@ the run's 2,372 cycles, against 129 lookup reads of each shared-TLB macro and
 32 reads of each walk cache. The four macros of each kind are therefore within
 0.1% of each other, and the stream-table cache is above the walk caches by its
 125 lookup reads.
+
+SRAM enables
+------------
+
+The enables of the 11 macros were counted on the top's workload run with a
+module bound into the testbench (``tests/cases/enables/smmu_enable_count.sv``,
+``make sram-enables``), in the simulator, with the memories' own models. It
+counts the macro pins in each cycle from the release of the core reset, and at
+the way compare and the walk-cache compare it marks the reads whose data the
+outcome depends on:
+
+* a tag read, when the lookup reaches the compare with a valid stream entry
+* a data read, when its way hits and no forwarded write takes its place
+* a stream-table cache read, in every lookup that reaches the compare
+* a level-2 walk-cache read, in every walk-cache lookup, and a level-1 read
+  only when level 2 misses
+
+For each word it also keeps whether it was last written by the clear or by a
+fill, so that a used read shows which of the two it read. The module fails
+when a use finds no read of its macro two cycles before.
+
+The workload run has 2,363 counted cycles, 512 of them in the clear. The top
+looked up 125 misses (14 of them missed in the stream-table cache, none hit in
+the shared TLB) and 4 lookups again after stream-table fetches. It ran 32 walks,
+whose 32 walk-cache lookups hit at level 2 in 28, and sent 32 translations to
+the units. Before the change, at release 1.0's RTL, and after it (commit
+f41fa01):
+
+.. list-table:: Enables on the workload run
+   :header-rows: 1
+
+   * - Macro
+     - Reads
+     - Reads used
+     - Clear writes, before
+     - Clear writes, after
+     - Other writes
+   * - ``u_stlb_tag0`` to ``u_stlb_tag3``, each
+     - 129
+     - 115
+     - 512
+     - 512
+     - 8
+   * - ``u_stlb_data0`` to ``u_stlb_data3``, each
+     - 129
+     - 0
+     - 512
+     - 0
+     - 8
+   * - ``u_stream_cache``
+     - 125
+     - 125
+     - 512
+     - 256
+     - 4
+   * - ``u_walk_cache_l1``
+     - 32
+     - 4
+     - 512
+     - 256
+     - 4
+   * - ``u_walk_cache_l2``
+     - 32
+     - 32
+     - 512
+     - 256
+     - 4
+   * - all 11
+     - 1,221
+     - 621
+     - 5,632
+     - 2,816
+     - 76
+
+Two sets of enables were never used. The clear wrote every word of the four
+data macros, but a data word is used only under a valid tag, and the only write
+that sets a tag valid is a fill, which writes the data word of its way in the
+same cycle. Over all twelve bench runs the data macros gave 222 hits, and none
+of them read a word that the clear had written last. The clear also wrote each
+256-word macro twice, once in each half of its 512 cycles, with no read in
+between, because misses wait for the clear to end. In the twelve runs that
+made 21,760 second writes to each of the three.
+
+The clear now enables the tag macros in all 512 cycles and the stream-table
+cache and the walk caches in the first 256, and leaves the data macros alone
+(``smmu_arbiter``, ``smmu_walker``). It still takes 512 cycles with
+``STATUS.CLEAR_BUSY`` set, and every lookup, walk and fill is as before. The
+same counts over all twelve runs differ only in those clear writes. The
+interface specification (section Clear sequencer) gives the new clear and
+when each macro is enabled.
+
+What remains unused is read ahead for the latency. Each lookup reads all four
+data macros beside the tags, so that a shared-TLB hit reaches ``m_axi_`` seven
+cycles after a micro-TLB hit would, and reading one data macro after the
+compare would add a cycle to it. Each walk reads both walk caches at once, and
+reading level 1 only after a level-2 miss would lengthen those walks for about
+0.07 mW. Both stay. A macro that is not enabled still has its read pin high,
+because the wrappers in ``rtl/common`` tie ``A_REN`` to the inverse of the
+write pin, which costs 0.31 to 0.35 pJ a cycle each, about 0.35 mW in all.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The layout was not rebuilt, so the change has no sign-off power figure yet.
+The power check's SRAM figures of release 1.0 are matched within 1% when each
+clock-pin energy of the macros' typical Liberty is weighted by the duty of the
+enable pin and of the write pin, taken as independent. With the counts above
+that gives these estimates:
+
+.. list-table:: SRAM power on the workload run, estimated, mW
+   :header-rows: 1
+
+   * - Macro
+     - Release 1.0, power check
+     - Release 1.0, estimate
+     - After, estimate
+   * - tag macro, each
+     - 2.000
+     - 1.980
+     - 1.980
+   * - data macro, each
+     - 1.056
+     - 1.044
+     - 0.260
+   * - stream-table cache
+     - 1.484
+     - 1.467
+     - 0.924
+   * - walk cache, each
+     - 1.266
+     - 1.264
+     - 0.713
+   * - all 11
+     - 16.237
+     - 16.09
+     - 11.31
+
+The SRAMs should fall by about 4.8 mW, which takes the top from 69.08 to about
+64.3 mW and the post-ECO top from 71.68 to about 66.9 mW. Counted cycle by
+cycle with the Liberty energies of each access, the saving is 6.5 mW, so the
+sign-off figure may fall by more than the estimate. The top's own logic changes
+by little: synthesis gives 10,196 cells against 10,153 at release 1.0, and its
+estimated worst slack is +0.48 ns against +0.27 ns.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/smmu.toml --only design,bench,mutants``
+     - design 14 of 14, bench 16 of 16 items; mutants 28 of 30 caught (release
+       1.0: 29) and 18 of 20 in control logic (as before); figures
+       unchanged: one translation per cycle, micro-TLB hit 3 cycles, shared-TLB
+       hit 7 more
+   * - ``signoff run signoff/smmu.toml --only coverage``
+     - lines 99.51% (1,014 of 1,019), branches 99.06% (423 of 427), the same
+       points uncovered as at release 1.0
+   * - all twelve bench runs in the four-state simulator with the count bound
+       in, before and after
+     - every run passes
+   * - ``make synth-smmu equiv-synth-smmu``
+     - the top's synthesized netlist is proved equal to the RTL
+   * - ``make power-groups`` on release 1.0
+     - every check passes on all four configurations, and the three faulty
+       inputs fail
+
+The new survivor is a draw on the changed line: the read enable of the level-2
+walk cache inverted (``rtl/top/smmu_walker.sv``, ``wc2_enable``). The cache
+is then read in idle cycles and not in a walk's lookup, so the level-2 compare
+sees the word of an earlier lookup, and most walks read level 2 from memory.
+Translations stay correct, and the testbench does not count a
+walk's reads against the walk caches' contents, so nothing fails. A test that
+counts ``w_axi_`` reads for a second page of a walked 2 MB region would catch
+it.
+
+The layout of either level was not rebuilt, and with it timing, the power
+check, the gate-level simulations, the four-state reset check and the
+equivalence of a final netlist were not run. The power change above is an estimate. In the four-state
+simulation the data words are unknown until their way is first filled, so a
+retry or fault fill can carry an unknown ``fill_ppn`` and ``fill_perm`` (93
+fills in the workload run, none of them translations). The units read those
+fields only in translations, and every run passes, but no gate-level run with
+traffic has checked it. The design specification's section Clear sequencer
+still describes the clear of all 11 macros in 512 cycles.
