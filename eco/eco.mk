@@ -189,7 +189,13 @@ ECO_TOP_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 	DESIGN_CONFIG=$(ROOT)/flow/smmu/config.mk WORK_HOME=$(ECO_TOP_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	SDC_FILE=$(ROOT)/constraints/smmu_func.sdc SMMU_TU_VIEWS=$(ECO_TU_VIEWS) \
-	SMMU_TU_GDS=$(ECO_TU_FINAL)/smmu_tu.gds
+	SMMU_TU_GDS=$(ECO_TU_FINAL)/smmu_tu.gds SMMU_PARTITION_OUTPUTS=$(ECO_TOP_OUTPUTS)
+ECO_TOP_OUTPUTS = $(ECO_TOP_WORK)/partition_outputs.tsv
+
+# the updated partition's outputs whose wire inside climbs above the pin's layer
+$(ECO_TOP_OUTPUTS): $(ECO_TU_FINAL)/smmu_tu.def $(ROOT)/flow/common/partition_outputs.py
+	mkdir -p $(dir $@)
+	python3 -B $(ROOT)/flow/common/partition_outputs.py --def $< --lef $(TECH_LEF) --out $@
 ECO_SRAM_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 # $(call eco_top_libs,CELL_SLOW,CELL_FAST,CELL_TYP,VIEWS,CORNERS)
 eco_top_libs = $(call eco_scenes,smmu,$(1) $(SRAM_SLOW_LIBS) $(4)/smmu_tu_slow.lib,\
@@ -206,7 +212,8 @@ $(ECO_TOP_RESULTS)/eco_1_standins.odb: $(ECO_TOP_START).odb $(ECO_TU_VIEWS_DONE)
 	  ECO_START_DB=$< ECO_RESULT_DB=$@ ECO_OUT=$(ECO_TOP_WORK)/eco ECO_ADJUST_PREFIX=SMMU ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 	  $(call eco_top_libs,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),$(CELL_TYP_LIB),$(ECO_TU_VIEWS),slow fast) $(eco_new_wires)
 
-$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_repair.sha256
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOURCES) $(ECO_DIGESTS)/smmu_repair.sha256 \
+		$(ECO_TOP_OUTPUTS)
 	cp $(ECO_TOP_START).sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
 	  ECO_START_DB=$< ECO_OUT=$(ECO_TOP_WORK)/eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_ADJUST_PREFIX=SMMU \

@@ -158,6 +158,9 @@ checks-bad-inputs: $(CHECK_BAD)/made.stamp
 	  python3 -B $(CHECK_CASES)/antenna_bad_gds.py --out $(CHECK_BAD)/antenna.gds && \
 	  python3 -B $(CHECK_FLOW)/antenna_strict.py --gds $(CHECK_BAD)/antenna.gds --top antenna_bad \
 	    --work $(CHECK_BAD)/antenna --threads 1 --timeout 600) \
+	$(call expect_failure,partition_outputs,partition outputs,\
+	  python3 -B $(CHECK_ROOT)/flow/common/partition_outputs.py --def $(CHECK_TU_PLACED) --lef $(CHECK_TECH_LEF) \
+	    --out $(CHECK_BAD)/partition_outputs.tsv) \
 	$(call expect_failure,macro_hold,macro input hold,\
 	  $(call check_session,macro_hold,smmu,func,fast,_bad_hold,CHECK_SDC=$(CHECK_CASES)/smmu_func_hold_margin.sdc)) \
 	exit $$missed

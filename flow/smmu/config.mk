@@ -137,11 +137,14 @@ export SMMU_MEMORY_OUTPUT_BUFFER = sg13g2_buf_4
 # detailed route, fill and GDS
 # The repair on extracted wires keeps a margin, because sign-off's extraction at
 # the slow corner gave a weak driver 14% more slew than the flow's (1.031
-# against 0.905 ns on a buf_1 with 137 fF).
-export SMMU_ECO_SLEW_MARGIN = 20
+# against 0.905 ns on a buf_1 with 137 fF). A partition output that met the
+# repair's 20% margin read 1.048 ns at sign-off, so the margin is wider.
+export SMMU_ECO_SLEW_MARGIN = 30
 export SMMU_ECO_CAP_MARGIN = 20
 # a gate on a partition output has a diode within this many microns
 export SMMU_DIODE_REACH = 10
+# wire of each partition output by layer, from the routed partition
+export SMMU_PARTITION_OUTPUTS ?= $(PROJECT_ROOT)/build/smmu/partition_outputs.tsv
 export PRE_DETAIL_ROUTE_TCL = $(SMMU_FLOW)/pre_detail_route.tcl
 # Decap cells break rule M1.b of the kit's deck, so rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,29 +1,11 @@
 # The partition's abstract hides the wires inside it, so a net across its edge
 # can break the antenna rule in the merged GDS while the top's check passes.
-# Each partition input already has a diode beside it inside the partition, so
-# the top adds one only beside each gate that a partition output drives.
+# Each partition input already has a diode beside it inside the partition.
+# The top adds one beside each gate on a partition output whose wire inside
+# climbs above the pin's layer (flow/common/partition_diodes.tcl).
+source [file join $::env(SMMU_COMMON) partition_diodes.tcl]
 set block [ord::get_db_block]
-set db [ord::get_db]
-set diode_master [$db findMaster sg13g2_antennanp]
-
-set diodes 0
-foreach partition [$block getInsts] {
-    if {[[$partition getMaster] getName] ne "smmu_tu"} continue
-    foreach iterm [$partition getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {![$load isInputSignal] || [[$inst getMaster] getName] eq "smmu_tu"} continue
-            set diode [odb::dbInst_create $block $diode_master partition_antenna_$diodes]
-            $diode setLocation {*}[$inst getLocation]
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect $net
-            incr diodes
-        }
-    }
-}
-puts "antennas: $diodes diodes at gates that partitions drive"
+puts "antennas: [partition_output_diodes $block smmu_tu partition_antenna_ 0] diodes at gates that partitions drive"
 global_connect
 detailed_placement
 check_placement -verbose

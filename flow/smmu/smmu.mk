@@ -13,6 +13,8 @@ SMMU_RUNS ?= $(PROJECT_ROOT)/runs/smmu
 SMMU_CHECK_STAGE ?= 3_6_place_repair_setup
 SMMU_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SMMU_TU_VIEWS)/smmu_tu.lef
 SMMU_DIGESTS = $(SMMU_WORK)/digests
+SMMU_TU_GDS ?= $(PROJECT_ROOT)/build/smmu_tu/final/smmu_tu.gds
+SMMU_PARTITION_OUTPUTS ?= $(SMMU_WORK)/partition_outputs.tsv
 
 # The flow's make keeps each stage's database and goes on from the first stage
 # whose inputs changed. The imported netlist is held back from that, so that it
@@ -26,6 +28,7 @@ SMMU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 	DESIGN_CONFIG=$(abspath $(SMMU_FLOW)/config.mk) WORK_HOME=$(SMMU_WORK) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	SMMU_NETLIST=$(SMMU_NETLIST) SDC_FILE=$(SMMU_SDC) SMMU_TU_VIEWS=$(SMMU_TU_VIEWS) \
+	SMMU_PARTITION_OUTPUTS=$(SMMU_PARTITION_OUTPUTS) \
 	-o $(SMMU_RESULTS)/1_2_yosys.v -o $(SMMU_RESULTS)/1_2_yosys.sdc \
 	$(foreach hook,$(SMMU_ORFS_HOOKS),-o $(abspath $(SMMU_FLOW)/$(hook))) $(SMMU_SETTINGS)
 
@@ -113,7 +116,6 @@ SMMU_ROUTE_VARIANT = route
 SMMU_ROUTED = $(SMMU_WORK)/results/$(PLATFORM)/smmu/$(SMMU_ROUTE_VARIANT)
 SMMU_ROUTE_ORFS = $(SMMU_ORFS) FLOW_VARIANT=$(SMMU_ROUTE_VARIANT)
 SMMU_FINAL = $(SMMU_WORK)/final
-SMMU_TU_GDS ?= $(PROJECT_ROOT)/build/smmu_tu/final/smmu_tu.gds
 
 $(SMMU_ROUTED)/3_place.odb: $(SMMU_RESULTS)/$(SMMU_CHECK_STAGE).odb
 	mkdir -p $(SMMU_ROUTED)
@@ -127,10 +129,15 @@ $(SMMU_ROUTED)/4_cts.odb: $(SMMU_ROUTED)/3_place.odb $(SMMU_DIGESTS)/cts.sha256 
 	$(SMMU_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts
 	$(SMMU_ROUTE_ORFS) do-4_cts
 
-$(SMMU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_global_route.tcl \
-	$(SMMU_FLOW)/post_global_route.tcl $(SMMU_FLOW)/route_layers.tcl $(SMMU_FLOW)/port_buffers.tcl
+# the partition outputs whose wire inside climbs above the pin's layer
+$(SMMU_PARTITION_OUTPUTS): $(SMMU_TU_GDS:.gds=.def) $(PROJECT_ROOT)/flow/common/partition_outputs.py
+	python3 -B $(PROJECT_ROOT)/flow/common/partition_outputs.py --def $< --lef $(TECH_LEF) --out $@
 
-$(SMMU_ROUTED)/5_1_grt.odb: $(SMMU_ROUTED)/4_cts.odb $(SMMU_DIGESTS)/global_route.sha256 $(SMMU_ROUTER)
+$(SMMU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_global_route.tcl \
+	$(SMMU_FLOW)/post_global_route.tcl $(SMMU_FLOW)/route_layers.tcl $(SMMU_FLOW)/port_buffers.tcl \
+	$(PROJECT_ROOT)/flow/common/partition_diodes.tcl
+
+$(SMMU_ROUTED)/5_1_grt.odb: $(SMMU_ROUTED)/4_cts.odb $(SMMU_PARTITION_OUTPUTS) $(SMMU_DIGESTS)/global_route.sha256 $(SMMU_ROUTER)
 	$(SMMU_ROUTE_ORFS) do-5_1_grt
 
 $(SMMU_DIGESTS)/detail_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_detail_route.tcl $(SMMU_FLOW)/route_layers.tcl
