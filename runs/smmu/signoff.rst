@@ -1,6 +1,110 @@
 Top sign-off
 ============
 
+Release 1.0 (commit 563542f) signs off the top on the original kit with
+``signoff/smmu.toml`` and after the kit update with ``signoff/smmu-eco.toml``.
+Both runs were made by ``make signoff`` on a fresh clone with an empty build
+folder and four threads, under the release bars (``--release``), and each took
+23 minutes (record Sign-off build from a clean checkout, section Release 1.0).
+The verdict on the original kit::
+
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  macros       19 of 19 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        7 of 7 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS smmu: 31 passed; not applicable: frozen, rebuilt, faults
+
+After the kit update the same checks pass, and ``frozen`` with them::
+
+    SIGNOFF PASS smmu-eco: 32 passed; not applicable: rebuilt, faults
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - Original kit
+     - After the kit update
+   * - setup slack, slow corner
+     - +1.031 ns
+     - +1.306 ns
+   * - hold slack, fast corner
+     - +0.060 ns
+     - +0.049 ns
+   * - static IR drop, worst rail, against 2%
+     - 0.17% (2.04 mV)
+     - 0.18% (2.14 mV)
+   * - power on the workload run
+     - 69.1 mW
+     - 71.7 mW
+   * - clock latency, skew and skew at port registers, slow corner
+     - 2.46, 0.38 and 0.15 ns
+     - 2.46, 0.36 and 0.14 ns
+   * - utilization as the command counts it (cells, taps, macros and partitions over the core)
+     - 78.9%
+     - 79.4%
+   * - routed cells of the top
+     - 29,046
+     - 31,432
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - lines and branches covered
+     - 99.5%, 99.1%
+     - 99.5%, 99.1%
+   * - mutants caught, of all and in control
+     - 96.7%, 90%
+     - 96.7%, 90%
+
+The command times the top by the partition's Liberty views, not flat. Flat
+timing of both levels' netlists and parasitics is the project's own check
+``smmu-flat-timing``, which gave setup +0.548 / +0.248 ns and hold +0.064 /
++0.033 ns in the same build (record Target checks and flat timing). The DRC
+run leaves out the kit's extra rules, as the release bars do above 10,000
+cells, and these ran on the same layouts with no marker (record The kit's
+extra DRC rules). Three mutants survive, numbers 10, 101 and 104, whose
+reasons are in the record of the mutants. ``lock`` and ``record`` pass, so
+the locked limits compare and every figure equals the sign-off record
+(``runs/signoff.csv``).
+
+History
+-------
+
+The runs below came before the release, and their figures are superseded by
+those above.
+
+First run
+~~~~~~~~~
+
 The first whole sign-off run of the top was made on the routed top and the
 routed partition at commit d16eca7, with twelve threads. Its verdict is SIGNOFF
 PASS, and its figures are recorded in the project's sign-off record
@@ -63,14 +167,14 @@ gave SIGNOFF PASS, which the check ``levels`` requires.
    * - utilization as the command counts it (cells, taps, macros and partitions over the core)
      - 78.6%
 
-The top is timed by the partition's Liberty views as the command does for a
-hardened block, not flat. The hold margin of +0.008 ns is on the ``scan_in[18]``
-input port path, and a flat check across the hierarchy, which the project
-still has to script, is the next run to make. The DRC run left out the extra
+The top was timed by the partition's Liberty views as the command does for a
+hardened block, not flat. The hold margin of +0.008 ns was on the
+``scan_in[18]`` input port path. A flat check across the hierarchy had not yet
+been scripted, and was the next run to make. The DRC run left out the extra
 rules, as a release of this size does.
 
 Later runs
-----------
+~~~~~~~~~~
 
 After the partitions' registers were aligned with the top's and the hold and
 slew margins raised (commit f033ff6), the top was rebuilt and passed a whole

@@ -1,6 +1,112 @@
 Partition sign-off
 ==================
 
+Release 1.0 (commit 563542f) signs off the partition on the original kit with
+``signoff/smmu_tu.toml`` and after the kit update with
+``signoff/smmu_tu-eco.toml``. Both runs were made by ``make signoff`` on a
+fresh clone with an empty build folder and four threads, under the release
+bars (``--release``), and each took 9 minutes (record Sign-off build from a
+clean checkout, section Release 1.0). The verdict on the original kit::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    N/A   macros       the layout holds no macro
+    PASS  structure    7 of 7 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      12 of 12 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  placement    3 of 3 items passed
+    PASS  lvs          8 of 8 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  sdc          22 of 22 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          5 of 5 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS smmu_tu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+After the kit update the same checks pass, and ``frozen`` with them::
+
+    SIGNOFF PASS smmu_tu-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - Original kit
+     - After the kit update
+   * - setup slack, slow corner
+     - +0.353 ns
+     - +0.364 ns
+   * - hold slack, fast corner
+     - +0.044 ns
+     - +0.060 ns
+   * - clock latency (mean arrival, slow corner)
+     - 1.42 ns
+     - 1.42 ns
+   * - clock skew, and skew at port registers
+     - 0.26 and 0.10 ns
+     - 0.26 and 0.11 ns
+   * - utilization as the command counts it (cells and taps over the core)
+     - 62.3%
+     - 65.2%
+   * - routed cells
+     - 22,843
+     - 24,877
+   * - power on the workload run
+     - 11.7 mW
+     - 12.2 mW
+   * - static IR drop, worst rail, against 1%
+     - 0.06% (0.73 mV)
+     - 0.07% (0.89 mV)
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - lines and branches covered
+     - 99.7%, 99.4%
+     - 99.7%, 99.4%
+   * - mutants caught, of all and in control
+     - 96.7%, 100%
+     - 96.7%, 100%
+
+The command's utilization counts the clock tree and the repair and hold
+buffers added after placement, so it reads higher than the placed figure of
+the floorplan check (58.7%). The IR drop is fed at the partition's Metal5
+supply pins with ideal supplies, as the command does for a block, and the
+top's own share is judged in its run. One mutant survives, number 15, whose
+reason is in the record of the mutants. The DRC run leaves out the kit's extra
+rules, as the release bars do above 10,000 cells, and the density rules.
+``lock`` and ``record`` pass, so the locked limits compare and every figure
+equals the sign-off record (``runs/signoff.csv``).
+
+History
+-------
+
+The runs below came before the release, and their figures are superseded by
+those above.
+
+First run
+~~~~~~~~~
+
 The first whole sign-off run of the partition was made on the routed database
 and GDS of the partition flow at commit 3e4c6c4, with four threads in 13 minutes.
 Its verdict is SIGNOFF PASS, and its figures are recorded in the project's
@@ -74,17 +180,13 @@ sign-off record (``runs/signoff.csv``).
    * - mutants caught
      - 96.7% of all, 95% in control
 
-The sign-off command's utilization counts the clock tree, the repair buffers
-and the hold buffers added after placement, so it reads higher than the
-placed figure of the floorplan check (58.3%). The IR drop is fed at the
-partition's Metal5 supply pins with ideal supplies, as the command does for a
-block; the top's own share is judged in its run. Two mutants survive: an
-AxSIZE bit that no legal request on a 64-bit bus sets, and a micro-TLB
-replacement pointer that leaves every result at the ports unchanged. The DRC
-run left out the density rules.
+The placed figure of the floorplan check was then 58.3%. Two mutants
+survived that run: an AxSIZE bit that no legal request on a 64-bit bus sets,
+and a micro-TLB replacement pointer that leaves every result at the ports
+unchanged. The DRC run left out the density rules.
 
 Later runs
-----------
+~~~~~~~~~~
 
 The partition's layout was rebuilt from the frozen RTL in a clean checkout by
 ``make signoff`` at commit a0c051a, with the same figures, and passed a whole
