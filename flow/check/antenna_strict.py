@@ -153,7 +153,15 @@ def main():
         if not count or int(count.group(1)) == 0:
             fail("the deck read no %s shapes from %s, see %s" % (layer, arguments.gds, log))
 
+    # every rule that the deck logs as run must have its category in the report
     rules = read_report(report)
+    executed = set(re.findall(r"Executing (?:rule )?(Ant\.\w+) *$", text, re.M))
+    missing = sorted(executed - set(rules))
+    unknown = sorted(set(rules) - executed)
+    if missing or unknown:
+        fail("the report %s and the log disagree on the rules run (not reported: %s, not run: %s)"
+             % (report, ", ".join(missing) or "none", ", ".join(unknown) or "none"))
+
     total = 0
     for rule, markers in rules.items():
         total += len(markers)
@@ -163,8 +171,9 @@ def main():
         for (ratio, box), cell in described[:SHOWN]:
             shown = "ratio %8.1f  " % ratio if ratio is not None else ""
             print("    %s%s %s" % (shown, cell, box))
-    summary = "%s, %s: %d markers in %d rules (%.1f min, report %s)" % (
-        arguments.gds, arguments.top, total, sum(1 for markers in rules.values() if markers), minutes, report)
+    flagged = sum(1 for markers in rules.values() if markers)
+    summary = "%s, %s: %d markers, %d rules run, %d with markers (%.1f min, report %s)" % (
+        arguments.gds, arguments.top, total, len(rules), flagged, minutes, report)
     if total:
         fail(summary)
     print("PASS  strict antenna: %s" % summary)
