@@ -155,11 +155,18 @@ $(ECO_TU_RESULTS)/6_1_fill.odb: $(ECO_TU_RESULTS)/eco_1_standins.odb $(ECO_SOURC
 # the flow's final report on the new wires and derived libraries, and its GDS merge
 ECO_TU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(ECO_TU_FINAL)/smmu_tu.$(kind))
 
-$(ECO_TU_FINAL_FILES) &: $(ECO_TU_RESULTS)/6_1_fill.odb $(ECO_ROUTER)
-	$(ECO_TU_ORFS) $(ECO_FINAL_LIBS) do-6_report do-gds
+$(filter-out %.gds,$(ECO_TU_FINAL_FILES)) &: $(ECO_TU_RESULTS)/6_1_fill.odb $(ECO_ROUTER)
+	$(ECO_TU_ORFS) $(ECO_FINAL_LIBS) do-6_report
 	mkdir -p $(ECO_TU_FINAL)
-	for kind in odb def v gds; do cp $(ECO_TU_RESULTS)/6_final.$$kind $(ECO_TU_FINAL)/smmu_tu.$$kind || exit 1; done
+	for kind in odb def v; do cp $(ECO_TU_RESULTS)/6_final.$$kind $(ECO_TU_FINAL)/smmu_tu.$$kind || exit 1; done
 	cp $(ECO_TU_RESULTS)/6_1_fill.sdc $(ECO_TU_FINAL)/smmu_tu.sdc
+
+# The GDS is written with zero dates, so that a rebuild gives the same file.
+$(ECO_DIGESTS)/final_gds.sha256: DIGEST_FILES = $(ROOT)/flow/common/gds_dates.py
+
+$(ECO_TU_FINAL)/smmu_tu.gds: $(ECO_TU_FINAL)/smmu_tu.odb $(ECO_DIGESTS)/final_gds.sha256 $(ECO_ROUTER)
+	$(ECO_TU_ORFS) $(ECO_FINAL_LIBS) do-gds
+	python3 -B $(ROOT)/flow/common/gds_dates.py $(ECO_TU_RESULTS)/6_final.gds $@
 
 # The partition's views for the top come from the frozen flow's own rule, on
 # the new wires and the derived libraries. The technology LEF is the derived
@@ -216,11 +223,16 @@ $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOU
 
 ECO_TOP_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(ECO_TOP_FINAL)/smmu.$(kind))
 
-$(ECO_TOP_FINAL_FILES) &: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_TU_FINAL)/smmu_tu.gds $(ECO_ROUTER)
-	$(ECO_TOP_ORFS) $(ECO_FINAL_LIBS) do-6_report do-gds
+$(filter-out %.gds,$(ECO_TOP_FINAL_FILES)) &: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_ROUTER)
+	$(ECO_TOP_ORFS) $(ECO_FINAL_LIBS) do-6_report
 	mkdir -p $(ECO_TOP_FINAL)
-	for kind in odb def v gds; do cp $(ECO_TOP_RESULTS)/6_final.$$kind $(ECO_TOP_FINAL)/smmu.$$kind || exit 1; done
+	for kind in odb def v; do cp $(ECO_TOP_RESULTS)/6_final.$$kind $(ECO_TOP_FINAL)/smmu.$$kind || exit 1; done
 	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_FINAL)/smmu.sdc
+
+# the merge reads the partition's GDS after its own ECO
+$(ECO_TOP_FINAL)/smmu.gds: $(ECO_TOP_FINAL)/smmu.odb $(ECO_TU_FINAL)/smmu_tu.gds $(ECO_DIGESTS)/final_gds.sha256 $(ECO_ROUTER)
+	$(ECO_TOP_ORFS) $(ECO_FINAL_LIBS) do-gds
+	python3 -B $(ROOT)/flow/common/gds_dates.py $(ECO_TOP_RESULTS)/6_final.gds $@
 
 smmu-eco: $(ECO_TOP_FINAL_FILES)
 

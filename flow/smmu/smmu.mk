@@ -161,9 +161,16 @@ $(SMMU_ROUTED)/6_final.gds: $(SMMU_ROUTED)/6_final.odb $(SMMU_TU_GDS) $(SMMU_ROU
 # the routed top under the names that the sign-off configuration reads
 SMMU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(SMMU_FINAL)/smmu.$(kind))
 
-$(SMMU_FINAL_FILES) &: $(SMMU_ROUTED)/6_final.gds
+$(filter-out %.gds,$(SMMU_FINAL_FILES)) &: $(SMMU_ROUTED)/6_final.odb
 	mkdir -p $(SMMU_FINAL)
-	for kind in odb def v sdc gds; do cp $(SMMU_ROUTED)/6_final.$$kind $(SMMU_FINAL)/smmu.$$kind || exit 1; done
+	for kind in odb def v sdc; do cp $(SMMU_ROUTED)/6_final.$$kind $(SMMU_FINAL)/smmu.$$kind || exit 1; done
+
+# The GDS is written with zero dates, so that a rebuild gives the same file.
+$(SMMU_DIGESTS)/final_gds.sha256: DIGEST_FILES = $(PROJECT_ROOT)/flow/common/gds_dates.py
+
+$(SMMU_FINAL)/smmu.gds: $(SMMU_ROUTED)/6_final.gds $(SMMU_DIGESTS)/final_gds.sha256
+	mkdir -p $(SMMU_FINAL)
+	python3 -B $(PROJECT_ROOT)/flow/common/gds_dates.py $< $@
 
 smmu-cts: $(SMMU_ROUTED)/4_cts.odb
 smmu-global-route: $(SMMU_ROUTED)/5_1_grt.odb

@@ -114,9 +114,16 @@ $(TU_ROUTED)/6_final.gds: $(TU_ROUTED)/6_final.odb $(TU_ROUTER)
 # the routed partition under the names that the sign-off configuration reads
 TU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(TU_FINAL)/smmu_tu.$(kind))
 
-$(TU_FINAL_FILES) &: $(TU_ROUTED)/6_final.gds
+$(filter-out %.gds,$(TU_FINAL_FILES)) &: $(TU_ROUTED)/6_final.odb
 	mkdir -p $(TU_FINAL)
-	for kind in odb def v sdc gds; do cp $(TU_ROUTED)/6_final.$$kind $(TU_FINAL)/smmu_tu.$$kind || exit 1; done
+	for kind in odb def v sdc; do cp $(TU_ROUTED)/6_final.$$kind $(TU_FINAL)/smmu_tu.$$kind || exit 1; done
+
+# The GDS is written with zero dates, so that a rebuild gives the same file.
+$(TU_DIGESTS)/final_gds.sha256: DIGEST_FILES = $(PROJECT_ROOT)/flow/common/gds_dates.py
+
+$(TU_FINAL)/smmu_tu.gds: $(TU_ROUTED)/6_final.gds $(TU_DIGESTS)/final_gds.sha256
+	mkdir -p $(TU_FINAL)
+	python3 -B $(PROJECT_ROOT)/flow/common/gds_dates.py $< $@
 
 smmu_tu-cts: $(TU_ROUTED)/4_cts.odb
 smmu_tu-global-route: $(TU_ROUTED)/5_1_grt.odb
