@@ -153,8 +153,9 @@ handoff_file = $(1)|$(2)|$(3)|$(4)|$(5)|$(6)
 handoff_role = $(if $(filter typ,$(1)),typical,$(1))
 
 # files of each level, under the names that they are handed over with
+handoff_gds_scripts = $(FLOW_HOME)/util/def2stream.py+$(ROOT)/flow/common/gds_dates.py
 HANDOFF_FILES_smmu_tu = \
-	$(call handoff_file,$(HANDOFF_TU_LAYOUT).gds,$(HANDOFF_STEP_smmu_tu),$(FLOW_HOME)/util/def2stream.py,$(HANDOFF_TU_LAYOUT).def,$(HANDOFF_LOGS_smmu_tu)/6_1_merge.log,) \
+	$(call handoff_file,$(HANDOFF_TU_LAYOUT).gds,$(HANDOFF_STEP_smmu_tu),$(handoff_gds_scripts),$(HANDOFF_TU_LAYOUT).def,$(HANDOFF_LOGS_smmu_tu)/6_1_merge.log,) \
 	$(call handoff_file,$(HANDOFF_TU_VIEWS)/smmu_tu.lef,$(HANDOFF_TU_VIEWS_STEP),$(ROOT)/flow/smmu_tu/views.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS)/slow.log,) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(HANDOFF_TU_VIEWS)/smmu_tu_$(corner).lib,$(HANDOFF_TU_VIEWS_STEP),$(ROOT)/flow/smmu_tu/views.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS)/$(corner).log,)) \
 	$(call handoff_file,$(HANDOFF_TU_VIEWS)/smmu_tu.v,$(HANDOFF_TU_VIEWS_STEP),$(ROOT)/flow/check/extract.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS)/extract.log,) \
@@ -162,7 +163,7 @@ HANDOFF_FILES_smmu_tu = \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(HANDOFF_TU_VIEWS)/smmu_tu_$(corner).spef,$(HANDOFF_TU_VIEWS_STEP),$(ROOT)/flow/check/extract.tcl,$(HANDOFF_TU_LAYOUT).odb,$(HANDOFF_TU_VIEWS)/extract.log,rc)) \
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_file,$(HANDOFF_WORK)/smmu_tu/smmu_tu_$(mode).sdc,$(HANDOFF_SET),$(HANDOFF_FLOW)/handoff_sdc.tcl,$(HANDOFF_TU_LAYOUT).odb+$(ROOT)/constraints/smmu_tu_$(mode).sdc,$(HANDOFF_WORK)/smmu_tu/$(mode)_sdc.log,))
 HANDOFF_FILES_smmu = \
-	$(call handoff_file,$(HANDOFF_TOP_LAYOUT).gds,$(HANDOFF_STEP_smmu),$(FLOW_HOME)/util/def2stream.py,$(HANDOFF_TOP_LAYOUT).def+$(HANDOFF_TU_LAYOUT).gds+$(SRAM_DIR)/gds,$(HANDOFF_LOGS_smmu)/6_1_merge.log,) \
+	$(call handoff_file,$(HANDOFF_TOP_LAYOUT).gds,$(HANDOFF_STEP_smmu),$(handoff_gds_scripts),$(HANDOFF_TOP_LAYOUT).def+$(HANDOFF_TU_LAYOUT).gds+$(SRAM_DIR)/gds,$(HANDOFF_LOGS_smmu)/6_1_merge.log,) \
 	$(call handoff_file,$(SMMU_VIEWS)/smmu.lef,smmu-views,$(ROOT)/flow/smmu/views.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(SMMU_VIEWS)/slow.log,) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_file,$(SMMU_VIEWS)/smmu_$(corner).lib,smmu-views,$(ROOT)/flow/smmu/views.tcl,$(HANDOFF_TOP_LAYOUT).odb+$(HANDOFF_TU_VIEWS)/smmu_tu_$(corner).lib,$(SMMU_VIEWS)/$(corner).log,model$(if $(filter fast,$(corner)),+sram_fast))) \
 	$(call handoff_file,$(SMMU_VIEWS)/smmu.v,smmu-views,$(ROOT)/flow/check/extract.tcl,$(HANDOFF_TOP_LAYOUT).odb,$(SMMU_VIEWS)/extract.log,) \
@@ -195,11 +196,15 @@ $(HANDOFF_DIR)/%/MANIFEST:
 	  $(foreach source,$(HANDOFF_SOURCES_$*),--source $(source)) $(foreach expect,$(HANDOFF_EXPECT_$*),'--expect=$(expect)') \
 	  $(foreach note,$(HANDOFF_NOTES),'--note=$(note)|$(subst ','\'',$(strip $(HANDOFF_NOTE_$(note))))')
 
+# another build's sets, whose digests must all be the same as these
+HANDOFF_AGAINST ?=
+
 # the folders against their manifests, and the figures of each view
 handoff: $(HANDOFF_DIR)/smmu_tu/MANIFEST $(HANDOFF_DIR)/smmu/MANIFEST
 	failed=0; \
 	for level in smmu_tu smmu; do \
-	  python3 $(HANDOFF_FLOW)/handoff/manifest.py check --root $(ROOT) $(HANDOFF_DIR)/$$level || failed=1; \
+	  python3 $(HANDOFF_FLOW)/handoff/manifest.py check --root $(ROOT) $(HANDOFF_DIR)/$$level \
+	    $(if $(HANDOFF_AGAINST),--against $(HANDOFF_AGAINST)/$$level) || failed=1; \
 	done; \
 	exit $$failed
 	for corner in $(HANDOFF_CORNERS); do \
@@ -224,4 +229,5 @@ handoff-eco: eco
 	  HANDOFF_LOGS_smmu=$(ECO_TOP_WORK)/logs/$(PLATFORM)/smmu/$(ECO_VARIANT) \
 	  HANDOFF_CONFIG_CORNERS="$(HANDOFF_CORNERS)" \
 	  HANDOFF_RCX_RULES=$(ECO_RCX_RULES) HANDOFF_TECH_LEF=$(ECO_TECH_LEF) \
-	  HANDOFF_CELL_LIB_slow=$(ECO_LIB_slow) HANDOFF_CELL_LIB_fast=$(ECO_LIB_fast) HANDOFF_CELL_LIB_typ=$(ECO_LIB_typ)
+	  HANDOFF_CELL_LIB_slow=$(ECO_LIB_slow) HANDOFF_CELL_LIB_fast=$(ECO_LIB_fast) HANDOFF_CELL_LIB_typ=$(ECO_LIB_typ) \
+	  $(if $(HANDOFF_AGAINST),HANDOFF_AGAINST=$(HANDOFF_AGAINST))

@@ -6,6 +6,9 @@ import subprocess
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'common'))
+import gds_dates
+
 
 def digest(path):
     sha = hashlib.sha256()
@@ -43,6 +46,21 @@ def load_config(path, root):
     return config
 
 
+def check_gds(path):
+    errors = []
+    name = os.path.basename(path)
+    with open(path, 'rb') as file:
+        data = file.read()
+    try:
+        dated = [offset for offset in gds_dates.date_fields(data, name)
+                 if any(data[offset:offset + gds_dates.DATES])]
+    except ValueError as error:
+        return [str(error)], ''
+    if dated:
+        errors.append(f'{name} carries the dates of its writing in {len(dated)} records')
+    return errors, f'{name} undated'
+
+
 # A key such as files.gds, macro.smmu_tu.lib.slow or corner.slow.lib, where
 # the part after the name of an array picks its entry by name or role.
 def lookup(config, key):
@@ -66,10 +84,10 @@ def write(args):
 
     rows = []
     for record in args.file:
-        path, step, script, sources, log, notes = record.split('|')
+        path, step, scripts, sources, log, notes = record.split('|')
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             errors.append(f'{shown(path, root)} is missing or empty')
-        rows.append([path, step, script, sources.split('+'), log, [key for key in notes.split('+') if key]])
+        rows.append([path, step, scripts.split('+'), sources.split('+'), log, [key for key in notes.split('+') if key]])
     names = [os.path.basename(row[0]) for row in rows]
     for name in sorted(set(names)):
         if names.count(name) > 1:
@@ -100,10 +118,10 @@ def write(args):
     os.makedirs(args.out)
     table = [['file', 'sha256', 'step', 'script', 'from', 'log', 'notes']]
     for row in rows:
-        path, step, script, sources, log, notes = row
+        path, step, scripts, sources, log, notes = row
         name = os.path.basename(path)
         shutil.copyfile(path, os.path.join(args.out, name))
-        table.append([name, digest(os.path.join(args.out, name)), step, shown(script, root),
+        table.append([name, digest(os.path.join(args.out, name)), step, ','.join(shown(script, root) for script in scripts),
                       ','.join(shown(source, root) for source in sources), shown(log, root) if log else '-',
                       ','.join(str(numbers[key]) for key in notes) or '-'])
 
@@ -169,11 +187,44 @@ def check(args):
         elif digest(os.path.join(root, path)) != sha:
             errors.append(f'{path} has changed since the set was written from it')
 
+    # every GDS of the set is the file that sign-off reads, written without dates
     level = os.path.basename(os.path.abspath(args.folder))
+    gds_notes = []
+    for name in sorted(name for name in files if name.endswith('.gds')):
+        read = [path for path in sources if os.path.basename(path) == name]
+        if len(read) != 1:
+            errors.append(f'{name} is not among the layouts that the set was written from')
+        elif sources[read[0]] != files[name]:
+            errors.append(f'{name} differs from {read[0]}, which sign-off reads')
+        if os.path.isfile(os.path.join(args.folder, name)):
+            found, note = check_gds(os.path.join(args.folder, name))
+            errors += found
+            gds_notes.append(note)
+
+    # the digests of another build's set
+    if args.against:
+        with open(os.path.join(args.against, 'MANIFEST')) as file:
+            other = {}
+            table = False
+            for line in file.read().splitlines():
+                if line.split()[:2] == ['file', 'sha256']:
+                    table = True
+                elif table and not line:
+                    break
+                elif table:
+                    other[line.split()[0]] = line.split()[1]
+        for name in sorted(set(files) | set(other)):
+            if files.get(name) != other.get(name):
+                errors.append(f'{name} differs from that of {args.against}')
+
     if errors:
         print('\n'.join(f'handoff: {level}: {error}' for error in errors))
         return 1
     print(f'{level}: {len(files)} files and {len(sources)} sources match the manifest, {lines[1]}')
+    for note in gds_notes:
+        print(f'{level}: {note}')
+    if args.against:
+        print(f'{level}: every digest equals that of {args.against}')
     return 0
 
 
@@ -185,12 +236,13 @@ writer.add_argument('--level', required=True)
 writer.add_argument('--set', required=True)
 writer.add_argument('--config', required=True)
 writer.add_argument('--out', required=True)
-writer.add_argument('--file', action='append', required=True, help='PATH|STEP|SCRIPT|FROM+FROM|LOG|NOTE+NOTE')
+writer.add_argument('--file', action='append', required=True, help='PATH|STEP|SCRIPT+SCRIPT|FROM+FROM|LOG|NOTE+NOTE')
 writer.add_argument('--source', action='append', required=True)
 writer.add_argument('--expect', action='append', default=[], help='KEY|PATH')
 writer.add_argument('--note', action='append', default=[], help='KEY|TEXT')
 checker = commands.add_parser('check')
 checker.add_argument('--root', required=True)
 checker.add_argument('folder')
+checker.add_argument('--against', help="another build's set, whose digests must be the same")
 args = parser.parse_args()
 sys.exit(write(args) if args.command == 'write' else check(args))
