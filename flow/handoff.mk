@@ -183,6 +183,12 @@ HANDOFF_EXPECT_smmu = files.gds|$(HANDOFF_TOP_LAYOUT).gds files.def|$(HANDOFF_TO
 	$(foreach corner,$(HANDOFF_CORNERS),macro.smmu_tu.lib.$(call handoff_role,$(corner))|$(HANDOFF_TU_VIEWS)/smmu_tu_$(corner).lib) \
 	$(handoff_config_corners)
 
+# The top's merged GDS must place every partition copy and SRAM, and the
+# set's check counts them by cell name. The SRAMs' own GDS in the kit has
+# cells without shapes, which are the only empty cells allowed.
+HANDOFF_INSTANCES_smmu = smmu.gds|smmu_tu=4+RM_IHPSG13_1P_512x64_c2_bm_bist=4+RM_IHPSG13_1P_512x32_c2_bm_bist=4+RM_IHPSG13_1P_256x64_c2_bm_bist=3
+HANDOFF_KIT_GDS_smmu = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
 # Each level's folder is filled again as a whole, and fails on a missing or
 # empty file.
 $(HANDOFF_DIR)/smmu_tu/MANIFEST: $(HANDOFF_TU_LAYOUT).gds $(HANDOFF_TU_VIEWS_DONE) $(HANDOFF_WORK)/smmu_tu/sdc.stamp \
@@ -194,7 +200,8 @@ $(HANDOFF_DIR)/%/MANIFEST:
 	python3 $(HANDOFF_FLOW)/handoff/manifest.py write --root $(ROOT) --level $* --set $(HANDOFF_SET) \
 	  --config $(HANDOFF_CONFIG_$*) --out $(@D) $(foreach file,$(HANDOFF_FILES_$*),'--file=$(file)') \
 	  $(foreach source,$(HANDOFF_SOURCES_$*),--source $(source)) $(foreach expect,$(HANDOFF_EXPECT_$*),'--expect=$(expect)') \
-	  $(foreach note,$(HANDOFF_NOTES),'--note=$(note)|$(subst ','\'',$(strip $(HANDOFF_NOTE_$(note))))')
+	  $(foreach note,$(HANDOFF_NOTES),'--note=$(note)|$(subst ','\'',$(strip $(HANDOFF_NOTE_$(note))))') \
+	  $(foreach count,$(HANDOFF_INSTANCES_$*),'--instances=$(count)') $(foreach gds,$(HANDOFF_KIT_GDS_$*),--kit-gds $(gds))
 
 # another build's sets, whose digests must all be the same as these
 HANDOFF_AGAINST ?=

@@ -46,7 +46,29 @@ def load_config(path, root):
     return config
 
 
-def check_gds(path):
+def read_gds(path):
+    try:
+        import klayout.db
+    except ImportError:
+        return None, 'the klayout module is missing'
+    layout = klayout.db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        return None, f'cannot be read ({error})'
+    return layout, None
+
+
+def empty_cells(path):
+    layout, error = read_gds(path)
+    if error:
+        raise ValueError(f'{path} {error}')
+    return {cell.name for cell in layout.each_cell() if cell.is_empty()}
+
+
+# An empty cell is what the merge leaves where it found no GDS for a partition
+# or macro. The kit's SRAM GDS has empty cells of its own, which the set lists.
+def check_gds(path, top, instances, kit_empty):
     errors = []
     name = os.path.basename(path)
     with open(path, 'rb') as file:
@@ -58,7 +80,29 @@ def check_gds(path):
         return [str(error)], ''
     if dated:
         errors.append(f'{name} carries the dates of its writing in {len(dated)} records')
-    return errors, f'{name} undated'
+
+    # partitions and macros by cell name
+    layout, error = read_gds(path)
+    if error:
+        return errors + [f'{name} {error}'], ''
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top]:
+        errors.append(f'{name} has the top cells {", ".join(tops[:5]) or "none"}, not {top} alone')
+    if top not in tops:
+        return errors, ''
+    counts = {}
+    for instance in layout.cell(top).each_inst():
+        counts[instance.cell.name] = counts.get(instance.cell.name, 0) + instance.size()
+    for cell, count in instances.items():
+        if counts.get(cell, 0) != count:
+            errors.append(f'{name} places {counts.get(cell, 0)} instances of {cell} in {top}, not {count}')
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+    unexpected = [cell for cell in empty if cell not in kit_empty]
+    if unexpected:
+        errors.append(f'cells of {name} hold nothing: {", ".join(unexpected[:5])}')
+    placed = ''.join(f', {count} {cell}' for cell, count in instances.items())
+    allowed = f' but the {len(empty)} of the kit\'s GDS' if empty else ''
+    return errors, f'{name} undated{placed}, no empty cell{allowed}'
 
 
 # A key such as files.gds, macro.smmu_tu.lib.slow or corner.slow.lib, where
@@ -103,6 +147,19 @@ def write(args):
         elif os.path.normpath(read) != shown(path, root):
             errors.append(f'{args.config} reads {read} as {key}, the hand-off {shown(path, root)}')
 
+    instances = {}
+    for record in args.instances:
+        name, counts = record.split('|')
+        if name not in names:
+            errors.append(f'{name}, whose instances are counted, is not handed over')
+        instances[name] = {cell: int(count) for cell, count in (entry.split('=') for entry in counts.split('+'))}
+    kit_empty = set()
+    for path in args.kit_gds:
+        try:
+            kit_empty |= empty_cells(path)
+        except ValueError as error:
+            errors.append(str(error))
+
     texts = dict(note.split('|', 1) for note in args.note)
     numbers = {}
     for row in rows:
@@ -135,6 +192,12 @@ def write(args):
     sources = [[shown(path, root), digest(path)] for path in args.source]
     width = max(len(source[0]) for source in sources)
     lines += [f'{path.ljust(width)}  {sha}' for path, sha in sources]
+    for name, counts in instances.items():
+        lines += ['', f'instances in {name}']
+        width = max(len(cell) for cell in counts)
+        lines += [f'{cell.ljust(width)}  {count}' for cell, count in counts.items()]
+    if kit_empty:
+        lines += ['', "empty in the kit's GDS"] + sorted(kit_empty)
     if numbers:
         lines += ['', 'notes']
         lines += [f'{number}. {texts[key]}' for key, number in numbers.items()]
@@ -171,6 +234,21 @@ def check(args):
     if not files or not sources:
         print(f'handoff: {args.folder}/MANIFEST lists no files or no sources')
         return 1
+    instances = {}
+    kit_empty = set()
+    for index, line in enumerate(lines):
+        if line.startswith('instances in '):
+            counts = instances.setdefault(line.split()[-1], {})
+            for entry in lines[index + 1:]:
+                if not entry:
+                    break
+                cell, count = entry.split()
+                counts[cell] = int(count)
+        elif line == "empty in the kit's GDS":
+            for entry in lines[index + 1:]:
+                if not entry:
+                    break
+                kit_empty.add(entry)
 
     present = set(os.listdir(args.folder)) - {'MANIFEST'}
     for name in sorted(present - set(files)):
@@ -197,9 +275,11 @@ def check(args):
         elif sources[read[0]] != files[name]:
             errors.append(f'{name} differs from {read[0]}, which sign-off reads')
         if os.path.isfile(os.path.join(args.folder, name)):
-            found, note = check_gds(os.path.join(args.folder, name))
+            found, note = check_gds(os.path.join(args.folder, name), level, instances.get(name, {}), kit_empty)
             errors += found
             gds_notes.append(note)
+    for name in sorted(set(instances) - set(files)):
+        errors.append(f'{name}, whose instances are counted, is not in the set')
 
     # the digests of another build's set
     if args.against:
@@ -240,6 +320,8 @@ writer.add_argument('--file', action='append', required=True, help='PATH|STEP|SC
 writer.add_argument('--source', action='append', required=True)
 writer.add_argument('--expect', action='append', default=[], help='KEY|PATH')
 writer.add_argument('--note', action='append', default=[], help='KEY|TEXT')
+writer.add_argument('--instances', action='append', default=[], help='NAME.gds|CELL=COUNT+CELL=COUNT')
+writer.add_argument('--kit-gds', action='append', default=[], help="a kit's GDS whose empty cells are allowed")
 checker = commands.add_parser('check')
 checker.add_argument('--root', required=True)
 checker.add_argument('folder')
