@@ -158,6 +158,9 @@ checks-bad-inputs: $(CHECK_BAD)/made.stamp
 	  python3 -B $(CHECK_CASES)/antenna_bad_gds.py --out $(CHECK_BAD)/antenna.gds && \
 	  python3 -B $(CHECK_FLOW)/antenna_strict.py --gds $(CHECK_BAD)/antenna.gds --top antenna_bad \
 	    --work $(CHECK_BAD)/antenna --threads 1 --timeout 600) \
+	$(call expect_failure,partition_outputs,partition outputs,\
+	  python3 -B $(CHECK_ROOT)/flow/common/partition_outputs.py --def $(CHECK_TU_PLACED) --lef $(CHECK_TECH_LEF) \
+	    --out $(CHECK_BAD)/partition_outputs.tsv) \
 	$(call expect_failure,macro_hold,macro input hold,\
 	  $(call check_session,macro_hold,smmu,func,fast,_bad_hold,CHECK_SDC=$(CHECK_CASES)/smmu_func_hold_margin.sdc)) \
 	exit $$missed
@@ -200,3 +203,49 @@ smmu-antenna-strict: $(CHECK_FINAL_smmu)/smmu.gds
 	@mkdir -p $(CHECK_WORK)/antenna
 	python3 -B $(CHECK_FLOW)/antenna_strict.py --gds $< --top smmu --work $(CHECK_WORK)/antenna/smmu \
 	  --threads $(CHECK_THREADS) --timeout 5400
+
+# power by group on the workload run, from each configuration's power check
+POWER_RUNS ?= $(CHECK_ROOT)/build/signoff
+POWER_TABLE ?= power/instances.tsv
+POWER_CONFIGS = smmu_tu smmu smmu_tu-eco smmu-eco
+POWER_BAD = $(CHECK_BAD)/power
+power_partition_smmu = smmu_tu
+power_partition_smmu-eco = smmu_tu-eco
+
+# $(call power_groups,CONFIG,INSTANCES,REPORT)
+power_groups = python3 -B $(CHECK_FLOW)/power_groups.py --instances $(2) --report $(3) \
+	$(if $(power_partition_$(1)),--partition-report $(POWER_RUNS)/$(power_partition_$(1))/report.json)
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(CHECK_LOGS) $(POWER_BAD); failed=0; missed=0; \
+	$(foreach config,$(POWER_CONFIGS),\
+	  { $(call power_groups,$(config),$(POWER_RUNS)/$(config)/$(POWER_TABLE),$(POWER_RUNS)/$(config)/report.json); } || failed=1;) \
+	python3 -B $(CHECK_CASES)/power_bad_tables.py --instances $(POWER_RUNS)/smmu/$(POWER_TABLE) --out $(POWER_BAD) || failed=1; \
+	$(call expect_failure,power_total,power groups,\
+	  $(call power_groups,smmu,$(POWER_BAD)/raised_sram.tsv,$(POWER_RUNS)/smmu/report.json)) \
+	$(call expect_failure,power_row,power groups,\
+	  $(call power_groups,smmu,$(POWER_BAD)/cut_row.tsv,$(POWER_RUNS)/smmu/report.json)) \
+	$(call expect_failure,power_missing,power groups,\
+	  $(call power_groups,smmu,$(POWER_RUNS)/smmu/$(POWER_TABLE),$(POWER_BAD)/missing.json)) \
+	[ $$failed -eq 0 ] && [ $$missed -eq 0 ]
+
+# SRAM enables on the top's workload run, counted by a module bound into the testbench
+ENABLES_WORK ?= $(CHECK_WORK)/enables
+ENABLES_RUN ?= +test=workload
+ENABLES_SOURCES = $(CHECK_ROOT)/tests/cases/enables/smmu_enable_count.sv \
+	$(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print(" ".join(design["files"] + design["bench"]["files"]))' $(CHECK_ROOT)/designs/smmu.json)
+
+.PHONY: sram-enables
+sram-enables:
+	@mkdir -p $(ENABLES_WORK)
+	@printf '%s\n' $(call gate_sim_files,$(ENABLES_SOURCES),,$(GATE_SIM_DEFINES),$(GATE_SRAM_MODELS) $(GATE_CELL_MODELS)) \
+	  > $(ENABLES_WORK)/files.f
+	@cd $(CHECK_ROOT) && $(call gate_sim,$(ENABLES_WORK)/files.f,smmu_tb,$(ENABLES_RUN) +period_ns=8.695) \
+	  > $(ENABLES_WORK)/run.log 2>&1; status=$$?; \
+	grep '^ENABLES' $(ENABLES_WORK)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(ENABLES_WORK)/run.log || grep -q '^ENABLES FAIL' $(ENABLES_WORK)/run.log \
+	    || ! grep -q '^ENABLES cycles' $(ENABLES_WORK)/run.log; then \
+	  echo "FAIL  SRAM enables: the count did not finish on a passing run, see $(ENABLES_WORK)/run.log"; exit 1; \
+	fi

@@ -13,6 +13,8 @@ SMMU_RUNS ?= $(PROJECT_ROOT)/runs/smmu
 SMMU_CHECK_STAGE ?= 3_6_place_repair_setup
 SMMU_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SMMU_TU_VIEWS)/smmu_tu.lef
 SMMU_DIGESTS = $(SMMU_WORK)/digests
+SMMU_TU_GDS ?= $(PROJECT_ROOT)/build/smmu_tu/final/smmu_tu.gds
+SMMU_PARTITION_OUTPUTS ?= $(SMMU_WORK)/partition_outputs.tsv
 
 # The flow's make keeps each stage's database and goes on from the first stage
 # whose inputs changed. The imported netlist is held back from that, so that it
@@ -26,6 +28,7 @@ SMMU_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 	DESIGN_CONFIG=$(abspath $(SMMU_FLOW)/config.mk) WORK_HOME=$(SMMU_WORK) \
 	NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(KIT_DONT_USE)" \
 	SMMU_NETLIST=$(SMMU_NETLIST) SDC_FILE=$(SMMU_SDC) SMMU_TU_VIEWS=$(SMMU_TU_VIEWS) \
+	SMMU_PARTITION_OUTPUTS=$(SMMU_PARTITION_OUTPUTS) \
 	-o $(SMMU_RESULTS)/1_2_yosys.v -o $(SMMU_RESULTS)/1_2_yosys.sdc \
 	$(foreach hook,$(SMMU_ORFS_HOOKS),-o $(abspath $(SMMU_FLOW)/$(hook))) $(SMMU_SETTINGS)
 
@@ -34,7 +37,7 @@ SMMU_ROUTER = $(SMMU_DIGESTS)/router.sha256
 $(SMMU_ROUTER): DIGEST_FILES = $(TECH_LEF) $(CELL_LEF) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) \
 	$(SRAM_LEFS) $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) \
 	$(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-$(SMMU_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE) $(SMMU_SETTINGS)
+$(SMMU_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE) $(PNR_HOLD_ARGS) $(SMMU_SETTINGS)
 
 .PHONY: smmu-floorplan smmu-place smmu-outline smmu-report smmu-def smmu-pictures smmu-check smmu-clean \
 	smmu-cts smmu-global-route smmu-route smmu-final smmu-route-report smmu-routed-picture
@@ -59,7 +62,8 @@ $(SMMU_WORK)/floorplan.stamp: $(SMMU_WORK)/import.stamp $(SMMU_DIGESTS)/floorpla
 	touch $@
 
 $(SMMU_DIGESTS)/place.sha256: DIGEST_FILES = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl \
-	$(PROJECT_ROOT)/flow/common/scan_cells.tcl $(SMMU_FLOW)/pins.tcl
+	$(PROJECT_ROOT)/flow/common/scan_cells.tcl $(SMMU_FLOW)/pins.tcl \
+	$(SMMU_FLOW)/post_global_place.tcl $(SMMU_FLOW)/scan_enable.tcl $(SMMU_FLOW)/share_ties.tcl
 
 $(SMMU_WORK)/place.stamp: $(SMMU_WORK)/floorplan.stamp $(SMMU_DIGESTS)/place.sha256
 	rm -f $(SMMU_RESULTS)/3_1_place_gp_skip_io.odb
@@ -112,7 +116,6 @@ SMMU_ROUTE_VARIANT = route
 SMMU_ROUTED = $(SMMU_WORK)/results/$(PLATFORM)/smmu/$(SMMU_ROUTE_VARIANT)
 SMMU_ROUTE_ORFS = $(SMMU_ORFS) FLOW_VARIANT=$(SMMU_ROUTE_VARIANT)
 SMMU_FINAL = $(SMMU_WORK)/final
-SMMU_TU_GDS ?= $(PROJECT_ROOT)/build/smmu_tu/final/smmu_tu.gds
 
 $(SMMU_ROUTED)/3_place.odb: $(SMMU_RESULTS)/$(SMMU_CHECK_STAGE).odb
 	mkdir -p $(SMMU_ROUTED)
@@ -126,10 +129,15 @@ $(SMMU_ROUTED)/4_cts.odb: $(SMMU_ROUTED)/3_place.odb $(SMMU_DIGESTS)/cts.sha256 
 	$(SMMU_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts
 	$(SMMU_ROUTE_ORFS) do-4_cts
 
-$(SMMU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_global_route.tcl \
-	$(SMMU_FLOW)/post_global_route.tcl $(SMMU_FLOW)/route_layers.tcl $(SMMU_FLOW)/port_buffers.tcl
+# the partition outputs whose wire inside climbs above the pin's layer
+$(SMMU_PARTITION_OUTPUTS): $(SMMU_TU_GDS:.gds=.def) $(PROJECT_ROOT)/flow/common/partition_outputs.py
+	python3 -B $(PROJECT_ROOT)/flow/common/partition_outputs.py --def $< --lef $(TECH_LEF) --out $@
 
-$(SMMU_ROUTED)/5_1_grt.odb: $(SMMU_ROUTED)/4_cts.odb $(SMMU_DIGESTS)/global_route.sha256 $(SMMU_ROUTER)
+$(SMMU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_global_route.tcl \
+	$(SMMU_FLOW)/post_global_route.tcl $(SMMU_FLOW)/route_layers.tcl $(SMMU_FLOW)/port_buffers.tcl \
+	$(PROJECT_ROOT)/flow/common/partition_diodes.tcl
+
+$(SMMU_ROUTED)/5_1_grt.odb: $(SMMU_ROUTED)/4_cts.odb $(SMMU_PARTITION_OUTPUTS) $(SMMU_DIGESTS)/global_route.sha256 $(SMMU_ROUTER)
 	$(SMMU_ROUTE_ORFS) do-5_1_grt
 
 $(SMMU_DIGESTS)/detail_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_detail_route.tcl $(SMMU_FLOW)/route_layers.tcl
@@ -161,9 +169,16 @@ $(SMMU_ROUTED)/6_final.gds: $(SMMU_ROUTED)/6_final.odb $(SMMU_TU_GDS) $(SMMU_ROU
 # the routed top under the names that the sign-off configuration reads
 SMMU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(SMMU_FINAL)/smmu.$(kind))
 
-$(SMMU_FINAL_FILES) &: $(SMMU_ROUTED)/6_final.gds
+$(filter-out %.gds,$(SMMU_FINAL_FILES)) &: $(SMMU_ROUTED)/6_final.odb
 	mkdir -p $(SMMU_FINAL)
-	for kind in odb def v sdc gds; do cp $(SMMU_ROUTED)/6_final.$$kind $(SMMU_FINAL)/smmu.$$kind || exit 1; done
+	for kind in odb def v sdc; do cp $(SMMU_ROUTED)/6_final.$$kind $(SMMU_FINAL)/smmu.$$kind || exit 1; done
+
+# The GDS is written with zero dates, so that a rebuild gives the same file.
+$(SMMU_DIGESTS)/final_gds.sha256: DIGEST_FILES = $(PROJECT_ROOT)/flow/common/gds_dates.py
+
+$(SMMU_FINAL)/smmu.gds: $(SMMU_ROUTED)/6_final.gds $(SMMU_DIGESTS)/final_gds.sha256
+	mkdir -p $(SMMU_FINAL)
+	python3 -B $(PROJECT_ROOT)/flow/common/gds_dates.py $< $@
 
 smmu-cts: $(SMMU_ROUTED)/4_cts.odb
 smmu-global-route: $(SMMU_ROUTED)/5_1_grt.odb
