@@ -616,8 +616,8 @@ The top then takes these steps.
 #. It stops accepting misses, drops every miss that it holds and every lookup
    in its pipeline without a fill, and marks every walk and stream-table fetch
    in flight stale.
-#. It clears the shared TLB, both walk caches and the stream-table cache. Each
-   type clears them whole, in 512 cycles.
+#. It runs the clear sequencer (below), which clears the shared TLB, both walk
+   caches and the stream-table cache whole, whatever the type, in 512 cycles.
 #. It sends the invalidation on ``fill_`` to all four units in one cycle.
 #. It waits for ``fill_ack`` from each unit.
 #. It sets ``INV_STATUS.DONE``, clears ``INV_STATUS.BUSY`` and accepts misses

@@ -563,7 +563,8 @@ Top level
    * - register file
      - APB slave on ``pclk`` with a handshake into ``clk``
    * - clear sequencer
-     - writes all macro words invalid after reset and in each invalidation
+     - writes the tag, stream-table cache and walk-cache words invalid after
+       reset and in each invalidation
 
 Miss arbiter
 ~~~~~~~~~~~~
@@ -669,12 +670,38 @@ each transfer itself with ``apb_pslverr``.
 Clear sequencer
 ~~~~~~~~~~~~~~~
 
-After each release of the core reset, and in each invalidation, the clear
-sequencer writes one set address of all 11 macros in each cycle with an
-all-zero word, whose valid bit is 0. It takes 512 cycles, and the 256-word
-macros are clear after the first 256. The miss arbiter accepts no miss
-meanwhile. The macros' contents are undefined at power-up and survive a reset,
-so no lookup reads a macro word before this pass has cleared it.
+The macros' contents are undefined at power-up and survive a reset. After each
+release of the core reset, and in each invalidation, the clear sequencer steps
+a 9-bit index from 0 to 511, one step in each cycle, and writes an all-zero
+word, whose valid bit is 0, into the macros below. ``STATUS.CLEAR_BUSY`` is set
+for all 512 cycles. The miss arbiter accepts no miss meanwhile, and the walker
+neither reads nor writes its caches, so no lookup or walk reads a tag or cache
+word before this pass has cleared it.
+
+.. list-table:: Words written by the clear
+   :header-rows: 1
+
+   * - Macros
+     - Cycles
+     - Address
+   * - ``u_stlb_tag0`` to ``u_stlb_tag3``
+     - all 512
+     - the index, in all four macros at once
+   * - ``u_stream_cache``, ``u_walk_cache_l1``, ``u_walk_cache_l2``
+     - the first 256, while index bit 8 is 0
+     - index bits 7:0
+   * - ``u_stlb_data0`` to ``u_stlb_data3``
+     - none
+     - none
+
+The 256-word macros are idle in the second half, because a second write would
+only repeat the first, and nothing reads them before the pass ends. The data
+macros are left out, because a data word is used only when the tag of its way
+hits, and the only write that sets a tag valid is a walk's fill, which writes
+the data word of the same way in the same cycle. A lookup that hits no way can
+still pass an undefined data word on to its fill, so in a four-state
+simulation a retry or fault fill can carry an unknown ``fill_ppn`` and
+``fill_perm``. The units read both fields only in a translation.
 
 Invalidation
 ~~~~~~~~~~~~

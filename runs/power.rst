@@ -329,5 +329,4 @@ simulation the data words are unknown until their way is first filled, so a
 retry or fault fill can carry an unknown ``fill_ppn`` and ``fill_perm`` (93
 fills in the workload run, none of them translations). The units read those
 fields only in translations, and every run passes, but no gate-level run with
-traffic has checked it. The design specification's section Clear sequencer
-still describes the clear of all 11 macros in 512 cycles.
+traffic has checked it.
