@@ -316,11 +316,8 @@ Checks
 The new survivor is a draw on the changed line: the read enable of the level-2
 walk cache inverted (``rtl/top/smmu_walker.sv``, ``wc2_enable``). The cache
 is then read in idle cycles and not in a walk's lookup, so the level-2 compare
-sees the word of an earlier lookup, and most walks read level 2 from memory.
-Translations stay correct, and the testbench does not count a
-walk's reads against the walk caches' contents, so nothing fails. A test that
-counts ``w_axi_`` reads for a second page of a walked 2 MB region would catch
-it.
+sees the word of an earlier access. The record of mutant survivors gives what
+that changes, why no run of the testbench fails, and the test that catches it.
 
 The layout of either level was not rebuilt, and with it timing, the power
 check, the gate-level simulations, the four-state reset check and the
