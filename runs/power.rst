@@ -240,9 +240,8 @@ data macros beside the tags, so that a shared-TLB hit reaches ``m_axi_`` seven
 cycles after a micro-TLB hit would, and reading one data macro after the
 compare would add a cycle to it. Each walk reads both walk caches at once, and
 reading level 1 only after a level-2 miss would lengthen those walks for about
-0.07 mW. Both stay. A macro that is not enabled still has its read pin high,
-because the wrappers in ``rtl/common`` tie ``A_REN`` to the inverse of the
-write pin, which costs 0.31 to 0.35 pJ a cycle each, about 0.35 mW in all.
+0.07 mW. Both stay. The read pin of an idle macro is left high, which is an
+open item (below).
 
 Expected power
 ~~~~~~~~~~~~~~
@@ -319,11 +318,21 @@ is then read in idle cycles and not in a walk's lookup, so the level-2 compare
 sees the word of an earlier access. The record of mutant survivors gives what
 that changes, why no run of the testbench fails, and the test that catches it.
 
-The layout of either level was not rebuilt, and with it timing, the power
-check, the gate-level simulations, the four-state reset check and the
-equivalence of a final netlist were not run. The power change above is an estimate. In the four-state
-simulation the data words are unknown until their way is first filled, so a
-retry or fault fill can carry an unknown ``fill_ppn`` and ``fill_perm`` (93
-fills in the workload run, none of them translations). The units read those
-fields only in translations, and every run passes, but no gate-level run with
-traffic has checked it.
+Open items
+~~~~~~~~~~
+
+* The SRAM wrappers in ``rtl/common`` tie ``A_REN`` to the inverse of the
+  write pin, so a macro's read pin is high whenever its write pin is low, also
+  in the cycles in which the macro is not enabled. By the Liberty energies
+  that costs 0.31 to 0.35 pJ a cycle for each macro, an estimated 0.35 mW in
+  all on the workload run. The RTL has not been changed for it.
+* The layout of either level was not rebuilt, and with it timing, the power
+  check, the gate-level simulations, the four-state reset check and the
+  equivalence of a final netlist were not run. The power change above is an
+  estimate.
+* In the four-state simulation the data words are unknown until their way is
+  first filled, so a retry or fault fill can carry an unknown ``fill_ppn`` and
+  ``fill_perm`` (93 fills in the workload run, none of them translations). The
+  units read those fields only in translations, and every run passes, but no
+  gate-level run with traffic has checked it.
+* Top mutant 1 survives, as above.
