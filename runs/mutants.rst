@@ -6,8 +6,8 @@ logic at each level, the same ones from run to run. The runs with the issue
 pick test (``--only design,bench,mutants`` at both levels) pass both bars.
 Four survivors of the first runs were caught by new tests, and five are left.
 The earlier runs of commit eb9d9f3 caught the first three of them. Top numbers
-are those of the draw since the clear change (commit f41fa01), which added
-mutant 1 and moved the micro-TLB write select from 10 to 11.
+are those of the draw since the clear change (commit f41fa01), in which the
+micro-TLB write select is mutant 11 and no longer 10.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,9 @@ mutant 1 and moved the micro-TLB write select from 10 to 11.
 
 Caught at the top: 28 of 30 over all modules and 18 of 20 in control logic
 since the clear change (29 of 30 before it, 28 of 30 before the issue pick
-test). Caught at the partition: 29 of 30 and 20 of 20, as before. At the top mutant 100 and at the partition mutants 1, 105
-and 107 were proved equivalent and replaced.
+test). Caught at the partition: 29 of 30 and 20 of 20, as before. At the top
+mutant 100 and at the partition mutants 1, 105 and 107 were proved equivalent
+and replaced.
 
 Level-2 walk-cache enable
 -------------------------
