@@ -85,3 +85,4 @@ PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 # margin, by an allowance of its own. Those ends are left alone, so that hold
 # cells go only where the margin is missed.
 export PNR_HOLD_ARGS = -hold_missed_only
+export PNR_NET_LAYERS_TCL := $(abspath $(TOOLS_DIR)/net_layers.tcl)
