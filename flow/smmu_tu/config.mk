@@ -1,6 +1,6 @@
 export TU_FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT ?= $(abspath $(TU_FLOW)/../..)
-COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 
 include $(COMMON_FLOW)/kit.mk
 include $(PROJECT_ROOT)/tools/tools.mk
@@ -92,6 +92,8 @@ export TU_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate
 # Without Metal5 for signals, Metal3 carries nearly all horizontal wiring, so
 # it keeps almost all of its tracks. Metal3 at 0.5 overflowed by 25,000 tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(TU_FLOW)/pre_global_route.tcl
+# register reset pins share tie cells within this many microns
+export TU_TIE_REACH = 100
 export TU_ADJUST_METAL1 = 0.2
 export TU_ADJUST_METAL2 = 0.5
 export TU_ADJUST_METAL3 = 0.05

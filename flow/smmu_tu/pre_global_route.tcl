@@ -29,6 +29,11 @@ foreach bterm [$block getBTerms] {
     incr diodes
 }
 puts "antennas: $diodes diodes at inputs"
+
+# shared tie cells
+source [file join $::env(COMMON_FLOW) merge_ties.tcl]
+lassign [merge_ties $block $::env(TU_TIE_REACH) 8] before after
+puts "tie cells: $before on register pins merged to $after"
 global_connect
 detailed_placement
 check_placement -verbose

@@ -101,7 +101,7 @@ $(TU_ROUTED)/4_cts.odb: $(TU_ROUTED)/3_place.odb $(TU_DIGESTS)/cts.sha256 $(TU_R
 	$(TU_ROUTE_ORFS) do-4_1_cts do-4_cts
 
 $(TU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/pre_global_route.tcl \
-	$(TU_FLOW_DIR)/post_global_route.tcl $(TU_FLOW_DIR)/port_buffers.tcl
+	$(TU_FLOW_DIR)/post_global_route.tcl $(TU_FLOW_DIR)/port_buffers.tcl $(PROJECT_ROOT)/flow/common/merge_ties.tcl
 
 $(TU_ROUTED)/5_1_grt.odb: $(TU_ROUTED)/4_cts.odb $(TU_DIGESTS)/global_route.sha256 $(TU_ROUTER)
 	$(TU_ROUTE_ORFS) do-5_1_grt
