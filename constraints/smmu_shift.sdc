@@ -34,6 +34,26 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
+# The layout flow times both corners in one session, where the register
+# nearest the mean at both can stand 0.06 ns off the fast corner's mean, and
+# hold cells then go to the wrong ports. It names the corner that it repairs
+# hold at, and takes the register nearest that corner's mean instead.
+# Sign-off times one corner at a time and never names one.
+if {[info exists ::port_reference_corner]} {
+    foreach {name clock} {core clk apb pclk} {
+        set arrivals [dict get [::clock_arrival::sinks $clock] $::port_reference_corner]
+        set mean [::clock_arrival::mean $arrivals]
+        set nearest ""
+        dict for {pin time} $arrivals {
+            if {$nearest eq "" || abs($time - $mean) < $gap} {
+                set nearest $pin
+                set gap [expr {abs($time - $mean)}]
+            }
+        }
+        set $name [list -clock $clock -reference_pin $nearest]
+    }
+}
+
 # master-side AXI
 set_input_delay {*}$core -max 3.5 [get_ports -filter "direction == input" s*_axi_*]
 set_input_delay {*}$core -min 0.0 [get_ports -filter "direction == input" s*_axi_*]

@@ -69,10 +69,14 @@ export SCAN_BUFFER = sg13g2_buf_4
 export POST_FLOORPLAN_TCL = $(SMMU_COMMON)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SMMU_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SMMU_FLOW)/post_global_place.tcl
+# the translated buses take the upper layers before the timed placement
+export PRE_GLOBAL_PLACE_TCL = $(SMMU_FLOW)/bus_layers.tcl
+export SMMU_BUS_LAYERS = Metal4-Metal5
 export SMMU_SCAN_LEAF_REACH = 150
-# tied SRAM pins share a tie cell with their neighbours along the pin edge
+# Tied SRAM pins share tie cells along the pin edge up to the fanout limit,
+# within this reach. The kit sets no distance for constant nets.
 export SMMU_TIE_FANOUT = 8
-export SMMU_TIE_REACH = 30
+export SMMU_TIE_REACH = 100
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(SMMU_FLOW)/pins.tcl
@@ -141,6 +145,13 @@ export SMMU_MEMORY_OUTPUT_BUFFER = sg13g2_buf_4
 # repair's 20% margin read 1.048 ns at sign-off, so the margin is wider.
 export SMMU_ECO_SLEW_MARGIN = 30
 export SMMU_ECO_CAP_MARGIN = 20
+# Hold is repaired again on extracted wires in both modes, because the repair
+# on global routes times the functional mode alone, and shift-mode paths from
+# input ports into the partitions came out at +0.050 ns at sign-off.
+export SMMU_ECO_HOLD_MARGIN = 0.1
+# the data and clock-path slew limits of the constraints, for the repair's margin
+export SMMU_DATA_SLEW_LIMIT = 1.0
+export SMMU_CLOCK_SLEW_LIMIT = 0.25
 # a gate on a partition output has a diode within this many microns
 export SMMU_DIODE_REACH = 10
 # wire of each partition output by layer, from the routed partition

@@ -1,3 +1,4 @@
+source [file join $::env(SMMU_FLOW) bus_layers.tcl]
 source [file join $::env(SMMU_FLOW) scan_enable.tcl]
 source [file join $::env(SMMU_FLOW) share_ties.tcl]
 global_connect

@@ -36,12 +36,29 @@ puts "memory outputs: $buffered nets buffered at the pin"
 # repair. The capacitance margin is wide, because the extracted wires of the
 # translated buses, about 1.2 mm from a partition to the east ports, load
 # their drivers up to a third more than the estimate on global routes.
+# The tree builder moves clock gates to their registers, away from the
+# scan-enable leaves that placement grouped them with, so the leaves are free
+# for this repair now that placement can no longer take them out.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_en_leaf_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        [[$inst findITerm X] getNet] setDoNotTouch 0
+    }
+}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SMMU_SLEW_MARGIN) -cap_margin $::env(SMMU_CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
 # Timing is repaired here rather than by the flow's own step, so that hold
 # cells go only to ends that miss the margin.
+# The register nearest the mean clock arrival was chosen for the port budgets
+# on the tree's estimated wires. The repairs since have moved the arrivals, and
+# a reference that stood 0.09 ns late at the fast corner gave the master-side
+# read data 3 to 7 hold cells a bit, so it is chosen again on these routes.
+set ::clock_tree_built 1
+set ::port_reference_corner fast
+read_sdc $::env(SMMU_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 {*}$::env(PNR_HOLD_ARGS)
 source [file join $::env(SMMU_FLOW) port_buffers.tcl]

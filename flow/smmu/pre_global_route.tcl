@@ -4,6 +4,7 @@
 # The top adds one beside each gate on a partition output whose wire inside
 # climbs above the pin's layer (flow/common/partition_diodes.tcl).
 source [file join $::env(SMMU_COMMON) partition_diodes.tcl]
+source [file join $::env(SMMU_FLOW) bus_layers.tcl]
 set block [ord::get_db_block]
 puts "antennas: [partition_output_diodes $block smmu_tu partition_antenna_ 0] diodes at gates that partitions drive"
 global_connect

@@ -63,7 +63,8 @@ $(SMMU_WORK)/floorplan.stamp: $(SMMU_WORK)/import.stamp $(SMMU_DIGESTS)/floorpla
 
 $(SMMU_DIGESTS)/place.sha256: DIGEST_FILES = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl \
 	$(PROJECT_ROOT)/flow/common/scan_cells.tcl $(SMMU_FLOW)/pins.tcl \
-	$(SMMU_FLOW)/post_global_place.tcl $(SMMU_FLOW)/scan_enable.tcl $(SMMU_FLOW)/share_ties.tcl
+	$(SMMU_FLOW)/post_global_place.tcl $(SMMU_FLOW)/scan_enable.tcl $(SMMU_FLOW)/share_ties.tcl \
+	$(SMMU_FLOW)/bus_layers.tcl $(PNR_NET_LAYERS_TCL)
 
 $(SMMU_WORK)/place.stamp: $(SMMU_WORK)/floorplan.stamp $(SMMU_DIGESTS)/place.sha256
 	rm -f $(SMMU_RESULTS)/3_1_place_gp_skip_io.odb
@@ -133,7 +134,7 @@ $(SMMU_ROUTED)/4_cts.odb: $(SMMU_ROUTED)/3_place.odb $(SMMU_DIGESTS)/cts.sha256 
 $(SMMU_PARTITION_OUTPUTS): $(SMMU_TU_GDS:.gds=.def) $(PROJECT_ROOT)/flow/common/partition_outputs.py
 	python3 -B $(PROJECT_ROOT)/flow/common/partition_outputs.py --def $< --lef $(TECH_LEF) --out $@
 
-$(SMMU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_global_route.tcl \
+$(SMMU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_global_route.tcl $(SMMU_FLOW)/bus_layers.tcl $(PNR_NET_LAYERS_TCL) \
 	$(SMMU_FLOW)/post_global_route.tcl $(SMMU_FLOW)/route_layers.tcl $(SMMU_FLOW)/port_buffers.tcl \
 	$(PROJECT_ROOT)/flow/common/partition_diodes.tcl
 
