@@ -362,3 +362,88 @@ moved the memories' clock and hold repair needed fewer cells:
 
 With four partitions the design holds 104,701 cells placed and 120,418
 routed.
+
+Release 1.1 recovery, working build
+-----------------------------------
+
+The layouts of commit ff67318 on the original kit were counted by ``make
+smmu-cells`` in the working checkout (THREADS=6). These are working figures:
+the ECO, the whole sign-off runs and the release run of this state have not
+been made yet. The slack and electrical checks of the sign-off command passed
+on both levels.
+
+.. list-table:: Routed cells against release 1.0
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0
+     - Working build
+   * - ``smmu_tu``
+     - 22,843 (506,976 um2)
+     - 22,385 (505,407 um2)
+   * - ``smmu``
+     - 29,046 (433,228 um2)
+     - 25,085 (402,488 um2)
+   * - design (four partitions and the top)
+     - 120,418
+     - 114,625
+
+The target of release 1.1 is 114,397 routed cells, so 228 remain.
+
+.. list-table:: Classes that moved, routed
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Release 1.0
+     - Working build
+     - Cause and change
+   * - ``smmu_tu``
+     - tie cells
+     - 714
+     - 657
+     - reset-pin ties shared up to the fanout limit of 8 within 100 um
+   * - ``smmu_tu``
+     - hold cells
+     - 528
+     - 286
+     - lookup fanout built as planned trees before repair
+   * - ``smmu``
+     - tie cells
+     - 2,632
+     - 829
+     - SRAM pins share ties (2,051 pins on 270 ties)
+   * - ``smmu``
+     - translated buses to the east ports (repair)
+     - 2,405
+     - 2,210
+     - the buses take Metal4 and Metal5 before the timed placement
+   * - ``smmu``
+     - scan enable (repair)
+     - 836
+     - 261
+     - leaf buffers built after global placement and kept through it
+   * - ``smmu``
+     - hold cells
+     - 2,094
+     - 2,559
+     - port reference chosen again on the global routes; hold repaired on
+       extracted wires in both modes
+   * - ``smmu``
+     - antenna diodes
+     - 3,579
+     - 1,461
+     - no second diode at partition inputs; gates on partition outputs get one
+       only where the partition's wire climbs to Metal4 or Metal5
+
+Of the top's 2,559 hold cells, 769 still pad output ports, mostly the
+master-side read data of the partitions at the west ports. The reference
+register of the port budgets was found 0.09 ns late at the fast corner on
+the tree's estimated wires, and choosing it again on the global routes cut
+the hold cells placed there from 2,709 to 1,636; the rest of that padding was
+not traced. Per bit, the translated buses carry 2,210 repeaters on their 1,256
+nets (1.8 a bit) against 2,405 in release 1.0 (1.9 a bit), port buffers
+apart. A partition load of 0.12 pF on its interconnect-side outputs, tried so
+that the partition's own drivers would carry the bus, cut the top's bus
+repeaters to 1,496 but added 230 cells and 4,200 um2 to each partition, over
+release 1.0's area, so it was not kept.

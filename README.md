@@ -24,6 +24,28 @@ passed; both hand-off sets then built with their manifests
 ([record](runs/make_signoff.rst), section Release 1.0). The commits after it
 add only records.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers cells and power at release 1.0's outline, pins and
+macros. It is not declared yet. The working build of commit ff67318 on the
+original kit, before the kit-update ECO, gives these figures; the slack and
+electrical checks of the sign-off command passed on both levels, and no whole
+sign-off run, ECO or release run of this state has been made.
+
+| Figure | Release 1.0 | Working build | Target of release 1.1 |
+|---|---|---|---|
+| routed cells, design | 120,418 | 114,625 | at most 114,397, open |
+| routed cells, partition | 22,843 (506,976 um2) | 22,385 (505,407 um2) | lower area, met |
+| routed cells, top | 29,046 (433,228 um2) | 25,085 (402,488 um2) | lower area, met |
+| setup, partition / top | +0.353 / +1.031 ns | +0.264 / +0.401 ns | 0 or better |
+| hold, partition / top | +0.044 / +0.060 ns | +0.069 / +0.092 ns | not below release 1.0 |
+
+The changes, their causes and the classes that moved are in the
+[cells by class](runs/cells.rst), section Release 1.1 recovery. Still open
+for the release: 228 routed cells over the target, the ECO on these layouts
+with its counts, power on the workload run, flat timing, the stricter antenna
+check and the kit's antenna deck on both merged tops, and the release run.
+
 ## Targets and results
 
 The design is signed off on the original kit and again after the kit update,
