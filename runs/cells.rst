@@ -447,3 +447,45 @@ apart. A partition load of 0.12 pF on its interconnect-side outputs, tried so
 that the partition's own drivers would carry the bus, cut the top's bus
 repeaters to 1,496 but added 230 cells and 4,200 um2 to each partition, over
 release 1.0's area, so it was not kept.
+
+The kit-update ECO does not yet pass on this top. ``make eco`` on the
+working build stopped in the stand-in stage of the top: the detailed route of
+the stand-ins left 1,069 violations (699 shorts on Metal5, 164 on Metal4),
+most of them at the north edge of ``u_walk_cache_l1`` between x = 2,300 and
+2,810 um, where the walker's band between the two walk caches meets the
+bus of ``u_tu0`` over the macros ("more nets than tracks"). The same band is
+the tightest area of the top's global route in every run with the buses on
+Metal4 and Metal5 (603 tracks of overflow on this build, which the detailed
+router still cleared). The partition's ECO passed (0 banned instances, cell
+area 528,310 um2 against 530,868 in release 1.0, hold +0.062 ns in the ECO's
+own timing).
+
+Attempts that did not hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - a 0.12 pF load on the partition's interconnect-side outputs, so that
+       its own drivers carry the bus
+     - top bus repeaters 2,584 to 1,496, but 230 more cells and 4,200 um2 in
+       each partition, above release 1.0's area
+   * - register reset pins at the top sharing ties within 30 or 100 um
+     - 497 ties to 423, and the top's global route overflowed by 367 to 707
+       tracks in the walker's band
+   * - hold margin 0.05 ns at the tree and on global routes, 0.1 ns on the
+       extracted wires
+     - hold cells 443 to 153 at the tree and 1,636 to 1,142 on global
+       routes; the detailed route had 3,473 violations at its ninth iteration
+       and the run was stopped
+   * - Metal4 and Metal5 for the buses of ``u_tu1`` to ``u_tu3`` only
+     - global route failed with 746 tracks of overflow in the same band
+   * - Metal3 to Metal5 for the buses
+     - global route failed with 849 tracks of overflow
+
+The overflow moves from run to run between 48 and 849 tracks with changes
+that do not touch the band, so the band is near its capacity whenever the
+buses keep to the upper layers. Its cause was not settled: the shared SRAM
+ties along the walk caches' pin edges, which face this band, and the walker's
+own logic were not taken apart from the buses.

@@ -41,10 +41,16 @@ sign-off run, ECO or release run of this state has been made.
 | hold, partition / top | +0.044 / +0.060 ns | +0.069 / +0.092 ns | not below release 1.0 |
 
 The changes, their causes and the classes that moved are in the
-[cells by class](runs/cells.rst), section Release 1.1 recovery. Still open
-for the release: 228 routed cells over the target, the ECO on these layouts
-with its counts, power on the workload run, flat timing, the stricter antenna
-check and the kit's antenna deck on both merged tops, and the release run.
+[cells by class](runs/cells.rst), section Release 1.1 recovery.
+
+The kit-update ECO fails on this top: its stand-in stage leaves 1,069
+router violations in the walker's band between the two walk caches, where
+the translated bus of `u_tu0` crosses on Metal5, so `make eco` and
+`make signoff` fail at this commit. The partition's ECO passes. Five other
+attempts and their results are listed in the same record. Still open for the
+release: the ECO of the top, 228 routed cells over the target, power on the
+workload run, flat timing, the stricter antenna check and the kit's antenna
+deck on both merged tops, and the release run.
 
 ## Targets and results
 
