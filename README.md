@@ -21,8 +21,9 @@ checkout of that commit, with an empty build folder, gave SIGNOFF PASS under
 the release bars (`signoff run --release`) for `smmu_tu`, `smmu`,
 `smmu_tu-eco` and `smmu-eco`, with nothing open, and every project check
 passed; both hand-off sets then built with their manifests
-([record](runs/make_signoff.rst), section Release 1.0). The commits after it
-add only records.
+([record](runs/make_signoff.rst), section Release 1.0). It stays buildable
+from its commit; the commits after it work towards release 1.1, and the
+targets table below still gives release 1.0's figures.
 
 ## Release 1.1, in progress
 
