@@ -483,6 +483,8 @@ Attempts that did not hold:
      - global route failed with 746 tracks of overflow in the same band
    * - Metal3 to Metal5 for the buses
      - global route failed with 849 tracks of overflow
+   * - tied SRAM pins sharing ties within 30 um again, as before
+     - global route failed with 707 tracks of overflow
 
 The overflow moves from run to run between 48 and 849 tracks with changes
 that do not touch the band, so the band is near its capacity whenever the
