@@ -485,6 +485,11 @@ Attempts that did not hold:
      - global route failed with 849 tracks of overflow
    * - tied SRAM pins sharing ties within 30 um again, as before
      - global route failed with 707 tracks of overflow
+   * - hold on extracted wires mended with buffers alone, since the final
+       top holds 203 delay cells for which the kit update stands in about
+       five buffers each
+     - 664 hold buffers in the first round, whose detailed route left 42
+       faults, so extraction stopped
 
 The overflow moves from run to run between 48 and 849 tracks with changes
 that do not touch the band, so the band is near its capacity whenever the

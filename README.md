@@ -47,7 +47,7 @@ The changes, their causes and the classes that moved are in the
 The kit-update ECO fails on this top: its stand-in stage leaves 1,069
 router violations in the walker's band between the two walk caches, where
 the translated bus of `u_tu0` crosses on Metal5, so `make eco` and
-`make signoff` fail at this commit. The partition's ECO passes. Six other
+`make signoff` fail at this commit. The partition's ECO passes. Seven other
 attempts and their results are listed in the same record. Still open for the
 release: the ECO of the top, 228 routed cells over the target, power on the
 workload run, flat timing, the stricter antenna check and the kit's antenna
