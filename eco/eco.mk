@@ -57,6 +57,7 @@ ECO_VARIANT = eco
 ECO_MODES = func shift
 ECO_ROUNDS = 3
 ECO_ANTENNA_MARGIN = 30
+ECO_ROUTE_TIME_LIMIT = 900
 # The sign-off times each corner in a session of its own, on its own
 # extraction, and places the port budgets on that corner's registers. On the
 # frozen partition it read 0.23 ns less setup slack than the ECO's sessions,
@@ -74,7 +75,7 @@ ECO_IGNORED_CELLS = sg13g2_fill_* sg13g2_decap_*
 
 # $(call eco_scenes,LEVEL,SLOW,FAST,TYP,CORNERS): the modes, corners and
 # libraries of a timing session
-eco_scenes = ECO_KIT=$(ECO_KIT) ECO_MODES="$(ECO_MODES)" \
+eco_scenes = ECO_KIT=$(ECO_KIT) ECO_MODES="$(ECO_MODES)" ECO_ROUTE_TIME_LIMIT=$(ECO_ROUTE_TIME_LIMIT) \
 	$(foreach mode,$(ECO_MODES),ECO_SDC_$(mode)=$(ROOT)/constraints/$(1)_$(mode).sdc) \
 	ECO_CORNERS="$(5)" ECO_LIBS_slow="$(2)" ECO_LIBS_fast="$(3)" ECO_LIBS_typ="$(4)"
 eco_new_wires = ECO_RC_SCRIPT=$(ECO_RC_SCRIPT) ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_CUT_LEF=$(ECO_TECH_LEF)
@@ -119,7 +120,7 @@ $(ECO_DIGESTS)/smmu_tu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_
 $(ECO_DIGESTS)/smmu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_report.tcl,smmu)
 ECO_STEP_DIGESTS = $(foreach level,smmu_tu smmu,$(foreach step,standins repair report,$(ECO_DIGESTS)/$(level)_$(step).sha256))
 $(ECO_STEP_DIGESTS): DIGEST_SETTINGS = $(ECO_MODES) $(ECO_ROUNDS) $(ECO_ANTENNA_MARGIN) $(ECO_TU_SETUP_MARGIN) \
-	$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPORT_CORNERS) $(ECO_DIODE_REACH)
+	$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPORT_CORNERS) $(ECO_DIODE_REACH) $(ECO_ROUTE_TIME_LIMIT)
 ECO_FINAL_LIBS = CELL_SLOW_LIB=$(ECO_LIB_slow) CELL_FAST_LIB=$(ECO_LIB_fast) CELL_TYP_LIB=$(ECO_LIB_typ) \
 	RCX_RULES=$(ECO_RCX_RULES) LAYER_PARASITICS_FILE=$(ECO_RC_SCRIPT)
 

@@ -231,6 +231,17 @@ proc start_edits {} {
     global_route -start_incremental
 }
 
+proc route_report_markers {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set markers [regexp -all {violation type} $text]
+    if {$markers == 0 && [string trim $text] ne ""} {
+        error "cannot read the router's report $report"
+    }
+    return $markers
+}
+
 proc detailed_route_changes {} {
     set report [file join $::out route_drc.rpt]
     # The router can stop on a pin that it finds no way into, on a net that
@@ -249,18 +260,55 @@ proc detailed_route_changes {} {
         clear_wires $names
         detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     }
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set markers [regexp -all {violation type} $text]
-    if {$markers == 0 && [string trim $text] ne ""} {
-        error "cannot read the router's report $report"
-    }
+    set markers [route_report_markers $report]
     set unrouted [unrouted_nets]
     if {[llength $unrouted]} {
         error "[llength $unrouted] nets left without wires, such as [lrange $unrouted 0 9]"
     }
     puts "router violations: $markers"
+    return $markers
+}
+
+# The router stops by itself once its violations fall too slowly, which a
+# crowded area can cause after an edit. It goes on with new starts while they
+# gain for up to ECO_ROUTE_TIME_LIMIT seconds, first on the incremental route,
+# then on a whole one, in which every signal net is routed again and the
+# clock nets keep their wires.
+proc route_longer {} {
+    set report [file join $::out route_drc.rpt]
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -droute_time_limit $::env(ECO_ROUTE_TIME_LIMIT)
+    return [route_report_markers $report]
+}
+
+proc route_again_in_full {} {
+    set cleared 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "wires cleared for a whole route: $cleared"
+    global_route -congestion_iterations 30 -verbose
+    set markers [detailed_route_changes]
+    if {$markers} {
+        set markers [route_longer]
+    }
+    return $markers
+}
+
+proc route_changes {} {
+    set markers [detailed_route_changes]
+    if {$markers} {
+        puts "router violations: $markers, so the router goes on for up to $::env(ECO_ROUTE_TIME_LIMIT) s"
+        set markers [route_longer]
+    }
+    if {$markers} {
+        puts "router violations: $markers after the incremental route, so every signal net is routed again"
+        set markers [route_again_in_full]
+    }
     return $markers
 }
 
@@ -271,7 +319,7 @@ proc finish_edits {name} {
     legalize_changed
     clear_touched_wires
     global_route -end_incremental
-    set markers [detailed_route_changes]
+    set markers [route_changes]
 
     for {set pass 0} {$pass < 3} {incr pass} {
         set violations [check_antennas -report_file [file join $::out antennas_$name.rpt]]
@@ -282,7 +330,7 @@ proc finish_edits {name} {
         legalize_changed
         clear_touched_wires
         global_route -end_incremental
-        set markers [detailed_route_changes]
+        set markers [route_changes]
     }
     return [list $markers $violations]
 }

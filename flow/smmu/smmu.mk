@@ -153,6 +153,8 @@ $(SMMU_DIGESTS)/routed_eco.sha256: DIGEST_FILES = $(SMMU_FLOW)/routed_eco.tcl $(
 	$(PROJECT_ROOT)/flow/common/cut_resistance.tcl $(PROJECT_ROOT)/flow/common/partition_diodes.tcl $(PROJECT_ROOT)/constraints/smmu_func.sdc \
 	$(PROJECT_ROOT)/constraints/smmu_shift.sdc
 
+$(SMMU_DIGESTS)/routed_eco.sha256: DIGEST_SETTINGS = $(ECO_ROUTE_TIME_LIMIT)
+
 $(SMMU_ROUTED)/6_1_fill.odb: $(SMMU_ROUTED)/5_route.odb $(SMMU_DIGESTS)/routed_eco.sha256 $(SMMU_ROUTER)
 	cp $(SMMU_ROUTED)/5_route.sdc $(SMMU_ROUTED)/6_1_fill.sdc
 	$(SMMU_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/routed_eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
