@@ -1269,8 +1269,9 @@ The partitions route signals on Metal1 to Metal4 and carry their grid on
 Metal5, with their supply pins on Metal5. Metal1 rails and Metal5 straps both
 run east-west, so narrow Metal4 straps (0.8 um every 50.4 um) join them. The top routes signals up to Metal5
 and carries its grid on Metal5, TopMetal1 and TopMetal2. TopMetal1 straps join
-each partition's Metal5 pins, and Metal5 straps cross the macros' Metal4 supply
-pins.
+each partition's Metal5 pins, and Metal5 straps, 1 um wide in pairs every
+20 um, cross the macros' Metal4 supply pins. They are kept narrow because the
+translated buses cross the macros on Metal5.
 
 The static IR drop allowed is 3% on each rail. A partition's drop adds to the
 top's, because its grid is fed from the top, so the budget is split into 1% in

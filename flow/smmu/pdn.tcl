@@ -19,6 +19,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMs: Metal5 straps across their upright Metal4 supply pins
 # A pitch of 20 um puts two VDD straps over the short VDD! pins at the pin edge.
+# The straps are 1 um wide, because the translated buses cross the macros on
+# Metal5, and with 2 um straps the walk caches' edges ran short of tracks.
+# The eleven macros draw about 14 mA together on the workload run, and every
+# macro has six VDD straps or more, of 2 mA each on Metal5.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
@@ -29,7 +33,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The grid keeps one micron from each macro, as the rows do. Without it pdngen
 # takes the macro's own halo, which keeps vias out of the rails at a pin edge.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo 1.0
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid sram -layer Metal5 -width 1.0 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
