@@ -111,6 +111,7 @@ export SMMU_MACRO_TRIM_BUFFER = sg13g2_buf_4
 export SMMU_MACRO_TRIM_STEP = 0.13
 export SMMU_PARTITION_TRIM_BUFFER = sg13g2_buf_4
 export SMMU_PARTITION_TRIM_STEP = 0.13
+export SMMU_PARTITION_EARLY = 0.05
 export SMMU_TU_LATENCY = $(SMMU_TU_VIEWS)/smmu_tu_slow.latency
 
 # Port budgets count from the mean clock arrival, so timing is repaired only
@@ -147,8 +148,10 @@ export SMMU_ECO_SLEW_MARGIN = 30
 export SMMU_ECO_CAP_MARGIN = 20
 # Hold is repaired again on extracted wires in both modes, because the repair
 # on global routes times the functional mode alone, and shift-mode paths from
-# input ports into the partitions came out at +0.050 ns at sign-off.
-export SMMU_ECO_HOLD_MARGIN = 0.1
+# input ports into the partitions came out at +0.050 ns at sign-off. Sign-off
+# read hold about 0.01 ns below the repair's own figure, so 0.08 ns keeps it
+# above release 1.0's +0.060 ns; 0.1 ns took twice the buffers.
+export SMMU_ECO_HOLD_MARGIN = 0.08
 # the data and clock-path slew limits of the constraints, for the repair's margin
 export SMMU_DATA_SLEW_LIMIT = 1.0
 export SMMU_CLOCK_SLEW_LIMIT = 0.25

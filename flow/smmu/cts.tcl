@@ -184,7 +184,10 @@ puts "cts: $trims delay buffers ahead of the memory tree"
 # The builder clocks each partition's pin ahead of the top's registers by the
 # latency in the partition's view, but has left the two sets of registers up
 # to 0.25 ns apart. Buffers go in just south of a partition's clock pin while
-# its registers are early by more than half a buffer's delay.
+# its registers are early by more than half a buffer's delay beyond
+# SMMU_PARTITION_EARLY. A partition is kept a little early because each
+# master-side port brings it 240 inputs and takes 90 outputs, and whichever
+# side the alignment leaves short of hold gets padded bit by bit.
 set latency_file [open $::env(SMMU_TU_LATENCY)]
 set partition_latency [string trim [read $latency_file]]
 close $latency_file
@@ -196,7 +199,7 @@ foreach pin $partition_pins {
     set trims 0
     while {1} {
         set early [expr {[mean_arrival $registers arrival_max_rise] - [get_property $pin arrival_max_rise] - $partition_latency}]
-        if {$early < $::env(SMMU_PARTITION_TRIM_STEP) / 2 || $trims >= 6} {
+        if {$early < $::env(SMMU_PARTITION_EARLY) + $::env(SMMU_PARTITION_TRIM_STEP) / 2 || $trims >= 6} {
             break
         }
         insert_buffer -buffer_cell $::env(SMMU_PARTITION_TRIM_BUFFER) -load_pins [list $pin_name] \
