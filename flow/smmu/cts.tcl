@@ -93,6 +93,41 @@ proc pin_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# A branch's midpoint can fall inside a macro's halo, from where legalization
+# once moved the buffer 126 um to the far side of a walk cache, and the branch
+# ended at 0.32 ns. The buffer takes the nearest free point instead.
+set blocked {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round($::env(SMMU_MACRO_HALO) * $dbu)}]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc free_point {x y} {
+    set core [$::block getCoreArea]
+    set step [expr {[$::block getDbUnitsPerMicron] * 2}]
+    for {set distance 0} {$distance <= 100 * $step} {incr distance $step} {
+        foreach {dx dy} [list 0 [expr {-$distance}] 0 $distance [expr {-$distance}] 0 $distance 0] {
+            set px [expr {$x + $dx}]
+            set py [expr {$y + $dy}]
+            if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} continue
+            set inside 0
+            foreach box $::blocked {
+                lassign $box x0 y0 x1 y1
+                if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return [list $px $py]
+            }
+        }
+    }
+    return [list $x $y]
+}
 set memory_tree_nets {}
 foreach net [$block getNets] {
     if {[string match *memory_clock [$net getName]]} {
@@ -120,7 +155,8 @@ foreach net_name $memory_tree_nets {
         if {$slew <= $::env(SMMU_MEMORY_SLEW)} continue
         lassign [pin_centre $driver] x0 y0
         lassign [pin_centre $load] x1 y1
-        set location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+        lassign [free_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         insert_buffer -buffer_cell $::env(SMMU_MEMORY_SPLIT_BUFFER) -load_pins [list $load_name] \
             -location $location -buffer_name memory_clock_split -net_name memory_clock_split
         estimate_parasitics -placement
@@ -168,9 +204,32 @@ while {1} {
     estimate_parasitics -placement
     incr trims
 }
+
+# When the memory tree is too slow for the advance, the register tree, and
+# the partitions with it, starts later instead. Buffers go in between the
+# clock port and the register tree's root while the advance is short of the
+# target. The routed registers came out up to 0.18 ns earlier than these
+# estimates, so the advance is not held below the target.
+set register_delays 0
+while {$advance < $advance_target && $register_delays < 6} {
+    set roots {}
+    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getName] ne "memory_clock_root" && [$iterm isInputSignal]} {
+            lappend roots [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    insert_buffer -buffer_cell $::env(SMMU_MACRO_TRIM_BUFFER) -load_pins $roots \
+        -location [list $root_x $root_y] -buffer_name register_clock_delay -net_name register_clock_delay
+    estimate_parasitics -placement
+    incr register_delays
+    set advance [expr {[mean_arrival $registers arrival_max_rise] - [mean_arrival $memory_pins arrival_max_rise]}]
+    puts [format "cts: register tree one buffer later, memories %.3f ns ahead" $advance]
+}
 if {$advance < $advance_target} {
     puts [format "cts: the memory tree is too slow for an advance of %.2f ns" $advance_target]
 }
+set_dont_touch [get_cells -quiet register_clock_delay*]
 set memory_chain [list memory_clock_root]
 foreach inst [$block getInsts] {
     if {[string match memory_clock_delay* [$inst getName]]} {
