@@ -1,6 +1,9 @@
 Cells by class
 ==============
 
+The counts of the recovery towards release 1.1 are in the last two
+sections. The sections before them record how release 1.0's counts came about.
+
 The placed and routed layouts of both levels, from commit 60a22f6 on the
 original kit, were counted by class with ``flow/check/cell_classes.py``. The
 placed layouts are those after setup repair (``3_6_place_repair_timing`` in
@@ -496,3 +499,133 @@ that do not touch the band, so the band is near its capacity whenever the
 buses keep to the upper layers. Its cause was not settled: the shared SRAM
 ties along the walk caches' pin edges, which face this band, and the walker's
 own logic were not taken apart from the buses.
+
+Release 1.1, working build of commit 6d8ba6c
+--------------------------------------------
+
+The layouts of commit 6d8ba6c on the original kit, built with six threads in
+the working checkout, were counted by ``make smmu-cells``. They are working
+figures: release 1.1 is not declared, the kit-update ECO does not pass on this
+top (record Kit-update ECO on the signed-off layouts, section Recovered
+layouts of release 1.1), and the top's own checks failed the macro clock
+advance and the clock-pin slew on it, which the next commit addresses. Three
+changes followed the working build above, each at a cause found in its
+reports:
+
+* The SRAM straps on Metal5 are 1 um wide instead of 2 um, at the same 20 um
+  pitch. The translated buses cross the macros on Metal5, and the walk
+  caches' edges had more nets than tracks. The top's global route ends at 273
+  tracks of overflow against 603, and its detailed route closes in 36
+  iterations against 70.
+* The partitions' registers are kept 0.05 ns ahead of the top's. Each
+  master-side port brings its partition 240 inputs and takes 90 outputs, and
+  whichever side the alignment leaves short of hold is padded bit by bit. The
+  alignment's 0.13 ns steps had left all four partitions 0.04 to 0.08 ns late
+  in a run with the narrow straps, which padded the partition inputs with
+  1,643 hold cells. The partitions now stand 0.077 to 0.093 ns early and take
+  no delay buffer.
+* The repair on extracted wires keeps 0.08 ns of hold instead of 0.1 ns.
+  Sign-off read hold about 0.01 ns below the repair's own figure, so the
+  margin stays above release 1.0's +0.060 ns. On the working build's layout
+  the first round took 181 hold buffers instead of 365.
+
+.. list-table:: Routed cells, release 1.0 and commit 6d8ba6c
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0
+     - Commit 6d8ba6c
+   * - ``smmu_tu``
+     - 22,843 (506,976 um2)
+     - 22,385 (505,407 um2)
+   * - ``smmu``
+     - 29,046 (433,228 um2)
+     - 24,265 (394,666 um2)
+   * - design (four partitions and the top)
+     - 120,418
+     - 113,805
+
+The design routes 5.5% fewer cells than release 1.0, against the target of
+5% (114,397). Each rebuild of the top places its logic anew, so these counts
+hold for this commit's layout only.
+
+.. list-table:: Classes that moved, routed
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Release 1.0
+     - Commit 6d8ba6c
+     - Cause and change
+   * - ``smmu_tu``
+     - tie cells
+     - 714
+     - 657
+     - reset-pin ties shared up to the fanout limit of 8 within 100 um
+   * - ``smmu_tu``
+     - hold cells
+     - 528
+     - 286
+     - lookup fanout built as planned trees before repair
+   * - ``smmu``
+     - tie cells
+     - 2,632
+     - 830
+     - SRAM pins share ties within 100 um
+   * - ``smmu``
+     - translated buses to the east ports (repair)
+     - 2,405
+     - 2,165
+     - the buses take Metal4 and Metal5 before the timed placement
+   * - ``smmu``
+     - scan enable (repair)
+     - 836
+     - 257
+     - leaf buffers built after global placement and kept through it
+   * - ``smmu``
+     - hold cells
+     - 2,094
+     - 1,573
+     - partitions kept early, port reference chosen on global routes, 0.08 ns
+       on extracted wires
+   * - ``smmu``
+     - antenna diodes
+     - 3,579
+     - 1,452
+     - no second diode at partition inputs; gates on partition outputs get one
+       only where the partition's wire climbs to Metal4 or Metal5
+
+Of the top's 1,573 hold cells, 557 pad SRAM inputs, 321 input ports, 305
+scan data between registers, 213 partition inputs and 166 output ports. The
+alignment moves the padding between the two sides of the master-side ports:
+
+.. list-table:: Hold cells on the master-side paths, routed top
+   :header-rows: 1
+
+   * - Build
+     - Partitions against the top's registers, slow corner
+     - Partition inputs
+     - Output ports
+   * - working build (commit ff67318)
+     - 0.025 ns late to 0.062 ns early
+     - 473
+     - 769
+   * - narrow straps alone
+     - 0.043 to 0.077 ns late
+     - 1,643
+     - 36
+   * - commit 6d8ba6c
+     - 0.077 to 0.093 ns early
+     - 213
+     - 166
+
+On the working build's routed layout, before its repair on extracted wires,
+444 of the 468 endpoints under the 0.1 ns margin at the fast corner were
+partition inputs from these ports, with hold slack from +0.024 ns. Clocking
+a partition earlier adds hold slack to every path from these input ports into
+it and takes as much from every path out of it to the output ports, so the
+side that the alignment leaves short is padded bit by bit. The output ports
+are the smaller side, and the budgets stay as specified.
+
+Per bit, the translated buses carry 2,165 repeaters on their 1,256 nets (1.7
+a bit) against 2,405 in release 1.0 (1.9 a bit), port buffers apart.

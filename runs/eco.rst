@@ -439,3 +439,63 @@ These were not run or not checked:
 - the antenna rule across the partition's edge in the merged GDS with the
   stricter deck, since the diode step for new gates on partition outputs
   found none
+
+Recovered layouts of release 1.1
+--------------------------------
+
+The kit update has not yet been applied to the recovered tops. The partition's
+ECO passes on them (0 banned instances, cell area 528,310 um2 against 530,868
+in release 1.0, hold +0.062 ns in the ECO's own timing). At the top the
+stand-ins stage stops: it replaces about 10,000 banned cells (6,102
+``sg13g2_buf_1``, 2,391 ``sg13g2_inv_1``, 1,834 ``sg13g2_a22oi_1`` and about
+200 delay cells on the working build of commit ff67318), every one of which
+has other pins than its stand-in, so about 19,300 nets are routed again, and
+the router cannot close the route along the walk caches' edges. Its own
+diagnosis names the wires over ``u_walk_cache_l1``::
+
+    Violations left: 2942 Short on Metal5, 196 Short on Metal2, 170 Short on Metal4, ...
+      250 at ( 2857.24 532.88 ) - ( 3098.55 535.18 ): more nets than tracks
+      205 at ( 2836.49 469.88 ) - ( 3088.59 479.92 ): more nets than tracks
+    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (25707 to 8515 in 9 passes).
+    Cure: fewer wires over blocks (most over u_walk_cache_l1.u_macro) ...
+
+The walker's band between the two walk caches (y = 470 to 533 um) takes the
+pins of both caches, whose pin edges face it, the walker's logic and the
+translated bus of ``u_tu0``, which crosses the macro column at the height of
+its partition pins.
+
+.. list-table:: Stand-ins stage of the top, router violations
+   :header-rows: 1
+
+   * - Layout
+     - Route of the stand-ins
+     - Violations left
+   * - working build of commit ff67318 (2 um SRAM straps)
+     - incremental route, then a second call after the antenna repair
+     - 3,677, then 1,069
+   * - the same layout
+     - incremental route, then four more calls with seeds 1 to 4
+     - 3,220, 3,049, 2,942, 2,878
+   * - the same layout
+     - every signal net routed again from a whole global route
+     - 3,892 at the fifth iteration, stopped
+   * - 1 um SRAM straps alone
+     - incremental route, then four calls with new seeds
+     - 175 after each call
+   * - commit 6d8ba6c (1 um straps, partitions kept early)
+     - incremental route, then up to 900 s of new starts
+     - 1,826, then 786
+   * - the same layout
+     - then every signal net routed again, with up to 900 s of new starts
+     - 2,883, then 1,295
+
+New seeds change nothing once the router has stopped, and a whole route of
+the stand-ins' layout does no better than the incremental one. Narrower
+straps helped on one layout and not on the next, because each rebuild of the
+top places the band's logic anew. The stage now goes on with new starts and
+then a whole route before it gives up (``eco/session.tcl``), which is kept,
+but it does not close this route.
+
+Not tried yet: taking the translated bus of ``u_tu0`` round the walk caches
+instead of over them, moving the walker's logic out of the band, and keeping
+the band's placement density lower.

@@ -326,13 +326,73 @@ Open items
   in the cycles in which the macro is not enabled. By the Liberty energies
   that costs 0.31 to 0.35 pJ a cycle for each macro, an estimated 0.35 mW in
   all on the workload run. The RTL has not been changed for it.
-* The layout of either level was not rebuilt, and with it timing, the power
-  check, the gate-level simulations, the four-state reset check and the
-  equivalence of a final netlist were not run. The power change above is an
-  estimate.
+* The layouts were rebuilt later (section Working build of release 1.1), but
+  the gate-level simulations, the four-state reset check and the equivalence
+  of a final netlist of the rebuilt layouts have not been run.
 * In the four-state simulation the data words are unknown until their way is
   first filled, so a retry or fault fill can carry an unknown ``fill_ppn`` and
   ``fill_perm`` (93 fills in the workload run, none of them translations). The
   units read those fields only in translations, and every run passes, but no
   gate-level run with traffic has checked it.
 * Top mutant 1 survives, as above.
+
+Working build of release 1.1
+----------------------------
+
+The power check ran with ``signoff run --only`` (groups slack, power,
+placement, routing, size, exceptions and constrained) on the layouts of
+commit 6d8ba6c on the original kit, built with six threads. The partition is
+the one of commit f9a1aa7, which later commits leave unchanged.
+
+.. list-table:: ``smmu_tu``, power on the workload run, mW
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Working build
+   * - clock tree
+     - 2.330
+     - 2.426
+   * - registers and clock gates
+     - 6.428
+     - 6.482
+   * - other logic
+     - 2.913
+     - 2.872
+   * - total, with leakage
+     - 11.678
+     - 11.786
+
+The partition takes 0.108 mW more than at release 1.0, against the target of
+no more. Its clock tree has 1,056 buffers against 1,000, because the planned
+fanout trees of the lookup and the shared reset ties moved the registers
+before the tree was built; the other logic takes 0.04 mW less. No change has
+been tried for it yet.
+
+At the top the power check counts each partition with the power of the
+partition's own whole run, which it needs to have passed. That run had not
+been made, so this check counted the partitions as zero and gave the top's
+own logic and the SRAMs alone:
+
+.. list-table:: ``smmu``, power on the workload run, mW
+   :header-rows: 1
+
+   * - Group
+     - Release 1.0
+     - Working build
+   * - SRAMs
+     - 16.237
+     - 11.454
+   * - the top's own logic
+     - 6.131
+     - 6.002
+   * - four partitions
+     - 46.711
+     - 47.144, four times the partition's run, not from the top's check
+   * - total
+     - 69.079
+     - about 64.60
+
+The SRAMs take 4.78 mW less, as the enable counts above predicted (11.31 mW
+estimated). The top's total is an estimate until the power check reads it
+with the partition's whole run.

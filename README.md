@@ -28,30 +28,47 @@ targets table below still gives release 1.0's figures.
 ## Release 1.1, in progress
 
 Release 1.1 recovers cells and power at release 1.0's outline, pins and
-macros. It is not declared yet. The working build of commit ff67318 on the
-original kit, before the kit-update ECO, gives these figures; the slack and
-electrical checks of the sign-off command passed on both levels, and no whole
-sign-off run, ECO or release run of this state has been made.
+macros. It is not declared. The working build of commit 6d8ba6c on the
+original kit gives these figures; slack, power, placement, routing and the
+constraint checks of the sign-off command ran on both levels
+(`signoff run --only`), and no whole sign-off run, ECO or release run of this
+state has passed.
 
-| Figure | Release 1.0 | Working build | Target of release 1.1 |
+| Figure | Release 1.0 | Commit 6d8ba6c | Target of release 1.1 |
 |---|---|---|---|
-| routed cells, design | 120,418 | 114,625 | at most 114,397, open |
+| routed cells, design | 120,418 | 113,805 | at most 114,397, met on this build |
 | routed cells, partition | 22,843 (506,976 um2) | 22,385 (505,407 um2) | lower area, met |
-| routed cells, top | 29,046 (433,228 um2) | 25,085 (402,488 um2) | lower area, met |
-| setup, partition / top | +0.353 / +1.031 ns | +0.264 / +0.401 ns | 0 or better |
-| hold, partition / top | +0.044 / +0.060 ns | +0.069 / +0.092 ns | not below release 1.0 |
+| routed cells, top | 29,046 (433,228 um2) | 24,265 (394,666 um2) | lower area, met |
+| setup, partition / top | +0.353 / +1.031 ns | +0.264 / +0.445 ns | 0 or better |
+| hold, partition / top | +0.044 / +0.060 ns | +0.069 / +0.074 ns | not below release 1.0 |
+| power on the workload run, partition | 11.678 mW | 11.786 mW | not above release 1.0, missed |
+| power on the workload run, top | 69.079 mW | about 64.60 mW, estimated | below release 1.0 |
 
-The changes, their causes and the classes that moved are in the
-[cells by class](runs/cells.rst), section Release 1.1 recovery.
+The top's power check counts the partitions only with the partition's whole
+run, which had not been made, so the top's figure adds four times the
+partition's 11.786 mW to the 17.456 mW that the check gave for the top's own
+logic and SRAMs. The SRAMs take 11.454 mW against 16.237 mW. The changes,
+their causes and the classes that moved are in the
+[cells by class](runs/cells.rst) and the [power record](runs/power.rst).
 
-The kit-update ECO fails on this top: its stand-in stage leaves 1,069
-router violations in the walker's band between the two walk caches, where
-the translated bus of `u_tu0` crosses on Metal5, so `make eco` and
-`make signoff` fail at this commit. The partition's ECO passes. Seven other
-attempts and their results are listed in the same record. Still open for the
-release: the ECO of the top, 228 routed cells over the target, power on the
-workload run, flat timing, the stricter antenna check and the kit's antenna
-deck on both merged tops, and the release run.
+Open for the release:
+
+- The kit-update ECO does not route on the recovered tops. Its stand-ins
+  reroute about 19,000 nets, and the router leaves 800 to 3,700 violations
+  along the walk caches' edges, where the band between the two caches carries
+  both caches' pins, the walker's logic and the translated bus of `u_tu0`.
+  The top's own detailed route closes there only just, and failed outright on
+  some rebuilds. The runs and what is left to try are in the
+  [ECO record](runs/eco.rst), section Recovered layouts of release 1.1.
+- On commit 6d8ba6c's layout the macros took the clock 0.787 ns ahead of the
+  top's registers against the plan's 0.9 ns, and one branch of the memory
+  clock tree reached 0.321 ns against the 0.25 ns limit. Commit 875a43a starts
+  the register tree later when the memory tree cannot be early enough, and
+  moves the split buffer that caused the slow branch.
+- The partition takes 0.108 mW more than at release 1.0, in its clock tree
+  (1,056 buffers against 1,000).
+- The sign-off record holds release 1.0's figures. It is renewed by whole
+  runs with `--record`, the partition's first, once the layouts close.
 
 ## Targets and results
 
