@@ -86,3 +86,8 @@ PNR_CTS_ARGS = -max_skew $(CTS_MAX_SKEW)
 # cells go only where the margin is missed.
 export PNR_HOLD_ARGS = -hold_missed_only
 export PNR_NET_LAYERS_TCL := $(abspath $(TOOLS_DIR)/net_layers.tcl)
+
+# The router ends a route by itself once its violations fall too slowly. Given
+# a time limit in seconds after this option, it goes on with new starts while
+# they gain, and a route that closes before the limit ends as it would without.
+export PNR_ROUTE_TIME_OPTION = -droute_time_limit
