@@ -120,7 +120,8 @@ $(ECO_DIGESTS)/smmu_tu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_
 $(ECO_DIGESTS)/smmu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_report.tcl,smmu)
 ECO_STEP_DIGESTS = $(foreach level,smmu_tu smmu,$(foreach step,standins repair report,$(ECO_DIGESTS)/$(level)_$(step).sha256))
 $(ECO_STEP_DIGESTS): DIGEST_SETTINGS = $(ECO_MODES) $(ECO_ROUNDS) $(ECO_ANTENNA_MARGIN) $(ECO_TU_SETUP_MARGIN) \
-	$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPORT_CORNERS) $(ECO_DIODE_REACH) $(ECO_ROUTE_TIME_LIMIT)
+	$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPORT_CORNERS) $(ECO_DIODE_REACH) $(ECO_ROUTE_TIME_LIMIT) \
+	$(PNR_ROUTE_TIME_OPTION)
 ECO_FINAL_LIBS = CELL_SLOW_LIB=$(ECO_LIB_slow) CELL_FAST_LIB=$(ECO_LIB_fast) CELL_TYP_LIB=$(ECO_LIB_typ) \
 	RCX_RULES=$(ECO_RCX_RULES) LAYER_PARASITICS_FILE=$(ECO_RC_SCRIPT)
 

@@ -276,7 +276,7 @@ proc detailed_route_changes {} {
 # clock nets keep their wires.
 proc route_longer {} {
     set report [file join $::out route_drc.rpt]
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -droute_time_limit $::env(ECO_ROUTE_TIME_LIMIT)
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 $::env(PNR_ROUTE_TIME_OPTION) $::env(ECO_ROUTE_TIME_LIMIT)
     return [route_report_markers $report]
 }
 

@@ -37,7 +37,8 @@ SMMU_ROUTER = $(SMMU_DIGESTS)/router.sha256
 $(SMMU_ROUTER): DIGEST_FILES = $(TECH_LEF) $(CELL_LEF) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) \
 	$(SRAM_LEFS) $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) \
 	$(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-$(SMMU_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE) $(PNR_HOLD_ARGS) $(SMMU_SETTINGS)
+$(SMMU_ROUTER): DIGEST_SETTINGS = $(PNR_VERSION) $(FLOW_VERSION) $(KIT_DONT_USE) $(PNR_HOLD_ARGS) \
+	$(PNR_ROUTE_TIME_OPTION) $(SMMU_SETTINGS)
 
 .PHONY: smmu-floorplan smmu-place smmu-outline smmu-report smmu-def smmu-pictures smmu-check smmu-clean \
 	smmu-cts smmu-global-route smmu-route smmu-final smmu-route-report smmu-routed-picture
@@ -153,7 +154,7 @@ $(SMMU_DIGESTS)/routed_eco.sha256: DIGEST_FILES = $(SMMU_FLOW)/routed_eco.tcl $(
 	$(PROJECT_ROOT)/flow/common/cut_resistance.tcl $(PROJECT_ROOT)/flow/common/partition_diodes.tcl $(PROJECT_ROOT)/constraints/smmu_func.sdc \
 	$(PROJECT_ROOT)/constraints/smmu_shift.sdc
 
-$(SMMU_DIGESTS)/routed_eco.sha256: DIGEST_SETTINGS = $(ECO_ROUTE_TIME_LIMIT)
+$(SMMU_DIGESTS)/routed_eco.sha256: DIGEST_SETTINGS = $(ECO_ROUTE_TIME_LIMIT) $(PNR_ROUTE_TIME_OPTION)
 
 $(SMMU_ROUTED)/6_1_fill.odb: $(SMMU_ROUTED)/5_route.odb $(SMMU_DIGESTS)/routed_eco.sha256 $(SMMU_ROUTER)
 	cp $(SMMU_ROUTED)/5_route.sdc $(SMMU_ROUTED)/6_1_fill.sdc
