@@ -161,11 +161,10 @@ export SMMU_DIODE_REACH = 10
 export SMMU_PARTITION_OUTPUTS ?= $(PROJECT_ROOT)/build/smmu/partition_outputs.tsv
 export PRE_DETAIL_ROUTE_TCL = $(SMMU_FLOW)/pre_detail_route.tcl
 # The band between the walk caches is the top's tightest area, where the
-# router has ended its antenna rounds with three violations left. Each call
-# goes on with new starts for up to SMMU_ROUTE_TIME_LIMIT seconds.
-export SMMU_ROUTE_TIME_LIMIT = 1200
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5 \
-	$(PNR_ROUTE_TIME_OPTION) $(SMMU_ROUTE_TIME_LIMIT)
+# router has ended its antenna rounds with a few shorts left. The nets that
+# they name are routed again, up to SMMU_ROUTE_CALLS times.
+export POST_DETAIL_ROUTE_TCL = $(SMMU_FLOW)/post_detail_route.tcl
+export SMMU_ROUTE_CALLS = 3
 # Decap cells break rule M1.b of the kit's deck, so rows get plain fill only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export SMMU_TU_GDS ?= $(PROJECT_ROOT)/build/smmu_tu/final/smmu_tu.gds

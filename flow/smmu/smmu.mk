@@ -142,7 +142,8 @@ $(SMMU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_global_rout
 $(SMMU_ROUTED)/5_1_grt.odb: $(SMMU_ROUTED)/4_cts.odb $(SMMU_PARTITION_OUTPUTS) $(SMMU_DIGESTS)/global_route.sha256 $(SMMU_ROUTER)
 	$(SMMU_ROUTE_ORFS) do-5_1_grt
 
-$(SMMU_DIGESTS)/detail_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_detail_route.tcl $(SMMU_FLOW)/route_layers.tcl
+$(SMMU_DIGESTS)/detail_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_detail_route.tcl $(SMMU_FLOW)/post_detail_route.tcl \
+	$(SMMU_FLOW)/route_layers.tcl
 
 $(SMMU_ROUTED)/5_route.odb: $(SMMU_ROUTED)/5_1_grt.odb $(SMMU_DIGESTS)/detail_route.sha256 $(SMMU_ROUTER)
 	$(SMMU_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
