@@ -346,3 +346,71 @@ Each rebuild of the top from its placement took about 70 s on eight threads.
 The sign-off figures of the last column are from ``--only
 slack,electrical,clocks``, and the whole runs of both levels on this layout
 are recorded in the sign-off records.
+
+The walk caches' band in the recovery towards release 1.1
+---------------------------------------------------------
+
+The band between ``u_walk_cache_l1`` and ``u_walk_cache_l2`` (y = 470 to 533
+um) is the top's tightest area since the translated buses take Metal4 and
+Metal5 (commit ff67318). Both caches' pin edges face it, and the bus of
+``u_tu0`` crosses it at the height of its partition pins. Each rebuild of the
+top places its logic anew, and the detailed route of the top closed on some
+rebuilds and not on others. Each row below is one build with six threads, in
+the working checkout or a worktree of the named commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Global route overflow (tracks)
+     - Detailed route
+   * - commit ff67318, 2 um SRAM straps
+     - 603
+     - closed over the antenna rounds (70 iterations)
+   * - 1 um SRAM straps alone
+     - 312
+     - closed (41 iterations)
+   * - commit 6d8ba6c, partitions kept early
+     - 273
+     - closed (36 iterations)
+   * - ff67318 with the partitions kept early, 2 um straps
+     - 488
+     - 1,398 violations left, extraction stopped
+   * - commit 875a43a, register tree delayed
+     - 288
+     - 3 violations left after the antenna rounds, extraction stopped
+   * - commit 890bd82, split buffer round the macro column
+     - 309
+     - 1,096 violations left; with 1,200 s of new starts a call, 853, then
+       1,065 after an antenna round, and the run was stopped
+   * - commit 79e6ff8, 875a43a with 1,200 s of new starts a call
+     - 288
+     - the same three violations left; the time limit did not extend the
+       route, which ended as too slow to gain
+
+A soft placement blockage over the band, tried on the layout of the last row,
+left global placement exactly as it was (the same wire length to the tenth
+of a micron), and was not kept. The congestion report of the band lists the
+walk caches' data and address nets (``u_walker.wc1_wdata``,
+``u_walker.wc1_addr``) with repair buffers on the buses, at 25 to 28 tracks
+of capacity and 3 over in each gcell at its west end.
+
+The three violations of commits 875a43a and 79e6ff8 are Metal5 shorts at the
+north edge of ``u_walk_cache_l1``, all on one net::
+
+    violation type: Short
+        srcs: net:net10320 net:net18705
+        bbox = (2909.5300, 468.2000) - (2910.1450, 468.4000) on Layer Metal5
+
+Three further calls of the router on that database, with seeds 1 to 3, left
+the same three. With the wires of the four nets that the report names
+cleared and routed again incrementally, one call closed the route with no
+violation. ``flow/smmu/post_detail_route.tcl`` now does this after the
+flow's antenna rounds, up to three times (``SMMU_ROUTE_CALLS``). It reads the
+router's report and stops on a missing or unreadable one.
+
+The split buffer round the macro column (commit 890bd82) is taken back,
+because its layout did not route. The branch that it was for still crosses
+``u_walk_cache_l1`` and ``u_stream_cache`` from the band to the leaf south of
+them, and reached 0.321 ns at the slow corner on commit 6d8ba6c's layout
+against the 0.25 ns clock-path limit.

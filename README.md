@@ -57,14 +57,17 @@ Open for the release:
   reroute about 19,000 nets, and the router leaves 800 to 3,700 violations
   along the walk caches' edges, where the band between the two caches carries
   both caches' pins, the walker's logic and the translated bus of `u_tu0`.
-  The top's own detailed route closes there only just, and failed outright on
-  some rebuilds. The runs and what is left to try are in the
-  [ECO record](runs/eco.rst), section Recovered layouts of release 1.1.
+  The runs and what is left to try are in the [ECO record](runs/eco.rst),
+  section Recovered layouts of release 1.1.
+- The top's own detailed route closes in that band only on some rebuilds.
+  Later commits route the nets of a few leftover shorts again after the
+  flow's antenna rounds, which closed the route of commit 79e6ff8; the builds
+  and their outcomes are in the [route record](runs/smmu/route.rst).
 - On commit 6d8ba6c's layout the macros took the clock 0.787 ns ahead of the
   top's registers against the plan's 0.9 ns, and one branch of the memory
-  clock tree reached 0.321 ns against the 0.25 ns limit. Commit 875a43a starts
-  the register tree later when the memory tree cannot be early enough, and
-  moves the split buffer that caused the slow branch.
+  clock tree, which crosses two macros, reached 0.321 ns against the 0.25 ns
+  limit. Commit 875a43a starts the register tree later when the memory tree
+  cannot be early enough; the slow branch is still open.
 - The partition takes 0.108 mW more than at release 1.0, in its clock tree
   (1,056 buffers against 1,000).
 - The sign-off record holds release 1.0's figures. It is renewed by whole
