@@ -414,3 +414,16 @@ because its layout did not route. The branch that it was for still crosses
 ``u_walk_cache_l1`` and ``u_stream_cache`` from the band to the leaf south of
 them, and reached 0.321 ns at the slow corner on commit 6d8ba6c's layout
 against the 0.25 ns clock-path limit.
+
+The layout of commit 840cd0b, built with six threads in a worktree, routed
+with this step (three violations on four nets, then none), passed the repair
+on extracted wires and the floorplan checks, and was held to the top's own
+targets (``make smmu-targets``)::
+
+    PASS  hold buffers, smmu                           3.17% of 395860 um2 (under 8%; 1578 hold* buffers and 0 delay cells, 12563 um2)
+    PASS  macro clock advance, func slow               0.944 ns ahead of the top's registers (plan 0.90 to 1.20 ns)
+    FAIL  clock-pin slew, func slow                    worst 0.312 ns at clkbuf_leaf_5_memory_clock/A (limit 0.250 ns, ...)
+    FAIL  clock-pin slew, func fast                    worst 0.259 ns at clkbuf_leaf_5_memory_clock/A (limit 0.250 ns, ...)
+
+Its top routes 24,198 cells (395,860 um2), so the design holds 113,738. The
+kit-update ECO and the sign-off runs were not made on it.
