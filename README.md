@@ -67,7 +67,8 @@ Open for the release:
   top's registers against the plan's 0.9 ns, and one branch of the memory
   clock tree, which crosses two macros, reached 0.321 ns against the 0.25 ns
   limit. Commit 875a43a starts the register tree later when the memory tree
-  cannot be early enough; the slow branch is still open.
+  cannot be early enough, and on the layout of commit 840cd0b the advance is
+  0.944 ns. The slow branch is still open there (0.312 ns).
 - The partition takes 0.108 mW more than at release 1.0, in its clock tree
   (1,056 buffers against 1,000).
 - The sign-off record holds release 1.0's figures. It is renewed by whole
