@@ -72,6 +72,9 @@ export POST_GLOBAL_PLACE_TCL = $(SMMU_FLOW)/post_global_place.tcl
 # the translated buses take the upper layers before the timed placement
 export PRE_GLOBAL_PLACE_TCL = $(SMMU_FLOW)/bus_layers.tcl
 export SMMU_BUS_LAYERS = Metal4-Metal5
+# repeaters of the buses within this reach of a macro's top or bottom edge count
+# as inside the macro column, and go to its sides (bus_repeaters.tcl)
+export SMMU_BUS_COLUMN_REACH = 100
 export SMMU_SCAN_LEAF_REACH = 150
 # Tied SRAM pins share tie cells along the pin edge up to the fanout limit,
 # within this reach. The kit sets no distance for constant nets.

@@ -369,6 +369,7 @@ puts [format "cts: hold cells %d (%d delay cells, %d on memory inputs), %.1f um2
     $hold_count $delay_count $memory_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
 
 source [file join $::env(SMMU_FLOW) port_buffers.tcl]
+source [file join $::env(SMMU_FLOW) bus_repeaters.tcl]
 
 # legal placement
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

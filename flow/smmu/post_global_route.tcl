@@ -62,6 +62,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 {*}$::env(PNR_HOLD_ARGS)
 source [file join $::env(SMMU_FLOW) port_buffers.tcl]
+source [file join $::env(SMMU_FLOW) bus_repeaters.tcl]
 
 # Diodes go in with a margin on the ratios, because each later round of repair
 # costs another pass of the detailed router.

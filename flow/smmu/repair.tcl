@@ -12,6 +12,7 @@ estimate_parasitics -placement
 # bans, and which the scan chain check does not trace through.
 set_dont_use $::env(SMMU_DELAY_CELLS)
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+source [file join $::env(SMMU_FLOW) bus_repeaters.tcl]
 detailed_placement
 check_placement
 

@@ -74,7 +74,8 @@ $(SMMU_WORK)/place.stamp: $(SMMU_WORK)/floorplan.stamp $(SMMU_DIGESTS)/place.sha
 smmu-floorplan: $(SMMU_WORK)/floorplan.stamp
 	$(SMMU_ORFS) floorplan
 
-$(SMMU_DIGESTS)/repair.sha256: DIGEST_FILES = $(SMMU_FLOW)/repair.tcl
+$(SMMU_DIGESTS)/repair.sha256: DIGEST_FILES = $(SMMU_FLOW)/repair.tcl $(SMMU_FLOW)/bus_repeaters.tcl \
+	$(SMMU_FLOW)/bus_layers.tcl $(PNR_NET_LAYERS_TCL)
 
 $(SMMU_RESULTS)/$(SMMU_CHECK_STAGE).odb: $(SMMU_WORK)/place.stamp $(SMMU_DIGESTS)/repair.sha256 $(SMMU_ROUTER)
 	$(SMMU_ORFS) floorplan
@@ -125,7 +126,8 @@ $(SMMU_ROUTED)/3_place.odb: $(SMMU_RESULTS)/$(SMMU_CHECK_STAGE).odb
 	cp $< $@
 
 $(SMMU_DIGESTS)/cts.sha256: DIGEST_FILES = $(SMMU_FLOW)/config.mk $(SMMU_FLOW)/cts.tcl \
-	$(SMMU_FLOW)/port_buffers.tcl $(SMMU_SDC) $(SDC_HELPER)
+	$(SMMU_FLOW)/port_buffers.tcl $(SMMU_FLOW)/bus_repeaters.tcl $(SMMU_FLOW)/bus_layers.tcl $(PNR_NET_LAYERS_TCL) \
+	$(SMMU_SDC) $(SDC_HELPER)
 
 $(SMMU_ROUTED)/4_cts.odb: $(SMMU_ROUTED)/3_place.odb $(SMMU_DIGESTS)/cts.sha256 $(SMMU_ROUTER)
 	$(SMMU_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(SMMU_FLOW)/cts.tcl) RUN_LOG_NAME_STEM=4_1_cts
@@ -136,7 +138,7 @@ $(SMMU_PARTITION_OUTPUTS): $(SMMU_TU_GDS:.gds=.def) $(PROJECT_ROOT)/flow/common/
 	python3 -B $(PROJECT_ROOT)/flow/common/partition_outputs.py --def $< --lef $(TECH_LEF) --out $@
 
 $(SMMU_DIGESTS)/global_route.sha256: DIGEST_FILES = $(SMMU_FLOW)/pre_global_route.tcl $(SMMU_FLOW)/bus_layers.tcl $(PNR_NET_LAYERS_TCL) \
-	$(SMMU_FLOW)/post_global_route.tcl $(SMMU_FLOW)/route_layers.tcl $(SMMU_FLOW)/port_buffers.tcl \
+	$(SMMU_FLOW)/post_global_route.tcl $(SMMU_FLOW)/route_layers.tcl $(SMMU_FLOW)/port_buffers.tcl $(SMMU_FLOW)/bus_repeaters.tcl \
 	$(PROJECT_ROOT)/flow/common/partition_diodes.tcl
 
 $(SMMU_ROUTED)/5_1_grt.odb: $(SMMU_ROUTED)/4_cts.odb $(SMMU_PARTITION_OUTPUTS) $(SMMU_DIGESTS)/global_route.sha256 $(SMMU_ROUTER)
