@@ -94,40 +94,100 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A branch's midpoint can fall inside a macro's halo, from where legalization
-# once moved the buffer 126 um to the far side of a walk cache, and the branch
-# ended at 0.32 ns. The buffer takes the nearest free point instead.
-set blocked {}
+# A split buffer goes where the longer of its two wires is shortest. Clock
+# wires cannot cross a macro north to south, because Metal4 is inside the
+# macros and Metal5 runs east to west, so a wire that meets a macro goes round
+# its nearer end. The buffer may stand only on a row, outside every halo.
+# A branch from north of walk_cache_l1 to south of stream_cache once got its
+# buffer at the midpoint, between the two macros where there is no row, and
+# legalization moved it 126 um north; the branch then reached 0.32 ns.
+set macro_boxes {}
+set keep_out {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set halo [expr {round($::env(SMMU_MACRO_HALO) * $dbu)}]
-    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        set margin [expr {round($::env(SMMU_MACRO_HALO) * $dbu)}]
+        set halo_box [list $margin $margin $margin $margin]
+    } else {
+        set halo_box [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+    }
+    lassign $halo_box left bottom right top
+    lappend keep_out [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+        [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
 }
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc inside {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc free_point {x y} {
-    set core [$::block getCoreArea]
     set step [expr {[$::block getDbUnitsPerMicron] * 2}]
-    for {set distance 0} {$distance <= 100 * $step} {incr distance $step} {
+    for {set distance 0} {$distance <= 200 * $step} {incr distance $step} {
         foreach {dx dy} [list 0 [expr {-$distance}] 0 $distance [expr {-$distance}] 0 $distance 0] {
             set px [expr {$x + $dx}]
             set py [expr {$y + $dy}]
-            if {$px < [$core xMin] || $px > [$core xMax] || $py < [$core yMin] || $py > [$core yMax]} continue
-            set inside 0
-            foreach box $::blocked {
-                lassign $box x0 y0 x1 y1
-                if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
-                    set inside 1
-                    break
-                }
-            }
-            if {!$inside} {
+            if {[inside $px $py $::row_boxes] && ![inside $px $py $::keep_out]} {
                 return [list $px $py]
             }
         }
     }
     return [list $x $y]
 }
+
+# length of an upright wire at x from y0 to y1, with the way round each macro
+# that it meets
+proc upright_length {x y0 y1} {
+    set length [expr {abs($y1 - $y0)}]
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+            set length [expr {$length + 2 * min($x - $bx0, $bx1 - $x)}]
+        }
+    }
+    return $length
+}
+
+# the shorter of the two L-shaped wires between two points
+proc wire_length {ax ay bx by} {
+    set across [expr {abs($bx - $ax)}]
+    return [expr {$across + min([upright_length $bx $ay $by], [upright_length $ax $ay $by])}]
+}
+
+proc split_point {x0 y0 x1 y1} {
+    set candidates [list [free_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+    set middle [expr {($y0 + $y1) / 2}]
+    foreach box $::macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {max($y0, $y1) > $by0 && min($y0, $y1) < $by1 && max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1} {
+            lappend candidates [free_point $bx0 $middle] [free_point $bx1 $middle]
+        }
+    }
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate x y
+        set longer [expr {max([wire_length $x0 $y0 $x $y], [wire_length $x $y $x1 $y1])}]
+        if {$best eq "" || $longer < $best_length} {
+            set best $candidate
+            set best_length $longer
+        }
+    }
+    return $best
+}
+
 set memory_tree_nets {}
 foreach net [$block getNets] {
     if {[string match *memory_clock [$net getName]]} {
@@ -155,7 +215,7 @@ foreach net_name $memory_tree_nets {
         if {$slew <= $::env(SMMU_MEMORY_SLEW)} continue
         lassign [pin_centre $driver] x0 y0
         lassign [pin_centre $load] x1 y1
-        lassign [free_point [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+        lassign [split_point $x0 $y0 $x1 $y1] x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         insert_buffer -buffer_cell $::env(SMMU_MEMORY_SPLIT_BUFFER) -load_pins [list $load_name] \
             -location $location -buffer_name memory_clock_split -net_name memory_clock_split
