@@ -75,11 +75,11 @@ export TU_SCAN_GATE_BUFFERS = sg13g2_buf_4
 # and the skew bound keeps the tree from spending skew on data paths.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 600
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_MAX_SKEW = 0.15
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-	-buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_16 $(PNR_CTS_ARGS)
+	-buf_list {$(CTS_BUF_LIST)} -root_buf sg13g2_buf_8 $(PNR_CTS_ARGS)
 
 # Port budgets count from the mean clock arrival, so timing is repaired only
 # once the tree is built and the constraints are read again.
