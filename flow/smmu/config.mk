@@ -109,6 +109,11 @@ export SMMU_MEMORY_ROOT_BUFFER = sg13g2_buf_16
 # routes at about 0.23 ns.
 export SMMU_MEMORY_SLEW = 0.12
 export SMMU_MEMORY_SPLIT_BUFFER = sg13g2_buf_8
+# The branches between the register tree's buffers run inside the register
+# field, where the estimate is closer: the branch estimated at 0.203 ns routed
+# at 0.261 ns. A bound of 0.12 ns split 133 branches and made the tree 0.8 ns
+# longer; 0.18 ns takes the few that route near the limit.
+export SMMU_BRANCH_SLEW = 0.18
 export SMMU_MACRO_ADVANCE = 1.05
 export SMMU_MACRO_TRIM_BUFFER = sg13g2_buf_4
 export SMMU_MACRO_TRIM_STEP = 0.13

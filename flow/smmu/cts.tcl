@@ -228,6 +228,49 @@ foreach net_name $memory_tree_nets {
 puts [format "cts: memory tree's worst branch slew %.3f ns estimated at the slow corner, %d branches split" \
     $worst_branch $splits]
 
+# Branches of the register tree between its buffers get the same split. The
+# top gives the builder no distance between buffers, and on the layout of
+# commit 4092f47 the root buffer of one gated clock drove three buffers up to
+# 670 um away, the farthest of which took 0.261 ns at the slow corner after
+# routing. The leaves, which drive registers at the builder's own slew aim,
+# are left to it.
+set branch_loads {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match *memory_clock $name]} continue
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend branch_loads $input
+    }
+}
+set branch_splits 0
+set worst_register_branch 0.0
+foreach load $branch_loads {
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+    set slew [pin_slew $load_name]
+    set worst_register_branch [expr {max($worst_register_branch, $slew)}]
+    if {$slew <= $::env(SMMU_BRANCH_SLEW)} continue
+    lassign [pin_centre $driver] x0 y0
+    lassign [pin_centre $load] x1 y1
+    lassign [split_point $x0 $y0 $x1 $y1] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(SMMU_MEMORY_SPLIT_BUFFER) -load_pins [list $load_name] \
+        -location $location -buffer_name clock_split -net_name clock_split
+    estimate_parasitics -placement
+    puts [format "cts: register branch to %s split at (%.1f, %.1f), slew %.3f ns, then %.3f ns" \
+        $load_name {*}$location $slew [pin_slew $load_name]]
+    incr branch_splits
+}
+puts [format "cts: register tree's worst branch slew %.3f ns estimated at the slow corner, %d branches split" \
+    $worst_register_branch $branch_splits]
+
 # sinks by kind
 set registers {}
 set partition_pins {}
