@@ -50,7 +50,7 @@ GROUP_TAGS = {"repair": "repair", "hold": "hold", "antenna": "diodes", "clock": 
 
 # instance names that the flow's steps give
 NAMED = [
-    ("clock", "tree buffers", re.compile(r"^(clkbuf_|clkload|cts_)")),
+    ("clock", "tree buffers", re.compile(r"^(clkbuf_|clkload|cts_|clock_split\d|register_clock_delay\d)")),
     ("clock", "memory tree and its delays", re.compile(r"^memory_clock_(root|delay|split)")),
     ("clock", "partition clock delays", re.compile(r"^u_tu\d+_clock_delay")),
     ("clock", "clock roots", re.compile(r"^p?clk_root")),
