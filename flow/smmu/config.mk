@@ -39,6 +39,8 @@ export DONT_USE_CELLS = $(KIT_DONT_USE)
 export SMMU_UTILIZATION = 0.52
 export SMMU_ASPECT = 1.5
 export SMMU_CELL_GROWTH = 1.27
+# core width and height frozen with the RTL (design specification, section Sizes)
+export SMMU_FROZEN_CORE = 3121.44 2041.20
 export SMMU_CORE_MARGIN = 17.5
 export SMMU_CHANNEL = 60
 export SMMU_WEST_STRIP = 30

@@ -107,6 +107,21 @@ set width_by_rows [expr {$::env(SMMU_WEST_STRIP) + $partition_width + $::env(SMM
                          + $field_width + $::env(SMMU_EAST_STRIP)}]
 set core_width [expr {max($width_by_area, $width_by_rows)}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+
+# The outline is frozen with the RTL of commit 5d2cc96. Later RTL moves the
+# derived width (10,196 cells instead of 10,153 widened it by two sites), so
+# the frozen width stands, and the derived one is only reported.
+puts "outline: core width derived      [format %.2f $core_width] um"
+if {[info exists ::env(SMMU_FROZEN_CORE)]} {
+    lassign $::env(SMMU_FROZEN_CORE) frozen_width frozen_height
+    if {abs($frozen_height - $core_height) > 0.005} {
+        error "outline: the column needs a core [format %.2f $core_height] um tall, the frozen one is $frozen_height um"
+    }
+    if {$frozen_width < $width_by_rows} {
+        error "outline: the frozen core is $frozen_width um wide, the field's rows need [format %.2f $width_by_rows] um"
+    }
+    set core_width $frozen_width
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set field_left [expr {$core_width - $::env(SMMU_WEST_STRIP) - $partition_width - $::env(SMMU_CORRIDOR) - $::env(SMMU_EAST_STRIP)}]
