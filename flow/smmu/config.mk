@@ -159,9 +159,11 @@ export SMMU_ECO_CAP_MARGIN = 20
 # Hold is repaired again on extracted wires in both modes, because the repair
 # on global routes times the functional mode alone, and shift-mode paths from
 # input ports into the partitions came out at +0.050 ns at sign-off. Sign-off
-# read hold about 0.01 ns below the repair's own figure, so 0.08 ns keeps it
-# above release 1.0's +0.060 ns; 0.1 ns took twice the buffers.
-export SMMU_ECO_HOLD_MARGIN = 0.08
+# read hold about 0.01 ns below the repair's own figure and flat timing about
+# 0.018 ns below it (+0.081, +0.071 and +0.063 ns on commit 7fe8b6d's layout),
+# so 0.09 ns keeps both above release 1.0's +0.060 and +0.064 ns; 0.1 ns took
+# twice the buffers of 0.08 ns.
+export SMMU_ECO_HOLD_MARGIN = 0.09
 # the data and clock-path slew limits of the constraints, for the repair's margin
 export SMMU_DATA_SLEW_LIMIT = 1.0
 export SMMU_CLOCK_SLEW_LIMIT = 0.25
