@@ -9,7 +9,7 @@ units share a TLB, a table walker and a fault queue. The block is built in IHP
 SG13G2 for a core clock of 115 MHz. The top level ``smmu`` contains four placed
 copies of the hardened partition ``smmu_tu`` (instances ``u_tu0`` to
 ``u_tu3``) and 11 SRAM macros. Synthesized, the four partitions and the top's
-own logic hold about 74,000 cells, and about 101,400 once placed with scan and
+own logic hold about 74,000 cells, and about 100,000 once placed with scan and
 repair.
 
 The ports, link messages, in-memory tables, registers, ordering and latencies
@@ -46,35 +46,56 @@ through the APB register file, which runs on ``pclk``.
 
    * - Item
      - Planned
-     - Synthesized
-     - Placed
-     - Routed
+     - Synthesized, 1.0
+     - Placed, 1.0
+     - Routed, 1.0
+     - Synthesized, 1.1
+     - Placed, 1.1
+     - Routed, 1.1
    * - cells in one partition
      - 16,000 of logic, 20,700 placed
      - 15,949
      - 20,678
      - 22,843
+     - 15,949
+     - 19,986
+     - 22,386
    * - cells in the top's own logic
      - 14,000 of logic, 22,000 placed
      - 10,153
      - 21,989
      - 29,046
+     - 10,196
+     - 19,774
+     - 24,000
    * - unique cells
      - 30,000 of logic, 42,700 placed
      - 26,102
      - 42,667
      - 51,889
+     - 26,145
+     - 39,760
+     - 46,386
    * - cells of four partitions and the top
      - 104,700 as placed
      - 73,949
      - 104,701
      - 120,418
+     - 73,992
+     - 99,718
+     - 113,544
    * - micro-TLB entries (``UTLB_ENTRIES``)
      - 16, accepted range 12 to 22
      - 17
      - 17
      - 17
+     - 17
+     - 17
+     - 17
    * - pending-buffer entries per unit
+     - 16
+     - 16
+     - 16
      - 16
      - 16
      - 16
@@ -84,7 +105,13 @@ through the APB register file, which runs on ``pclk``.
      - 2,048
      - 2,048
      - 2,048
+     - 2,048
+     - 2,048
+     - 2,048
    * - walks in flight
+     - 4
+     - 4
+     - 4
      - 4
      - 4
      - 4
@@ -95,236 +122,325 @@ partitions of 16,000 cells and 14,000 at the top. It left out the cells that
 implementation adds to the logic. Placement adds the scan-enable trees, tie
 cells, port buffers and repair buffers, and routing adds the clock trees, hold
 cells and antenna diodes. These make the placed partition 29% larger than its
-logic and the routed one 43%. The top's own logic came out at 10,153 cells,
-below its estimate, but its ports, tied memory pins, memory buses and
-partition crossings more than double it as placed. The planned figures above
-are those of the placed design, and the routed design holds 120,418 cells.
+logic and the routed one 43% in release 1.0, and 25% and 40% in release 1.1.
+The top's own logic came out at 10,153 cells (10,196 in release 1.1), below
+its estimate, but its ports, tied memory pins, memory buses and partition
+crossings about double it as placed. The planned figures above are those of
+the placed design. Release 1.0's routed design holds 120,418 cells. Release
+1.1's figures are those of the layouts of commit 0f3da08, built with six
+threads on the original kit, whose routed design holds 113,544 cells. That is
+5.7% fewer than release 1.0, within release 1.1's target of 114,397 (5%
+fewer).
 ``UTLB_ENTRIES`` was swept over its accepted range on one RTL. Each entry
 costs about 200 cells, and 17 entries bring the partition nearest 16,000
 cells, so 17 is the parameter's default.
 
 Every instance of both levels falls in one class of the table below, by the
-name that its step of the flow gives it or by its master. The placed columns
-are the layouts after setup repair and the routed columns the final layouts,
-built from commit 9938a7d on the original kit (the top's routed column from
-commit e00eb51, whose memory clock tree differs). Repair buffers are grouped by the
-signal that their net carries, traced through buffers and inverters, and hold
-cells by the endpoints that they pad. Fill cells, macros and partitions stand
-apart from the totals. The cell-class script prints the table from both
+name that its step of the flow gives it or by its master. Release 1.0's
+columns are the final layouts built from commit 9938a7d on the original kit,
+the top's from commit e00eb51, whose memory clock tree differs. Release 1.1's
+columns are the layouts of commit 0f3da08, built with six threads on the
+original kit, after setup repair (placed) and at the end of the flow (routed).
+A class that one release lacks shows 0 there. Repair buffers are grouped by
+the signal that their net carries, traced through buffers and inverters, and
+hold cells by the endpoints that they pad. Fill cells, macros and partitions
+stand apart from the totals. The cell-class script prints the table from both
 levels' layouts (``make smmu-cells``).
 
 .. list-table:: Cells by class
    :header-rows: 1
 
    * - Class
-     - ``smmu_tu`` placed
-     - ``smmu_tu`` routed
-     - ``smmu`` placed
-     - ``smmu`` routed
+     - ``smmu_tu`` routed, 1.0
+     - ``smmu_tu`` placed, 1.1
+     - ``smmu_tu`` routed, 1.1
+     - ``smmu`` routed, 1.0
+     - ``smmu`` placed, 1.1
+     - ``smmu`` routed, 1.1
    * - synthesized registers and clock gates
      - 5,318
      - 5,318
+     - 5,318
+     - 3,345
      - 3,345
      - 3,345
    * - synthesized gates
-     - 9,654
      - 9,109
-     - 5,895
+     - 9,075
+     - 8,442
      - 5,804
+     - 5,901
+     - 5,835
    * - gates rebuilt by timing repair
-     - 784
      - 1,155
-     - 92
+     - 1,188
+     - 1,560
      - 182
+     - 88
+     - 142
    * - scan-enable tree
-     - 579
      - 571
+     - 762
+     - 776
      - 0
-     - 0
+     - 495
+     - 495
    * - tie cells
      - 714
      - 714
+     - 653
      - 2,632
-     - 2,632
+     - 839
+     - 839
    * - port buffers
-     - 663
      - 638
-     - 2,341
+     - 650
+     - 635
      - 2,330
+     - 2,530
+     - 2,529
    * - setup and electrical repair
-     - 2,966
      - 3,339
-     - 7,636
+     - 2,279
+     - 3,110
      - 8,249
+     - 6,536
+     - 7,074
    * - scan enable (repair)
-     - 417
      - 419
-     - 665
+     - 0
+     - 0
      - 836
+     - 122
+     - 240
    * - resets (repair)
-     - 43
      - 60
-     - 55
+     - 28
+     - 74
      - 65
+     - 52
+     - 58
    * - test mode (repair)
      - 0
      - 0
      - 0
      - 5
+     - 0
+     - 16
    * - master buses to the partitions (repair)
      - 0
      - 0
      - 0
      - 20
+     - 0
+     - 0
    * - translated buses to the east ports (repair)
      - 0
      - 0
-     - 2,342
+     - 0
      - 2,405
+     - 1,986
+     - 2,101
    * - interconnect AXI ports (repair)
-     - 303
      - 347
+     - 280
+     - 357
+     - 0
      - 0
      - 0
    * - miss and fill link (repair)
-     - 45
      - 49
-     - 1,020
+     - 43
+     - 42
      - 1,108
+     - 1,019
+     - 1,100
    * - memory buses (repair)
      - 0
      - 0
-     - 1,165
+     - 0
      - 1,347
+     - 1,090
+     - 1,155
    * - walk, APB and interrupt ports (repair)
      - 0
      - 0
-     - 182
-     - 178
-   * - scan chains (repair)
-     - 21
-     - 27
-     - 177
-     - 175
-   * - clock-gate enables (repair)
      - 0
+     - 178
+     - 150
+     - 150
+   * - scan chains (repair)
+     - 27
+     - 14
+     - 34
+     - 175
+     - 193
+     - 193
+   * - clock-gate enables (repair)
      - 12
      - 0
+     - 8
      - 24
+     - 1
+     - 23
    * - other logic (repair)
-     - 2,137
      - 2,425
-     - 2,030
+     - 1,914
+     - 2,595
      - 2,086
+     - 1,923
+     - 2,038
    * - clock tree
-     - 0
      - 1,043
      - 0
+     - 1,014
      - 831
-   * - tree buffers (clock)
      - 0
+     - 818
+   * - tree buffers (clock)
      - 1,043
      - 0
+     - 1,014
      - 821
+     - 0
+     - 812
    * - memory tree and its delays (clock)
      - 0
      - 0
      - 0
      - 5
+     - 0
+     - 6
    * - partition clock delays (clock)
      - 0
      - 0
      - 0
      - 5
+     - 0
+     - 0
    * - hold cells
-     - 0
      - 528
-     - 48
-     - 2,094
-   * - scan data between registers (hold)
      - 0
+     - 450
+     - 2,094
+     - 40
+     - 1,385
+   * - scan data between registers (hold)
      - 232
      - 0
+     - 32
      - 367
+     - 0
+     - 160
    * - scan ports and registers (hold)
      - 0
      - 0
      - 0
      - 10
+     - 0
+     - 0
    * - memory inputs (hold)
      - 0
      - 0
-     - 48
+     - 0
      - 109
+     - 40
+     - 282
    * - partition inputs (hold)
      - 0
      - 0
      - 0
      - 266
-   * - output ports (hold)
      - 0
+     - 545
+   * - output ports (hold)
      - 97
      - 0
-     - 861
-   * - input ports (hold)
      - 0
+     - 861
+     - 0
+     - 126
+   * - input ports (hold)
      - 96
      - 0
+     - 387
      - 297
-   * - register data (hold)
      - 0
+     - 225
+   * - register data (hold)
      - 103
      - 0
+     - 31
      - 184
-   * - antenna diodes
      - 0
+     - 47
+   * - antenna diodes
      - 428
      - 0
+     - 428
      - 3,579
+     - 0
+     - 1,538
    * - router repair (diodes)
      - 0
      - 0
      - 0
      - 262
+     - 0
+     - 395
    * - partition pins (diodes)
      - 0
      - 0
      - 0
      - 3,317
+     - 0
+     - 1,143
    * - partition inputs (diodes)
+     - 428
      - 0
      - 428
      - 0
      - 0
-   * - total
-     - 20,678
-     - 22,843
-     - 21,989
-     - 29,046
-   * - cell area of the total (um2)
-     - 478,281
-     - 506,976
-     - 370,787
-     - 433,228
-   * - fill and decap, apart
      - 0
+   * - total
+     - 22,843
+     - 19,986
+     - 22,386
+     - 29,046
+     - 19,774
+     - 24,000
+   * - cell area of the total (um2)
+     - 506,976
+     - 473,529
+     - 499,069
+     - 433,228
+     - 353,013
+     - 391,018
+   * - fill and decap, apart
      - 33,530
      - 0
+     - 34,695
      - 95,827
+     - 0
+     - 97,437
    * - SRAM macros, apart
      - 0
      - 0
+     - 0
+     - 11
      - 11
      - 11
    * - partitions, apart
      - 0
      - 0
+     - 0
+     - 4
      - 4
      - 4
 
 The partition's logic keeps its size through placement, since timing repair
-rebuilds about 1,150 gates in place of as many. The largest additions have
-these causes:
+rebuilds gates in place of as many (about 1,150 in release 1.0 and 1,560 in
+release 1.1). Release 1.0's largest additions have these causes:
 
 - Setup and slew repair: the lookup key registers fan out to the comparators
   of every micro-TLB entry and to the pending entries' registers, and select
@@ -355,6 +471,16 @@ these causes:
 Against the layouts before the slew limits (20,585 and 18,890 cells placed),
 the partition grew by 93 cells and the top by 3,099, most of them
 repeaters on the translated buses (541 to 2,342 placed).
+
+Release 1.1 routes 6,874 fewer cells than release 1.0, most of them at the
+top. There the SRAM pins share tie cells (2,632 tie cells to 839), a gate on a
+partition output gets a diode only where the partition's wire climbs to
+Metal4 or Metal5 (3,317 partition-pin diodes to 1,143), and hold cells fall
+from 2,094 to 1,385. The partition routes 457 fewer cells. Its scan enable,
+whose tree repair now keeps, takes 214 fewer, and the hold cells, the logic
+with its repair, the tie cells and the clock tree each take 29 to 78 fewer.
+The run record Cells by class, section Release 1.1, gives every class
+that moved and its cause.
 
 Translation unit
 ----------------
@@ -1134,7 +1260,11 @@ Sizes
 The outline scripts derive both outlines from the synthesized netlists when
 the floorplan starts. The figures below are those of the frozen RTL (commit
 5d2cc96), with 17 micro-TLB entries, as the floorplan of the sign-off build
-printed them. They fix the outline from RTL freeze on.
+printed them. They fix the outline from RTL freeze on: the top's floorplan
+keeps the frozen core of 3,121.44 x 2,041.20 um (``SMMU_FROZEN_CORE``) and
+only reports the width that its derivation gives. With release 1.1's RTL,
+whose top synthesizes to 10,196 cells, the derivation gives 3,122.40 um, two
+sites more, at the same 52.0% utilization.
 
 The partition's core holds its synthesized cells, each flop at the size of its
 scan twin, grown by the factor 1.075 that placement showed, at 58%. Its height

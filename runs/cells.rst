@@ -1,8 +1,9 @@
 Cells by class
 ==============
 
-The counts of the recovery towards release 1.1 are in the last two
-sections. The sections before them record how release 1.0's counts came about.
+The counts of the recovery towards release 1.1 are in the last three
+sections, the last of them release 1.1's own. The sections before them record
+how release 1.0's counts came about.
 
 The placed and routed layouts of both levels, from commit 60a22f6 on the
 original kit, were counted by class with ``flow/check/cell_classes.py``. The
@@ -629,3 +630,179 @@ are the smaller side, and the budgets stay as specified.
 
 Per bit, the translated buses carry 2,165 repeaters on their 1,256 nets (1.7
 a bit) against 2,405 in release 1.0 (1.9 a bit), port buffers apart.
+
+Release 1.1
+-----------
+
+The layouts of release 1.1, built from commit 0f3da08 with six threads on the
+original kit, were counted by ``make smmu-cells``. The script counts the
+register tree's split buffers among the tree buffers since commit 5e135d2.
+Every instance falls in a class at both levels and stages::
+
+    PASS  cell classes, smmu_tu                        placed: 0 unclassified of 19986 instances
+    PASS  cell classes, smmu_tu                        routed: 0 unclassified of 22386 instances
+    PASS  cell classes, smmu                           placed: 0 unclassified of 19774 instances
+    PASS  cell classes, smmu                           routed: 0 unclassified of 24000 instances
+
+Five changes after the working build of commit 6d8ba6c bear on the layouts:
+
+* Commit 708e063 moves the translated buses' repeaters out of the macro
+  column to its sides after each repair (record Top clock tree and routing,
+  section What filled the band, and the fix).
+* Commit cd18ef0 roots the partition's gated clock subtrees on
+  ``sg13g2_buf_8`` instead of ``sg13g2_buf_16`` and lets the tree use
+  ``sg13g2_buf_2``. The partition's clock tree has 1,014 buffers against
+  1,056 in the working build.
+* Commit 98773e9 puts split buffers on the long branches of the top's
+  register tree, seven on this layout.
+* Commit 7fe8b6d keeps the top's core at the frozen 3,121.44 x 2,041.20 um.
+  The RTL of release 1.1 widens the derived core by two sites (0.96 um), and
+  the die of commit 98773e9, 3,156.96 um wide, failed the die-area goal of
+  sign-off. The partition is the same in both.
+* Commit 0f3da08 raises the hold margin of the top's repair on extracted
+  wires from 0.08 ns to 0.09 ns. At 0.08 ns, flat timing read +0.063 ns of
+  hold at the fast corner on the layout of commit 7fe8b6d, below release
+  1.0's +0.064 ns. The partition, the top's placement and clock tree, and its
+  route up to that repair are those of commit 7fe8b6d. The top routes 9 more
+  cells than on commit 7fe8b6d, with 18 more hold cells (1,367 to 1,385) and
+  10 fewer in setup and electrical repair.
+
+.. list-table:: Routed cells, release 1.0 and release 1.1
+   :header-rows: 1
+
+   * - Level
+     - Release 1.0
+     - Release 1.1
+   * - ``smmu_tu``
+     - 22,843 (506,976 um2)
+     - 22,386 (499,069 um2)
+   * - ``smmu``
+     - 29,046 (433,228 um2)
+     - 24,000 (391,018 um2)
+   * - design (four partitions and the top)
+     - 120,418 (2,461,132 um2)
+     - 113,544 (2,387,294 um2)
+
+The design routes 6,874 fewer cells than release 1.0 (5.7%), 853 under the
+target of 114,397. Placed, it holds 99,718 cells against 104,701. Each
+rebuild of the top places its logic anew, so these counts hold for this
+commit's layout only.
+
+.. list-table:: Classes that moved, routed
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Release 1.0
+     - Release 1.1
+     - Cause and change
+   * - ``smmu_tu``
+     - synthesized gates
+     - 9,109
+     - 8,442
+     - synthesis's buffers on the nets over the fanout limit give way to
+       lookup fanout trees planned before repair
+   * - ``smmu_tu``
+     - scan-enable tree and its repair
+     - 990 (571 and 419)
+     - 776 (776 and 0)
+     - the stitch's tree grouped again on the placement and kept through
+       repair
+   * - ``smmu_tu``
+     - tie cells
+     - 714
+     - 653
+     - reset-pin ties shared up to the fanout limit of 8 within 100 um
+   * - ``smmu_tu``
+     - clock tree
+     - 1,043
+     - 1,014
+     - subtrees rooted on ``sg13g2_buf_8``, with ``sg13g2_buf_2`` allowed
+   * - ``smmu_tu``
+     - hold cells
+     - 528
+     - 450
+     - lookup fanout built as planned trees (286 on the working build), then
+       164 more with the new clock tree, not traced
+   * - ``smmu``
+     - tie cells
+     - 2,632
+     - 839
+     - SRAM pins share ties within 100 um
+   * - ``smmu``
+     - scan-enable tree and its repair
+     - 836 (0 and 836)
+     - 735 (495 and 240)
+     - leaf buffers built after global placement and kept through it
+   * - ``smmu``
+     - translated buses to the east ports (repair)
+     - 2,405
+     - 2,101
+     - the buses take Metal4 and Metal5 before the timed placement, and
+       their repeaters leave the macro column after each repair
+   * - ``smmu``
+     - clock tree
+     - 831
+     - 818
+     - seven split buffers on the register tree and no partition clock
+       delay, the rest not traced
+   * - ``smmu``
+     - hold cells
+     - 2,094
+     - 1,385
+     - port reference chosen on global routes, 0.09 ns on extracted wires,
+       padding on the partition inputs instead of the output ports
+   * - ``smmu``
+     - antenna diodes
+     - 3,579
+     - 1,538
+     - no second diode at partition inputs; gates on partition outputs get one
+       only where the partition's wire climbs to Metal4 or Metal5
+
+Of the classes not in the table, the largest moves are the partition's gates
+rebuilt by timing repair (1,155 to 1,560) and its repair on other logic
+(2,425 to 2,595), and at the top the port buffers (2,330 to 2,529) and the
+memory buses' repair (1,347 to 1,155). None of these was traced to a cause.
+
+Per bit, the translated buses carry 2,101 repeaters on their 1,256 nets (1.7
+a bit) against 2,405 in release 1.0 (1.9 a bit), port buffers apart.
+
+Of the top's 1,385 hold cells, 545 pad partition inputs, 282 memory inputs,
+225 input ports, 160 scan data between registers, 126 output ports and 47
+register data. In release 1.0, 861 of 2,094 padded output ports and 266
+partition inputs. The check ``partition registers against the top's`` gives
+each partition's mean register clock arrival minus the top's at the slow
+corner, so a positive figure is a partition clocked later than the top's
+registers:
+
+.. list-table:: Hold cells on the master-side paths, routed top
+   :header-rows: 1
+
+   * - Layout
+     - ``u_tu0``, ``u_tu1``, ``u_tu2``, ``u_tu3`` against the top (ns)
+     - Partition inputs
+     - Output ports
+   * - commit 6d8ba6c
+     - -0.093 to -0.077
+     - 213
+     - 166
+   * - commit 98773e9
+     - -0.044, +0.066, -0.058, -0.018
+     - 67
+     - 794
+   * - commit 0f3da08 (release 1.1)
+     - +0.031, -0.094, +0.044, +0.033
+     - 545
+     - 126
+
+On the release layout three partitions stand late, which leaves the paths
+from the master-side input ports into them short of hold, and the partition
+inputs take the padding. This agrees with the section before. On the layout
+of commit 98773e9, which is not the release, three partitions stood early and
+the output ports took it instead.
+
+The partition's 450 hold cells pad 387 input ports, 32 scan data between
+registers and 31 register data. The clock tree of commit cd18ef0 is the
+partition's only change since the working build, whose 286 hold cells were
+not counted by endpoint, so which endpoints took the 164 more was not
+compared.

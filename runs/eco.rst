@@ -443,10 +443,40 @@ These were not run or not checked:
 Recovered layouts of release 1.1
 --------------------------------
 
-The kit update has not yet been applied to the recovered tops. The partition's
-ECO passes on them (0 banned instances, cell area 528,310 um2 against 530,868
-in release 1.0, hold +0.062 ns in the ECO's own timing). At the top the
-stand-ins stage stops: it replaces about 10,000 banned cells (6,102
+On the layouts of commit 0f3da08, built with six threads, ``make eco``
+passes at both levels, and its counts are:
+
+.. list-table:: Kit-update ECO on the layouts of commit 0f3da08
+   :header-rows: 1
+
+   * - Level
+     - Banned before
+     - Banned after
+     - Replaced
+     - Added, resized, moved
+     - Changed beyond the replacements
+   * - ``smmu_tu``
+     - 6,704
+     - 0
+     - 6,616
+     - 27, 89, 80
+     - 116 (0.52%)
+   * - ``smmu``
+     - 9,807
+     - 0
+     - 9,780
+     - 145, 37, 23
+     - 182 (0.76%)
+
+The stand-ins of the top, which reroute about 19,000 nets, route with no
+violation, and the repair stage's route too. The sign-off runs and own checks
+of this ECO are in the sign-off records.
+
+Before that commit the top's stand-ins did not route. The earlier attempts
+follow. On the working builds of the recovery the partition's ECO passed
+(0 banned instances, cell area 528,310 um2 against 530,868 in release 1.0,
+hold +0.062 ns in the ECO's own timing). At the top the stand-ins stage
+stopped: it replaces about 10,000 banned cells (6,102
 ``sg13g2_buf_1``, 2,391 ``sg13g2_inv_1``, 1,834 ``sg13g2_a22oi_1`` and about
 200 delay cells on the working build of commit ff67318), every one of which
 has other pins than its stand-in, so about 19,300 nets are routed again, and
@@ -496,6 +526,9 @@ top places the band's logic anew. The stage now goes on with new starts and
 then a whole route before it gives up (``eco/session.tcl``), which is kept,
 but it does not close this route.
 
-Not tried yet: taking the translated bus of ``u_tu0`` round the walk caches
-instead of over them, moving the walker's logic out of the band, and keeping
-the band's placement density lower.
+The cause lay in the original layout: the band held 324 repeaters of the
+translated buses, whose wires filled its Metal5 and much of its Metal3, so
+the band had no tracks left for the stand-ins' new pins. Commit 708e063 moves
+the buses' repeaters out of the macro column after each repair, and the band
+then carries its caches' nets and the buses' wires with room to spare (record
+Top clock tree and routing, section What filled the band, and the fix).

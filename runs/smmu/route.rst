@@ -427,3 +427,70 @@ targets (``make smmu-targets``)::
 
 Its top routes 24,198 cells (395,860 um2), so the design holds 113,738. The
 kit-update ECO and the sign-off runs were not made on it.
+
+What filled the band, and the fix
+---------------------------------
+
+The routed DEF of commit 840cd0b's top was cut across the band at x = 2,400,
+2,600, 2,800 and 3,000 um, counting the nets whose wires cross each cut
+between y = 470 and 533 um. Metal5 carried 121 to 146 of them at each cut and
+Metal3 32 to 125, and most of the Metal5 wires belonged to translated-bus nets
+that ran from a repeater in the band to a port buffer on the east edge. The
+band held 324 repeaters of the buses: 60 after the placement repair, the rest
+from the repair after the clock tree. Cells covered about 9% of the band's
+rows, so the band was short of tracks, not of sites. A repeater's ideal point
+on a bus lies over the macros, and legalization moved it into the nearest
+rows, which are the band's; its wires then ran along the band instead of
+over the macros.
+
+``flow/smmu/bus_repeaters.tcl`` (commit 708e063) moves each cell of a
+translated bus that stands inside the macro column, between the macros, to
+the nearer side of the column at its own height, after the placement repair,
+after the repair that follows the clock tree and after the repair on global
+routes. A bus cell is a buffer or an inverter of the chains that
+``bus_layers.tcl`` follows from the partitions' ``m_axi`` pins; port buffers
+stay at their ports. On the layout of commit 7fe8b6d, built with six threads,
+the three steps moved 703, 667 and 230 cells (170 mm, 157 mm and 2.1 mm in
+all). The band then holds 171 repeaters, nearly all of them on the walk
+caches' own read data, and the cuts read:
+
+.. list-table:: Nets crossing the walk caches' band, routed top
+   :header-rows: 1
+
+   * - Cut at x (um)
+     - Commit 840cd0b, Metal3 / Metal5
+     - Commit 7fe8b6d, Metal3 / Metal5
+   * - 2,400
+     - 125 / 139
+     - 111 / 131
+   * - 2,600
+     - 63 / 121
+     - 49 / 115
+   * - 2,800
+     - 32 / 134
+     - 21 / 109
+   * - 3,000
+     - 95 / 146
+     - 57 / 121
+
+The top's global route ends with 72 tracks of overflow against 315, and the
+detailed route closes in the flow's own passes, with nothing left for the
+step that routes the nets of leftover shorts again. The kit-update ECO's
+stand-ins, which had left 786 to 3,677 violations in the band, now route with
+none (record Kit-update ECO on the signed-off layouts, section Recovered
+layouts of release 1.1).
+
+The split buffer round the macro column came back with this change (commit
+f8c7733). On that commit's layout the memory branch that had read 0.312 ns is
+no longer over the limit, and the worst clock pin reads 0.232 ns at the slow
+corner. On the layout of commit cd18ef0, whose partition has a new clock tree,
+the worst clock pin lay on the top's register tree, where one gated clock's
+root buffer drove three buffers up to 670 um away and the farthest reached
+0.261 ns. Commit
+98773e9 splits the register tree's branches between buffers whose estimated
+slew is over 0.18 ns, as the memory tree's are. Eight branches were split on
+that commit's layout, where the top's worst clock pin read 0.223 ns at the
+slow corner, and seven on the layout of commit 7fe8b6d, where it reads
+0.188 ns. A bound of
+0.12 ns, the memory tree's, split 133 branches and made the register tree
+0.8 ns longer, so it was not kept.
