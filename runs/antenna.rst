@@ -211,3 +211,46 @@ the check passed again on both tops: original kit 0 markers (18.9 min, in
 
     PASS  strict antenna: .../build/smmu/final/smmu.gds, smmu: 0 markers in 0 rules (18.9 min, ...)
     PASS  strict antenna: .../build/eco/smmu/final/smmu.gds, smmu: 0 markers in 0 rules (20.6 min, ...)
+
+Release 1.1
+-----------
+
+Release 1.1 keeps one protection where a net needs it. The top no longer puts
+a diode beside each of the 1,712 partition inputs, because every partition
+input already has its own diode inside the partition, 428 in each copy. A
+gate that a partition output drives gets a diode only where the partition's
+wire for that output climbs to Metal4 or Metal5 between its driver and its
+pin (``flow/common/partition_diodes.tcl``, from the partition's wire table).
+Such a wire joins the driver's diffusion only through the upper layer, so
+while Metal3 is etched the top gate sees the partition's lower metal with no
+diode, which is the case that the markers of the section Cause showed. An
+output wired below Metal4 reaches its driver through the pin's own layer, and
+its gates need no diode for the partition's sake. Of release 1.0's 1,702
+diodes beside such gates, the ones on outputs wired below Metal4 were dropped.
+
+On the layouts of commit 0f3da08, built with six threads, the top holds 1,538
+diodes against 3,579 in release 1.0: 1,143 beside gates on partition outputs
+(982 before global routing, 124, 24 and 13 added in the rounds of repair on
+extracted wires) and 395 from the router's own repair. Both decks ran on the
+merged GDS of both tops, before and after the kit update:
+
+.. list-table:: Antenna markers, layouts of commit 0f3da08
+   :header-rows: 1
+
+   * - Merged top GDS
+     - Stricter deck (``make smmu-antenna-strict``)
+     - The kit's deck
+   * - original kit
+     - 0 markers, 31 rules run, 0 with markers (20.1 min)
+     - 0 markers, 31 rules run (22.3 min)
+   * - after the kit update
+     - 0 markers, 31 rules run, 0 with markers (19.4 min)
+     - 0 markers, 31 rules run (23.5 min)
+
+The kit's deck ran as installed, with two threads, beside the working
+checkout's other runs::
+
+    klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc \
+        -rd input=smmu.gds -rd topcell=smmu -rd report=orig.lyrdb -rd threads=2
+
+No diode was lost: neither deck finds a marker on either top.

@@ -221,6 +221,71 @@ Run times
      - 11 timing, 6 layout scripts
      - 48 to 50 s
 
+Release 1.1
+-----------
+
+The checks ran with ``make signoff`` on the layouts of commit 0f3da08 in the
+working checkout, before the release run, with the same results as the
+release run gave (record Sign-off build from a clean checkout, section
+Release 1.1)::
+
+    PASS  utilization, smmu_tu placed                  58.2% (plan 58% +- 3 points; ...)
+    PASS  hold buffers, smmu_tu                        0.68% of 499069 um2 (under 8%; 446 hold* buffers and 4 delay cells, 3406 um2)
+    PASS  clock-pin slew, func slow                    worst 0.184 ns at u_request_select.key_new$_DFF_PN0_/CLK (limit 0.250 ns, ...)
+    PASS  utilization, smmu placed                     52.2% (plan 52% +- 3 points; ...)
+    PASS  hold buffers, smmu                           2.67% of 391018 um2 (under 8%; 1367 hold* buffers and 18 delay cells, 10456 um2)
+    PASS  macro clock advance, func slow               0.997 ns ahead of the top's registers (plan 0.90 to 1.20 ns)
+    PASS  partition registers against the top's, func slow u_tu0 +0.030, u_tu1 -0.095, u_tu2 +0.043, u_tu3 +0.032 ns (within 0.174 ns)
+    PASS  clock-pin slew, func slow                    worst 0.189 ns at clkbuf_5_7_0_clk/A (limit 0.250 ns, ...)
+    PASS  flat setup, func slow                        WNS +0.715 ns, TNS 0.000 ns
+    PASS  flat hold, func fast                         worst +0.063 ns, TNS 0.000 ns
+
+After the kit update the flat timing reads setup +0.341 ns and hold +0.062 ns,
+the macros lead by 1.021 ns, the partitions' registers stand 0.088 ns early to
+0.056 ns late, the worst clock pin reads 0.201 ns, and hold buffers take 0.81%
+of the partition's cell area and 3.18% of the top's.
+
+Release 1.1 asks that flat hold stay at release 1.0's +0.064 ns or above on
+the original kit. It reads +0.063 ns, on a scan path inside the top from
+``u_lookup.s7_asid[13]`` to ``u_walker.wc1_wdata[32]``, whose capture register
+is clocked 0.25 ns after the launch register at the fast corner. Three
+attempts missed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - The repair's own hold, fast corner
+     - Sign-off hold
+     - Flat hold
+   * - hold repaired on extracted wires to 0.08 ns (commit 7fe8b6d)
+     - +0.081 ns
+     - +0.071 ns
+     - +0.063 ns
+   * - the same to 0.09 ns (commit 0f3da08, the release)
+     - +0.091 ns
+     - +0.072 ns
+     - +0.063 ns
+   * - 0.09 ns, with the repair extracting with the kit's cut resistances
+     - +0.091 ns
+     - not run
+     - +0.059 ns
+
+The repair does not see the path that flat timing reports. Its session
+extracts after the platform's RC script, which sets every via to 2 ohms, while
+flat timing and sign-off extract with the kit's cut resistances; read with
+the repair's own parasitics the path has +0.115 ns, and with the check's
++0.063 ns, because the clock nets' vias move the two registers' arrivals apart.
+The third attempt applied the kit's cut resistances in the repair's session
+(``eco/session.tcl``). The repair then mended that path, but flat timing found
+another at +0.059 ns: an output port of the fault writer, whose budget counts
+from a partition register's clock pin, which the repair times through the
+partition's timing view and flat timing through the partition's own tree.
+The third attempt is not in the release, since it moves the kit-update ECO
+too. What limits the target is that the repair times the top by the
+partitions' views, while flat timing sees the partitions' trees; a repair on
+flat timing was not built.
+
 Not checked
 -----------
 

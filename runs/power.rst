@@ -396,3 +396,102 @@ own logic and the SRAMs alone:
 The SRAMs take 4.78 mW less, as the enable counts above predicted (11.31 mW
 estimated). The top's total is an estimate until the power check reads it
 with the partition's whole run.
+
+Release 1.1
+-----------
+
+The figures below are from the whole sign-off runs that renewed the sign-off
+record for release 1.1: the partition's on the build of commit 98773e9, whose
+partition and its ECO later commits leave unchanged, and the top's on the
+layouts of commit 0f3da08. ``flow/check/power_groups.py`` read each run's
+instance table and report, and every check of the script passed on all four
+configurations.
+
+.. list-table:: Dynamic power (internal and switching), mW
+   :header-rows: 1
+
+   * - Group
+     - ``smmu_tu``
+     - ``smmu``
+     - ``smmu_tu-eco``
+     - ``smmu-eco``
+   * - clock tree
+     - 2.004
+     - 2.481
+     - 2.101
+     - 2.582
+   * - registers and clock gates
+     - 6.452
+     - 1.685
+     - 6.482
+     - 1.687
+   * - SRAMs
+     - -
+     - 11.451
+     - -
+     - 11.451
+   * - partitions
+     - -
+     - 45.399
+     - -
+     - 47.754
+   * - other logic
+     - 2.893
+     - 1.734
+     - 3.355
+     - 1.951
+   * - total
+     - 11.350
+     - 62.750
+     - 11.939
+     - 65.425
+
+.. list-table:: Leakage power, uW
+   :header-rows: 1
+
+   * - Group
+     - ``smmu_tu``
+     - ``smmu``
+     - ``smmu_tu-eco``
+     - ``smmu-eco``
+   * - clock tree
+     - 0.4
+     - 0.5
+     - 0.4
+     - 0.5
+   * - registers and clock gates
+     - 3.6
+     - 2.3
+     - 3.6
+     - 2.3
+   * - SRAMs
+     - -
+     - 3.0
+     - -
+     - 3.0
+   * - partitions
+     - -
+     - 24.7
+     - -
+     - 27.0
+   * - other logic
+     - 2.1
+     - 2.5
+     - 2.7
+     - 3.3
+   * - total
+     - 6.2
+     - 32.8
+     - 6.7
+     - 36.0
+
+The totals are 11.356, 62.783, 11.945 and 65.461 mW, as the reports give
+them, against 11.678, 69.079, 12.234 and 71.678 mW in release 1.0. The SRAMs
+take 11.45 mW against 16.23 mW, as the enable counts above predicted, since
+the clear no longer enables the macros whose contents nothing reads. The
+partition's clock tree takes 2.00 mW against 2.33 mW: the roots of its gated
+subtrees are ``sg13g2_buf_8`` instead of ``sg13g2_buf_16`` (83 of them were
+``sg13g2_buf_16`` before), and its leaves may use ``sg13g2_buf_2``, which took
+0.42 mW off the working build's tree (1,056 buffers, 2.43 mW). The partition's registers and other logic stay
+within 0.03 mW of release 1.0. The top's own clock tree, registers and logic
+take 5.90 mW against 6.13 mW.

@@ -59,6 +59,26 @@ Partition
      - 0
      - 0.811
      - 0.230
+   * - release 1.1, commit 0f3da08
+     - 18,703
+     - 2,065
+     - 82
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0.836
+     - 0.184
+   * - release 1.1 after the kit update
+     - 20,978
+     - 1,793
+     - 100
+     - 3
+     - 0
+     - 0
+     - 0
+     - 0.760
+     - 0.201
 
 Every one of the partition's 1,135 clock nets stays under 0.25 ns. Its worst
 clock pin is the input of a leaf buffer of a gated branch
@@ -124,10 +144,41 @@ Top
      - 0
      - 0
      - 0.230
+   * - release 1.1, commit 0f3da08
+     - 89,887
+     - 14,437
+     - 1,225
+     - 12
+     - 0
+     - 0
+     - 0
+     - 0.189
+   * - release 1.1 after the kit update
+     - 102,016
+     - 11,981
+     - 1,487
+     - 80
+     - 1
+     - 0
+     - 0
+     - 0.201
 
 Every one of the 5,438 clock nets of the flat top stays under 0.25 ns. The
 worst data net of the flat top is 0.818 ns on the original kit and 0.811 ns
 after the update, the latter inside a partition.
+
+On the layouts of release 1.1 every clock net of the flat top stays under
+0.25 ns, at 0.189 ns on the original kit and 0.201 ns after the update. The
+worst data net of the flat top is 0.836 ns on the original kit, inside a
+partition. After the update one net of the top, ``net16192`` from
+``rebuffer16197`` south of ``u_stream_cache`` to ``rebuffer16198`` at the
+west end of the walk caches' band, reads 1.016 ns on this extraction, above
+the 1.0 ns limit. Sign-off reads the same load at 0.989 ns and passes it. The
+ECO's repair extracts with the platform's 2-ohm vias instead of the kit's cut
+resistances, which this extraction uses (record Target checks and flat timing,
+section Release 1.1): its parasitics give the net 828 ohm of resistance, this
+extraction 1,512 ohm, both with 0.294 pF, so the repair did not see the net
+near the limit.
 
 The limit added about 3,100 repeaters to the top as placed, most of them on
 the translated buses, whose 1.2 mm to the east ports took about four
