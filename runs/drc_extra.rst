@@ -108,3 +108,38 @@ The partition's layout after the kit update is unchanged since the runs of
 commit e4b8c32, and each whole run of ``smmu_tu-eco`` runs the 862 rules on
 it. The run of ``smmu-drc`` read the partitions flat inside the top. No
 marker was found on either top.
+
+Release 1.1
+-----------
+
+The extra rules ran on the tops of commit 0f3da08, built with six threads in
+the working checkout, whose layouts the release's clean-checkout build
+reproduced with the same figures. Both runs used three threads beside the
+release build, and both found the partition's whole run passed and kept the
+partition as a black box, so they checked the top's own shapes::
+
+    signoff run -j 3 --only drc --out build/signoff/smmu-drc signoff/smmu-drc.toml
+    signoff run -j 3 --only drc --out build/signoff/smmu-eco-drc signoff/smmu-eco-drc.toml
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - GDS
+     - Rules
+     - Markers
+     - Run (s)
+   * - ``smmu-drc``
+     - top, original kit
+     - 862
+     - 0
+     - 1,604
+   * - ``smmu-eco-drc``
+     - top, after the kit update
+     - 862
+     - 0
+     - 1,660
+
+Each whole run of ``smmu_tu`` and ``smmu_tu-eco`` in the release build ran
+the 862 rules on the partition with no marker. The SRAMs stay the kit's black
+boxes, and density was not checked.

@@ -1,6 +1,94 @@
 Sign-off build from a clean checkout
 ====================================
 
+Release 1.1
+-----------
+
+``make signoff`` was run on a fresh clone of commit 87a5a75, the release
+commit, in the project's folder beside the locked limits, with an empty
+``build/`` folder, six threads and an empty home folder::
+
+    make THREADS=6 signoff SIGNOFF_FLAGS=--release
+    make THREADS=6 handoff-eco
+    make THREADS=6 handoff
+
+It synthesized both levels, took them to GDS, applied the kit update to them,
+ran the sign-off command under the release bars on the four configurations,
+then every own check on the original layouts and on the ECO's, and ended with
+``make signoff passed`` after 105 minutes. Both hand-off sets then built with
+their manifests (``make handoff-eco`` in 38 s and ``make handoff`` in 23 s),
+and each set's check against its manifest passed, the count of partitions and
+SRAMs in each merged GDS with it::
+
+    SIGNOFF PASS smmu_tu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS smmu_tu-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu-eco: 32 passed; not applicable: rebuilt, faults
+    SCAN SHIFT PASS smmu_tu: 4 chains of 1305 to 1307 flops, 2870 shift cycles
+    SCAN SHIFT PASS smmu: 21 chains of 91 to 1307 flops, 3308 shift cycles on clk and pclk in turn
+    RESET CHECK PASS smmu_tu: 14 control outputs known in each of 1000 cycles after a 100 ns reset
+    RESET CHECK PASS smmu: 48 control outputs known at each clk and pclk edge for 1000 clk cycles after a 100 ns reset
+    GATE SIM FAULTS PASS: all 11 faulty inputs rejected
+    PASS  strict antenna: .../build/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (17.9 min, ...)
+    PASS  strict antenna: .../build/eco/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (16.0 min, ...)
+    result PASS   (counts of both levels: 0 banned left, 0.52% and 0.76% changed)
+    eco checks passed
+    make signoff passed
+    smmu: smmu.gds undated, 4 smmu_tu, 4 RM_IHPSG13_1P_512x64_c2_bm_bist, 4 RM_IHPSG13_1P_512x32_c2_bm_bist, 3 RM_IHPSG13_1P_256x64_c2_bm_bist, no empty cell but the 8 of the kit's GDS
+
+Each check line above came out of the original layouts' checks and again out
+of the ECO's, except the antenna and count lines, and every bad-input case of
+the checks was caught. Under the release bars nothing may be open, and no row
+is pending. ``lock`` and ``record`` pass in each run. Every figure of the four
+reports equals that of the working checkout's runs of the same sources, which
+renewed the record (the partition's on the build of commit 98773e9, the
+top's on that of commit 0f3da08), so the layouts rebuilt the same with six
+threads.
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - ``smmu_tu``
+     - ``smmu``
+     - ``smmu_tu-eco``
+     - ``smmu-eco``
+   * - setup slack, slow corner (ns)
+     - +0.100
+     - +0.468
+     - +0.380
+     - +0.604
+   * - hold slack, worst corner (ns)
+     - +0.058
+     - +0.072
+     - +0.063
+     - +0.061
+   * - static IR drop, worst rail
+     - 0.06%
+     - 0.17%
+     - 0.08%
+     - 0.17%
+   * - routed cells
+     - 22,386
+     - 24,000
+     - 24,408
+     - 25,992
+   * - cell area (um2)
+     - 499,069
+     - 391,018
+     - 522,241
+     - 419,856
+   * - power, typical corner (mW)
+     - 11.356
+     - 62.783
+     - 11.945
+     - 65.461
+
+The flat-timing check passed in the same build with hold +0.063 ns on the
+original kit, which is above 0 but below release 1.0's +0.064 ns, a target of
+release 1.1 that stays open (record Target checks and flat timing, section
+Release 1.1).
+
 Release 1.0
 -----------
 

@@ -1,6 +1,115 @@
 Top sign-off
 ============
 
+Release 1.1
+-----------
+
+Release 1.1 (commit 87a5a75) signs off the top on the original kit with
+``signoff/smmu.toml`` and after the kit update with ``signoff/smmu-eco.toml``.
+Both runs were made by ``make signoff`` on a fresh clone with an empty build
+folder and six threads, under the release bars (``--release``), and took
+18 and 16 minutes (record Sign-off build from a clean checkout, section
+Release 1.1). The verdict on the original kit::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 16 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  placement    3 of 3 items passed, 266 s
+    PASS  grid         7 of 7 items passed, 300 s
+    PASS  antenna      1 of 1 items passed, 323 s
+    PASS  bench        16 of 16 items passed, 337 s
+    PASS  parasitics   3 of 3 items passed, 337 s
+    PASS  electrical   19 of 19 items passed, 339 s
+    PASS  crossings    7 of 7 items passed, 339 s
+    PASS  slack        45 of 45 items passed, 340 s
+    PASS  corners      12 of 12 items passed, 340 s
+    PASS  clocks       16 of 16 items passed, 563 s
+    PASS  exceptions   3 of 3 items passed, 567 s
+    PASS  constrained  19 of 19 items passed, 577 s
+    PASS  coverage     3 of 3 items passed, 602 s
+    PASS  sdc          23 of 23 items passed, 606 s
+    PASS  routing      6 of 6 items passed, 627 s
+    PASS  power        4 of 4 items passed, 652 s
+    PASS  rtl          6 of 6 items passed, 652 s
+    PASS  ir           2 of 2 items passed, 734 s
+    PASS  lvs          13 of 13 items passed, 839 s
+    PASS  macros       19 of 19 items passed, 844 s
+    PASS  gatesim      24 of 24 items passed, 848 s
+    PASS  drc          3 of 3 items passed, 922 s
+    PASS  mutants      2 of 2 items passed, 1090 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS smmu: 31 passed; not applicable: frozen, rebuilt, faults
+
+After the kit update the same checks pass, and ``frozen`` with them::
+
+    SIGNOFF PASS smmu-eco: 32 passed; not applicable: rebuilt, faults
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - Original kit
+     - After the kit update
+   * - setup slack, slow corner
+     - +0.468 ns
+     - +0.604 ns
+   * - hold slack, fast corner
+     - +0.072 ns
+     - +0.061 ns
+   * - clock latency (mean arrival, slow corner)
+     - 2.46 ns
+     - 2.44 ns
+   * - clock skew, and skew at port registers
+     - 0.32 and 0.13 ns
+     - 0.35 and 0.15 ns
+   * - utilization as the command counts it
+     - 78.3%
+     - 78.7%
+   * - routed cells
+     - 24,000
+     - 25,992
+   * - standard-cell area
+     - 391,018 um2
+     - 419,856 um2
+   * - power on the workload run
+     - 62.783 mW
+     - 65.461 mW
+   * - static IR drop, worst rail, against 2%
+     - 0.17% (1.98 mV)
+     - 0.17% (2.09 mV)
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - lines and branches covered
+     - 99.5%, 99.1%
+     - 99.5%, 99.1%
+   * - mutants caught, of all and in control
+     - 93.3%, 90%
+     - 93.3%, 90%
+
+The command times the top by the partition's Liberty views, not flat. Flat
+timing of both levels' netlists and parasitics is the project's own check
+``smmu-flat-timing``, which gave setup +0.715 / +0.341 ns and hold +0.063 /
++0.062 ns in the same build, the first below release 1.0's +0.064 ns (record
+Target checks and flat timing, section Release 1.1). The DRC run leaves out
+the kit's extra rules, as the release bars do above 10,000 cells, and these
+ran on the same layouts with no marker (record The kit's extra DRC rules,
+section Release 1.1). Four mutants survive, numbers 1, 11, 101 and 104, of
+the draw since the clear change, whose reasons are in the record of the
+mutant survivors. ``lock`` and ``record`` pass, so
+the locked limits compare and every figure equals the sign-off record, which
+the working checkout's whole runs renewed from the same sources.
+
+Release 1.0
+-----------
+
 Release 1.0 (commit 563542f) signs off the top on the original kit with
 ``signoff/smmu.toml`` and after the kit update with ``signoff/smmu-eco.toml``.
 Both runs were made by ``make signoff`` on a fresh clone with an empty build

@@ -1,6 +1,109 @@
 Partition sign-off
 ==================
 
+Release 1.1
+-----------
+
+Release 1.1 (commit 87a5a75) signs off the partition on the original kit with
+``signoff/smmu_tu.toml`` and after the kit update with ``signoff/smmu_tu-eco.toml``.
+Both runs were made by ``make signoff`` on a fresh clone with an empty build
+folder and six threads, under the release bars (``--release``), and took
+7 and 7 minutes (record Sign-off build from a clean checkout, section
+Release 1.1). The verdict on the original kit::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 4 s
+    N/A   macros       the layout holds no macro
+    PASS  placement    3 of 3 items passed, 12 s
+    PASS  structure    7 of 7 items passed, 16 s
+    PASS  equiv        5 of 5 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 60 s
+    PASS  bench        14 of 14 items passed, 88 s
+    PASS  parasitics   3 of 3 items passed, 100 s
+    PASS  crossings    2 of 2 items passed, 100 s
+    PASS  corners      12 of 12 items passed, 100 s
+    PASS  electrical   19 of 19 items passed, 101 s
+    PASS  slack        42 of 42 items passed, 103 s
+    PASS  coverage     3 of 3 items passed, 104 s
+    PASS  antenna      1 of 1 items passed, 107 s
+    PASS  rtl          5 of 5 items passed, 158 s
+    PASS  lvs          8 of 8 items passed, 234 s
+    PASS  exceptions   3 of 3 items passed, 262 s
+    PASS  constrained  19 of 19 items passed, 262 s
+    PASS  clocks       10 of 10 items passed, 262 s
+    PASS  sdc          22 of 22 items passed, 263 s
+    PASS  routing      6 of 6 items passed, 301 s
+    PASS  power        3 of 3 items passed, 316 s
+    PASS  gatesim      22 of 22 items passed, 316 s
+    PASS  ir           2 of 2 items passed, 343 s
+    PASS  mutants      2 of 2 items passed, 371 s
+    PASS  drc          3 of 3 items passed, 414 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS smmu_tu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+After the kit update the same checks pass, and ``frozen`` with them::
+
+    SIGNOFF PASS smmu_tu-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - Original kit
+     - After the kit update
+   * - setup slack, slow corner
+     - +0.100 ns
+     - +0.380 ns
+   * - hold slack, fast corner
+     - +0.058 ns
+     - +0.063 ns
+   * - clock latency (mean arrival, slow corner)
+     - 1.47 ns
+     - 1.46 ns
+   * - clock skew, and skew at port registers
+     - 0.22 and 0.12 ns
+     - 0.23 and 0.12 ns
+   * - utilization as the command counts it
+     - 61.3%
+     - 64.1%
+   * - routed cells
+     - 22,386
+     - 24,408
+   * - standard-cell area
+     - 499,069 um2
+     - 522,241 um2
+   * - power on the workload run
+     - 11.356 mW
+     - 11.945 mW
+   * - static IR drop, worst rail, against 1%
+     - 0.06% (0.77 mV)
+     - 0.08% (0.95 mV)
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - lines and branches covered
+     - 99.7%, 99.4%
+     - 99.7%, 99.4%
+   * - mutants caught, of all and in control
+     - 96.7%, 100%
+     - 96.7%, 100%
+
+``lock`` and ``record`` pass in both runs: the locked limits compare, and
+every recorded figure equals the sign-off record that the working checkout's
+whole runs renewed from the same sources. The partition's setup slack is
+smaller than in release 1.0 (+0.353 ns), because the gated subtrees of its new
+clock tree are rooted on ``sg13g2_buf_8``, which spreads the registers'
+arrivals wider (record Power, section Release 1.1).
+
+Release 1.0
+-----------
+
 Release 1.0 (commit 563542f) signs off the partition on the original kit with
 ``signoff/smmu_tu.toml`` and after the kit update with
 ``signoff/smmu_tu-eco.toml``. Both runs were made by ``make signoff`` on a
