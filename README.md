@@ -107,7 +107,7 @@ capacitance and libraries.
 | cells | release 1.1: at most 114,397 routed, 5% below release 1.0 | 15,949 and 10,196 synthesized, 99,718 placed, 113,544 routed | [cells by class](runs/cells.rst), design specification, section Sizes |
 | standard-cell area | below release 1.0 at each level | partition 499,069 / 522,241 um2, top 391,018 / 419,856 um2 | sign-off `size` |
 | power on the workload run | below release 1.0 at the top, not above it in the partition | partition 11.356 / 11.945 mW, top 62.783 / 65.461 mW | sign-off `power`, [power record](runs/power.rst) |
-| hold against release 1.0 | not below +0.044 / +0.060 ns partition, +0.060 / +0.049 ns top at sign-off, +0.064 / +0.033 ns flat | as in the rows above | sign-off `slack`, own check `smmu-flat-timing` |
+| hold against release 1.0 | not below +0.044 / +0.060 ns partition, +0.060 / +0.049 ns top at sign-off, +0.064 / +0.033 ns flat | met, but for flat hold on the original kit, +0.063 ns (open, section Release 1.1) | sign-off `slack`, own check `smmu-flat-timing` |
 | banned instances after the kit update | none | 0 at both levels (6,704 and 9,807 before) | own check `eco-counts` |
 | instances changed beyond the replacements | at most 5% at each level | 0.52% partition, 0.76% top | own check `eco-counts` |
 
