@@ -90,8 +90,8 @@ capacitance and libraries.
 | hold, every corner, 50 ps uncertainty | 0 or better | partition +0.058 / +0.063 ns, top +0.072 / +0.061 ns | sign-off `slack` |
 | port budgets (AXI 3.5, 4.3 and 3.9 ns, APB 8 ns) | as specified | as specified, no easier | sign-off `sdc` |
 | flat timing across the hierarchy | 0 or better | setup +0.715 / +0.341 ns, hold +0.063 / +0.062 ns | [flat timing](runs/checks.rst), own check `smmu-flat-timing` |
-| data slew | at most 1.0 ns | worst 0.881 / 0.989 ns at sign-off (the slew record reads 0.836 / 1.016 ns on the project's own extraction, see the weaknesses) ns, slow corner | sign-off `electrical`, [slew record](runs/slew.rst) |
-| clock-path slew | at most 0.25 ns at every pin of the trees | worst 0.189 / 0.201 ns ns, slow corner | own check `clock-pin slew`, [slew record](runs/slew.rst) |
+| data slew | at most 1.0 ns | worst 0.881 / 0.989 ns at sign-off (the slew record reads 0.836 / 1.016 ns on the project's own extraction, see the weaknesses), slow corner | sign-off `electrical`, [slew record](runs/slew.rst) |
+| clock-path slew | at most 0.25 ns at every pin of the trees | worst 0.189 / 0.201 ns, slow corner | own check `clock-pin slew`, [slew record](runs/slew.rst) |
 | utilization, as placed | 58% partition, 52% top | 58.2%, 52.2% | own check `utilization` |
 | outline | about 1.5 times as wide as tall, fixed after freeze | 3,156.00 x 2,079.00 um, 1.52, unchanged by the ECO and from release 1.0 | sign-off `goals` and `frozen` |
 | channels between partitions | at most 60 um | 56.70 um | own check `channels` |
