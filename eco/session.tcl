@@ -55,10 +55,13 @@ proc extract {name} {
 proc load_design {database name} {
     read_libraries
     read_db $database
-    kit_cut_resistances $::env(ECO_CUT_LEF)
     set ::block [ord::get_db_block]
     set ::clock_tree_built 1
+
+    # The platform's RC script sets every via to 2 ohms, so the kit's cut
+    # resistances, which sign-off extracts with, are taken after it.
     source $::env(ECO_RC_SCRIPT)
+    kit_cut_resistances $::env(ECO_CUT_LEF)
     define_process_corner -ext_model_index 0 X
 
     foreach mode $::env(ECO_MODES) {
