@@ -10,7 +10,7 @@ proc merge_ties {block reach fanout} {
     set ties {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {![string match sg13g2_tie* $master]} continue
+        if {![string match sg13g2_tie* $master] || [string match spare_* [$inst getName]]} continue
         set out ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} {

@@ -91,6 +91,14 @@ export PLACE_DENSITY = 0.45
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# spare cells, on the partition's grid, with more clusters by the register
+# file and the fault-queue writer
+export SPARE_PITCH = 125
+export SPARE_FILL_REACH = 90
+export SPARE_SAMPLE_STEP = 10
+export SPARE_NEAR = u_regs.* u_fault_writer.*
+export SPARE_NEAR_COUNT = 2
+
 # clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at
 # most eight sinks. The memories hang on a tree of their own, which is clocked

@@ -277,7 +277,7 @@ set partition_pins {}
 set memory_pins {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_s?df} $master]} {
+    if {[regexp {^sg13g2_s?df} $master] && ![string match spare_* [$inst getName]]} {
         set pin [get_pins [$inst getName]/CLK]
         if {[get_property [lindex [get_property $pin clocks] 0] name] eq "clk"} {
             lappend registers $pin

@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} continue
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    if {[regexp {^sg13g2_s?df} $name]} {
+    if {[regexp {^sg13g2_s?df} $name] && ![string match spare_* [$inst getName]]} {
         set pin [get_pins [$inst getName]/CLK]
         if {[get_property [lindex [get_property $pin clocks] 0] name] eq "clk"} {
             lappend registers $pin

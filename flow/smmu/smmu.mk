@@ -65,7 +65,7 @@ $(SMMU_WORK)/floorplan.stamp: $(SMMU_WORK)/import.stamp $(SMMU_DIGESTS)/floorpla
 $(SMMU_DIGESTS)/place.sha256: DIGEST_FILES = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl \
 	$(PROJECT_ROOT)/flow/common/scan_cells.tcl $(SMMU_FLOW)/pins.tcl \
 	$(SMMU_FLOW)/post_global_place.tcl $(SMMU_FLOW)/scan_enable.tcl $(SMMU_FLOW)/share_ties.tcl \
-	$(SMMU_FLOW)/bus_layers.tcl $(PNR_NET_LAYERS_TCL)
+	$(SMMU_FLOW)/bus_layers.tcl $(PNR_NET_LAYERS_TCL) $(PROJECT_ROOT)/flow/common/spares.tcl
 
 $(SMMU_WORK)/place.stamp: $(SMMU_WORK)/floorplan.stamp $(SMMU_DIGESTS)/place.sha256
 	rm -f $(SMMU_RESULTS)/3_1_place_gp_skip_io.odb

@@ -59,6 +59,17 @@ export PLACE_DENSITY = 0.66
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal4
 
+# spare cells
+# The grid pitch keeps the centre of every grid square 88 um from its corners,
+# which leaves room for clusters that must stand off a grid point. More
+# clusters stand by the pending buffer and the link port.
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
+export SPARE_PITCH = 125
+export SPARE_FILL_REACH = 90
+export SPARE_SAMPLE_STEP = 5
+export SPARE_NEAR = u_pending.* port:miss_*,port:fill_*
+export SPARE_NEAR_COUNT = 2
+
 # buffer trees for nets over the fanout limit, by level from the leaves
 export PRE_RESIZE_TCL = $(TU_FLOW)/fanout_trees.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TU_FLOW)/fanout_release.tcl

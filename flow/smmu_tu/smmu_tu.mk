@@ -60,7 +60,9 @@ $(TU_DIGESTS)/pins.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/pins.tcl
 $(TU_RESULTS)/3_2_place_iop.odb: $(TU_RESULTS)/3_1_place_gp_skip_io.odb $(TU_DIGESTS)/pins.sha256 $(TU_ROUTER)
 	$(TU_ORFS) do-3_2_place_iop
 
-$(TU_RESULTS)/3_3_place_gp.odb: $(TU_RESULTS)/3_2_place_iop.odb $(TU_ROUTER)
+$(TU_DIGESTS)/spares.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_COMMON)/spares.tcl
+
+$(TU_RESULTS)/3_3_place_gp.odb: $(TU_RESULTS)/3_2_place_iop.odb $(TU_DIGESTS)/spares.sha256 $(TU_ROUTER)
 	$(TU_ORFS) do-3_3_place_gp
 
 $(TU_DIGESTS)/resize.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/fanout_trees.tcl $(TU_FLOW_DIR)/trees.tcl \

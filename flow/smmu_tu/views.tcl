@@ -13,7 +13,13 @@ set_clock_latency -source 0 [all_clocks]
 read_spef $::env(TU_VIEW_SPEF)
 
 # mean late arrival at the registers' clock pins, to which the top aligns its own registers
-set arrivals [lmap pin [all_registers -clock_pins] { get_property $pin arrival_max_rise }]
+# spare flops have their clock tied and are left out
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
 set latency [open [file rootname $::env(TU_VIEW_OUT)].latency w]
 puts $latency [format %.4f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 close $latency
