@@ -97,6 +97,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TU_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+# setup margin of the repair on the routed partition's extracted wires
+export TU_ROUTED_SETUP_MARGIN = 0.3
 export TU_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # global route

@@ -111,8 +111,23 @@ $(TU_ROUTED)/5_1_grt.odb: $(TU_ROUTED)/4_cts.odb $(TU_DIGESTS)/global_route.sha2
 $(TU_ROUTED)/5_route.odb: $(TU_ROUTED)/5_1_grt.odb $(TU_ROUTER)
 	$(TU_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TU_ROUTED)/6_final.odb: $(TU_ROUTED)/5_route.odb $(TU_ROUTER)
-	$(TU_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# setup and hold repaired on extracted wires, by an ECO on the routed design
+# in the kit-update's routing session
+TU_ROUTED_ECO = $(TU_WORK)/routed_eco
+$(TU_DIGESTS)/routed_eco.sha256: DIGEST_FILES = $(TU_FLOW_DIR)/config.mk $(TU_FLOW_DIR)/routed_eco.tcl \
+	$(PROJECT_ROOT)/eco/session.tcl $(PROJECT_ROOT)/flow/common/cut_resistance.tcl \
+	$(PROJECT_ROOT)/constraints/smmu_tu_func.sdc $(PROJECT_ROOT)/constraints/smmu_tu_shift.sdc $(SDC_HELPER)
+$(TU_DIGESTS)/routed_eco.sha256: DIGEST_SETTINGS = $(ECO_ROUTE_TIME_LIMIT) $(PNR_ROUTE_TIME_OPTION)
+
+$(TU_ROUTED)/6_1_fill.odb: $(TU_ROUTED)/5_route.odb $(TU_DIGESTS)/routed_eco.sha256 $(TU_ROUTER)
+	cp $(TU_ROUTED)/5_route.sdc $(TU_ROUTED)/6_1_fill.sdc
+	$(TU_ROUTE_ORFS) run RUN_SCRIPT=$(abspath $(TU_FLOW_DIR)/routed_eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_START_DB=$< ECO_OUT=$(TU_ROUTED_ECO) ECO_SESSION=$(PROJECT_ROOT)/eco/session.tcl \
+	  ECO_ADJUST_PREFIX=TU ECO_RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_CUT_LEF=$(TECH_LEF) \
+	  $(call eco_scenes,smmu_tu,$(CELL_SLOW_LIB),$(CELL_FAST_LIB),,slow fast)
+
+$(TU_ROUTED)/6_final.odb: $(TU_ROUTED)/6_1_fill.odb $(TU_ROUTER)
+	$(TU_ROUTE_ORFS) do-6_final.sdc do-6_report
 
 $(TU_ROUTED)/6_final.gds: $(TU_ROUTED)/6_final.odb $(TU_ROUTER)
 	$(TU_ROUTE_ORFS) do-gds
