@@ -22,6 +22,7 @@ CLASSES = [
     ("hold", "hold cells"),
     ("antenna", "antenna diodes"),
     ("tap", "tap and end cells"),
+    ("spare", "spare cells and their tie cells"),
 ]
 APART = [
     ("fill", "fill and decap"),
@@ -313,6 +314,8 @@ class Layout:
             master = component["master"]
             if SPACER.search(master):
                 found[inst] = ("fill", None)
+            elif inst.startswith("spare_"):
+                found[inst] = ("spare", None)
             elif SRAM_PATTERN.match(master):
                 found[inst] = ("macro", None)
             elif master == PARTITION_MASTER:

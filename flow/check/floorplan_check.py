@@ -450,7 +450,8 @@ def check_scan(level, design, masters):
                 return None
         return None
 
-    flops = [n for n in components if is_scan_flop(n)]
+    # spare flops stay off the chains, with their scan pins tied
+    flops = [n for n in components if is_scan_flop(n) and not n.startswith("spare_")]
     check("scan flops present", flops, "%d scan flops" % len(flops))
     if not flops:
         check("scan chains stitched", False, "no scan flop, so no chain to trace")

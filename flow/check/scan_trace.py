@@ -337,7 +337,9 @@ class Tracer:
                     net = self.pin_net(module, instance, "Q")
             chains[start] = {"end": end, "length": length, "clocks": clocks, "segments": segments}
 
-        flops = [name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)]
+        # spare flops stay off the chains, with their scan pins tied
+        flops = [name for name, (cell, _) in module.instances.items()
+                 if SCAN_FLOP.match(cell) and not name.startswith("spare_")]
         missing = [name for name in flops if name not in on_chain]
         if missing:
             raise TraceError(f"{module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")
