@@ -90,6 +90,37 @@ smmu-targets: $(CHECK_WORK)/smmu/extracted.stamp $(CHECK_WORK)/smmu_tu/extracted
 	$(call check_sessions,macro_hold,smmu) \
 	exit $$failed
 
+# Spare cells of both levels, on the final layouts and on those after the
+# kit update, which must keep every spare where the signed-off layout had it.
+CHECK_ECO_WORK ?= $(CHECK_ROOT)/build/eco
+CHECK_ECO_TU_LEF ?= $(CHECK_ECO_WORK)/smmu_tu/views/smmu_tu.lef
+CHECK_BANNED ?= $(CHECK_ECO_WORK)/kit/banned.txt
+CHECK_SPARE_MIX = nand2=sg13g2_nand2_2 nor2=sg13g2_nor2_2 xor2=sg13g2_xor2_1 mux2=sg13g2_mux2_2 \
+	a21oi=sg13g2_a21oi_2 o21ai=sg13g2_o21ai_1 inv0=sg13g2_inv_2 inv1=sg13g2_inv_2 buf=sg13g2_buf_2 \
+	tiehi=sg13g2_tiehi tielo=sg13g2_tielo dff=sg13g2_sdfrbpq_1
+CHECK_SPARE_REACH = 100
+CHECK_SPARE_NEAR_smmu_tu = 'pending buffer=^u_pending\.' 'link port=^(miss|fill)_|^u_(miss|fill)_gate\.'
+CHECK_SPARE_NEAR_smmu = 'register file=^u_regs\.' 'fault-queue writer=^u_fault_writer\.'
+
+# $(call spare_check,LEVEL,DEF,OPTIONS)
+spare_check = python3 -B $(CHECK_FLOW)/spares.py --level $(1) --def $(2) --lef $(CHECK_LEFS_$(1)) \
+	--mix $(CHECK_SPARE_MIX) --banned $(CHECK_BANNED) --reach $(CHECK_SPARE_REACH) --near $(CHECK_SPARE_NEAR_$(1)) $(3)
+
+.PHONY: smmu_tu-spares smmu-spares smmu_tu-eco-spares smmu-eco-spares
+
+smmu_tu-spares: $(CHECK_FINAL_smmu_tu)/smmu_tu.def $(CHECK_BANNED)
+	@$(call spare_check,smmu_tu,$<)
+
+smmu-spares: $(CHECK_FINAL_smmu)/smmu.def $(CHECK_BANNED)
+	@$(call spare_check,smmu,$<)
+
+smmu_tu-eco-spares: $(CHECK_ECO_WORK)/smmu_tu/final/smmu_tu.def $(CHECK_ECO_WORK)/smmu_tu/start/smmu_tu.def $(CHECK_BANNED)
+	@$(call spare_check,smmu_tu,$<,--start $(word 2,$^))
+
+smmu-eco-spares: CHECK_TU_LEF = $(CHECK_ECO_TU_LEF)
+smmu-eco-spares: $(CHECK_ECO_WORK)/smmu/final/smmu.def $(CHECK_ECO_WORK)/smmu/start/smmu.def $(CHECK_BANNED)
+	@$(call spare_check,smmu,$<,--start $(word 2,$^))
+
 # Bad inputs: each check must fail on one, in the check that it names. The
 # placed DEFs are read as the levels' DEF targets left them.
 CHECK_BAD = $(CHECK_WORK)/bad
@@ -115,7 +146,7 @@ expect_failure = if { $(3); } > $(CHECK_LOGS)/bad_$(1).out 2>&1; then \
 	  echo "MISSED  $(1): a check failed, but not '$(2)'"; missed=1; \
 	fi;
 
-checks-bad-inputs: $(CHECK_BAD)/made.stamp
+checks-bad-inputs: $(CHECK_BAD)/made.stamp $(CHECK_BANNED)
 	@mkdir -p $(CHECK_REPORTS) $(CHECK_LOGS); missed=0; \
 	$(call expect_failure,channel,channels between partitions,\
 	  python3 -B $(CHECK_FLOW)/channels.py --def $(CHECK_BAD)/smmu_channel.def --lef $(CHECK_LEFS_smmu)) \
@@ -163,6 +194,12 @@ checks-bad-inputs: $(CHECK_BAD)/made.stamp
 	    --out $(CHECK_BAD)/partition_outputs.tsv) \
 	$(call expect_failure,macro_hold,macro input hold,\
 	  $(call check_session,macro_hold,smmu,func,fast,_bad_hold,CHECK_SDC=$(CHECK_CASES)/smmu_func_hold_margin.sdc)) \
+	$(call expect_failure,spare_hole,spare reach,$(call spare_check,smmu,$(CHECK_BAD)/smmu_spare_hole.def)) \
+	$(call expect_failure,spare_moved,spares kept,\
+	  $(call spare_check,smmu_tu,$(CHECK_BAD)/smmu_tu_spare_moved.def,--start $(CHECK_FINAL_smmu_tu)/smmu_tu.def)) \
+	$(call expect_failure,spare_banned,spare masters,$(call spare_check,smmu_tu,$(CHECK_BAD)/smmu_tu_spare_banned.def)) \
+	$(call expect_failure,spare_open,spare inputs tied,$(call spare_check,smmu_tu,$(CHECK_BAD)/smmu_tu_spare_open.def)) \
+	$(call expect_failure,spare_joined,spare outputs open,$(call spare_check,smmu_tu,$(CHECK_BAD)/smmu_tu_spare_joined.def)) \
 	exit $$missed
 
 # slew at the loads of every net, by bins, for the records
