@@ -121,6 +121,14 @@ smmu-eco-spares: CHECK_TU_LEF = $(CHECK_ECO_TU_LEF)
 smmu-eco-spares: $(CHECK_ECO_WORK)/smmu/final/smmu.def $(CHECK_ECO_WORK)/smmu/start/smmu.def $(CHECK_BANNED)
 	@$(call spare_check,smmu,$<,--start $(word 2,$^))
 
+# the integration notes' table of spare clusters, from the layouts after the kit update
+SPARE_TABLE ?= $(CHECK_ROOT)/doc/spare_clusters.inc
+
+.PHONY: spare-table
+spare-table: $(CHECK_ECO_WORK)/smmu_tu/final/smmu_tu.def $(CHECK_ECO_WORK)/smmu/final/smmu.def
+	python3 -B $(CHECK_FLOW)/spare_table.py --def $(word 1,$^) $(word 2,$^) --level smmu_tu smmu \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CHECK_ECO_TU_LEF) --command "make spare-table" --out $(SPARE_TABLE)
+
 # Bad inputs: each check must fail on one, in the check that it names. The
 # placed DEFs are read as the levels' DEF targets left them.
 CHECK_BAD = $(CHECK_WORK)/bad
