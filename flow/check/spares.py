@@ -240,11 +240,20 @@ def check_spares(args, results, figures):
                 found.append((inst, pin))
         return found
 
+    # Members that a metal-only change has taken into use keep only their place.
+    used = set(args.used)
+    unknown = sorted(used - {name for group in clusters.values() for name in group.values()})
+    if used:
+        check("spares in use", not unknown, "%d members named as in use, %d of them no spare member%s"
+              % (len(used), len(unknown), first(unknown)))
+
     connected = []
     untied = []
     inputs = 0
     for index in indices:
         for name in clusters[index].values():
+            if name in used:
+                continue
             for pin in pins_of(name, "OUTPUT"):
                 net = net_of.get((name, pin))
                 if net and len(nets[net]) > 1:
@@ -345,6 +354,7 @@ def main():
     parser.add_argument("--reach", type=float, default=100.0, help="um from any row point to a cluster's centre")
     parser.add_argument("--cells", type=int, help="the level's routed standard cells, in place of the layout's count")
     parser.add_argument("--start", help="the DEF before the kit update, whose spares must stay as they are")
+    parser.add_argument("--used", nargs="*", default=[], help="spare members that a metal-only change connects")
     parser.add_argument("--near", nargs="*", help="LABEL=PATTERN of instances or pins that should have clusters near")
     args = parser.parse_args()
     results = []
