@@ -124,6 +124,8 @@ export SMMU_MEMORY_SPLIT_BUFFER = sg13g2_buf_8
 # at 0.261 ns. A bound of 0.12 ns split 133 branches and made the tree 0.8 ns
 # longer; 0.18 ns takes the few that route near the limit.
 export SMMU_BRANCH_SLEW = 0.18
+export SMMU_BRANCH_REACH = 550
+export SMMU_CLOCK_TRUNK_LAYERS = Metal4-Metal5
 export SMMU_MACRO_ADVANCE = 1.05
 export SMMU_MACRO_TRIM_BUFFER = sg13g2_buf_4
 export SMMU_MACRO_TRIM_STEP = 0.13

@@ -244,6 +244,7 @@ foreach inst [$block getInsts] {
     }
 }
 set branch_splits 0
+set long_branches {}
 set worst_register_branch 0.0
 foreach load $branch_loads {
     set driver ""
@@ -256,9 +257,14 @@ foreach load $branch_loads {
     set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
     set slew [pin_slew $load_name]
     set worst_register_branch [expr {max($worst_register_branch, $slew)}]
-    if {$slew <= $::env(SMMU_BRANCH_SLEW)} continue
     lassign [pin_centre $driver] x0 y0
     lassign [pin_centre $load] x1 y1
+    set length [expr {[wire_length $x0 $y0 $x1 $y1] / double($dbu)}]
+    if {$length > $::env(SMMU_BRANCH_REACH)} {
+        lappend long_branches [list $load_name $driver $length]
+        continue
+    }
+    if {$slew <= $::env(SMMU_BRANCH_SLEW)} continue
     lassign [split_point $x0 $y0 $x1 $y1] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     insert_buffer -buffer_cell $::env(SMMU_MEMORY_SPLIT_BUFFER) -load_pins [list $load_name] \
@@ -268,8 +274,59 @@ foreach load $branch_loads {
         $load_name {*}$location $slew [pin_slew $load_name]]
     incr branch_splits
 }
+
+# A branch whose way round the macros is longer than SMMU_BRANCH_REACH gets a
+# driver of its own beside the branch's driver. The estimate takes no detour.
+# On the layout with spare cells, two branches of 707 and 595 um by this
+# measure were routed round the macro column and read 0.25 ns at their ends,
+# where their shared driver's output read 0.15 ns.
+foreach branch $long_branches {
+    lassign $branch load_name driver length
+    lassign [pin_centre $driver] x0 y0
+    lassign [free_point $x0 $y0] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set slew [pin_slew $load_name]
+    insert_buffer -buffer_cell $::env(SMMU_MEMORY_ROOT_BUFFER) -load_pins [list $load_name] \
+        -location $location -buffer_name clock_split -net_name clock_split
+    estimate_parasitics -placement
+    puts [format "cts: register branch to %s, %.0f um round the macros, driven from (%.1f, %.1f), slew %.3f ns, then %.3f ns" \
+        $load_name $length {*}$location $slew [pin_slew $load_name]]
+    incr branch_splits
+}
 puts [format "cts: register tree's worst branch slew %.3f ns estimated at the slow corner, %d branches split" \
     $worst_register_branch $branch_splits]
+
+# clock trunks
+# The nets between the trees' buffers run up to 1.8 mm round the macros. On
+# Metal2 and Metal3 one of them read 0.31 ns of slew extracted against
+# 0.07 ns estimated, so they take Metal4 and Metal5, which have a third of the
+# resistance, as the translated buses do. The nets that drive registers,
+# memories and partitions stay on the lower layers.
+proc clock_trunk {net} {
+    set driven 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            if {![regexp {^(clkbuf_|clock_split|memory_clock_)} [$inst getName]]} {
+                return 0
+            }
+            set driven 1
+        } elseif {![regexp {^sg13g2_(buf|inv|s?lgcp)_} [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+    return $driven
+}
+set trunks {}
+foreach net [$block getNets] {
+    if {[clock_trunk $net]} {
+        lappend trunks [$net getName]
+    }
+}
+source $::env(PNR_NET_LAYERS_TCL)
+route_nets_on_layers $::env(SMMU_CLOCK_TRUNK_LAYERS) [get_nets $trunks]
+estimate_parasitics -placement
+puts "cts: [llength $trunks] clock trunk nets on $::env(SMMU_CLOCK_TRUNK_LAYERS)"
 
 # sinks by kind
 set registers {}
