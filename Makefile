@@ -145,7 +145,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS ?= smmu_tu smmu smmu_tu-eco smmu-eco
 SIGNOFF_CHECKS ?= smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck \
 	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs \
-	smmu-antenna-strict eco-counts eco-checks
+	smmu-antenna-strict smmu_tu-spares smmu-spares eco-counts eco-checks smmu_tu-eco-spares smmu-eco-spares
 
 .PHONY: layouts signoff
 layouts: smmu_tu-final smmu_tu-floorplan-check smmu_tu-views smmu-final smmu-check

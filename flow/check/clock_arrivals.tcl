@@ -25,8 +25,8 @@ set arrivals {}
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
-    # spare flops, whose clock is tied until a fix uses one
-    if {[string match spare_* $name]} continue
+    # spare flops, at this level or in a partition, whose clock is tied until a fix uses one
+    if {[regexp {(^|/)spare_[^/]+/[^/]+$} $name]} continue
     set cell [get_property $pin instance]
     if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
         continue

@@ -32,6 +32,11 @@ foreach line [split $setup_report \n] {
         }
         dict set findings $kind {}
     } elseif {$kind ne "" && [regexp {^\s+(\S.*)$} $line -> name]} {
+        # spare flops, whose clock stays tied until a fix uses one
+        if {$kind eq "unclocked" && [regexp {(^|/)spare_[^/]+/CLK$} $name]} {
+            dict lappend findings spare_clocks $name
+            continue
+        }
         if {$kind eq "unconstrained"} {
             set port [get_ports -quiet $name]
             if {[llength $port] && [get_property $port direction] eq "input"
