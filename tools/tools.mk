@@ -91,3 +91,7 @@ export PNR_NET_LAYERS_TCL := $(abspath $(TOOLS_DIR)/net_layers.tcl)
 # a time limit in seconds after this option, it goes on with new starts while
 # they gain, and a route that closes before the limit ends as it would without.
 export PNR_ROUTE_TIME_OPTION = -droute_time_limit
+
+# A metal-only change may add no cell, so the router cures antennas on its
+# routes with metal bridges alone, and no diode or repeater goes in.
+export PNR_METAL_ROUTE_OPTIONS = -bridge_antennas
