@@ -131,6 +131,7 @@ ci: ci-smmu_tu
 
 # kit update
 -include $(ROOT)/eco/eco.mk
+-include $(ROOT)/eco/metal.mk
 
 # views for chip integration
 -include $(ROOT)/flow/handoff.mk
