@@ -35,6 +35,24 @@ smmu-eco,setup_slack_ns,0.603801
 smmu-eco,synth_cells,9499
 smmu-eco,timed_endpoints,21118
 smmu-eco,wire_length_um,4.70082e+06
+smmu-metal,bench_hit_translations_per_cycle,1
+smmu-metal,bench_stlb_hit_cycles,7
+smmu-metal,bench_utlb_hit_cycles,3
+smmu-metal,bench_workload_from_ns,8283
+smmu-metal,bench_workload_to_ns,16979
+smmu-metal,cell_area_um2,420262
+smmu-metal,core_area_um2,6.37148e+06
+smmu-metal,die_area_um2,6.56132e+06
+smmu-metal,excepted_endpoints,1358
+smmu-metal,exceptions,16
+smmu-metal,hold_slack_ns,0.060956
+smmu-metal,max_delays_ns,48.695
+smmu-metal,period_ns,8.695
+smmu-metal,power_mw,65.4614
+smmu-metal,setup_slack_ns,0.603914
+smmu-metal,synth_cells,9499
+smmu-metal,timed_endpoints,21118
+smmu-metal,wire_length_um,4.70111e+06
 smmu_tu,bench_cycles,1596
 smmu_tu,bench_hit_translations_per_cycle,1
 smmu_tu,bench_utlb_hit_cycles,3
@@ -65,3 +83,18 @@ smmu_tu-eco,setup_slack_ns,0.380272
 smmu_tu-eco,synth_cells,15325
 smmu_tu-eco,timed_endpoints,22242
 smmu_tu-eco,wire_length_um,1.93272e+06
+smmu_tu-metal,bench_cycles,1596
+smmu_tu-metal,bench_hit_translations_per_cycle,1
+smmu_tu-metal,bench_utlb_hit_cycles,3
+smmu_tu-metal,cell_area_um2,522647
+smmu_tu-metal,core_area_um2,814100
+smmu_tu-metal,die_area_um2,849139
+smmu_tu-metal,excepted_endpoints,0
+smmu_tu-metal,exceptions,4
+smmu_tu-metal,hold_slack_ns,0.062982
+smmu_tu-metal,period_ns,8.695
+smmu_tu-metal,power_mw,11.9457
+smmu_tu-metal,setup_slack_ns,0.380302
+smmu_tu-metal,synth_cells,15325
+smmu_tu-metal,timed_endpoints,22242
+smmu_tu-metal,wire_length_um,1.93304e+06
