@@ -483,6 +483,74 @@ The release set is timed with the updated libraries and extracted with the
 updated rules, and the SoC's timing of the block's surroundings must use the
 same. It replaces the views of the original kit (``make handoff``).
 
+Metal-only changes
+------------------
+
+A layout whose base layers hold spare cells can take a late change in metal
+alone. The spares stand in clusters, placed fixed and dont_touch, with their
+outputs open and every input tied low through tie cells
+``spare_cNNN_in_loK`` on nets ``spare_cNNN_loK``, eight inputs at most to
+each.
+
+.. list-table:: Members of a spare cluster ``spare_cNNN_KIND``
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+   * - ``xor2``, ``mux2``
+     - ``sg13g2_xor2_1``, ``sg13g2_mux2_2``
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+   * - ``inv0``, ``inv1``, ``buf``
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+   * - ``dff``
+     - ``sg13g2_sdfrbpq_1``
+
+``make smmu_tu-metal`` and ``make smmu-metal`` start from the level's layout
+after the kit update and connect spares as a patch file says. The inputs of
+every spare that the patch takes leave their tie nets, only the patch's
+connections are made, and only the touched nets, tie nets included, are
+routed again. The result goes through the flow's final report and GDS merge
+on the updated kit into ``build/metal/LEVEL/final``, and the partition's
+views into ``build/metal/smmu_tu/views``. The top's variant reads the
+partition's release views and GDS. A patch has one command a line, and ``#``
+starts a comment.
+
+.. list-table:: Patch commands
+   :header-rows: 1
+
+   * - Line
+     - Effect
+   * - ``spare NAME ...``
+     - takes the spare cells, whose inputs leave their tie nets
+   * - ``net NAME ...``
+     - creates new nets
+   * - ``connect INSTANCE/PIN NET``
+     - moves the pin onto the net
+   * - ``disconnect INSTANCE/PIN``
+     - leaves the pin open
+
+The stage stops before routing if a taken spare is in use already or keeps an
+open input, if a touched net has other than one driver, or if a net other
+than a tie net loses its last load. It stops after routing on any router,
+antenna or wiring fault, and if any cell, place or fill cell differs from the
+start, because a metal-only change can add no diode. ``make
+metal-bad-patches`` shows the first kind on four faulty patches.
+
+``METAL_TU_PATCH`` and ``METAL_TOP_PATCH`` name the patches. Without them each
+level takes a trial that keeps the function: the inverter pair of the first
+free cluster goes in front of the nearest input within 40 um that has 2 ns of
+functional setup slack, on a gate without a clock pin. The trial is not
+shipped. ``build/metal/LEVEL/summary.txt`` lists the spares taken, the nets
+routed again and the worst setup and hold slack of every scene before and
+after. ``signoff/smmu_tu-metal.toml`` and ``signoff/smmu-metal.toml`` sign
+the result off against the kit update's reference netlists, and hold the base
+layers, pins and outline to the start, which their ``start`` variable names.
+
 Views
 -----
 

@@ -263,6 +263,16 @@ was not reached.
      - -
      - 0
      - 506,976 / 433,228
+   * - `metal-only ECO trial <metal_trial.rst>`_, on starts with spare cells put in by script
+     - 0b67c2e
+     - ``smmu_tu-metal``, ``smmu-metal``
+     - inverter pair on spares routed to GDS, SIGNOFF PASS with frozen base layers
+     - +0.380 / +0.604
+     - 0
+     - +0.063 / +0.061
+     - -
+     - 0
+     - 522,647 / 420,262
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow
