@@ -1647,7 +1647,37 @@ module smmu_tb;
     collide_stream_bit();
     collide_asid_top_bit();
     collide_streams_one_unit();
+    collide_level2_regions();
     finish_checks();
+  endtask
+
+  // A level-2 walk-cache word is tagged by the ASID and address bits 38:29 and indexed by bits 28:21
+  // XOR the ASID, so the words of one ASID's 2 MB regions in one 512 MB region differ only in their
+  // index. Each unit walks a page in each of two such regions, then another page of the first, one
+  // walk at a time.
+  task automatic collide_level2_regions();
+    bit [26:0] page [3];
+    bit [39:0] level2 [3];
+    axi_txn txn;
+
+    for (int k = 0; k < UNITS; k++) begin
+      page[0] = vpn_of(24, {k[0], 8'(2 * k + 1), 9'h003});
+      page[1] = vpn_of(24, {k[0], 8'(2 * k + 2), 9'h003});
+      page[2] = vpn_of(24, {k[0], 8'(2 * k + 1), 9'h005});
+      for (int i = 0; i < 3; i++) begin
+        map(unit_table[k], unit_asid[k], page[i]);
+        level2[i] = model.descriptor_addr(unit_table[k], page[i], 2);
+      end
+      for (int i = 0; i < 3; i++) begin
+        txn = request(k, i == 1, unit_stream[k], page_addr(page[i], 8), 8'h76);
+        expect_page(txn, ppn_for(unit_asid[k], page[i], 0));
+        wait_done(txn);
+        wait_quiet();
+      end
+      if (walked(level2[1]) == 0)
+        fail($sformatf("unit %0d page %07h translated without a read of its level-2 descriptor %010h, which no walk had read before",
+                       k, page[1], level2[1]));
+    end
   endtask
 
   // Each unit fills every micro-TLB entry with pages of its own stream, then
