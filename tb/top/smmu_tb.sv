@@ -1553,7 +1553,42 @@ module smmu_tb;
       for (int n = 0; n < 48; n++)
         void'(random_request(k, chance(40), unit_stream[k], pages[random_range(0, 5)], 8'(random_range(0, 2)), cycle + n * 3, 7));
     end
+    wait_quiet();
+    order_mixed_pick();
     finish_checks();
+  endtask
+
+  // Each unit alone makes five reads and three writes ready at once by one walk, while read hits of
+  // new IDs arrive every cycle and write hits every fourth cycle.
+  task automatic order_mixed_pick();
+    bit [26:0] hot;
+    bit [26:0] cold;
+    bit [39:0] hold;
+    axi_txn txn;
+
+    uncontended();
+    for (int k = 0; k < UNITS; k++) begin
+      hot = vpn_of(3, 7 + k);
+      txn = request(k, 1'b1, unit_stream[k], page_addr(hot), 8'h10);
+      wait_done(txn);
+      cold = vpn_of(10, 70 + k);
+      map(unit_table[k], unit_asid[k], cold);
+      hold = model.descriptor_addr(unit_table[k], cold, 3);
+      walk_hold[hold] = 1'b1;
+      for (int i = 0; i < 8; i++)
+        void'(request(k, i == 1 || i == 4 || i == 6, unit_stream[k], page_addr(cold, 16 * i), 8'(8'h20 + i)));
+      wait_walk_read(hold);
+      for (int n = 0; n < 64; n++) begin
+        pick_watched[k].push_back(request(k, 1'b0, unit_stream[k], page_addr(hot, 8 * n), 8'(8'hc0 + n), 8'd0,
+                                          3'b001, cycle + 1 + n));
+        if (n % 4 == 2)
+          void'(request(k, 1'b1, unit_stream[k], page_addr(hot, 2048 + 8 * n), 8'(8'h10 + n % 3), 8'd0, 3'b001, cycle + 1 + n));
+      end
+      wait_cycles(16);
+      walk_hold.delete(hold);
+      wait_quiet();
+      pick_watched[k].delete();
+    end
   endtask
 
   // misses meeting fills, joins, aliasing stream IDs

@@ -195,14 +195,18 @@ package smmu_tb_pkg;
     return count;
   endfunction
 
-  // issue pick bound, one check for each unit. while a test watches read hits of distinct IDs, it sends
-  // the unit no writes and keeps mK_axi_arready high, so that a read that does not issue at once is
-  // pending and ready from the cycle whose issue reaches mK_axi_ four cycles after its handshake.
-  // every later AR is then an issue of another entry that it sees.
+  // issue pick bound, one check for each unit. while a test watches read hits of distinct IDs, it keeps
+  // mK_axi_arready and mK_axi_awready high, so that a request that does not issue at once is pending
+  // and ready from the cycle whose issue reaches mK_axi_ four cycles after its handshake. every later
+  // AR is then an issue of another entry that it sees, and so is every AW issued four or more cycles
+  // after its handshake. a write that issues at once can share a cycle with an entry's issue and is
+  // not counted.
   localparam int PENDING_ENTRIES = 16;
   axi_txn pick_watched [UNITS][$];
 
   function automatic void check_pick(int unit, axi_txn issued);
+    if (issued.write && cycle < issued.accept_cycle + 4)
+      return;
     for (int i = pick_watched[unit].size() - 1; i >= 0; i--) begin
       axi_txn txn = pick_watched[unit][i];
       if (txn == issued) begin
@@ -278,8 +282,7 @@ package smmu_tb_pkg;
     txn.issue_cycle = cycle;
     txn.paddr = addr;
     issue_count[unit]++;
-    if (!write)
-      check_pick(unit, txn);
+    check_pick(unit, txn);
     if (cycle - txn.accept_cycle > latency_max[unit])
       latency_max[unit] = cycle - txn.accept_cycle;
     matched = txn;
