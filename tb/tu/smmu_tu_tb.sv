@@ -456,29 +456,46 @@ module smmu_tu_tb;
   // issue pick bound. while a test arms the check, it sends only read hits of distinct IDs and keeps
   // m_axi_arready high, so that a read that does not issue at once is pending and ready from the cycle
   // whose issue reaches m_axi_ four cycles after its handshake. every later AR is then an issue of
-  // another entry that it sees.
+  // another entry that it sees. while writes are counted too, m_axi_awready stays high and no write
+  // faults, so writes issue in the order of their handshakes on s_axi_, and one that issues four or
+  // more cycles after its handshake is another entry's issue.
   bit     pick_armed;
   bit     pick_watched [256];
   longint pick_accept [256];
   int     pick_others [256];
+  bit     pick_writes;
+  longint pick_write_accept [$];
+
+  function automatic void count_pick_issue();
+    foreach (pick_watched[id])
+      if (pick_watched[id] && cycle >= pick_accept[id] + 4) begin
+        pick_others[id]++;
+        if (pick_others[id] == PENDING_ENTRIES) begin
+          fail($sformatf("issue pick: read ID %02h ready through %0d issues of other entries, more than %0d",
+                         id, pick_others[id], PENDING_ENTRIES - 1));
+          pick_watched[id] = 0;
+        end
+      end
+  endfunction
 
   function automatic void check_pick();
     if (!rst_n) begin
       pick_armed = 0;
       pick_watched = '{default: 0};
+      pick_writes = 0;
+      pick_write_accept.delete();
     end else begin
       if (m_axi_arvalid && m_axi_arready) begin
         pick_watched[m_axi_arid] = 0;
-        foreach (pick_watched[id])
-          if (pick_watched[id] && cycle >= pick_accept[id] + 4) begin
-            pick_others[id]++;
-            if (pick_others[id] == PENDING_ENTRIES) begin
-              fail($sformatf("issue pick: read ID %02h ready through %0d issues of other entries, more than %0d",
-                             id, pick_others[id], PENDING_ENTRIES - 1));
-              pick_watched[id] = 0;
-            end
-          end
+        count_pick_issue();
       end
+      if (pick_writes && m_axi_awvalid && m_axi_awready && pick_write_accept.size() != 0) begin
+        longint accepted = pick_write_accept.pop_front();
+        if (cycle >= accepted + 4)
+          count_pick_issue();
+      end
+      if (pick_writes && s_axi_awvalid && s_axi_awready)
+        pick_write_accept.push_back(cycle);
       if (pick_armed && s_axi_arvalid && s_axi_arready) begin
         pick_watched[s_axi_arid] = 1;
         pick_accept[s_axi_arid] = cycle;
@@ -875,6 +892,32 @@ module smmu_tu_tb;
     release_fill(stream, 27'h00240);
     drain();
     pick_armed = 0;
+
+    // five reads and three writes made ready at once by one fill, while read hits of new IDs arrive
+    // every cycle and write hits every fourth cycle
+    map_page(16'h0100, 27'h00241, 4'hf);
+    preload(stream, 27'h00201);
+    wait_cycles(6);
+    page_delay[32'h241] = 2000;
+    pick_writes = 1;
+    for (int index = 0; index < 8; index++)
+      if (index == 1 || index == 4 || index == 6)
+        write(8'(8'h20 + index), stream, 27'h00241, 12'(index * 16), 0);
+      else
+        read(8'(8'h20 + index), stream, 27'h00241, 12'(index * 16), 0);
+    wait_cycles(20);
+    pick_armed = 1;
+    for (int index = 0; index < 64; index++) begin
+      read(8'(8'hc0 + index), stream, 27'h00201, 12'(index * 8), 0);
+      if (index % 4 == 2)
+        write(8'(8'h10 + index % 3), stream, 27'h00201, 12'(2048 + index * 8), 0);
+      if (index == 16)
+        release_fill(stream, 27'h00241);
+      wait_cycles(1);
+    end
+    drain();
+    pick_armed = 0;
+    pick_writes = 0;
     page_delay.delete();
   endtask
 
@@ -1434,6 +1477,7 @@ module smmu_tu_tb;
     s_accepted = 0;
     s_beats = 0;
     pick_armed = 0;
+    pick_writes = 0;
     queued_requests = 0;
     queued_beats = 0;
     ack_count = 0;
