@@ -2,12 +2,57 @@ Mutant survivors
 ================
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic at each level, the same ones from run to run. The runs with the issue
-pick test (``--only design,bench,mutants`` at both levels) pass both bars.
-Four survivors of the first runs were caught by new tests, and five are left.
-The earlier runs of commit eb9d9f3 caught the first three of them. Top numbers
-are those of the draw since the clear change (commit f41fa01), in which the
-micro-TLB write select is mutant 11 and no longer 10.
+logic at each level, the same ones from run to run. Top numbers are those of
+the draw since the clear change (commit f41fa01), in which the micro-TLB write
+select is mutant 11 and no longer 10.
+
+The latest runs are those of commit 6dfc73d, which adds the level-2 walk-cache
+case to the top's ``test=collide`` and a second issue-pick case to
+``test=order`` at both levels::
+
+    signoff run signoff/smmu.toml --only design,bench,mutants -j 4 --out build/signoff/smmu-mutants
+    signoff run signoff/smmu_tu.toml --only design,bench,mutants -j 4 --out build/signoff/smmu_tu-mutants
+
+Both pass their bars. Neither needs a layout file, so the top's run reads no
+partition views. The bench figures that ``runs/signoff.csv`` records are
+unchanged (top ``bench_workload_from_ns`` 8283, ``bench_workload_to_ns``
+16979, ``bench_utlb_hit_cycles`` 3, ``bench_stlb_hit_cycles`` 7, partition
+``bench_cycles`` 1596), because the new cases run in ``test=collide`` and
+``test=order`` and the figures come from ``test=workload``. The two runs
+now take 2,386 cycles (``test=order``) and 8,627 cycles (``test=collide``) at
+the top, and 1,537 cycles (``test=order``) at the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Proved equivalent and replaced
+     - Survivors
+   * - top, before
+     - 28 of 30
+     - 18 of 20
+     - 100
+     - 1, 11, 101, 104
+   * - top, commit 6dfc73d
+     - 29 of 30
+     - 18 of 20
+     - 100
+     - 11, 101, 104
+   * - partition, before
+     - 29 of 30
+     - 20 of 20
+     - 1, 105, 107
+     - 15
+   * - partition, commit 6dfc73d
+     - 29 of 30
+     - 20 of 20
+     - 1, 105, 107
+     - 15
+
+Four survivors of the first runs were caught by new tests, and top mutant 1
+by the walk-cache case. Four are left.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +75,9 @@ micro-TLB write select is mutant 11 and no longer 10.
    * - top 1 (all)
      - ``wc_read`` inverted in the enable of the level-2 walk cache
        (``u_walker.wc2_enable``)
-     - survives. The testbench maps too few regions to show it, and no run
-       that the locked testbench can make holds it (see below).
+     - caught by ``test=collide``, whose last case walks two pages of one
+       ASID that share address bits 38:29 and differ in bits 28:21 (see
+       below)
    * - top 11 (all)
      - ``|match`` stuck at 0 in ``u_tu3.u_utlb.write_select``
      - survives. It differs only when a translation arrives for a page that
@@ -41,17 +87,15 @@ micro-TLB write select is mutant 11 and no longer 10.
        partition's bench, which sends fills itself, catches the same fault.
    * - top 20 (all)
      - ``grant[4]`` stuck at 0 in the pointer update of ``u_tu2``'s issue pick
-     - caught by ``test=order``. After every issue from entry 4 the pointer
-       returns to entry 0, so entries 0 to 4 take every issue while new hits
-       refill them, and a ready entry above them waits. The test makes eight
-       reads of every unit ready at once on one walk while hits of other IDs
-       keep arriving, and the bench counts for each hit the AR issues of other
-       entries from the first cycle in which it can be picked. It fails above
-       the bound of 15 that the Interface specification gives under Ordering
-       (``BENCH FAIL cycle 1489: issue pick: unit 2  read #210 id 9b ... ready
-       through 16 issues of other entries, more than 15``). The partition's
-       draw has no mutant in the pick's pointer update, and its
-       ``test=order`` fails in the same way on this fault put in by hand.
+     - caught by both issue-pick cases of ``test=order`` (see below). After
+       every issue from entry 4 the pointer returns to entry 0, so entries 0
+       to 4 take every issue while new hits refill them, and a ready entry
+       above them waits. The bench counts for each watched read hit the
+       issues of other entries from the first cycle in which it can be
+       picked, and fails above the bound of 15 that the Interface
+       specification gives under Ordering. The partition's draw has no
+       mutant in the pick's pointer update, and both cases of its
+       ``test=order`` fail on this fault put in by hand.
    * - top 101 (control)
      - ``probe_fill`` stuck at 1 in ``fill_match``
      - survives, and is equivalent. ``fill_match`` is used only together with
@@ -70,12 +114,6 @@ micro-TLB write select is mutant 11 and no longer 10.
      - survives. It affects only AxSIZE of 4 or more, which AXI4 forbids on a
        64-bit bus. The bench's protocol checker rejects such a request.
 
-Caught at the top: 28 of 30 over all modules and 18 of 20 in control logic
-since the clear change (29 of 30 before it, 28 of 30 before the issue pick
-test). Caught at the partition: 29 of 30 and 20 of 20, as before. At the top
-mutant 100 and at the partition mutants 1, 105 and 107 were proved equivalent
-and replaced.
-
 Level-2 walk-cache enable
 -------------------------
 
@@ -89,51 +127,70 @@ the same ASID and the same 512 MB region, the compare hits, and the walk reads
 its level-3 descriptor from the other region's table. Otherwise the compare
 misses, and the walk reads the level-2 descriptor from memory.
 
-The testbench never makes the first case. In each ASID and level-1 region its
-pages lie in one 2 MB region, except the level-2 fault page of ``test=faults``,
-whose walk follows an invalidation that has cleared both walk caches. Every
-translation stays right, and the mutant only adds level-2 reads on ``w_axi_``
-(44 to 68 on ``test=workload``), which the testbench does not count, because it
-counts reads of level-3 descriptors only.
+Before commit df47908 the testbench never made the first case. In each ASID
+and level-1 region its pages lay in one 2 MB region, except the level-2 fault
+page of ``test=faults``, whose walk follows an invalidation that has cleared
+both walk caches. Every translation stayed right, and the mutant only added
+level-2 reads on ``w_axi_`` (44 to 68 on ``test=workload``), which the
+testbench does not count.
 
-A test needs two mapped pages of one ASID whose addresses share bits 38:29 and
-differ in bits 28:21, walked one after the other, each with its expected page.
-In a scratch copy of the testbench with such a test added (virtual pages
-0140203 and 0140403 on unit 0), the simulator passes the design and fails the
-mutant::
+The last case of ``test=collide`` now makes it in every unit, one walk at a
+time: a page in each of two 2 MB regions of one 512 MB region, then another
+page of the first region (pages 0600203, 0600403 and 0600205 on unit 0). Each
+request expects its own physical page, and the second page's level-2
+descriptor must have been read from memory. The second page shares its
+level-3 index with the first, so the mutant gives the first page's physical
+page rather than a fault. In a scratch copy of the RTL with the term inverted,
+outside the repository, the design passes and the mutant fails::
 
-    BENCH FAIL cycle 747: unit 0: unit 0 read #2 id 02 stream 010 addr 0140403008 len 0 prot 1 issued to 2000803008, expected page 2000e03
+    BENCH FAIL cycle 8109: unit 0: unit 0 write #468 id 76 stream 010 addr 0600403008 len 0 prot 1 issued to 2003203008, expected page 2003403
+    BENCH FAIL cycle 8168: unit 0 page 0600403 translated without a read of its level-2 descriptor 123412f010, which no walk had read before
 
-The testbench is locked, so that test is not in the project.
+The sign-off draw catches mutant 1 in the same run and place (cycle 8020 in
+its own build). ``test=collide`` also passes in the four-state simulator.
 
-Other seeds were tried in the sign-off command's own build of the testbench,
-with the mutant on, for seeds 1 to 60 of each of the eleven tests. 653 of the
-660 runs pass. The seven that fail pass without the mutant, from a start of
-zeros and of ones:
+Before the case was written, other seeds were tried in the sign-off command's
+own build with the mutant on, for seeds 1 to 60 of each of the eleven tests.
+653 of the 660 runs passed. The seven that failed (``test=invalidate`` seeds
+21, 35, 36 and 44, ``test=reset_apb`` seeds 2, 34 and 59) pass without the
+mutant, and failed only through checks that are bound to walk timing and do
+not look at the walk caches, so none of them was added. The design file holds
+twelve runs, the most that the sign-off command takes. The same check of
+``test=reset_apb`` is timing-bound without the mutant too. Its seed 19 fails
+on the design in the four-state simulator, though it passes in the sign-off
+command's build.
 
-.. list-table::
-   :header-rows: 1
+Second issue-pick case
+----------------------
 
-   * - Run
-     - Seeds
-     - First failure with the mutant
-   * - ``test=invalidate``
-     - 21, 35, 36, 44
-     - ``7 fault records for unit 2 read #351 id 05 ... expected one``
-   * - ``test=reset_apb``
-     - 2, 34, 59
-     - ``a micro-TLB hit did not complete while presetn was low``
+The first issue-pick case of ``test=order`` makes eight reads of every unit
+ready at once on one walk while read hits of new IDs arrive one per cycle, in
+all four units together. Since it already covers every unit, the second case
+differs in its traffic instead. At the top it runs each unit alone, one after
+another, and at the partition it runs once. Five reads and three writes
+(IDs 20 to 27) wait on one walk or fill. Read hits with IDs C0 to FF arrive
+one per cycle, and write hits every fourth cycle, and the walk or fill is
+released 16 cycles after the hits begin. The watched requests are still the
+read hits. The pick check now also counts each write issued four or more
+cycles after its handshake as an issue of another entry, because only a
+pending entry can issue that late with ``mK_axi_awready`` high. A write that
+issues at once, three cycles after its handshake, may share a cycle with an
+entry's issue and is not counted.
 
-Neither check looks at the walk caches. The longer walks only move the
-traffic, so that in ``test=invalidate`` more writes meet a page remapped
-read-only and their records are still counted when the next fault expects
-exactly one, and in ``test=reset_apb`` the request that the test takes for a
-micro-TLB hit does not complete in the 40 cycles allowed. Any change of walk
-timing could undo such a catch. None of these runs was added, because the
-design file already holds twelve runs, the most that the sign-off command
-takes (``fail bench/runs: 13 runs (at most 12)`` with a thirteenth).
+On the design, a scratch copy of the testbench that printed the counts gave
+at most 14 issues of other entries for a watched read at the top (7 in the
+first case) and 13 at the partition (7 in the first case), against the bound
+of 15. Four-state runs of both ``test=order`` runs pass too.
 
-The same check of ``test=reset_apb`` is timing-bound without the mutant too.
-Its seed 19 fails on the design in the four-state simulator, though it passes
-in the sign-off command's build, and seeds 1 to 60 of it and of
-``test=invalidate`` pass there on the design from both starts.
+Both cases fail on top mutant 20. In the sign-off draw of commit 6dfc73d the
+first fails at cycle 1489 and the second at cycle 2107, on unit 2::
+
+    BENCH FAIL cycle 2107: issue pick: unit 2  read #714 id d3 stream 012 addr 00c0009098 len 0 prot 1 ready through 16 issues of other entries, more than 15
+
+To show the second case alone, a scratch copy of each testbench watched no
+request in the first case. At the top, with the fault in a scratch copy of
+``u_tu2`` only, it fails at cycle 2083 with the same request (``read #714 id
+d3``). At the partition, with the fault in a scratch copy of the issue pick,
+it fails with::
+
+    BENCH ERROR test: issue pick: read ID d1 ready through 16 issues of other entries, more than 15
