@@ -185,10 +185,10 @@ Known weaknesses, none of which fails a limit:
   project's checks use the kit's values. Their own slack figures are
   optimistic on via-heavy nets, by 0.05 ns of hold on the path above; sign-off
   judges the layouts with the kit's values.
-- Five mutants survive sign-off's draw within its bars: top 1, 11, 101 and
-  104, partition 15; the [record](runs/mutants.rst) gives the reason for each. The
+- Four mutants survive sign-off's draw within its bars: top 11, 101 and 104,
+  partition 15; the [record](runs/mutants.rst) gives the reason for each. The
   issue pick's bound is checked by an assertion on the testbenches' traffic
-  and by one directed case only.
+  and by two directed cases.
 - No crosstalk analysis was run, and the three corners' parasitics come from
   the kit's one set of extraction rules.
 
