@@ -126,6 +126,8 @@ export SMMU_MEMORY_SPLIT_BUFFER = sg13g2_buf_8
 export SMMU_BRANCH_SLEW = 0.18
 export SMMU_BRANCH_REACH = 550
 export SMMU_CLOCK_TRUNK_LAYERS = Metal4-Metal5
+export SMMU_LEAF_REACH = 250
+export SMMU_LEAF_SPLIT_BUFFER = sg13g2_buf_4
 export SMMU_MACRO_ADVANCE = 1.05
 export SMMU_MACRO_TRIM_BUFFER = sg13g2_buf_4
 export SMMU_MACRO_TRIM_STEP = 0.13
@@ -171,9 +173,13 @@ export SMMU_ECO_CAP_MARGIN = 20
 # input ports into the partitions came out at +0.050 ns at sign-off. Sign-off
 # read hold about 0.01 ns below the repair's own figure and flat timing about
 # 0.018 ns below it (+0.081, +0.071 and +0.063 ns on commit 7fe8b6d's layout),
-# so 0.09 ns keeps both above release 1.0's +0.060 and +0.064 ns; 0.1 ns took
-# twice the buffers of 0.08 ns.
-export SMMU_ECO_HOLD_MARGIN = 0.09
+# so 0.09 ns kept both above release 1.0's +0.060 and +0.064 ns; 0.1 ns took
+# twice the buffers of 0.08 ns. Once the repair extracted with the kit's cut
+# resistances, flat timing read +0.050 ns on walk-port inputs that sign-off
+# read at +0.079 ns: flat timing places the port budgets at the mean arrival
+# of every level's registers, 0.045 ns before the top's own at the fast
+# corner, so the margin is 0.12 ns.
+export SMMU_ECO_HOLD_MARGIN = 0.12
 # the data and clock-path slew limits of the constraints, for the repair's margin
 export SMMU_DATA_SLEW_LIMIT = 1.0
 export SMMU_CLOCK_SLEW_LIMIT = 0.25

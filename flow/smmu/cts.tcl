@@ -296,6 +296,75 @@ foreach branch $long_branches {
 puts [format "cts: register tree's worst branch slew %.3f ns estimated at the slow corner, %d branches split" \
     $worst_register_branch $branch_splits]
 
+# far registers of the leaves
+# A leaf cluster can take a register far from the rest. On the layout with
+# spare cells one leaf drove five registers within 100 um and one 440 um away,
+# whose clock pin read 0.200 ns at the slow corner and 0.167 ns at the typical
+# one, over sign-off's 150 ps. A register farther than SMMU_LEAF_REACH from
+# its leaf's driver moves to the nearest leaf of the same clock net within
+# the reach that has room under the fanout limit, which keeps its arrival.
+# Only where there is none does it get a buffer halfway, which makes it later.
+set leaves_of {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> clock_net]} continue
+    set driver [$inst findITerm X]
+    if {$driver eq "NULL" || [$driver getNet] eq "NULL"} continue
+    dict lappend leaves_of $clock_net $driver
+}
+proc sink_count {driver} {
+    return [expr {[llength [[$driver getNet] getITerms]] - 1}]
+}
+set far_registers {}
+dict for {clock_net drivers} $leaves_of {
+    foreach driver $drivers {
+        lassign [pin_centre $driver] x0 y0
+        foreach load [[$driver getNet] getITerms] {
+            if {[$load isOutputSignal] || ![regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} continue
+            lassign [pin_centre $load] x1 y1
+            set length [expr {[wire_length $x0 $y0 $x1 $y1] / double($dbu)}]
+            if {$length > $::env(SMMU_LEAF_REACH)} {
+                lappend far_registers [list $load $driver $clock_net $length]
+            }
+        }
+    }
+}
+set moved 0
+foreach far $far_registers {
+    lassign $far load driver clock_net length
+    set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+    lassign [pin_centre $driver] x0 y0
+    lassign [pin_centre $load] x1 y1
+    set slew [pin_slew $load_name]
+    set best ""
+    set best_length $::env(SMMU_LEAF_REACH)
+    foreach other [dict get $leaves_of $clock_net] {
+        if {$other eq $driver || [sink_count $other] >= $::env(CTS_CLUSTER_SIZE)} continue
+        lassign [pin_centre $other] ox oy
+        set other_length [expr {[wire_length $ox $oy $x1 $y1] / double($dbu)}]
+        if {$other_length < $best_length} {
+            set best $other
+            set best_length $other_length
+        }
+    }
+    if {$best ne ""} {
+        $load disconnect
+        $load connect [$best getNet]
+        estimate_parasitics -placement
+        puts [format "cts: register %s, %.0f um from its leaf, moved to %s at %.0f um, slew %.3f ns, then %.3f ns" \
+            $load_name $length [[$best getInst] getName] $best_length $slew [pin_slew $load_name]]
+        incr moved
+        continue
+    }
+    lassign [split_point $x0 $y0 $x1 $y1] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $::env(SMMU_LEAF_SPLIT_BUFFER) -load_pins [list $load_name] \
+        -location $location -buffer_name clock_split -net_name clock_split
+    estimate_parasitics -placement
+    puts [format "cts: register %s, %.0f um from its leaf, split at (%.1f, %.1f), slew %.3f ns, then %.3f ns" \
+        $load_name $length {*}$location $slew [pin_slew $load_name]]
+}
+puts "cts: [llength $far_registers] registers farther than $::env(SMMU_LEAF_REACH) um from their leaf, $moved moved to another leaf"
+
 # clock trunks
 # The nets between the trees' buffers run up to 1.8 mm round the macros. On
 # Metal2 and Metal3 one of them read 0.31 ns of slew extracted against
