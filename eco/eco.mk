@@ -67,6 +67,9 @@ ECO_ROUTE_TIME_LIMIT = 900
 ECO_TU_SETUP_MARGIN = 0.2
 ECO_TOP_SETUP_MARGIN = 0.32
 ECO_HOLD_MARGIN = 0
+# Slew is repaired 10% inside the 1.0 ns limit: with no margin, a partition
+# net read 0.970 ns on the project's extraction and 0.967 ns at sign-off.
+ECO_SLEW_MARGIN = 10
 ECO_CHANGE_LIMIT_PCT = 5
 ECO_STANDIN_REACH_UM = 20
 # a gate on a partition output has a diode within this many microns
@@ -119,7 +122,7 @@ $(ECO_DIGESTS)/smmu_repair.sha256: DIGEST_FILES = $(call eco_step_files,eco.tcl,
 $(ECO_DIGESTS)/smmu_tu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_report.tcl,smmu_tu)
 $(ECO_DIGESTS)/smmu_report.sha256: DIGEST_FILES = $(call eco_step_files,mode_report.tcl,smmu)
 ECO_STEP_DIGESTS = $(foreach level,smmu_tu smmu,$(foreach step,standins repair report,$(ECO_DIGESTS)/$(level)_$(step).sha256))
-$(ECO_STEP_DIGESTS): DIGEST_SETTINGS = $(ECO_MODES) $(ECO_ROUNDS) $(ECO_ANTENNA_MARGIN) $(ECO_TU_SETUP_MARGIN) \
+$(ECO_STEP_DIGESTS): DIGEST_SETTINGS = $(ECO_MODES) $(ECO_ROUNDS) $(ECO_ANTENNA_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_TU_SETUP_MARGIN) \
 	$(ECO_TOP_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_REPORT_CORNERS) $(ECO_DIODE_REACH) $(ECO_ROUTE_TIME_LIMIT) \
 	$(PNR_ROUTE_TIME_OPTION)
 ECO_FINAL_LIBS = CELL_SLOW_LIB=$(ECO_LIB_slow) CELL_FAST_LIB=$(ECO_LIB_fast) CELL_TYP_LIB=$(ECO_LIB_typ) \
@@ -151,7 +154,7 @@ $(ECO_TU_RESULTS)/6_1_fill.odb: $(ECO_TU_RESULTS)/eco_1_standins.odb $(ECO_SOURC
 	cp $(ECO_TU_START).sdc $(ECO_TU_RESULTS)/6_1_fill.sdc
 	$(ECO_TU_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
 	  ECO_START_DB=$< ECO_OUT=$(ECO_TU_WORK)/eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_ADJUST_PREFIX=TU \
-	  ECO_SETUP_MARGIN=$(ECO_TU_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_TU_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 	  $(call eco_scenes,smmu_tu,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),slow fast) $(eco_new_wires)
 
 # the flow's final report on the new wires and derived libraries, and its GDS merge
@@ -226,7 +229,7 @@ $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_RESULTS)/eco_1_standins.odb $(ECO_SOU
 	cp $(ECO_TOP_START).sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath $(ECO_DIR)/eco.tcl) RUN_LOG_NAME_STEM=eco_2_repair \
 	  ECO_START_DB=$< ECO_OUT=$(ECO_TOP_WORK)/eco ECO_ROUNDS=$(ECO_ROUNDS) ECO_ADJUST_PREFIX=SMMU \
-	  ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 	  ECO_PARTITION_CELL=smmu_tu ECO_DIODE_REACH=$(ECO_DIODE_REACH) \
 	  $(call eco_top_libs,$(ECO_LIB_slow),$(ECO_LIB_fast),$(ECO_LIB_typ),$(ECO_TU_VIEWS),slow fast) $(eco_new_wires)
 

@@ -36,7 +36,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set_mode $mode
         unset_case_analysis [get_ports scan_en]
     }
-    repair_design
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
     dict for {mode value} $scan_enable {
         set_mode $mode
         set_case_analysis $value [get_ports scan_en]
