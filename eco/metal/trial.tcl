@@ -6,11 +6,11 @@ set banned {}
 load_design $::env(METAL_START_DB) trial_start
 set dbu [$block getDbUnitsPerMicron]
 
-# The trial puts the inverter pair of the first cluster whose pair is free in
-# front of the nearest input pin with setup slack to spare. The pin belongs to
-# a gate without a clock pin, so that the change lies in logic that the
-# equivalence check compares. Port nets, ties, spares and dont_touch nets are
-# left alone.
+# The trial puts the inverter pair of the first cluster whose pair is free
+# and stands near an input pin with setup slack to spare in front of that
+# pin. The pin belongs to a gate without a clock pin, so that the change lies
+# in logic that the equivalence check compares. Port nets, ties, spares and
+# dont_touch nets are left alone.
 set clusters {}
 foreach inst [$block getInsts] {
     if {[regexp {^(spare_c\d+)_inv0$} [$inst getName] -> cluster]} {
@@ -29,57 +29,61 @@ proc free_spare {name} {
     }
     return 1
 }
+
+# the nearest input within the reach of the pair's middle that has the slack
+proc trial_input {cluster} {
+    set block $::block
+    set first [$block findInst ${cluster}_inv0]
+    set second [$block findInst ${cluster}_inv1]
+    lassign [$first getLocation] x0 y0
+    lassign [$second getLocation] x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set reach [expr {$::env(METAL_TRIAL_REACH_UM) * [$block getDbUnitsPerMicron]}]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+        if {[llength [lmap term [$master getMTerms] { expr {[$term getSigType] eq "CLOCK" ? $term : [continue]} }]]} continue
+        lassign [$inst getLocation] cell_x cell_y
+        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+        if {$distance > $reach} continue
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [[$term getMTerm] getSigType] ne "SIGNAL"} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+            set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+            if {[llength $drivers] != 1} continue
+            set driver [[lindex $drivers 0] getInst]
+            if {[[$driver getMaster] getType] ne "CORE" || [string match *tie* [[$driver getMaster] getName]]} continue
+            lappend candidates [list $distance [$inst getName] [[$term getMTerm] getName] [$net getName]]
+        }
+    }
+    foreach candidate [lsort -index 0 -integer [lsort -index 1 $candidates]] {
+        lassign $candidate distance inst_name pin_name net_name
+        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $inst_name]/$pin_name]
+        if {[llength $pin] != 1 || [get_property $pin is_clock]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF" || $slack < $::env(METAL_TRIAL_SLACK_NS)} continue
+        return [concat $candidate $slack]
+    }
+    return ""
+}
+
 set cluster ""
+set chosen ""
 foreach name [lsort $clusters] {
-    if {[free_spare ${name}_inv0] && [free_spare ${name}_inv1]} {
+    if {![free_spare ${name}_inv0] || ![free_spare ${name}_inv1]} continue
+    set chosen [trial_input $name]
+    if {$chosen ne ""} {
         set cluster $name
         break
     }
 }
-if {$cluster eq ""} {
-    error "no cluster of spares with a free inverter pair"
-}
-set first [$block findInst ${cluster}_inv0]
-set second [$block findInst ${cluster}_inv1]
-lassign [$first getLocation] x0 y0
-lassign [$second getLocation] x1 y1
-set x [expr {($x0 + $x1) / 2}]
-set y [expr {($y0 + $y1) / 2}]
-
-set reach [expr {$::env(METAL_TRIAL_REACH_UM) * $dbu}]
-set candidates {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
-    if {[llength [lmap term [$master getMTerms] { expr {[$term getSigType] eq "CLOCK" ? $term : [continue]} }]]} continue
-    lassign [$inst getLocation] cell_x cell_y
-    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-    if {$distance > $reach} continue
-    foreach term [$inst getITerms] {
-        if {![$term isInputSignal] || [[$term getMTerm] getSigType] ne "SIGNAL"} continue
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-        set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
-        if {[llength $drivers] != 1} continue
-        set driver [[lindex $drivers 0] getInst]
-        if {[[$driver getMaster] getType] ne "CORE" || [string match *tie* [[$driver getMaster] getName]]} continue
-        lappend candidates [list $distance [$inst getName] [[$term getMTerm] getName] [$net getName]]
-    }
-}
-set chosen ""
-foreach candidate [lsort -index 0 -integer [lsort -index 1 $candidates]] {
-    lassign $candidate distance inst_name pin_name net_name
-    set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $inst_name]/$pin_name]
-    if {[llength $pin] != 1 || [get_property $pin is_clock]} continue
-    set slack [get_property $pin slack_max]
-    if {$slack eq "" || $slack eq "INF" || $slack < $::env(METAL_TRIAL_SLACK_NS)} continue
-    set chosen $candidate
-    break
-}
 if {$chosen eq ""} {
-    error "no input within $::env(METAL_TRIAL_REACH_UM) um of $cluster has $::env(METAL_TRIAL_SLACK_NS) ns of setup slack"
+    error "no cluster of spares with a free inverter pair within $::env(METAL_TRIAL_REACH_UM) um of an input with $::env(METAL_TRIAL_SLACK_NS) ns of setup slack"
 }
-lassign $chosen distance inst_name pin_name net_name
+lassign $chosen distance inst_name pin_name net_name slack
 puts "trial: ${cluster} inverter pair in front of $inst_name/$pin_name on $net_name, setup slack [format %.3f $slack] ns, [format %.1f [expr {$distance / double($dbu)}]] um away"
 
 set patch [open $::env(METAL_TRIAL_PATCH) w]
