@@ -460,37 +460,41 @@ capacitance broke and routed the touched nets again. The outline, pins, macros
 and partition placements did not change, and the abstracts keep their size and
 pin shapes. Only the antenna figures of the pins changed.
 
-.. list-table:: Kit update, from the release runs and the ECO's counts
+.. list-table:: Kit update, release 1.2, from the sign-off runs and the ECO's counts
    :header-rows: 1
 
    * - Figure
      - ``smmu_tu``
      - ``smmu``
    * - banned instances before, after
-     - 6,998, 0
-     - 10,317, 0
+     - 6,638, 0
+     - 9,839, 0
    * - instances added or resized beyond the replacements
-     - 0.23%
-     - 2.57%
+     - 0.46%
+     - 4.29%
    * - setup slack at sign-off, slow corner, before and after (ns)
-     - +0.353, +0.364
-     - +1.031, +1.306
+     - +0.291, +0.397
+     - +0.634, +0.588
    * - hold slack at sign-off, worst corner, before and after (ns)
-     - +0.044, +0.060
-     - +0.060, +0.049
+     - +0.044, +0.047
+     - +0.092, +0.084
 
 The release set is timed with the updated libraries and extracted with the
 updated rules, and the SoC's timing of the block's surroundings must use the
 same. It replaces the views of the original kit (``make handoff``).
 
-Metal-only changes
-------------------
+Spare cells
+-----------
 
-A layout whose base layers hold spare cells can take a late change in metal
-alone. The spares stand in clusters, placed fixed and dont_touch, with their
-outputs open and every input tied low through tie cells
-``spare_cNNN_in_loK`` on nets ``spare_cNNN_loK``, eight inputs at most to
-each.
+Both levels carry spare cells in their base layers, so that a late fix can be
+made in metal alone. The design specification (section Spare cells) gives the
+mix of a cluster and how the clusters are placed. Every point of every row
+lies within 100 um of a cluster's centre, the mean position of its cells, in
+the top's channels and the rows between its memories too. Every spare is
+fixed, its outputs are open and its inputs are tied low by the cluster's own
+tie cells, and the kit update left each one with its master, place and
+orientation. The partition is one layout placed four times, so its spares
+stand in every ``u_tuK``, and a fix that uses them changes all four alike.
 
 .. list-table:: Members of a spare cluster ``spare_cNNN_KIND``
    :header-rows: 1
@@ -509,6 +513,45 @@ each.
      - ``sg13g2_tiehi``, ``sg13g2_tielo``
    * - ``dff``
      - ``sg13g2_sdfrbpq_1``
+
+.. list-table:: Spare cells of the release layouts (``make smmu_tu-spares smmu-spares``)
+   :header-rows: 1
+
+   * - Figure
+     - ``smmu_tu``
+     - ``smmu``
+   * - clusters
+     - 64
+     - 191
+   * - spare cells, members and input ties
+     - 960 (768 and 192)
+     - 2,865 (2,292 and 573)
+   * - share of the level's standard cells, before and after the kit update
+     - 4.09%, 3.77%
+     - 10.62%, 9.47%
+   * - farthest row point from a cluster's centre
+     - 82.0 um
+     - 89.5 um
+
+The clusters and their centres, in um from the level's origin, are those of
+the release layouts after the kit update:
+
+.. include:: spare_clusters.inc
+
+A spare flip-flop is a scan flop with its clock, reset, data and scan pins
+tied low, so it is held in reset and stands on no scan chain. A fix that uses
+it takes ``CLK`` from the nearest leaf buffer (``clkbuf_leaf_*``) of the
+register's own clock that drives fewer than eight sinks, because the kit's
+fanout limit of 8 holds on clock nets and the tree's leaves take up to eight.
+``RESET_B`` moves to the nearest net of the synchronized reset of the same
+domain, or to the cluster's ``spare_cNNN_tiehi`` for a register without reset.
+``SCE`` and ``SCD`` stay tied, so the new register and the logic in front of
+it are not covered by scan test, and the fix must say so. The clock pin adds
+one sink to a leaf, so the fix is timed with the tree as routed, and hold at
+the new register is judged at sign-off like any other.
+
+Metal-only changes
+------------------
 
 ``make smmu_tu-metal`` and ``make smmu-metal`` start from the level's layout
 after the kit update and connect spares as a patch file says. The inputs of

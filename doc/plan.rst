@@ -130,17 +130,20 @@ the placed design. Release 1.0's routed design holds 120,418 cells. Release
 1.1's figures are those of the layouts of commit 0f3da08, built with six
 threads on the original kit, whose routed design holds 113,544 cells. That is
 5.7% fewer than release 1.0, within release 1.1's target of 114,397 (5%
-fewer).
+fewer). Release 1.2 adds spare cells (section Spare cells). Its routed design
+holds 120,764 cells: 6,705 spares and their tie cells (960 in each partition
+and 2,865 at the top) and 114,059 others, 515 more than release 1.1.
+
 ``UTLB_ENTRIES`` was swept over its accepted range on one RTL. Each entry
 costs about 200 cells, and 17 entries bring the partition nearest 16,000
 cells, so 17 is the parameter's default.
 
 Every instance of both levels falls in one class of the table below, by the
-name that its step of the flow gives it or by its master. Release 1.0's
-columns are the final layouts built from commit 9938a7d on the original kit,
-the top's from commit e00eb51, whose memory clock tree differs. Release 1.1's
-columns are the layouts of commit 0f3da08, built with six threads on the
-original kit, after setup repair (placed) and at the end of the flow (routed).
+name that its step of the flow gives it or by its master. Release 1.1's
+columns are the final layouts of commit 0f3da08 on the original kit, and
+release 1.2's those of the release 1.2 build, with six threads on the original
+kit, after setup repair (placed) and at the end of the flow (routed). Release
+1.0's counts are in the run record Cells by class.
 A class that one release lacks shows 0 there. Repair buffers are grouped by
 the signal that their net carries, traced through buffers and inverters, and
 hold cells by the endpoints that they pad. Fill cells, macros and partitions
@@ -151,12 +154,12 @@ levels' layouts (``make smmu-cells``).
    :header-rows: 1
 
    * - Class
-     - ``smmu_tu`` routed, 1.0
-     - ``smmu_tu`` placed, 1.1
      - ``smmu_tu`` routed, 1.1
-     - ``smmu`` routed, 1.0
-     - ``smmu`` placed, 1.1
+     - ``smmu_tu`` placed, 1.2
+     - ``smmu_tu`` routed, 1.2
      - ``smmu`` routed, 1.1
+     - ``smmu`` placed, 1.2
+     - ``smmu`` routed, 1.2
    * - synthesized registers and clock gates
      - 5,318
      - 5,318
@@ -165,236 +168,236 @@ levels' layouts (``make smmu-cells``).
      - 3,345
      - 3,345
    * - synthesized gates
-     - 9,109
-     - 9,075
      - 8,442
-     - 5,804
-     - 5,901
+     - 9,150
+     - 8,546
      - 5,835
+     - 5,956
+     - 5,874
    * - gates rebuilt by timing repair
-     - 1,155
-     - 1,188
      - 1,560
-     - 182
-     - 88
+     - 990
+     - 1,413
      - 142
+     - 62
+     - 116
    * - scan-enable tree
-     - 571
+     - 776
      - 762
      - 776
-     - 0
      - 495
-     - 495
+     - 481
+     - 481
    * - tie cells
-     - 714
-     - 714
      - 653
-     - 2,632
+     - 714
+     - 657
      - 839
-     - 839
+     - 827
+     - 827
    * - port buffers
-     - 638
-     - 650
      - 635
-     - 2,330
-     - 2,530
+     - 641
+     - 634
      - 2,529
+     - 2,531
+     - 2,478
    * - setup and electrical repair
-     - 3,339
-     - 2,279
      - 3,110
-     - 8,249
-     - 6,536
+     - 2,359
+     - 3,395
      - 7,074
+     - 6,499
+     - 7,087
    * - scan enable (repair)
-     - 419
      - 0
      - 0
-     - 836
-     - 122
+     - 0
      - 240
+     - 113
+     - 259
    * - resets (repair)
-     - 60
-     - 28
      - 74
-     - 65
-     - 52
+     - 28
+     - 75
      - 58
+     - 57
+     - 63
    * - test mode (repair)
      - 0
      - 0
      - 0
-     - 5
-     - 0
      - 16
+     - 0
+     - 27
    * - master buses to the partitions (repair)
      - 0
      - 0
      - 0
-     - 20
+     - 0
      - 0
      - 0
    * - translated buses to the east ports (repair)
      - 0
      - 0
      - 0
-     - 2,405
-     - 1,986
      - 2,101
+     - 1,971
+     - 2,124
    * - interconnect AXI ports (repair)
-     - 347
-     - 280
      - 357
+     - 301
+     - 365
      - 0
      - 0
      - 0
    * - miss and fill link (repair)
-     - 49
-     - 43
      - 42
-     - 1,108
-     - 1,019
+     - 48
+     - 48
      - 1,100
+     - 985
+     - 1,069
    * - memory buses (repair)
      - 0
      - 0
      - 0
-     - 1,347
-     - 1,090
      - 1,155
+     - 1,129
+     - 1,168
    * - walk, APB and interrupt ports (repair)
      - 0
      - 0
      - 0
-     - 178
+     - 150
      - 150
      - 150
    * - scan chains (repair)
-     - 27
-     - 14
      - 34
-     - 175
+     - 13
+     - 35
      - 193
-     - 193
+     - 162
+     - 171
    * - clock-gate enables (repair)
-     - 12
+     - 8
      - 0
      - 8
-     - 24
-     - 1
      - 23
+     - 0
+     - 22
    * - other logic (repair)
-     - 2,425
-     - 1,914
      - 2,595
-     - 2,086
-     - 1,923
+     - 1,969
+     - 2,864
      - 2,038
+     - 1,932
+     - 2,034
    * - clock tree
-     - 1,043
-     - 0
      - 1,014
-     - 831
      - 0
+     - 1,015
      - 818
+     - 0
+     - 835
    * - tree buffers (clock)
-     - 1,043
-     - 0
      - 1,014
-     - 821
      - 0
+     - 1,015
      - 812
+     - 0
+     - 817
    * - memory tree and its delays (clock)
      - 0
      - 0
      - 0
-     - 5
-     - 0
      - 6
+     - 0
+     - 9
    * - partition clock delays (clock)
      - 0
      - 0
      - 0
-     - 5
      - 0
      - 0
+     - 9
    * - hold cells
-     - 528
-     - 0
      - 450
-     - 2,094
-     - 40
+     - 0
+     - 307
      - 1,385
+     - 56
+     - 1,545
    * - scan data between registers (hold)
-     - 232
-     - 0
      - 32
-     - 367
      - 0
+     - 60
      - 160
+     - 0
+     - 415
    * - scan ports and registers (hold)
      - 0
      - 0
      - 0
-     - 10
+     - 0
      - 0
      - 0
    * - memory inputs (hold)
      - 0
      - 0
      - 0
-     - 109
-     - 40
      - 282
+     - 56
+     - 270
    * - partition inputs (hold)
      - 0
      - 0
      - 0
-     - 266
-     - 0
      - 545
+     - 0
+     - 231
    * - output ports (hold)
-     - 97
      - 0
      - 0
-     - 861
      - 0
      - 126
+     - 0
+     - 230
    * - input ports (hold)
-     - 96
-     - 0
      - 387
-     - 297
      - 0
+     - 241
      - 225
+     - 0
+     - 271
    * - register data (hold)
-     - 103
-     - 0
      - 31
-     - 184
      - 0
+     - 6
      - 47
+     - 0
+     - 128
    * - antenna diodes
      - 428
      - 0
      - 428
-     - 3,579
-     - 0
      - 1,538
+     - 0
+     - 1,515
    * - router repair (diodes)
      - 0
      - 0
      - 0
-     - 262
-     - 0
      - 395
+     - 0
+     - 396
    * - partition pins (diodes)
      - 0
      - 0
      - 0
-     - 3,317
-     - 0
      - 1,143
+     - 0
+     - 1,119
    * - partition inputs (diodes)
      - 428
      - 0
@@ -402,27 +405,34 @@ levels' layouts (``make smmu-cells``).
      - 0
      - 0
      - 0
+   * - spare cells and their tie cells
+     - 0
+     - 960
+     - 960
+     - 0
+     - 2,865
+     - 2,865
    * - total
-     - 22,843
-     - 19,986
      - 22,386
-     - 29,046
-     - 19,774
+     - 20,894
+     - 23,449
      - 24,000
+     - 22,622
+     - 26,968
    * - cell area of the total (um2)
-     - 506,976
-     - 473,529
      - 499,069
-     - 433,228
-     - 353,013
+     - 487,117
+     - 514,417
      - 391,018
+     - 391,446
+     - 434,986
    * - fill and decap, apart
-     - 33,530
-     - 0
      - 34,695
-     - 95,827
      - 0
+     - 33,842
      - 97,437
+     - 0
+     - 94,739
    * - SRAM macros, apart
      - 0
      - 0
@@ -1541,6 +1551,71 @@ synchronizer's first stage, because that stage would then also drive a port.
    * - one at the top
      - ``pclk``
      - top ``scan_in[20]``, ``scan_out[20]``
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a logic fix found
+after tape-out needs new metal and via masks only. The cells stand in clusters
+of one fixed mix, which can build a control fix of a few gates and one
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Use
+   * - NAND2, NOR2
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - any gate, with the inverters
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - compare and parity terms
+   * - MUX2
+     - ``sg13g2_mux2_2``
+     - a select or a hold term in front of a register
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - an enable or clear term in one cell
+   * - two inverters, a buffer
+     - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - polarity, and a drive for a longer net
+   * - tie-high, tie-low
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - constants of the fix
+   * - flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - one register, with the asynchronous reset of the design's registers
+
+Every master is one that the kit update keeps, so that the update leaves every
+spare in place. The AOI is the three-input one, because the four-input
+``sg13g2_a22oi_1`` is banned, and the inverters and the buffer have drive 2,
+because those of drive 1 are banned. A cluster takes about 210 um2 of row.
+
+The clusters stand on a grid of 125 um over the core, where the centre of each
+grid square lies 88 um from its corners. A grid point inside a partition or a
+macro moves to the nearest row within half a pitch, unless a cluster already
+stands there, so the top's channels and the rows between the memories get
+clusters too. A row point that is then still farther than 90 um from every
+cluster gets a cluster of its own. The target is that every point of every
+row lies within 100 um of a cluster's centre, the mean position of its cells,
+which leaves room for legalization and for a fix's wires. Two more clusters
+stand by the centre of the partition's pending buffer and two by its link
+port, and at the top two by the register file and two by the fault-queue
+writer, where control fixes are most likely. The spares must make up at least
+1% of each level's routed standard cells.
+
+Every input of a cluster is tied low by the cluster's own tie cells, each
+driving at most eight inputs, which is the kit's fanout limit. The flip-flop's
+clock, reset, data and scan pins are tied too, so it is held in reset and
+stands outside the scan chains and the clock trees. Outputs are left open.
+The spares are created after global placement, fixed in place before
+legalization, and marked so that timing, hold and antenna repair and the kit
+update change neither them nor their tie nets. Their names begin with
+``spare_``: a cluster's cells are ``spare_cNNN_KIND`` and its tie cells
+``spare_cNNN_in_loK`` on the nets ``spare_cNNN_loK``. Using them is described
+in the integration notes, section Spare cells.
 
 Kit update
 ----------

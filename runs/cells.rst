@@ -1,9 +1,9 @@
 Cells by class
 ==============
 
-The counts of the recovery towards release 1.1 are in the last three
-sections, the last of them release 1.1's own. The sections before them record
-how release 1.0's counts came about.
+Release 1.2's counts are in the last section, and those of the recovery
+towards release 1.1 in the three before it, the last of them release 1.1's
+own. The sections before them record how release 1.0's counts came about.
 
 The placed and routed layouts of both levels, from commit 60a22f6 on the
 original kit, were counted by class with ``flow/check/cell_classes.py``. The
@@ -806,3 +806,111 @@ registers and 31 register data. The clock tree of commit cd18ef0 is the
 partition's only change since the working build, whose 286 hold cells were
 not counted by endpoint, so which endpoints took the 164 more was not
 compared.
+
+Release 1.2
+-----------
+
+The layouts of release 1.2, built from commit 9a6171b with six threads on the
+original kit, were counted by ``make smmu-cells``. Spare cells and their tie
+cells have a class of their own since commit 51b4ac5. Every instance falls in
+a class at both levels and stages::
+
+    PASS  cell classes, smmu_tu                        placed: 0 unclassified of 20894 instances
+    PASS  cell classes, smmu_tu                        routed: 0 unclassified of 23449 instances
+    PASS  cell classes, smmu                           placed: 0 unclassified of 22622 instances
+    PASS  cell classes, smmu                           routed: 0 unclassified of 26968 instances
+
+.. list-table:: Routed cells, release 1.1 and release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1
+     - Release 1.2, spares apart
+     - Spares and their tie cells
+     - Release 1.2
+   * - ``smmu_tu``
+     - 22,386 (499,069 um2)
+     - 22,489
+     - 960
+     - 23,449 (514,417 um2)
+   * - ``smmu``
+     - 24,000 (391,018 um2)
+     - 24,103
+     - 2,865
+     - 26,968 (434,986 um2)
+   * - design (four partitions and the top)
+     - 113,544
+     - 114,059
+     - 6,705
+     - 120,764
+
+Besides the spares, each level routes 103 cells more than release 1.1. The
+spares take 13,450 um2 of the partition's rows and 40,100 um2 of the top's,
+and the placement, clock trees and repairs of both levels differ from
+release 1.1's with them. The classes that moved by more than 1% are these,
+with the step of the flow at which the counts part. The steps' counts are the
+buffers that each repair reports in its log, against those of release 1.1's
+build.
+
+.. list-table:: Classes that moved by more than 1%, routed
+   :header-rows: 1
+
+   * - Level
+     - Class
+     - Release 1.1
+     - Release 1.2
+     - Step and cause
+   * - ``smmu_tu``
+     - setup and electrical repair
+     - 3,110
+     - 3,395
+     - setup repair after placement (net +346 buffers against +199) and
+       after the clock tree (net +573 against +321), on the placement with
+       spares. The repair on routed wires (commit 034a28e) changed no cell
+       for setup, since the routed partition already met its 0.3 ns margin.
+   * - ``smmu_tu``
+     - gates rebuilt by timing repair
+     - 1,560
+     - 1,413
+     - the same repairs, which buffered where release 1.1's rebuilt gates
+   * - ``smmu_tu``
+     - synthesized gates
+     - 8,442
+     - 8,546
+     - fewer synthesized gates replaced by rebuilt ones, as above
+   * - ``smmu_tu``
+     - hold cells
+     - 450
+     - 307
+     - the repair on global routes inserted 141 against 376; the repair on
+       routed wires added 42
+   * - ``smmu``
+     - hold cells
+     - 1,385
+     - 1,545
+     - the repair on extracted wires at 0.12 ns with the kit's cut
+       resistances inserted 204 against 24 (commits b39bcaf and 9a6171b);
+       the earlier repairs inserted 1,321 against 1,384
+   * - ``smmu``
+     - clock tree
+     - 818
+     - 835
+     - drivers of their own for 55 long branches and 19 buffers for far
+       registers (commits b30b0ae and 9a6171b), on a tree that the builder
+       made with fewer buffers of its own
+   * - ``smmu``
+     - port buffers
+     - 2,529
+     - 2,478
+     - setup repair after placement, not traced further
+   * - ``smmu``
+     - scan-enable tree, gates rebuilt, tie cells, antenna diodes
+     - 495, 142, 839, 1,538
+     - 481, 116, 827, 1,515
+     - placement with spares, not traced further
+
+Of the top's 1,545 hold cells, 415 pad scan data between registers, 271 input
+ports, 270 memory inputs, 231 partition inputs, 230 output ports and 128
+register data. The partition's 307 pad 241 input ports, 60 scan data between
+registers and 6 register data.
+

@@ -286,6 +286,42 @@ too. What limits the target is that the repair times the top by the
 partitions' views, while flat timing sees the partitions' trees; a repair on
 flat timing was not built.
 
+Release 1.2
+-----------
+
+The checks ran on the layouts of commit 9a6171b in the working checkout::
+
+    PASS  utilization, smmu_tu placed                  59.8% (plan 58% +- 3 points; cells 487117 um2, macros 0 um2, core less partitions 814100 um2)
+    PASS  hold buffers, smmu_tu                        0.44% of 514417 um2 (under 8%; 307 hold* buffers and 0 delay cells, 2255 um2)
+    PASS  clock-pin slew, func slow                    worst 0.188 ns at u_pending.g_entry[11].addr_q[11]$_DFF_P_/CLK (limit 0.250 ns, ...)
+    PASS  utilization, smmu placed                     53.5% (plan 52% +- 3 points; cells 391446 um2, macros 1198831 um2, core less partitions 2974927 um2)
+    PASS  hold buffers, smmu                           2.95% of 434986 um2 (under 8%; 1365 hold* buffers and 180 delay cells, 12842 um2)
+    PASS  macro clock advance, func slow               0.974 ns ahead of the top's registers (plan 0.90 to 1.20 ns)
+    PASS  partition registers against the top's, func slow u_tu0 -0.038, u_tu1 -0.027, u_tu2 +0.040, u_tu3 +0.034 ns (within 0.174 ns)
+    PASS  clock-pin slew, func slow                    worst 0.188 ns at u_tu0/u_pending.g_entry[11].addr_q[11]$_DFF_P_/CLK (limit 0.250 ns, ...)
+    PASS  flat setup, func slow                        WNS +0.621 ns, TNS 0.000 ns
+    PASS  flat hold, func fast                         worst +0.097 ns, TNS 0.000 ns
+
+The spare flops are registers with a tied clock. The clock-arrival check and
+flat timing first failed on them (``clocked registers``: 256 register clock
+pins without a propagated clock, first ``u_tu0/spare_c000_dff/CLK``;
+``constraints complete``: unclocked 447). Both now leave out clock pins of
+instances named ``spare_``, at this level and inside a partition, and flat
+timing lists them apart (commits 51b4ac5 and 78b238a). Any other unclocked
+register still fails them.
+
+Release 1.1's missed target, flat hold on the original kit at or above
+release 1.0's +0.064 ns, is met. Its cause was the repair sessions'
+extraction with the platform's 2-ohm vias (design review, row I1), which
+release 1.2 mends (commit b39bcaf). On the first layout with that change and a
+hold margin of 0.09 ns, flat timing read +0.050 ns, on input paths from the
+walk port into ``u_walker.r_upper``, which sign-off read at +0.079 ns. Flat
+timing places the port budgets at the mean clock arrival of all levels'
+registers, which the partitions' registers draw 0.045 ns before the top's own
+mean at the fast corner, so the same input delay starts earlier. The top's
+last hold repair keeps 0.12 ns (commit 9a6171b), and flat hold reads
++0.097 ns, sign-off +0.092 ns.
+
 Not checked
 -----------
 

@@ -79,6 +79,26 @@ Partition
      - 0
      - 0.760
      - 0.201
+   * - release 1.2, commit 1ad345d
+     - 19,758
+     - 2,077
+     - 78
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0.886
+     - 0.188
+   * - release 1.2 after the kit update
+     - 22,038
+     - 1,776
+     - 103
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0.740
+     - 0.214
 
 Every one of the partition's 1,135 clock nets stays under 0.25 ns. Its worst
 clock pin is the input of a leaf buffer of a gated branch
@@ -162,6 +182,24 @@ Top
      - 0
      - 0
      - 0.201
+   * - release 1.2, commit 1ad345d
+     - 91,925
+     - 14,349
+     - 1,141
+     - 4
+     - 0
+     - 0
+     - 0
+     - 0.188
+   * - release 1.2 after the kit update
+     - 105,337
+     - 11,774
+     - 1,483
+     - 51
+     - 0
+     - 0
+     - 0
+     - 0.214
 
 Every one of the 5,438 clock nets of the flat top stays under 0.25 ns. The
 worst data net of the flat top is 0.818 ns on the original kit and 0.811 ns
@@ -179,6 +217,15 @@ resistances, which this extraction uses (record Target checks and flat timing,
 section Release 1.1): its parasitics give the net 828 ohm of resistance, this
 extraction 1,512 ohm, both with 0.294 pF, so the repair did not see the net
 near the limit.
+
+On the layouts of release 1.2 the worst data net of the flat top is 0.887 ns
+on the original kit, inside a partition, and 0.890 ns after the update, at the
+top (``net10696``). The repair sessions on routed wires now extract with the
+kit's cut resistances (commit b39bcaf). With them and no slew margin, the kit
+update's repair had left a partition net at 0.970 ns on this extraction and
+0.967 ns at sign-off. It now repairs 10% inside the limit (commit 1ad345d),
+and the partition's worst net after the update reads 0.740 ns. Every clock
+net stays under 0.25 ns, at 0.188 ns and 0.214 ns.
 
 The limit added about 3,100 repeaters to the top as placed, most of them on
 the translated buses, whose 1.2 mm to the east ports took about four
@@ -212,6 +259,49 @@ leaf buffer's input at 0.230 ns::
 
 The rebuilt tree also moved the memories' clock, and the top's routed hold
 cells fell from 2,674 to 2,094.
+
+Top clock tree with spare cells
+------------------------------
+
+The first top with spare cells failed the project's clock-slew check at two
+pins, both inputs of second-level buffers of one gated subtree, on the
+original kit and after the update alike::
+
+    clkbuf_2_1_0__00859_/A    0.250    0.259   -0.009 (VIOLATED)
+    clkbuf_2_0_0__00859_/A    0.250    0.260   -0.010 (VIOLATED)
+
+The builder had spread the subtree's second level over the macro field. Its
+root, in the field, drove three buffers 336 to 707 um away, and the router took
+the net 1,841 um round the macro column through the west channel, because
+vertical wires cannot cross the macros. The root's output read 0.149 ns, the
+far ends 0.25 ns, and the placement estimate at most 0.18 ns, under the
+split bound. Three changes followed, each judged at sign-off's ``slack``,
+``electrical`` and ``clocks`` on a new layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - every branch longer than 450 um split halfway (63 splits)
+     - the two branches mended, but the root net kept its 1,841 um and its
+       other load read 0.308 ns
+   * - the nets between the trees' buffers on Metal4 and Metal5 (commit
+       b30b0ae, 291 nets)
+     - 0.251 ns at the worse pin
+   * - and a driver of its own beside the branch's driver for each branch
+       longer than 550 um round the macros (55 branches, same commit)
+     - 0.144 and 0.177 ns, the root net 0.10 pF instead of 0.34 pF
+
+Sign-off then failed its own clock-slew bar, 150 ps at the typical corner
+at register clock pins, on one register that a leaf cluster took 440 um from
+the other five (0.167 ns). Buffering every register farther than 250 um from
+its leaf halfway mended it, but made that port register 0.67 ns late against
+the 0.5 ns port skew bound. Such a register now moves to the nearest leaf of
+the same clock net with room under the fanout limit, and only where none is
+within reach gets the buffer (commit 9a6171b, 15 moved and 19 buffered of
+34). Sign-off's ``clocks`` then passes, and the worst clock pin of the flat
+top reads 0.188 ns at the slow corner, 0.214 ns after the update.
 
 Not checked
 -----------
