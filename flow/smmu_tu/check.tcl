@@ -50,6 +50,22 @@ check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_outp
 set file [open $report]
 set text [string trim [read $file]]
 close $file
+
+# The spare flops have their clock tied until a fix uses one, so their clock
+# pins are taken out of the unclocked registers. Any other pin still fails.
+set kept {}
+set section {}
+foreach line [concat [split $text \n] [list ""]] {
+    if {[regexp {^Warning:} $line] || $line eq ""} {
+        if {[llength $section] > 1 || ([llength $section] == 1 && ![regexp {unclocked} [lindex $section 0]])} {
+            lappend kept {*}$section
+        }
+        set section [expr {$line eq "" ? {} : [list $line]}]
+    } elseif {![regexp {^\s+spare_c\d+_dff/CLK$} $line]} {
+        lappend section $line
+    }
+}
+set text [join $kept \n]
 if {$text ne ""} {
     puts "check: timing is incomplete:\n$text"
     incr failures
