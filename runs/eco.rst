@@ -532,3 +532,46 @@ the band had no tracks left for the stand-ins' new pins. Commit 708e063 moves
 the buses' repeaters out of the macro column after each repair, and the band
 then carries its caches' nets and the buses' wires with room to spare (record
 Top clock tree and routing, section What filled the band, and the fix).
+
+Release 1.2
+-----------
+
+On the layouts of release 1.2 (commits 9a6171b and 1ad345d, six threads) the
+spare cells stay where they were at both levels, since none uses a banned
+master and all are kept from repair (own checks ``smmu_tu-eco-spares`` and
+``smmu-eco-spares``: 0 missing, 0 moved or changed, 0 added). The ECO's
+session now extracts with the kit's cut resistances (commit b39bcaf) and
+repairs slew 10% inside the limit (commit 1ad345d).
+
+.. list-table:: Kit-update ECO on the layouts of release 1.2
+   :header-rows: 1
+
+   * - Level
+     - Banned before
+     - Banned after
+     - Replaced
+     - Added, resized, moved
+     - Changed beyond the replacements
+   * - ``smmu_tu``
+     - 6,638
+     - 0
+     - 6,555
+     - 26, 83, 72
+     - 109 (0.46%)
+   * - ``smmu``
+     - 9,839
+     - 0
+     - 9,832
+     - 1,140, 18, 12
+     - 1,158 (4.29%)
+
+The top's additions are 987 ``sg13g2_buf_2`` and 65 ``sg13g2_buf_4``, 87
+diodes and one gate. Its repair stage reported 1,043 hold buffers (release
+1.1's about 180) on the derived libraries and the new wires, with no hold
+margin. Which endpoints they pad was not traced. With no slew margin, the
+first ECO of these layouts had left a partition net at 0.970 ns on the
+project's extraction; with the 10% margin the partition's worst net reads
+0.740 ns and the top's 0.890 ns (slew record). Sign-off after the update:
+partition setup +0.397 ns, hold +0.047 ns; top setup +0.588 ns, hold
++0.084 ns.
+

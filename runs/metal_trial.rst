@@ -1,8 +1,77 @@
 Metal-only ECO trial
 ====================
 
+Release 1.2's layouts
+---------------------
+
+The metal-only stage ran on the layouts of release 1.2 after the kit update,
+as the working checkout built them from commit 1ad345d with six threads, with
+the flow's own spare cells (``make smmu_tu-metal smmu-metal``, four threads).
+The trial takes the first cluster whose inverter pair is free and stands
+within 40 um of a gate input with 2 ns of setup slack (commit 3a91256: the
+top's first cluster stands in the core's corner, with no such input, where
+the first version stopped). Each patch puts the pair in front of that input::
+
+    # inverter pair in front of _19210_/A2, with 5.529 ns of setup slack
+    spare spare_c000_inv0 spare_c000_inv1
+    net spare_c000_pair spare_c000_pair_out
+    connect spare_c000_inv0/A fanout100_0_5_out
+    connect spare_c000_inv0/Y spare_c000_pair
+    connect spare_c000_inv1/A spare_c000_pair
+    connect spare_c000_inv1/Y spare_c000_pair_out
+    connect _19210_/A2 spare_c000_pair_out
+
+At the top the pair of ``spare_c001`` went in front of ``rebuffer15787/A`` on
+``net15783``, 29.6 um away, with 5.058 ns of setup slack.
+
+.. list-table:: Stage report (``build/metal/LEVEL/summary.txt``), worst of every mode and corner in the stage's own timing
+   :header-rows: 1
+
+   * - Figure
+     - ``smmu_tu``
+     - ``smmu``
+   * - spare cells used
+     - 2 (``spare_c000_inv0``, ``spare_c000_inv1``)
+     - 2 (``spare_c001_inv0``, ``spare_c001_inv1``)
+   * - nets touched by the patch, routed again (of them neighbours)
+     - 4, 4 (0)
+     - 4, 23 (19)
+   * - setup slack before, after (ns)
+     - +0.300, +0.300
+     - +0.590, +0.590
+   * - hold slack before, after (ns)
+     - +0.049, +0.049
+     - +0.085, +0.085
+   * - router, antenna and wiring faults, base-layer changes
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+
+Sign-off of the metal variants, each started from the post-update layout
+with ``[frozen]`` keeping base layers, pins and outline, and with the kit
+update's reference netlist in the equivalence check (``signoff run --record
+signoff/smmu_tu-metal.toml``, and ``signoff/smmu-metal.toml``, in the working
+checkout's build, out folders ``build/signoff_w/smmu_tu-metal`` and
+``build/signoff_w/smmu-metal``)::
+
+    PASS  equiv        5 of 5 items passed, 56 s
+    PASS  frozen       3 of 3 items passed, 81 s
+    SIGNOFF PASS smmu_tu-metal: 29 passed; not applicable: macros, rebuilt, levels, faults, record
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  frozen       3 of 3 items passed, 125 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS smmu-metal: 31 passed; not applicable: rebuilt, faults, record
+
+The partition's sign-off reads setup +0.397 ns and hold +0.047 ns, as after
+the kit update, and the top's +0.588 ns and +0.084 ns, against +0.588 ns and
++0.084 ns after the kit update (0.1 ps apart). These runs renewed the rows of both configurations in the
+sign-off record. The release build's own metal trial is recorded in the
+record Sign-off build from a clean checkout, section Release 1.2.
+
+First trial on scratch layouts
+------------------------------
+
 The metal-only stage (``make smmu_tu-metal``, ``make smmu-metal``, commit
-0b67c2e) was tried on both levels before any layout held spare cells. Its
+7b07873) was tried on both levels before any layout held spare cells. Its
 start was therefore a copy of each level's layout after the kit update
 (``build/eco/LEVEL/final``) into which two spare clusters had been put by a
 script outside the repository: every member of a cluster and its three
@@ -20,7 +89,7 @@ threads::
     signoff run -j 6 signoff/smmu-metal.toml --out build/signoff/smmu-metal -D start=build/metal/scratch/smmu/smmu.def
 
 Trial patches
--------------
+~~~~~~~~~~~~~
 
 Each level's trial put the inverter pair of ``spare_c000`` in front of the
 nearest gate input with 2 ns of functional setup slack. The first rule took
@@ -44,7 +113,7 @@ net. The router took 0.5 s in the partition and 3.4 s at the top, and each
 level's whole target under 40 s.
 
 Results
--------
+~~~~~~~
 
 .. list-table:: Stage report (``build/metal/LEVEL/summary.txt``), worst of every mode and corner
    :header-rows: 1
@@ -98,9 +167,7 @@ line names), while the trial itself passed.
 Not checked
 -----------
 
-- The spares of the layout flow, their places and names, and a start from
-  ``build/eco/LEVEL/final`` as it will be built with them.
 - The stage's checks after routing (base layers unchanged, router, antenna
   and wiring faults) were never seen to fail, since no route broke them.
-- Functional patches with the other kinds of spare, and a patch that needs
-  the router's longer run.
+- Functional patches with the other kinds of spare, a spare flip-flop and a
+  patch that needs the router's longer run were not tried.

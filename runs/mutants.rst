@@ -6,7 +6,7 @@ logic at each level, the same ones from run to run. Top numbers are those of
 the draw since the clear change (commit f41fa01), in which the micro-TLB write
 select is mutant 11 and no longer 10.
 
-The latest runs are those of commit 6dfc73d, which adds the level-2 walk-cache
+The latest runs are those of commit 1323f9a, which adds the level-2 walk-cache
 case to the top's ``test=collide`` and a second issue-pick case to
 ``test=order`` at both levels::
 
@@ -35,7 +35,7 @@ the top, and 1,537 cycles (``test=order``) at the partition.
      - 18 of 20
      - 100
      - 1, 11, 101, 104
-   * - top, commit 6dfc73d
+   * - top, commit 1323f9a
      - 29 of 30
      - 18 of 20
      - 100
@@ -45,7 +45,7 @@ the top, and 1,537 cycles (``test=order``) at the partition.
      - 20 of 20
      - 1, 105, 107
      - 15
-   * - partition, commit 6dfc73d
+   * - partition, commit 1323f9a
      - 29 of 30
      - 20 of 20
      - 1, 105, 107
@@ -127,7 +127,7 @@ the same ASID and the same 512 MB region, the compare hits, and the walk reads
 its level-3 descriptor from the other region's table. Otherwise the compare
 misses, and the walk reads the level-2 descriptor from memory.
 
-Before commit df47908 the testbench never made the first case. In each ASID
+Before commit 7c751b3 the testbench never made the first case. In each ASID
 and level-1 region its pages lay in one 2 MB region, except the level-2 fault
 page of ``test=faults``, whose walk follows an invalidation that has cleared
 both walk caches. Every translation stayed right, and the mutant only added
@@ -182,7 +182,7 @@ at most 14 issues of other entries for a watched read at the top (7 in the
 first case) and 13 at the partition (7 in the first case), against the bound
 of 15. Four-state runs of both ``test=order`` runs pass too.
 
-Both cases fail on top mutant 20. In the sign-off draw of commit 6dfc73d the
+Both cases fail on top mutant 20. In the sign-off draw of commit 1323f9a the
 first fails at cycle 1489 and the second at cycle 2107, on unit 2::
 
     BENCH FAIL cycle 2107: issue pick: unit 2  read #714 id d3 stream 012 addr 00c0009098 len 0 prot 1 ready through 16 issues of other entries, more than 15

@@ -495,3 +495,36 @@ subtrees are ``sg13g2_buf_8`` instead of ``sg13g2_buf_16`` (83 of them were
 0.42 mW off the working build's tree (1,056 buffers, 2.43 mW). The partition's registers and other logic stay
 within 0.03 mW of release 1.0. The top's own clock tree, registers and logic
 take 5.90 mW against 6.13 mW.
+
+Release 1.2
+-----------
+
+The sign-off runs that renewed the record for release 1.2 (layouts of commits
+9a6171b and 1ad345d) give these totals on the workload run. The release run's
+reports give the same figures.
+
+.. list-table:: Power on the workload run, mW
+   :header-rows: 1
+
+   * - Configuration
+     - Release 1.1
+     - Release 1.2
+   * - ``smmu_tu``
+     - 11.356
+     - 11.643
+   * - ``smmu_tu-eco``
+     - 11.945
+     - 12.197
+   * - ``smmu``
+     - 62.783
+     - 64.239
+   * - ``smmu-eco``
+     - 65.461
+     - 66.897
+
+The spare cells do not switch, since every input is tied. The rise in the
+partition, 0.287 mW, is four times over in the top's figure (1.148 of its
+1.456 mW). Its split between the spares' leakage and the repair that changed
+with the placement was not made, and ``make power-groups`` was not run on
+release 1.2's reports.
+

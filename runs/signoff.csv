@@ -40,19 +40,19 @@ smmu-metal,bench_stlb_hit_cycles,7
 smmu-metal,bench_utlb_hit_cycles,3
 smmu-metal,bench_workload_from_ns,8283
 smmu-metal,bench_workload_to_ns,16979
-smmu-metal,cell_area_um2,420262
+smmu-metal,cell_area_um2,474881
 smmu-metal,core_area_um2,6.37148e+06
 smmu-metal,die_area_um2,6.56132e+06
 smmu-metal,excepted_endpoints,1358
 smmu-metal,exceptions,16
-smmu-metal,hold_slack_ns,0.060956
+smmu-metal,hold_slack_ns,0.083684
 smmu-metal,max_delays_ns,48.695
 smmu-metal,period_ns,8.695
-smmu-metal,power_mw,65.4614
-smmu-metal,setup_slack_ns,0.603914
+smmu-metal,power_mw,66.8968
+smmu-metal,setup_slack_ns,0.587702
 smmu-metal,synth_cells,9499
 smmu-metal,timed_endpoints,21118
-smmu-metal,wire_length_um,4.70111e+06
+smmu-metal,wire_length_um,4.69198e+06
 smmu_tu,bench_cycles,1596
 smmu_tu,bench_hit_translations_per_cycle,1
 smmu_tu,bench_utlb_hit_cycles,3
