@@ -533,8 +533,10 @@ stand in every ``u_tuK``, and a fix that uses them changes all four alike.
      - 82.0 um
      - 89.5 um
 
-The clusters and their centres, in um from the level's origin, are those of
-the release layouts after the kit update:
+Both hand-off netlists of each level, ``LEVEL.v`` and ``LEVEL_physical.v``,
+hold every spare and tie under its name: 960 in the partition's and 2,865 in
+the block's own. The clusters and their centres, in um from the level's
+origin, are those of the release layouts after the kit update:
 
 .. include:: spare_clusters.inc
 

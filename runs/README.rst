@@ -264,7 +264,7 @@ was not reached.
      - 0
      - 506,976 / 433,228
    * - `metal-only ECO trial <metal_trial.rst>`_, on starts with spare cells put in by script
-     - 0b67c2e
+     - 7b07873
      - ``smmu_tu-metal``, ``smmu-metal``
      - inverter pair on spares routed to GDS, SIGNOFF PASS with frozen base layers
      - +0.380 / +0.604
@@ -273,6 +273,76 @@ was not reached.
      - -
      - 0
      - 522,647 / 420,262
+   * - `spare cells <spares.rst>`_ and setup repair on the partition's routed wires
+     - 034a28e
+     - ``smmu_tu``
+     - whole sign-off, SIGNOFF PASS but for the record, own target checks pass
+     - +0.291
+     - 0
+     - +0.044
+     - -
+     - 0
+     - 514,417
+   * - `top with spare cells <slew.rst>`_, first layout
+     - 6a66074
+     - ``smmu``
+     - sign-off ``slack`` and ``electrical`` pass; own clock-slew check fails at 0.259 and 0.260 ns
+     - +0.367
+     - 0
+     - +0.077
+     - -
+     - -
+     - -
+   * - top with clock trunks on Metal4 and Metal5 and long branches driven apart
+     - b30b0ae
+     - ``smmu``
+     - whole sign-off fails ``clocks``: 167 ps at the typical corner at one register
+     - +0.484
+     - 0
+     - +0.079
+     - -
+     - 0
+     - 432,257
+   * - top with far registers moved to nearer leaves, hold margin 0.12 ns
+     - 9a6171b
+     - ``smmu``
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +0.634
+     - 0
+     - +0.092
+     - -
+     - 0
+     - 434,986
+   * - kit update with a 10% slew margin, ``--record`` runs of all four
+     - 1ad345d
+     - all four
+     - whole sign-off, SIGNOFF PASS
+     - +0.291 to +0.634
+     - 0
+     - +0.044 to +0.092
+     - -
+     - 0
+     - 514,417 / 434,986
+   * - `metal-only trial <metal_trial.rst>`_ on the post-update layouts
+     - 3a91256
+     - ``smmu_tu-metal``, ``smmu-metal``
+     - whole sign-off with ``frozen`` base layers, pins and outline, SIGNOFF PASS
+     - +0.397 / +0.588
+     - 0
+     - +0.047 / +0.084
+     - -
+     - 0
+     - 537,369 / 474,881
+   * - `release 1.2 <make_signoff.rst>`_, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - 4f77425
+     - all four
+     - whole sign-off under the release bars, SIGNOFF PASS, own checks pass, both hand-off sets built (86 min)
+     - +0.291 to +0.634
+     - 0
+     - +0.044 to +0.092
+     - -
+     - 0
+     - 514,417 / 434,986
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow

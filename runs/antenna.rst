@@ -254,3 +254,17 @@ checkout's other runs::
         -rd input=smmu.gds -rd topcell=smmu -rd report=orig.lyrdb -rd threads=2
 
 No diode was lost: neither deck finds a marker on either top.
+
+Release 1.2
+-----------
+
+The spare cells' inputs are short tie nets inside their clusters, and no
+spare output is connected, so they add no antenna case. The release run of
+commit 4f77425 ran the stricter deck on both merged tops (``make
+smmu-antenna-strict`` in ``make signoff`` and in ``eco-checks``)::
+
+    PASS  strict antenna: .../build/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (15.6 min, ...)
+    PASS  strict antenna: .../build/eco/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (14.7 min, ...)
+
+The kit's own deck was not run on release 1.2's GDS.
+

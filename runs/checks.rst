@@ -302,6 +302,12 @@ The checks ran on the layouts of commit 9a6171b in the working checkout::
     PASS  flat setup, func slow                        WNS +0.621 ns, TNS 0.000 ns
     PASS  flat hold, func fast                         worst +0.097 ns, TNS 0.000 ns
 
+The release run of commit 4f77425 gave the same lines. After the kit update
+flat timing reads setup +0.300 ns and hold +0.074 ns, the macros lead by
+1.004 ns, the partitions' registers stand 0.024 ns early to 0.049 ns late,
+the worst clock pin reads 0.214 ns, and hold buffers take 0.52% of the
+partition's cell area and 5.44% of the top's (3.18% in release 1.1).
+
 The spare flops are registers with a tied clock. The clock-arrival check and
 flat timing first failed on them (``clocked registers``: 256 register clock
 pins without a propagated clock, first ``u_tu0/spare_c000_dff/CLK``;

@@ -143,3 +143,13 @@ partition as a black box, so they checked the top's own shapes::
 Each whole run of ``smmu_tu`` and ``smmu_tu-eco`` in the release build ran
 the 862 rules on the partition with no marker. The SRAMs stay the kit's black
 boxes, and density was not checked.
+
+Release 1.2
+-----------
+
+The top's variants ``smmu-drc`` and ``smmu-eco-drc`` were not run on release
+1.2's layouts, so the kit's extra rules are unchecked at the top for this
+release. Each whole run of ``smmu_tu`` and ``smmu_tu-eco`` in the release
+build of commit 4f77425 ran them on the partition, spares included, with no
+marker (sign-off ``drc``).
+

@@ -213,6 +213,21 @@ takes an unknown condition as false, while the netlist spreads the unknown to
 ``irq`` and the ready signals of all four slave ports. The RTL partition fails
 on an unknown ``m_axi_bvalid`` like its netlist.
 
+Release 1.2
+-----------
+
+The spare flops are scan flops off the chains, so the trace leaves out
+instances named ``spare_`` when it counts scan flops on no chain (commit
+51b4ac5). The release run of commit 4f77425 passed every shift and reset
+check on the original layouts and again on those after the kit update, and
+every faulty input was caught::
+
+    SCAN SHIFT PASS smmu_tu: 4 chains of 1305 to 1307 flops, 2870 shift cycles
+    SCAN SHIFT PASS smmu: 21 chains of 91 to 1307 flops, 3308 shift cycles on clk and pclk in turn
+    RESET CHECK PASS smmu_tu: 14 control outputs known in each of 1000 cycles after a 100 ns reset
+    RESET CHECK PASS smmu: 48 control outputs known at each clk and pclk edge for 1000 clk cycles after a 100 ns reset
+    GATE SIM FAULTS PASS: all 11 faulty inputs rejected
+
 Not checked
 -----------
 

@@ -1,6 +1,87 @@
 Sign-off build from a clean checkout
 ====================================
 
+Release 1.2
+-----------
+
+``make signoff`` was run on a fresh clone of commit 4f77425, the release
+commit, in the project's folder beside the locked limits, with an empty
+``build/`` folder, six threads and an empty home folder::
+
+    make THREADS=6 signoff SIGNOFF_FLAGS=--release
+    make THREADS=6 handoff-eco
+    make THREADS=6 handoff
+
+It synthesized both levels, took them to GDS with their spare cells, applied
+the kit update to them, ran the sign-off command under the release bars on the
+four configurations, then every own check on the original layouts and on the
+ECO's, the spare checks among them, and ended with ``make signoff passed``
+after 86 minutes. Both hand-off sets then built with their manifests (``make
+handoff-eco`` in 37 s and ``make handoff`` in 25 s), and each set's check
+against its manifest passed, the count of partitions and SRAMs in each merged
+GDS with it. Both netlists of each set hold the spares: 960 in the
+partition's and 2,865 in the top's own::
+
+    SIGNOFF PASS smmu_tu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS smmu_tu-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu-eco: 32 passed; not applicable: rebuilt, faults
+    SCAN SHIFT PASS smmu_tu: 4 chains of 1305 to 1307 flops, 2870 shift cycles
+    SCAN SHIFT PASS smmu: 21 chains of 91 to 1307 flops, 3308 shift cycles on clk and pclk in turn
+    RESET CHECK PASS smmu_tu: 14 control outputs known in each of 1000 cycles after a 100 ns reset
+    RESET CHECK PASS smmu: 48 control outputs known at each clk and pclk edge for 1000 clk cycles after a 100 ns reset
+    GATE SIM FAULTS PASS: all 11 faulty inputs rejected
+    PASS  strict antenna: .../build/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (15.6 min, ...)
+    PASS  strict antenna: .../build/eco/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (14.7 min, ...)
+    PASS  spare reach, smmu_tu                         82.0 um at (7.7, 444.1), ...
+    PASS  spare reach, smmu                            89.5 um at (3138.7, 1914.6), ...
+    PASS  spares kept from the start layout, smmu_tu   960 spares at the start, 0 missing, 0 moved or changed, 0 added
+    PASS  spares kept from the start layout, smmu      2865 spares at the start, 0 missing, 0 moved or changed, 0 added
+    result PASS   (counts of both levels: 0 banned left, 0.46% and 4.29% changed)
+    eco checks passed
+    make signoff passed
+    smmu: smmu.gds undated, 4 smmu_tu, 4 RM_IHPSG13_1P_512x64_c2_bm_bist, 4 RM_IHPSG13_1P_512x32_c2_bm_bist, 3 RM_IHPSG13_1P_256x64_c2_bm_bist, no empty cell but the 8 of the kit's GDS
+
+Each check line above came out of the original layouts' checks and again out
+of the ECO's, except the antenna, spare-place and count lines, and every
+bad-input case of the checks was caught. Under the release bars nothing may
+be open, and no row is pending. ``lock`` and ``record`` pass in each run, so
+every recorded figure of the four reports equals that of the working
+checkout's runs of commits 9a6171b and 1ad345d, which renewed the record: the
+layouts rebuilt the same with six threads.
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - ``smmu_tu``
+     - ``smmu``
+     - ``smmu_tu-eco``
+     - ``smmu-eco``
+   * - setup slack, slow corner (ns)
+     - +0.291
+     - +0.634
+     - +0.397
+     - +0.588
+   * - hold slack, worst corner (ns)
+     - +0.044
+     - +0.092
+     - +0.047
+     - +0.084
+   * - cell area (um2)
+     - 514,417
+     - 434,986
+     - 537,369
+     - 474,881
+   * - power on the workload run (mW)
+     - 11.643
+     - 64.239
+     - 12.197
+     - 66.897
+
+The metal-only trial is not part of ``make signoff``. It ran on the working
+checkout's layouts (record Metal-only ECO trial) @REL_METAL@
+
 Release 1.1
 -----------
 

@@ -64,8 +64,9 @@ checkout's build, out folders ``build/signoff_w/smmu_tu-metal`` and
 The partition's sign-off reads setup +0.397 ns and hold +0.047 ns, as after
 the kit update, and the top's +0.588 ns and +0.084 ns, against +0.588 ns and
 +0.084 ns after the kit update (0.1 ps apart). These runs renewed the rows of both configurations in the
-sign-off record. The release build's own metal trial is recorded in the
-record Sign-off build from a clean checkout, section Release 1.2.
+sign-off record. The working checkout's layouts are those that the release
+run rebuilt, figure for figure (record Sign-off build from a clean checkout,
+section Release 1.2).
 
 First trial on scratch layouts
 ------------------------------

@@ -1,6 +1,66 @@
 Top sign-off
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 (commit 4f77425) signs off the top on the original kit with
+``signoff/smmu.toml`` and after the kit update with ``signoff/smmu-eco.toml``.
+Both runs were made by ``make signoff`` on a fresh clone with an empty build
+folder and six threads, under the release bars (``--release``) (record
+Sign-off build from a clean checkout, section Release 1.2). The verdict on the
+original kit::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 11 s
+    PASS  antenna      1 of 1 items passed, 37 s
+    PASS  grid         7 of 7 items passed, 46 s
+    PASS  crossings    7 of 7 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 101 s
+    PASS  placement    3 of 3 items passed, 198 s
+    PASS  parasitics   3 of 3 items passed, 296 s
+    PASS  corners      12 of 12 items passed, 297 s
+    PASS  electrical   19 of 19 items passed, 297 s
+    PASS  slack        45 of 45 items passed, 297 s
+    PASS  bench        16 of 16 items passed, 351 s
+    PASS  rtl          6 of 6 items passed, 357 s
+    PASS  gatesim      24 of 24 items passed, 410 s
+    PASS  coverage     3 of 3 items passed, 418 s
+    PASS  routing      6 of 6 items passed, 420 s
+    PASS  power        4 of 4 items passed, 422 s
+    PASS  clocks       16 of 16 items passed, 501 s
+    PASS  constrained  19 of 19 items passed, 502 s
+    PASS  exceptions   3 of 3 items passed, 502 s
+    PASS  sdc          23 of 23 items passed, 504 s
+    PASS  macros       19 of 19 items passed, 573 s
+    PASS  ir           2 of 2 items passed, 603 s
+    PASS  drc          3 of 3 items passed, 679 s
+    PASS  lvs          13 of 13 items passed, 698 s
+    PASS  mutants      2 of 2 items passed, 765 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_hit_translations_per_cycle=1 bench_workload_from_ns=8283 bench_workload_to_ns=16979 bench_utlb_hit_cycles=3 bench_stlb_hit_cycles=7 synth_cells=10196 die_area_um2=6.5613e+06 core_area_um2=6.3715e+06 cell_area_um2=4.3499e+05 wire_length_um=4.6184e+06 power_mw=64.239 period_ns=8.695 setup_slack_ns=0.63387 hold_slack_ns=0.091952 timed_endpoints=21118 exceptions=16 excepted_endpoints=1358 max_delays_ns=48.695
+    SIGNOFF PASS smmu: 31 passed; not applicable: frozen, rebuilt, faults
+
+After the kit update the run ended::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       4 of 4 items passed, 120 s
+    PASS  equiv        6 of 6 items passed, 123 s
+    PASS  electrical   19 of 19 items passed, 236 s
+    PASS  slack        45 of 45 items passed, 259 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS smmu-eco: 32 passed; not applicable: rebuilt, faults
+
+with setup +0.588 ns and hold +0.084 ns, 66.897 mW on the workload run and 474,881 um2 of cells.
+
 Release 1.1
 -----------
 

@@ -1,6 +1,65 @@
 Partition sign-off
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 (commit 4f77425) signs off the partition on the original kit with
+``signoff/smmu_tu.toml`` and after the kit update with ``signoff/smmu_tu-eco.toml``.
+Both runs were made by ``make signoff`` on a fresh clone with an empty build
+folder and six threads, under the release bars (``--release``) (record
+Sign-off build from a clean checkout, section Release 1.2). The verdict on the
+original kit::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    N/A   macros       the layout holds no macro
+    PASS  placement    3 of 3 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 12 s
+    PASS  antenna      1 of 1 items passed, 19 s
+    PASS  equiv        5 of 5 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  crossings    2 of 2 items passed, 83 s
+    PASS  parasitics   3 of 3 items passed, 139 s
+    PASS  corners      12 of 12 items passed, 140 s
+    PASS  slack        42 of 42 items passed, 140 s
+    PASS  electrical   19 of 19 items passed, 140 s
+    PASS  power        3 of 3 items passed, 164 s
+    PASS  rtl          5 of 5 items passed, 176 s
+    PASS  lvs          8 of 8 items passed, 186 s
+    PASS  routing      6 of 6 items passed, 211 s
+    PASS  coverage     3 of 3 items passed, 213 s
+    PASS  bench        14 of 14 items passed, 213 s
+    PASS  gatesim      22 of 22 items passed, 232 s
+    PASS  ir           2 of 2 items passed, 240 s
+    PASS  drc          3 of 3 items passed, 247 s
+    PASS  constrained  19 of 19 items passed, 269 s
+    PASS  exceptions   3 of 3 items passed, 269 s
+    PASS  clocks       10 of 10 items passed, 269 s
+    PASS  sdc          22 of 22 items passed, 270 s
+    PASS  mutants      2 of 2 items passed, 281 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_utlb_hit_cycles=3 bench_hit_translations_per_cycle=1 bench_cycles=1596 synth_cells=15949 die_area_um2=8.4914e+05 core_area_um2=8.141e+05 cell_area_um2=5.1442e+05 wire_length_um=1.9031e+06 power_mw=11.643 period_ns=8.695 setup_slack_ns=0.29147 hold_slack_ns=0.04443 timed_endpoints=22242 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS smmu_tu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+After the kit update the run ended::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 75 s
+    PASS  slack        42 of 42 items passed, 76 s
+    PASS  frozen       4 of 4 items passed, 80 s
+    PASS  equiv        5 of 5 items passed, 168 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS smmu_tu-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+
+with setup +0.397 ns and hold +0.047 ns, 12.197 mW on the workload run and 537,369 um2 of cells.
+
 Release 1.1
 -----------
 

@@ -12,57 +12,76 @@ partition `smmu_tu` and eleven SRAM macros.
 
 ![Routed top level](runs/smmu/routed_small.png)
 
+## Release 1.2
+
+Release 1.2 is the block of release 1.1 with spare cells in the base layers of
+both levels, so that a functional fix after tape-out can be made in metal
+alone. The function, outline, pins, macros and modes are those of release 1.1.
+Each level holds clusters of twelve spare cells (two-input gates, a MUX2, an
+AOI21 and an OAI21, inverters and a buffer of drive 2, tie cells and a scan
+flop with asynchronous reset) on a 125 um grid, so that every point of every
+row lies within 100 um of a cluster ([design specification](doc/plan.rst),
+section Spare cells; [integration notes](doc/integration.rst), section Spare
+cells, with the table of clusters). A scripted metal-only ECO on the layouts
+after the kit update connects spares as a patch says and routes only the
+touched nets, and a trial patch per level, a spare inverter pair put into a
+net with setup slack to spare, passes sign-off with the base layers, pins and
+outline frozen ([trial record](runs/metal_trial.rst)). The trial is not part
+of the release.
+
+Release 1.2 is commit 4f77425. `make signoff` from a clean checkout of that
+commit, with an empty build folder, gave SIGNOFF PASS under the release bars
+for `smmu_tu`, `smmu`, `smmu_tu-eco` and `smmu-eco`, with nothing open, and
+every project check passed, the spare checks among them, in 86 minutes. Both
+hand-off sets then built, with the spares in their netlists
+([record](runs/make_signoff.rst), section Release 1.2). The figures below and
+in the targets table are those of that run and of the project's checks in the
+same build. Later commits change the documents and the landing check of the
+placed partition (commit 9981a32), which no step of `make signoff` runs.
+
+| Figure, original kit / after the kit update | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+| routed cells, partition | 22,386 | 23,449, of which 960 spares and their tie cells | [cells by class](runs/cells.rst) |
+| routed cells, top | 24,000 | 26,968, of which 2,865 spares and their tie cells | [cells by class](runs/cells.rst) |
+| routed cells, four partitions and the top | 113,544 | 120,764: 6,705 spares and their tie cells, 114,059 others | [cells by class](runs/cells.rst) |
+| spare clusters, farthest row point | none | partition 64, 82.0 um; top 191, 89.5 um | own check `smmu_tu-spares`, `smmu-spares`, [spare record](runs/spares.rst) |
+| cell area, partition | 499,069 / 522,241 um2 | 514,417 / 537,369 um2 | sign-off `size` |
+| cell area, top | 391,018 / 419,856 um2 | 434,986 / 474,881 um2 | sign-off `size` |
+| power on the workload run, partition | 11.356 / 11.945 mW | 11.643 / 12.197 mW | sign-off `power` |
+| power on the workload run, top | 62.783 / 65.461 mW | 64.239 / 66.897 mW | sign-off `power` |
+| setup at sign-off, partition | +0.100 / +0.380 ns | +0.291 / +0.397 ns | sign-off `slack` |
+| setup at sign-off, top | +0.468 / +0.604 ns | +0.634 / +0.588 ns | sign-off `slack` |
+| hold at sign-off, partition | +0.058 / +0.063 ns | +0.044 / +0.047 ns | sign-off `slack` |
+| hold at sign-off, top | +0.072 / +0.061 ns | +0.092 / +0.084 ns | sign-off `slack` |
+| flat timing, setup | +0.715 / +0.341 ns | +0.621 / +0.300 ns | own check `smmu-flat-timing` |
+| flat timing, hold | +0.063 / +0.062 ns | +0.097 / +0.074 ns | own check `smmu-flat-timing` |
+| utilization as placed, partition / top | 58.2% / 52.2% | 59.8% / 53.5% | own check `utilization` |
+| changed beyond the replacements, partition / top | 0.52% / 0.76% | 0.46% / 4.29% | own check `eco-counts` |
+
+Besides the spares, these changes of the flow bear on the figures. The
+repair sessions on routed wires, the top's last hold repair and both levels'
+kit-update ECO, now extract with the kit's cut resistances, as sign-off does,
+where they had used the platform's 2-ohm vias, and the kit-update ECO repairs
+slew 10% inside the 1.0 ns limit: the worst data net reads 0.887 ns before
+and 0.890 ns after the update on the project's extraction, against 1.016 ns
+after release 1.1's update. The partition gets a setup and
+hold repair on its routed, extracted wires, which lifted its setup slack from
++0.100 to +0.291 ns. The top's last hold repair keeps 0.12 ns, since flat
+timing places the port budgets at the mean clock arrival of all levels'
+registers, 0.045 ns before the top's own at the fast corner. Release 1.1's
+missed target, flat hold on the original kit at or above release 1.0's
++0.064 ns, is met at +0.097 ns. With spares in the rows the top's clock tree
+needed three repairs of its own, each recorded with its failing pins in the
+[slew record](runs/slew.rst), section Top clock tree with spare cells.
+
 ## Release 1.1
 
-Release 1.1 is commit 87a5a75: the same block as release 1.0, with the
-same outline, pins, macros, modes and targets, without the cells that no cause
-needs, and with the kit update applied again by `make eco`. `make signoff`
-from a clean checkout of that commit, with an empty build folder, gave
-SIGNOFF PASS under the release bars for `smmu_tu`, `smmu`, `smmu_tu-eco` and
-`smmu-eco`, with nothing open, and every project check passed; both hand-off
-sets then built with their manifests ([record](runs/make_signoff.rst),
-section Release 1.1). The figures below and in the targets table are those of
-that run and of the project's checks in the same build.
-
-| Figure, original kit / after the ECO | Release 1.0 | Release 1.1 | Run |
-|---|---|---|---|
-| routed cells, partition | 22,843 | 22,386 | [cells by class](runs/cells.rst) |
-| routed cells, top | 29,046 | 24,000 | [cells by class](runs/cells.rst) |
-| routed cells, four partitions and the top | 120,418 | 113,544 (target: at most 114,397) | [cells by class](runs/cells.rst) |
-| cell area, partition | 506,976 / 530,868 um2 | 499,069 / 522,241 um2 | sign-off `size` |
-| cell area, top | 433,228 / 466,288 um2 | 391,018 / 419,856 um2 | sign-off `size` |
-| power on the workload run, partition | 11.678 / 12.234 mW | 11.356 / 11.945 mW | sign-off `power`, [power record](runs/power.rst) |
-| power on the workload run, top | 69.079 / 71.678 mW | 62.783 / 65.461 mW | sign-off `power`, [power record](runs/power.rst) |
-| hold at sign-off, partition | +0.044 / +0.060 ns | +0.058 / +0.063 ns | sign-off `slack` |
-| hold at sign-off, top | +0.060 / +0.049 ns | +0.072 / +0.061 ns | sign-off `slack` |
-| hold in flat timing, top | +0.064 / +0.033 ns | +0.063 / +0.062 ns | own check `smmu-flat-timing` |
-
-The cells came off at their causes, each recorded with its counts in the
-[cells by class](runs/cells.rst): SRAM pins share tie cells up to the kit's
-fanout limit, the top's scan-enable tree is planned once and kept through
-placement, the partition's lookup fanout is built as planned trees, the
-translated buses take Metal4 and Metal5 and their repeaters stand at the
-sides of the macro column, a partition input has one diode, inside the
-partition, and a gate on a partition output gets one only where the
-partition's wire climbs above Metal3 ([antenna record](runs/antenna.rst)).
-The top's SRAMs take 4.8 mW less, since the clear no longer enables the
-macros that nothing reads afterwards (commit f41fa01), and the partition's
-gated clock subtrees are rooted on smaller buffers. The repeaters in the walk
-caches' band had kept the top's route and the kit update's stand-ins from
-closing there ([route record](runs/smmu/route.rst), section What filled the
-band, and the fix).
-
-One target of release 1.1 is missed. Flat timing reads hold +0.063 ns on the
-original kit against release 1.0's +0.064 ns, on a scan path inside the top
-whose capture register is clocked 0.25 ns after its launch register. Three
-attempts missed it: the top's hold repair on extracted wires times the top by
-the partitions' timing views and, as the flow stands, extracts with the
-platform's via resistances, so it reads this path at +0.115 ns and leaves it;
-with the kit's cut resistances in the repair, flat timing found another path
-at +0.059 ns, whose port budget counts from a partition register that flat
-timing sees through the partition's own tree. Sign-off reads +0.072 ns, and
-after the kit update flat timing reads +0.062 ns against +0.033 ns
-([flat timing](runs/checks.rst), section Release 1.1).
+Release 1.1 is commit 87a5a75 and stays buildable from its commit. It is
+release 1.0's block without the cells that no cause needed, and `make
+signoff` from a clean checkout of it passed under the release bars on all
+four configurations with every own check ([record](runs/make_signoff.rst),
+section Release 1.1). It missed one target, flat hold on the original kit
+(+0.063 ns against release 1.0's +0.064 ns), which release 1.2 meets.
 
 ## Release 1.0
 
@@ -75,7 +94,7 @@ four configurations, and both hand-off sets built
 
 The design is signed off on the original kit and again after the kit update,
 which was applied as an ECO on the signed-off layouts. Figures are from the
-release runs of release 1.1 and the project's own checks in the same build
+release run of release 1.2 and the project's own checks in the same build
 unless another run is named; the working checkout's runs of the same sources,
 which renewed the [sign-off record](runs/signoff.csv), gave the same figures.
 The second figure of a pair is after the ECO, under the updated kit's
@@ -86,30 +105,28 @@ capacitance and libraries.
 | micro-TLB hit latency | at most 4 cycles | 3 | top testbench `directed`, partition testbench `workload` |
 | translations per cycle on hits | at least 1.0 per unit | 1.000, lowest of the four units | top testbench `workload` |
 | shared-TLB hit latency | at most 10 cycles | 7 beyond the micro-TLB hit (10 port to port) | top testbench `directed` |
-| setup, slow corner, 8.695 ns, 0.26 ns uncertainty | 0 or better | partition +0.100 / +0.380 ns, top +0.468 / +0.604 ns | sign-off `slack` |
-| hold, every corner, 50 ps uncertainty | 0 or better | partition +0.058 / +0.063 ns, top +0.072 / +0.061 ns | sign-off `slack` |
+| setup, slow corner, 8.695 ns, 0.26 ns uncertainty | +0.10 ns or better at sign-off, for metal-only changes | partition +0.291 / +0.397 ns, top +0.634 / +0.588 ns | sign-off `slack` |
+| hold, every corner, 50 ps uncertainty | 0 or better, reported against release 1.1 | partition +0.044 / +0.047 ns, top +0.092 / +0.084 ns (release 1.1: +0.058 / +0.063 and +0.072 / +0.061 ns) | sign-off `slack` |
 | port budgets (AXI 3.5, 4.3 and 3.9 ns, APB 8 ns) | as specified | as specified, no easier | sign-off `sdc` |
-| flat timing across the hierarchy | 0 or better | setup +0.715 / +0.341 ns, hold +0.063 / +0.062 ns | [flat timing](runs/checks.rst), own check `smmu-flat-timing` |
-| data slew | at most 1.0 ns | worst 0.881 / 0.989 ns at sign-off (the slew record reads 0.836 / 1.016 ns on the project's own extraction, see the weaknesses), slow corner | sign-off `electrical`, [slew record](runs/slew.rst) |
-| clock-path slew | at most 0.25 ns at every pin of the trees | worst 0.189 / 0.201 ns, slow corner | own check `clock-pin slew`, [slew record](runs/slew.rst) |
-| utilization, as placed | 58% partition, 52% top | 58.2%, 52.2% | own check `utilization` |
+| flat timing across the hierarchy | 0 or better | setup +0.621 / +0.300 ns, hold +0.097 / +0.074 ns | [flat timing](runs/checks.rst), own check `smmu-flat-timing` |
+| data slew | at most 1.0 ns | worst on the project's own extraction 0.887 / 0.890 ns, slow corner | sign-off `electrical`, [slew record](runs/slew.rst) |
+| clock-path slew | at most 0.25 ns at every pin of the trees | worst 0.188 / 0.214 ns, slow corner | own check `clock-pin slew`, [slew record](runs/slew.rst) |
+| utilization, as placed | 58% partition, 52% top, within 3 points | 59.8%, 53.5% | own check `utilization` |
 | outline | about 1.5 times as wide as tall, fixed after freeze | 3,156.00 x 2,079.00 um, 1.52, unchanged by the ECO and from release 1.0 | sign-off `goals` and `frozen` |
 | channels between partitions | at most 60 um | 56.70 um | own check `channels` |
-| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.06% / 0.08%, top 0.17% / 0.17% | sign-off `ir` |
-| hold buffers | under 8% of cell area at each level | partition 0.68% / 0.81%, top 2.67% / 3.18% | own check `hold buffers` |
-| macro clock advance, slow corner | 0.9 to 1.2 ns | 0.997 / 1.021 ns | own check `macro clock advance` |
-| partitions' registers against the top's | within 0.174 ns | -0.095 to +0.043 / -0.088 to +0.056 ns | own check `partition registers` |
+| static IR drop | 3% per rail, 1% partition and 2% top | partition 0.07% / 0.07%, top 0.17% / 0.18% | sign-off `ir` |
+| hold buffers | under 8% of cell area at each level | partition 0.44% / 0.52%, top 2.95% / 5.44% | own check `hold buffers` |
+| macro clock advance, slow corner | 0.9 to 1.2 ns | 0.974 / 1.004 ns | own check `macro clock advance` |
+| partitions' registers against the top's | within 0.174 ns | -0.038 to +0.040 / -0.024 to +0.049 ns | own check `partition registers` |
+| spare cells | a cluster within 100 um of every row point, at least 1% of the routed cells, the fixed mix, no banned master, kept by the kit update | partition 64 clusters, 82.0 um, 4.09% / 3.77%; top 191 clusters, 89.5 um, 10.62% / 9.47%; every spare kept | own checks `smmu_tu-spares`, `smmu-spares`, `smmu_tu-eco-spares`, `smmu-eco-spares` |
+| the kit's extra DRC rules | no marker | partition 0 markers of 862 rules in every whole run; top not run on release 1.2 (release 1.1: 0 / 0) | sign-off `drc`, [extra rules](runs/drc_extra.rst) |
 | antennas across the partition edges | no marker of the stricter deck | 0 / 0 markers | own check `smmu-antenna-strict`, [antenna record](runs/antenna.rst) |
-| the kit's extra DRC rules | no marker | 0 / 0 markers of 862 rules at the top, partition as a black box; every whole run of the partition runs them | [extra rules](runs/drc_extra.rst) |
 | scan shift through every chain | every bit out after the chain's length | 21 chains at the top, 4 per partition, pass / pass | [gate simulation](runs/gate_simulation.rst) |
 | four-state reset check | no control output unknown after reset | pass / pass at both levels | [gate simulation](runs/gate_simulation.rst) |
 | coverage | 90% of lines and branches | 99.7% / 99.4% partition, 99.5% / 99.1% top (lines / branches) | sign-off `coverage` |
-| cells | release 1.1: at most 114,397 routed, 5% below release 1.0 | 15,949 and 10,196 synthesized, 99,718 placed, 113,544 routed | [cells by class](runs/cells.rst), design specification, section Sizes |
-| standard-cell area | below release 1.0 at each level | partition 499,069 / 522,241 um2, top 391,018 / 419,856 um2 | sign-off `size` |
-| power on the workload run | below release 1.0 at the top, not above it in the partition | partition 11.356 / 11.945 mW, top 62.783 / 65.461 mW | sign-off `power`, [power record](runs/power.rst) |
-| hold against release 1.0 | not below +0.044 / +0.060 ns partition, +0.060 / +0.049 ns top at sign-off, +0.064 / +0.033 ns flat | met, but for flat hold on the original kit, +0.063 ns (open, section Release 1.1) | sign-off `slack`, own check `smmu-flat-timing` |
-| banned instances after the kit update | none | 0 at both levels (6,704 and 9,807 before) | own check `eco-counts` |
-| instances changed beyond the replacements | at most 5% at each level | 0.52% partition, 0.76% top | own check `eco-counts` |
+| cells | release 1.1's counts plus the spares and their ties | 6,705 spares and ties and 114,059 others routed, 515 more than release 1.1's 113,544; the classes that moved by more than 1% are listed with the step of the flow at which they part, some not traced further | [cells by class](runs/cells.rst), design specification, section Sizes |
+| banned instances after the kit update | none | 0 at both levels (6,638 and 9,839 before) | own check `eco-counts` |
+| instances changed beyond the replacements | at most 5% at each level | 0.46% partition, 4.29% top | own check `eco-counts` |
 
 The sign-off command does not see everything that integration will check.
 These project checks stand in for it:
@@ -130,6 +147,9 @@ These project checks stand in for it:
 - Utilization, channels, hold-buffer area, macro clock advance and the
   partitions' clock alignment against the design specification
   (`smmu_tu-targets`, `smmu-targets`).
+- The spare cells' reach, share, mix, ties and places, before and after the
+  kit update (`smmu_tu-spares`, `smmu-spares`, `smmu_tu-eco-spares`,
+  `smmu-eco-spares`).
 - Banned and changed instances of the kit-update ECO (`eco-counts`).
 
 Each check is seen to fail on a bad input (`checks-bad-inputs`,
@@ -137,19 +157,20 @@ Each check is seen to fail on a bad input (`checks-bad-inputs`,
 
 ## Status
 
-The RTL was frozen at commit 5d2cc96, and release 1.1 changes it once:
+The RTL was frozen at commit 5d2cc96, and release 1.1 changed it once:
 commit f41fa01 leaves the shared TLB's data macros out of the clear and clears
 the three 256-word macros in its first 256 cycles only, because the enable
 count on the workload run showed that nothing read what those enables wrote
-([power record](runs/power.rst)). The outline is fixed with the freeze and
-stated in the design specification: the partition's die is 1,872.00 x
-453.60 um (core 1,856.64 x 438.48 um), and the top's die is 3,156.00 x
-2,079.00 um (core 3,121.44 x 2,041.20 um), which the floorplan keeps even
-where the outline's derivation from a later netlist would give more. The kit
-update leaves the RTL and the frozen flow as they are: `make eco` applies it
-as a scripted stage on the signed-off databases, and `make handoff-eco`
-collects the post-ECO views for integration, described in the
-[integration notes](doc/integration.rst).
+([power record](runs/power.rst)). Release 1.2 does not change it. The outline
+is fixed with the freeze and stated in the design specification: the
+partition's die is 1,872.00 x 453.60 um (core 1,856.64 x 438.48 um), and the
+top's die is 3,156.00 x 2,079.00 um (core 3,121.44 x 2,041.20 um), which the
+floorplan keeps even where the outline's derivation from a later netlist would
+give more. The kit update leaves the RTL and the frozen flow as they are:
+`make eco` applies it as a scripted stage on the signed-off databases, and
+`make handoff-eco` collects the post-ECO views for integration, described in
+the [integration notes](doc/integration.rst). `make smmu_tu-metal smmu-metal`
+is the metal-only ECO stage on those post-update layouts.
 
 The specification ([design specification](doc/plan.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
@@ -163,28 +184,29 @@ release run used too.
 
 Known weaknesses, none of which fails a limit:
 
-- The top's hold margin stays thin: +0.072 ns at sign-off and
-  +0.063 ns in flat timing on the original kit, +0.061 and
-  +0.062 ns after the update, at the fast corner.
-- The partition's setup slack fell from +0.353 to +0.100 ns with its smaller
-  clock-tree roots, whose skew is 168 ps against 128 ps.
-- Each rebuild of the top aligns the partitions' registers anew within about
-  0.1 ns, and the side of the master-side ports that the alignment leaves
-  short takes the hold padding: on the release's layout 545 hold cells pad
-  partition inputs and 126 output ports ([cells by class](runs/cells.rst)).
-- Several moves of cell classes between the releases were not traced to a
-  cause; the [cells by class](runs/cells.rst) lists them.
-- After the kit update one top net, between two repair inverters south of
-  and inside the walk caches' band (``rebuffer16197`` to ``rebuffer16198``),
-  reads 1.016 ns on the project's own extraction, above the 1.0 ns limit, and
-  0.989 ns at sign-off, which judges it. The ECO's repair saw it with the
-  via resistances below ([slew record](runs/slew.rst)).
-- The repair sessions on extracted wires, the top's last repair and both
-  levels' kit-update ECO, read the platform's RC script after the kit's cut
-  resistances, so they extract with 2-ohm vias, while sign-off and the
-  project's checks use the kit's values. Their own slack figures are
-  optimistic on via-heavy nets, by 0.05 ns of hold on the path above; sign-off
-  judges the layouts with the kit's values.
+- The top's kit-update ECO changes 4.29% of its instances beyond the
+  replacements, against the 5% limit (0.76% in release 1.1). Its hold repair
+  inserted 1,043 buffers where release 1.1's inserted about 180, and hold
+  buffers take 5.44% of the top's cell area after the update (3.18% in
+  release 1.1, limit 8%). Which endpoints they pad, and why the stand-ins
+  left them short, was not traced.
+- The partition's hold slack at sign-off fell from +0.058 to +0.044 ns, the
+  figure of release 1.0. Its repair on routed wires keeps only the flow's
+  0.03 ns hold margin.
+- The spares take 4.1% of the partition's standard cells and 10.6% of the
+  top's, because the reach, not the share, sets their number, and they raise
+  the placed utilization by 1.6 and 1.3 points.
+- A spare flop takes its clock from a leaf of the tree and is not on a scan
+  chain, so a fix that uses it is not covered by scan test.
+- Besides the spares, the design routes 515 cells more than release 1.1
+  (103 in the partition and 103 at the top). Several moves of cell classes
+  were traced to the step of the flow at which they arise but not further;
+  the [cells by class](runs/cells.rst) lists them.
+- The kit's extra DRC rules were not run at the top on release 1.2's
+  layouts (`smmu-drc`, `smmu-eco-drc`); the partition passes them in every
+  whole run.
+- The trial metal-only ECO was run with an inverter pair only; no patch that
+  needs a longer route or a spare flop has been tried.
 - Four mutants survive sign-off's draw within its bars: top 11, 101 and 104,
   partition 15; the [record](runs/mutants.rst) gives the reason for each. The
   issue pick's bound is checked by an assertion on the testbenches' traffic
@@ -212,8 +234,10 @@ from `$PDK_ROOT`.
 | `make handoff` | the same views from the layouts on the original kit, in `build/handoff/` |
 | `make smmu_tu-slews smmu-slews eco-slews` | slew distributions of the final layouts |
 | `make smmu-cells` | cell counts of both levels by class |
+| `make smmu_tu-spares smmu-spares` | the spare-cell check on both levels' final layouts; `spare-table` writes the integration notes' table of clusters |
+| `make smmu_tu-metal smmu-metal` | the metal-only ECO stage on the layouts after the kit update, with a patch (`METAL_TU_PATCH`, `METAL_TOP_PATCH`) or the trial |
 | `make model` | runs the model checks of the link protocol and the unit's pipeline |
 | `bash .ci/run` | the landing checks |
-| `signoff run signoff/smmu_tu.toml` | sign-off of the partition, then `signoff/smmu.toml` for the top, and `-eco` for the ECO's layouts; `smmu-drc` and `smmu-eco-drc` add the kit's extra rules at the top |
+| `signoff run signoff/smmu_tu.toml` | sign-off of the partition, then `signoff/smmu.toml` for the top, and `-eco` for the ECO's layouts, `-metal` for the metal-only trial; `smmu-drc` and `smmu-eco-drc` add the kit's extra rules at the top |
 
 `build/` may be a link to a cache folder; it is never committed.
