@@ -80,7 +80,31 @@ layouts rebuilt the same with six threads.
      - 66.897
 
 The metal-only trial is not part of ``make signoff``. It ran on the working
-checkout's layouts (record Metal-only ECO trial) @REL_METAL@
+checkout's layouts, whose runs renewed the record (record Metal-only ECO
+trial), and again in the release build after the hand-off sets::
+
+    make THREADS=6 smmu_tu-metal smmu-metal
+    signoff run -j 6 --out build/signoff/smmu_tu-metal signoff/smmu_tu-metal.toml
+    signoff run -j 8 --out build/signoff/smmu-metal signoff/smmu-metal.toml
+
+Both trials took the same spares and inputs as in the working checkout::
+
+    trial: spare_c000 inverter pair in front of _19210_/A2 on fanout100_0_5_out, setup slack 5.529 ns, 7.1 um away
+    trial: spare_c001 inverter pair in front of rebuffer15787/A on net15783, setup slack 5.058 ns, 29.6 um away
+    PASS  frozen       3 of 3 items passed, 82 s
+    SIGNOFF PASS smmu_tu-metal: 30 passed; not applicable: macros, rebuilt, levels, faults
+    PASS  frozen       3 of 3 items passed, 120 s
+    FAIL  record       18 of 20 items passed, 0 s
+            fail cell_area_um2: 4.7488e+05, recorded as 4.2026e+05 (within 8.41e+03)
+            fail power_mw: 66.897, recorded as 65.461 (within 1.31)
+    SIGNOFF FAIL smmu-metal (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+The release commit's record still held the rows of the top's first trial, on
+the scratch layouts, because the working run of ``smmu-metal`` renewed them
+only after that commit (commit 9c92150). Every figure of the release build's
+``smmu-metal`` run equals the renewed rows (setup +0.588 ns, hold +0.084 ns,
+474,881 um2, 66.897 mW), and every other check passed, ``frozen`` and
+``equiv`` among them.
 
 Release 1.1
 -----------
