@@ -161,9 +161,13 @@ module smmu_fault_writer (
           end
         end
         default: begin
+          // A record that memory refuses is dropped: the ring position stays,
+          // and the next record goes to the same slot.
           if (w_axi_bvalid) begin
-            phase   <= IDLE;
-            fq_prod <= prod_next;
+            phase <= IDLE;
+            if (w_axi_bresp == 2'b00) begin
+              fq_prod <= prod_next;
+            end
           end
         end
       endcase
@@ -180,7 +184,7 @@ module smmu_fault_writer (
         write_error <= 1'b0;
       end
 
-      irq <= irq_enable && (((fq_prod ^ fq_cons) & index_mask) != 8'd0 || overflow);
+      irq <= irq_enable && (((fq_prod ^ fq_cons) & index_mask) != 8'd0 || overflow || write_error);
     end
   end
 
