@@ -329,6 +329,11 @@ eco-checks: $(ECO_TU_FINAL_FILES) $(ECO_TOP_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "eco checks passed"
 
+# the partition's share, for a release whose top after the update is changed again
+.PHONY: eco-checks-smmu_tu
+eco-checks-smmu_tu:
+	+$(MAKE) --no-print-directory eco-checks ECO_CHECKS="smmu_tu-scan-shift smmu_tu-xcheck smmu_tu-targets"
+
 # slew and cell counts of the post-ECO layouts, for the records
 .PHONY: eco-slews
 eco-slews: $(ECO_TU_FINAL_FILES) $(ECO_TOP_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
