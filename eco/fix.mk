@@ -2,7 +2,7 @@ FIX_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))/fix
 FIX_WORK ?= $(BUILD)/fix
 FIX_DIGESTS = $(FIX_WORK)/digests
 
-.PHONY: fix fix-synth fix-base fix-base-digest smmu-fix fix-paths fix-masks fix-bad-inputs \
+.PHONY: fix fix-synth fix-compare fix-base fix-base-digest smmu-fix fix-paths fix-masks fix-bad-inputs \
 	fix-spares fix-checks fix-slews
 
 # Release 1.3 changes the fault-queue writer's rule in metal alone, on release
@@ -34,6 +34,31 @@ $(FIX_NETLIST): $(ECO_KIT)/checked.txt $(SYNTH_DIGESTS)/smmu.sha256 $(FIX_DIGEST
 endif
 
 fix-synth: $(FIX_NETLIST)
+
+# The resynthesized netlist against release 1.2's after the kit update: the
+# equivalence check of sign-off, run on the kit update's own configuration
+# with the fixed reference, lists the registers whose next state the fix
+# changes, which must be the cone that the patch names.
+FIX_CONE = $(foreach bit,0 1 2 3 4 5 6 7,u_fault_writer.fq_prod[$(bit)]) u_fault_writer.irq
+FIX_COMPARE = $(FIX_WORK)/compare
+
+$(FIX_COMPARE)/differs.txt: $(FIX_NETLIST) $(ECO_TOP_FINAL)/smmu.def
+	mkdir -p $(FIX_COMPARE)
+	sed 's|^synth = .*|synth = "$(call from_root,$(FIX_NETLIST))"|' signoff/smmu-eco.layout.toml > $(FIX_COMPARE)/layout.toml
+	grep -q '^synth = "$(call from_root,$(FIX_NETLIST))"' $(FIX_COMPARE)/layout.toml
+	sed 's|signoff/smmu-eco.layout.toml|$(call from_root,$(FIX_COMPARE))/layout.toml|' signoff/smmu-eco.toml > $(FIX_COMPARE)/smmu-compare.toml
+	signoff run -j $(THREADS) --only equiv --out $(FIX_COMPARE)/run $(call from_root,$(FIX_COMPARE))/smmu-compare.toml \
+	  > $(FIX_COMPARE)/run.log 2>&1 || true
+	@if grep -v '^differs registers ' $(FIX_COMPARE)/run/equiv/points.txt | grep -q .; then \
+	  echo "the comparison left other points than changed registers, see $(FIX_COMPARE)/run/equiv/points.txt"; exit 1; fi
+	awk '{ print $$3 }' $(FIX_COMPARE)/run/equiv/points.txt | sort > $@
+
+fix-compare: $(FIX_COMPARE)/differs.txt
+	@printf '%s\n' $(FIX_CONE) | sort > $(FIX_COMPARE)/cone.txt
+	@if [ ! -s $< ]; then echo "FAIL  changed registers                          the comparison listed none"; exit 1; fi
+	@if ! cmp -s $< $(FIX_COMPARE)/cone.txt; then \
+	  echo "FAIL  changed registers                          not the patch's cone: $$(diff $(FIX_COMPARE)/cone.txt $< | grep '^[<>]' | paste -sd' ')"; exit 1; fi
+	@echo "PASS  changed registers                          $$(wc -l < $<), as the patch names: $(FIX_CONE)"
 
 # Release 1.2's base layers, rebuilt here from its sources, must equal those
 # of its release build. The metal stage starts only from a copy that passed.
@@ -124,7 +149,7 @@ fix-checks: $(FIX_FINAL_FILES) $(ECO_TU_VIEWS_DONE)
 	  grep -E '^(PASS|FAIL|MISSED|caught|figure:|SCAN SHIFT|RESET CHECK|GATE SIM|FAULT MISSED) ' $(FIX_WORK)/checks/$$check.log; \
 	  grep -E '^smmu[_a-z-]*: ' $(FIX_WORK)/checks/$$check.log; \
 	done; \
-	for check in fix-base fix-paths fix-masks fix-spares; do \
+	for check in fix-base fix-compare fix-paths fix-masks fix-spares; do \
 	  $(MAKE) --no-print-directory $$check > $(FIX_WORK)/checks/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  grep -E '^(PASS|FAIL|changed|figure:)|^[a-z_]+ ' $(FIX_WORK)/checks/$$check.log | tail -25; \
 	done; \
@@ -166,7 +191,7 @@ fix_expect_failure = if { $(3); } > $(FIX_BAD_LOGS)/$(1).out 2>&1; then \
 fix_masks_run = $(FIX_MASK_DIFF) --reference $(ECO_TOP_FINAL)/smmu.gds --new $(1) --allowed $(2) \
 	--report $(FIX_BAD)/masks_$(3).txt $(4)
 
-fix-bad-inputs: $(FIX_BAD)/base.stamp $(FIX_BAD)/masks.stamp
+fix-bad-inputs: $(FIX_BAD)/base.stamp $(FIX_BAD)/masks.stamp $(FIX_COMPARE)/differs.txt
 	@mkdir -p $(FIX_BAD_LOGS); missed=0; \
 	$(foreach case,$(FIX_BASE_BAD_CASES),$(call fix_expect_failure,base_$(case),$(FIX_BASE_BAD_SAYS),\
 	  $(FIX_BASE_CHECK) check --def $(FIX_BAD)/smmu_base_$(case).def --digest $(FIX_BASE))) \
@@ -174,6 +199,7 @@ fix-bad-inputs: $(FIX_BAD)/base.stamp $(FIX_BAD)/masks.stamp
 	$(call fix_expect_failure,masks_moved,changed masks,$(call fix_masks_run,$(FIX_BAD)/smmu_moved.gds,$(FIX_MASKS),moved)) \
 	$(call fix_expect_failure,masks_cell,changed masks,$(call fix_masks_run,$(FIX_BAD)/smmu_cell_added.gds,Metal2,cell)) \
 	$(call fix_expect_failure,masks_none,changed masks,$(call fix_masks_run,$(ECO_TOP_FINAL)/smmu.gds,$(FIX_MASKS),none)) \
+	$(call fix_expect_failure,cone,changed registers,$(MAKE) --no-print-directory fix-compare FIX_CONE=u_fault_writer.irq) \
 	if $(call fix_masks_run,$(FIX_BAD)/smmu_metal2.gds,Metal2,metal2) > $(FIX_BAD_LOGS)/masks_metal2.out 2>&1 \
 	    && grep -qx 'masks changed: Metal2' $(FIX_BAD)/masks_metal2.txt; then \
 	  echo "passed  masks_metal2: one Metal2 shape is reported as Metal2 alone"; \

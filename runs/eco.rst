@@ -566,12 +566,205 @@ repairs slew 10% inside the limit (commit 1ad345d).
      - 1,158 (4.29%)
 
 The top's additions are 987 ``sg13g2_buf_2`` and 65 ``sg13g2_buf_4``, 87
-diodes and one gate. Its repair stage reported 1,043 hold buffers (release
+diodes and one gate. Its repair stage reported 1,049 hold buffers (release
 1.1's about 180) on the derived libraries and the new wires, with no hold
-margin. Which endpoints they pad was not traced. With no slew margin, the
+margin. Their ends are traced in the next section. With no slew margin, the
 first ECO of these layouts had left a partition net at 0.970 ns on the
 project's extraction; with the 10% margin the partition's worst net reads
 0.740 ns and the top's 0.890 ns (slew record). Sign-off after the update:
 partition setup +0.397 ns, hold +0.047 ns; top setup +0.588 ns, hold
 +0.084 ns.
 
+Hold buffers of the top in release 1.2
+--------------------------------------
+
+The figures of this section come from the clean build of release 1.2 (commit
+4f77425). The top's repair stage inserted 1,049 hold buffers (985
+``sg13g2_buf_2`` and 64 ``sg13g2_buf_4``, 9,865 um2 or 2.1% of the top's cell
+area), which make up 1,049 of its 1,158 changes beyond the replacements. Each
+buffer pads exactly one end, the same end in both modes, and the 454 padded
+ends fall into three groups. None of them missed hold when the repair began,
+as its log shows::
+
+    [INFO RSZ-0033] No hold violations found.
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% |   0.064 |   0.000 | u_tu3/s_axi_awaddr[28]
+        final |       0 |    1049 |            0 |    +0.2% |   0.088 |   0.000 | u_tu0/s_axi_araddr[22]
+    [INFO RSZ-0032] Inserted 1049 hold buffers.
+
+Between the first two lines the router reported 460 ends that met hold too
+narrowly by its own allowance for coupling and variation, and padded them. By
+default the router's hold repair keeps that allowance in hand even at a margin
+of 0. The top's hold repairs in the frozen flow (``flow/smmu/cts.tcl``,
+``post_global_route.tcl`` and ``routed_eco.tcl``) turn it off with the hold
+setting of the tools include (``PNR_HOLD_ARGS``), but the ECO's repair in
+``eco/eco.tcl`` does not pass that setting. The ECO's own margin was 0
+(``ECO_HOLD_MARGIN`` in ``eco/eco.mk``). The 0.12 ns of
+``SMMU_ECO_HOLD_MARGIN`` belongs to the frozen top's routed repair, which is
+why every padded end stood at +0.120 ns or more on the original kit.
+
+Padded ends
+~~~~~~~~~~~
+
+The slack is the worst (and median) hold slack of each group at the fast
+corner. The modes agree within 0.001 ns, so one figure stands for both. The
+first three columns time the frozen top: on the kit's libraries, wires and
+frozen partition views, then on the new wires, then also with the partition's
+views after its own ECO. The fourth times the stand-ins layout on the derived
+libraries, which is where the repair began, and the last the ECO's result.
+
+.. list-table:: Padded ends of the top, hold slack at the fast corner (ns)
+   :header-rows: 1
+
+   * - Group
+     - Ends
+     - Buffers
+     - Original kit
+     - New wires
+     - New partition views
+     - Stand-ins
+     - After repair
+   * - master-side outputs (``sN_axi_r*``, ``sN_axi_b*``, ``sN_axi_*ready``), from partition outputs
+     - 360
+     - 955
+     - +0.120 (+0.144)
+     - +0.095 (+0.121)
+     - +0.108 (+0.148)
+     - +0.104 (+0.144)
+     - +0.195 (+0.263)
+   * - partition inputs of the address channels (``u_tuN/s_axi_ar*``, ``u_tuN/s_axi_aw*``), from input ports
+     - 83
+     - 83
+     - +0.122 (+0.133)
+     - +0.144 (+0.156)
+     - +0.099 (+0.126)
+     - +0.063 (+0.083)
+     - +0.106 (+0.128)
+   * - ``u_fault_writer.w_axi_wdata`` registers, from the writer's entry registers
+     - 11
+     - 11
+     - +0.126 (+0.143)
+     - +0.122 (+0.134)
+     - +0.122 (+0.134)
+     - +0.096 (+0.136)
+     - +0.147 (+0.175)
+
+The update took no padded end below +0.063 ns. The partition inputs lost
+most, 0.045 ns to the partition's new fast view and 0.036 ns to the stand-ins.
+The new view asks 0.02 to 0.06 ns more hold at these pins (first point of
+its tables), because the partition's mean clock latency at the fast corner
+rose from 0.674 to 0.698 ns and its input paths became faster. At the top, the
+input buffers are now stand-ins of drive 2, which are faster at the fast
+corner. The master-side outputs hardly moved, since the new view also delays
+the partitions' outputs. The fault writer's registers lost 0.026 ns to the
+stand-ins on the top's own paths. Two of the ends, before the update, at the start of the repair and
+after it::
+
+    original kit   0.838    1.446 ^ u_tu3/s_axi_rdata[10] (smmu_tu)
+                   0.104    1.550 ^ output7848/X (sg13g2_dlygate4sd1_1)
+                            0.147   slack (MET)
+    stand-ins      0.883    1.509 v u_tu3/s_axi_rdata[10] (smmu_tu)
+                   0.043    1.552 v output7848/X (sg13g2_buf_2)
+                   0.053    1.605 v output7848_standin_1/X (sg13g2_buf_2)
+                            0.161   slack (MET)
+    after repair   0.042    1.637 v hold22998/X (sg13g2_buf_2)
+                   0.054    1.692 v hold22473/X (sg13g2_buf_2)
+                            0.248   slack (MET)
+
+    original kit   0.108    1.358 v input6408/X (sg13g2_buf_1)
+                   0.506    1.228   library hold time
+                            0.132   slack (MET)
+    stand-ins      0.075    1.362 v input6408/X (sg13g2_buf_2)
+                   0.559    1.301   library hold time
+                            0.063   slack (MET)
+    after repair   0.075    1.405 v hold23111/X (sg13g2_buf_2)
+                            0.106   slack (MET)
+
+The router's allowance is not a slack threshold. Every master-side output of
+the four units (90 a unit) got one to four buffers at +0.103 to +0.219 ns,
+while the ``apb_prdata`` outputs at +0.115 ns got none, and of the 353
+partition inputs of the address channels under +0.12 ns, 83 were padded.
+
+The partition's views that the top's ECO reads were written one corner per
+session. ``eco/eco.mk`` runs the rule of ``flow/smmu_tu/smmu_tu.mk`` with the
+three corners of the derived libraries, and that rule starts
+``flow/smmu_tu/views.tcl`` once per corner with that corner's library alone
+(``fast.log`` of the views reads the derived fast library, the partition's
+database, its fast extraction and the functional constraints, nothing else).
+The stand-ins and repair stages read these views, and the frozen reports read
+the frozen partition's. The repair's own session, with both modes at the slow
+and fast corners, gives every padded end the same slack as a session of one
+corner, within 0.001 ns at each corner.
+
+Fix for the next base-layer release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's hold repair should take the tools include's hold setting, as the
+frozen top's repairs do::
+
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(PNR_HOLD_ARGS)
+
+``PNR_HOLD_ARGS`` then also belongs in the settings of the ECO's step digests,
+so that the repair runs again, and the comment on ``ECO_HOLD_MARGIN`` should
+say that a margin of 0 alone still pads. The margin can stay at 0. The
+repair's first round, up to its hold repair, was run again on the stand-ins
+layout with other options (``eco/hold_trial.tcl``, in the repair's scenes,
+without routing):
+
+.. list-table:: Hold repair of the top's first round on the stand-ins layout
+   :header-rows: 1
+
+   * - Hold options
+     - Hold buffers
+     - Worst hold, fast corner (ns)
+   * - margin 0, as run
+     - 1,049
+     - +0.088
+   * - margin 0 with ``PNR_HOLD_ARGS``
+     - 0
+     - +0.064
+   * - margin 0.05 ns with ``PNR_HOLD_ARGS``
+     - 0
+     - +0.064
+   * - margin 0.12 ns with ``PNR_HOLD_ARGS``
+     - 625
+     - +0.120
+
+The stand-ins layout, without one hold buffer of the ECO, passes flat timing
+(``flow/check/flat_timing.tcl``) at the fast corner with the partition after
+its ECO, where the ECO's result reads +0.074 ns::
+
+    PASS  flat hold, func fast                         worst +0.051 ns, TNS 0.000 ns
+    PASS  flat hold, shift fast                        worst +0.051 ns, TNS 0.000 ns
+
+Its worst hold path runs from ``s3_axi_awaddr[28]`` to
+``u_tu3/u_s_aw.spare_data[36]``. With the fix, the top's changes beyond the
+replacements would come to at most 109 (0.40%) instead of 1,158 (4.29%).
+
+The trace runs in the ECO's timing session (``eco/session.tcl``) with the
+settings that ``eco_report`` in ``eco/eco.mk`` gives, for one corner at a
+time, and with ``ECO_TRACE_DB`` and ``ECO_TRACE_NAME``. The first session, on
+the ECO's final database with ``ECO_TRACE_FROZEN_DEF`` naming the frozen DEF,
+writes ``hold_buffers.txt`` (each new hold buffer, its cell, scene and end).
+Every session writes the worst hold path of each padded end to
+``NAME_ends.txt``, and whole paths of the ends in ``ECO_TRACE_PATHS``::
+
+    ECO_TRACE_DB=... ECO_TRACE_NAME=final ECO_TRACE_FROZEN_DEF=... $(PNR_CMD) eco/hold_trace.tcl
+    python3 eco/hold_trace.py --buffers OUT/hold_buffers.txt --ends original=OUT/frozen_kit_ends.txt ... after_repair=OUT/final_ends.txt
+
+``eco/hold_trial.tcl`` takes the settings of the repair stage with
+``ECO_HOLD_OPTIONS``. The trace stops where it finds no new hold buffer or no
+padded end, as it did on the frozen database, and the grouping script stops on
+an empty list of buffers, on an end that a session did not time and on a line
+that it cannot read.
+
+These were not run or not traced:
+
+- the fix itself, and a routed, filled layout without the padding, and the
+  sign-off command on one (the trial stops after the hold repair)
+- release 1.1's ECO, of which no build was at hand, so why its top changed
+  only about 180 instances is not known
+- the router's allowance beyond its message, and the 6 of its 460 narrow ends
+  that got no buffer
+- the typical corner, and flat timing of the stand-ins layout at the slow
+  corner (the repair's session read +0.200 ns there)
