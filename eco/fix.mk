@@ -15,10 +15,10 @@ FIX_TOP_WORK = $(FIX_WORK)/smmu
 FIX_FINAL = $(FIX_TOP_WORK)/final
 FIX_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(FIX_FINAL)/smmu.$(kind))
 
-# Masks that the fix may change: the signal layers up to Metal5. The router
-# moves other nets' wires aside for the new ones, on Metal5 too, and keeps no
-# layer of a net that it routes again, so Metal5 and Via4 cannot be held.
-FIX_MASKS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+# Masks that the fix may change: its nets are routed anew on Metal2 to
+# Metal4, and Metal5 and the layers above stay as release 1.2 has them.
+FIX_NET_LAYERS = Metal2-Metal4
+FIX_MASKS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
 
 # reference netlist: the fixed RTL synthesized on the updated kit
 FIX_SYNTH = $(FIX_WORK)/synth
@@ -82,7 +82,8 @@ fix-base-digest:
 # the metal-only stage of eco/metal.mk, in a work folder of its own
 smmu-fix: $(FIX_START).odb $(FIX_START).def $(FIX_START).sdc $(FIX_PATCH) $(ECO_TU_VIEWS_DONE)
 	env -u MAKEFLAGS $(MAKE) $(DRY_RUN) --no-print-directory -f $(ROOT)/Makefile smmu-metal \
-	  METAL_WORK=$(FIX_WORK) METAL_TOP_FROM=$(FIX_START) METAL_TOP_PATCH=$(FIX_PATCH) THREADS=$(THREADS)
+	  METAL_WORK=$(FIX_WORK) METAL_TOP_FROM=$(FIX_START) METAL_TOP_PATCH=$(FIX_PATCH) METAL_NET_LAYERS=$(FIX_NET_LAYERS) \
+	  THREADS=$(THREADS)
 
 # slack of the changed registers' paths, before and after the fix
 FIX_PATHS_REGISTERS = ^u_fault_writer[.](fq_prod|irq)
@@ -126,7 +127,9 @@ fix-masks: $(FIX_FINAL)/smmu.gds $(ECO_TOP_FINAL)/smmu.gds
 # spares after the fix: those that the patch takes, and what the rest still reach
 fix-spares: CHECK_TU_LEF = $(CHECK_ECO_TU_LEF)
 fix-spares: $(FIX_FINAL)/smmu.def $(FIX_START).def $(CHECK_BANNED)
-	@$(call spare_check,smmu,$<,--start $(FIX_START).def --used $$(awk '$$1 == "spare" { $$1 = ""; print }' $(FIX_PATCH)))
+	@used=$$(awk '$$1 == "spare" { $$1 = ""; print }' $(FIX_PATCH)); \
+	echo "figure: spares used by the fix, smmu: $$(echo $$used | wc -w) members:$$used"; \
+	$(call spare_check,smmu,$<,--start $(FIX_START).def --used $$used)
 
 # The project's own checks of make signoff, on the fixed top, with the
 # partition as the kit update left it. Utilization is judged on release 1.2's

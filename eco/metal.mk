@@ -11,6 +11,8 @@ METAL_DIGESTS = $(METAL_WORK)/digests
 # steps write the final views and merge the GDS on the updated kit.
 METAL_VARIANT = metal
 METAL_ROUTE_TIME_LIMIT = 900
+# the layers, as a range, of the nets that the stage routes anew
+METAL_NET_LAYERS ?=
 # the trial's inverter pair goes in front of an input this close to its cluster
 METAL_TRIAL_REACH_UM = 40
 METAL_TRIAL_SLACK_NS = 2.0
@@ -18,8 +20,9 @@ METAL_TRIAL_SLACK_NS = 2.0
 # functional timing alone, where the equivalence check sees the change.
 METAL_TRIAL_MODES = func
 
-$(METAL_DIGESTS)/stage.sha256: DIGEST_FILES = $(METAL_DIR)/metal.tcl $(ECO_DIR)/session.tcl
-$(METAL_DIGESTS)/stage.sha256: DIGEST_SETTINGS = $(METAL_ROUTE_TIME_LIMIT) $(PNR_ROUTE_TIME_OPTION) $(PNR_METAL_ROUTE_OPTIONS)
+$(METAL_DIGESTS)/stage.sha256: DIGEST_FILES = $(METAL_DIR)/metal.tcl $(ECO_DIR)/session.tcl $(PNR_NET_LAYERS_TCL)
+$(METAL_DIGESTS)/stage.sha256: DIGEST_SETTINGS = $(METAL_ROUTE_TIME_LIMIT) $(PNR_ROUTE_TIME_OPTION) $(PNR_METAL_ROUTE_OPTIONS) \
+	$(METAL_NET_LAYERS)
 $(METAL_DIGESTS)/trial.sha256: DIGEST_FILES = $(METAL_DIR)/trial.tcl $(ECO_DIR)/session.tcl \
 	$(ROOT)/flow/common/cut_resistance.tcl $(SDC_HELPER) $(foreach level,smmu_tu smmu,$(foreach mode,$(ECO_MODES),\
 	$(ROOT)/constraints/$(level)_$(mode).sdc))
@@ -28,7 +31,7 @@ $(METAL_DIGESTS)/trial.sha256: DIGEST_SETTINGS = $(METAL_TRIAL_REACH_UM) $(METAL
 # $(call metal_summary,WORK): spares taken, nets routed again, and the worst
 # setup and hold slack of every scene before and after
 define metal_summary
-	{ grep -E '^(spare|spares_taken|nets_touched|nets_rerouted|neighbours_rerouted) ' $(1)/metal/metal.txt; \
+	{ grep -E '^(spare|spares_taken|nets_touched|nets_keeping_wires|nets_rerouted|neighbours_rerouted) ' $(1)/metal/metal.txt; \
 	  for name in before after; do \
 	    awk -v name=$$name '$$1 ~ /^setup_slack_/ && (setup == "" || $$2 < setup) { setup = $$2 } \
 	      $$1 ~ /^hold_slack_/ && (hold == "" || $$2 < hold) { hold = $$2 } \
@@ -72,7 +75,7 @@ $(METAL_TU_RESULTS)/6_1_fill.odb: $(METAL_TU_START).odb $(METAL_TU_PATCH) $(ECO_
 	cp $(METAL_TU_START).sdc $(METAL_TU_RESULTS)/6_1_fill.sdc
 	$(METAL_TU_ORFS) run RUN_SCRIPT=$(abspath $(METAL_DIR)/metal.tcl) RUN_LOG_NAME_STEM=metal \
 	  METAL_START_DB=$< METAL_PATCH=$(abspath $(METAL_TU_PATCH)) METAL_OUT=$(METAL_TU_WORK)/metal \
-	  METAL_ROUTE_TIME_LIMIT=$(METAL_ROUTE_TIME_LIMIT) ECO_ADJUST_PREFIX=TU
+	  METAL_ROUTE_TIME_LIMIT=$(METAL_ROUTE_TIME_LIMIT) METAL_NET_LAYERS="$(METAL_NET_LAYERS)" ECO_ADJUST_PREFIX=TU
 
 METAL_TU_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(METAL_TU_FINAL)/smmu_tu.$(kind))
 
@@ -120,7 +123,7 @@ metal_bad_says_unnamed_spare = is a spare that no spare line names
 
 # $(call metal_check,NAME,PATCH): the stage's check of a patch alone
 metal_check = $(METAL_TU_ORFS) run RUN_SCRIPT=$(abspath $(METAL_DIR)/metal.tcl) RUN_LOG_NAME_STEM=check_$(1) \
-	METAL_CHECK_ONLY=1 METAL_START_DB=$(METAL_TU_START).odb METAL_PATCH=$(2) METAL_OUT=$(METAL_BAD) \
+	METAL_CHECK_ONLY=1 METAL_START_DB=$(METAL_TU_START).odb METAL_PATCH=$(2) METAL_OUT=$(METAL_BAD) METAL_NET_LAYERS= \
 	ECO_ADJUST_PREFIX=TU > $(METAL_BAD)/$(1).log 2>&1
 
 metal-bad-patches: $(METAL_TU_WORK)/trial.patch $(METAL_TU_START).odb
@@ -172,7 +175,7 @@ $(METAL_TOP_RESULTS)/6_1_fill.odb: $(METAL_TOP_START).odb $(METAL_TOP_PATCH) $(E
 	cp $(METAL_TOP_START).sdc $(METAL_TOP_RESULTS)/6_1_fill.sdc
 	$(METAL_TOP_ORFS) run RUN_SCRIPT=$(abspath $(METAL_DIR)/metal.tcl) RUN_LOG_NAME_STEM=metal \
 	  METAL_START_DB=$< METAL_PATCH=$(abspath $(METAL_TOP_PATCH)) METAL_OUT=$(METAL_TOP_WORK)/metal \
-	  METAL_ROUTE_TIME_LIMIT=$(METAL_ROUTE_TIME_LIMIT) ECO_ADJUST_PREFIX=SMMU
+	  METAL_ROUTE_TIME_LIMIT=$(METAL_ROUTE_TIME_LIMIT) METAL_NET_LAYERS="$(METAL_NET_LAYERS)" ECO_ADJUST_PREFIX=SMMU
 
 METAL_TOP_FINAL_FILES = $(foreach kind,odb def v sdc gds,$(METAL_TOP_FINAL)/smmu.$(kind))
 

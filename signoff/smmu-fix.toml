@@ -15,8 +15,8 @@ gds = "build/fix/smmu/final/smmu.gds"
 [frozen]
 start = "$start"
 keep = ["base_layers", "pins", "outline"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the fix is made in metal alone, by spare cells that release 1.2's layout holds, so cells, places and fill stay as they are, and the supply layers above Metal5 are not touched"
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "the fix is made in metal alone, by spare cells that release 1.2's layout holds, so cells, places and fill stay as they are, and Metal5 and the supply layers above it are not touched"
 
 # release 1.2's rule, planted back into the fixed RTL
 [[fault]]

@@ -180,6 +180,26 @@ foreach inst $spares {
 foreach name $new_nets {
     lappend touched [odb::dbNet_create $block $name]
 }
+# pins of each net before the edits
+proc net_pins {net} {
+    set pins [lmap term [$net getITerms] { term_name $term }]
+    foreach port [$net getBTerms] {
+        lappend pins [$port getName]
+    }
+    return [lsort $pins]
+}
+set pins_before [dict create]
+foreach connection $connections {
+    set old [[lindex $connection 1] getNet]
+    if {$old ne "NULL"} {
+        dict set pins_before [$old getName] [net_pins $old]
+    }
+    set named [$block findNet [lindex $connection 2]]
+    if {$named ne "NULL" && ![dict exists $pins_before [$named getName]]} {
+        dict set pins_before [$named getName] [net_pins $named]
+    }
+}
+
 foreach connection $connections {
     lassign $connection number term net_name
     set inst [$term getInst]
@@ -241,8 +261,31 @@ if {[info exists ::env(METAL_CHECK_ONLY)]} {
     exit
 }
 
-# routing of the touched nets alone
-clear_wires $touched_names
+# A net that only gains pins keeps its wire, and the router adds the
+# branches. Every other touched net is routed anew, on the layers that
+# METAL_NET_LAYERS gives, below those that the change leaves as they are. The
+# router would also route again every net that misses the layers asked of it
+# earlier in the flow, so those requests are dropped.
+set kept {}
+set cleared {}
+foreach name $touched_names {
+    set net [$block findNet $name]
+    set before [expr {[dict exists $pins_before $name] ? [dict get $pins_before $name] : {}}]
+    set after [net_pins $net]
+    if {[llength $before] && $net ni $tie_nets && [$net getWire] ne "NULL"
+        && [llength [lmap pin $before { expr {$pin in $after ? [continue] : $pin} }]] == 0} {
+        lappend kept $name
+    } else {
+        lappend cleared $name
+    }
+}
+puts "nets that keep their wires: $kept"
+clear_wires $cleared
+source $::env(PNR_NET_LAYERS_TCL)
+drop_net_layers [get_nets [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : [$net getName]} }]]
+if {$::env(METAL_NET_LAYERS) ne ""} {
+    route_nets_on_layers $::env(METAL_NET_LAYERS) [get_nets $cleared]
+}
 global_route -end_incremental
 set report [file join $out route_drc.rpt]
 set route_options [list -output_drc $report -droute_end_iter 64 -verbose 1 {*}$::env(PNR_METAL_ROUTE_OPTIONS)]
@@ -283,6 +326,7 @@ foreach inst $spares {
     puts $handle "spare [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
 puts $handle "nets_touched [llength $touched_names]"
+puts $handle "nets_keeping_wires [llength $kept]"
 puts $handle "nets_rerouted [llength $rerouted]"
 puts $handle "neighbours_rerouted $neighbours"
 puts $handle "router_violations $markers"
