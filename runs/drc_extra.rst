@@ -153,3 +153,24 @@ release. Each whole run of ``smmu_tu`` and ``smmu_tu-eco`` in the release
 build of commit 4f77425 ran them on the partition, spares included, with no
 marker (sign-off ``drc``).
 
+
+Release 1.3's fixed top
+-----------------------
+
+The configuration ``smmu-fix-drc`` reads the layout files of ``smmu-fix``
+with the extra rules in. It ran once on the fixed top's merged GDS built by
+the working checkout of commit 37950f7 (sha256 ``57cfc17e36621134``...), with
+the partition black-boxed, since its own whole run after the kit update
+passed with the extra rules::
+
+    signoff run -j 4 --only drc --out build/signoff/smmu-fix-drc signoff/smmu-fix-drc.toml
+
+    PASS  drc          3 of 3 items passed, 1032 s
+            note: black boxes, not checked inside: smmu_tu (passed in build/signoff/smmu_tu-eco/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+It ran all 862 rules and found 0 markers. A first run on the fix's earlier
+route, which changed Metal5 as well, also gave 0 markers in 1,093 s; that
+layout was replaced. Release 1.2's top layouts were not run with the extra
+rules.
