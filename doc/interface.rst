@@ -354,12 +354,20 @@ Fault queue
 Faults are posted as 16-byte records to a ring in memory at ``FQ_BASE``, which
 holds 2\ :sup:`N` records for ``FQ_SIZE`` = N. The writer puts record ``FQ_PROD`` at
 ``FQ_BASE + 16 * FQ_PROD``, and advances ``FQ_PROD`` (modulo the ring size) when
-the write's B response arrives. Software reads records from ``FQ_CONS`` and
-advances ``FQ_CONS``. The ring is full when ``FQ_PROD`` + 1 equals ``FQ_CONS``
-modulo the ring size. A record that finds the ring full is dropped and sets
-``FQ_STATUS.OVERFLOW``. Translation goes on, and the request still gets its
-SLVERR. A B response other than OKAY sets ``FQ_STATUS.WRITE_ERROR``, and
-``FQ_PROD`` still advances.
+the write's B response arrives with OKAY. Software reads records from
+``FQ_CONS`` and advances ``FQ_CONS``. The ring is full when ``FQ_PROD`` + 1
+equals ``FQ_CONS`` modulo the ring size.
+
+A record is dropped in two cases. A record that finds the ring full is not
+written and sets ``FQ_STATUS.OVERFLOW``. A record whose write gets a B response
+other than OKAY sets ``FQ_STATUS.WRITE_ERROR`` and leaves ``FQ_PROD`` where it
+was, so the next record is written to the same slot. In both cases translation
+goes on and the request still gets its SLVERR. Software is told of a dropped
+record only by these bits and ``irq``, never by an entry in the ring.
+
+Releases up to 1.2 advanced ``FQ_PROD`` after a refused write as well and left
+``WRITE_ERROR`` out of ``irq``. The design specification (section Release 1.3)
+describes the change.
 
 .. list-table:: Fault record
    :header-rows: 1
@@ -425,8 +433,10 @@ joined unit gets the fault. A fault is not kept in the shared TLB, so a later
 miss to the same page walks again and, if it faults again, writes another
 record.
 
-``irq`` is high while ``CTRL.IRQ_EN`` is set and either ``FQ_PROD`` differs from
-``FQ_CONS`` or ``FQ_STATUS.OVERFLOW`` is set.
+``irq`` is high while ``CTRL.IRQ_EN`` is set and ``FQ_PROD`` differs from
+``FQ_CONS``, ``FQ_STATUS.OVERFLOW`` is set or ``FQ_STATUS.WRITE_ERROR`` is set.
+It is driven from a register on ``clk``, so it follows a change of these one
+cycle later.
 
 Registers
 ---------
@@ -562,7 +572,8 @@ reset.
    * - ``FQ_STATUS``
      - 1
      - WRITE_ERROR
-     - a record write got a B response other than OKAY
+     - a record was dropped because its write got a B response other than
+       OKAY
    * - ``INV_CMD``
      - 1:0
      - TYPE
@@ -772,6 +783,12 @@ The cases where requests meet on one address or resource:
        lookup
    * - a fault record while the ring is full
      - dropped, ``OVERFLOW`` set, the request still gets SLVERR
+   * - a record write that gets a B response other than OKAY
+     - dropped, ``WRITE_ERROR`` set, ``FQ_PROD`` unchanged, the next record
+       written to the same slot, the request still gets SLVERR
+   * - a write of 1 to a bit of ``FQ_STATUS`` in the ``clk`` cycle when a
+       dropped record sets that bit
+     - the bit stays set
    * - an APB access while the core is in reset
      - ``apb_pslverr``, no effect
    * - ``CTRL.ENABLE`` cleared with transactions in flight

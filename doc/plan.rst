@@ -787,9 +787,10 @@ Fault-queue writer
 
 The fault-queue writer takes the walks' faults and the units' fault reports,
 builds a 16-byte record for each and writes it as a two-beat burst at the
-producer index. ``FQ_PROD`` advances when the B response arrives. A record that
-finds the ring full is dropped and sets ``FQ_STATUS.OVERFLOW``. ``irq`` is
-driven from a flop on ``clk``.
+producer index. ``FQ_PROD`` advances when an OKAY B response arrives, and a
+record that memory refuses is dropped and sets ``FQ_STATUS.WRITE_ERROR`` (from
+release 1.3). A record that finds the ring full is dropped and sets
+``FQ_STATUS.OVERFLOW``. ``irq`` is driven from a flop on ``clk``.
 
 Register file
 ~~~~~~~~~~~~~
@@ -1667,6 +1668,61 @@ libraries, technology LEF and extraction rules for every corner, and a
 [frozen] table that holds ports, pins, their order and the outline to the
 signed-off layout. A trial run of the ECO script on
 the first routed database of each level reports both counts before closure.
+
+Release 1.3
+-----------
+
+Up to release 1.2 the fault-queue writer advanced ``FQ_PROD`` on every B
+response of a record write. A write that memory refused set
+``FQ_STATUS.WRITE_ERROR``, but ``FQ_PROD`` still moved past the slot, which
+held whatever the ring had held before. Software read that slot as a new fault
+record, with the details of an older fault or of none. ``irq`` did not follow
+``WRITE_ERROR``, so with ``CTRL.IRQ_EN`` set nothing but the stale record told
+software that a record write had failed.
+
+Release 1.3 drops a record whose write gets a B response other than OKAY.
+``FQ_PROD`` does not advance, ``WRITE_ERROR`` is set, and the next record is
+written to the same slot. Translation and the request's SLVERR are as before.
+``irq`` is high while ``CTRL.IRQ_EN`` is set and ``FQ_PROD`` differs from
+``FQ_CONS``, ``OVERFLOW`` is set or ``WRITE_ERROR`` is set. The interface
+specification (section Fault queue) gives the rule. In the writer, the OKAY
+term of ``w_axi_bresp`` joins the load enable of the producer index, and
+``write_error`` joins the input of the ``irq`` register. Both are gates in
+front of registers that release 1.2 already has, so the fix adds no register.
+
+Release 1.2's base layers stay, so the repository keeps both versions of the
+changed module. ``rtl/release-1.2/smmu_fault_writer.sv`` is a byte-for-byte
+copy of release 1.2's fault-queue writer. The synthesis of the base layers
+reads it in the place of ``rtl/top/smmu_fault_writer.sv``, so that make
+rebuilds release 1.2's layouts as they were. The testbench, the reference
+model, the equivalence reference of the fix and the RTL check read the fixed
+RTL.
+
+The top testbench's ``test=faults`` checks the rule with a refused write
+followed by a record into the same slot, ``WRITE_ERROR`` alone raising ``irq``
+once ``CTRL.IRQ_EN`` is set, two refused writes in a row, a refused write while
+the ring holds records, and a clear of ``WRITE_ERROR`` in the ``clk`` cycle of
+a refused write. ``tests/faults/release_1_2_write_error.patch`` puts release
+1.2's rule back into the fixed writer, and the testbench fails with it.
+
+Metal change
+~~~~~~~~~~~~
+
+The fix is made in metal only, on release 1.2's top after the kit update,
+with four members of the spare cluster ``spare_c017`` beside the fault-queue
+writer. The partition does not change. The fixed RTL is synthesized on the
+updated kit as the reference, and sign-off's equivalence check against
+release 1.2's netlist names the nine registers whose next state changes, the
+eight ``fq_prod`` bits and ``irq``. A NOR2 forms the OKAY term from the
+buffered ``w_axi_bresp`` inputs, and a MUX2 gates it with the B handshake in
+front of the ``fq_prod`` enable chain. An inverter and an AOI21 with both AND
+inputs on ``write_error`` clear the term that holds ``irq`` low. The patch
+(``eco/fix/write_error.patch``) names each connection. The metal-only stage
+keeps the wires of the nets that only gain pins and routes the rest on Metal2
+to Metal4, so that Metal5 and the layers above are release 1.2's. The masks
+that change are Metal1 to Metal4 and Via1 to Via3. Before the stage starts,
+the rebuilt top's cells, places, fill and rows are checked against a digest
+of release 1.2's release build (``eco/fix/release-1.2-base.txt``).
 
 Verification
 ------------

@@ -80,6 +80,17 @@ package smmu_ref_pkg;
                      record.id, record.prot, record.code);
   endfunction
 
+  // fault queue: a record that memory refuses is dropped
+  function automatic int fq_prod_after(int prod, int entries, bit [1:0] bresp);
+    if (bresp != 2'b00)
+      return prod;
+    return (prod + 1) % entries;
+  endfunction
+
+  function automatic bit fq_irq(bit irq_enable, int prod, int cons, int entries, bit overflow, bit write_error);
+    return irq_enable && (prod != cons % entries || overflow || write_error);
+  endfunction
+
   class sparse_memory;
     bit [63:0] words [bit [36:0]];
     bit        bus_error [bit [36:0]];

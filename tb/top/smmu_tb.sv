@@ -913,7 +913,7 @@ module smmu_tb;
     if (addr == REG_CTRL && strobe[0] && data[0])
       accept_allowed = 1'b1;
     if (addr == REG_FQ_CONS && strobe[0])
-      fq_cons = int'(data[7:0]);
+      ring_consume(int'(data[7:0]));
     apb_transfer(1'b1, addr, data, strobe, rdata, error, cut, waits);
     if (cut)
       fail($sformatf("APB write %03h did not complete", addr));
@@ -1077,8 +1077,7 @@ module smmu_tb;
     accept_allowed = 1'b0;
     drop_traffic();
     records.delete();
-    fq_prod = 0;
-    fq_cons = 0;
+    ring_restart();
     model.note_reset(cycle);
   endtask
 
@@ -1112,8 +1111,7 @@ module smmu_tb;
     wait_core_ready();
     fq_base = FQ_BASE;
     fq_entries = fq_entries_of(fq_size_field);
-    fq_prod = 0;
-    fq_cons = 0;
+    ring_restart();
     reg_write(REG_STRTAB_BASE_LO, STRTAB_BASE[31:0]);
     reg_write(REG_STRTAB_BASE_HI, 32'(STRTAB_BASE[39:32]));
     reg_write(REG_FQ_BASE_LO, FQ_BASE[31:0]);
@@ -1190,6 +1188,12 @@ module smmu_tb;
     lag = (fq_prod - int'(prod[7:0]) + fq_entries) % fq_entries;
     if (lag > ring_writes - written)
       fail($sformatf("FQ_PROD reads %0d, %0d records were written", prod[7:0], fq_prod));
+    for (int slot = fq_cons % fq_entries; slot != int'(prod[7:0]) % fq_entries; slot = (slot + 1) % fq_entries)
+      if (!ring_fresh.exists(slot)) begin
+        fail($sformatf("FQ_PROD reads %0d, past slot %0d, which holds no record written since FQ_CONS last passed it",
+                       prod[7:0], slot));
+        break;
+      end
     reg_write(REG_FQ_CONS, prod);
   endtask
 
@@ -1199,14 +1203,8 @@ module smmu_tb;
       fail($sformatf("irq is %0d, expected %0d", irq, expected));
   endtask
 
-  task automatic expect_record(axi_txn txn, int code);
+  function automatic fault_record_t expected_record(axi_txn txn, int code);
     fault_record_t expected;
-    int waited = 0;
-    wait_done(txn);
-    while (records.size() == 0 && waited < 400) begin
-      @(posedge clk);
-      waited++;
-    end
     expected.addr = txn.addr;
     expected.stream = txn.stream;
     expected.unit = 2'(txn.unit);
@@ -1214,6 +1212,17 @@ module smmu_tb;
     expected.id = txn.id;
     expected.prot = txn.prot;
     expected.code = 4'(code);
+    return expected;
+  endfunction
+
+  task automatic expect_record(axi_txn txn, int code);
+    fault_record_t expected = expected_record(txn, code);
+    int waited = 0;
+    wait_done(txn);
+    while (records.size() == 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
     if (!txn.local_error)
       fail($sformatf("%s was not answered with a local SLVERR (fault code %0d expected)", txn_text(txn), code));
     if (records.size() != 1)
@@ -1221,6 +1230,16 @@ module smmu_tb;
     else if (record_word1(records[0]) != record_word1(expected) || record_word0(records[0]) != record_word0(expected))
       fail($sformatf("fault record %s, expected %s", record_text(records[0]), record_text(expected)));
     reconcile_faults(1'b1);
+  endtask
+
+  task automatic expect_slot(int slot, axi_txn txn, int code);
+    fault_record_t expected = expected_record(txn, code);
+    bit clean;
+    if (!ring_fresh.exists(slot))
+      fail($sformatf("ring slot %0d holds no new record, expected %s", slot, record_text(expected)));
+    else if (ring_word0[slot] != record_word0(expected) || ring_word1[slot] != record_word1(expected))
+      fail($sformatf("ring slot %0d holds %s, expected %s", slot,
+                     record_text(decode_record(ring_word0[slot], ring_word1[slot], clean)), record_text(expected)));
   endtask
 
   // end of a run
@@ -1245,7 +1264,7 @@ module smmu_tb;
     reg_read(REG_FQ_STATUS, value);
     reconcile_faults(!value[0]);
     reg_read(REG_CTRL, ctrl);
-    check_irq(ctrl[1] && (fq_prod != (fq_cons % fq_entries) || value[0]));
+    check_irq(fq_irq(ctrl[1], fq_prod, fq_cons, fq_entries, value[0], value[1]));
   endtask
 
   // sustained micro-TLB hits on all four units
@@ -1834,6 +1853,200 @@ module smmu_tb;
     wait_quiet();
   endtask
 
+  // irq, one sample for each clk edge, and the first clk edge after an APB setup phase
+  longint irq_low [$];
+  longint irq_high [$];
+  longint apb_setup_cycle = 0;
+  bit     watching = 1'b0;
+
+  task automatic watch_irq();
+    irq_low.delete();
+    irq_high.delete();
+    while (watching) begin
+      @(posedge clk);
+      if (irq === 1'b1)
+        irq_high.push_back(cycle);
+      else
+        irq_low.push_back(cycle);
+    end
+  endtask
+
+  // The setup phase is seen at a falling pclk edge, because the APB master's
+  // assignments may act as blocking ones in some simulators. The rising edge
+  // after it launches the request into the clk domain.
+  task automatic watch_apb_setup();
+    apb_setup_cycle = 0;
+    do
+      @(negedge pclk);
+    while (!(apb_psel && !apb_penable));
+    @(posedge pclk);
+    @(posedge clk);
+    apb_setup_cycle = cycle;
+  endtask
+
+  // a refused record write whose B response waits for ring_response_from
+  task automatic held_refusal(bit [8:0] stream, bit [26:0] page, bit [7:0] id, output axi_txn txn);
+    int waited = 0;
+    ring_errors_next = 1;
+    ring_response_from = 64'h7fff_ffff_ffff_ffff;
+    txn = request(0, 1'b1, stream, page_addr(page, 8 * int'(id)), id);
+    wait_done(txn);
+    while (!ring_response_held && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!ring_response_held)
+      fail($sformatf("no record write waits for its B response after %s", txn_text(txn)));
+  endtask
+
+  task automatic wait_response(int responses);
+    int waited = 0;
+    while (ring_responses == responses && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ring_responses == responses)
+      fail("the held B response of a record write was not taken");
+  endtask
+
+  // With the ring empty, irq shows WRITE_ERROR alone, so a lone clear and a lone
+  // refused write can each be timed from it. The held B response is let go in
+  // the cycle of a clear timed that way, and only a try in which irq never falls
+  // counts as the two meeting. A miss corrects the lead for the next try.
+  task automatic faults_clear_race(bit [8:0] stream, bit [26:0] page);
+    int lag;
+    int lead;
+    int slot = fq_prod;
+    int responses;
+    bit met = 1'b0;
+    bit [7:0] id = 8'h40;
+    bit [31:0] value;
+    longint response;
+    longint acted;
+    axi_txn txn;
+
+    // edges from a refused write to irq
+    held_refusal(stream, page, id++, txn);
+    responses = ring_responses;
+    watching = 1'b1;
+    fork
+      watch_irq();
+      begin
+        ring_response_from = cycle + 4;
+        wait_response(responses);
+        wait_cycles(8);
+        watching = 1'b0;
+      end
+    join
+    ring_response_from = 0;
+    response = ring_response_cycle;
+    expect_record(txn, FAULT_PERMISSION);
+    if (irq_high.size() == 0 || irq_low.size() == 0 || irq_low[$] > irq_high[0]) begin
+      fail($sformatf("irq did not rise and stay high after a refused record write in cycle %0d", response));
+      return;
+    end
+    lag = int'(irq_high[0] - response);
+    if (lag < 1 || lag > 4) begin
+      fail($sformatf("irq rose %0d cycles after a refused record write", lag));
+      return;
+    end
+
+    // edges from the APB setup phase to a lone clear
+    wait_cycles(20);
+    watching = 1'b1;
+    fork
+      watch_irq();
+      begin
+        fork
+          reg_write(REG_FQ_STATUS, 32'h2);
+          watch_apb_setup();
+        join
+        wait_cycles(8);
+        watching = 1'b0;
+      end
+    join
+    if (irq_low.size() == 0 || irq_high.size() == 0 || irq_high[$] > irq_low[0]) begin
+      fail("irq did not fall and stay low after WRITE_ERROR was cleared");
+      return;
+    end
+    acted = irq_low[0] - lag;
+    lead = int'(acted - apb_setup_cycle);
+    if (lead < 2 || lead > 12) begin
+      fail($sformatf("a clear of FQ_STATUS acted %0d cycles after its APB setup phase", lead));
+      return;
+    end
+
+    for (int attempt = 0; attempt < 8 && !met; attempt++) begin
+      reg_read(REG_FQ_STATUS, value);
+      if (!value[1]) begin
+        ring_errors_next = 1;
+        txn = request(0, 1'b1, stream, page_addr(page, 8 * int'(id)), id++);
+        expect_record(txn, FAULT_PERMISSION);
+        check_irq(1'b1);
+      end
+      held_refusal(stream, page, id++, txn);
+      responses = ring_responses;
+      watching = 1'b1;
+      fork
+        watch_irq();
+        begin
+          fork
+            reg_write(REG_FQ_STATUS, 32'h2);
+            begin
+              watch_apb_setup();
+              ring_response_from = apb_setup_cycle + lead;
+            end
+          join
+          wait_response(responses);
+          wait_cycles(8);
+          watching = 1'b0;
+        end
+      join
+      ring_response_from = 0;
+      response = ring_response_cycle;
+      expect_record(txn, FAULT_PERMISSION);
+      reg_read(REG_FQ_STATUS, value);
+      if (response != apb_setup_cycle + lead) begin
+        fail($sformatf("the held B response fell in cycle %0d, not %0d", response, apb_setup_cycle + lead));
+        break;
+      end
+      if (irq_low.size() == 0) begin
+        met = 1'b1;
+        note($sformatf("a clear of WRITE_ERROR met a refused record write in cycle %0d (irq lag %0d, lead %0d, try %0d)",
+                       response, lag, lead, attempt + 1));
+        if (value[1:0] != 2'b10)
+          fail($sformatf("FQ_STATUS reads %08h after a clear met a refused write, expected WRITE_ERROR set", value));
+      end else begin
+        acted = irq_low[0] - lag;
+        if (irq_low[0] <= apb_setup_cycle)
+          fail($sformatf("irq low in cycle %0d, before the clear of WRITE_ERROR", irq_low[0]));
+        else if (acted < response) begin
+          if (irq_low.size() != response - acted || irq_high[$] < irq_low[$] || value[1:0] != 2'b10)
+            fail($sformatf("a clear in cycle %0d before a refused write in cycle %0d: irq low %0d cycles, FQ_STATUS %08h",
+                           acted, response, irq_low.size(), value));
+        end else if (acted > response) begin
+          if (irq_high[$] > irq_low[0] || value[1:0] != 2'b00)
+            fail($sformatf("a clear in cycle %0d after a refused write in cycle %0d: FQ_STATUS %08h", acted, response, value));
+        end else begin
+          fail($sformatf("irq fell although the clear and the refused write met in cycle %0d", response));
+          met = 1'b1;
+        end
+        if (!met) begin
+          note($sformatf("clear in cycle %0d, refused write in cycle %0d, trying again", acted, response));
+          lead = int'(acted - apb_setup_cycle);
+        end
+      end
+      reg_expect(REG_FQ_PROD, 32'(slot));
+    end
+    if (!met)
+      fail("no try put a clear of WRITE_ERROR in the cycle of a refused record write");
+
+    check_irq(1'b1);
+    reg_write(REG_FQ_STATUS, 32'h2);
+    reg_expect(REG_FQ_STATUS, 32'h0);
+    check_irq(1'b0);
+  endtask
+
   // permission and walk faults, records, irq, ring full
   task automatic test_faults();
     bit [26:0] read_only;
@@ -1848,7 +2061,10 @@ module smmu_tb;
     bit [8:0]  error_stream;
     bit [26:0] fetch [UTLB_ENTRIES];
     bit [31:0] value;
+    int slot;
+    int first;
     axi_txn txn;
+    axi_txn held [2];
     axi_txn burst [$];
 
     start_block(2);
@@ -1964,15 +2180,99 @@ module smmu_tb;
     consume_ring();
     check_irq(1'b0);
 
-    // a record write answered with an error
-    ring_error_next = 1'b1;
+    // a record write answered with an error is dropped, and the next record takes its slot
+    slot = fq_prod;
+    ring_errors_next = 1;
     txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 8), 8'h17);
     expect_record(txn, FAULT_PERMISSION);
     wait_cycles(10);
+    reg_expect(REG_FQ_PROD, 32'(slot));
+    reg_expect(REG_FQ_STATUS, 32'h2);
+    check_irq(1'b1);
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 16), 8'h30);
+    expect_record(txn, FAULT_PERMISSION);
+    expect_slot(slot, txn, FAULT_PERMISSION);
+    reg_expect(REG_FQ_PROD, 32'((slot + 1) % fq_entries));
     reg_expect(REG_FQ_STATUS, 32'h2);
     reg_write(REG_FQ_STATUS, 32'h2);
     reg_expect(REG_FQ_STATUS, 32'h0);
     consume_ring();
+    check_irq(1'b0);
+
+    // WRITE_ERROR alone raises irq once IRQ_EN is set
+    reg_write(REG_CTRL, 32'h1);
+    slot = fq_prod;
+    ring_errors_next = 1;
+    txn = request(3, 1'b0, UNCONFIGURED_STREAM, page_addr(plain, 16), 8'h31);
+    expect_record(txn, FAULT_STREAM);
+    check_irq(1'b0);
+    reg_expect(REG_FQ_PROD, 32'(slot));
+    reg_expect(REG_FQ_STATUS, 32'h2);
+    reg_write(REG_CTRL, 32'h3);
+    check_irq(1'b1);
+    reg_write(REG_FQ_STATUS, 32'h2);
+    check_irq(1'b0);
+    reg_expect(REG_FQ_STATUS, 32'h0);
+
+    // two refused writes in a row, then the third record lands in their slot
+    slot = fq_prod;
+    first = ring_refused;
+    ring_errors_next = 2;
+    for (int n = 0; n < 3; n++)
+      burst.push_back(request(0, 1'b1, unit_stream[0], page_addr(read_only, 32 + 8 * n), 8'(8'h32 + n), 0, 3'b001, cycle + 2 * n));
+    foreach (burst[i])
+      wait_done(burst[i]);
+    for (int waited = 0; waited < 600 && records.size() < 3; waited++)
+      @(posedge clk);
+    wait_cycles(10);
+    if (records.size() != 3 || ring_refused - first != 2)
+      fail($sformatf("%0d records written and %0d refused for three requests, expected 3 and 2",
+                     records.size(), ring_refused - first));
+    else begin
+      txn = null;
+      foreach (burst[i])
+        if (record_word0(expected_record(burst[i], FAULT_PERMISSION)) == record_word0(records[2]))
+          txn = burst[i];
+      if (txn == null)
+        fail($sformatf("the record written after two refused writes, %s, is of none of the requests", record_text(records[2])));
+      else
+        expect_slot(slot, txn, FAULT_PERMISSION);
+    end
+    reconcile_faults(1'b1);
+    burst.delete();
+    reg_expect(REG_FQ_PROD, 32'((slot + 1) % fq_entries));
+    reg_expect(REG_FQ_STATUS, 32'h2);
+    check_irq(1'b1);
+    consume_ring();
+    check_irq(1'b1);
+    reg_write(REG_FQ_STATUS, 32'h2);
+    check_irq(1'b0);
+
+    // a refused write while the ring holds two records
+    slot = fq_prod;
+    held[0] = request(0, 1'b1, unit_stream[0], page_addr(read_only, 64), 8'h35);
+    expect_record(held[0], FAULT_PERMISSION);
+    held[1] = request(0, 1'b0, unit_stream[0], page_addr(write_only, 64), 8'h36);
+    expect_record(held[1], FAULT_PERMISSION);
+    ring_errors_next = 1;
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 72), 8'h37);
+    expect_record(txn, FAULT_PERMISSION);
+    wait_cycles(10);
+    reg_expect(REG_FQ_PROD, 32'((slot + 2) % fq_entries));
+    reg_expect(REG_FQ_STATUS, 32'h2);
+    expect_slot(slot, held[0], FAULT_PERMISSION);
+    expect_slot((slot + 1) % fq_entries, held[1], FAULT_PERMISSION);
+    check_irq(1'b1);
+    txn = request(0, 1'b0, unit_stream[0], page_addr(write_only, 72), 8'h38);
+    expect_record(txn, FAULT_PERMISSION);
+    expect_slot((slot + 2) % fq_entries, txn, FAULT_PERMISSION);
+    reg_expect(REG_FQ_PROD, 32'((slot + 3) % fq_entries));
+    consume_ring();
+    check_irq(1'b1);
+    reg_write(REG_FQ_STATUS, 32'h2);
+    check_irq(1'b0);
+
+    faults_clear_race(unit_stream[0], read_only);
 
     // a ring of four records holds three
     for (int n = 0; n < 5; n++)
@@ -2881,8 +3181,9 @@ module smmu_tb;
     endcase
 
     wait_cycles(4);
-    $display("cycles %0d, transactions %0d %0d %0d %0d, walk reads %0d, fault records %0d",
-             cycle, done_count[0], done_count[1], done_count[2], done_count[3], walk_reads_total, ring_writes);
+    $display("cycles %0d, transactions %0d %0d %0d %0d, walk reads %0d, fault records %0d, refused %0d",
+             cycle, done_count[0], done_count[1], done_count[2], done_count[3], walk_reads_total, ring_writes,
+             ring_refused);
     if (errors == 0)
       $display("BENCH PASS");
     else

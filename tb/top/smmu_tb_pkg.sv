@@ -432,13 +432,37 @@ package smmu_tb_pkg;
   int        walk_extra     [bit [39:0]];
   int        walk_reads     [bit [39:0]];
   int        walk_reads_total = 0;
-  bit        ring_error_next = 1'b0;
   bit [39:0] fq_base = '0;
   int        fq_entries = 16;
   int        fq_prod = 0;
   int        fq_cons = 0;
   int        ring_writes = 0;
+  int        ring_refused = 0;
   fault_record_t records [$];
+
+  // record writes that memory refuses, and B responses held back
+  int        ring_errors_next = 0;
+  longint    ring_response_from = 0;
+  bit        ring_response_held = 1'b0;
+  int        ring_responses = 0;
+  longint    ring_response_cycle = 0;
+
+  // the ring as memory holds it, and the slots written since software last read them
+  bit [63:0] ring_word0 [int];
+  bit [63:0] ring_word1 [int];
+  bit        ring_fresh [int];
+
+  function automatic void ring_restart();
+    fq_prod = 0;
+    fq_cons = 0;
+    ring_fresh.delete();
+  endfunction
+
+  function automatic void ring_consume(int cons);
+    for (int slot = fq_cons % fq_entries; slot != cons % fq_entries; slot = (slot + 1) % fq_entries)
+      ring_fresh.delete(slot);
+    fq_cons = cons;
+  endfunction
 
   function automatic int fq_entries_of(int size_field);
     if (size_field == 0)

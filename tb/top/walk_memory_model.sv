@@ -85,6 +85,7 @@ module walk_memory_model (
       record_addressed = 1'b0;
       record_response = 1'b0;
       record_beat = 0;
+      ring_response_held = 1'b0;
     end else begin
       // Descriptor and stream-table reads take their data when accepted, so that
       // a table change after the read is not seen.
@@ -167,8 +168,9 @@ module walk_memory_model (
       end
       if (record_addressed && record_beat == 2 && !record_response) begin
         record_response = 1'b1;
-        record_error = ring_error_next;
-        ring_error_next = 1'b0;
+        record_error = ring_errors_next > 0;
+        if (ring_errors_next > 0)
+          ring_errors_next--;
         record_due = cycle + random_range(walk_latency_min, walk_latency_max);
       end
 
@@ -177,16 +179,29 @@ module walk_memory_model (
         if (!clean)
           fail($sformatf("fault record %016h %016h has reserved bits set", record_words[0], record_words[1]));
         records.push_back(record);
-        ring_writes++;
-        fq_prod = (fq_prod + 1) % fq_entries;
+        if (record_error)
+          ring_refused++;
+        else begin
+          ring_word0[fq_prod] = record_words[0];
+          ring_word1[fq_prod] = record_words[1];
+          ring_fresh[fq_prod] = 1'b1;
+          ring_writes++;
+        end
+        fq_prod = fq_prod_after(fq_prod, fq_entries, bresp);
+        ring_responses++;
+        ring_response_cycle = cycle;
         bvalid <= 1'b0;
         record_addressed = 1'b0;
         record_response = 1'b0;
         record_beat = 0;
       end else if (record_response && !bvalid && record_due <= cycle) begin
-        bid <= 4'd0;
-        bresp <= record_error ? RESP_SLVERR : RESP_OKAY;
-        bvalid <= 1'b1;
+        // a held response is presented so that its handshake falls in cycle ring_response_from
+        ring_response_held = cycle + 1 < ring_response_from;
+        if (!ring_response_held) begin
+          bid <= 4'd0;
+          bresp <= record_error ? RESP_SLVERR : RESP_OKAY;
+          bvalid <= 1'b1;
+        end
       end
 
       arready <= chance(walk_ready_pct);
