@@ -343,6 +343,16 @@ was not reached.
      - -
      - 0
      - 514,417 / 434,986
+   * - `release 1.3 fix <fix.rst>`_, metal-only stage on release 1.2's top after the kit update
+     - 37950f7
+     - ``smmu-fix``
+     - whole sign-off with ``frozen`` base layers, pins, outline and Metal5 up, SIGNOFF PASS; extra DRC rules 0 markers
+     - +0.588
+     - 0
+     - +0.084
+     - -
+     - 0
+     - 474,881
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow

@@ -167,6 +167,40 @@ on a cell in one file only and on a GDS that equals the reference, as
 ``make fix-bad-inputs`` shows on an Activ rectangle, a moved inverter, an
 added cell and release 1.2's own GDS.
 
+Checks on the fixed top
+-----------------------
+
+``make fix-checks`` runs the project's checks of ``make signoff`` on the
+fixed top with the partition after the kit update, and all passed: scan
+shift through the 21 chains and the four-state reset check on the fixed
+netlist, flat timing (setup +0.300 ns, hold +0.074 ns, both as release 1.2
+after the update), utilization, channels, hold buffers (5.44%), macro clock
+advance (1.004 ns), the partitions' registers against the top's (-0.049 to
++0.049 ns), clock-pin slew (0.214 ns), macro input hold, the strict antenna
+deck on the merged GDS (0 markers, 14.3 min), the base layers, the changed
+registers, the changed paths, the changed masks and the spares. The spare
+check names the four members in use and still finds a cluster within
+89.5 um of every row point, as before the fix. On the project's extraction
+the worst data slew is 0.890 ns and the worst clock slew 0.214 ns at the
+slow corner (``make fix-slews``), as before the fix.
+
+``signoff run --record signoff/smmu-fix.toml`` on the working build gave
+SIGNOFF PASS with 32 checks passed, ``frozen``, ``equiv`` against the
+resynthesized fix, ``rtl`` and ``faults`` among them, and wrote the
+configuration's rows of the sign-off record::
+
+    PASS  frozen       9 of 9 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 132 s
+    PASS  rtl          6 of 6 items passed, 146 s
+    PASS  slack        45 of 45 items passed, 402 s
+    PASS  faults       1 of 1 items passed, 198 s
+    SIGNOFF PASS smmu-fix: 32 passed; not applicable: rebuilt, record
+
+Setup (+0.588 ns), hold (+0.084 ns) and power on the workload run
+(66.897 mW) equal release 1.2's after the update, whose worst paths the fix
+does not touch. The ``--record`` runs of ``smmu_tu`` and ``smmu_tu-eco`` on
+the same build wrote the same figures that their rows held.
+
 Not run or not traced
 ---------------------
 

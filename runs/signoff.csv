@@ -35,6 +35,24 @@ smmu-eco,setup_slack_ns,0.587595
 smmu-eco,synth_cells,9499
 smmu-eco,timed_endpoints,21118
 smmu-eco,wire_length_um,4.69192e+06
+smmu-fix,bench_hit_translations_per_cycle,1
+smmu-fix,bench_stlb_hit_cycles,7
+smmu-fix,bench_utlb_hit_cycles,3
+smmu-fix,bench_workload_from_ns,8283
+smmu-fix,bench_workload_to_ns,16979
+smmu-fix,cell_area_um2,474881
+smmu-fix,core_area_um2,6.37148e+06
+smmu-fix,die_area_um2,6.56132e+06
+smmu-fix,excepted_endpoints,1358
+smmu-fix,exceptions,16
+smmu-fix,hold_slack_ns,0.083731
+smmu-fix,max_delays_ns,48.695
+smmu-fix,period_ns,8.695
+smmu-fix,power_mw,66.8967
+smmu-fix,setup_slack_ns,0.587595
+smmu-fix,synth_cells,9503
+smmu-fix,timed_endpoints,21118
+smmu-fix,wire_length_um,4.69208e+06
 smmu-metal,bench_hit_translations_per_cycle,1
 smmu-metal,bench_stlb_hit_cycles,7
 smmu-metal,bench_utlb_hit_cycles,3

@@ -12,6 +12,45 @@ partition `smmu_tu` and eleven SRAM macros.
 
 ![Routed top level](runs/smmu/routed_small.png)
 
+## Release 1.3
+
+Release 1.3 fixes the fault queue's write-error rule after tape-out, in metal
+alone. Up to release 1.2, a fault record whose write memory refused still
+advanced FQ_PROD, so software read a stale slot as a new record, and `irq`
+did not follow FQ_STATUS.WRITE_ERROR. Release 1.3 drops such a record:
+FQ_PROD stays, WRITE_ERROR is set, the next record goes to the same slot, and
+`irq` is also high while WRITE_ERROR is set ([interface
+specification](doc/interface.rst), section Fault queue; [design
+specification](doc/plan.rst), section Release 1.3). The RTL of the
+fault-queue writer has the fixed rule, and release 1.2's module stays byte for
+byte in `rtl/release-1.2`, from which `make` rebuilds release 1.2's layouts.
+
+The fix is made on release 1.2's top after the kit update, with four spare
+cells of cluster `spare_c017` beside the writer (a NOR2, a MUX2, an inverter
+and an AOI21), as `eco/fix/write_error.patch` says. Before the metal-only
+stage starts, the rebuilt top's cells, places, fill and rows are checked
+against a digest of release 1.2's release build. The partition and every base
+layer of the top are release 1.2's, and so are Metal5 and the supply layers:
+the masks that change are Metal1 to Metal4 and Via1 to Via3 ([fix
+record](runs/fix.rst), [integration notes](doc/integration.rst), section
+Release 1.3 fix). `smmu` and `smmu-eco` are release 1.2's sign-off of the
+top; the fixed RTL no longer describes those layouts, so they are not signed
+off again. Release 1.3 signs off `smmu_tu`, `smmu_tu-eco` and the fixed top,
+`smmu-fix`.
+
+| Figure | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|
+| write-error rule | FQ_PROD advances, `irq` without WRITE_ERROR | record dropped, FQ_PROD stays, `irq` with WRITE_ERROR | top testbench `faults` |
+| spares at the top, used / left | 0 / 2,292 members in 191 clusters | 4 / 2,288 members; 190 clusters whole, `spare_c017` with 8 free | own check `fix-spares` |
+| routed cells, top / all levels | 26,968 / 120,764 | the same cells, places and fill | own check `fix-base`, sign-off `frozen` |
+| setup at sign-off, top after the update | +0.588 ns | +0.588 ns, the same worst path | sign-off `slack` |
+| hold at sign-off, top after the update | +0.084 ns | +0.084 ns, the same worst path | sign-off `slack` |
+| flat timing after the update, setup / hold | +0.300 / +0.074 ns | +0.300 / +0.074 ns | own check `smmu-flat-timing` on the fixed top |
+| changed paths, worst setup (slow) / hold (fast) | +2.492 / +0.245 ns | +2.179 / +0.132 ns, both into `fq_prod[7]` | own check `fix-paths` |
+| power on the workload run, top after the update | 66.897 mW | 66.897 mW | sign-off `power` |
+| masks that change | all (first tape-out) | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | own check `fix-masks` |
+| the kit's extra DRC rules, top after the update | not run | 0 markers of 862 rules | [extra rules](runs/drc_extra.rst) |
+
 ## Release 1.2
 
 Release 1.2 is the block of release 1.1 with spare cells in the base layers of
@@ -95,7 +134,8 @@ four configurations, and both hand-off sets built
 The design is signed off on the original kit and again after the kit update,
 which was applied as an ECO on the signed-off layouts. Figures are from the
 release run of release 1.2 and the project's own checks in the same build
-unless another run is named; the working checkout's runs of the same sources,
+unless another run is named; release 1.3 leaves every figure of the table
+unchanged but those given in its own table above; the working checkout's runs of the same sources,
 which renewed the [sign-off record](runs/signoff.csv), gave the same figures.
 The second figure of a pair is after the ECO, under the updated kit's
 capacitance and libraries.
@@ -119,7 +159,7 @@ capacitance and libraries.
 | macro clock advance, slow corner | 0.9 to 1.2 ns | 0.974 / 1.004 ns | own check `macro clock advance` |
 | partitions' registers against the top's | within 0.174 ns | -0.038 to +0.040 / -0.024 to +0.049 ns | own check `partition registers` |
 | spare cells | a cluster within 100 um of every row point, at least 1% of the routed cells, the fixed mix, no banned master, kept by the kit update | partition 64 clusters, 82.0 um, 4.09% / 3.77%; top 191 clusters, 89.5 um, 10.62% / 9.47%; every spare kept | own checks `smmu_tu-spares`, `smmu-spares`, `smmu_tu-eco-spares`, `smmu-eco-spares` |
-| the kit's extra DRC rules | no marker | partition 0 markers of 862 rules in every whole run; top not run on release 1.2 (release 1.1: 0 / 0) | sign-off `drc`, [extra rules](runs/drc_extra.rst) |
+| the kit's extra DRC rules | no marker | partition 0 markers of 862 rules in every whole run; fixed top of release 1.3 0 markers; release 1.2's tops not run (release 1.1: 0 / 0) | sign-off `drc`, [extra rules](runs/drc_extra.rst) |
 | antennas across the partition edges | no marker of the stricter deck | 0 / 0 markers | own check `smmu-antenna-strict`, [antenna record](runs/antenna.rst) |
 | scan shift through every chain | every bit out after the chain's length | 21 chains at the top, 4 per partition, pass / pass | [gate simulation](runs/gate_simulation.rst) |
 | four-state reset check | no control output unknown after reset | pass / pass at both levels | [gate simulation](runs/gate_simulation.rst) |
@@ -161,7 +201,9 @@ The RTL was frozen at commit 5d2cc96, and release 1.1 changed it once:
 commit f41fa01 leaves the shared TLB's data macros out of the clear and clears
 the three 256-word macros in its first 256 cycles only, because the enable
 count on the workload run showed that nothing read what those enables wrote
-([power record](runs/power.rst)). Release 1.2 does not change it. The outline
+([power record](runs/power.rst)). Release 1.2 does not change it. Release 1.3
+changes the fault-queue writer's rule (commit de78b5c) and makes the change
+in metal on release 1.2's layouts. The outline
 is fixed with the freeze and stated in the design specification: the
 partition's die is 1,872.00 x 453.60 um (core 1,856.64 x 438.48 um), and the
 top's die is 3,156.00 x 2,079.00 um (core 3,121.44 x 2,041.20 um), which the
@@ -186,10 +228,22 @@ Known weaknesses, none of which fails a limit:
 
 - The top's kit-update ECO changes 4.29% of its instances beyond the
   replacements, against the 5% limit (0.76% in release 1.1). Its hold repair
-  inserted 1,043 buffers where release 1.1's inserted about 180, and hold
+  inserted 1,049 buffers on ends that all met hold when it began, because it
+  leaves out the hold setting that the frozen flow's repairs pass; hold
   buffers take 5.44% of the top's cell area after the update (3.18% in
-  release 1.1, limit 8%). Which endpoints they pad, and why the stand-ins
-  left them short, was not traced.
+  release 1.1, limit 8%). The cause and the fix for the next base-layer
+  release are in the [kit-update record](runs/eco.rst), section Hold buffers
+  of the top in release 1.2. Release 1.3 keeps release 1.2's base layers, so
+  the buffers stay.
+- In the phase register's unused fourth state, which no reset reaches, the
+  fixed writer keeps FQ_PROD on a refused write but, as in release 1.2,
+  sets no WRITE_ERROR; the patch follows the RTL there too. A
+  same-cycle OVERFLOW clear and drop is not tested, because a full ring holds
+  `irq` high and hides it at the ports.
+- `signoff/smmu.toml` and `smmu-eco.toml` read release 1.2's layouts against
+  the fixed RTL and testbench and would fail now; they are not run at
+  release 1.3. The metal trials of release 1.2 (`smmu_tu-metal`,
+  `smmu-metal`) were not run again with the changed metal-only stage.
 - The partition's hold slack at sign-off fell from +0.058 to +0.044 ns, the
   figure of release 1.0. Its repair on routed wires keeps only the flow's
   0.03 ns hold margin.
@@ -202,11 +256,10 @@ Known weaknesses, none of which fails a limit:
   (103 in the partition and 103 at the top). Several moves of cell classes
   were traced to the step of the flow at which they arise but not further;
   the [cells by class](runs/cells.rst) lists them.
-- The kit's extra DRC rules were not run at the top on release 1.2's
-  layouts (`smmu-drc`, `smmu-eco-drc`); the partition passes them in every
-  whole run.
-- The trial metal-only ECO was run with an inverter pair only; no patch that
-  needs a longer route or a spare flop has been tried.
+- The kit's extra DRC rules were not run on release 1.2's top layouts
+  (`smmu-drc`, `smmu-eco-drc`); they passed on release 1.3's fixed top, and
+  the partition passes them in every whole run.
+- No metal-only patch that needs a spare flop has been tried.
 - Four mutants survive sign-off's draw within its bars: top 11, 101 and 104,
   partition 15; the [record](runs/mutants.rst) gives the reason for each. The
   issue pick's bound is checked by an assertion on the testbenches' traffic
@@ -229,15 +282,17 @@ from `$PDK_ROOT`.
 | `make smmu-place smmu-check` | places the top and holds it to the floorplan targets |
 | `make layouts` | both levels to GDS, with the floorplan checks and the partition's views |
 | `make eco eco-counts eco-checks` | the kit-update ECO on the signed-off levels, its banned and changed counts, and the own checks on its result |
-| `make signoff` | rebuilds both levels and their ECO, runs the sign-off command on each before and after the ECO, then the project's own checks |
+| `make signoff` | rebuilds both levels and their ECO as release 1.2 built them, then the fixed top, runs the sign-off command on the partition before and after the ECO and on the fixed top, then the project's own checks |
 | `make handoff-eco` | the release set: GDS, LEF, Liberty at three corners, both netlists, SPEF and SDC of both levels after the ECO, with manifests, in `build/handoff/eco/` |
 | `make handoff` | the same views from the layouts on the original kit, in `build/handoff/` |
 | `make smmu_tu-slews smmu-slews eco-slews` | slew distributions of the final layouts |
 | `make smmu-cells` | cell counts of both levels by class |
 | `make smmu_tu-spares smmu-spares` | the spare-cell check on both levels' final layouts; `spare-table` writes the integration notes' table of clusters |
 | `make smmu_tu-metal smmu-metal` | the metal-only ECO stage on the layouts after the kit update, with a patch (`METAL_TU_PATCH`, `METAL_TOP_PATCH`) or the trial |
+| `make fix fix-checks fix-bad-inputs` | release 1.3: the base-layer check and the metal-only fix of the top, the resynthesized reference, the own checks on the fixed top (with the changed registers, paths, masks and spares), and the bad inputs of the new checks |
+| `make handoff-fix` | the release 1.3 set in `build/handoff/fix/`: the partition's set after the kit update and the fixed top's, with the patch and the mask list |
 | `make model` | runs the model checks of the link protocol and the unit's pipeline |
 | `bash .ci/run` | the landing checks |
-| `signoff run signoff/smmu_tu.toml` | sign-off of the partition, then `signoff/smmu.toml` for the top, and `-eco` for the ECO's layouts, `-metal` for the metal-only trial; `smmu-drc` and `smmu-eco-drc` add the kit's extra rules at the top |
+| `signoff run signoff/smmu_tu.toml` | sign-off of the partition, then `signoff/smmu.toml` for the top, and `-eco` for the ECO's layouts, `-metal` for the metal-only trial, `smmu-fix` for release 1.3's fixed top; `smmu-drc`, `smmu-eco-drc` and `smmu-fix-drc` add the kit's extra rules at the top |
 
 `build/` may be a link to a cache folder; it is never committed.
