@@ -353,6 +353,16 @@ was not reached.
      - -
      - 0
      - 474,881
+   * - `release 1.3 <make_signoff.rst>`_, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - ccfeea1
+     - ``smmu_tu``, ``smmu_tu-eco``, ``smmu-fix``
+     - whole sign-off under the release bars, SIGNOFF PASS, own checks pass, hand-off set built (65 min)
+     - +0.291 to +0.588
+     - 0
+     - +0.044 to +0.084
+     - -
+     - 0
+     - 514,417 / 474,881
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow

@@ -7,7 +7,9 @@ response other than OKAY no longer advances FQ_PROD, and ``irq`` also
 follows FQ_STATUS.WRITE_ERROR (interface specification, section Fault
 queue). The figures below come from the working build of commit 37950f7,
 whose base layers ``make`` rebuilt from release 1.2's sources with six
-threads, unless another run is named.
+threads, unless another run is named. The release run of commit ccfeea1
+built the same fixed GDS from a clean checkout (record of make signoff,
+section Release 1.3).
 
 Base layers
 -----------

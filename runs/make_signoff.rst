@@ -1,6 +1,88 @@
 Sign-off build from a clean checkout
 ====================================
 
+Release 1.3
+-----------
+
+``make signoff`` was run on a fresh clone of commit ccfeea1, the release
+commit, in the project's folder beside the locked limits, with an empty
+``build/`` folder, six threads and an empty home folder::
+
+    make THREADS=6 signoff SIGNOFF_FLAGS=--release
+    make THREADS=6 handoff-fix
+
+It synthesized both levels, release 1.2's fault-queue writer for the top's
+base layers, took them to GDS, applied the kit update, checked the rebuilt
+top's base layers against release 1.2's digest, synthesized the fixed RTL on
+the updated kit and made the metal-only fix. It then ran the sign-off command
+under the release bars on ``smmu_tu``, ``smmu_tu-eco`` and ``smmu-fix``, and
+the partition's own checks before and after the update, the counts of the
+kit update, and every own check on the fixed top, with the base digest, the
+changed registers, paths and masks, the spare checks and the bad inputs of
+the new checks among them::
+
+    SIGNOFF PASS smmu_tu: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu_tu-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu-fix: 33 passed; not applicable: rebuilt
+    SCAN SHIFT PASS smmu_tu: 4 chains of 1305 to 1307 flops, 2870 shift cycles
+    SCAN SHIFT PASS smmu: 21 chains of 91 to 1307 flops, 3308 shift cycles on clk and pclk in turn
+    RESET CHECK PASS smmu_tu: 14 control outputs known in each of 1000 cycles after a 100 ns reset
+    RESET CHECK PASS smmu: 48 control outputs known at each clk and pclk edge for 1000 clk cycles after a 100 ns reset
+    GATE SIM FAULTS PASS: all 11 faulty inputs rejected
+    PASS  base layers against release-1.2-base.txt     125136 components (fill 94852, spare 2865, macro 15, other 27404), 1460 rows
+    PASS  changed registers                          9, as the patch names: u_fault_writer.fq_prod[0] ... u_fault_writer.irq
+    PASS changed paths meet setup and hold in every scene
+    PASS  changed masks, smmu                          masks Metal1 Metal2 Metal3 Metal4 Via1 Via2 Via3 changed, on 7 layer/datatype pairs, all allowed
+    PASS  strict antenna: .../build/fix/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (16.3 min, ...)
+    figure: spares used by the fix, smmu: 4 members: spare_c017_nor2 spare_c017_mux2 spare_c017_inv0 spare_c017_a21oi
+    PASS  spare reach, smmu                            89.5 um at (3138.7, 1914.6), ...
+    PASS  spares kept from the start layout, smmu      2865 spares at the start, 0 missing, 0 moved or changed, 0 added
+    result PASS
+    eco checks passed
+    fix checks passed
+    make signoff passed
+    smmu: 14 files and 3 sources match the manifest, commit ccfeea1
+    smmu: smmu.gds undated, 4 smmu_tu, 4 RM_IHPSG13_1P_512x64_c2_bm_bist, 4 RM_IHPSG13_1P_512x32_c2_bm_bist, 3 RM_IHPSG13_1P_256x64_c2_bm_bist, no empty cell but the 8 of the kit's GDS
+
+It ended with ``make signoff passed`` after 65 minutes, and ``make
+handoff-fix`` then built the release 1.3 set in under a minute. Both levels'
+folders matched their manifests, the top's with the patch and the mask list
+among its 14 files. Every bad-input case of the checks was caught, those of
+the base digest, the changed registers and the changed masks among them
+(``make fix-bad-inputs``). The partition's spare checks and the counts of the
+kit update (0 banned left, 0.46% and 4.29% changed) ran as at release 1.2.
+
+The fixed top's merged GDS of this run is byte for byte the one on which the
+kit's extra DRC rules found 0 markers (sha256 ``57cfc17e36621134``...,
+record The kit's extra DRC rules, section Release 1.3's fixed top). Under
+the release bars nothing may be open, and no row is pending. ``lock`` and
+``record`` pass in each run: every recorded figure equals that of the
+working checkout's ``--record`` runs.
+
+.. list-table:: Main figures of the release runs
+   :header-rows: 1
+
+   * - Figure
+     - ``smmu_tu``
+     - ``smmu_tu-eco``
+     - ``smmu-fix``
+   * - setup slack, slow corner (ns)
+     - +0.291
+     - +0.397
+     - +0.588
+   * - hold slack, worst corner (ns)
+     - +0.044
+     - +0.047
+     - +0.084
+   * - cell area (um2)
+     - 514,417
+     - 537,369
+     - 474,881
+   * - power on the workload run (mW)
+     - 11.643
+     - 12.197
+     - 66.897
+
 Release 1.2
 -----------
 

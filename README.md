@@ -38,6 +38,16 @@ top; the fixed RTL no longer describes those layouts, so they are not signed
 off again. Release 1.3 signs off `smmu_tu`, `smmu_tu-eco` and the fixed top,
 `smmu-fix`.
 
+Release 1.3 is commit ccfeea1. `make signoff` from a clean checkout of that
+commit, with an empty build folder, gave SIGNOFF PASS under the release bars
+for `smmu_tu`, `smmu_tu-eco` and `smmu-fix`, with nothing open, and every
+project check passed, the base digest, the changed registers, paths and
+masks, the spare checks and their bad inputs among them, in 65 minutes;
+`make handoff-fix` then built the release 1.3 set ([record](runs/make_signoff.rst),
+section Release 1.3). Its fixed GDS is the one on which the kit's extra DRC
+rules found 0 markers. The release 1.3 column below comes from that run and
+its checks; later commits change the documents only.
+
 | Figure | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|
 | write-error rule | FQ_PROD advances, `irq` without WRITE_ERROR | record dropped, FQ_PROD stays, `irq` with WRITE_ERROR | top testbench `faults` |
