@@ -207,5 +207,8 @@ Not run or not traced
 ---------------------
 
 - A route that holds Metal4 as well was not tried.
-- The partition's and the top's metal trials of release 1.2 were not run
-  again with the changed stage.
+- The partition's and the top's metal trials of release 1.2 ran again
+  through the changed stage on the same build (``make smmu_tu-metal
+  smmu-metal``): each routed its 4 touched nets and no neighbour, where the
+  top's had routed 19 neighbours before, and the worst slack of every scene
+  stayed as it was. The sign-off command was not run on them again.

@@ -253,7 +253,9 @@ Known weaknesses, none of which fails a limit:
 - `signoff/smmu.toml` and `smmu-eco.toml` read release 1.2's layouts against
   the fixed RTL and testbench and would fail now; they are not run at
   release 1.3. The metal trials of release 1.2 (`smmu_tu-metal`,
-  `smmu-metal`) were not run again with the changed metal-only stage.
+  `smmu-metal`) ran again through the changed metal-only stage (4 nets
+  routed at each level, no neighbour, slack unchanged), but not through
+  sign-off.
 - The partition's hold slack at sign-off fell from +0.058 to +0.044 ns, the
   figure of release 1.0. Its repair on routed wires keeps only the flow's
   0.03 ns hold margin.
