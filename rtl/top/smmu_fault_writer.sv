@@ -83,6 +83,7 @@ module smmu_fault_writer (
   // ring position
   logic [3:0] size_log;
   logic [7:0] index_mask;
+  logic [7:0] prod_count;
   logic [7:0] prod_next;
   logic       ring_full;
 
@@ -96,6 +97,10 @@ module smmu_fault_writer (
     index_mask = 8'((9'd1 << size_log) - 9'd1);
   end
 
+  // A write of FQ_SIZE reduces the count modulo the new ring size, so that a
+  // smaller ring never gets a record outside it. The mask covers the cycle of
+  // the write, and the register takes the reduced count in the next.
+  assign fq_prod   = prod_count & index_mask;
   assign prod_next = (fq_prod + 8'd1) & index_mask;
   assign ring_full = prod_next == (fq_cons & index_mask);
 
@@ -125,12 +130,13 @@ module smmu_fault_writer (
       w_axi_wvalid  <= 1'b0;
       w_axi_wlast   <= 1'b0;
       w_axi_bready  <= 1'b0;
-      fq_prod       <= 8'd0;
+      prod_count    <= 8'd0;
       overflow      <= 1'b0;
       write_error   <= 1'b0;
       irq           <= 1'b0;
     end else begin
       w_axi_bready <= 1'b1;
+      prod_count   <= fq_prod;
       case (phase)
         IDLE: begin
           if (start) begin
@@ -166,7 +172,7 @@ module smmu_fault_writer (
           if (w_axi_bvalid) begin
             phase <= IDLE;
             if (w_axi_bresp == 2'b00) begin
-              fq_prod <= prod_next;
+              prod_count <= prod_next;
             end
           end
         end

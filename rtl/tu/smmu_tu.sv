@@ -238,13 +238,33 @@ module smmu_tu #(
   logic [7:0]  s_w_strb;
   logic        s_w_last;
 
+  // W beats are taken only for writes whose AW has been accepted, so that a
+  // disabled unit holds no beat of a write that it will not take. The enable
+  // looks one cycle ahead because the skid register's ready is registered.
+  logic [5:0] write_credit;
+  logic [5:0] write_credit_next;
+  logic       aw_taken;
+  logic       w_last_taken;
+
+  assign aw_taken          = s_axi_awvalid && s_aw_in_ready;
+  assign w_last_taken      = s_axi_wvalid && s_axi_wready && s_axi_wlast;
+  assign write_credit_next = write_credit + 6'(aw_taken) - 6'(w_last_taken);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_credit <= '0;
+    end else begin
+      write_credit <= write_credit_next;
+    end
+  end
+
   skid_buffer #(
     .WIDTH (73)
   ) u_s_w (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_enable (1'b1),
+    .in_enable (write_credit_next != 6'd0),
     .in_valid  (s_axi_wvalid),
     .in_ready  (s_axi_wready),
     .in_data   ({s_axi_wlast, s_axi_wstrb, s_axi_wdata}),
@@ -697,6 +717,7 @@ module smmu_tu #(
     .alloc_out           (alloc_out),
     .alloc_link          (alloc_link),
     .alloc_select        (alloc_select),
+    .lookup_new          (key_new),
     .room                (room),
     .empty               (pending_empty),
     .lookup_stream       (key_stream),

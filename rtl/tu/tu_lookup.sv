@@ -56,9 +56,7 @@ module tu_lookup #(
   output logic               push_fault
 );
 
-  logic fill_marking;
   logic fill_page;
-  logic storable;
   logic fill_translation;
   logic fill_fault;
   logic fill_retry;
@@ -77,7 +75,6 @@ module tu_lookup #(
   logic new_report_sent;
   logic replay_refusal_sent;
 
-  assign fill_marking     = fill_valid && fill_kind == 2'd0;
   assign fill_page        = fill_valid && fill_stream == key_stream && fill_vpn == key_vpn;
   assign fill_translation = fill_page && fill_kind == 2'd0;
   assign fill_fault       = fill_page && fill_kind == 2'd1;
@@ -99,9 +96,6 @@ module tu_lookup #(
   assign missed     = !found;
   assign ppn        = fill_translation ? fill_ppn : utlb_ppn;
 
-  // a fill being marked owns the pending translation input, so a micro-TLB hit is looked up again
-  assign storable = fill_translation || !fill_marking;
-
   // a retry of this cycle returns the page's outstanding miss
   assign out_elsewhere = page_out && !fill_retry;
 
@@ -118,7 +112,7 @@ module tu_lookup #(
   assign new_miss_sent   = key_new && miss_known && !out_elsewhere && link_free;
   assign new_report_sent = key_new && refused && link_free;
 
-  assign alloc_translated = translated && storable;
+  assign alloc_translated = translated;
   assign alloc_faulted    = faulted;
   assign alloc_report     = refused && !link_free;
   assign alloc_out        = miss_known && (out_elsewhere || link_free);
@@ -126,7 +120,7 @@ module tu_lookup #(
 
   // replay of a pending entry, ignored when its state moved on meanwhile
   assign replay_active       = key_replay_miss && replay_needs_miss && !fill_translation && !fill_fault;
-  assign replay_translate    = replay_active && utlb_hit && utlb_allowed && !fill_marking;
+  assign replay_translate    = replay_active && utlb_hit && utlb_allowed;
   assign replay_fault        = replay_active && utlb_hit && !utlb_allowed;
   assign replay_report       = !link_free;
   assign replay_out          = replay_active && miss_known && (out_elsewhere || link_free);

@@ -25,6 +25,7 @@ module tu_pending_buffer #(
   input  logic                     alloc_out,
   input  logic                     alloc_link,
   output logic [ENTRIES-1:0]       alloc_select,
+  input  logic                     lookup_new,
   output logic                     room,
   output logic                     empty,
 
@@ -131,7 +132,6 @@ module tu_pending_buffer #(
   logic               fill_translation;
   logic               fill_fault;
   logic               fill_retry;
-  logic [27:0]        ppn_source;
   logic               issue_forward;
 
   // one page compare per entry, taken by the fill register whenever it holds one
@@ -146,9 +146,6 @@ module tu_pending_buffer #(
   assign untranslated = valid & ~translated & ~faulted;
   assign free         = ~valid;
 
-  // the lookup stage stores no micro-TLB translation while a fill is being marked
-  assign ppn_source = fill_translation ? fill_ppn : lookup_ppn;
-
   // lowest free entry
   always_comb begin
     logic taken;
@@ -159,7 +156,8 @@ module tu_pending_buffer #(
     end
   end
 
-  assign room  = $countones(free) >= 2;
+  // a new request in the lookup stage may take one free entry at the end of this cycle
+  assign room  = lookup_new ? $countones(free) >= 2 : |free;
   assign empty = !(|valid);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -246,7 +244,7 @@ module tu_pending_buffer #(
     );
 
     always_ff @(posedge ppn_clk) begin
-      ppn_q <= ppn_source;
+      ppn_q <= fill_translation && fill_match[e] ? fill_ppn : lookup_ppn;
     end
 
     assign ppn[e] = ppn_q;

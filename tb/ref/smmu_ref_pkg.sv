@@ -87,6 +87,11 @@ package smmu_ref_pkg;
     return (prod + 1) % entries;
   endfunction
 
+  // FQ_PROD is taken modulo the ring size after FQ_SIZE changes
+  function automatic int fq_prod_resized(int prod, int entries);
+    return prod % entries;
+  endfunction
+
   function automatic bit fq_irq(bit irq_enable, int prod, int cons, int entries, bit overflow, bit write_error);
     return irq_enable && (prod != cons % entries || overflow || write_error);
   endfunction

@@ -94,11 +94,19 @@ module axi_master_model #(
         aw_current.accepted = 1'b1;
         aw_current.accept_cycle = cycle;
         writes_open[UNIT].push_back(aw_current);
-        w_queue[UNIT].push_back(aw_current);
+        if (!aw_current.data_offered)
+          w_queue[UNIT].push_back(aw_current);
         aw_current = null;
       end
       if (aw_current == null) begin
-        if (aw_queue[UNIT].size() > 0 && aw_queue[UNIT][0].start_cycle <= cycle && chance(master_valid_pct[UNIT])) begin
+        // a write with a data lead offers its W beats that many cycles before its AW
+        if (aw_queue[UNIT].size() > 0 && aw_queue[UNIT][0].data_lead > 0 && !aw_queue[UNIT][0].data_offered &&
+            aw_queue[UNIT][0].start_cycle <= cycle) begin
+          aw_queue[UNIT][0].data_offered = 1'b1;
+          w_queue[UNIT].push_back(aw_queue[UNIT][0]);
+        end
+        if (aw_queue[UNIT].size() > 0 && aw_queue[UNIT][0].start_cycle + aw_queue[UNIT][0].data_lead <= cycle &&
+            chance(master_valid_pct[UNIT])) begin
           aw_current = aw_queue[UNIT].pop_front();
           awid <= aw_current.id;
           awaddr <= aw_current.addr;
@@ -115,8 +123,10 @@ module axi_master_model #(
           awvalid <= 1'b0;
       end
 
-      // write data, in AW order, after each AW handshake
+      // write data, in AW order
       if (wvalid && wready) begin
+        if (!w_current.accepted)
+          fail($sformatf("s%0d_axi_ took W beat %0d of %s before its AW handshake", UNIT, w_beat, txn_text(w_current)));
         w_current.beats_written++;
         w_beat++;
         if (w_beat > int'(w_current.len)) begin

@@ -914,6 +914,8 @@ module smmu_tb;
       accept_allowed = 1'b1;
     if (addr == REG_FQ_CONS && strobe[0])
       ring_consume(int'(data[7:0]));
+    if (addr == REG_FQ_SIZE && strobe[0])
+      ring_resize(int'(data[3:0]));
     apb_transfer(1'b1, addr, data, strobe, rdata, error, cut, waits);
     if (cut)
       fail($sformatf("APB write %03h did not complete", addr));
@@ -934,6 +936,8 @@ module smmu_tb;
       fail($sformatf("APB read %03h did not complete", addr));
     else if (error != expect_error)
       fail($sformatf("APB read %03h: pslverr %0d, expected %0d", addr, error, expect_error));
+    else if (addr == REG_FQ_PROD && int'(data) >= fq_entries)
+      fail($sformatf("FQ_PROD reads %0d, outside a ring of %0d records", data, fq_entries));
   endtask
 
   task automatic reg_expect(input bit [11:0] addr, input bit [31:0] expected, input bit [31:0] mask = 32'hffff_ffff);
@@ -1105,6 +1109,16 @@ module smmu_tb;
     end while ((error || cut || status[1]) && tries < 200);
     if (error || cut || status[1])
       fail($sformatf("clear sequencer still busy (STATUS %08h pslverr %0d)", status, error));
+  endtask
+
+  task automatic expect_idle(string when, int limit = 400);
+    bit [31:0] status;
+    longint deadline = cycle + limit;
+    do
+      reg_read(REG_STATUS, status);
+    while (!status[0] && cycle < deadline);
+    if (!status[0])
+      fail($sformatf("STATUS.IDLE still 0 %0d cycles %s (STATUS %08h)", limit, when, status));
   endtask
 
   task automatic configure(int fq_size_field = 4, bit irq_enable = 1'b1);
@@ -2293,7 +2307,68 @@ module smmu_tb;
     check_irq(1'b1);
     consume_ring();
     check_irq(1'b0);
+
+    faults_ring_shrink(read_only);
     finish_checks();
+  endtask
+
+  // The ring shrinks from 256 records to four while FQ_PROD is 9, so FQ_PROD
+  // reads 9 modulo 4 and the next record goes to slot 1.
+  task automatic faults_ring_shrink(bit [26:0] read_only);
+    bit [31:0] value;
+    axi_txn txn;
+
+    wait_quiet();
+    #(random_range(500, 8000) * 1ps);
+    core_reset_pulse(RESET_MIN_NS);
+    configure(8, 1'b0);
+    for (int n = 0; n < 9; n++) begin
+      txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 8 * n), 8'(8'h50 + n));
+      expect_record(txn, FAULT_PERMISSION);
+      expect_slot(n, txn, FAULT_PERMISSION);
+    end
+    reg_expect(REG_FQ_PROD, 32'd9);
+    consume_ring();
+
+    // FQ_SIZE from 8 to 2 while disabled and idle
+    reg_write(REG_CTRL, 32'h0);
+    expect_idle("after CTRL.ENABLE was cleared");
+    reg_write(REG_FQ_SIZE, 32'd2);
+    reg_expect(REG_FQ_CONS, 32'd9);
+    reg_read(REG_FQ_PROD, value);
+    if (value != 32'd1)
+      fail($sformatf("FQ_PROD reads %0d after FQ_SIZE went from 8 to 2 at producer index 9, expected 1", value));
+    reg_write(REG_FQ_CONS, value);
+    reg_write(REG_CTRL, 32'h1);
+
+    // slots 1 to 3, then the ring is full
+    for (int n = 0; n < 3; n++) begin
+      txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 256 + 8 * n), 8'(8'h60 + n));
+      expect_record(txn, FAULT_PERMISSION);
+      expect_slot(n + 1, txn, FAULT_PERMISSION);
+      reg_expect(REG_FQ_PROD, 32'((n + 2) % 4));
+    end
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 512), 8'h63);
+    wait_done(txn);
+    wait_cycles(100);
+    if (!txn.local_error || records.size() != 0)
+      fail($sformatf("%0d records for %s with the shrunk ring full, expected none and SLVERR", records.size(), txn_text(txn)));
+    reg_expect(REG_FQ_STATUS, 32'h1);
+    reconcile_faults(1'b0);
+    reg_write(REG_FQ_STATUS, 32'h1);
+
+    // FQ_CONS beyond the ring counts modulo its size
+    reg_write(REG_FQ_CONS, 32'h20);
+    reg_expect(REG_FQ_CONS, 32'h20);
+    reg_write(REG_CTRL, 32'h3);
+    check_irq(1'b0);
+    txn = request(0, 1'b1, unit_stream[0], page_addr(read_only, 520), 8'h64);
+    expect_record(txn, FAULT_PERMISSION);
+    expect_slot(0, txn, FAULT_PERMISSION);
+    reg_expect(REG_FQ_PROD, 32'd1);
+    check_irq(1'b1);
+    consume_ring();
+    check_irq(1'b0);
   endtask
 
   // invalidations in every stage, stream-table changes, remapping
@@ -2786,7 +2861,68 @@ module smmu_tb;
     wait_quiet();
 
     reset_across_fill();
+    reset_after_disable();
     finish_checks();
+  endtask
+
+  // Software clears CTRL.ENABLE and waits for STATUS.IDLE before the core
+  // reset. A master may offer a write's W beats before its AW, and a unit that
+  // took them without the AW would never become idle.
+  task automatic reset_after_disable();
+    bit [26:0] page = vpn_of(82, 0);
+    axi_txn txn;
+    axi_txn early;
+
+    #(random_range(500, 8000) * 1ps);
+    core_reset_pulse(RESET_MIN_NS);
+    configure();
+    uncontended();
+    map(unit_table[0], unit_asid[0], page);
+    txn = request(0, 1'b0, unit_stream[0], page_addr(page, 8), 8'h51);
+    wait_done(txn);
+
+    // W ahead of AW while enabled
+    early = request(0, 1'b1, unit_stream[0], page_addr(page, 64), 8'h52, 8'd3);
+    early.data_lead = 40;
+    wait_done(early);
+    check_write_complete(early);
+
+    // W ahead of AW while disabled
+    reg_write(REG_CTRL, 32'h2);
+    expect_idle("after CTRL.ENABLE was cleared");
+    early = request(0, 1'b1, unit_stream[0], page_addr(page, 128), 8'h53, 8'd3);
+    early.data_lead = 100;
+    wait_until(early.start_cycle + early.data_lead + 20);
+    if (early.accepted)
+      fail($sformatf("with CTRL.ENABLE 0, s0_axi_ took the AW of %s", txn_text(early)));
+    if (early.beats_written != 0)
+      fail($sformatf("with CTRL.ENABLE 0, s0_axi_ took %0d W beats of %s, whose AW it refuses", early.beats_written,
+                     txn_text(early)));
+    expect_idle("after a write's W beats, then its AW, were offered with CTRL.ENABLE 0", 3000);
+    reg_write(REG_CTRL, 32'h3);
+    wait_done(early);
+    check_write_complete(early);
+
+    // the core reset after the disable, while W beats wait for their AW
+    reg_write(REG_CTRL, 32'h2);
+    early = request(0, 1'b1, unit_stream[0], page_addr(page, 192), 8'h54, 8'd3);
+    early.data_lead = 1000000;
+    wait_cycles(20);
+    expect_idle("after CTRL.ENABLE was cleared with W beats offered");
+    #(random_range(500, 8000) * 1ps);
+    core_reset_pulse(RESET_MIN_NS);
+    configure();
+    txn = request(0, 1'b1, unit_stream[0], page_addr(page, 256), 8'h55, 8'd3);
+    expect_page(txn, ppn_for(unit_asid[0], page, 0));
+    wait_done(txn);
+    check_write_complete(txn);
+  endtask
+
+  task automatic check_write_complete(axi_txn txn);
+    wait_quiet();
+    if (!txn.issued || !txn.downstream_done || txn.beats_written != int'(txn.len) + 1)
+      fail($sformatf("%s: issued %0d, %0d of its W beats taken, B on m0_axi_ %0d", txn_text(txn), txn.issued,
+                     txn.beats_written, txn.downstream_done));
   endtask
 
   // The core reset in each cycle around the fill of a walk that all four units

@@ -116,6 +116,8 @@ package smmu_tb_pkg;
     bit [27:0]   expect_ppn;
     bit          expect_fault;
     int          pick_others;
+    int          data_lead;
+    bit          data_offered;
   endclass
 
   int unsigned next_serial = 1;
@@ -470,6 +472,13 @@ package smmu_tb_pkg;
     if (size_field > 8)
       return 256;
     return 1 << size_field;
+  endfunction
+
+  // a new FQ_SIZE, written while the block is idle
+  function automatic void ring_resize(int size_field);
+    fq_entries = fq_entries_of(size_field);
+    fq_prod = fq_prod_resized(fq_prod, fq_entries);
+    ring_fresh.delete();
   endfunction
 
   function automatic int invalidations_during(longint from_cycle, longint to_cycle);

@@ -148,6 +148,8 @@ module walk_memory_model (
                          awaddr, awid, awlen, awsize, awburst, awcache, awprot, awlock, awqos));
         if (record_addressed)
           fail("w_axi_ write address while a fault record is still open");
+        if (awaddr < fq_base || awaddr >= fq_base + 40'(16 * fq_entries))
+          fail($sformatf("fault record written to %010h, outside the ring of %0d records at %010h", awaddr, fq_entries, fq_base));
         if (awaddr != fq_base + 40'(16 * fq_prod))
           fail($sformatf("fault record written to %010h, expected record %0d at %010h", awaddr, fq_prod, fq_base + 40'(16 * fq_prod)));
         if (ring_full())

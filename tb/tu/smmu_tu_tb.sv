@@ -215,6 +215,9 @@ module smmu_tu_tb;
   write_beat_t w_plan[$];
   int          master_gap_percent;
   bit          master_random_ready;
+  bit          master_aw_hold;
+  bit          master_w_hold;
+  int          leading_writes;
 
   request_t    ar_next, aw_next;
   bit          ar_valid_next, aw_valid_next, w_valid_next, r_ready_next, b_ready_next;
@@ -226,6 +229,7 @@ module smmu_tu_tb;
       aw_valid_next = 0;
       w_valid_next = 0;
       w_plan.delete();
+      leading_writes = 0;
     end else begin
       if (s_axi_arvalid && s_axi_arready)
         ar_valid_next = 0;
@@ -240,13 +244,16 @@ module smmu_tu_tb;
         ar_next = ar_plan.pop_front();
         ar_valid_next = 1;
       end
-      if (!aw_valid_next && aw_plan.size() != 0 && !chance(master_gap_percent)) begin
+      if (!aw_valid_next && !master_aw_hold && aw_plan.size() != 0 && !chance(master_gap_percent)) begin
         aw_next = aw_plan.pop_front();
         aw_valid_next = 1;
-        for (int beat = 0; beat <= aw_next.len; beat++)
-          w_plan.push_back(aw_beats.pop_front());
+        if (leading_writes != 0)
+          leading_writes--;
+        else
+          for (int beat = 0; beat <= aw_next.len; beat++)
+            w_plan.push_back(aw_beats.pop_front());
       end
-      if (!w_valid_next && w_plan.size() != 0 && !chance(master_gap_percent)) begin
+      if (!w_valid_next && !master_w_hold && w_plan.size() != 0 && !chance(master_gap_percent)) begin
         w_next = w_plan.pop_front();
         w_valid_next = 1;
       end
@@ -422,16 +429,27 @@ module smmu_tu_tb;
   longint s_beats;
   longint s_ar_cycle;
   longint fill_cycle;
+  longint miss_cycle;
   longint ack_cycle;
   longint inv_handshake_cycle;
   longint m_rlast_cycle[int];
+  int     open_writes;
+  int     open_writes_max;
 
   always @(posedge clk) begin
     cycle++;
+    if (!rst_n)
+      open_writes = 0;
+    else
+      open_writes += int'(s_axi_awvalid && s_axi_awready) - int'(s_axi_wvalid && s_axi_wready && s_axi_wlast);
+    if (open_writes > open_writes_max)
+      open_writes_max = open_writes;
     if (rst_n && s_axi_arvalid && s_axi_arready)
       s_ar_cycle = cycle;
     if (rst_n && fill_valid && fill_ready)
       fill_cycle = cycle;
+    if (rst_n && miss_valid && miss_ready)
+      miss_cycle = cycle;
     if (rst_n && fill_valid && fill_ready && fill_kind == KIND_INVALIDATE)
       inv_handshake_cycle = cycle;
     if (rst_n && fill_ack)
@@ -449,9 +467,37 @@ module smmu_tu_tb;
     if (rst_n && s_axi_wvalid && s_axi_wready)
       s_beats++;
     check_pick();
+    check_beats_ahead();
     step_master();
     step_link();
   end
+
+  // beats held ahead of their AW, sampled at the clock edge so that the first cycle of the offer counts
+  bit    lead_watch;
+  string lead_label;
+  int    lead_w_offered;
+  int    lead_aw_offered;
+  bit    lead_reported;
+
+  function automatic void check_beats_ahead();
+    string fault;
+    if (!lead_watch || !rst_n || lead_reported)
+      return;
+    fault = "";
+    if (s_axi_wvalid && s_axi_wready)
+      fault = "s_axi_wready high";
+    else if (s_axi_awvalid && s_axi_awready)
+      fault = "s_axi_awready high";
+    else if (!miss_idle)
+      fault = "miss_idle low";
+    if (fault != "") begin
+      fail($sformatf("W beat ahead of its AW (%s): %s after %0d cycles of the offer", lead_label, fault,
+                     lead_w_offered));
+      lead_reported = 1;
+    end
+    lead_w_offered += int'(s_axi_wvalid);
+    lead_aw_offered += int'(s_axi_awvalid);
+  endfunction
 
   // issue pick bound. while a test arms the check, it sends only read hits of distinct IDs and keeps
   // m_axi_arready high, so that a read that does not issue at once is pending and ready from the cycle
@@ -583,6 +629,51 @@ module smmu_tu_tb;
   task automatic write(bit [7:0] id, bit [8:0] stream, bit [26:0] vpn, bit [11:0] offset, bit [7:0] len,
                        bit [2:0] prot = 3'b001);
     push_request(make_request(1, id, stream, vpn, offset, len, prot));
+  endtask
+
+  // the beats go on offer at once and the AW follows once master_aw_hold clears. no other write may
+  // wait in the plan, because its beats would then come after these.
+  task automatic write_data_first(bit [7:0] id, bit [8:0] stream, bit [26:0] vpn, bit [11:0] offset,
+                                  bit [7:0] len);
+    if (aw_plan.size() != 0)
+      fail("W beats ahead of their AW queued behind planned writes");
+    write(id, stream, vpn, offset, len);
+    repeat (int'(len) + 1)
+      w_plan.push_back(aw_beats.pop_front());
+    leading_writes++;
+  endtask
+
+  // watches beats held ahead of their AW, and the AW too when the test offers it
+  task automatic watch_beats_ahead(string label, int cycles, bit aw_offered);
+    lead_label = label;
+    lead_w_offered = 0;
+    lead_aw_offered = 0;
+    lead_reported = 0;
+    lead_watch = 1;
+    wait_cycles(cycles);
+    lead_watch = 0;
+    if (!lead_reported && (lead_w_offered < cycles - 4 || aw_offered && lead_aw_offered < cycles - 4))
+      fail($sformatf("W beat ahead of its AW (%s): W offered in %0d and AW in %0d of %0d cycles", label,
+                     lead_w_offered, lead_aw_offered, cycles));
+  endtask
+
+  // cycles from the first to the last handshake of the next W beats on s_axi_, or -1
+  task automatic time_w_beats(int beats, output int span);
+    longint start;
+    longint first;
+    int waited;
+    start = s_beats;
+    waited = 0;
+    while (s_beats == start && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    first = cycle;
+    while (s_beats - start < beats && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    span = s_beats - start < beats ? -1 : int'(cycle - first) + 1;
   endtask
 
   task automatic preload(bit [8:0] stream, bit [26:0] vpn);
@@ -772,6 +863,8 @@ module smmu_tu_tb;
 
   task automatic run_order();
     int accepted_before;
+    int misses;
+    longint filled;
     bit [8:0] stream;
     stream = 9'h022;
     stream_asid[stream] = 16'h0100;
@@ -829,11 +922,34 @@ module smmu_tu_tb;
       fail($sformatf("%0d reads accepted with 16 pending entries", s_accepted - accepted_before));
     drain();
 
-    // hits of other IDs and directions pass a miss at once
+    // sixteen reads that miss on sixteen pages take all 16 entries, so every page gets its miss while
+    // the top holds the answers
     memory_random_ready = 0;
     master_random_ready = 0;
     master_gap_percent = 0;
     memory_latency_max = 4;
+    for (int page = 0; page < PENDING_ENTRIES; page++) begin
+      map_page(16'h0100, 27'h002a0 + 27'(page), 4'hf);
+      page_delay[32'h2a0 + page] = 2000;
+    end
+    misses = scoreboard_misses;
+    accepted_before = s_accepted;
+    filled = fill_cycle;
+    for (int page = 0; page < PENDING_ENTRIES; page++)
+      read(8'(page), stream, 27'h002a0 + 27'(page), 0, 0);
+    wait_cycles(150);
+    if (s_accepted - accepted_before != PENDING_ENTRIES || scoreboard_misses - misses != PENDING_ENTRIES)
+      fail($sformatf("full buffer of misses: %0d of 16 reads accepted and %0d of 16 misses sent in 150 cycles",
+                     s_accepted - accepted_before, scoreboard_misses - misses));
+    if (fill_cycle != filled)
+      fail("full buffer of misses: a fill arrived while the top held every answer");
+    for (int page = 0; page < PENDING_ENTRIES; page++) begin
+      release_fill(stream, 27'h002a0 + 27'(page));
+      page_delay.delete(32'h2a0 + page);
+    end
+    drain();
+
+    // hits of other IDs and directions pass a miss at once
     preload(stream, 27'h00201);
     wait_cycles(6);
     page_delay[32'h20e] = 80;
@@ -919,6 +1035,53 @@ module smmu_tu_tb;
     pick_armed = 0;
     pick_writes = 0;
     page_delay.delete();
+
+    // W beats offered ahead of their AW wait with s_axi_wready low until the AW is accepted. a
+    // disabled unit takes neither the beats nor the AW and holds nothing meanwhile.
+    map_page(16'h0100, 27'h002c0, 4'hf);
+    preload(stream, 27'h002c0);
+    wait_cycles(6);
+    master_aw_hold = 1;
+    write_data_first(8'h31, stream, 27'h002c0, 0, 3);
+    watch_beats_ahead("enabled", 40, 0);
+    master_aw_hold = 0;
+    drain();
+
+    fill_enable = 0;
+    wait_cycles(4);
+    master_aw_hold = 1;
+    write_data_first(8'h32, stream, 27'h002c0, 64, 3);
+    watch_beats_ahead("disabled", 30, 0);
+    master_aw_hold = 0;
+    watch_beats_ahead("disabled, AW offered", 30, 1);
+    fill_enable = 1;
+    drain();
+
+    // beats several cycles behind their AW, then those of two issued writes back to back. the second
+    // pair waits until both have issued, because until then the unit may hold beats back.
+    begin
+      int span;
+      master_w_hold = 1;
+      write(8'h33, stream, 27'h002c0, 128, 3);
+      wait_cycles(12);
+      master_w_hold = 0;
+      time_w_beats(4, span);
+      if (span != 4)
+        fail($sformatf("W beats behind their AW: 4 beats over %0d cycles", span));
+      drain();
+
+      open_writes_max = 0;
+      master_w_hold = 1;
+      write(8'h34, stream, 27'h002c0, 256, 3);
+      write(8'h35, stream, 27'h002c0, 512, 3);
+      wait_cycles(12);
+      master_w_hold = 0;
+      time_w_beats(8, span);
+      if (span != 8 || open_writes_max != 2)
+        fail($sformatf("back-to-back writes: 8 beats over %0d cycles, at most %0d writes open", span,
+                       open_writes_max));
+      drain();
+    end
   endtask
 
   task automatic run_fill_race();
@@ -1019,6 +1182,52 @@ module smmu_tu_tb;
       if (offset >= -1 && (measured_count != 1 || measured_max_latency > 4))
         fail($sformatf("read %0d cycles from the fill of its page: %0d issued, longest %0d cycles", offset,
                        measured_count, measured_max_latency));
+    end
+
+    // a read hit handshaken in the cycle before the translation of another page yields its slot to
+    // that page's read and enters the pending buffer. it must issue within 19 cycles of its handshake
+    // (the three of a direct hit and 16 of being ready) while miss_ready is held low for 150 cycles
+    // under the miss of a third page.
+    begin
+      bit [26:0] hit_page;
+      bit [26:0] filled_page;
+      bit [26:0] held_page;
+      int misses;
+      longint request_cycle;
+      hit_page = 27'h00370;
+      filled_page = 27'h00371;
+      held_page = 27'h00372;
+      map_page(16'h0200, hit_page, 4'hf);
+      map_page(16'h0200, filled_page, 4'hf);
+      map_page(16'h0200, held_page, 4'hf);
+      preload(stream, hit_page);
+      wait_cycles(6);
+      page_delay[int'(filled_page)] = 2000;
+      read(4, stream, filled_page, 0, 0);
+      wait_cycles(12);
+      misses = scoreboard_misses;
+      link_miss_block = 1;
+      read(2, stream, held_page, 0, 0);
+      wait_cycles(12);
+      scoreboard_measure = 1;
+      read(3, stream, hit_page, 0, 0);
+      wait_cycles(1);
+      release_fill(stream, filled_page);
+      wait_cycles(4);
+      request_cycle = s_ar_cycle;
+      scoreboard_measure = 0;
+      wait_cycles(150);
+      if (fill_cycle - request_cycle != 1)
+        fail($sformatf("hit meeting another page's fill: fill handshaken %0d cycles after the read, not 1",
+                       fill_cycle - request_cycle));
+      if (!miss_valid || scoreboard_misses != misses)
+        fail("hit meeting another page's fill: the third page's miss was not held on miss_");
+      if (measured_count != 1 || measured_max_latency > 19)
+        fail($sformatf("hit meeting another page's fill: %0d issued in 150 cycles with miss_ready low, longest %0d cycles",
+                       measured_count, measured_max_latency));
+      link_miss_block = 0;
+      page_delay.delete(int'(filled_page));
+      drain();
     end
 
     // the micro-TLB keeps the pages of its last 17 translations of new pages, and the next new page
@@ -1217,9 +1426,43 @@ module smmu_tu_tb;
     link_miss_block = 0;
     drain();
 
+    // a translated read behind a held miss of its ID returns to waiting at an invalidation of another
+    // page and takes its translation from the micro-TLB again once the miss link frees. a translation
+    // of an unrelated page arrives from the cycle of the held miss's handshake to three cycles later,
+    // so that one pass meets the read's second lookup, which must keep its own page.
+    for (int offset = 0; offset < 4; offset++) begin
+      bit [26:0] hit_page;
+      bit [26:0] filled_page;
+      bit [26:0] held_page;
+      hit_page = 27'h005a0 + 27'(offset * 4);
+      filled_page = hit_page + 27'd1;
+      held_page = hit_page + 27'd2;
+      map_page(16'h0402, hit_page, 4'hf);
+      map_page(16'h0402, filled_page, 4'hf);
+      map_page(16'h0402, held_page, 4'hf);
+      page_delay[int'(held_page)] = 30;
+      preload(9'h052, hit_page);
+      wait_cycles(6);
+      link_miss_block = 1;
+      read(27, 9'h052, held_page, 0, 0);
+      wait_cycles(12);
+      read(27, 9'h052, hit_page, 64, 0);
+      wait_cycles(8);
+      link_miss_block = 0;
+      invalidate(INVALIDATE_PAGE, 16'h0402, hit_page + 27'd3);
+      wait_cycles(offset);
+      preload(9'h052, filled_page);
+      wait_cycles(6);
+      if (fill_cycle - miss_cycle != offset)
+        fail($sformatf("translation of another page %0d cycles after the held miss, not %0d",
+                       fill_cycle - miss_cycle, offset));
+      drain();
+      page_delay.delete(int'(held_page));
+    end
+
     // a miss held on miss_ across an invalidation behind 0 to 15 reads that wait for another page, so
-    // that it comes from each pending entry in turn. the unit takes a request only while two entries
-    // are free, so with 15 ahead the last waiting read comes right before the held one.
+    // that it comes from each pending entry in turn. with 15 ahead the last waiting read comes right
+    // before the held one, so that the held read is taken while two entries are still free.
     for (int ahead = 0; ahead < 16; ahead++) begin
       bit [26:0] waiting;
       bit [26:0] held;
@@ -1484,6 +1727,7 @@ module smmu_tu_tb;
     ppn_counter = 0;
     s_ar_cycle = 0;
     fill_cycle = 0;
+    miss_cycle = 0;
     ack_cycle = 0;
     inv_handshake_cycle = 0;
     scan_en = 0;
@@ -1496,6 +1740,12 @@ module smmu_tu_tb;
     ar_valid_next = 0;
     aw_valid_next = 0;
     w_valid_next = 0;
+    master_aw_hold = 0;
+    master_w_hold = 0;
+    leading_writes = 0;
+    lead_watch = 0;
+    open_writes = 0;
+    open_writes_max = 0;
     r_ready_next = 0;
     b_ready_next = 0;
     ar_next = '0;
