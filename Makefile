@@ -48,13 +48,7 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 # sources
 COMMON_RTL := $(wildcard $(ROOT)/rtl/common/*.sv)
 TU_RTL ?= $(wildcard $(ROOT)/rtl/tu/*.sv)
-# Release 1.2's layouts stay as they were, so their synthesis reads release
-# 1.2's fault-queue writer, kept byte for byte in rtl/release-1.2, in the place
-# of the fixed one. The metal-only fix of release 1.3 synthesizes the fixed RTL
-# (TOP_RTL=$(TOP_FIXED_RTL)) as the reference of its equivalence check.
-TOP_FIXED_RTL := $(wildcard $(ROOT)/rtl/top/*.sv)
-RELEASE_1_2_RTL := $(ROOT)/rtl/release-1.2/smmu_fault_writer.sv
-TOP_RTL ?= $(patsubst $(ROOT)/rtl/top/smmu_fault_writer.sv,$(RELEASE_1_2_RTL),$(TOP_FIXED_RTL))
+TOP_RTL ?= $(wildcard $(ROOT)/rtl/top/*.sv)
 TU_SOURCES := $(COMMON_RTL) $(TU_RTL)
 TOP_SOURCES := $(COMMON_RTL) $(TU_RTL) $(TOP_RTL)
 UTLB_ENTRIES ?=
@@ -138,24 +132,21 @@ ci: ci-smmu_tu
 # kit update
 -include $(ROOT)/eco/eco.mk
 -include $(ROOT)/eco/metal.mk
--include $(ROOT)/eco/fix.mk
 
 # views for chip integration
 -include $(ROOT)/flow/handoff.mk
 
-# Sign-off of release 1.3 from the sources: both levels to GDS and the
-# kit-update ECO on them, as release 1.2 built them, then the metal-only fix of
-# the top, the sign-off command on the partition before and after the ECO and
-# on the fixed top, and the project's own checks. Release 1.2's top before and
-# after the kit update (smmu, smmu-eco) was signed off at release 1.2, and
-# the fixed RTL no longer describes it. Every step runs even when an earlier
-# one failed, and the target fails if any did.
+# Sign-off from the sources: both levels to GDS and the kit-update ECO on
+# them, the sign-off command on each level before and after the ECO, and the
+# project's own checks. Every step runs even when an earlier one failed, and
+# the target fails if any did.
 SIGNOFF_DIR := $(BUILD)/signoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS ?= smmu_tu smmu_tu-eco smmu-fix
-SIGNOFF_CHECKS ?= smmu_tu-scan-shift smmu_tu-xcheck smmu_tu-targets gate-sim-faults checks-bad-inputs \
-	smmu_tu-spares eco-counts eco-checks-smmu_tu smmu_tu-eco-spares fix-checks fix-bad-inputs
+SIGNOFF_CONFIGS ?= smmu_tu smmu smmu_tu-eco smmu-eco
+SIGNOFF_CHECKS ?= smmu_tu-scan-shift smmu-scan-shift smmu_tu-xcheck smmu-xcheck \
+	smmu-flat-timing smmu_tu-targets smmu-targets gate-sim-faults checks-bad-inputs \
+	smmu-antenna-strict smmu_tu-spares smmu-spares eco-counts eco-checks smmu_tu-eco-spares smmu-eco-spares
 
 .PHONY: layouts signoff
 layouts: smmu_tu-final smmu_tu-floorplan-check smmu_tu-views smmu-final smmu-check
@@ -165,7 +156,6 @@ signoff:
 	failed=; \
 	$(MAKE) --no-print-directory layouts || failed="$$failed layouts"; \
 	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	$(MAKE) --no-print-directory fix || failed="$$failed fix"; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$config signoff/$$config.toml > $(SIGNOFF_DIR)/$$config.log 2>&1; \
 	  tail -1 $(SIGNOFF_DIR)/$$config.log; \

@@ -210,3 +210,23 @@ fix-bad-inputs: $(FIX_BAD)/base.stamp $(FIX_BAD)/masks.stamp $(FIX_COMPARE)/diff
 	exit $$missed
 
 fix: smmu-fix fix-synth
+
+# Release 1.3: the partition's set after the kit update, and the top with the
+# metal-only fix, with its patch and the list of masks that differ from
+# release 1.2's.
+.PHONY: handoff-fix
+handoff-fix: eco smmu-fix fix-masks
+	env -u MAKEFLAGS $(MAKE) $(DRY_RUN) --no-print-directory -f $(ROOT)/Makefile handoff \
+	  HANDOFF_DIR=$(BUILD)/handoff/fix SMMU_VIEWS=$(FIX_TOP_WORK)/views HANDOFF_SET=handoff-fix \
+	  HANDOFF_TU_LAYOUT=$(ECO_TU_FINAL)/smmu_tu HANDOFF_TOP_LAYOUT=$(FIX_FINAL)/smmu \
+	  HANDOFF_TU_VIEWS=$(ECO_TU_VIEWS) HANDOFF_TU_VIEWS_DONE=$(ECO_TU_VIEWS_DONE) \
+	  HANDOFF_CONFIG_smmu_tu=signoff/smmu_tu-eco.toml HANDOFF_CONFIG_smmu=signoff/smmu-fix.toml \
+	  HANDOFF_STEP_smmu_tu=smmu_tu-eco HANDOFF_STEP_smmu=smmu-fix HANDOFF_TU_VIEWS_STEP=smmu_tu-eco \
+	  HANDOFF_LOGS_smmu_tu=$(ECO_TU_WORK)/logs/$(PLATFORM)/smmu_tu/$(ECO_VARIANT) \
+	  HANDOFF_LOGS_smmu=$(FIX_TOP_WORK)/logs/$(PLATFORM)/smmu/$(METAL_VARIANT) \
+	  HANDOFF_CONFIG_CORNERS="$(HANDOFF_CORNERS)" \
+	  HANDOFF_RCX_RULES=$(ECO_RCX_RULES) HANDOFF_TECH_LEF=$(ECO_TECH_LEF) \
+	  HANDOFF_CELL_LIB_slow=$(ECO_LIB_slow) HANDOFF_CELL_LIB_fast=$(ECO_LIB_fast) HANDOFF_CELL_LIB_typ=$(ECO_LIB_typ) \
+	  HANDOFF_EXTRA_smmu="$(call handoff_file,$(FIX_PATCH),smmu-fix,$(METAL_DIR)/metal.tcl,$(FIX_START).odb,$(FIX_TOP_WORK)/logs/$(PLATFORM)/smmu/$(METAL_VARIANT)/metal.log,) \
+	    $(call handoff_file,$(FIX_TOP_WORK)/masks.txt,fix-masks,$(ROOT)/flow/check/mask_diff.py,$(ECO_TOP_FINAL)/smmu.gds+$(FIX_FINAL)/smmu.gds,$(FIX_WORK)/checks/fix-masks.log,)" \
+	  $(if $(HANDOFF_AGAINST),HANDOFF_AGAINST=$(HANDOFF_AGAINST))

@@ -195,6 +195,23 @@ proc clear_wires {names} {
     }
 }
 
+# The detailed router can leave a net whose wires close a ring (a loop in
+# check_wiring), which the project's wiring check refuses. Such nets lose
+# their wires and are routed again with the edits.
+proc clear_wire_loops {} {
+    with_output_to_variable report { check_wiring -verbose }
+    set names {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^Loop\s+(\S+)\s} $line -> name]} {
+            lappend names $name
+        }
+    }
+    set names [lsort -unique $names]
+    clear_wires $names
+    puts "nets with a wire loop, routed again: [llength $names] $names"
+    return [llength $names]
+}
+
 proc clear_touched_wires {} {
     set touched {}
     dict for {net signature} [net_signatures] {
@@ -315,6 +332,15 @@ proc route_changes {} {
     return $markers
 }
 
+# the incremental route can close a loop too
+proc route_without_loops {} {
+    set markers [route_changes]
+    for {set pass 0} {$pass < 3 && [clear_wire_loops]} {incr pass} {
+        set markers [route_changes]
+    }
+    return $markers
+}
+
 # The edits since start_edits are legalized and routed. Rerouted long nets
 # can break the antenna rules again, and each round of diodes costs another
 # route. Returns the router's and the antenna violations.
@@ -322,7 +348,7 @@ proc finish_edits {name} {
     legalize_changed
     clear_touched_wires
     global_route -end_incremental
-    set markers [route_changes]
+    set markers [route_without_loops]
 
     for {set pass 0} {$pass < 3} {incr pass} {
         set violations [check_antennas -report_file [file join $::out antennas_$name.rpt]]
@@ -333,7 +359,7 @@ proc finish_edits {name} {
         legalize_changed
         clear_touched_wires
         global_route -end_incremental
-        set markers [route_changes]
+        set markers [route_without_loops]
     }
     return [list $markers $violations]
 }

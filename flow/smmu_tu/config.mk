@@ -32,6 +32,8 @@ export DONT_USE_CELLS = $(KIT_DONT_USE)
 export TU_UTILIZATION = 0.58
 export TU_PLACEMENT_GROWTH = 1.075
 export TU_CORE_ROWS = 116
+# core width frozen with the die area (design specification, section Sizes)
+export TU_FROZEN_CORE_WIDTH = 1856.64
 export TU_MARGIN_ROWS = 2
 export TU_MARGIN_SITES = 16
 export PRE_FLOORPLAN_TCL = $(TU_FLOW)/outline.tcl

@@ -26,6 +26,14 @@ set core_area [expr {$placed_area / $::env(TU_UTILIZATION)}]
 set core_height [expr {$::env(TU_CORE_ROWS) * $row_height}]
 set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
+
+# The die area is fixed at RTL freeze, so later RTL keeps the frozen core
+# width, and the width derived from its area is only reported.
+puts "outline: core width derived [format %.2f $core_width] um"
+if {[info exists ::env(TU_FROZEN_CORE_WIDTH)]} {
+    set core_sites [expr {round($::env(TU_FROZEN_CORE_WIDTH) / $site_width)}]
+    set core_width [expr {$core_sites * $site_width}]
+}
 set margin_x [expr {$::env(TU_MARGIN_SITES) * $site_width}]
 set margin_y [expr {$::env(TU_MARGIN_ROWS) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -20,6 +20,7 @@ remove_fillers
 start_edits
 repair_timing -setup -setup_margin $::env(TU_ROUTED_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves
+clear_wire_loops
 lassign [finish_edits repaired] markers violations
 extract repaired
 write_figures repaired
