@@ -249,8 +249,10 @@ transaction that uses the old mapping is outstanding.
 Faults
 ------
 
-``irq`` is high while ``CTRL.IRQ_EN`` is set and records are waiting or
-``FQ_STATUS.OVERFLOW`` is set. Software reads ``FQ_PROD``, reads the records
+``irq`` is high while ``CTRL.IRQ_EN`` is set and records are waiting, or
+``FQ_STATUS.OVERFLOW`` or ``WRITE_ERROR`` is set. ``WRITE_ERROR`` means that a
+record was lost because memory refused its write. Software clears it like
+``OVERFLOW``. Software reads ``FQ_PROD``, reads the records
 from ``FQ_CONS`` up to the one before ``FQ_PROD`` (modulo the ring size),
 writes ``FQ_CONS`` = ``FQ_PROD``, and clears ``FQ_STATUS`` by writing 1 to the
 bits that it read as 1. The ring holds one record fewer than its size, and a
@@ -600,42 +602,6 @@ The stage drops the flow's per-net layer requests before it routes, because
 the router otherwise routes again every net that misses them. A touched net
 that only gains pins keeps its wire and gets branches, and every other
 touched net is routed anew on the layers that ``METAL_NET_LAYERS`` gives.
-
-Release 1.3 fix
----------------
-
-Release 1.3 fixes the fault queue's write-error rule (interface
-specification, section Fault queue) in metal on release 1.2's top after the
-kit update. The partition, its views and GDS, and every cell, place and fill
-cell of the top are those of release 1.2's hand-off set after the kit update.
-
-``make fix`` rebuilds release 1.2's top, checks its base layers against the
-digest of release 1.2's release build (``eco/fix/release-1.2-base.txt``) and
-stops if they differ, then runs the metal-only stage with
-``eco/fix/write_error.patch`` into ``build/fix/smmu/final``. The patch takes
-``spare_c017_nor2``, ``spare_c017_mux2``, ``spare_c017_inv0`` and
-``spare_c017_a21oi``, beside the fault-queue writer, and the fix's nets run
-on Metal2 to Metal4.
-
-.. list-table:: Masks of the top that release 1.3 changes
-   :header-rows: 1
-
-   * - Masks
-     - Release 1.3
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - new
-   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
-     - release 1.2's
-   * - every base layer (Activ, GatPoly, Cont, implants and wells)
-     - release 1.2's
-
-``make fix-masks`` lists the layers that differ from release 1.2's merged
-GDS after the kit update and fails on any other. ``make handoff-fix``
-builds the release 1.3 set in ``build/handoff/fix``: the partition's files
-as after the kit update, and the fixed top's GDS, LEF, Liberty, netlists,
-parasitics and constraints, with the patch and the mask list
-(``masks.txt``). The top's pins, outline and port budgets are those of
-release 1.2.
 
 Views
 -----

@@ -154,8 +154,9 @@ in order.
      - stream ID (AxUSER)
    * - ``miss_addr``
      - 39
-     - virtual address of the request that raised the message, whose bits
-       38:12 are the page
+     - virtual address of the request that raised the message (after a
+       retry or an invalidation, of any waiting request of the page), whose
+       bits 38:12 are the page
    * - ``miss_write``
      - 1
      - the request is a write
@@ -167,8 +168,10 @@ in order.
      - AXI ID of the request
    * - ``miss_idle``
      - 1
-     - outside the handshake, high while the unit holds no transaction in
-       its buffers or its pipeline and has none outstanding downstream
+     - outside the handshake, high while the unit holds no request, W beat
+       or message for ``miss_`` and has no transaction outstanding
+       downstream. It is driven from a register, one ``clk`` cycle behind
+       the unit.
 
 .. list-table:: ``fill_`` (top to unit)
    :header-rows: 1
@@ -205,9 +208,10 @@ in order.
      - type of an invalidation (kind 2), 0 all, 1 by ASID, 2 by ASID and page
    * - ``fill_enable``
      - 1
-     - outside the handshake, a copy of ``CTRL.ENABLE``. From the third
-       cycle after it falls the unit accepts no new AR or AW, and
-       transactions already accepted complete.
+     - outside the handshake, a copy of ``CTRL.ENABLE``. No AR or AW
+       handshake takes place at or after the third ``clk`` edge, counting as
+       the first the edge at which the unit samples ``fill_enable`` low.
+       Transactions already accepted complete.
    * - ``fill_ack``
      - 1
      - unit to top, outside the handshake, a one-cycle pulse when the unit
@@ -230,7 +234,9 @@ miss again. A translation, fault or retry for a page with no pending request
 still takes effect in the micro-TLB (kind 0) and is otherwise ignored.
 
 A translation of a page that the micro-TLB does not hold replaces the entry
-that took a new page longest ago. The micro-TLB therefore holds the pages of
+that took a new page longest ago. A lookup in the cycle in which that
+translation is in the fill input register may still hit the replaced page;
+later lookups miss it. The micro-TLB therefore holds the pages of
 its last 17 such translations (``UTLB_ENTRIES``), less those that a reset or
 an invalidation has removed since.
 
@@ -287,7 +293,9 @@ little-endian.
    * - 63:60
      - reserved, ignored
 
-A stream whose entry has V = 0 faults (code 1) on every request.
+A stream whose entry has V = 0 faults (code 1) on every request. An entry with
+V = 0 is not cached, so each miss of such a stream fetches it again and writes
+a record.
 
 The stream-table cache, the walk caches and both TLBs keep what they have read
 until an invalidation. After it changes a stream-table entry, a descriptor or
@@ -356,7 +364,10 @@ holds 2\ :sup:`N` records for ``FQ_SIZE`` = N. The writer puts record ``FQ_PROD`
 ``FQ_BASE + 16 * FQ_PROD``, and advances ``FQ_PROD`` (modulo the ring size) when
 the write's B response arrives with OKAY. Software reads records from
 ``FQ_CONS`` and advances ``FQ_CONS``. The ring is full when ``FQ_PROD`` + 1
-equals ``FQ_CONS`` modulo the ring size.
+equals ``FQ_CONS`` modulo the ring size. A write of ``FQ_SIZE`` reduces
+``FQ_PROD`` modulo the new ring size, so ``FQ_PROD`` always reads below the
+ring size and every record lands inside the ring, while ``FQ_CONS`` reads back
+as written and is taken modulo the ring size in every compare.
 
 A record is dropped in two cases. A record that finds the ring full is not
 written and sets ``FQ_STATUS.OVERFLOW``. A record whose write gets a B response
@@ -364,10 +375,6 @@ other than OKAY sets ``FQ_STATUS.WRITE_ERROR`` and leaves ``FQ_PROD`` where it
 was, so the next record is written to the same slot. In both cases translation
 goes on and the request still gets its SLVERR. Software is told of a dropped
 record only by these bits and ``irq``, never by an entry in the ring.
-
-Releases up to 1.2 advanced ``FQ_PROD`` after a refused write as well and left
-``WRITE_ERROR`` out of ``irq``. The design specification (section Release 1.3)
-describes the change.
 
 .. list-table:: Fault record
    :header-rows: 1
@@ -522,7 +529,8 @@ reset.
    * - ``CTRL``
      - 0
      - ENABLE
-     - units accept new transactions
+     - units accept new transactions. No ``sK_axi_`` port accepts an AR or
+       AW after the APB write that clears ENABLE has completed.
    * - ``CTRL``
      - 1
      - IRQ_EN
@@ -531,7 +539,8 @@ reset.
      - 0
      - IDLE
      - all units are idle, and no walk, fetch, record write, clear or
-       invalidation is in progress
+       invalidation is in progress. It is registered, so it shows the
+       units' state of two ``clk`` cycles earlier and the top's of one.
    * - ``STATUS``
      - 1
      - CLEAR_BUSY
@@ -577,8 +586,9 @@ reset.
    * - ``INV_CMD``
      - 1:0
      - TYPE
-     - 0 all, 1 by ASID, 2 by ASID and page. A write starts an
-       invalidation.
+     - 0 all, 1 by ASID, 2 by ASID and page, and 3 acts as 0. A write
+       starts an invalidation. A write with ``apb_pstrb[0]`` at 0 has no
+       effect.
    * - ``INV_ASID``
      - 15:0
      -
@@ -596,8 +606,9 @@ reset.
      - BUSY
      - an invalidation is in progress
 
-A write to ``INV_CMD`` while ``INV_STATUS.BUSY`` is set is ignored and
-completes with ``apb_pslverr``. ``FQ_SIZE``, ``FQ_BASE`` and ``STRTAB_BASE``
+A write to a read-only register has no effect and completes without
+``apb_pslverr``. A write to ``INV_CMD`` while ``INV_STATUS.BUSY`` is set is
+ignored and completes with ``apb_pslverr``. ``FQ_SIZE``, ``FQ_BASE`` and ``STRTAB_BASE``
 must be written while ``CTRL.ENABLE`` is 0 and the block is idle.
 
 APB transfers
@@ -607,8 +618,10 @@ A transfer is carried into the ``clk`` domain and answered from there. In
 functional mode ``apb_pready`` rises within 8 ``pclk`` cycles of the access
 phase's first cycle. While the core is in reset, a transfer completes in its
 first access cycle with ``apb_pslverr`` set, reads zero and has no effect.
-While ``presetn`` is low, ``apb_pready`` is low. A transfer that ``presetn``
-cuts takes effect wholly or not at all.
+In the first four ``pclk`` cycles after ``presetn`` rises, a transfer made
+while the core is in reset completes within the bound of 8 cycles, not in its
+first access cycle. While ``presetn`` is low, ``apb_pready`` is low. A
+transfer that ``presetn`` cuts takes effect wholly or not at all.
 
 The ``pclk`` end learns of the core reset through synchronizers, up to three
 ``pclk`` cycles after ``rst_n`` falls and up to three ``clk`` cycles and three
@@ -635,7 +648,7 @@ The top then takes these steps.
    again.
 
 A stale walk or fetch completes its reads on ``w_axi_``, and its data is written
-to no cache and sent to no unit.
+to no cache and sent to no unit, and a fault that it finds is not recorded.
 
 A unit that receives an invalidation takes these steps.
 
@@ -643,15 +656,17 @@ A unit that receives an invalidation takes these steps.
    the ASID, or those of the ASID and page).
 #. It returns every pending request that has not been issued downstream,
    whether translated or waiting, to the untranslated state, and forgets its
-   outstanding misses, so that it sends one new miss for each page. A miss
+   outstanding misses. Each such request is then looked up again in the
+   micro-TLB, and each page that the micro-TLB no longer holds gets one new
+   miss. A miss
    already presented on ``miss_`` and not yet accepted counts as that new miss.
    A request that has already been given its fault keeps it and sends no second
    report. A request in the lookup stage in the cycle after the handshake counts
    as such a pending request, untranslated, even when its page is not covered
    by the invalidation.
 #. From the cycle after the invalidation's handshake it issues nothing more
-   downstream until every transaction that it had issued has received its last
-   R beat or its B. A request loaded into an ``m_axi_`` output register at the
+   downstream until every transaction that it had issued has been answered
+   (see `Ordering`_). A request loaded into an ``m_axi_`` output register at the
    clock edge of the handshake counts as issued.
 #. It then pulses ``fill_ack`` and resumes.
 
@@ -709,12 +724,15 @@ that is ready to issue in that cycle takes the slot first, which delays the new
 request. A pending request issues only when it is
 the oldest unissued request of its ID and direction, and a write only when it
 is the oldest unissued write. W beats pass to ``m_axi_`` only for writes that
-have been issued, in their order. The unit's W input register takes at most two
-beats ahead of their write's issue and holds the rest by backpressure
-(``s_axi_wready`` low). On ``m_axi_`` the beats of an issued write may appear
+have been issued, in their order. The unit takes W beats only for writes whose
+AW it has accepted, so a beat offered ahead of its AW waits with
+``s_axi_wready`` low. Its W input register takes at most two beats ahead of
+their write's issue and holds the rest by backpressure. On ``m_axi_`` the beats of an issued write may appear
 before its AW handshake, as AXI4 allows. The pending buffer has 16
 entries. While all of them are in use, a request that needs one waits, and the
-unit accepts no further AR or AW.
+unit accepts no further AR or AW. A unit has at most 31 reads and 31 writes
+issued on ``m_axi_`` and not yet answered, and a further request of that
+direction waits.
 
 A pending request is ready in a cycle when the rules above let it issue and its
 direction can take a request in that cycle. When several are ready, one of them
@@ -734,7 +752,9 @@ its error response is produced only after every transaction already issued in
 its direction has been answered on ``m_axi_`` (its last R beat or its B), and no
 later transaction of that direction, of any ID, issues until the master has
 accepted the error response's last R beat or its B. So a local SLVERR never
-overtakes an earlier response of its ID.
+overtakes an earlier response of its ID. A transaction counts as answered once
+its last R beat or its B has moved into the ``s_axi_`` output register, so a
+master that stalls R or B delays ``fill_ack`` and a local error's turn.
 
 The cases where requests meet on one address or resource:
 
@@ -774,7 +794,8 @@ The cases where requests meet on one address or resource:
    * - an invalidation meeting walks, fetches and fills
      - stale data reaches no cache and no unit (see `Invalidation`_)
    * - a lookup in the unit in the cycle after an invalidation's handshake
-     - the request is not issued and misses again (see `Invalidation`_)
+     - the request is not issued before the invalidation has passed, and is
+       then looked up again (see `Invalidation`_)
    * - a miss to a page whose walk faulted earlier
      - a new walk, and a new record if it faults again
    * - streams whose IDs share bits 7:0

@@ -533,7 +533,10 @@ Slave interface
 Each of the five ``s_axi_`` channels passes through a two-entry skid register
 (``skid_buffer``). Ready and valid signals toward the master come from flops,
 and each channel still carries one transfer per cycle. While ``fill_enable``
-is low the AW and AR channels accept nothing.
+is low the AW and AR channels accept nothing. A count of writes whose AW has
+been accepted and whose last W beat has not enables the W channel, so a beat
+is taken only for a write that the unit holds, and a disabled unit holds none
+of a write that it refused.
 
 Request select
 ~~~~~~~~~~~~~~
@@ -580,7 +583,10 @@ Pending buffer
 
 A request takes a pending entry when it misses, or when it hits but an older
 unissued request of its ID and direction waits (for a write, any older
-unissued write). A hit stores its translation in the entry at once. An entry is
+unissued write). A hit stores its translation in the entry at once. Each
+entry's translation register takes the fill's physical page when the fill
+marks that entry and the lookup's otherwise, so a hit and the fill of another
+page are both stored in the same cycle. An entry is
 waiting, translated or faulted. A translation fill marks the waiting entries of
 its page translated, or faulted where the permissions deny the access, and a
 fault fill marks them faulted.
@@ -591,7 +597,9 @@ data carries no ID and must reach the interconnect in AW order. Hits can
 therefore pass a miss only on other IDs. A write that waits keeps its W beats in
 the master by backpressure, and the unit has no write-data buffer beyond its
 skid registers. When all 16 entries are in use, a request that needs one stalls
-the lookup and the slave interface stops accepting AR and AW.
+the lookup and the slave interface stops accepting AR and AW. Request select
+takes a new AR or AW while one entry is free, or while two are free when the
+lookup stage holds a new request, which may take one at the end of the cycle.
 
 Miss and fill port
 ~~~~~~~~~~~~~~~~~~
@@ -632,8 +640,8 @@ Invalidation in the unit
 An invalidation arrives on ``fill_`` and passes from the fill input register
 through the key register like a lookup. In the key-register stage the unit
 clears the matching micro-TLB entries through the masked compare, returns its
-unissued pending entries to waiting, forgets its outstanding misses and sends
-them again. It then waits until both outstanding counters are zero and pulses
+unissued pending entries to waiting, forgets its outstanding misses and looks
+the entries up again. It then waits until both outstanding counters are zero and pulses
 ``fill_ack``. The acknowledge has its own wire, because ``miss_`` stays closed
 while an invalidation runs.
 
@@ -736,7 +744,9 @@ writes in the cycles that its macro read could not see, and a new miss
 joins a walk of the same page that is in flight or has just retired. The way
 select is built so that two hits would still give one way's data, and an
 assertion flags two hits. A walk result writes one tag macro and one data macro
-of the way that the replacement policy picks, which the RTL fixes.
+of the way that the replacement policy picks. A fill takes a way of its set
+that was invalid when its miss was looked up, if there was one, and which
+valid way it replaces otherwise is free.
 
 Walker
 ~~~~~~
@@ -788,9 +798,12 @@ Fault-queue writer
 The fault-queue writer takes the walks' faults and the units' fault reports,
 builds a 16-byte record for each and writes it as a two-beat burst at the
 producer index. ``FQ_PROD`` advances when an OKAY B response arrives, and a
-record that memory refuses is dropped and sets ``FQ_STATUS.WRITE_ERROR`` (from
-release 1.3). A record that finds the ring full is dropped and sets
-``FQ_STATUS.OVERFLOW``. ``irq`` is driven from a flop on ``clk``.
+record that memory refuses is dropped and sets ``FQ_STATUS.WRITE_ERROR``. A
+record that finds the ring full is dropped and sets ``FQ_STATUS.OVERFLOW``.
+The producer count is masked with the ring size of the present ``FQ_SIZE``
+wherever it is used, and the register takes the masked count in every cycle,
+so a write of ``FQ_SIZE`` reduces it modulo the new size and a smaller ring
+never gets a record outside it. ``irq`` is driven from a flop on ``clk``.
 
 Register file
 ~~~~~~~~~~~~~
@@ -1272,10 +1285,9 @@ The outline scripts derive both outlines from the synthesized netlists when
 the floorplan starts. The figures below are those of the frozen RTL (commit
 5d2cc96), with 17 micro-TLB entries, as the floorplan of the sign-off build
 printed them. They fix the outline from RTL freeze on: the top's floorplan
-keeps the frozen core of 3,121.44 x 2,041.20 um (``SMMU_FROZEN_CORE``) and
-only reports the width that its derivation gives. With release 1.1's RTL,
-whose top synthesizes to 10,196 cells, the derivation gives 3,122.40 um, two
-sites more, at the same 52.0% utilization.
+keeps the frozen core of 3,121.44 x 2,041.20 um (``SMMU_FROZEN_CORE``), the
+partition's that of 1,856.64 um width (``TU_FROZEN_CORE_WIDTH``), and each
+only reports the width that its derivation gives.
 
 The partition's core holds its synthesized cells, each flop at the size of its
 scan twin, grown by the factor 1.075 that placement showed, at 58%. Its height
@@ -1453,8 +1465,8 @@ The partition's budgets add the top's share of each path to the delay outside.
 ``s_axi_`` gains 0.5 ns for the strip, because the partition abuts the west
 edge. ``m_axi_`` gains 1.7 ns for the crossing of the macro field with
 repeaters. The miss and fill link is split at half the period. The partition
-takes the top's driver and load, and its figures are derived again from the
-top's routed wires before sign-off.
+takes the top's driver and load. Its constraints keep this first split (4.0,
+6.0 and 4.35 ns), and flat timing of both levels closes the boundary.
 
 .. list-table:: Partition budgets (first split)
    :header-rows: 1
@@ -1510,8 +1522,9 @@ One tree on ``clk`` feeds the top's flops, the macros and the four partitions'
 timing view, so that the partitions' flops and the top's flops are clocked
 together and flat timing across the hierarchy closes. The tree builder meets
 that latency only to within about 0.25 ns, so the clock-tree script then puts
-buffers ahead of each partition's clock pin until the partition's registers
-are within half a buffer (0.065 ns) of the top's at the slow corner. The view
+buffers ahead of each partition's clock pin, aiming to clock the partition's
+registers 0.05 ns before the top's at the slow corner, and stops once they are
+less than 0.115 ns early (0.05 ns plus half a 0.13 ns buffer). The view
 step writes the partition's mean register latency for this. ``pclk`` drives only the
 APB end of the handshake and its scan chain.
 
@@ -1668,61 +1681,6 @@ libraries, technology LEF and extraction rules for every corner, and a
 [frozen] table that holds ports, pins, their order and the outline to the
 signed-off layout. A trial run of the ECO script on
 the first routed database of each level reports both counts before closure.
-
-Release 1.3
------------
-
-Up to release 1.2 the fault-queue writer advanced ``FQ_PROD`` on every B
-response of a record write. A write that memory refused set
-``FQ_STATUS.WRITE_ERROR``, but ``FQ_PROD`` still moved past the slot, which
-held whatever the ring had held before. Software read that slot as a new fault
-record, with the details of an older fault or of none. ``irq`` did not follow
-``WRITE_ERROR``, so with ``CTRL.IRQ_EN`` set nothing but the stale record told
-software that a record write had failed.
-
-Release 1.3 drops a record whose write gets a B response other than OKAY.
-``FQ_PROD`` does not advance, ``WRITE_ERROR`` is set, and the next record is
-written to the same slot. Translation and the request's SLVERR are as before.
-``irq`` is high while ``CTRL.IRQ_EN`` is set and ``FQ_PROD`` differs from
-``FQ_CONS``, ``OVERFLOW`` is set or ``WRITE_ERROR`` is set. The interface
-specification (section Fault queue) gives the rule. In the writer, the OKAY
-term of ``w_axi_bresp`` joins the load enable of the producer index, and
-``write_error`` joins the input of the ``irq`` register. Both are gates in
-front of registers that release 1.2 already has, so the fix adds no register.
-
-Release 1.2's base layers stay, so the repository keeps both versions of the
-changed module. ``rtl/release-1.2/smmu_fault_writer.sv`` is a byte-for-byte
-copy of release 1.2's fault-queue writer. The synthesis of the base layers
-reads it in the place of ``rtl/top/smmu_fault_writer.sv``, so that make
-rebuilds release 1.2's layouts as they were. The testbench, the reference
-model, the equivalence reference of the fix and the RTL check read the fixed
-RTL.
-
-The top testbench's ``test=faults`` checks the rule with a refused write
-followed by a record into the same slot, ``WRITE_ERROR`` alone raising ``irq``
-once ``CTRL.IRQ_EN`` is set, two refused writes in a row, a refused write while
-the ring holds records, and a clear of ``WRITE_ERROR`` in the ``clk`` cycle of
-a refused write. ``tests/faults/release_1_2_write_error.patch`` puts release
-1.2's rule back into the fixed writer, and the testbench fails with it.
-
-Metal change
-~~~~~~~~~~~~
-
-The fix is made in metal only, on release 1.2's top after the kit update,
-with four members of the spare cluster ``spare_c017`` beside the fault-queue
-writer. The partition does not change. The fixed RTL is synthesized on the
-updated kit as the reference, and sign-off's equivalence check against
-release 1.2's netlist names the nine registers whose next state changes, the
-eight ``fq_prod`` bits and ``irq``. A NOR2 forms the OKAY term from the
-buffered ``w_axi_bresp`` inputs, and a MUX2 gates it with the B handshake in
-front of the ``fq_prod`` enable chain. An inverter and an AOI21 with both AND
-inputs on ``write_error`` clear the term that holds ``irq`` low. The patch
-(``eco/fix/write_error.patch``) names each connection. The metal-only stage
-keeps the wires of the nets that only gain pins and routes the rest on Metal2
-to Metal4, so that Metal5 and the layers above are release 1.2's. The masks
-that change are Metal1 to Metal4 and Via1 to Via3. Before the stage starts,
-the rebuilt top's cells, places, fill and rows are checked against a digest
-of release 1.2's release build (``eco/fix/release-1.2-base.txt``).
 
 Verification
 ------------
