@@ -82,9 +82,13 @@ estimate_parasitics -placement
 # The memories lie up to 1.7 mm apart, and the builder left branches of that
 # length on one buffer: one of 1.6 mm reached 0.28 ns at the slow corner after
 # the kit update, against the clock-path limit of 0.25 ns. A load of the
-# memory tree whose slew is estimated above SMMU_MEMORY_SLEW gets a buffer
-# halfway along its branch. The target leaves room for the routed detour, the
-# sign-off extraction and the kit update's wires.
+# memory tree whose slew is estimated above SMMU_MEMORY_SLEW, or a buffer of
+# it whose way round the macros is longer than SMMU_BRANCH_REACH, gets a
+# buffer halfway along its branch. The target leaves room for the routed
+# detour, the sign-off extraction and the kit update's wires. The estimate
+# misses long trunks: on the layout of the mended RTL a branch of about
+# 990 um, estimated under 0.12 ns, read 0.255 ns at the slow corner once
+# routed on Metal5.
 proc pin_slew {name} {
     set pin [get_pins $name]
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -212,16 +216,18 @@ foreach net_name $memory_tree_nets {
         set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
         set slew [pin_slew $load_name]
         set worst_branch [expr {max($worst_branch, $slew)}]
-        if {$slew <= $::env(SMMU_MEMORY_SLEW)} continue
         lassign [pin_centre $driver] x0 y0
         lassign [pin_centre $load] x1 y1
+        set length [expr {[wire_length $x0 $y0 $x1 $y1] / double($dbu)}]
+        set trunk [string match clkbuf_* [[$load getInst] getName]]
+        if {$slew <= $::env(SMMU_MEMORY_SLEW) && !($trunk && $length > $::env(SMMU_BRANCH_REACH))} continue
         lassign [split_point $x0 $y0 $x1 $y1] x y
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         insert_buffer -buffer_cell $::env(SMMU_MEMORY_SPLIT_BUFFER) -load_pins [list $load_name] \
             -location $location -buffer_name memory_clock_split -net_name memory_clock_split
         estimate_parasitics -placement
-        puts [format "cts: memory branch to %s split at (%.1f, %.1f), slew %.3f ns, then %.3f ns" \
-            $load_name {*}$location $slew [pin_slew $load_name]]
+        puts [format "cts: memory branch to %s, %.0f um, split at (%.1f, %.1f), slew %.3f ns, then %.3f ns" \
+            $load_name $length {*}$location $slew [pin_slew $load_name]]
         incr splits
     }
 }
