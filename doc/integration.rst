@@ -81,9 +81,8 @@ The table below gives the insertion delay from each clock pin to the block's
 earliest and latest sinks, for a sharp rising edge at the pin, as the timing
 models of the release set state it (``make handoff-eco``). The earliest ``clk``
 sinks are the SRAM clock pins, which the tree clocks about 1 ns ahead of the
-registers (design specification, section Clock tree). An edge of 0.25 ns at the
-pin makes every figure 0.07 to 0.13 ns later, and the models carry that
-dependence.
+registers (design specification, section Clock tree). A slower edge at the
+pin makes every figure later, and the models carry that dependence.
 
 .. list-table:: Insertion delay at the pin (ns)
    :header-rows: 1
@@ -94,49 +93,51 @@ dependence.
      - ``pclk`` earliest
      - ``pclk`` latest
    * - slow, 1.08 V, 125 C
-     - 1.288
-     - 2.677
-     - 0.674
-     - 0.686
+     - 1.595
+     - 3.048
+     - 0.670
+     - 0.685
    * - typical, 1.20 V, 25 C
-     - 0.833
-     - 1.780
-     - 0.438
-     - 0.444
+     - 1.047
+     - 2.071
+     - 0.430
+     - 0.447
    * - fast, 1.32 V, -40 C
-     - 0.588
-     - 1.275
-     - 0.300
-     - 0.308
+     - 0.741
+     - 1.505
+     - 0.298
+     - 0.311
 
 The port budgets count from the mean arrival of the clock at the registers
 behind the ports. The post-ECO sign-off run of the top, which drives each
 clock pin through an ``sg13g2_buf_4`` as it does every input, measured that
-mean and how far after it the latest port register is clocked:
+mean and how far from it the farthest port register is clocked. For ``clk``
+that register is ``u_walker.w_axi_rready``, clocked before the mean, and
+sign-off allows 0.5 ns.
 
 .. list-table:: Port registers, post-ECO sign-off run of the top
    :header-rows: 1
 
    * - Corner
      - ``clk`` mean (ns)
-     - ``clk`` latest, after the mean (ns)
+     - ``clk`` farthest from the mean (ns)
      - ``pclk`` mean (ns)
-     - ``pclk`` latest, after the mean (ns)
+     - ``pclk`` farthest from the mean (ns)
    * - slow
-     - 2.456
-     - 0.137
-     - 0.745
+     - 2.747
+     - 0.467
+     - 0.753
      - 0.009
    * - typical
-     - 1.606
-     - 0.096
-     - 0.480
-     - 0.003
+     - 1.846
+     - 0.313
+     - 0.486
+     - 0.012
    * - fast
-     - 1.119
-     - 0.066
-     - 0.328
-     - 0.004
+     - 1.327
+     - 0.219
+     - 0.333
+     - 0.009
 
 The SoC's trees must deliver the two clocks as follows.
 
@@ -431,22 +432,22 @@ strap.
      - After the kit update
    * - ``smmu_tu``
      - 1%
-     - 0.06% (0.74 mV, VDD)
-     - 0.07% (0.89 mV, VDD)
+     - 0.06% (0.76 mV)
+     - 0.07% (0.89 mV)
    * - ``smmu``, its grid down to the partitions' pins
      - 2%
-     - 0.17% (2.04 mV, VSS)
-     - 0.18% (2.14 mV, VSS)
+     - 0.18% (2.12 mV)
+     - 0.19% (2.23 mV)
    * - block, sum of the two
      - 3%
-     - 0.23%
-     - 0.25%
+     - 0.24%
+     - 0.26%
 
-The figures are those of the release runs of the four sign-off configurations
-(record Sign-off build from a clean checkout, section Release 1.0). The block
-thus uses 0.25% of its 3%, and the drop in the SoC's grid comes on top of
-that. The post-ECO sign-off run of the top gives 71.7 mW for the whole block
-at the typical corner on the sustained workload, without glitch power.
+The figures are those of the four sign-off configurations on the release's
+layouts (sign-off record). The block thus uses 0.26% of its 3%, and the drop
+in the SoC's grid comes on top of that. The post-ECO sign-off run of the top
+gives 69.1 mW for the whole block at the typical corner on the sustained
+workload, without glitch power.
 
 Kit update
 ----------
@@ -462,24 +463,24 @@ capacitance broke and routed the touched nets again. The outline, pins, macros
 and partition placements did not change, and the abstracts keep their size and
 pin shapes. Only the antenna figures of the pins changed.
 
-.. list-table:: Kit update, release 1.2, from the sign-off runs and the ECO's counts
+.. list-table:: Kit update, from the sign-off runs and the ECO's counts
    :header-rows: 1
 
    * - Figure
      - ``smmu_tu``
      - ``smmu``
    * - banned instances before, after
-     - 6,638, 0
-     - 9,839, 0
+     - 7,792, 0
+     - 9,253, 0
    * - instances added or resized beyond the replacements
-     - 0.46%
-     - 4.29%
+     - 0.75%
+     - 3.48%
    * - setup slack at sign-off, slow corner, before and after (ns)
-     - +0.291, +0.397
-     - +0.634, +0.588
+     - +0.155, +0.303
+     - +0.519, +0.573
    * - hold slack at sign-off, worst corner, before and after (ns)
-     - +0.044, +0.047
-     - +0.092, +0.084
+     - +0.081, +0.076
+     - +0.103, +0.100
 
 The release set is timed with the updated libraries and extracted with the
 updated rules, and the SoC's timing of the block's surroundings must use the
@@ -529,8 +530,8 @@ stand in every ``u_tuK``, and a fix that uses them changes all four alike.
      - 960 (768 and 192)
      - 2,865 (2,292 and 573)
    * - share of the level's standard cells, before and after the kit update
-     - 4.09%, 3.77%
-     - 10.62%, 9.47%
+     - 3.84%, 3.51%
+     - 10.82%, 9.74%
    * - farthest row point from a cluster's centre
      - 82.0 um
      - 89.5 um
@@ -672,12 +673,12 @@ in the manifest before they finish.
 Known limits
 ------------
 
-- The hold margin at the top is thin: +0.060 ns on the original kit and
-  +0.049 ns after the kit update at sign-off, and +0.033 ns after the update
-  in flat timing, all at the fast corner (record Sign-off build from a clean
-  checkout, section Release 1.0). Port inputs are closed with a minimum
-  delay of 0 at the mean arrival, so a ``clk`` that reaches the block later
-  than the neighbours' registers takes hold margin from the input paths.
+- The hold margin is thin: +0.081 ns in the partition and +0.103 ns at the
+  top on the original kit at sign-off, +0.076 and +0.100 ns after the kit
+  update, and +0.040 ns after the update in flat timing of both levels, all
+  at the fast corner. Port inputs are closed with a minimum delay of 0 at
+  the mean arrival, so a ``clk`` that reaches the block later than the
+  neighbours' registers takes hold margin from the input paths.
 - Only scan shift is constrained and simulated. No test patterns are
   delivered, capture was not simulated, and shift ran without timing
   (record Gate-level scan shift and reset checks, section Not checked).
@@ -688,9 +689,8 @@ Known limits
   Mutant 101 is equivalent, and the others change nothing that legal traffic
   can show at the ports of the level where they survive (record Mutant
   survivors).
-- The top holds 2,051 tie cells on SRAM pins, one to each pin, where about 260
-  would serve, and its scan-enable tree is larger than its fanout asks for
-  (record Cells by class, section Classes larger than their cause).
+- The top's scan-enable tree is larger than its fanout asks for (record
+  Cells by class, section Classes larger than their cause).
 - No crosstalk analysis was run. The data slew limit of 1.0 ns was set with
   the long translated buses and the link in mind (design specification,
   section Slew limits).

@@ -363,6 +363,46 @@ was not reached.
      - -
      - 0
      - 514,417 / 474,881
+   * - `mended RTL <mends.rst>`_, first top layout
+     - 08ad392
+     - ``smmu``
+     - floorplan check failed: utilization 55.2% with the partition 1,916.16 um wide
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 398,181
+   * - mended RTL, partition's routed repair with the frozen core width
+     - 08ad392
+     - ``smmu_tu``
+     - routed repair stopped on 9 wiring faults (wire loops on spare tie nets)
+     - +0.310
+     - 0
+     - +0.080
+     - -
+     - 0
+     - 496,284
+   * - mended RTL, both levels and the kit-update ECO
+     - 08ad392
+     - all four
+     - partition SIGNOFF PASS; the top's own clock-pin slew check failed: 0.255 ns at ``clkbuf_3_5__f_memory_clock/A``, and its sign-off run was stopped
+     - +0.155 (partition)
+     - 0
+     - +0.081 (partition)
+     - -
+     - 0
+     - 526,758 / 434,200
+   * - `mended RTL <mends.rst>`_ with long memory trunks split, ``--record`` runs of all four
+     - 359e438
+     - all four
+     - whole sign-off, SIGNOFF PASS, own checks pass
+     - +0.155 to +0.573
+     - 0
+     - +0.076 to +0.103
+     - -
+     - 0
+     - 526,758 / 434,200
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow
