@@ -174,3 +174,21 @@ It ran all 862 rules and found 0 markers. A first run on the fix's earlier
 route, which changed Metal5 as well, also gave 0 markers in 1,093 s; that
 layout was replaced. Release 1.2's top layouts were not run with the extra
 rules.
+
+
+The layout of the mended RTL
+----------------------------
+
+``smmu-drc`` and ``smmu-eco-drc`` ran once each on the working build of
+commit 359e438, on the top's merged GDS before the kit update (sha256
+``78c5ff41aec7de06``...) and after it (``0a0aeb12e6d5550f``...)::
+
+    signoff run -j 4 --only drc --out build/signoff/smmu-drc signoff/smmu-drc.toml
+    signoff run -j 4 --only drc --out build/signoff/smmu-eco-drc signoff/smmu-eco-drc.toml
+
+    PASS  drc          3 of 3 items passed, 1136 s
+    PASS  drc          3 of 3 items passed, 1123 s
+
+Each ran all 862 rules and found 0 markers, with the partitions and the
+kit's SRAMs black-boxed and density not checked, since the partition's own whole runs before and
+after the update passed with the extra rules.

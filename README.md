@@ -107,7 +107,7 @@ ECO, under the updated kit's capacitance and libraries.
 | macro clock advance, slow corner | 0.9 to 1.2 ns | 0.962 / 0.989 ns | own check `macro clock advance` |
 | partitions' registers against the top's | within 0.174 ns | -0.096 to -0.014 / -0.105 to -0.031 ns | own check `partition registers` |
 | spare cells | a cluster within 100 um of every row point, at least 1% of the routed cells, the fixed mix, no banned master, kept by the kit update | partition 64 clusters, 82.0 um, 3.84% / 3.51%; top 191 clusters, 89.5 um, 10.82% / 9.74%; every spare kept | own checks `smmu_tu-spares`, `smmu-spares`, `smmu_tu-eco-spares`, `smmu-eco-spares` |
-| the kit's extra DRC rules | no marker | partition 0 markers of 862 rules in every whole run; top 0 markers of 862 rules on the original kit (`smmu-drc`, 1,136 s) | sign-off `drc`, [extra rules](runs/drc_extra.rst) |
+| the kit's extra DRC rules | no marker | partition 0 markers of 862 rules in every whole run; top 0 / 0 markers of 862 rules (`smmu-drc`, `smmu-eco-drc`) | sign-off `drc`, [extra rules](runs/drc_extra.rst) |
 | antennas across the partition edges | no marker of the stricter deck | 0 / 0 markers | own check `smmu-antenna-strict`, [antenna record](runs/antenna.rst) |
 | scan shift through every chain | every bit out after the chain's length | 21 chains at the top, 4 per partition, pass / pass | [gate simulation](runs/gate_simulation.rst) |
 | four-state reset check | no control output unknown after reset | pass / pass at both levels | [gate simulation](runs/gate_simulation.rst) |
