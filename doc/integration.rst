@@ -685,7 +685,7 @@ Known limits
 - The gate-level reset check covers both resets together, from idle, at the
   minimum length. Each reset alone, in mid-traffic and at each offset of a
   transfer, is covered by the top testbench on the RTL only.
-- Four mutants survive sign-off's draw: top 10, 101 and 104, and partition 15.
+- Four mutants survive sign-off's draw: top 11, 101 and 104, and partition 15.
   Mutant 101 is equivalent, and the others change nothing that legal traffic
   can show at the ports of the level where they survive (record Mutant
   survivors).

@@ -194,3 +194,55 @@ d3``). At the partition, with the fault in a scratch copy of the issue pick,
 it fails with::
 
     BENCH ERROR test: issue pick: read ID d1 ready through 16 issues of other entries, more than 15
+
+Draw of the mended RTL
+----------------------
+
+The mends of commit d47918a moved the draw at both levels, since it comes
+from each expression's text. The first runs on the mended RTL, in the
+working checkout with ``--only design,bench,mutants``, left three new
+survivors, and each got a case that catches it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Verdict and test
+   * - partition 1 (all)
+     - ``write_credit[5]`` inverted in the unit's count of writes whose AW
+       was accepted
+     - caught by the last case of ``test=order``, which offers W beats ahead
+       of their AW with ``fill_enable`` high and low and checks
+       ``s_axi_wready`` in every cycle. The count never reaches 32, so the
+       inverted bit keeps the W channel open, as before the mend.
+   * - top 13 (all)
+     - ``u_arbiter.last_unit[1]`` stuck at 0 in the miss arbiter's pointer
+     - caught by a new case of ``test=collide``: all four units get 40 reads
+       each to pages that the shared TLB holds, at once, and the issue counts
+       of any two units may not differ by more than 2 until the first unit
+       is done. Round-robin over four links never grants one link twice
+       while another waits, so the counts of links that always wait differ
+       by at most 1, and one more covers a fill that reaches ``mK_axi_`` a
+       cycle later in one unit. The case fails unless the reads issue at 0.9
+       per cycle or more and every unit keeps at least four reads waiting
+       in the first half of the window. With the mutant, units 0 and 3
+       starve (``by cycle 10169 units 0 to 3 issued 0 3 2 0 of their 40
+       reads``).
+   * - top 25 (all)
+     - the level-2 walk cache's model never returns read data
+       (``u_walk_cache_l2.write`` stuck at 1 in ``~write``)
+     - caught by a new case of ``test=collide``: each unit walks five pages
+       of a new level-1 region one at a time, and the case checks the exact
+       reads on ``w_axi_`` of each walk (level 1, 2 and 3 for the first,
+       level 3 alone for a page under a cached level-2 descriptor, level 2
+       and 3 under a cached level-1 descriptor only). With the mutant every
+       walk reads its level-2 descriptor again (``walk caches: unit 0 page
+       06823c7 read 123413b088 123413ce38 on w_axi_, expected
+       123413ce38``).
+
+With the cases, the partition's draw leaves survivor 15 (29 of 30, control
+20 of 20) and the top's draw survivors 11, 101 and 104 (29 of 30, control 18
+of 20 with one more proved equivalent), whose reasons are given above. Under
+the arbiter case's load each unit held only 6 to 10 accepted, unissued
+reads, not 16; the cause was not traced.

@@ -1716,7 +1716,153 @@ module smmu_tb;
     collide_asid_top_bit();
     collide_streams_one_unit();
     collide_level2_regions();
+    collide_walk_caches();
+    collide_miss_arbiter();
     finish_checks();
+  endtask
+
+  // Each unit walks a page of a new level-1 region, then pages that share its level-2 descriptor or
+  // only its level-1 descriptor, one walk at a time and with no invalidation between them. A walk
+  // must read on w_axi_ exactly the descriptors that no earlier walk has put in the walk caches.
+  // The two level-2 descriptors differ in address bits 29:21 and in their walk-cache index.
+  task automatic collide_walk_caches();
+    bit [8:0]  level2_index [5] = '{9'h011, 9'h011, 9'h132, 9'h132, 9'h011};
+    bit [8:0]  level3_index [5] = '{9'h020, 9'h1c7, 9'h020, 9'h0a5, 9'h0e3};
+    int        first_level [5] = '{1, 3, 2, 3, 3};
+    bit [26:0] page;
+    bit [39:0] expected [$];
+    bit [39:0] reads [$];
+    string     text;
+    axi_txn    txn;
+
+    for (int k = 0; k < UNITS; k++)
+      for (int i = 0; i < 5; i++) begin
+        page = vpn_of(26, {level2_index[i], 9'(level3_index[i] + 8 * k)});
+        map(unit_table[k], unit_asid[k], page);
+        expected.delete();
+        for (int level = first_level[i]; level <= 3; level++)
+          expected.push_back(model.descriptor_addr(unit_table[k], page, level));
+
+        walk_read_order.delete();
+        txn = request(k, i[0], unit_stream[k], page_addr(page, 8 * i), 8'h77);
+        expect_page(txn, ppn_for(unit_asid[k], page, 0));
+        wait_done(txn);
+        wait_quiet();
+
+        // the first walk of the region may also fetch the stream-table entry
+        reads = walk_read_order;
+        if (i == 0 && reads.size() > 0 && reads[0] == model.stream_entry_addr(unit_stream[k]))
+          reads.pop_front();
+        if (reads != expected) begin
+          text = "";
+          foreach (walk_read_order[r])
+            text = {text, $sformatf(" %010h", walk_read_order[r])};
+          text = {text, " on w_axi_, expected"};
+          foreach (expected[r])
+            text = {text, $sformatf(" %010h", expected[r])};
+          fail($sformatf("walk caches: unit %0d page %07h read%s", k, page, text));
+        end
+      end
+  endtask
+
+  // All four units keep misses waiting on their links through a run of shared-TLB hits, so that the
+  // arbiter grants in every cycle. Round robin over four links then gives no unit a second grant
+  // while another unit's miss waits, so the fill counts of any two units differ by at most one. A
+  // filled read may reach mK_axi_ a cycle later in one unit than in another, so the issue counts
+  // may differ by two. The case also fails unless the reads issued at nearly one per cycle and
+  // every unit kept more reads waiting than its lookups in flight.
+  task automatic collide_miss_arbiter();
+    localparam int PAGES = 40;
+    localparam int LEAD_LIMIT = 2;
+    localparam int WAITING_LEAST = 4;
+    bit [26:0] page [UNITS][PAGES];
+    axi_txn txns [UNITS][$];
+    axi_txn txn;
+    longint start;
+    longint first;
+    longint last;
+    longint finish [UNITS];
+    int count [UNITS];
+    int waiting [UNITS];
+    int lead = 0;
+    int waiting_least = PAGES;
+    int total = 0;
+
+    // each unit's pages walked by the next unit
+    for (int k = 0; k < UNITS; k++)
+      for (int p = 0; p < PAGES; p++) begin
+        page[k][p] = vpn_of(27, 100 * (k + 1) + p);
+        map(shared_table, SHARED_ASID, page[k][p]);
+        void'(request((k + 1) % UNITS, 1'b0, shared_stream[(k + 1) % UNITS], page_addr(page[k][p]), 8'(p)));
+      end
+    wait_quiet();
+
+    uncontended();
+    start = cycle + 8;
+    for (int p = 0; p < PAGES; p++)
+      for (int k = 0; k < UNITS; k++) begin
+        txn = request(k, 1'b0, shared_stream[k], page_addr(page[k][p], 8), 8'(p), 0, 3'b001, start);
+        expect_page(txn, ppn_for(SHARED_ASID, page[k][p], 0));
+        txns[k].push_back(txn);
+      end
+    for (int k = 0; k < UNITS; k++)
+      foreach (txns[k][i])
+        wait_done(txns[k][i]);
+    wait_quiet();
+
+    first = cycle;
+    last = cycle;
+    for (int k = 0; k < UNITS; k++) begin
+      finish[k] = 0;
+      foreach (txns[k][i]) begin
+        if (!txns[k][i].issued) begin
+          fail($sformatf("miss arbiter: %s was not issued", txn_text(txns[k][i])));
+          return;
+        end
+        if (txns[k][i].issue_cycle < first)
+          first = txns[k][i].issue_cycle;
+        if (txns[k][i].issue_cycle > finish[k])
+          finish[k] = txns[k][i].issue_cycle;
+      end
+      if (finish[k] < last)
+        last = finish[k];
+    end
+
+    // counts up to the cycle in which the first unit issued its last read
+    for (longint c = first; c <= last; c++) begin
+      int most = 0;
+      int least = PAGES;
+      for (int k = 0; k < UNITS; k++) begin
+        count[k] = 0;
+        waiting[k] = 0;
+        foreach (txns[k][i]) begin
+          if (txns[k][i].issue_cycle <= c)
+            count[k]++;
+          else if (txns[k][i].accepted && txns[k][i].accept_cycle <= c)
+            waiting[k]++;
+        end
+        most = (count[k] > most) ? count[k] : most;
+        least = (count[k] < least) ? count[k] : least;
+        if (c < first + (last - first) / 2 && waiting[k] < waiting_least)
+          waiting_least = waiting[k];
+      end
+      if (most - least > lead)
+        lead = most - least;
+      if (most - least > LEAD_LIMIT) begin
+        fail($sformatf("miss arbiter: by cycle %0d units 0 to 3 issued %0d %0d %0d %0d of their %0d reads, a lead of more than %0d",
+                       c, count[0], count[1], count[2], count[3], PAGES, LEAD_LIMIT));
+        return;
+      end
+    end
+    foreach (count[k])
+      total += count[k];
+    note($sformatf("miss arbiter: %0d reads issued in cycles %0d to %0d, largest lead %0d, fewest waiting %0d",
+                   total, first, last, lead, waiting_least));
+
+    // the links must have been busy
+    if (10 * total < 9 * (last - first + 1) || waiting_least < WAITING_LEAST)
+      fail($sformatf("miss arbiter: the links were not kept busy, %0d reads issued in %0d cycles and as few as %0d waiting in a unit",
+                     total, last - first + 1, waiting_least));
   endtask
 
   // A level-2 walk-cache word is tagged by the ASID and address bits 38:29 and indexed by bits 28:21

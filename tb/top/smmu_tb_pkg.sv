@@ -434,6 +434,7 @@ package smmu_tb_pkg;
   int        walk_extra     [bit [39:0]];
   int        walk_reads     [bit [39:0]];
   int        walk_reads_total = 0;
+  bit [39:0] walk_read_order [$];
   bit [39:0] fq_base = '0;
   int        fq_entries = 16;
   int        fq_prod = 0;

@@ -113,6 +113,7 @@ module walk_memory_model (
         else
           walk_reads[araddr] = 1;
         walk_reads_total++;
+        walk_read_order.push_back(araddr);
         if (walk_hold.exists(araddr))
           walk_hold_seen[araddr] = cycle;
         reads.push_back(entry);

@@ -205,12 +205,14 @@ sign-off:
 - Several moves of cell classes between releases were traced to the step of
   the flow at which they arise but not further; the [cells by
   class](runs/cells.rst) lists them for releases 1.0 to 1.2.
-- Six mutants survive sign-off's draw within its bars: top 11, 13, 25, 101
-  and 104, partition 15. Top 13 (the miss arbiter's pointer) and 25 (the
-  level-2 walk cache's read data) are new in the draw of the mended RTL;
-  the [record](runs/mutants.rst) gives the reason for the others. The issue
-  pick's bound is checked by an assertion on the testbenches' traffic and
-  by two directed cases.
+- Four mutants survive sign-off's draw within its bars: top 11, 101 and
+  104, partition 15; the [record](runs/mutants.rst) gives the reason for
+  each. The draw of the mended RTL had three more (partition 1, top 13 and
+  25), each caught by a case added for it. The issue pick's bound is checked
+  by an assertion on the testbenches' traffic and by two directed cases.
+- Under the miss-arbiter case's load of shared-TLB hits in all four units,
+  each unit held only 6 to 10 accepted, unissued reads, not the 16 that the
+  pending buffer takes; the cause was not traced.
 - No crosstalk analysis was run, and the three corners' parasitics come from
   the kit's one set of extraction rules.
 
