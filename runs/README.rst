@@ -403,6 +403,16 @@ was not reached.
      - -
      - 0
      - 526,758 / 434,200
+   * - `release 1.4 <make_signoff.rst>`_, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - d81ac3f
+     - all four
+     - whole sign-off under the release bars, SIGNOFF PASS, own checks pass, both hand-off sets built (114 min)
+     - +0.155 to +0.573
+     - 0
+     - +0.076 to +0.103
+     - -
+     - 0
+     - 526,758 / 434,200
 
 Until the clock trees were built, the top's hold misses were on the macros'
 data inputs. The top's tree clocks the macros about 1.16 ns early at the slow

@@ -1,6 +1,53 @@
 Sign-off build from a clean checkout
 ====================================
 
+Release 1.4
+-----------
+
+``make signoff`` was run on a fresh clone of commit d81ac3f, the release
+commit, in the project's folder beside the locked limits, with an empty
+``build/`` folder, six threads and an empty home folder::
+
+    make THREADS=6 signoff SIGNOFF_FLAGS=--release
+    make THREADS=6 handoff-eco
+    make THREADS=6 handoff
+
+It synthesized the mended RTL at both levels, took both to GDS, applied the
+kit update, ran the sign-off command under the release bars on the four
+configurations, and ran every own check before and after the update::
+
+    SIGNOFF PASS smmu_tu: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS smmu: 32 passed; not applicable: frozen, rebuilt
+    SIGNOFF PASS smmu_tu-eco: 30 passed; not applicable: macros, rebuilt, levels, faults
+    SIGNOFF PASS smmu-eco: 32 passed; not applicable: rebuilt, faults
+    SCAN SHIFT PASS smmu_tu: 4 chains of 1308 to 1308 flops, 2872 shift cycles
+    SCAN SHIFT PASS smmu: 21 chains of 91 to 1308 flops, 3310 shift cycles on clk and pclk in turn
+    RESET CHECK PASS smmu_tu: 14 control outputs known in each of 1000 cycles after a 100 ns reset
+    RESET CHECK PASS smmu: 48 control outputs known at each clk and pclk edge for 1000 clk cycles after a 100 ns reset
+    GATE SIM FAULTS PASS: all 11 faulty inputs rejected
+    PASS  flat setup, func slow                        WNS +0.379 ns, TNS 0.000 ns
+    PASS  flat hold, func fast                         worst +0.053 ns, TNS 0.000 ns
+    PASS  utilization, smmu_tu placed                  61.0% (plan 58% +- 3 points; cells 496284 um2, ...)
+    PASS  clock-pin slew, func slow                    worst 0.209 ns at u_tu0/u_s_aw.spare_valid$_DFFE_PN0P_/CLK ...
+    PASS  strict antenna: .../build/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (19.7 min, ...)
+    PASS  strict antenna: .../build/eco/smmu/final/smmu.gds, smmu: 0 markers, 31 rules run, 0 with markers (17.9 min, ...)
+    PASS  spares kept from the start layout, smmu      2865 spares at the start, 0 missing, 0 moved or changed, 0 added
+    eco checks passed
+    make signoff passed
+
+It ended with ``make signoff passed`` after 114 minutes, and ``make
+handoff-eco`` and ``make handoff`` then built both sets, whose manifest
+checks passed. Every bad-input case of the checks was caught. Under the
+release bars nothing may be open, and no row is pending. ``lock`` and
+``record`` pass in each run: every recorded figure equals that of the
+working checkout's ``--record`` runs of commit 359e438. The merged GDS of
+the top before and after the kit update are byte for byte those of the
+working build, on which the kit's extra DRC rules found 0 markers (record
+The kit's extra DRC rules, section The layout of the mended RTL).
+
+Commit f2af052, after the release commit, adds two cases to the top's
+``test=collide`` and changes no layout.
+
 Release 1.3
 -----------
 

@@ -61,10 +61,19 @@ in the tree and run at commit ccfeea1.
 | utilization as placed, partition / top | 59.8% / 53.5% | 61.0% / 53.5% | own check `utilization` |
 | changed beyond the replacements, partition / top | 0.46% / 4.29% | 0.75% / 3.48% | own check `eco-counts` |
 
-Release 1.3's column is that of release 1.2's layouts, which release 1.3
-kept, with its top's fix. The release 1.4 column comes from the working
-build of commit 359e438, whose sign-off runs renewed the [sign-off
-record](runs/signoff.csv), and from the project's checks in the same build.
+Release 1.4 is commit d81ac3f. `make signoff` from a clean checkout of that
+commit, with an empty build folder, gave SIGNOFF PASS under the release bars
+for `smmu_tu`, `smmu`, `smmu_tu-eco` and `smmu-eco`, with nothing open, and
+every project check passed, in 114 minutes; `make handoff-eco` and `make
+handoff` then built both sets ([record](runs/make_signoff.rst), section
+Release 1.4). Its figures equal those of the working build of commit
+359e438, whose sign-off runs renewed the [sign-off record](runs/signoff.csv),
+and its merged GDS files are byte for byte the ones on which the kit's extra
+DRC rules found no marker. The release 1.4 column comes from that working
+build and the project's checks in it. Release 1.3's column is that of
+release 1.2's layouts, which release 1.3 kept, with its top's fix. Commit
+f2af052 adds two test cases after the release commit and changes no layout;
+later commits change documents only.
 
 ## Earlier releases
 
