@@ -8,7 +8,8 @@ and each has a deliberate fault that puts it back and that sign-off's
 ``faults`` check runs on the bench. Both levels were then laid out anew and
 signed off on the original kit and after the kit update. The figures below
 come from the working build of commit 359e438 with six threads, unless
-another run is named.
+another run is named. The clean-checkout build of release 1.4 (commit
+d81ac3f) gave the same figures and the same merged GDS files.
 
 The faults
 ----------
@@ -61,8 +62,10 @@ of the partition's ``test=fill_race``, with ``miss_ready`` held low::
     BENCH ERROR test: hit meeting another page's fill: 0 issued in 150 cycles with miss_ready low, longest 0 cycles
 
 Each entry's translation register now takes the fill's page only when the
-fill marks that entry, and the lookup's otherwise. The partition grew by
-about 400 cells, most of them the 448 selects of this mend.
+fill marks that entry, and the lookup's otherwise. The mended partition
+synthesizes to 17,162 cells, 1,213 more than release 1.3's (952 more
+without buffers). The 448 bits of the selects of this mend are the largest
+addition; the rest was not traced cell by cell.
 
 .. list-table:: Deliberate faults in sign-off's ``faults`` check (working build)
    :header-rows: 1
@@ -92,7 +95,7 @@ on the way, and each fix went into the next.
   of 52 +- 3. The partition now keeps the frozen core width
   (``TU_FROZEN_CORE_WIDTH``) and reports the derived one. It places at
   61.0% (496,284 um2 of cells in 814,100 um2), 0.04 points inside its
-  target of 58 +- 3, and the top at 53.4%.
+  target of 58 +- 3, and the top at 53.5%.
 - In the denser partition the detailed route left 12 nets whose wires close
   a loop, 9 of them tie nets of spare clusters, and the routed repair's
   wiring check stopped (``Loop spare_c004_lo1 Metal1 (566.88, 66.36)``).
@@ -153,13 +156,16 @@ on the way, and each fix went into the next.
      - 66.098 / 69.093 mW
    * - utilization as placed, partition / top
      - 59.8% / 53.5%
-     - 61.0% / 53.4%
+     - 61.0% / 53.5%
    * - worst clock pin, slow corner
      - 0.188 / 0.214 ns
-     - 0.209 ns (original kit)
+     - 0.209 / 0.226 ns
    * - macro clock advance, slow corner
      - 0.974 / 1.004 ns
-     - 0.962 ns (original kit)
+     - 0.962 / 0.989 ns
+   * - instances changed beyond the replacements, partition / top
+     - 0.46% / 4.29%
+     - 0.75% / 3.48%
 
 Release 1.3's columns are those of release 1.2's layouts, which release 1.3
 kept. The partition's worst setup path runs from the fill register's valid
