@@ -753,8 +753,10 @@ its direction has been answered on ``m_axi_`` (its last R beat or its B), and no
 later transaction of that direction, of any ID, issues until the master has
 accepted the error response's last R beat or its B. So a local SLVERR never
 overtakes an earlier response of its ID. A transaction counts as answered once
-its last R beat or its B has moved into the ``s_axi_`` output register, so a
-master that stalls R or B delays ``fill_ack`` and a local error's turn.
+its last R beat or its B has entered the two-entry skid register of its
+``s_axi_`` channel, where it may still wait behind a response that the master
+has not taken, so a master that stalls R or B delays ``fill_ack`` and a local
+error's turn.
 
 The cases where requests meet on one address or resource:
 
